@@ -83,3 +83,8 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# Outline frozen with the RTL: die of 2230.56 x 1417.02 um (core 2170.56 x 1357.02 um, 52% at the floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 3160750
