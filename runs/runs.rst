@@ -23,6 +23,7 @@ fill. A record of each run that decided something stands beside this table.
    r04   4b247d0  GDS          +0.510     0      +0.071     0         n/a   1,074,800     reset bypass mux
    r05   c327e23  GDS          +0.289     0      +0.104     0         n/a   1,066,740     SRAM leaf under its own gate
    r06   15e963e  GDS          +0.251     0      +0.013     0         0     1,065,508     whole sign-off of the frozen RTL
+   r07   15e963e  timing       +0.251     0      +0.013     n/a       n/a   1,065,508     own timing against sign-off
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so

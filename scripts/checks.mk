@@ -62,7 +62,9 @@ CHECK_SDC_SOURCES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 
 # The kit's OpenRCX rules are nominal. The slow and fast corners scale
 # resistance, coupling and ground capacitance by the median ratio of the
-# kit's max and min rule sets to its nominal one.
+# kit's max and min rule sets to its nominal one. The hand-off views take
+# the sign-off's factors instead (capacitance alone, 1.12 and 0.88), so
+# these checks read less setup slack at slow and more hold slack at fast.
 RCX_RULES ?= $(KIT_ROOT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_slow   ?= 1.17 1.10 1.15
 RC_fast   ?= 0.83 0.90 0.85

@@ -16,8 +16,10 @@ if {[file extension $layout] eq ".odb"} {
 # --------------------------------------------------------------------------
 # Extraction
 # --------------------------------------------------------------------------
-# The kit's OpenRCX rules are nominal, so the slow and fast corners scale
-# resistance, coupling and ground capacitance by their own factors.
+# The kit's OpenRCX rules are nominal, so each corner scales resistance,
+# coupling and ground capacitance by its own factors. Via resistance is
+# left as the technology LEF gives it. The extraction does not read it from
+# the database, and 2 ohm and 20 ohm a cut gave the same file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(CHECK_RULES)
 adjust_rc -res_factor $resistance -cc_factor $coupling -gndc_factor $ground
