@@ -16,37 +16,38 @@ covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. table:: Review findings
 
-   ====  ========  ==================================================  ==================================================  ==================================================
-   Id    Severity  Failing case                                        Fix                                                 Covered by
-   ====  ========  ==================================================  ==================================================  ==================================================
-   R1    serious   At four lanes a lane drains 16 channels, so the     ``LANES`` is 8 or 16, chosen by the cell count       ``latency_cycles`` of the workload run against the
-                   latency is about 52 cycles, over 48.                nearest 32,000.                                     locked goal.
-   R2    serious   Back-to-back events wait behind a busy lane and     A first beat waits ``P`` cycles after the previous   Workload run, latency asserted on every event.
-                   reach 49 cycles.                                    first beat. A lane buffers one event.
-   R3    serious   A link reset alone leaves ``dig_ready`` high and    Admission needs both FIFO sides out of reset.        ``reset_link`` run.
-                   events are lost silently.                           Drops are counted.
-   R4    serious   Cross-domain resets clear live flops, and a         Resets cross only as synchronized levels. The FIFO   ``fifo_reset`` and ``reset_min`` runs.
-                   pointer reset is not Gray-safe.                     is emptied by a handshake.
-   R5    serious   A core reset during an APB grid write corrupts      SRAM-feeding registers have no asynchronous reset.   ``reset_core`` run (grid read back after resets
-                   another grid word.                                  Their enables clear synchronously.                  during grid writes).
-   R6    serious   Band heights did not follow the unit areas.         Bands of 250, 320, 440 and 220 um.                  Placement run in runs/ (density, overflow,
-                                                                                                                           picture).
-   R7    serious   Bank rows did not fit a smaller outline.            30 um gaps, 10 um halos, pin edges facing            Floorplan check in CI and the macros check of
-                                                                       channels.                                           sign-off.
-   R8    serious   Clock trunks cannot cross the bank rows on          Trunks cross on Metal4 in the gaps and end           Trunk-rule segment count on the routed design.
-                   Metal5.                                             columns.
-   R9    serious   Skew at the SRAMs breaks their setup and hold.      Each SRAM and its registers share one leaf. Hold    Routed timing of the SRAM paths and the skew
-                                                                       cells are budgeted.                                 report.
-   R10   minor     Grid faces wrap at the far corner.                  Indices clamp to 14, 14, 6 with the fraction        ``faces`` run.
-                                                                       saturated. Zero sums are flagged.
-   R11   minor     No room for FIFO logic under the FIFO SRAMs.        FIFO logic in the gap between them.                 Placement run.
-   R12   minor     An idle correction clock gate stalls grid            The gate also opens for APB grid accesses.          ``tables`` run (grid read back while idle).
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   R1    serious   At four lanes a lane drains 16 channels, so   ``LANES`` is 8 or 16, chosen by the cell      ``latency_cycles`` of the workload run
+                   the latency is about 52 cycles, over 48.      count nearest 32,000.                         against the locked goal.
+   R2    serious   Back-to-back events wait behind a busy lane   A first beat waits ``P`` cycles after the     Workload run, latency asserted on every
+                   and reach 49 cycles.                          previous first beat. A lane buffers one       event.
+                                                                 event.
+   R3    serious   A link reset alone leaves ``dig_ready`` high  Admission needs both FIFO sides out of        ``reset_link`` run.
+                   and events are lost silently.                 reset. Drops are counted.
+   R4    serious   Cross-domain resets clear live flops, and a   Resets cross only as synchronized levels.     ``fifo_reset`` and ``reset_min`` runs.
+                   pointer reset is not Gray-safe.               The FIFO is emptied by a handshake.
+   R5    serious   A core reset during an APB grid write         SRAM-feeding registers have no asynchronous   ``reset_core`` run (grid read back after
+                   corrupts another grid word.                   reset. Their enables clear synchronously.     resets during grid writes).
+   R6    serious   Band heights did not follow the unit areas.   Bands of 250, 320, 440 and 220 um.            Placement run in runs/ (density, overflow,
+                                                                                                               picture).
+   R7    serious   Bank rows did not fit a smaller outline.      30 um gaps, 10 um halos, pin edges facing     Floorplan check in CI and the macros check
+                                                                 channels.                                     of sign-off.
+   R8    serious   Clock trunks cannot cross the bank rows on    Trunks cross on Metal4 in the gaps and end    Trunk-rule segment count on the routed
+                   Metal5.                                       columns.                                      design.
+   R9    serious   Skew at the SRAMs breaks their setup and      Each SRAM and its registers share one leaf.   Routed timing of the SRAM paths and the skew
+                   hold.                                         Hold cells are budgeted.                      report.
+   R10   minor     Grid faces wrap at the far corner.            Indices clamp to 14, 14, 6 with the fraction  ``faces`` run.
+                                                                 saturated. Zero sums are flagged.
+   R11   minor     No room for FIFO logic under the FIFO SRAMs.  FIFO logic in the gap between them.           Placement run.
+   R12   minor     An idle correction clock gate stalls grid     The gate also opens for APB grid accesses.    ``tables`` run (grid read back while idle).
                    read-back.
-   R13   minor     An APB access that meets a short core reset can     Neither side starts a transfer until it has seen    ``apb_reset`` run.
-                   be performed twice.                                 the other side's signal low.
-   R14   minor     Trunk and leaf were defined twice.                  One definition of trunk and leaf.                   Trunk-rule segment count.
-   R15   minor     The SRAM read time was understated.                 5.8 ns derated is used.                             Routed timing of the SRAM read paths.
-   ====  ========  ==================================================  ==================================================  ==================================================
+   R13   minor     An APB access that meets a short core reset   Neither side starts a transfer until it has   ``apb_reset`` run.
+                   can be performed twice.                       seen the other side's signal low.
+   R14   minor     Trunk and leaf were defined twice.            One definition of trunk and leaf.             Trunk-rule segment count.
+   R15   minor     The SRAM read time was understated.           5.8 ns derated is used.                       Routed timing of the SRAM read paths.
+   ====  ========  ============================================  ============================================  ============================================
 
 2. Second review
 ================
@@ -55,43 +56,53 @@ A second reading of the plan raised the cases below.
 
 .. table:: Second review
 
-   ====  ========  ==================================================  ==================================================  ==================================================
-   Id    Severity  Failing case                                        Fix                                                 Covered by
-   ====  ========  ==================================================  ==================================================  ==================================================
-   S1    serious   Gaps in ``dig_valid`` inside an event let the next  A first beat also waits ``P - 3`` cycles after the  ``malformed`` run (gaps with the latency asserted
-                   event start while the lanes still drain, giving 49  previous closing or discarded beat. The SRAM row    on every event).
-                   cycles. At 16 lanes two events would meet in the    of the latency table has its fourth cycle.
-                   divider.
-   S2    serious   An asynchronous reset edge clears some address      Logic that feeds SRAM inputs, FIFO pointers and     ``reset_core`` and ``fifo_reset`` runs.
-                   flops before the edge and the write enable after    clock-gate enables clears synchronously with a
-                   it, so a wrong grid word is written.                reset whose assertion is synchronized.
-   S3    serious   A reset clears the APB crossing's data while the    The crossing's held registers have no reset and     ``apb_reset`` run.
-                   other side still uses it, so a read returns 0       stay stable until request and acknowledge are
-                   without an error.                                   both low.
-   ====  ========  ==================================================  ==================================================  ==================================================
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   S1    serious   Gaps in ``dig_valid`` inside an event let     A first beat also waits ``P - 3`` cycles      ``malformed`` run (gaps with the latency
+                   the next event start while the lanes still    after the previous closing or discarded       asserted on every event).
+                   drain, giving 49 cycles. At 16 lanes two      beat. The SRAM row of the latency table has
+                   events would meet in the divider.             its fourth cycle.
+   S2    serious   An asynchronous reset edge clears some        Logic that feeds SRAM inputs, FIFO pointers   ``reset_core`` and ``fifo_reset`` runs.
+                   address flops before the edge and the write   and clock-gate enables clears synchronously
+                   enable after it, so a wrong grid word is      with a reset whose assertion is
+                   written.                                      synchronized.
+   S3    serious   A reset clears the APB crossing's data while  The crossing's held registers have no reset   ``apb_reset`` run.
+                   the other side still uses it, so a read       and stay stable until request and
+                   returns 0 without an error.                   acknowledge are both low.
+   ====  ========  ============================================  ============================================  ============================================
 
-2.1 Change after the plan
--------------------------
+2.1 Changes after the plan
+--------------------------
 
-The first routed runs changed the power grid of the plan. The change was
-worked through in the same way, as the table below gives it.
+The placement and routing runs changed two parts of the plan, the core
+power grid and the placement of the gain lanes. Each change was worked
+through in the same way, as the table below gives it.
 
-.. table:: Change after the plan
+.. table:: Changes after the plan
 
-   ====  ========  ==================================================  ==================================================  ==================================================
-   Id    Severity  Failing case                                        Fix                                                 Covered by
-   ====  ========  ==================================================  ==================================================  ==================================================
-   C1    serious   Each Metal5 core strap met the rail below it        The core has no Metal5 straps. Rails join the       Overflow after global routing (0) and the static
-                   through one via array as wide as the core, which    TopMetal1 straps directly, and the SRAM macro       IR drop (0.13%) of run r06.
-                   closed Metal2 to Metal4 every 49 um. The first      grids keep their Metal5 straps.
-                   global route overflowed by about 30,000 tracks.
-   ====  ========  ==================================================  ==================================================  ==================================================
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   C1    serious   Each Metal5 core strap met the rail below it  Metal1 rails join TopMetal1 straps (2.2 um    Overflow after global routing (0) and static
+                   through one via array as wide as the core,    wide, 98.4 um pitch for each net) directly,   IR drop against 2% on each rail, both in run
+                   which closed Metal2 to Metal4 every 49 um.    and Metal5 is used only in the SRAM macro     r06.
+                   The first global route overflowed by about    grids. The pitch is set by four straps of
+                   30,000 tracks.                                each net over the narrowest SRAM, and the
+                                                                 measured drop allows a far wider one.
+   C2    serious   Lane ``j`` held above its bus slice. The      The rule is withdrawn. The lanes are placed   Run r02 (lane regions against free
+                   port registers fan out to every lane, so      freely in the two logic bands, and the        placement) and routed setup of run r06 with
+                   regions that held the lanes cost the core     physical specification gives their places as  the lanes as placed.
+                   clock about 0.7 ns of slack at placement      built.
+                   (run r02).
+   ====  ========  ============================================  ============================================  ============================================
 
 3. Results
 ==========
 
-The covering runs were made on the frozen RTL and its layout (run r06). The
-table below gives the outcome of each finding's test or run.
+The covering runs were made on the frozen RTL and its layout (run r06),
+unless another run is named. The table below gives the outcome of each
+finding's test or run.
 
 .. table:: Outcome
 
@@ -103,21 +114,24 @@ table below gives the outcome of each finding's test or run.
    R3      ``reset_link`` passes in both simulators and on the netlists    closed
    R4      ``fifo_reset`` and ``reset_min`` pass                           closed
    R5      ``reset_core`` and ``apb_reset`` read the grid back intact      closed
-   R6      no overflow after global routing, 56.2% final utilization;      open
-           the lanes are not held over their bus slices
+   R6      no overflow after global routing, 56.2% final utilization       closed
    R7      floorplan check and the macros check pass                       closed
    R8      378 trunk segments and vias off the rule                        open
-   R9      routed SRAM paths meet setup and hold; the FIFO SRAM is         open
-           0.187 ns from its write pointer, over 0.15 ns
+   R9      routed SRAM paths meet setup and hold, but the upper FIFO SRAM  open
+           is 0.187 ns from its write pointer, over 0.15 ns
    R10     ``faces`` passes                                                closed
    R11     the FIFO logic is placed in the gap between the FIFO SRAMs      closed
    R12     ``tables`` reads the grid back while idle                       closed
    R13     ``apb_reset`` ends every access once and writes at most once    closed
    R14     one definition of trunk and leaf in the trunk-rule count        closed
    R15     SRAM read paths meet setup at the slow corner with the derate   closed
-   S1      ``malformed`` asserts the latency bound with gaps inside events closed
-   S2      ``reset_core`` and ``fifo_reset`` pass, the crossing check      closed
+   S1      ``malformed`` asserts the latency bound with gaps inside        closed
+           events
+   S2      ``reset_core`` and ``fifo_reset`` pass, and the crossing check  closed
            finds the reset only at synchronizers
    S3      ``apb_reset`` and ``reset_apb`` pass                            closed
-   C1      no overflow, static IR drop 0.13%                               closed
+   C1      grid accepted with no overflow after global routing and a       closed
+           static IR drop of 0.133% on VDD and 0.098% on VSS, against 2%
+   C2      rule withdrawn after run r02. With the lanes placed freely,     closed
+           setup at the slow corner is +0.251 ns
    ======  ==============================================================  =========

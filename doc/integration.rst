@@ -10,95 +10,558 @@ Pinerolo-EVP integration notes
 ========
 
 The event processor is delivered as one hard block, ``evp``, with top module
-``evp_top`` and ``LANES = 8``. It sits between the SiPM digitizer, which faces
-its south edge, and the readout serializer, which faces its north edge. APB,
-clocks, resets and scan enter on the west edge. The interface specification
-gives every port and register, and the physical specification gives the
-outline, the pin order and the power grid.
+``evp_top`` and ``LANES = 8``, in IHP SG13G2. It sits between the SiPM
+digitizer, which faces its south edge, and the readout serializer, which
+faces its north edge. APB, clocks, resets and scan enter on the west edge,
+and the east edge has no pins. The interface specification gives the
+function of every port and register, and the physical specification gives
+the floorplan inside the block and the hand-off views (section 10.1).
 
-2. Views
-========
+Every figure below comes from the whole sign-off run r06 on the frozen RTL
+and its layout, unless another run is named. The block is not signed off,
+because two of the project's checks still miss (section 9).
 
-``make views`` builds the hand-off views below from a clean checkout.
+2. Outline and pins
+===================
 
-.. table:: Hand-off views
+2.1 Outline
+-----------
 
-   ===============================  ==================================================
-   View                             Content
-   ===============================  ==================================================
-   ``build/evp/6_final.gds``        layout merged with the kit's cells and SRAMs
-   ``build/views/evp.lef``          abstract with pins and obstructions
-   ``build/views/evp_*.lib``        timing model, one file for each corner
-   ``build/evp/6_final.v``          final netlist
-   ``build/views/evp_*.spef``       parasitics, one file for each corner
-   ``constraints/evp_func.sdc``     functional constraints with the long-life grade
-   ``constraints/evp_shift.sdc``    scan shift constraints
-   ===============================  ==================================================
+The table gives the outline of the layout of run r06 in the layout's
+coordinates, which the views keep. Note that the die box does not start at
+the origin.
 
-Timing figures of the block rest on the kit's slow, typical and fast Liberty
-views of the standard cells and SRAMs. The timing model of each corner is
-written in a session of its own.
+.. table:: Outline, run r06
+
+   ===============================  ========================================
+   Item                             Value
+   ===============================  ========================================
+   Die                              2230.56 x 1417.02 um (3,160,748 um2)
+   Die box                          (0.24, 0.24) to (2230.80, 1417.26) um
+   Core box                         (30.24, 30.24) to (2200.80, 1387.26) um
+   Margin between die and core      30 um on each side
+   ===============================  ========================================
+
+The pin order is written for the block placed as drawn (R0). A mirrored
+placement would reverse the digitizer's bit order along the south edge.
+
+2.2 Pins
+--------
+
+Each signal pin is a rectangle of 0.20 x 0.72 um on the die edge, reaching
+0.72 um into the die. Because pin centres lie on the routing tracks, the
+pitch along an edge varies by one track. The table gives the pins of each edge.
+
+.. table:: Pins by edge, run r06
+
+   ======  =====  =========  ====================  ============  ==========================================
+   Edge    Pins   Layer      Centres (um)          Pitch (um)    Order
+   ======  =====  =========  ====================  ============  ==========================================
+   South   219    Metal2     x 35.28 to 2195.76    9.60, 10.08   digitizer, west to east (section 2.3)
+   North   66     Metal2     x 748.56 to 1482.48   11.04, 11.52  ``ser_ready``, ``ser_valid``,
+                                                                 ``ser_data[0..63]``, west to east
+   West    123    Metal3     y 54.84 to 1165.74    8.82, 9.24    ``scan_in[0..15]``, ``scan_out[0..15]``,
+                                                                 ``scan_en``, ``scan_mode``,
+                                                                 ``rst_core_n``, ``rst_link_n``,
+                                                                 ``rst_apb_n``, ``clk_core``,
+                                                                 ``clk_link``, ``clk_apb``, ``apb_psel``,
+                                                                 ``apb_penable``, ``apb_pwrite``,
+                                                                 ``apb_paddr[0..13]``,
+                                                                 ``apb_pwdata[0..31]``,
+                                                                 ``apb_prdata[0..31]``, ``apb_pready``,
+                                                                 ``apb_pslverr``, south to north
+   East    0
+   ======  =====  =========  ====================  ============  ==========================================
+
+The clock pins lie at y 391.68 um (``clk_core``), 400.92 um (``clk_link``)
+and 409.74 um (``clk_apb``), just above the three reset pins. The supply
+pins are the TopMetal1 straps of section 3.1.
+
+2.3 Digitizer bit order
+-----------------------
+
+The digitizer bus lands on the south edge in the digitizer's bit order,
+with ``dig_data`` bit 0 at the west end and the control pins between bits 95
+and 96. Field ``f`` of a beat is ``dig_data[12f+11:12f]``, so fields 0 to 7
+lie west of the control pins and fields 8 to 15 east of them. The table
+gives the groups from west to east.
+
+.. table:: South edge, west to east, run r06
+
+   ===============================================  =====  ============  ============
+   Group                                            Pins   First x (um)  Last x (um)
+   ===============================================  =====  ============  ============
+   ``dig_data[0]`` to ``dig_data[95]``              96     35.28         976.56
+   ``dig_timestamp[0]`` to ``dig_timestamp[23]``    24     986.64        1214.64
+   ``dig_first``, ``dig_valid``, ``dig_ready``      3      1224.72       1244.40
+   ``dig_data[96]`` to ``dig_data[191]``            96     1254.48       2195.76
+   ===============================================  =====  ============  ============
+
+The project's floorplan check holds the placed design to this order on
+each CI run.
+
+2.4 Keep-outs
+-------------
+
+The abstract closes Metal1 to TopMetal1 over the whole die. The chip
+therefore routes nothing over the block on those layers, and reaches each
+pin from outside the die edge on the pin's layer. TopMetal2 belongs to
+the chip, under the rule of section 3.2.
+
+The 30 um margin inside the die edge holds no cells of the block (run r06).
+The block's nearest n-well therefore lies about 30 um inside the die edge,
+far beyond the kit's 1.8 um rule between n-wells of different nets, and the
+chip needs no halo around the block for the block's sake. Cells of the
+chip can abut the die edge. Fill is the exception and is treated in
+section 8.
 
 3. Power
 ========
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS. The chip joins
-them from TopMetal2. The block draws nothing on TopMetal2. The static IR-drop
-limit of 2% per rail is the whole budget of the block and leaves nothing for
-the chip's grid above it, because the limit was given to this level alone. The
-chip's grid must therefore add its own drop to the block's measured figure
-when it is checked against the chip's budget.
+3.1 Supply pins
+---------------
+
+The block's supply pins are its TopMetal1 straps, which run from south to
+north over the whole core height (y 30.02 to about 1387.5 um). The two nets
+alternate every 49.2 um. The table gives the straps of run r06.
+
+.. table:: TopMetal1 straps, run r06
+
+   =====  ======  ======  ==================  =================  ==========
+   Net    Straps  Width   First centre x      Last centre x      Pitch
+   =====  ======  ======  ==================  =================  ==========
+   VSS    22      2.2 um  50.24 um            2116.64 um         98.4 um
+   VDD    22      2.2 um  99.44 um            2165.84 um         98.4 um
+   =====  ======  ======  ==================  =================  ==========
+
+The chip joins the straps from TopMetal2 through TopVia2. A 2.2 um strap
+takes one column of TopVia2 cuts (0.9 um) inside the kit's 0.5 um TopMetal1
+enclosure. Chip straps on TopMetal2 that run from east to west cross all 22
+straps of their net.
+
+3.2 TopMetal2 over the block
+----------------------------
+
+The block draws nothing on TopMetal2. The project's TopMetal2 check found no
+TopMetal2 shape in the block and no violation of the kit's rule TM2.bR (run
+r06). The chip's TopMetal2 over the block must keep TM2.bR: where one of two
+TopMetal2 lines is wider than 5 um and they run side by side for more than
+50 um, they must be at least 5 um apart. This applies to the chip's power
+straps and rings too. The chip's DRC must check this rule on the merged
+layout, because no run here has seen the chip's TopMetal2.
+
+3.3 IR-drop budget
+------------------
+
+The drops of the chip's grid and of the block's grid add. Of the chip's
+static IR-drop budget, 2% of the supply on each rail is allotted to the
+block, measured from its TopMetal1 straps at the workload's power. The
+chip's grid must hold the drop from its supply pads to the straps within
+the chip's budget less this 2%. The table gives the drop measured in run
+r06, with ideal supplies on the 22 straps of each net and the workload's
+power at the typical corner (1.20 V).
+
+.. table:: Static IR drop, run r06
+
+   =====  ==========  ========  ========  ==============================================
+   Rail   Worst drop  Share     Allotted  Worst place
+   =====  ==========  ========  ========  ==============================================
+   VDD    1.59 mV     0.133%    2%        west end of the core beside the clock pins
+                                          (x 38, y 389 um)
+   VSS    1.17 mV     0.098%    2%        a clock leaf buffer at x 1564, y 325 um
+   =====  ==========  ========  ========  ==============================================
+
+The block uses about a fifteenth of its share. The chip should still plan
+with the full 2%, because the measured figure rests on one workload at the
+typical corner and on the SRAMs' abstract supply pins (section 9.3).
+
+3.4 Power at the workload
+-------------------------
+
+The table gives the power of run r06 at the typical corner (1.20 V, 25 C),
+with the activity of the testbench's workload run, in which the digitizer
+offers an event every 8 core cycles (17.5 M events/s) for 164.3 us. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. Power at the slow and fast corners was not measured.
+
+.. table:: Power at the workload, typical corner, run r06
+
+   ===========================  ===========
+   Group                        Power
+   ===========================  ===========
+   Clock network                11.38 mW
+   Sequential cells             31.00 mW
+   Combinational cells          10.12 mW
+   SRAMs                        0.29 mW
+   Total                        52.80 mW
+   Leakage, included above      0.014 mW
+   ===========================  ===========
 
 4. Clocks and resets
 ====================
 
-The three clocks are mutually asynchronous. Each must reach its pin as a clean
-edge within the slew that the constraints assume (driver ``sg13g2_buf_4``).
+4.1 Clocks
+----------
 
-Every reset must be held low for at least 200 ns, and the three resets must be
-asserted together at power-up. After the release of the core reset and the
-link reset, the FIFO session opens within 130 ns. ``dig_ready`` stays low until
-then and until software sets ``CTRL.ENABLE``.
+The three clocks are mutually asynchronous, and each drives a separate tree
+from its pin. Paths between the clocks leave only from the crossing
+registers and are bounded at 7.0 ns without clock latency. The table gives
+the periods, the uncertainties that the constraints carry, and the mean
+clock arrival at the block's registers, from which the port budgets count.
 
-5. Start-up sequence
-====================
+.. table:: Clocks
+
+   ============  ==========  ==========  ===========  ===========  ==========================
+   Clock         Functional  Scan shift  Setup        Hold         Mean arrival, run r06
+                                         uncertainty  uncertainty  (slow, typical, fast)
+   ============  ==========  ==========  ===========  ===========  ==========================
+   ``clk_core``  140 MHz     25 MHz      0.214 ns     0.05 ns      1.666, 1.095, 0.762 ns
+   ``clk_link``  100 MHz     25 MHz      0.300 ns     0.05 ns      1.223, 0.801, 0.557 ns
+   ``clk_apb``   50 MHz      25 MHz      0.600 ns     0.05 ns      0.444, 0.287, 0.201 ns
+   ============  ==========  ==========  ===========  ===========  ==========================
+
+The setup uncertainty is 3% of each functional period and 1.2 ns in scan
+shift. It must cover the jitter of the chip's clocks. The constraints assume
+a 50% duty cycle and a clock pin driven like the other inputs (section 6.2).
+The chip must align its launch and capture clocks at the digitizer, the
+serializer and the APB master with the arrivals above, because the port
+budgets count from them.
+
+4.2 Resets
+----------
+
+Each clock domain has an active-low reset pin. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, so its release need not be aligned with any clock. The table gives
+the rules for each pin.
+
+.. table:: Resets
+
+   ==============  ============  ===========  =============================================
+   Pin             Domain        Minimum low  Release inside the block
+   ==============  ============  ===========  =============================================
+   ``rst_core_n``  ``clk_core``  200 ns       second ``clk_core`` edge after the pin rises
+   ``rst_link_n``  ``clk_link``  200 ns       second ``clk_link`` edge after the pin rises
+   ``rst_apb_n``   ``clk_apb``   200 ns       second ``clk_apb`` edge after the pin rises
+   ==============  ============  ===========  =============================================
+
+The chip must keep to these rules:
+
+* All three clocks must run while a reset is low, because the synchronous
+  clears and the FIFO and APB handshakes act at clock edges. The 200 ns cover
+  two edges of the slowest clock for each synchronizer and the handshakes
+  that follow.
+* The reset source must be free of glitches, because a low pulse shorter
+  than 200 ns is outside the specification.
+* Each reset may be asserted and released alone, at any time. The interface
+  specification, section 5, gives the outcome at the ports.
+* The reset pins are timed only by a maximum delay of 7.0 ns to their
+  synchronizers, with no hold check.
+
+At power-up the three resets are asserted together and held low for at
+least 200 ns with the three clocks running. They may then be released in
+any order. The output FIFO opens its session within 130 ns after the later
+of ``rst_core_n`` and ``rst_link_n`` rises. An APB access to core state
+whose setup phase comes 100 ns or more after ``rst_core_n`` rises is served
+normally. An earlier one may end with ``apb_pslverr``.
+
+The testbench of run r06 applied each reset at the minimum length, alone
+and together, from a random start state and in mid-traffic, and all these
+runs passed on the RTL and the netlists.
+
+4.3 Start-up sequence
+---------------------
 
 The gain table, the calibration table and the grid have no reset. Software
 must load them before it enables events:
 
-1. Write the 64 gains (``GAIN``), the 32 breakpoints (``CAL_T``, ``CAL_BK``)
-   and the 2,048 grid words (``GRID``).
+1. Write the 64 gains (``GAIN``), the 32 breakpoints (``CAL_T``,
+   ``CAL_BK``) and the 2,048 grid words (``GRID``).
 2. Write ``COUNT_CLEAR`` if the counters must start from 0.
 3. Set ``CTRL.ENABLE``.
 
-To change a table that events in flight use, software clears ``CTRL.ENABLE``
-and waits until ``STATUS`` bit 1 reads 0 before it writes.
+To change a table that events in flight use, software clears
+``CTRL.ENABLE`` and waits until ``STATUS`` bit 1 reads 0 before it writes.
 
-6. Timing at the ports
-======================
-
-Port budgets count from the mean clock arrival at the block's port
-registers, as the table below gives them.
-
-.. table:: Port budgets, functional mode
-
-   ============  =========  ===============================================
-   Interface     Clock      Outside the block
-   ============  =========  ===============================================
-   digitizer     core       4.64 ns of 7.143 ns, inputs and ``dig_ready``
-   serializer    link       4.0 ns of 10 ns
-   APB           APB        10 ns of 20 ns
-   scan          every      20 ns of 40 ns in scan shift
-   ============  =========  ===============================================
-
-Every port is driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The reset
-ports are asynchronous and bounded at 7.0 ns to their synchronizers.
-
-7. Scan
+5. Scan
 =======
 
-Every flop is a scan flop on one of 16 chains. Chains 0 to 13 are clocked by
-``clk_core``, chain 14 by ``clk_link`` and chain 15 by ``clk_apb``. In scan
-shift ``scan_mode`` is 1, every clock runs at 25 MHz and the resets follow
-their ports. ``scan_out`` is 0 unless ``scan_mode`` is 1. The chain order is
-written by the flow to ``build/evp/scan_chains.txt``.
+Every flop of the block is a scan flop on one of 16 chains, and no chain
+crosses a clock domain. The table gives the chains of run r06.
+
+.. table:: Scan chains, run r06
+
+   ==========  ======================  ============  ==============  ==========
+   Chains      Pins                    Domain        Registers each  Registers
+   ==========  ======================  ============  ==============  ==========
+   0 to 13     ``scan_in[0..13]``,     ``clk_core``  580 or 581      8,127
+               ``scan_out[0..13]``
+   14          ``scan_in[14]``,        ``clk_link``  114             114
+               ``scan_out[14]``
+   15          ``scan_in[15]``,        ``clk_apb``   91              91
+               ``scan_out[15]``
+   Total                                                             8,332
+   ==========  ======================  ============  ==============  ==========
+
+The test set-up must keep to these rules:
+
+* ``scan_mode`` is held at 1 for the whole test and at 0 in operation.
+  ``scan_out`` is gated by ``scan_mode`` and reads 0 in operation.
+* ``scan_en`` high shifts the chains. It is also the test enable of all
+  clock gates, so all flops are clocked while the chains shift.
+* Shift runs at 25 MHz on all three clocks, with 20 ns outside the block on
+  each scan pin. A load takes 581 shift cycles. ``scan_en`` is timed
+  against ``clk_core`` and reaches the link and APB registers within the
+  same 40 ns cycle, because the three shift clocks share one waveform.
+* With ``scan_mode`` at 1 each reset pin bypasses its synchronizer through a
+  kit mux and acts directly on its domain's flops, both as asynchronous
+  reset and as synchronous clear. The tester therefore controls the resets
+  and must hold all three high through shift and capture, except in
+  patterns that test the resets.
+* Capture is timed at the shift clock of 25 MHz. At-speed capture was not
+  timed.
+
+The flow writes the chain order of each layout to
+``build/evp/scan_chains.txt``. Run r06 shifted a pattern through each of the
+16 chains at its length in the simulator. No pattern generation was run,
+and the block's fault coverage was not measured.
+
+6. Port timing
+==============
+
+6.1 Budgets
+-----------
+
+Each budget below is the part of the period that lies outside the block,
+counted from the mean clock arrival at the block's registers (section 4.1).
+The minimum delay outside the block is taken as 0 ns on all ports. Each
+digitizer input lands on a port register with no logic before it, and
+``dig_ready`` comes straight from a flop, because only about 2.5 ns of the
+core cycle remain inside the block.
+
+.. table:: Port budgets
+
+   ========================================  ============  ==================  ==================
+   Pins                                      Clock         Functional          Scan shift
+   ========================================  ============  ==================  ==================
+   ``dig_*``, in and out                     ``clk_core``  4.64 ns             20 ns
+   ``ser_*``, in and out                     ``clk_link``  4.0 ns              20 ns
+   ``apb_*``, in and out                     ``clk_apb``   10 ns               20 ns
+   ``scan_in[0..13]``, ``scan_out[0..13]``   ``clk_core``  3.571 ns, inputs    20 ns
+   ``scan_in[14]``, ``scan_out[14]``         ``clk_link``  5.0 ns, input       20 ns
+   ``scan_in[15]``, ``scan_out[15]``         ``clk_apb``   10 ns, input        20 ns
+   ``scan_en``                               ``clk_core``  held at 0           20 ns
+   ``scan_mode``                                           held at 0           held at 1
+   ``rst_*``                                               7.0 ns maximum      7.0 ns maximum
+                                                           delay               delay
+   ========================================  ============  ==================  ==================
+
+Run r06 met all budgets in both modes at the slow, typical and fast
+corners with extracted parasitics (section 9.2). The clock arrival at the
+port registers spread over 0.167 ns.
+
+6.2 Driver and load
+-------------------
+
+Every input is assumed driven by an ``sg13g2_buf_4`` and every output loaded
+with 20 fF. Each switching pin meets the block's logic through a separate
+buffer (``sg13g2_buf_4``). A weaker driver or a larger load on the chip's
+side must be timed at chip level with the block's timing model.
+
+6.3 Long-life grade
+-------------------
+
+The block is timed at end of life. The table gives the grade that the
+constraints set over the kit's values, which the chip should use for its
+paths into and out of the block.
+
+.. table:: Long-life grade
+
+   ===============================  ===================================================
+   Item                             Value
+   ===============================  ===================================================
+   Late derate, cell delays         1.11 (5% variation, 6% aging)
+   Late derate, nets                1.05
+   Early derate, cells and nets     0.95
+   Setup uncertainty                3% of each functional period, 1.2 ns in shift
+   Hold uncertainty                 0.05 ns
+   Max transition, data             0.9 ns
+   Max transition, clock paths      0.35 ns
+   Clock trunks                     Metal4 and Metal5 only, width 0.40 um and
+                                    spacing 0.42 um (twice the kit's minimum)
+   Corners                          slow 1.08 V 125 C with maximum RC, fast 1.32 V
+                                    -40 C with minimum RC, typical 1.20 V 25 C for
+                                    power and clock slew
+   ===============================  ===================================================
+
+A trunk is a clock net that drives a buffer or clock-gate input, and a leaf
+net loads only register and SRAM clock pins and routes freely. Run r06
+measured 0.308 ns of clock-path slew at worst, with no data pin over
+0.9 ns. The trunk rule is not met yet (section 9.1).
+
+7. SRAMs
+========
+
+The block holds ten SRAMs of the kit: eight single-port
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` for the calibration grid and two
+two-port ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for the output FIFO. None of
+their pins reaches a pin of the block. The table gives the pins that are
+tied inside the block.
+
+.. table:: Tied SRAM pins
+
+   ===================================================  =========  ============================================
+   Pins                                                 Value      Reason
+   ===================================================  =========  ============================================
+   ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``,       0          BIST path held inactive
+   ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``,
+   ``*_BIST_DIN``, ``*_BIST_BM``
+   ``A_DLY``, ``B_DLY``                                 1          as the kit's SRAM datasheet requires
+   ``A_BM``, ``B_BM``                                   all ones   whole-word writes
+   FIFO SRAMs: ``A_REN``, ``B_WEN``, ``B_DIN``          0          port A only writes and port B only reads
+   ===================================================  =========  ============================================
+
+The block has no BIST access. The chip's memory test must therefore:
+
+* test the eight grid banks over APB through the ``GRID`` window (2,048
+  words from 0x2000 to 0x3FFC), for example by a march test from the chip's
+  processor or tester. Each grid access takes up to eight APB wait states.
+* load the grid again after the test, because the grid has no reset and the
+  test leaves its data in it.
+* reach the FIFO SRAMs through events alone. Their data are the records that
+  the event path computes, and only the timestamp field (record bits 59:36,
+  taken from ``dig_timestamp``) can carry chosen patterns. The coverage of
+  such a test was not measured.
+
+Scan does not reach the SRAM arrays. Paths that end at an SRAM input or
+start at its output can only be covered by a pattern generator that models
+the SRAMs, and no such run was made.
+
+8. Metal density and fill
+=========================
+
+The block carries no metal fill. Its rows are closed with filler cells
+without decap, and nothing else is added. The DRC of run r06 ran 862 rules
+of the kit's deck on the merged GDS with no marker, but it did not check
+density, and no density figure of the block was measured. Fill and density
+are left to the chip.
+
+The kit's density rules hold for the whole chip and, on Metal1 to Metal5,
+for any window of 800 x 800 um. Because the block is 2231 x 1417 um, such
+windows lie wholly inside it, and the block cannot be left without fill. The
+routed signal wires of run r06 are 0.75 m on Metal2, 1.18 m on Metal3,
+0.71 m on Metal4 and 0.96 m on Metal5, which at the minimum width of
+0.20 um cover less than 8% of the die on each layer, against the kit's
+minimum of 25% in a window. This is an estimate from wire lengths, not a
+measurement. The TopMetal1 straps of run r06 cover about 4% of the die,
+against a minimum global TopMetal1 density of 25%.
+
+The chip must therefore:
+
+* add fill inside the block's outline on the merged layout, on Metal1 to
+  Metal5 and TopMetal1, keeping the kit's spacing from fill to the block's
+  shapes. A fill step that sees only the abstract cannot do this,
+  because the abstract closes these layers over the whole die.
+* run the kit's density rules on the merged chip.
+* time the block again with the fill's capacitance where the fill is dense
+  next to the block's wires, because no run here has timed the block with
+  fill.
+
+9. Verification status
+======================
+
+9.1 Checks
+----------
+
+Run r06 passed all checks of the sign-off command except the record of its
+figures, which failed only because the record file did not yet exist and
+was written afterwards from the same layout. The table gives the checks and
+the project's checks on that layout.
+
+.. table:: Checks of run r06
+
+   =============================================  ======================================================
+   Check                                          Outcome
+   =============================================  ======================================================
+   Testbench on RTL and netlists                  pass, 8 cycles per event, latency 47 cycles at the
+                                                  ports
+   Coverage and mutants                           pass, 100% of lines and branches, two control mutants
+                                                  survive in the correction unit
+   Equivalence and RTL structure                  pass, with ``scan_en`` and ``scan_mode`` at 0 and the
+                                                  scan outputs not compared
+   Clock-domain crossings                         pass, crossings inside the two-port SRAMs not seen
+   Setup and hold, both modes, three corners      pass (section 9.2)
+   Slew, capacitance, fanout, port buffers        pass
+   Placement, routing, antennas, macros           pass, no router marker
+   Power grid and static IR drop                  pass (section 3.3)
+   DRC and LVS                                    pass, SRAM interiors not checked, density not checked
+   Clock-path slew (project check)                pass, 0.308 ns at worst against 0.35 ns
+   TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape
+   Scan shift through 16 chains (project check)   pass
+   Four-state reset (project check)               pass, 20 of 20 control outputs known after reset
+   Clock trunk rule (project check)               miss, 378 trunk segments and vias off the rule, where
+                                                  none is allowed
+   SRAM clock window (project check)              miss, 0.187 ns between the upper FIFO SRAM and its
+                                                  write pointer, against 0.15 ns
+   =============================================  ======================================================
+
+The two misses are open items of the block. Neither breaks timing at the
+ports, and the SRAM paths meet setup and hold at both corners.
+
+9.2 Timing
+----------
+
+The table gives the worst slack of run r06 in each mode and corner, with
+extracted parasitics and the grade of section 6.3.
+
+.. table:: Worst slack, run r06
+
+   ==========================  =============  ============
+   Mode and corner             Setup          Hold
+   ==========================  =============  ============
+   func, slow                  +0.251 ns      +0.163 ns
+   func, typical               +1.369 ns      +0.093 ns
+   func, fast                  +1.667 ns      +0.013 ns
+   shift, slow                 +2.170 ns      +0.163 ns
+   shift, typical              +4.055 ns      +0.093 ns
+   shift, fast                 +5.103 ns      +0.013 ns
+   ==========================  =============  ============
+
+Hold at the fast corner has only 13 ps of margin.
+
+9.3 Estimates and what was not run
+----------------------------------
+
+These figures rest on a typical-only or abstract SRAM model and are
+estimates:
+
+* the power at the workload (section 3.4), whose SRAM share comes from the
+  kit's typical SRAM model alone,
+* the static IR drop (section 3.3), which uses that power and draws the
+  SRAMs' current through the supply pins of their abstract views.
+
+DRC, LVS and the crossing check treat the SRAMs as black boxes. Setup and
+hold use the kit's slow and fast SRAM models and are not estimates on that
+account.
+
+These were not run for the block:
+
+* metal density, and timing with fill (section 8),
+* pattern generation and fault coverage, and at-speed capture (section 5),
+* power at the slow and fast corners, and dynamic IR drop,
+* the chip's TopMetal2 over the block (section 3.2),
+* the comparison of the timing model with flat timing (section 10).
+
+10. Timing model against flat timing
+====================================
+
+The Liberty model of each corner is compared with flat timing of the routed
+netlist and its parasitics in run r08. The table below is kept for that
+comparison and stays empty until the run is recorded.
+
+.. table:: Liberty model against flat timing, run r08
+
+   ========  ======  ================  ===============  ===============  ============
+   Corner    Mode    Path group        Liberty model    Flat timing      Difference
+   ========  ======  ================  ===============  ===============  ============
+   ========  ======  ================  ===============  ===============  ============

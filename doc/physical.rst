@@ -61,8 +61,8 @@ north.
    ==========================  ========  =====================================
    Band                        Height    Contents
    ==========================  ========  =====================================
-   Ingest and lanes            299.3 um  port registers, lanes 0 to 7 west to
-                                         east above their bus slices
+   Ingest and lanes            299.3 um  port registers and the eight gain
+                                         lanes, placed freely
    Moments, divider, depth     383.2 um  reduction trees, divider, depth table,
                                          registers and APB crossing at the west
    Correction                  457.6 um  halo, lower bank row (MX), 200 um
@@ -70,24 +70,27 @@ north.
    FIFO                        217.0 um  80 um channel under the two FIFO SRAMs
    ==========================  ========  =====================================
 
-The logic bands are not fenced; the pins, the banks and the FIFO place the
-logic. In the placed design the reduction tree pulls the lanes towards the
-centre of the lanes band: the mean x of each lane's registers lies between
-1,072 um and 1,466 um, where the bus slices are centred from 166 um to
-2,065 um, and the order from west to east is not kept.
+The logic bands are not fenced. The pins, the banks and the FIFO place the
+logic, and the placer is free to move the lanes within and between the two
+logic bands.
 
-Regions that hold each lane over its slice were tried at placement and are
-not part of the flow, because they cost more than they save. The trial ran
-on the netlist before the reset bypass was added. Each lane's
-region was the lane's eighth of the core width over the lanes band. Its
-members were the lane's registers and clock gates, which keep their names,
-and every unnamed cell whose outputs reach only that lane's registers. The
-table compares the placed results of the same netlist.
+The plan placed lane ``j`` above its own slice of the digitizer bus. That
+rule is withdrawn, because the port registers fan out to every lane, so a
+lane held over its slice lengthens the broadcast paths from the ingest
+rather than shortening them. In a placement trial made on the netlist of
+run r02, regions that held each lane over its slice cost the core clock
+about 0.7 ns of slack. The trial has no record of its own in runs/ and its
+logs were not kept, so the table below is its only account. Each
+lane's region was the lane's eighth of the core width over the lanes band.
+Its members were the lane's registers and clock gates, which keep their
+names, and every unnamed cell whose outputs reach only that lane's
+registers. The trial ran on the netlist before the reset bypass was added,
+and the table compares the placed results of that netlist.
 
-.. table:: Lane regions at placement, slow corner, ideal clocks
+.. table:: Lane regions at placement, trial on the r02 netlist, slow corner, ideal clocks
 
    ===================================  ===========  ===========  ============
-   Run                                  clk_core     Placed       Lane mean x
+   Placement                            clk_core     Placed       Lane mean x
                                         WNS          HPWL         (um)
    ===================================  ===========  ===========  ============
    No regions (the flow)                +0.39 ns     3.04 m       1,072..1,466
@@ -99,8 +102,34 @@ With the lanes over their slices, the worst paths are the broadcast
 operand bus (``u_ingest.chan_charge``) and the beat slot select
 (``u_ingest.beats_in``), which fan out from one place to all eight lanes
 across 2.2 mm through chains of ten and more buffers. Holding the lanes in
-place therefore needs a copy of the ingest control and operand registers in
-each lane first.
+place would need a copy of the ingest control and operand registers in
+each lane, which the frozen RTL does not have.
+
+As built, the reduction tree draws the lanes together near the middle of
+the core, and the order of the lanes from west to east is not kept. The
+table gives the scan flops of each lane in the layout of run r06 against
+the centre of the lane's bus slice. The lanes band spans y 30.24 to
+329.5 um and the moments band y 329.5 to 712.7 um.
+
+.. table:: Lane registers as placed, run r06
+
+   ====  =========  ===========  ============  ==========  ============
+   Lane  Registers  Mean x (um)  x (um)        y (um)      Slice centre
+                                                           x (um)
+   ====  =========  ===========  ============  ==========  ============
+   0     223        1,150        617..1,863    34..646     149
+   1     219        1,178        648..1,866    53..665     387
+   2     219        1,134        726..1,594    181..669    625
+   3     219        1,116        711..1,593    163..662    863
+   4     219        1,195        682..1,837    129..646    1,368
+   5     219        1,180        652..1,855    129..650    1,606
+   6     219        1,219        651..1,775    352..643    1,844
+   7     219        1,221        651..1,702    318..696    2,082
+   ====  =========  ===========  ============  ==========  ============
+
+The lanes fill both logic bands, and no lane lies over its slice. With the
+lanes so placed, setup at the slow corner closes at +0.251 ns after routing
+(run r06).
 
 1.3 Macros
 ----------
@@ -171,8 +200,9 @@ edge. The table gives the groups.
                       the FIFO channel
    ==========  =====  ======================================================  ========
 
-Lane ``j`` owns ``dig_data[24j +: 24]``, so each lane lies above an eighth
-of the south edge. The supply pins are the TopMetal1 straps (section 3).
+Lane ``j`` takes ``dig_data[24j +: 24]``, an eighth of the south edge, but
+the lanes are not placed over their slices (section 1.2). The supply pins
+are the TopMetal1 straps (section 3).
 
 Every port that switches meets the block through a buffer of its own
 (``sg13g2_buf_4``), inserted in placement: 361 ports get one. The clock
@@ -189,7 +219,10 @@ The grid has Metal1 rails along the rows and TopMetal1 straps from south to
 north, joined by a via stack at every crossing of a rail and a strap of
 its net. The TopMetal1 straps are the block's supply pins, which the chip
 joins from TopMetal2. Nothing of the block is on TopMetal2. Signals use
-Metal1 to Metal5, and the router starts at Metal2.
+Metal1 to Metal5, and the router starts at Metal2. This core grid, with
+Metal5 only in the macro grids, replaces the plan's Metal5 core straps and
+was accepted as review change C1 on the results of run r06. The table gives
+the layers of the grid.
 
 .. table:: Grid layers
 
@@ -197,7 +230,8 @@ Metal1 to Metal5, and the router starts at Metal2.
    Layer      Direction    Width     Pitch      Connects to
    =========  ===========  ========  =========  ====================================
    Metal1     east-west    0.44 um   3.78 um    cell rails; TopMetal1
-   TopMetal1  north-south  2.2 um    98.4 um    block pins
+   TopMetal1  north-south  2.2 um    98.4 um    block pins, VDD and VSS alternating
+                                                every 49.2 um
    Metal5     east-west    2.0 um    20.0 um    over each SRAM: its Metal4 pins,
                                                 TopMetal1
    =========  ===========  ========  =========  ====================================
@@ -217,38 +251,50 @@ to ``VDD``, and ``VSS!`` to ``VSS``.
 3.1 Strap pitch
 ---------------
 
-The static drop inside the block is the drop along a Metal1 rail between two
-TopMetal1 straps of its net, plus the via stack under a strap, because the
-straps themselves are the pins. A rail fed from both ends over a pitch
-``p`` with a uniform load ``i`` (A/um) drops ``i r p^2 / 8`` at its middle,
-where ``r`` is the rail's resistance per um.
+The straps are the block's pins, so the static drop inside the block lies
+along the Metal1 rails between straps of one net and in the via stacks
+under the straps. The drop along a rail grows with the square of the strap
+pitch ``p`` and in proportion to the current. Run r06 measured the drop on
+the routed layout at the workload's power. Scaling the whole measured drop
+with ``p^2`` and with the power overstates the share of the via stacks,
+whose drop grows only with ``p``, so the pitch found this way is a safe
+bound:
+
+``p_max = 98.4 um x sqrt(V_limit / (V_r06 x P / 52.8 mW))``
+
+The limit is taken as 2% of the slow corner's 1.08 V, which is stricter
+than 2% of the 1.20 V at which the drop was measured. The table gives the
+derivation.
 
 .. table:: Strap pitch derivation
 
-   ==============================================  ==================
-   Quantity                                        Value
-   ==============================================  ==================
-   Metal1 sheet resistance (kit LEF)               0.135 ohm/sq
-   Rail resistance ``r`` (0.44 um)                 0.307 ohm/um
-   Planning power                                  250 mW
-   Supply at the slow corner                       1.08 V
-   Local density over the mean                     4
-   Rail current ``i`` (3.78 um of row)             1.16 uA/um
-   Drop at ``p = 98.4 um``                         0.43 mV (0.04%)
-   Allowed for rails and vias (half of 2%)         10.8 mV
-   Largest pitch for the drop alone                490 um
-   ==============================================  ==================
+   ==========================================================  ==================
+   Quantity                                                    Value
+   ==========================================================  ==================
+   Drop on VDD, run r06 (52.8 mW, typical corner, 1.20 V)      1.59 mV (0.133%)
+   Drop on VSS, run r06                                        1.17 mV (0.098%)
+   Limit ``V_limit``, 2% of 1.08 V                             21.6 mV
+   Limit over the measured drop                                13.6
+   Largest pitch at the workload's 52.8 mW                     about 360 um
+   Largest pitch at the grid script's planning power, 250 mW   about 165 um
+   Largest pitch for four straps of each net over the          104.2 um
+   narrowest SRAM (416.64 um)
+   Pitch used                                                  98.4 um
+   ==========================================================  ==================
 
-The planning power rounds up the placed design's estimate at the fast corner
-with every input toggling 0.2 times a cycle (214 mW), and the factor of 4
-covers the densest lane logic. The drop is therefore not what sets the
-pitch. The pitch of 98.4 um gives the narrowest SRAM (416.64 um) four
-TopMetal1 straps of each net to carry its current up from its Metal5 grid,
-and a via stack under a strap carries 0.11 mA at the planning power, under
-a third of one Via1 cut's limit of 0.4 mA. The grid script recomputes the drop and the straps
-over the narrowest SRAM from the kit's LEF and the placed core, and stops
-when either limit is broken. The workload's drop is measured by the
-sign-off on the routed layout.
+The drop alone would allow a pitch of about 165 um even at the planning
+power, so the SRAMs set the pitch. Each SRAM needs four TopMetal1 straps of
+each net to carry its current up from its Metal5 grid, and 98.4 um gives
+the narrowest SRAM four. The grid script checks the straps over the
+narrowest SRAM at every run and stops when there are fewer than four.
+
+The worst VDD point of run r06 lies at the west end of a rail, about 60 um
+beyond the first VDD strap (x 99.44 um) and beside the clock root buffers.
+Away from that end the worst VDD drop is 1.15 mV. The rail model in the
+grid script, a rail fed from both ends at four times the mean current
+density of 250 mW, gives only 0.43 mV, so it underrates the drop more than
+ten times over. The script keeps the model only as a coarse stop, and the
+measured drop is the figure that counts.
 
 4. Clocks and constraints
 =========================
@@ -345,16 +391,17 @@ chain's end drives its ``scan_out`` through an AND gate with ``scan_mode``, so
 the outputs stay at 0 in the functional mode. A register whose output feeds
 only the data input of one register of its domain is kept directly ahead of
 it, so no chain ends on the first stage of a synchronizer. ``scan_en`` and
-``scan_mode`` get buffer trees in placement.
+``scan_mode`` get buffer trees in placement. The table gives the chains of
+the layout of run r06.
 
-.. table:: Chains, LANES = 8
+.. table:: Chains, run r06
 
    ===========  ========  ===============  ==============
    Chains       Domain    Registers each   Registers
    ===========  ========  ===============  ==============
    0 to 13      core      580 to 581       8,127
    14           link      114              114
-   15           APB       89               89
+   15           APB       91               91
    ===========  ========  ===============  ==============
 
 7. Placement results
@@ -592,6 +639,23 @@ of the final layout with the core clock's setup uncertainty raised to
 0.80 ns and the link clock's hold uncertainty to 0.20 ns, it took setup
 from -0.219 ns to +0.042 ns and hold from -0.052 ns to +0.060 ns in 26 s,
 with no router marker.
+
+10.3 Metal density
+------------------
+
+The block carries no metal fill. The rows are closed with filler cells, and
+no fill shape is added on any metal layer. The sign-off DRC of run r06 did
+not check density, and no density figure of the block was measured. The
+kit's minimum densities apply on Metal1 to Metal5 in every window of
+800 x 800 um, and such windows lie wholly inside the block, so the block
+needs fill once it is in the chip.
+
+Fill and density are therefore left to the chip. The chip must fill inside
+the block's outline on the merged layout, on Metal1 to Metal5 and
+TopMetal1, because the abstract closes those layers over the whole die. It
+must then run the kit's density rules on the merged chip, and time the
+block again with the fill where the fill is dense beside the block's wires.
+The integration notes, section 8, give the same rules to the chip team.
 
 11. Checks
 ==========
