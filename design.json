@@ -77,7 +77,8 @@
       "+test=reset_apb",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb_reset",
-      "+test=fifo_reset"
+      "+test=fifo_reset",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

@@ -412,3 +412,96 @@ synthesized area at 52% starting utilization, as the table below gives it
    ================================  ======================
 
 A later RTL change needs a reason from a report, a review or a failing test.
+
+8. Reset test plan
+==================
+
+The reset rules of section 4 and of the interface specification (sections 1.3,
+5.2.2, 5.3 and 5.4) are covered by the runs of the self-checking testbench
+below. Every reset in these runs is held for the minimum of 200 ns unless a
+longer one is named, and every run also keeps the record scoreboard, which
+fails on a record that is lost, repeated, out of order or different from the
+reference model.
+
+.. table:: Reset rules and the runs that cover them
+
+   =========================================  ===============  ================================================
+   Rule                                       Runs             Check
+   =========================================  ===============  ================================================
+   ``dig_ready``, ``ser_valid``,              every run with   each output is low 1 ps after the port falls,
+   ``apb_pready`` and ``apb_pslverr`` fall    that reset       and at every edge of its clock during the reset
+   at once (4.1)
+   core reset in mid-traffic: events in       ``reset_core``   a record is held in the output register while
+   flight lost, the held record still                          the serializer is stopped; it must arrive,
+   delivered, the rest of the FIFO                             and no other record from before the reset
+   discarded (4.1)
+   core reset clears ``CTRL`` and the         ``reset_core``,  ``CTRL`` reads 0 and the four counters read 0
+   counters (4.1)                             ``reset_min``,   after the reset
+                                              ``apb_reset``
+   tables and grid keep their content         ``reset_core``   every gain, breakpoint and loaded grid word is
+   through a core reset (4.1)                                  read back, while grid writes run into the reset
+   APB access that meets a core reset ends    ``apb_reset``    a table or grid write, and a gain, grid or
+   once, with an error and read data 0                         ``ID`` read, each with the core reset at one of
+   unless its answer had crossed, and a                        the core cycles 0 to 23 of the access; the end
+   write is performed at most once (5.3)                       time bounds an OKAY answer, and a later write of
+                                                               another value must stick
+   access that finds ready low ends with      ``reset_core``   a ``CTRL`` read inside the reset ends with an
+   an error after one wait state (5.3)                         error, read data 0 and one wait state
+   access 100 ns after the core reset ends    ``apb_reset``    the entry just accessed is read without an
+   is served normally (5.3)                                    error and holds the old or the new value
+   link reset in mid-traffic: the output      ``reset_link``   the records in the FIFO and output register at
+   record and the FIFO are lost (4.1)                          the reset never arrive
+   ``dig_ready`` low from the next event      every run with   ready between events is an error from 80 ns and
+   boundary until a new session (4.1, 5.2.2)  a link reset     two core cycles into the reset until 50 ns
+                                                               after the release
+   events accepted in a link reset are        ``reset_link``,  accepted equals written plus dropped, and the
+   dropped, counted and flagged (5.2.2)       ``reset_min``,   first record after the reset carries LOSS
+                                              ``fifo_reset``   exactly when an event was dropped
+   APB reset in mid-traffic leaves tables,    ``reset_apb``    300 events stream through the resets, then the
+   counters and traffic alone (4.1)                            counters and every gain are read
+   write passed to the core side before an    ``reset_apb``,   a grid write with the APB reset after each of
+   APB reset is performed once (4.1, 5.3)     ``apb_reset``    its APB edges 0 to 7 leaves the old value only
+                                                               if it was cut off, else the new one
+   access in the first APB cycle after an     ``reset_apb``,   ``ID`` is read at once after the release, and
+   APB reset completes normally (1.3, 5.3)    ``apb_reset``    after every cut-off grid write and grid read
+                                                               the next grid access starts in the first cycle
+                                                               and must return its own word
+   first digitizer cycle after a core reset   ``reset_core``,  a beat is presented across the release and
+                                              ``reset_min``    ready must stay low, since ``CTRL.ENABLE`` is 0
+   first serializer cycle after a link        ``reset_link``,  ``ser_ready`` is high across the release and
+   reset                                      ``reset_min``,   ``ser_valid`` must stay low for 50 ns
+                                              ``fifo_reset``
+   first APB cycle after a core reset         ``reset_core``,  an ``ID`` read at once ends with an error or
+                                              ``reset_min``,   with the right value
+                                              ``fifo_reset``
+   a session opens within 130 ns of the       ``reset_core``,  ``STATUS`` bit 0 reads 1 from 130 ns after the
+   later release (5.2.2)                      ``reset_link``,  later release
+                                              ``reset_min``,
+                                              ``fifo_reset``
+   core and link resets in either order and   ``fifo_reset``   a core reset 0 to 19 core cycles after a link
+   with any overlap (5.2.2)                                    reset ends, a link reset 0 to 13 link cycles
+                                                               after a core reset ends, and overlapping resets
+                                                               15 ns to 225 ns apart in both orders; one event
+                                                               after each must arrive
+   each reset at its minimum length, alone    ``reset_min``    power-up and every reset at 200 ns, from a
+   and all three together, from a random                       random start of every register and memory
+   start (4.1, 5.4)
+   a reset in each cycle of a FIFO pointer    ``fifo_reset``   a core reset and a link reset at each of 24
+   update (4.2)                                                core cycles around one record's FIFO write and
+                                                               its trip to ``ser_valid``
+   a reset in each cycle of the FIFO          ``fifo_reset``   the session sweeps above, one cycle a step
+   handshake (5.2.1)
+   a reset in each cycle of an APB access     ``apb_reset``    core resets at core cycles 0 to 23 and APB
+   across the crossing (5.3)                                   resets after APB edges 0 to 7, see above
+   =========================================  ===============  ================================================
+
+The run ``reset_min`` starts from random register and memory content in both
+simulators (``+verilator+rand+reset+2`` in Verilator, and a random two-state
+start in the simulator that ``tools/`` names). Every run in the table passed in
+the sign-off bench check and in that simulator, so no rule is listed as missed.
+
+Two rules are only partly checked. The end of the low ``dig_ready`` after a
+link reset is judged for 50 ns after the release, because the bench cannot see
+when the handshake completes. The records that the link side still reads from
+the FIFO after a core reset are accepted but not required, because the bench
+marks every record in flight at a reset as one that may be lost.

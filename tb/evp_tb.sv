@@ -1422,6 +1422,110 @@ module evp_tb;
       board.model.grid[offset] = last_value;
   endtask
 
+  // A core reset at every core cycle of a read of a gain, the grid or ID.
+  // The read ends once, with an error and read data 0 unless its answer had
+  // crossed, and otherwise with the right value.
+  task automatic core_reset_in_read(int offset);
+    bit [13:0] address;
+    bit [31:0] wanted;
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    realtime   fall;
+    realtime   ended;
+
+    case (offset % 3)
+      0: begin
+        address = GAIN_ADDR + 14'(4 * (offset % 64));
+        wanted = {20'h0, board.model.gain[offset % 64]};
+      end
+      1: begin
+        if (!grid_loaded[100 + offset])
+          write_grid(100 + offset, $urandom);
+        address = GRID_ADDR + 14'(4 * (100 + offset));
+        wanted = board.model.grid[100 + offset];
+      end
+      default: begin
+        address = ID_ADDR;
+        wanted = ID_VALUE;
+      end
+    endcase
+
+    @(posedge clk_apb);
+    fork
+      begin
+        apb.access(0, address, 0, data, error, aborted);
+        ended = $realtime;
+      end
+      begin
+        repeat (offset)
+          @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 0;
+        fall = $realtime;
+        board.reset_fall();
+        #(RESET_MIN_NS);
+        rst_core_n = 1;
+        fifo_release = $realtime;
+        board.reset_rise();
+      end
+    join
+
+    if (aborted)
+      board.fail("APB read aborted without an APB reset");
+    if (ended < fall && error)
+      board.fail($sformatf("read of %h ended with an error before the core reset", address));
+    if (!error && ended > fall + 4.0 * core_period + 3.0 * apb_period)
+      board.fail($sformatf("read of %h met a core reset %0d cycles in, ended OKAY %0.1f ns later",
+                           address, offset, ended - fall));
+    if (ended > fall + 4.0 * core_period + 4.0 * apb_period)
+      board.fail($sformatf("read of %h met a core reset and ended %0.1f ns after it", address,
+                           ended - fall));
+    if (error && data !== 0)
+      board.fail($sformatf("read of %h ended with an error and read data %h", address, data));
+    if (!error && data !== wanted)
+      board.fail($sformatf("read of %h met a core reset %0d cycles in and returned %h, not %h",
+                           address, offset, data, wanted));
+
+    #100.0;
+    check_reg(address, wanted, "table entry after a read met a core reset");
+  endtask
+
+  // The APB reset falls a quarter cycle after the given APB edge of a grid
+  // read. The read in the first cycle after the release must get its own
+  // answer, not that of the cut-off read.
+  task automatic apb_reset_in_read(int word, int cycles);
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+
+    if (!grid_loaded[word])
+      write_grid(word, $urandom);
+    if (!grid_loaded[word ^ 1])
+      write_grid(word ^ 1, ~board.model.grid[word]);
+    @(posedge clk_apb);
+    fork
+      apb.access(0, GRID_ADDR + 14'(4 * word), 0, data, error, aborted);
+      begin
+        repeat (cycles)
+          @(posedge clk_apb);
+        #(apb_period / 4.0);
+        rst_apb_n = 0;
+        #(RESET_MIN_NS);
+        rst_apb_n = 1;
+      end
+    join
+    if (!aborted && (error || data !== board.model.grid[word]))
+      board.fail($sformatf("GRID[%0d] read before an APB reset gave %h, error %0d", word, data,
+                           error));
+
+    apb.access(0, GRID_ADDR + 14'(4 * (word ^ 1)), 0, data, error, aborted);
+    if (error || aborted || data !== board.model.grid[word ^ 1])
+      board.fail($sformatf("read of GRID[%0d] in the first cycle after an APB reset: %h, %s",
+                           word ^ 1, data, $sformatf("error %0d, aborted %0d, expected %h",
+                           error, aborted, board.model.grid[word ^ 1])));
+  endtask
+
   task automatic run_apb_reset();
     charges_t events [$];
     int       spare [$];
@@ -1436,6 +1540,8 @@ module evp_tb;
       write_grid(offset, $urandom);
     for (int offset = 0; offset < 24; offset++)
       core_reset_in_write(offset);
+    for (int offset = 0; offset < 24; offset++)
+      core_reset_in_read(offset);
     check_reg(CTRL_ADDR, 0, "CTRL after core resets");
     check_counters(0, 0, 0, 0);
 
@@ -1447,6 +1553,8 @@ module evp_tb;
     send(events, 2, 1);
     for (int k = 0; k < 8; k++)
       apb_reset_in_write(spare[k], k, RESET_MIN_NS);
+    for (int k = 0; k < 8; k++)
+      apb_reset_in_read(spare[16 + 2 * k], k);
     drain(20000);
     check_counters(150, 150, 0, 0);
     finish_run();
@@ -1502,6 +1610,42 @@ module evp_tb;
     check_counters(1, 1, 0, 0);
   endtask
 
+  // A link reset so many link cycles after a core reset ends, which sweeps
+  // it across the opening of the new session from the other side
+  task automatic session_link_step(int offset, charges_t charges);
+    reset_core(RESET_MIN_NS);
+    repeat (offset)
+      @(posedge clk_link);
+    reset_link(RESET_MIN_NS);
+    first_access_after_reset();
+    wait_fifo_running();
+    set_enable(1);
+    digitizer.add_event(charges, stamp(), 0, 0);
+    drain(3000);
+    check_counters(1, 1, 0, 0);
+  endtask
+
+  // Core and link resets that overlap by any amount and end in either order.
+  // The session opens after the later release.
+  task automatic overlap_step(realtime core_delay, realtime link_delay, charges_t charges);
+    fork
+      begin
+        #(core_delay);
+        reset_core(RESET_MIN_NS);
+      end
+      begin
+        #(link_delay);
+        reset_link(RESET_MIN_NS);
+      end
+    join
+    first_access_after_reset();
+    wait_fifo_running();
+    set_enable(1);
+    digitizer.add_event(charges, stamp(), 0, 0);
+    drain(3000);
+    check_counters(1, 1, 0, 0);
+  endtask
+
   task automatic run_fifo_reset();
     charges_t events [$];
     int       centre;
@@ -1510,7 +1654,7 @@ module evp_tb;
     bring_up(300.0);
     load_gains(0);
     load_calibration();
-    for (int e = 0; e < 120; e++)
+    for (int e = 0; e < 170; e++)
       events.push_back(random_spot(256, 1536, 3000, 40));
     load_words_for(events);
     set_enable(1);
@@ -1530,6 +1674,160 @@ module evp_tb;
       fifo_reset_step(1, centre - 10 + k, events[2 * k + 48], events[2 * k + 49], dropped);
     for (int k = 0; k < 20; k++)
       session_reset_step(k, events[96 + k]);
+    for (int k = 0; k < 14; k++)
+      session_link_step(k, events[116 + k]);
+    for (int k = 0; k < 16; k++) begin
+      overlap_step(0.0, 15.0 * k, events[130 + k]);
+      overlap_step(15.0 * k, 0.0, events[146 + k]);
+    end
+    check_counters(digitizer.events_closed, digitizer.events_closed, 0, 0);
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run: grid accesses against the pipeline, events at the admission limit
+  // ------------------------------------------------------------------------
+
+  // One event alone, then a grid access so many core cycles after its last
+  // beat. Every event reads all eight banks, so the access always competes
+  // with the pipeline for its bank. A write to a corner that the event reads
+  // may land before or after that read, so either record is accepted.
+  task automatic grid_meets_event(bit write, bit same_word, int delay, charges_t charges);
+    int        word;
+    int        corner;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    int        closed;
+
+    board.model.locate(charges);
+    corner = delay % 8;
+    word = board.model.trace.words[corner];
+    if (!same_word)
+      word = (word & ~255) | ((word + 1 + $urandom_range(253)) & 255);
+    if (!grid_loaded[word])
+      write_grid(word, random_point());
+    value = random_point();
+    if (write && same_word) begin
+      board.changing_word = word;
+      board.changing_value = value;
+    end
+
+    closed = digitizer.events_closed;
+    digitizer.add_event(charges, stamp(), 0, 0);
+    while (digitizer.events_closed == closed)
+      @(posedge clk_core);
+    wait_core(delay);
+    apb.access(write, GRID_ADDR + 14'(4 * word), value, data, error, aborted);
+    if (error || aborted)
+      board.fail($sformatf("grid %s of word %0d, %0d cycles after a last beat: error %0d, %s",
+                           write ? "write" : "read", word, delay, error,
+                           $sformatf("aborted %0d", aborted)));
+    if (write) begin
+      board.model.grid[word] = value;
+      grid_loaded[word] = 1;
+      board.changing_word = -1;
+    end else if (data !== board.model.grid[word])
+      board.fail($sformatf("GRID[%0d] reads %h %0d cycles after a last beat, expected %h", word,
+                           data, delay, board.model.grid[word]));
+    drain(3000);
+    if (write)
+      check_grid(word);
+  endtask
+
+  // Beats of one event with the given gap before each
+  task automatic queue_gapped(charges_t charges, int gaps [4]);
+    bit [191:0] data;
+    bit [23:0]  time_stamp;
+
+    time_stamp = stamp();
+    for (int b = 0; b < 4; b++) begin
+      for (int f = 0; f < 16; f++)
+        data[12 * f +: 12] = charges[16 * b + f];
+      digitizer.add_beat(b == 0, data, time_stamp, gaps[b]);
+    end
+  endtask
+
+  // Each first beat is presented from the cycle after the previous closing
+  // beat, so it must be taken at exactly the admission limit: P cycles after
+  // the previous first beat, or P - 3 after the previous closing beat,
+  // whichever is later.
+  task automatic check_spacing(int first_index, int count, string name);
+    longint wanted;
+    longint seen;
+
+    if (board.expected.size() < first_index + count) begin
+      board.fail($sformatf("%s: %0d of %0d events closed", name,
+                           board.expected.size() - first_index, count));
+      return;
+    end
+    for (int e = first_index + 1; e < first_index + count; e++) begin
+      wanted = board.expected[e - 1].first_cycle + period;
+      if (board.expected[e - 1].close_cycle + period - 3 > wanted)
+        wanted = board.expected[e - 1].close_cycle + period - 3;
+      seen = board.expected[e].first_cycle;
+      if (seen != wanted)
+        board.fail($sformatf("%s: first beat of event %0d taken in cycle %0d, limit %0d", name,
+                             e - first_index, seen, wanted));
+
+      // The correction pipeline relies on closing beats at least P apart
+      if (board.expected[e].close_cycle - board.expected[e - 1].close_cycle < period)
+        board.fail($sformatf("%s: closing beats of events %0d and %0d are %0d cycles apart", name,
+                             e - first_index - 1, e - first_index,
+                             board.expected[e].close_cycle - board.expected[e - 1].close_cycle));
+    end
+  endtask
+
+  task automatic run_contention();
+    charges_t events [$];
+    int       gaps [4];
+    int       first_index;
+    int       low;
+    int       high;
+
+    bring_up(300.0);
+    load_gains(0);
+    load_calibration();
+    for (int e = 0; e < 400; e++)
+      events.push_back(random_spot(256, 1536, 3000, 40));
+    load_words_for(events);
+    board.check_latency = 1;
+    set_enable(1);
+
+    // The bank request sweeps from before the index stage to after the
+    // capture, for writes to the word in use and beside it, then reads
+    low = write_latency(lanes) - 40;
+    high = write_latency(lanes) - 2;
+    for (int delay = low; delay <= high; delay++) begin
+      grid_meets_event(1, 1, delay, events[0]);
+      grid_meets_event(1, 0, delay, events[1]);
+      grid_meets_event(0, 1, delay, events[2]);
+      grid_meets_event(0, 0, delay, events[3]);
+    end
+    check_counters(digitizer.events_closed, digitizer.events_closed, 0, 0);
+
+    // Gap-free events at the limit while grid words in use are read
+    first_index = board.expected.size();
+    send_range(events, 10, 100, 0);
+    while (!digitizer.idle()) begin
+      board.model.locate(events[$urandom_range(109, 10)]);
+      check_grid(board.model.trace.words[$urandom_range(7)]);
+    end
+    drain(20000);
+    check_spacing(first_index, 100, "gap-free");
+
+    // Gaps inside events, so that the closing beat sets the limit
+    first_index = board.expected.size();
+    for (int e = 110; e < 310; e++) begin
+      gaps[0] = 0;
+      gaps[1] = (e % 4 == 1) ? $urandom_range(3) : 0;
+      gaps[2] = (e % 4 == 2) ? $urandom_range(3) : 0;
+      gaps[3] = (e % 4 == 0) ? (e / 4) % 8 : $urandom_range(2);
+      queue_gapped(events[e], gaps);
+    end
+    drain(40000);
+    check_spacing(first_index, 200, "gapped");
     check_counters(digitizer.events_closed, digitizer.events_closed, 0, 0);
     finish_run();
   endtask
@@ -1578,6 +1876,7 @@ module evp_tb;
       "reset_min":    begin watchdog_ns = 400.0e3; run_reset_min(); end
       "apb_reset":    begin watchdog_ns = 300.0e3; run_apb_reset(); end
       "fifo_reset":   begin watchdog_ns = 400.0e3; run_fifo_reset(); end
+      "contention":   begin watchdog_ns = 800.0e3; run_contention(); end
       default: begin
         board.fail($sformatf("no run named %s", test));
         finish_run();

@@ -17,6 +17,8 @@ module evp_tb_digitizer (
 
   import evp_tb_pkg::*;
 
+  localparam realtime SESSION_NS = 50.0;
+
   // ------------------------------------------------------------------------
   // State
   // ------------------------------------------------------------------------
@@ -256,6 +258,11 @@ module evp_tb_digitizer (
       if (!rst_link_n && $realtime - link_fall_time >= 80.0 + 2.0 * core_period)
         board.fail($sformatf("dig_ready high between events %0.1f ns into a link reset",
                              $realtime - link_fall_time));
+      // A new session needs the link side's release and the whole handshake,
+      // about 90 ns, before admission can open again
+      if (rst_link_n && link_rise_time > 0 && $realtime - link_rise_time < SESSION_NS)
+        board.fail($sformatf("dig_ready high between events %0.1f ns after the link reset ended",
+                             $realtime - link_rise_time));
     end else if (wanted) begin
       board.fail($sformatf("dig_ready low in cycle %0d between events, every admission rule met",
                            cycle));

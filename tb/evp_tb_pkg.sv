@@ -21,6 +21,8 @@ package evp_tb_pkg;
 
   typedef struct {
     bit [62:0] record;
+    bit [62:0] other_record;
+    bit        has_other;
     longint    first_cycle;
     longint    close_cycle;
     int        epoch;
@@ -91,6 +93,10 @@ package evp_tb_pkg;
     int       window_samples;
     longint   last_take;
 
+    // Grid word that an APB write is changing while events are in flight
+    int        changing_word;
+    bit [31:0] changing_value;
+
     // Delivered records
     int       delivered;
     realtime  delivered_time [$];
@@ -131,6 +137,8 @@ package evp_tb_pkg;
       latency_samples = 0;
       window_samples = 0;
       last_take = -RING;
+      changing_word = -1;
+      changing_value = '0;
       delivered = 0;
       delivered_time.delete();
       delivered_loss.delete();
@@ -174,6 +182,21 @@ package evp_tb_pkg;
 
       record = model.record(charge, stamp, 1'b0);
       entry.record = record[62:0];
+      entry.other_record = record[62:0];
+      entry.has_other = 0;
+
+      // An event in flight may read the old or the new value of a word that
+      // is being written
+      if (changing_word >= 0) begin
+        bit [31:0] kept;
+
+        kept = model.grid[changing_word];
+        model.grid[changing_word] = changing_value;
+        record = model.record(charge, stamp, 1'b0);
+        model.grid[changing_word] = kept;
+        entry.other_record = record[62:0];
+        entry.has_other = 1;
+      end
       entry.first_cycle = first_cycle;
       entry.close_cycle = close_cycle;
       entry.epoch = epoch;
@@ -185,6 +208,11 @@ package evp_tb_pkg;
     function void note_discard(longint cycle);
       if (loss_cycles.size() == 0 || loss_cycles[$] != cycle)
         loss_cycles.push_back(cycle);
+    endfunction
+
+    function bit fits(int index, bit [62:0] data);
+      return expected[index].record == data ||
+             (expected[index].has_other && expected[index].other_record == data);
     endfunction
 
     function int pending();
@@ -214,7 +242,7 @@ package evp_tb_pkg;
     // Records that a reset has emptied from the FIFO must never appear
     function void forbid_pending(bit [63:0] keep, bit keep_valid);
       for (int i = head; i < expected.size(); i++)
-        if (!(keep_valid && expected[i].record == keep[62:0]))
+        if (!(keep_valid && fits(i, keep[62:0])))
           expected[i].forbidden = 1;
     endfunction
 
@@ -243,7 +271,7 @@ package evp_tb_pkg;
 
       found = -1;
       for (int i = head; i < expected.size(); i++)
-        if (expected[i].record == data[62:0]) begin
+        if (fits(i, data[62:0])) begin
           found = i;
           break;
         end

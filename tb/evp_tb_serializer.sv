@@ -14,6 +14,8 @@ module evp_tb_serializer (
 
   import evp_tb_pkg::*;
 
+  localparam realtime SESSION_NS = 50.0;
+
   longint    cycle;
   bit        judge;
   int        mode;
@@ -23,6 +25,7 @@ module evp_tb_serializer (
   longint    valid_since;
   int        taken;
   int        valid_while_reset;
+  realtime   rise_time;
 
   initial begin
     cycle = 0;
@@ -34,6 +37,7 @@ module evp_tb_serializer (
     valid_since = 0;
     taken = 0;
     valid_while_reset = 0;
+    rise_time = -1.0e9;
     ser_ready = 0;
   end
 
@@ -54,6 +58,9 @@ module evp_tb_serializer (
     end else if (judge) begin
       if ($isunknown(ser_valid))
         board.fail("ser_valid is unknown after reset");
+      else if (ser_valid === 1'b1 && $realtime - rise_time < SESSION_NS)
+        board.fail($sformatf("ser_valid high %0.1f ns after the link reset ended",
+                             $realtime - rise_time));
       else if (holding && (ser_valid !== 1'b1 || ser_data !== held_data))
         board.fail($sformatf("record %h withdrawn or changed before it was taken (now %b, %h)",
                              held_data, ser_valid, ser_data));
@@ -77,6 +84,9 @@ module evp_tb_serializer (
       default:     ser_ready <= ($urandom_range(99) < ready_percent);
     endcase
   end
+
+  always @(posedge rst_link_n)
+    rise_time = $realtime;
 
   always @(negedge rst_link_n) begin
     #0.001;
