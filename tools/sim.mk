@@ -32,7 +32,7 @@ TB_FILES := tb/evp_model.sv \
             tb/evp_tb.sv
 
 BENCH_RUNS := workload backpressure malformed tables faces reset_core reset_link reset_apb \
-              reset_min apb_reset fifo_reset
+              reset_min apb_reset fifo_reset contention
 
 # The minimum-length reset run starts every variable and memory at random
 RAND_START_VERILATOR := +verilator+rand+reset+2 +verilator+seed+7
