@@ -21,6 +21,8 @@ PLACED_DEF    := $(BUILD)/2_place.def
 CTS_DB        := $(BUILD)/3_cts.odb
 GROUTE_DB     := $(BUILD)/4_groute.odb
 ROUTED_DB     := $(BUILD)/5_route.odb
+ECO_DB        := $(BUILD)/5_eco.odb
+TRUNKS_DB     := $(BUILD)/5_trunks.odb
 FINAL_DB      := $(BUILD)/6_final.odb
 FINAL_DEF     := $(BUILD)/6_final.def
 FINAL_GDS     := $(BUILD)/6_final.gds
@@ -28,7 +30,7 @@ VIEWS         := $(BUILD)/views
 SIGNOFF_EARLY := build/signoff/$(BLOCK).early
 SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
-.PHONY: all synth units floorplan place cts groute route finish gds eco views ci-flow check-floorplan \
+.PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
         check-floorplan-fault equivalence early picture final-picture clean FORCE
 all: gds
 
@@ -62,7 +64,14 @@ $(BUILD)/groute.stamp: $(CTS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/groute.t
 $(BUILD)/route.stamp: $(GROUTE_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/route.tcl FORCE
 	$(call stamp,route)
 
-$(BUILD)/finish.stamp: $(ROUTED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finish.tcl FORCE
+$(BUILD)/eco.stamp: $(ROUTED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/$(BLOCK)/eco.tcl FORCE
+	$(call stamp,eco)
+
+$(BUILD)/trunks.stamp: $(ECO_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/trunks.tcl scripts/trunk_widen.py \
+                       scripts/layout.py FORCE
+	$(call stamp,trunks)
+
+$(BUILD)/finish.stamp: $(TRUNKS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finish.tcl FORCE
 	$(call stamp,finish)
 
 $(BUILD)/gds.stamp: $(FINAL_DEF) flow/merge_gds.py FORCE
@@ -81,6 +90,8 @@ place: $(PLACED_DB)
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
 route: $(ROUTED_DB)
+eco: $(ECO_DB)
+trunks: $(TRUNKS_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 

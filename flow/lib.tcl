@@ -53,6 +53,17 @@ proc flow_set_layers {} {
     set_routing_layers -signal $::design(signal_layers) -clock $::design(clock_trunk_layers)
 }
 
+# Supply pins of the cells and SRAMs. The rules live in the database, so a
+# design read back from DEF needs them again.
+proc flow_global_connections {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
 # --------------------------------------------------------------------------
 # Saving
 # --------------------------------------------------------------------------
@@ -214,6 +225,7 @@ proc flow_check_constrained {stage} {
     set unread {}
     foreach line [split $text \n] {
         set name [string trim $line]
+        if {[string match {\[INFO *} $name]} continue
         set bterm [$block findBTerm $name]
         if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
             ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
@@ -390,13 +402,13 @@ proc flow_clock_nets {} {
     return $found
 }
 
-# Every trunk gets the grade's rule and layers; leaves route freely.
+# Every trunk gets the grade's rule and layers; leaves get their own layers.
 proc flow_rule_trunks {} {
     set rule [[ord::get_db_block] findNonDefaultRule $::grade::trunk_rule]
     if {$rule eq "NULL"} { error "flow_rule_trunks: the database has no rule $::grade::trunk_rule" }
     set layers "[lindex $::grade::trunk_layers 0]-[lindex $::grade::trunk_layers end]"
     set trunks {}
-    set leaves 0
+    set leaves {}
     foreach item [flow_clock_nets] {
         lassign $item net trunk
         if {$trunk} {
@@ -404,11 +416,13 @@ proc flow_rule_trunks {} {
             lappend trunks [$net getName]
         } else {
             if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-            incr leaves
+            lappend leaves [$net getName]
         }
     }
     set_net_routing -layers $layers [get_nets $trunks]
-    puts "clock: [llength $trunks] trunk nets under $::grade::trunk_rule on $layers, $leaves leaf nets free"
+    set_net_routing -layers $::design(clock_leaf_layers) [get_nets $leaves]
+    puts "clock: [llength $trunks] trunk nets under $::grade::trunk_rule on $layers,\
+        [llength $leaves] leaf nets on $::design(clock_leaf_layers)"
 }
 
 # Register clock pins that launch into an SRAM port or capture from it. The
@@ -593,6 +607,7 @@ proc flow_report_routing {stage} {
         if {$wire ne "NULL"} { incr length [$wire getLength] }
     }
     puts [format "route %s: %d router markers, signal wire %.0f um" $stage $markers [expr {$length / double($units)}]]
+    return $markers
 }
 
 # The router keeps a trunk's double spacing to signal wires but only the

@@ -55,6 +55,11 @@ set ::design(signal_layers) Metal2-Metal5
 set ::design(top_signal_layer) Metal5
 set ::design(clock_trunk_layers) Metal4-Metal5
 
+# Clock leaves stay below the trunks. Leaf wire on Metal4 over a clock
+# buffer took the place of the trunk's via stack at its pin, and the trunk
+# then reached the pin by a jog on Metal2 or Metal3.
+set ::design(clock_leaf_layers) Metal2-Metal3
+
 # --------------------------------------------------------------------------
 # Repair margins
 # --------------------------------------------------------------------------

@@ -1,64 +1,131 @@
 # ==========================================================================
-# eco.tcl: last timing and slew repairs on the final layout
+# eco.tcl: last timing and SRAM clock repairs on the routed layout
 # ==========================================================================
 
 source flow/lib.tcl
 
 flow_read_libraries
-flow_read_stage 6_final
+flow_read_stage 5_route
 set ::clock_tree_built 1
 flow_read_modes
 source flow/$::flow(block)/setup.tcl
 flow_set_layers
 
 # --------------------------------------------------------------------------
-# What is left to repair
+# Margins
 # --------------------------------------------------------------------------
+# The flow extracts with the kit's nominal rules at both corners. The
+# project's own timing reads the kit's Liberty, whose input pins carry
+# capacitance ranges, and the kit's corner factors for resistance and
+# capacitance. On the layout of run r06 it read setup up to 0.37 ns and
+# hold up to 0.03 ns worse than the sign-off (run r07), which reads about
+# 0.04 ns under this extraction. The routed layout keeps margins that cover
+# both. The SRAM clock window of 0.15 ns read 1.33 times the flow's figure
+# there, so each SRAM is brought within 0.10 ns here.
+set setup_margin 0.42
+set hold_margin  0.10
+set sram_window  0.10
+
 # Fanout is left out: the layout timer counts antenna diodes as loads,
 # which sign-off sets aside.
 proc eco_misses {} {
+    global setup_margin hold_margin
     flow_extract
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     set limits [regexp -all -line {\(VIOLATED\)\s*$} $text]
-    list [flow_worst_setup] [flow_worst_hold] $limits
+    list [expr {[flow_worst_setup] - $setup_margin}] [expr {[flow_worst_hold] - $hold_margin}] $limits
 }
 
-lassign [eco_misses] setup hold limits
-puts [format "eco: before, setup %.4f ns, hold %.4f ns, %d pins over a limit" $setup $hold $limits]
-if {$setup >= 0.0 && $hold >= 0.0 && $limits == 0} {
-    puts "eco: nothing to repair, the final files stay as they are"
-    exit
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+# Gaps between an SRAM clock pin and the registers at its pins, at the slow
+# corner on the extracted wires
+proc eco_sram_gaps {clock_pin} {
+    set own [get_property $clock_pin arrival_max_rise]
+    set gaps [lmap name [flow_sram_neighbours $clock_pin] {
+        expr {[get_property [get_pins $name] arrival_max_rise] - $own}
+    }]
+    set gaps [lsort -real $gaps]
+    list [lindex $gaps 0] [lindex $gaps end]
+}
+
+proc eco_sram_window {clock_pin} {
+    lassign [eco_sram_gaps $clock_pin] low high
+    expr {max(abs($low), abs($high))}
+}
+
+# The buffer that drives each SRAM clock pin alone, or its leaf buffer, is
+# given the size whose arrival lies nearest the middle of the registers,
+# among those that keep the clock-path slew. The wire stays as routed.
+set sram_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc eco_sram_clocks {} {
+    global sram_window sram_masters
+    set resized {}
+    foreach inst [get_cells -hierarchical *] {
+        if {![get_property [get_lib_cells -of_objects $inst] is_memory]} continue
+        foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
+            set before [eco_sram_window $clock_pin]
+            if {$before <= $sram_window} continue
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+            set original [get_name [get_lib_cells -of_objects $driver]]
+            set best [list $before $original]
+            unset_dont_touch $driver
+            foreach master $sram_masters {
+                replace_cell $driver $master
+                set slew [get_property $clock_pin slew_max]
+                set window [eco_sram_window $clock_pin]
+                if {$slew <= $::grade::clock_transition - 0.05 && $window < [lindex $best 0]} {
+                    set best [list $window $master]
+                }
+            }
+            lassign $best window master
+            replace_cell $driver $master
+            set_dont_touch $driver
+            if {$master ne $original} { lappend resized [get_full_name $driver] }
+            puts [format "eco: %s %.3f ns, %s %s to %s, %.3f ns" [get_full_name $clock_pin] $before \
+                [get_full_name $driver] $original $master $window]
+        }
+    }
+    return $resized
 }
 
 # --------------------------------------------------------------------------
 # Repair with incremental routing
 # --------------------------------------------------------------------------
-# Fillers come out so that new and larger cells find room. Each round of
-# the repair routes only the nets that it touched and extracts again.
-set hold_margin 0.05
+lassign [eco_misses] setup hold limits
+puts [format "eco: before, setup %.4f ns and hold %.4f ns over their margins, %d pins over a limit" $setup $hold $limits]
+
 set route_limit 2400
-remove_fillers
 flow_trunk_keepouts
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $::design(rcx_rules)] \
-    -design_args [list -case_ports -slew_margin $::design(slew_margin) -cap_margin $::design(slew_margin)] \
-    -route_args [list -droute_time_limit $route_limit]
+set resized [eco_sram_clocks]
+if {[llength $resized]} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_time_limit $route_limit
+}
+if {$setup < 0.0 || $hold < 0.0 || $limits > 0} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $::design(rcx_rules)] \
+        -design_args [list -case_ports -slew_margin $::design(slew_margin) -cap_margin $::design(slew_margin)] \
+        -route_args [list -droute_time_limit $route_limit]
+}
+flow_check_antennas 5_eco
 
 # --------------------------------------------------------------------------
-# Fillers, checks and the final files
+# Checks and the repaired files
 # --------------------------------------------------------------------------
-filler_placement $::design(fill_cells)
-global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $::flow(reports)/6_eco_drc.rpt
+detailed_route -check_only -output_drc $::flow(reports)/5_eco_drc.rpt
 flow_remove_trunk_keepouts
-flow_check_antennas 6_eco
-flow_check_supplies 6_eco
-flow_save 6_final
+flow_check_supplies 5_eco
+flow_save 5_eco
 
 lassign [eco_misses] setup hold limits
-puts [format "eco: after, setup %.4f ns, hold %.4f ns, %d pins over a limit" $setup $hold $limits]
-flow_check_constrained 6_eco
-flow_report_timing 6_eco slow
-flow_report_clocks 6_eco
-flow_report_design 6_eco
-flow_report_routing 6_eco
+puts [format "eco: after, setup %.4f ns and hold %.4f ns over their margins, %d pins over a limit" $setup $hold $limits]
+flow_check_constrained 5_eco
+flow_report_timing 5_eco slow
+flow_report_clocks 5_eco
+flow_report_design 5_eco
+flow_report_routing 5_eco

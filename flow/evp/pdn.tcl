@@ -5,12 +5,7 @@
 # --------------------------------------------------------------------------
 # Supplies
 # --------------------------------------------------------------------------
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+flow_global_connections
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # --------------------------------------------------------------------------

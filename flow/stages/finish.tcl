@@ -5,7 +5,7 @@
 source flow/lib.tcl
 
 flow_read_libraries
-flow_read_stage 5_route
+flow_read_stage 5_trunks
 set ::clock_tree_built 1
 flow_read_modes
 source flow/$::flow(block)/setup.tcl

@@ -1,0 +1,191 @@
+# ==========================================================================
+# trunk_widen.py: tapered clock trunk wire widened to the trunk rule
+# ==========================================================================
+
+import argparse
+import math
+import re
+import sys
+
+from layout import Def, Lef, gap
+from netlist import CannotRead
+
+parser = argparse.ArgumentParser(description="widen tapered trunk wire where the rule's spacing is free")
+parser.add_argument("def_in")
+parser.add_argument("def_out")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--rule", required=True, help="non-default rule of the trunks")
+parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
+options = parser.parse_args()
+
+try:
+    lef = Lef(options.lef)
+    layout = Def(options.def_in, lef)
+except CannotRead as error:
+    print(f"trunk_widen: cannot run: {error}")
+    sys.exit(2)
+
+rule = layout.rules.get(options.rule)
+if not rule or any(layer not in rule or not rule[layer][0] for layer in options.layers):
+    print(f"trunk_widen: cannot run: {options.def_in} has no rule {options.rule} with widths on {', '.join(options.layers)}")
+    sys.exit(2)
+width = {layer: rule[layer][0] for layer in options.layers}
+spacing = {layer: rule[layer][1] for layer in options.layers}
+trunk_nets = {name for name, net in layout.nets.items() if net["rule"] == options.rule}
+
+# --------------------------------------------------------------------------
+# Shapes of other nets on the trunk layers
+# --------------------------------------------------------------------------
+BUCKET = 5.0
+buckets = {}
+
+
+def add(owner, layer, rect):
+    if layer not in width:
+        return
+    for bx in range(int(rect[0] // BUCKET), int(rect[2] // BUCKET) + 1):
+        for by in range(int(rect[1] // BUCKET), int(rect[3] // BUCKET) + 1):
+            buckets.setdefault((layer, bx, by), []).append((owner, rect))
+
+
+def wire_rect(start, end, half):
+    low_x, high_x = sorted((start[0], end[0]))
+    low_y, high_y = sorted((start[1], end[1]))
+    return (low_x - half, low_y - half, high_x + half, high_y + half)
+
+
+for name, net in layout.nets.items():
+    net_rule = layout.rules.get(net["rule"], {})
+    for item in net["wires"]:
+        if item[0] == "wire":
+            _, layer, taper, start, end = item
+            line_width = lef.layers[layer]["width"] if taper or layer not in net_rule else net_rule[layer][0]
+            add(name, layer, wire_rect(start, end, line_width / 2))
+        elif item[0] == "rect":
+            add(name, item[1], item[3])
+        else:
+            _, via, (x, y) = item
+            for layer, rect in layout.via_shapes(via):
+                add(name, layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3]))
+for name, layer, rect in layout.special:
+    add(name, layer, rect)
+for layer, rect in layout.fills:
+    add("fill", layer, rect)
+for name, pin in layout.pins.items():
+    for layer, rect in pin["shapes"]:
+        add(pin["net"], layer, rect)
+for instance, (master, *_rest) in layout.components.items():
+    macro = lef.macros.get(master)
+    if macro is None or not macro["class"].startswith("BLOCK"):
+        continue
+    for pin in macro["pins"]:
+        for layer, rect in layout.instance_shapes(instance, pin):
+            add(f"{instance}/{pin}", layer, rect)
+    for layer, rect in layout.instance_shapes(instance):
+        add(f"{instance} obstruction", layer, rect)
+
+
+def clear(name, layer, rect):
+    limit = spacing[layer]
+    for bx in range(int((rect[0] - limit) // BUCKET), int((rect[2] + limit) // BUCKET) + 1):
+        for by in range(int((rect[1] - limit) // BUCKET), int((rect[3] + limit) // BUCKET) + 1):
+            for owner, shape in buckets.get((layer, bx, by), []):
+                if owner != name and gap(rect, shape) < limit - 1e-6:
+                    return False
+    return True
+
+
+# --------------------------------------------------------------------------
+# Tapered pieces of the trunks
+# --------------------------------------------------------------------------
+# The router writes wire near pins at the layer's own width (TAPER). Such a
+# wire loses its keyword and a patch is drawn at the rule's width, where
+# that keeps the rule's spacing to every other net.
+units = layout.scale
+grid = None
+for path in options.lef:
+    found = re.search(r"^\s*MANUFACTURINGGRID\s+([0-9.]+)", open(path).read(), re.M)
+    if found:
+        grid = round(float(found.group(1)) * units)
+if not grid:
+    print("trunk_widen: cannot run: no MANUFACTURINGGRID in the LEF files")
+    sys.exit(2)
+
+
+def on_grid(value, rounding):
+    return int(rounding(value / grid)) * grid
+
+
+segment = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) \( (\S+) (\S+) \)(.*)$")
+patch = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) RECT \( (\S+) (\S+) (\S+) (\S+) \)(.*)$")
+net_start = re.compile(r"^\s*- (\S+)")
+
+counts = {"widened": 0, "kept": 0}
+kept = []
+output = []
+in_nets = False
+current = None
+for line in open(options.def_in):
+    if line.startswith("NETS "):
+        in_nets = True
+    elif line.startswith("END NETS"):
+        in_nets = False
+    if in_nets:
+        match = net_start.match(line)
+        if match:
+            current = match.group(1)
+    if not in_nets or current not in trunk_nets or " TAPER " not in line:
+        output.append(line)
+        continue
+
+    text = line.rstrip("\n")
+    match = segment.match(text)
+    if match and match.group(2) in width:
+        head, layer, x1, y1, x2, y2, tail = match.groups()
+        start = (int(x1) / units, int(y1) / units)
+        end = ((start[0] if x2 == "*" else int(x2) / units), (start[1] if y2 == "*" else int(y2) / units))
+        rect = wire_rect(start, end, width[layer] / 2)
+        if clear(current, layer, rect):
+            output.append(f"{head}{layer} ( {x1} {y1} ) ( {x2} {y2} ){tail}\n")
+            add(current, layer, rect)
+            counts["widened"] += 1
+        else:
+            output.append(line)
+            counts["kept"] += 1
+            kept.append((current, layer, rect))
+        continue
+
+    match = patch.match(text)
+    if match and match.group(2) in width:
+        head, layer, x, y, left, bottom, right, top, tail = match.groups()
+        left, bottom, right, top = (int(value) for value in (left, bottom, right, top))
+        half = width[layer] * units / 2
+        origin_x, origin_y = int(x), int(y)
+        if right - left < top - bottom:
+            middle = origin_x + (left + right) / 2
+            left = min(left, on_grid(middle - half, math.floor) - origin_x)
+            right = max(right, on_grid(middle + half, math.ceil) - origin_x)
+        else:
+            middle = origin_y + (bottom + top) / 2
+            bottom = min(bottom, on_grid(middle - half, math.floor) - origin_y)
+            top = max(top, on_grid(middle + half, math.ceil) - origin_y)
+        origin_x, origin_y = origin_x / units, origin_y / units
+        rect = (origin_x + left / units, origin_y + bottom / units, origin_x + right / units, origin_y + top / units)
+        if clear(current, layer, rect):
+            output.append(f"{head}{layer} ( {x} {y} ) RECT ( {left} {bottom} {right} {top} ){tail}\n")
+            add(current, layer, rect)
+            counts["widened"] += 1
+        else:
+            output.append(line)
+            counts["kept"] += 1
+            kept.append((current, layer, rect))
+        continue
+    output.append(line)
+
+with open(options.def_out, "w") as out:
+    out.writelines(output)
+for name, layer, rect in kept:
+    print(f"  kept narrow: {name} on {layer} at ({(rect[0] + rect[2]) / 2:.2f}, {(rect[1] + rect[3]) / 2:.2f}), "
+          f"the rule's spacing is not free")
+print(f"trunk_widen: {counts['widened']} tapered trunk pieces widened to the rule, {counts['kept']} kept at the layer's "
+      f"width, in {len(trunk_nets)} trunks, {options.def_out}")
