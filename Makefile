@@ -152,23 +152,34 @@ final-picture: $(FINAL_DEF)
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-# LEF abstract, the SDC of each mode, and per corner the parasitics and a
-# Liberty model. Each corner's model is written in a session of its own
-# and from an SDC without the driving cells, which name the slow library.
-# The parasitics scale the kit's nominal extraction by the factors of the
-# project's own timing checks (resistance, coupling, ground).
+# GDS, LEF abstract, both netlists, the SDC of each mode, per corner the
+# parasitics and a Liberty model, and the derated timing summary. Each
+# corner's model is written in a session of its own. The parasitics scale
+# the kit's nominal extraction as the sign-off does, with coupling and
+# ground capacitance 12% up at the slow corner and 12% down at the fast one
+# and resistance nominal (factors for resistance, coupling, ground).
 VIEW_CORNERS := slow fast typ
-VIEW_RC_slow := 1.17 1.10 1.15
-VIEW_RC_fast := 0.83 0.90 0.85
+VIEW_RC_slow := 1.00 1.12 1.12
+VIEW_RC_fast := 1.00 0.88 0.88
 VIEW_RC_typ  := 1.00 1.00 1.00
 
-views: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_func.sdc $(VIEWS)/$(BLOCK)_shift.sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).spef $(VIEWS)/$(BLOCK)_$(corner).lib)
+VIEW_MODES   := func shift
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK)_$(mode).sdc)
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).spef)
+VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib)
+VIEW_TIMING  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing/$(mode)_$(corner).txt))
+
+views: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_pg.v \
+       $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEWS)/$(BLOCK)_timing.txt
 	@ls -l $^
 
-$(VIEWS)/$(BLOCK).v: $(FINAL_DB)
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.v $@
+# The abstract's origin is the die's lower left corner, so the layout is
+# moved by the same offset.
+$(VIEWS)/$(BLOCK).gds: $(FINAL_GDS) $(FINAL_DEF) flow/stages/gds_view.py
+	@mkdir -p $(@D) $(BUILD)/logs
+	klayout -zz -rd gds=$(FINAL_GDS) -rd design=$(FINAL_DEF) -rd top=$(TOP) -rd out=$@ -r flow/stages/gds_view.py \
+	    > $(BUILD)/logs/gds_view.log 2>&1 || { tail -10 $(BUILD)/logs/gds_view.log; exit 1; }
+	@grep '^gds_view:' $(BUILD)/logs/gds_view.log
 
 $(VIEWS)/$(BLOCK)_%.spef: $(FINAL_DEF) scripts/extract_spef.tcl
 	@mkdir -p $(@D)
@@ -176,9 +187,96 @@ $(VIEWS)/$(BLOCK)_%.spef: $(FINAL_DEF) scripts/extract_spef.tcl
 	CHECK_RC_FACTORS="$(VIEW_RC_$*)" CHECK_SPEF=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    scripts/extract_spef.tcl > $(BUILD)/logs/spef_$*.log 2>&1 || { tail -10 $(BUILD)/logs/spef_$*.log; exit 1; }
 
-# The driving cells name the slow library, which the other corners lack.
+# A driving cell on the inputs would be counted into every arc of the
+# model, and the chip adds its own driver again.
 $(VIEWS)/$(BLOCK)_func_model.sdc: $(VIEWS)/$(BLOCK)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_TIMING): $(VIEW_SDCS) $(VIEW_SPEFS)
+
+$(VIEWS)/$(BLOCK)_timing.txt: $(VIEW_TIMING)
+	cat $^ > $@
+	@grep -h '^setup' $^ | sort -k4 -g | head -1
+
+# --------------------------------------------------------------------------
+# Read-back of the views
+# --------------------------------------------------------------------------
+# Each view is read by another tool than the one that wrote it. The model
+# is compared with flat timing of the netlist and the SPEF of its corner,
+# read with the same libraries as the model.
+VIEW_CHECKS       := $(BUILD)/reports/views
+VIEW_TOLERANCE_NS := 0.020
+VIEW_MACROS       := RM_IHPSG13_1P_256x32_c2_bm_bist=8 RM_IHPSG13_2P_256x32_c2_bm_bist=2
+VIEW_CELL_LEFS    := $(filter-out %_tech.lef,$(GDS_LEFS))
+VIEW_LIBS_slow    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+VIEW_LIBS_fast    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+VIEW_LIBS_typ     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+
+# $(call check_model,CORNER,MODEL,OUT) times the ports with MODEL against the
+# flat netlist at CORNER.
+check_model = python3 scripts/check_model.py --corner $(1) --model $(2) --libs $(VIEW_LIBS_$(1)) \
+              --spef $(VIEWS)/$(BLOCK)_$(1).spef --netlist $(VIEWS)/$(BLOCK).v --top $(TOP) \
+              --sdc $(VIEWS)/$(BLOCK)_func.sdc --out $(3) --tolerance-ns $(VIEW_TOLERANCE_NS)
+
+.PHONY: check-views check-views-abstract check-views-gds check-views-read check-views-models check-views-fault
+
+check-views:
+	@failed=""; \
+	for check in abstract gds read models; do \
+	  $(MAKE) --no-print-directory check-views-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
+	echo "check-views: PASS: abstract, GDS, netlists, SDC and models"
+
+check-views-abstract: $(VIEWS)/$(BLOCK).lef $(FINAL_DEF)
+	@mkdir -p $(VIEW_CHECKS)
+	python3 scripts/check_floorplan.py --lef $(VIEWS)/$(BLOCK).lef --def $(FINAL_DEF) --flow flow/$(BLOCK) \
+	    --ports doc/interface.rst --top $(TOP) --report $(VIEW_CHECKS)/abstract.rpt
+
+check-views-gds: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(FINAL_DEF)
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call keep,$(VIEW_CHECKS)/gds.rpt,$(CHECK_KLAYOUT_PYTHON) scripts/check_gds.py $(VIEWS)/$(BLOCK).gds --top $(TOP) \
+	  --def $(FINAL_DEF) --lef $(VIEWS)/$(BLOCK).lef --map $(PLATFORM_DIR)/sg13g2.map --macros $(VIEW_MACROS))
+
+# With the kit's own Liberty at the slow and the fast corner
+check-views-read: $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_pg.v $(VIEW_SDCS)
+	@$(call keep,$(VIEW_CHECKS)/read_slow.rpt,python3 scripts/check_views.py --netlist $(VIEWS)/$(BLOCK).v \
+	  --pg-netlist $(VIEWS)/$(BLOCK)_pg.v --top $(TOP) --libs $(LIBS_slow) --lefs $(VIEW_CELL_LEFS) \
+	  --sdc $(VIEW_SDCS) --out $(VIEW_CHECKS)/read_slow)
+	@$(call keep,$(VIEW_CHECKS)/read_fast.rpt,python3 scripts/check_views.py --netlist $(VIEWS)/$(BLOCK).v \
+	  --top $(TOP) --libs $(LIBS_fast) --sdc $(VIEW_SDCS) --out $(VIEW_CHECKS)/read_fast)
+
+check-views-models: $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_func.sdc
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=""; for corner in $(VIEW_CORNERS); do \
+	  $(MAKE) --no-print-directory check-views-model-$$corner || failed="$$failed $$corner"; \
+	done; \
+	cat $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/model_$(corner).rpt) > $(VIEW_CHECKS)/models.rpt; \
+	if [ -n "$$failed" ]; then echo "check-views-models: FAIL:$$failed"; exit 1; fi
+
+check-views-model-%:
+	@$(call keep,$(VIEW_CHECKS)/model_$*.rpt,$(call check_model,$*,$(VIEWS)/$(BLOCK)_$*.lib,$(VIEW_CHECKS)/model_$*))
+
+# Bad inputs: a damaged abstract and GDS, an SDC that needs helpers, the
+# plain netlist given as the one with supply pins, and the slow model timed
+# at the fast corner. Each check must reject its own.
+check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEW_MODELS) $(VIEW_SPEFS)
+	@mkdir -p $(VIEW_CHECKS)/bad
+	python3 scripts/check_floorplan.py --lef $(VIEWS)/$(BLOCK).lef --def $(FINAL_DEF) --flow flow/$(BLOCK) \
+	    --ports doc/interface.rst --top $(TOP) --edits tests/cases/abstract_bad.txt --report $(VIEW_CHECKS)/bad/abstract.rpt
+	$(CHECK_KLAYOUT_PYTHON) scripts/check_gds.py $(VIEWS)/$(BLOCK).gds --top $(TOP) --def $(FINAL_DEF) \
+	    --lef $(VIEWS)/$(BLOCK).lef --map $(PLATFORM_DIR)/sg13g2.map --macros $(VIEW_MACROS) --edits tests/cases/gds_bad.txt
+	@$(call expect_miss,$(VIEW_CHECKS)/bad/sdc.rpt,uses a helper or file: source,\
+	  python3 scripts/check_views.py --netlist $(VIEWS)/$(BLOCK).v --top $(TOP) --libs $(LIBS_slow) \
+	  --sdc tests/cases/views_bad.sdc --out $(VIEW_CHECKS)/bad/sdc)
+	@$(call expect_miss,$(VIEW_CHECKS)/bad/netlist_pg.rpt,supply pins not on their rail,\
+	  python3 scripts/check_views.py --netlist $(VIEWS)/$(BLOCK).v --pg-netlist $(VIEWS)/$(BLOCK).v --top $(TOP) \
+	  --libs $(LIBS_slow) --lefs $(VIEW_CELL_LEFS) --out $(VIEW_CHECKS)/bad/netlist_pg)
+	@$(call expect_miss,$(VIEW_CHECKS)/bad/model.rpt,clock-to-output late .* over,\
+	  $(call check_model,fast,$(VIEWS)/$(BLOCK)_slow.lib,$(VIEW_CHECKS)/bad/model))
 
 # --------------------------------------------------------------------------
 # Bench

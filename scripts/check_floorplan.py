@@ -30,6 +30,12 @@ DIGITIZER_ORDER = (bits("dig_data", 0, 95) + bits("dig_timestamp", 0, 23)
                    + ["dig_first", "dig_valid", "dig_ready"] + bits("dig_data", 96, 191))
 WEST_PREFIXES = ("apb_", "clk_", "rst_", "scan_")
 
+# Abstract: pin layer of each edge, closed layers and supply pins
+EDGE_LAYERS = {"south": "Metal2", "north": "Metal2", "west": "Metal3"}
+CLOSED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+SUPPLY_LAYER = "TopMetal1"
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
 
 def flow_settings(flow):
     """Block settings from config.tcl, evaluated by tclsh, and the sizes set in floorplan.tcl."""
@@ -287,6 +293,183 @@ def run_checks(arguments):
     return results
 
 
+def edge_of(name):
+    if name.startswith("dig_"):
+        return "south"
+    if name.startswith("ser_"):
+        return "north"
+    return "west" if name.startswith(WEST_PREFIXES) else None
+
+
+def run_abstract_checks(arguments):
+    """The abstract LEF against the port table, the pin plan and the die of the final DEF."""
+    import odb
+
+    settings = arguments["settings"]
+    database = odb.dbDatabase.create()
+    odb.read_lef(database, settings["lef"][0])
+    library = odb.read_lef(database, arguments["lef"])
+    masters = list(library.getMasters())
+    units = database.getTech().getDbUnitsPerMicron()
+    um = lambda value: value / units
+    results = []
+
+    def check(name, faults, figure=""):
+        results.append({"check": name, "pass": not faults, "faults": faults[:12], "count": len(faults), "figure": figure})
+
+    # Outline
+    faults = []
+    die = read_die(arguments["def"])
+    if len(masters) != 1 or masters[0].getName() != arguments["top"]:
+        faults.append(f"macros {[master.getName() for master in masters]}, expected {arguments['top']}")
+        check("abstract_outline", faults)
+        return results
+    master = masters[0]
+    width, height = master.getWidth(), master.getHeight()
+    origin = master.getOrigin()
+    if master.getType() != "BLOCK":
+        faults.append(f"class {master.getType()}, expected BLOCK")
+    if tuple(origin) != (0, 0):
+        faults.append(f"origin {tuple(origin)}, expected the die corner at 0 0")
+    if (width, height) != (die[2] - die[0], die[3] - die[1]):
+        faults.append(f"size {um(width)} x {um(height)} um, die {um(die[2] - die[0])} x {um(die[3] - die[1])} um")
+    check("abstract_outline", faults, f"{um(width):.2f} x {um(height):.2f} um")
+
+    # Pins against the port table
+    faults, places = [], {}
+    wanted = {}
+    for name, direction, width_bits in arguments["ports"]:
+        for bit in ([name] if width_bits == 1 else bits(name, 0, width_bits - 1)):
+            wanted[bit] = "INPUT" if direction == "in" else "OUTPUT"
+    found = {mterm.getName(): mterm for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")}
+    for name in sorted(set(wanted) - set(found)):
+        faults.append(f"{name} is in the port table but has no pin")
+    for name in sorted(set(found) - set(wanted)):
+        faults.append(f"{name} has a pin but is not in the port table")
+    for name, mterm in sorted(found.items()):
+        if name not in wanted:
+            continue
+        if mterm.getIoType() != wanted[name]:
+            faults.append(f"{name} is {mterm.getIoType()}, expected {wanted[name]}")
+        boxes = [box for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+        if len(boxes) != 1:
+            faults.append(f"{name} has {len(boxes)} shapes")
+            if not boxes:
+                continue
+        box = boxes[0]
+        edge, inside = min((("west", box.xMin()), ("east", width - box.xMax()), ("south", box.yMin()),
+                            ("north", height - box.yMax())), key=lambda pair: pair[1])
+        layer = box.getTechLayer().getName()
+        places[name] = (edge, (box.xMin() + box.xMax()) // 2)
+        if inside != 0:
+            faults.append(f"{name} lies {um(inside):.3f} um inside the {edge} edge")
+        if edge != edge_of(name):
+            faults.append(f"{name} is on the {edge} edge, expected {edge_of(name)}")
+        elif layer != EDGE_LAYERS[edge]:
+            faults.append(f"{name} is on {layer}, expected {EDGE_LAYERS[edge]} on the {edge} edge")
+    along = [places[name][1] for name in DIGITIZER_ORDER if name in places]
+    if len(along) == len(DIGITIZER_ORDER) and any(later <= earlier for earlier, later in zip(along, along[1:])):
+        wrong = [DIGITIZER_ORDER[index + 1] for index in range(len(along) - 1) if along[index + 1] <= along[index]]
+        faults.append(f"digitizer pins out of order west to east at {wrong[:4]}")
+    check("abstract_pins", faults, f"{len(found)} signal pins, {len(wanted)} port bits in the table")
+
+    # Obstructions: each closed layer over the whole outline, nothing on the chip's layer
+    faults, closed = [], set()
+    for box in master.getObstructions():
+        layer = box.getTechLayer().getName()
+        if layer == FORBIDDEN_LAYER:
+            faults.append(f"obstruction on {FORBIDDEN_LAYER}")
+        if (box.xMin(), box.yMin(), box.xMax(), box.yMax()) == (0, 0, width, height):
+            closed.add(layer)
+    for layer in CLOSED_LAYERS:
+        if layer not in closed:
+            faults.append(f"{layer} is not closed over the whole outline")
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() and box.getTechLayer().getName() == FORBIDDEN_LAYER:
+                    faults.append(f"pin {mterm.getName()} has a shape on {FORBIDDEN_LAYER}")
+    check("abstract_obstructions", faults, f"closed: {', '.join(layer for layer in CLOSED_LAYERS if layer in closed)}")
+
+    # Supply pins
+    faults, straps = [], 0
+    for name, kind in SUPPLIES.items():
+        mterm = master.findMTerm(name)
+        if mterm is None:
+            faults.append(f"no supply pin {name}")
+            continue
+        if mterm.getSigType() != kind:
+            faults.append(f"{name} is {mterm.getSigType()}, expected {kind}")
+        boxes = [box for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+        if not boxes:
+            faults.append(f"{name} has no shape")
+        layers = sorted({box.getTechLayer().getName() for box in boxes} - {SUPPLY_LAYER})
+        if layers:
+            faults.append(f"{name} has shapes on {', '.join(layers)}")
+        straps += len(boxes)
+    extra = [mterm.getName() for mterm in master.getMTerms() if mterm.getSigType() in ("POWER", "GROUND") and mterm.getName() not in SUPPLIES]
+    if extra:
+        faults.append(f"other supply pins {extra}")
+    check("abstract_supplies", faults, f"{straps} {SUPPLY_LAYER} shapes on {', '.join(SUPPLIES)}")
+    return results
+
+
+def read_die(path):
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                return [int(value) for value in found.groups()]
+    raise SystemExit(f"check_floorplan: no die area in {path}")
+
+
+def port_table(path):
+    """Port names, directions and widths from the ports table of the interface specification."""
+    with open(path) as handle:
+        text = handle.read()
+    start = text.find(".. table:: Ports")
+    if start < 0:
+        raise SystemExit(f"check_floorplan: no ports table in {path}")
+    end = text.find(".. table::", start + 1)
+    rows = re.findall(r"^\s+``(\w+)``\s+(in|out)\s+(\d+)\s", text[start:end if end > 0 else None], re.M)
+    if not rows:
+        raise SystemExit(f"check_floorplan: the ports table of {path} has no rows")
+    return [(name, direction, int(width)) for name, direction, width in rows]
+
+
+def damage_abstract(path, edits, out):
+    """LEF edits, one a line: move_pin PORT DX DY (um), pin_layer PORT LAYER, drop_pin PORT,
+    drop_obstruction LAYER, add_obstruction LAYER X1 Y1 X2 Y2, supply_layer PIN LAYER."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    for words in edits:
+        kind = words[0]
+        if kind in ("move_pin", "pin_layer", "drop_pin", "supply_layer"):
+            start = lines.index(f"  PIN {words[1]}")
+            end = lines.index(f"  END {words[1]}", start)
+            if kind == "drop_pin":
+                del lines[start:end + 1]
+                continue
+            for index in range(start, end):
+                if kind == "move_pin" and lines[index].strip().startswith("RECT"):
+                    numbers = [float(value) for value in lines[index].split()[1:5]]
+                    dx, dy = float(words[2]), float(words[3])
+                    numbers = [numbers[0] + dx, numbers[1] + dy, numbers[2] + dx, numbers[3] + dy]
+                    lines[index] = "        RECT  " + " ".join(f"{value:.3f}" for value in numbers) + " ;"
+                elif kind in ("pin_layer", "supply_layer") and lines[index].strip().startswith("LAYER"):
+                    lines[index] = f"      LAYER {words[2]} ;"
+        elif kind == "drop_obstruction":
+            index = lines.index(f"    LAYER {words[1]} ;")
+            del lines[index:index + 2]
+        elif kind == "add_obstruction":
+            index = lines.index("  OBS")
+            lines[index + 1:index + 1] = [f"    LAYER {words[1]} ;", f"     RECT  {' '.join(words[2:6])} ;"]
+        else:
+            raise SystemExit(f"check_floorplan: unknown abstract edit {kind}")
+    with open(out, "w") as handle:
+        handle.write("\n".join(lines))
+
+
 def box_layers(box):
     if box.isVia():
         via = box.getTechVia() or box.getBlockVia()
@@ -502,19 +685,23 @@ def place_pin(bterm, layer, corners):
 # Command line
 # --------------------------------------------------------------------------
 USAGE = """usage: check_floorplan.py --def PLACED.def [--flow flow/evp] [--report FILE] [--edits FILE]
-With --edits the placed design is first damaged as FILE says, and the run
-passes only if every check that FILE expects to fail does fail."""
+       check_floorplan.py --lef ABSTRACT.lef --def FINAL.def [--ports doc/interface.rst] [--top evp_top] ...
+With --edits the placed design, or the abstract, is first damaged as FILE
+says, and the run passes only if every check that FILE expects to fail does
+fail. With --lef only the abstract is checked, against the port table and
+the die of the final DEF."""
 
 
 def main():
     if "CHECK_FLOORPLAN_ARGS" in os.environ:
         arguments = json.loads(os.environ["CHECK_FLOORPLAN_ARGS"])
-        results = run_checks(arguments)
+        results = run_abstract_checks(arguments) if arguments.get("lef") else run_checks(arguments)
         with open(arguments["out"], "w") as handle:
             json.dump(results, handle)
         return
 
-    options = {"--flow": "flow/evp", "--def": None, "--report": None, "--edits": None}
+    options = {"--flow": "flow/evp", "--def": None, "--report": None, "--edits": None, "--lef": None,
+               "--ports": "doc/interface.rst", "--top": "evp_top"}
     words = sys.argv[1:]
     while words:
         key = words.pop(0)
@@ -538,11 +725,21 @@ def main():
         if not expected or not edits:
             raise SystemExit(f"check_floorplan: {options['--edits']} needs edits and expect lines")
 
-    out = os.path.abspath(options["--def"]) + ".check.json"
+    # The abstract's own folder is the hand-off, so its work files go beside the report
+    checked = (options["--report"] or options["--lef"]) if options["--lef"] else options["--def"]
+    out = os.path.abspath(checked) + ".check.json"
     if os.path.exists(out):
         os.remove(out)
     arguments = {"def": os.path.abspath(options["--def"]), "settings": flow_settings(options["--flow"]),
                  "edits": edits, "out": out}
+    if options["--lef"]:
+        if not os.path.exists(options["--lef"]):
+            raise SystemExit(f"check_floorplan: no abstract at {options['--lef']}")
+        lef = os.path.abspath(options["--lef"])
+        if edits:
+            lef = os.path.abspath(checked) + ".damaged.lef"
+            damage_abstract(options["--lef"], edits, lef)
+        arguments.update(lef=lef, edits=[], ports=port_table(options["--ports"]), top=options["--top"])
     environment = dict(os.environ, CHECK_FLOORPLAN_ARGS=json.dumps(arguments))
     run = subprocess.run(["openroad", "-python", "-no_init", "-no_splash", "-exit", os.path.abspath(__file__)],
                          env=environment, capture_output=True, text=True)
