@@ -56,36 +56,51 @@ $(ROUTED_DB) $(BUILD)/5_route.def &: $(BUILD)/route.stamp
 	    || { tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -E '^(timing|hold|clock|route)[ :]' $(LOGS)/route.log
 
+$(ECO_DB) $(BUILD)/5_eco.def &: $(BUILD)/eco.stamp
+	$(PNR) -log $(LOGS)/eco.log flow/$(BLOCK)/eco.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@grep -E '^(timing|hold|clock|route|eco)[ :]' $(LOGS)/eco.log
+
+$(TRUNKS_DB) $(BUILD)/5_trunks.def &: $(BUILD)/trunks.stamp
+	$(PNR) -log $(LOGS)/trunks.log flow/stages/trunks.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/trunks.log; exit 1; }
+	@grep -E '^(trunk_widen|route)[ :]' $(LOGS)/trunks.log
+
 $(FINAL_DB) $(FINAL_DEF) $(BUILD)/6_final.v &: $(BUILD)/finish.stamp
 	$(PNR) -log $(LOGS)/finish.log flow/stages/finish.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E '^(timing|hold|clock|route)[ :]' $(LOGS)/finish.log
 
 # --------------------------------------------------------------------------
-# ECO on the final database (laypnr), only when asked
-# --------------------------------------------------------------------------
-eco: $(FINAL_DB)
-	$(PNR) -log $(LOGS)/eco.log flow/$(BLOCK)/eco.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(LOGS)/eco.log; exit 1; }
-	@grep -E '^(timing|hold|clock|route|eco)[ :]' $(LOGS)/eco.log
-	@$(MAKE) --no-print-directory gds
-
-# --------------------------------------------------------------------------
 # Hand-off views (laypnr), one session for each mode and corner
 # --------------------------------------------------------------------------
 $(VIEWS)/$(BLOCK).lef: $(FINAL_DB) flow/stages/abstract.tcl
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(LOGS)
 	FLOW_VIEWS=$(VIEWS) $(PNR) -log $(LOGS)/abstract.log flow/stages/abstract.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/abstract.log; exit 1; }
+	@grep '^abstract:' $(LOGS)/abstract.log
+
+$(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_pg.v &: $(FINAL_DB) flow/stages/netlist.tcl
+	@mkdir -p $(@D) $(LOGS)
+	FLOW_VIEWS=$(VIEWS) $(PNR) -log $(LOGS)/netlist.log flow/stages/netlist.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/netlist.log; exit 1; }
 
 $(VIEWS)/$(BLOCK)_func.sdc $(VIEWS)/$(BLOCK)_shift.sdc: $(VIEWS)/$(BLOCK)_%.sdc: $(FINAL_DB) flow/stages/sdc.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(LOGS)
 	FLOW_VIEWS=$(VIEWS) FLOW_MODE=$* $(PNR) -log $(LOGS)/sdc_$*.log flow/stages/sdc.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/sdc_$*.log; exit 1; }
 
 $(VIEWS)/$(BLOCK)_%.lib: $(FINAL_DB) $(VIEWS)/$(BLOCK)_%.spef $(VIEWS)/$(BLOCK)_func_model.sdc flow/stages/model.tcl
 	FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$* $(PNR) -log $(LOGS)/model_$*.log flow/stages/model.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/model_$*.log; exit 1; }
+
+# Stem MODE_CORNER; the Makefile adds the SDC and SPEF views
+$(VIEWS)/timing/%.txt: $(FINAL_DB) flow/stages/summary.tcl
+	@mkdir -p $(@D)
+	FLOW_VIEWS=$(VIEWS) FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLOW_RC_FACTORS="$(VIEW_RC_$(word 2,$(subst _, ,$*)))" \
+	    $(PNR) -log $(LOGS)/summary_$*.log flow/stages/summary.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/summary_$*.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL (eqcheck)
