@@ -20,8 +20,8 @@ flow_set_layers
 # capacitance. On the layout of run r06 it read setup up to 0.37 ns and
 # hold up to 0.03 ns worse than the sign-off (run r07), which reads about
 # 0.04 ns under this extraction. The routed layout keeps margins that cover
-# both. The SRAM clock window of 0.15 ns read 1.33 times the flow's figure
-# there, so each SRAM is brought within 0.10 ns here.
+# both. Each SRAM is brought within 0.10 ns of its registers here, against
+# the 0.15 ns of the plan.
 set setup_margin 0.42
 set hold_margin  0.10
 set sram_window  0.10
@@ -57,35 +57,94 @@ proc eco_sram_window {clock_pin} {
 
 # The buffer that drives each SRAM clock pin alone, or its leaf buffer, is
 # given the size whose arrival lies nearest the middle of the registers,
-# among those that keep the clock-path slew. The wire stays as routed.
+# among those that keep the clock-path slew. Each size is timed twice at the
+# slow corner: on the nominal extraction, and on the same wires with the
+# kit's maximum resistance and the sign-off's capacitance, because a weak
+# buffer on a long wire moves most with resistance. The size whose worse
+# window of the two is least wins. The wire stays as routed.
 set sram_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-proc eco_sram_clocks {} {
-    global sram_window sram_masters
-    set resized {}
+set sram_scaled  {1.17 1.12}
+
+proc eco_sram_drivers {} {
+    set found {}
     foreach inst [get_cells -hierarchical *] {
         if {![get_property [get_lib_cells -of_objects $inst] is_memory]} continue
         foreach clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
-            set before [eco_sram_window $clock_pin]
-            if {$before <= $sram_window} continue
             set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
-            set original [get_name [get_lib_cells -of_objects $driver]]
-            set best [list $before $original]
-            unset_dont_touch $driver
-            foreach master $sram_masters {
-                replace_cell $driver $master
-                set slew [get_property $clock_pin slew_max]
-                set window [eco_sram_window $clock_pin]
-                if {$slew <= $::grade::clock_transition - 0.05 && $window < [lindex $best 0]} {
-                    set best [list $window $master]
-                }
-            }
-            lassign $best window master
-            replace_cell $driver $master
-            set_dont_touch $driver
-            if {$master ne $original} { lappend resized [get_full_name $driver] }
-            puts [format "eco: %s %.3f ns, %s %s to %s, %.3f ns" [get_full_name $clock_pin] $before \
-                [get_full_name $driver] $original $master $window]
+            lappend found [list [get_full_name $clock_pin] [get_full_name $driver] [get_name [get_lib_cells -of_objects $driver]]]
         }
+    }
+    return $found
+}
+
+# Window and slew of every SRAM clock pin with each size of its driver
+proc eco_sram_table {drivers} {
+    global sram_masters
+    set table {}
+    foreach item $drivers {
+        lassign $item pin driver original
+        set clock_pin [get_pins $pin]
+        dict set table $pin now [eco_sram_window $clock_pin]
+        unset_dont_touch [get_cells $driver]
+        foreach master $sram_masters {
+            replace_cell [get_cells $driver] $master
+            dict set table $pin $master [list [eco_sram_window $clock_pin] [get_property $clock_pin slew_max]]
+        }
+        replace_cell [get_cells $driver] $original
+        set_dont_touch [get_cells $driver]
+    }
+    return $table
+}
+
+# The nominal extraction written out with its units scaled, for the slow corner
+proc eco_read_scaled {resistance capacitance} {
+    set file $::flow(build)/5_eco_scaled.spef
+    extract_parasitics -ext_model_file $::design(rcx_rules)
+    write_spef $file.raw
+    set in [open $file.raw]
+    set out [open $file w]
+    while {[gets $in line] >= 0} {
+        if {[string match {\*R_UNIT *} $line]} { set line "*R_UNIT $resistance OHM" }
+        if {[string match {\*C_UNIT *} $line]} { set line "*C_UNIT $capacitance PF" }
+        puts $out $line
+    }
+    close $in
+    close $out
+    file delete $file.raw
+    read_spef -corner slow $file
+}
+
+proc eco_sram_clocks {} {
+    global sram_window sram_masters sram_scaled
+    set drivers [eco_sram_drivers]
+    flow_extract
+    set nominal [eco_sram_table $drivers]
+    eco_read_scaled {*}$sram_scaled
+    set scaled [eco_sram_table $drivers]
+    flow_extract
+
+    set resized {}
+    foreach item $drivers {
+        lassign $item pin driver original
+        set before [expr {max([dict get $nominal $pin now], [dict get $scaled $pin now])}]
+        if {$before <= $sram_window} continue
+        set best [list $before $original]
+        foreach master $sram_masters {
+            lassign [dict get $nominal $pin $master] window_nominal slew_nominal
+            lassign [dict get $scaled $pin $master] window_scaled slew_scaled
+            set window [expr {max($window_nominal, $window_scaled)}]
+            if {max($slew_nominal, $slew_scaled) <= $::grade::clock_transition - 0.05 && $window < [lindex $best 0]} {
+                set best [list $window $master]
+            }
+        }
+        lassign $best window master
+        if {$master ne $original} {
+            unset_dont_touch [get_cells $driver]
+            replace_cell [get_cells $driver] $master
+            set_dont_touch [get_cells $driver]
+            lappend resized $driver
+        }
+        puts [format "eco: %s %.3f ns, %s %s to %s, %.3f ns" $pin $before $driver $original $master $window]
     }
     return $resized
 }
