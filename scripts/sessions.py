@@ -11,6 +11,7 @@ class Session:
         self.corner = corner
         self.unannotated = None
         self.slack = {}
+        self.paths = {}
         self.clock_pins = []
         self.sinks = []
         self.sram = []
@@ -35,6 +36,8 @@ def read_sessions(paths):
                     session.unannotated = int(fields[1])
                 elif fields[0] == "slack":
                     session.slack[fields[1]] = (float(fields[2]), float(fields[3]))
+                elif fields[0] == "path":
+                    session.paths[fields[1]] = (fields[2], fields[3], fields[4], float(fields[5]))
                 elif fields[0] == "clock_pin":
                     session.clock_pins.append((fields[1], fields[2], float(fields[3])))
                 elif fields[0] == "sink":

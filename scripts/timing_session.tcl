@@ -42,6 +42,15 @@ foreach {check path} {setup max hold min} {
     puts $out [join [list slack $check [sta::time_sta_ui $worst] [sta::time_sta_ui $total]] \t]
 }
 
+# Worst path of each check, with the clock at its end
+foreach {check path} {setup max hold min} {
+    set found [lindex [find_timing_paths -path_delay $path -sort_by_slack -group_path_count 1] 0]
+    if {$found eq ""} continue
+    puts $out [join [list path $check [get_full_name [get_property $found startpoint]] \
+        [get_full_name [get_property $found endpoint]] [get_name [get_property $found endpoint_clock]] \
+        [get_property $found slack]] \t]
+}
+
 # --------------------------------------------------------------------------
 # Clock network pins
 # --------------------------------------------------------------------------

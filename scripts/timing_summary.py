@@ -28,6 +28,13 @@ for (mode, corner), session in sorted(sessions.items()):
         else:
             figures += [f"{worst:.3f}", f"{total:.3f}"]
     print(f"  {mode:<6} {corner:<6} {figures[0]:>10} {figures[1]:>10} {figures[2]:>10} {figures[3]:>10} {session.unannotated:>12}")
+print()
+print(f"  {'mode':<6} {'corner':<6} {'check':<6} {'slack':>7}  {'clock':<9} path")
+for (mode, corner), session in sorted(sessions.items()):
+    for check in ("setup", "hold"):
+        if check in session.paths:
+            start, end, clock, slack = session.paths[check]
+            print(f"  {mode:<6} {corner:<6} {check:<6} {slack:7.3f}  {clock:<9} {start} to {end}")
 for problem in problems:
     print(f"  not timed: {problem}")
 
