@@ -20,9 +20,9 @@ loaded and the counters read over APB3.
 
 The block is one flat level, ``evp``, with top module ``evp_top``, in IHP
 SG13G2 with the kit's standard cells and SRAM macros. Its ports, registers and
-the outcome of every conflict are given in the interface specification
-(``interface.rst``). The floorplan, power grid and clock structure are given in
-the physical specification (``physical.rst``).
+the outcome of every conflict are given in the interface specification. The
+floorplan, power grid and clock structure are given in the physical
+specification.
 
 1.1 Sizing parameter
 --------------------
@@ -34,8 +34,16 @@ because the lanes would then take 13 cycles after the last beat and the latency
 bound could not be met. The event period is ``P = max(64 / LANES, 5)`` core
 cycles, since the divider needs five issue slots per event.
 
-The value used is set from the first synthesis (``runs/``): of 8 and 16, the one
-whose cell count lies nearer 32,000.
+The value was set from the first synthesis (run r01): of 8 and 16, the one
+whose cell count lay nearer the first estimate of 32,000 cells. That estimate
+was low. At ``LANES = 8`` the first synthesis gave 50,721 cells and 16 lanes
+64,098 (run r01), so the planned size of the block is the one measured at
+``LANES = 8``. With the registers kept for the equivalence check, the
+synthesized netlist of the frozen RTL holds 51,652 cells (run r10), 8,332 of them
+registers, and the final layout of run r10 holds 67,103 cells without the
+fillers, with the clock trees, repairs, tie cells and diodes. The function
+does not change with the size. The sign-off holds the synthesized netlist
+under its ceiling of 64,000 cells.
 
 1.2 Units
 ---------
