@@ -513,3 +513,9 @@ link reset is judged for 50 ns after the release, because the bench cannot see
 when the handshake completes. The records that the link side still reads from
 the FIFO after a core reset are accepted but not required, because the bench
 marks every record in flight at a reset as one that may be lost.
+
+The simulator warns twice in every run that the ``unique case`` of the APB
+register state in ``evp_regs`` matches no item. Both warnings come before the
+first clock edge in reset, while the state is still unknown, as a probe of the
+state in a ``reset_core`` run showed (unknown at 0 and 1 ns, ``REGS_ARMING`` at
+100 ns). No warning follows the reset.
