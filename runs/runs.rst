@@ -24,6 +24,10 @@ fill. A record of each run that decided something stands beside this table.
    r05   c327e23  GDS          +0.289     0      +0.104     0         n/a   1,066,740     SRAM leaf under its own gate
    r06   15e963e  GDS          +0.251     0      +0.013     0         0     1,065,508     whole sign-off of the frozen RTL
    r07   15e963e  timing       +0.251     0      +0.013     n/a       n/a   1,065,508     own timing against sign-off
+   r08   15e963e  views        +0.251     0      +0.028     n/a       n/a   1,065,508     hand-off views read back
+   r09   e85ff2c  GDS          +0.441     0      +0.124     0         n/a   n/a           leaves off Metal4, trunk widening
+   r10   d499e75  GDS          +0.441     0      +0.124     0         n/a   1,074,424     SRAM drivers sized twice
+   r11   d499e75  sign-off     +0.395     0      +0.090     0         0     1,074,424     whole sign-off of run r10
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
