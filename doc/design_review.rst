@@ -87,14 +87,14 @@ through in the same way, as the table below gives it.
    C1    serious   Each Metal5 core strap met the rail below it  Metal1 rails join TopMetal1 straps (2.2 um    Overflow after global routing (0) and static
                    through one via array as wide as the core,    wide, 98.4 um pitch for each net) directly,   IR drop against 2% on each rail, both in run
                    which closed Metal2 to Metal4 every 49 um.    and Metal5 is used only in the SRAM macro     r06.
-                   The first global route overflowed by about    grids. The pitch is set by four straps of
-                   30,000 tracks.                                each net over the narrowest SRAM, and the
+                   The first global route overflowed; its count  grids. The pitch is set by four straps of
+                   was not recorded.                             each net over the narrowest SRAM, and the
                                                                  measured drop allows a far wider one.
-   C2    serious   Lane ``j`` held above its bus slice. The      The rule is withdrawn. The lanes are placed   Run r02 (lane regions against free
+   C2    serious   Lane ``j`` held above its bus slice. The      The rule is withdrawn. The lanes are placed   Trial on the r02 netlist (lane regions against free
                    port registers fan out to every lane, so      freely in the two logic bands, and the        placement) and routed setup of run r06 with
                    regions that held the lanes cost the core     physical specification gives their places as  the lanes as placed.
                    clock about 0.7 ns of slack at placement      built.
-                   (run r02).
+                   (trial on the netlist of run r02).
    ====  ========  ============================================  ============================================  ============================================
 
 3. Results

@@ -15,11 +15,15 @@ digitizer, which faces its south edge, and the readout serializer, which
 faces its north edge. APB, clocks, resets and scan enter on the west edge,
 and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
-the floorplan inside the block and the hand-off views (section 10.1).
+the floorplan inside the block. Section 10 lists the hand-off views.
 
-Every figure below comes from the whole sign-off run r06 on the frozen RTL
-and its layout, unless another run is named. The block is not signed off,
-because two of the project's checks still miss (section 9).
+The layout for hand-off is that of run r10, built from the frozen RTL. Its
+outline, pins, supply straps and scan chains are those of the layout of
+run r06, which went through the last whole sign-off on record. Every
+figure below names its run. The sign-off of the r10 layout is run r11,
+which passed every check of the sign-off command but the comparison with
+the recorded figures. The block is not signed off, because the project's
+clock trunk check still misses (section 9).
 
 2. Outline and pins
 ===================
@@ -27,11 +31,13 @@ because two of the project's checks still miss (section 9).
 2.1 Outline
 -----------
 
-The table gives the outline of the layout of run r06 in the layout's
-coordinates, which the views keep. Note that the die box does not start at
-the origin.
+The table gives the outline of the layouts of runs r06 and r10 in the
+layout's coordinates, in which the die box does not start at the origin.
+The GDS and LEF views move the origin to the die's lower left corner, so
+every coordinate in those views is 0.24 um less in x and in y than in the
+tables of this section.
 
-.. table:: Outline, run r06
+.. table:: Outline, runs r06 and r10
 
    ===============================  ========================================
    Item                             Value
@@ -52,7 +58,7 @@ Each signal pin is a rectangle of 0.20 x 0.72 um on the die edge, reaching
 0.72 um into the die. Because pin centres lie on the routing tracks, the
 pitch along an edge varies by one track. The table gives the pins of each edge.
 
-.. table:: Pins by edge, run r06
+.. table:: Pins by edge, runs r06 and r10
 
    ======  =====  =========  ====================  ============  ==========================================
    Edge    Pins   Layer      Centres (um)          Pitch (um)    Order
@@ -86,7 +92,7 @@ and 96. Field ``f`` of a beat is ``dig_data[12f+11:12f]``, so fields 0 to 7
 lie west of the control pins and fields 8 to 15 east of them. The table
 gives the groups from west to east.
 
-.. table:: South edge, west to east, run r06
+.. table:: South edge, west to east, runs r06 and r10
 
    ===============================================  =====  ============  ============
    Group                                            Pins   First x (um)  Last x (um)
@@ -108,7 +114,8 @@ therefore routes nothing over the block on those layers, and reaches each
 pin from outside the die edge on the pin's layer. TopMetal2 belongs to
 the chip, under the rule of section 3.2.
 
-The 30 um margin inside the die edge holds no cells of the block (run r06).
+The 30 um margin inside the die edge holds no cells of the block (runs
+r06 and r10).
 The block's nearest n-well therefore lies about 30 um inside the die edge,
 far beyond the kit's 1.8 um rule between n-wells of different nets, and the
 chip needs no halo around the block for the block's sake. Cells of the
@@ -123,9 +130,9 @@ section 8.
 
 The block's supply pins are its TopMetal1 straps, which run from south to
 north over the whole core height (y 30.02 to about 1387.5 um). The two nets
-alternate every 49.2 um. The table gives the straps of run r06.
+alternate every 49.2 um. The table gives the straps of runs r06 and r10.
 
-.. table:: TopMetal1 straps, run r06
+.. table:: TopMetal1 straps, runs r06 and r10
 
    =====  ======  ======  ==================  =================  ==========
    Net    Straps  Width   First centre x      Last centre x      Pitch
@@ -143,12 +150,13 @@ straps of their net.
 ----------------------------
 
 The block draws nothing on TopMetal2. The project's TopMetal2 check found no
-TopMetal2 shape in the block and no violation of the kit's rule TM2.bR (run
-r06). The chip's TopMetal2 over the block must keep TM2.bR: where one of two
-TopMetal2 lines is wider than 5 um and they run side by side for more than
-50 um, they must be at least 5 um apart. This applies to the chip's power
-straps and rings too. The chip's DRC must check this rule on the merged
-layout, because no run here has seen the chip's TopMetal2.
+TopMetal2 shape in the block and no violation of the kit's rule TM2.bR
+(runs r06 and r10). The chip's TopMetal2 over the block must keep TM2.bR:
+where one of two TopMetal2 lines is wider than 5 um and they run side by
+side for more than 50 um, they must be at least 5 um apart. This applies
+to the chip's power straps and rings too. The chip's DRC must check this
+rule on the merged layout, because no run here has seen the chip's
+TopMetal2.
 
 3.3 IR-drop budget
 ------------------
@@ -173,7 +181,9 @@ power at the typical corner (1.20 V).
 
 The block uses about a fifteenth of its share. The chip should still plan
 with the full 2%, because the measured figure rests on one workload at the
-typical corner and on the SRAMs' abstract supply pins (section 9.3).
+typical corner and on the SRAMs' abstract supply pins (section 9.3). The
+grid of the r10 layout is that of run r06, and run r11 measured the same
+worst static drop on VDD, 1.60 mV (0.133%).
 
 3.4 Power at the workload
 -------------------------
@@ -196,6 +206,8 @@ left out. Power at the slow and fast corners was not measured.
    Total                        52.80 mW
    Leakage, included above      0.014 mW
    ===========================  ===========
+
+The r10 layout draws 52.97 mW at the same workload (run r11).
 
 4. Clocks and resets
 ====================
@@ -287,9 +299,9 @@ To change a table that events in flight use, software clears
 =======
 
 Every flop of the block is a scan flop on one of 16 chains, and no chain
-crosses a clock domain. The table gives the chains of run r06.
+crosses a clock domain. The table gives the chains of runs r06 and r10.
 
-.. table:: Scan chains, run r06
+.. table:: Scan chains, runs r06 and r10
 
    ==========  ======================  ============  ==============  ==========
    Chains      Pins                    Domain        Registers each  Registers
@@ -322,9 +334,9 @@ The test set-up must keep to these rules:
   timed.
 
 The flow writes the chain order of each layout to
-``build/evp/scan_chains.txt``. Run r06 shifted a pattern through each of the
-16 chains at its length in the simulator. No pattern generation was run,
-and the block's fault coverage was not measured.
+``build/evp/scan_chains.txt``. Runs r06 and r10 shifted a pattern through
+each of the 16 chains at its length in the simulator. No pattern generation
+was run, and the block's fault coverage was not measured.
 
 6. Port timing
 ==============
@@ -394,10 +406,12 @@ paths into and out of the block.
                                     power and clock slew
    ===============================  ===================================================
 
-A trunk is a clock net that drives a buffer or clock-gate input, and a leaf
-net loads only register and SRAM clock pins and routes freely. Run r06
-measured 0.308 ns of clock-path slew at worst, with no data pin over
-0.9 ns. The trunk rule is not met yet (section 9.1).
+A trunk is a clock net that drives a buffer or clock-gate input. A leaf
+net loads only register and SRAM clock pins, and the grade sets no rule for
+it, though the flow keeps leaves on Metal2 and Metal3. In the project's own
+check of run r10 the worst clock-path slew is 0.273 ns at the slow corner,
+and the flow's report of run r10 finds no data pin over 0.9 ns. The trunk
+rule is not met yet (section 9.1).
 
 7. SRAMs
 ========
@@ -443,18 +457,19 @@ the SRAMs, and no such run was made.
 The block carries no metal fill. Its rows are closed with filler cells
 without decap, and nothing else is added. The DRC of run r06 ran 862 rules
 of the kit's deck on the merged GDS with no marker, but it did not check
-density, and no density figure of the block was measured. Fill and density
+density, and no density figure of the block was measured. The DRC marker
+count of the r10 layout is 0 as well (run r11). Fill and density
 are left to the chip.
 
 The kit's density rules hold for the whole chip and, on Metal1 to Metal5,
 for any window of 800 x 800 um. Because the block is 2231 x 1417 um, such
 windows lie wholly inside it, and the block cannot be left without fill. The
-routed signal wires of run r06 are 0.75 m on Metal2, 1.18 m on Metal3,
-0.71 m on Metal4 and 0.96 m on Metal5, which at the minimum width of
+routed signal wires of run r10 are 0.77 m on Metal2, 1.20 m on Metal3,
+0.69 m on Metal4 and 0.94 m on Metal5, which at the minimum width of
 0.20 um cover less than 8% of the die on each layer, against the kit's
 minimum of 25% in a window. This is an estimate from wire lengths, not a
-measurement. The TopMetal1 straps of run r06 cover about 4% of the die,
-against a minimum global TopMetal1 density of 25%.
+measurement. The TopMetal1 straps of runs r06 and r10 cover about 4% of the
+die, against a minimum global TopMetal1 density of 25%.
 
 The chip must therefore:
 
@@ -505,8 +520,32 @@ the project's checks on that layout.
                                                   write pointer, against 0.15 ns
    =============================================  ======================================================
 
-The two misses are open items of the block. Neither breaks timing at the
-ports, and the SRAM paths meet setup and hold at both corners.
+The two misses were the open items of the block on the r06 layout. The
+table gives the project's own checks on the layout of run r10.
+
+.. table:: Own checks of run r10
+
+   =============================================  ======================================================
+   Check                                          Outcome
+   =============================================  ======================================================
+   Clock-path slew                                pass, 0.273 ns at worst against 0.35 ns, both modes,
+                                                  three corners
+   Clock tree and SRAM clock window               pass, ``clk_core`` insertion 1.969 ns and skew
+                                                  0.303 ns, SRAM to register 0.133 ns against 0.15 ns
+   TopMetal2 shapes and TM2.bR                    pass, no TopMetal2 shape
+   Scan shift through 16 chains                   pass
+   Four-state reset                               pass, 20 of 20 control outputs known after reset
+   Utilization                                    pass, 52.0% at the floorplan, 56.5% final
+   Timing summary                                 pass, six modes and corners timed, worst setup
+                                                  +0.049 ns and hold +0.082 ns
+   Clock trunk rule                               miss, 148 trunk segments and vias off the rule, where
+                                                  none is allowed
+   =============================================  ======================================================
+
+The SRAM clock window now passes, and the trunk rule is the one open item
+of the block. It does not break timing at the ports. The sign-off command
+checks the r10 layout in run r11: every check passed but ``record``, with
+setup +0.395 ns and hold +0.090 ns, no DRC marker and LVS clean.
 
 9.2 Timing
 ----------
@@ -527,7 +566,25 @@ extracted parasitics and the grade of section 6.3.
    shift, fast                 +5.103 ns      +0.013 ns
    ==========================  =============  ============
 
-Hold at the fast corner has only 13 ps of margin.
+In run r06 hold at the fast corner had only 13 ps of margin. The flow now
+keeps 0.10 ns of hold on its own extraction. The table gives the worst
+slack of the r10 layout by the sign-off (run r11).
+
+.. table:: Worst slack, run r11
+
+   ==========================  =============  ============
+   Mode and corner             Setup          Hold
+   ==========================  =============  ============
+   func, slow                  +0.395 ns      +0.329 ns
+   func, typical               +1.376 ns      +0.211 ns
+   func, fast                  +1.668 ns      +0.090 ns
+   shift, slow                 +2.209 ns      +0.329 ns
+   shift, typical              +4.201 ns      +0.211 ns
+   shift, fast                 +5.240 ns      +0.090 ns
+   ==========================  =============  ============
+
+The own timing summary of run r10 reads +0.049 ns of setup and +0.082 ns of
+hold on the same layout.
 
 9.3 Estimates and what was not run
 ----------------------------------
@@ -550,18 +607,110 @@ These were not run for the block:
 * pattern generation and fault coverage, and at-speed capture (section 5),
 * power at the slow and fast corners, and dynamic IR drop,
 * the chip's TopMetal2 over the block (section 3.2),
-* the comparison of the timing model with flat timing (section 10).
+* the read-back of views built from the r10 layout, and their model
+  comparison (section 10).
 
-10. Timing model against flat timing
-====================================
+10. Hand-off views
+==================
 
-The Liberty model of each corner is compared with flat timing of the routed
-netlist and its parasitics in run r08. The table below is kept for that
-comparison and stays empty until the run is recorded.
+10.1 Files
+----------
 
-.. table:: Liberty model against flat timing, run r08
+``make views`` builds the views from the final layout into
+``build/evp/views``. The table gives the files.
 
-   ========  ======  ================  ===============  ===============  ============
-   Corner    Mode    Path group        Liberty model    Flat timing      Difference
-   ========  ======  ================  ===============  ===============  ============
-   ========  ======  ================  ===============  ===============  ============
+.. table:: Hand-off views
+
+   ============================  ==============================================================
+   File                          Contents
+   ============================  ==============================================================
+   ``evp.gds``                   final layout with the kit's standard cells and SRAMs, one top
+                                 cell ``evp_top``, origin at the die's lower left corner
+   ``evp.lef``                   abstract of 2230.56 x 1417.02 um, 408 signal pins on the die
+                                 edges, VDD and VSS on the TopMetal1 straps, Metal1 to
+                                 TopMetal1 closed over the die
+   ``evp.v``                     final netlist without supply pins, fillers left out
+   ``evp_pg.v``                  final netlist with the supply pins of every cell on VDD and
+                                 VSS, fillers left out
+   ``evp_func.sdc``,             constraints of each mode with the grade of section 6.3
+   ``evp_shift.sdc``
+   ``evp_slow.spef``,            parasitics of each corner
+   ``evp_fast.spef``,
+   ``evp_typ.spef``
+   ``evp_slow.lib``,             timing model of ``evp_top`` in the functional mode at each
+   ``evp_fast.lib``,             corner (section 10.2)
+   ``evp_typ.lib``
+   ``evp_timing.txt``            derated WNS, TNS and failing ends of each mode, corner and
+                                 path group, with the worst path of each group
+   ============================  ==============================================================
+
+The chip must time the block from the SDC views, not from the constraint
+sources of the repository. The sources read further files and count the
+port delays from the mean clock arrival that the flow finds on the built
+tree. The SDC views hold the same constraints with each reference pin named
+and every number resolved, and their driving cells name no library, so a
+session of any corner can read them. The SPEF views scale the kit's nominal
+extraction as the sign-off does, with coupling and ground capacitance 1.12
+times nominal at the slow corner and 0.88 times at the fast one, and
+resistance nominal.
+
+``make check-views`` reads every view back. The abstract is read in
+OpenROAD against the interface specification's port table, the GDS in
+KLayout, and the netlists and SDC views in OpenSTA at the slow and fast
+corners. Each model is timed against the flat netlist and its corner's SPEF
+view. ``make check-views-fault`` gives each of these checks a bad input,
+which it must reject.
+
+10.2 Timing model
+-----------------
+
+Each model holds the port arcs of the functional mode at one corner. It is
+written in a session that loads that corner's libraries alone, and without
+a driving cell on the inputs, because the chip adds its own. The chip must
+use the model under these rules:
+
+* The setup and hold arcs hold the derates of section 6.3, but the
+  clock-to-output arcs hold none. The chip derates the model's delays as
+  it derates any cell's, and leaves its checks alone. The model's header
+  states this.
+* The reset ports are bounded by a maximum delay of 7.0 ns without clock
+  latency (section 4.2). A Liberty arc cannot hold this bound, because it
+  counts from the clock pin, so the chip must keep it with a constraint of
+  its own.
+* ``apb_paddr[1:0]`` and ``apb_penable``, which the RTL leaves unread, drive
+  nothing and have no arc.
+* There is no model of the scan shift mode. Shift is timed with the
+  netlist, the SPEF views and ``evp_shift.sdc``.
+
+10.3 Model against flat timing
+------------------------------
+
+Each corner's model was timed in a wrapper that holds ``evp_top`` as one
+cell, against the flat netlist with that corner's SPEF view. Both sessions
+used the clocks, uncertainty, derates, driving cells, loads and port delays
+of the functional SDC view. The port delays counted from the clock edge at
+the port, because the view's reference pins lie inside the block, and the
+reset ports were timed from the edge of the clock that the model relates
+them to. The tolerance is 0.020 ns on every slack and clock-to-output
+delay. The table gives the largest difference of each kind, model less
+flat, measured in run r08 on the layout of run r06. A negative difference
+means that the model is the more pessimistic.
+
+.. table:: Liberty model less flat timing, largest difference, run r08
+
+   ===========================  ==========  ==========  ==========
+   Quantity                     Slow        Fast        Typical
+   ===========================  ==========  ==========  ==========
+   Input setup slack            -0.008 ns   -0.007 ns   -0.007 ns
+   Input hold slack             -0.010 ns   +0.006 ns   -0.006 ns
+   Output setup slack           -0.019 ns   -0.015 ns   -0.017 ns
+   Output hold slack            +0.004 ns   +0.002 ns   +0.003 ns
+   Clock-to-output, late        +0.019 ns   +0.015 ns   +0.017 ns
+   Clock-to-output, early       +0.004 ns   +0.002 ns   +0.003 ns
+   Reset setup slack            +0.003 ns   +0.002 ns   +0.002 ns
+   ===========================  ==========  ==========  ==========
+
+Every difference lies within the tolerance. The largest late difference at
+the outputs is at ``dig_ready`` at every corner, where the model is the
+more pessimistic by up to 0.019 ns. The three unread inputs were not
+compared. No comparison of models built from the r10 layout is recorded.

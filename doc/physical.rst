@@ -238,15 +238,15 @@ the layers of the grid.
 
 The core has no Metal5 straps. A Metal5 strap over a rail can only reach
 the rail through a via as long as the core is wide, and the Metal2 to
-Metal4 pads of that via closed every signal track across it, every 49 um.
-With such straps the first global route overflowed by 30,000 tracks, with
-no vertical capacity at all along each strap. A strap
-between rails, or one joined to TopMetal1 alone, leaves the rails under it
-without a connection. Over each SRAM a grid of its own crosses the
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4 with Metal5 straps every
-20 um. ``VDD!`` holds the lower third of a macro and ``VDDARRAY!`` the upper
-two, so every pin meets several straps. ``VDD!`` and ``VDDARRAY!`` are joined
-to ``VDD``, and ``VSS!`` to ``VSS``.
+Metal4 pads of that via would close every vertical signal track across it,
+every 49 um. A strap between rails, or one joined to TopMetal1 alone,
+leaves the rails under it without a connection.
+
+Over each SRAM a grid of its own crosses the ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins on Metal4 with Metal5 straps every 20 um. ``VDD!`` holds the
+lower third of a macro and ``VDDARRAY!`` the upper two, so every pin meets
+several straps. ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``, and
+``VSS!`` to ``VSS``.
 
 3.1 Strap pitch
 ---------------
@@ -459,10 +459,10 @@ pin) beside the leaf's buffer under the same parent. Every way is timed,
 and the one whose arrival lies nearest the middle of the registers'
 arrivals wins, among those that keep the clock-path slew under 0.30 ns.
 Its buffers are kept from later sizing, because hold repair would
-otherwise speed the SRAM clock up to gain hold into the SRAM. Ten pins
-get a buffer beside a leaf and two join a leaf. A new buffer and its net get names
-of their own (``clkbuf_*`` and ``clknet_*``), because a netlist cannot hold
-an instance and a net of one name.
+otherwise speed the SRAM clock up to gain hold into the SRAM. In run r10
+all twelve pins got a buffer beside a leaf and none joined a leaf. A new
+buffer and its net get names of their own (``clkbuf_*`` and ``clknet_*``),
+because a netlist cannot hold an instance and a net of one name.
 
 8.2 Repair after the tree
 -------------------------
@@ -479,53 +479,92 @@ The layout timer gives a net behind a tie cell no slew, so its repairs
 left buffers there that drove long wires to the reset pins of registers
 without reset, at 1.37 ns of slew by the sign-off's timer. Each such buffer
 is replaced by a tie cell for each 30 um square of its loads (1,443
-buffers by 5,258 tie cells). For the same reason the tree of ``scan_mode``,
-which both modes hold, is repaired once more with the port released in the
-functional mode, after the repair on global routes.
+buffers by 5,257 tie cells in run r10). For the same reason the tree of
+``scan_mode``, which both modes hold, is repaired once more with the port
+released in the functional mode, after the repair on global routes.
 
 8.3 Trunks
 ----------
 
-Every net that drives a buffer or clock-gate input is a trunk and carries
-the rule ``evp_clock_trunk`` and the layers Metal4 and Metal5. Every other
-clock net is a leaf and routes freely. The router keeps a rule's double
-spacing to signal wires but only the layer's own spacing to supply shapes.
-Before global routing, each supply wire and via pad on Metal4 and Metal5 is
-therefore ringed by a routing obstruction 0.21 um wide, which the route
-stage takes out again before it saves the routed database.
+Every net that drives a buffer or clock-gate input is a trunk. It carries
+the rule ``evp_clock_trunk`` and routes on Metal4 and Metal5 alone. Every
+other clock net is a leaf. The grade sets no rule for leaves, but the flow
+holds them to Metal2 and Metal3, because leaf wire on Metal4 over a clock
+buffer took the place of the trunk's via stack at the buffer's pin, and
+the trunk then reached the pin by a jog on Metal2 or Metal3 (run r09). The
+rule and the layers of every clock net are set before global routing.
+
+The router keeps a rule's double spacing to signal wires but only the
+layer's own spacing to supply shapes. Before global routing, and again in
+the routed ECO, each supply wire and via pad on Metal4 and Metal5 is
+therefore ringed by a routing obstruction 0.21 um wide. The route and ECO
+stages take the obstructions out before they save the layout, so no supply
+shape of the final layout lies inside one.
+
+Near each pin that it reaches, the router draws a trunk at the layer's own
+width for about 2.3 um and writes that wire as a taper. The stage
+``trunks`` follows the routed ECO and widens each such piece on Metal4 and
+Metal5 to the rule wherever the rule's spacing to every other net is free.
+The other pieces keep the layer's width. The design is then read back from
+the widened DEF, and the stage stops on any marker of the router's own
+check or any wiring fault. ``finish`` starts from this stage
+(``5_trunks``). In run r10 the stage widened 1,343 pieces, kept 77 at the
+layer's width and found no marker.
 
 8.4 Results
 -----------
 
-The table gives the tree of the final layout at the slow corner, from the
-kit's nominal extraction (``build/evp/reports/6_final_clocks.rpt``).
-Insertion and skew are taken from the late arrivals at every register and
-SRAM clock pin.
+The table gives the trees of the final layout of run r10 at the slow
+corner, on the kit's nominal extraction that the flow reads
+(``build/evp/reports/6_final_clocks.rpt``). Insertion and skew are taken
+from the late arrivals at every register and SRAM clock pin.
 
-.. table:: Clock trees, final layout, slow corner
+.. table:: Clock trees, final layout, slow corner, run r10
 
    ============  =======  ===========  ============  ========
    Clock         Sinks    Earliest     Insertion     Skew
    ============  =======  ===========  ============  ========
-   ``clk_core``  8,137    1.547 ns     1.827 ns      0.280 ns
-   ``clk_link``  116      1.215 ns     1.294 ns      0.079 ns
-   ``clk_apb``   91       0.460 ns     0.466 ns      0.006 ns
+   ``clk_core``  8,137    1.523 ns     1.834 ns      0.311 ns
+   ``clk_link``  116      1.217 ns     1.295 ns      0.078 ns
+   ``clk_apb``   91       0.460 ns     0.464 ns      0.005 ns
    ============  =======  ===========  ============  ========
 
-The trees hold 1,851 buffers over 557 trunks and 1,450 leaves. The worst
-clock-path slew is 0.268 ns (``clkbuf_leaf_5__000418_/A``). Each SRAM clock
-pin lies within 0.138 ns of every register that launches into its port or
-captures from it, the worst being the write port of the upper FIFO SRAM.
-The window is narrow: in an earlier run it was 0.152 ns on global routes
-and 0.124 ns after routing.
+The trees hold 1,851 buffers on 555 trunks and 1,452 leaves. The worst
+clock-path slew in the flow's report is 0.268 ns
+(``clkbuf_leaf_5__000418_/A``). The project's own checks extract with the
+kit's corner factors and read the kit's Liberty. In run r10 they read
+0.273 ns at the same pin against the limit of 0.35 ns, and a ``clk_core``
+insertion delay of 1.969 ns with 0.303 ns of skew at the slow corner,
+against 3.0 ns and 0.6 ns.
 
-The project's trunk check counts 412 trunk segments and vias off the rule
-on the final layout (235 off Metal4 and Metal5, 172 narrower than the
-rule, 5 closer than its spacing), where the plan allows none. Most are the
-jogs and narrowed ends of the router's way into a buffer or gate pin,
-between 0.5 um and 2 um from the pin, which the check counts as trunk.
-With a reach of 2 um around pins 41 would remain. This is a known miss of
-the layout.
+Each SRAM clock pin must lie within 0.15 ns of every register that
+launches into its port or captures from it. The table gives the worst gap
+over the twelve SRAM clock pins of run r10 after each stage.
+
+.. table:: SRAM clock window, slow corner, run r10
+
+   ====================  ========================  ==========  =====================================
+   Stage                 Parasitics                Worst gap   Pin
+   ====================  ========================  ==========  =====================================
+   global route          estimate from the routes  0.135 ns    ``u_out_fifo.u_sram_low``, port A
+   detailed route        nominal extraction        0.136 ns    ``u_out_fifo.u_sram_low``, port A
+   routed ECO, final     nominal extraction        0.119 ns    ``u_out_fifo.u_sram_high``, port A
+   final, own check      kit's corner factors      0.133 ns    ``u_out_fifo.u_sram_low``, port A
+   ====================  ========================  ==========  =====================================
+
+In the own check the write pointer (``u_out_fifo.write_pointer[6]``) is
+clocked 0.133 ns after port A of the lower FIFO SRAM, which is within the
+0.15 ns of the plan. The bank pins lie within 0.071 ns.
+
+The project's trunk check counts 148 trunk segments and vias off the rule
+in the 555 trunks of run r10, where the plan allows none. Of these, 134 are
+off the trunk layers, 9 are narrower than the rule and 5 are closer than
+its spacing. Most of the pieces off the layers are jogs on Metal2 or
+Metal3 at 67 buffer and gate pins, where the Metal4 above the pin holds
+another trunk, the cell's other trunk or a signal. The count was 378 in
+run r06. The record of run r09 (Run r09: clock trunks and their rule,
+sections 2 and 3) gives the causes, the changes that were kept and the
+trials that did not help. The rule remains a known miss of the layout.
 
 9. Routing
 ==========
@@ -536,22 +575,22 @@ router, because Metal2 holds most pin access. Detailed routing starts only
 from a global route without overflow and with setup no worse than
 -0.07 ns. Antenna diodes are placed after global routing, and the detailed
 router mends the rest with jumpers. The table gives the routing of the
-final layout.
+final layout of run r10.
 
-.. table:: Routing, final layout
+.. table:: Routing, final layout, run r10
 
    ============================================  ===================
    Item                                          Value
    ============================================  ===================
-   Global route overflow                         0 (27 gcell edges
+   Global route overflow                         0 (30 gcell edges
                                                  over the adjusted
                                                  capacity, all with
                                                  free tracks)
    Global route wire                             4.84 m
-   Antenna diodes                                141
-   Detailed route wire                           3.59 m
-   Metal2, Metal3, Metal4, Metal5                0.75, 1.18, 0.70,
-                                                 0.95 m
+   Antenna diodes                                132
+   Detailed route wire                           3.61 m
+   Metal2, Metal3, Metal4, Metal5                0.77, 1.20, 0.69,
+                                                 0.94 m
    Router markers                                0
    Antenna violations                            0
    ============================================  ===================
@@ -559,10 +598,12 @@ final layout.
 After global routing and after detailed routing, slew and capacitance are
 repaired 20% inside their limits, because the sign-off times the slow
 corner with 12% more wire capacitance than the kit's nominal extraction
-that the flow reads. The first global route with Metal5 straps in the core
-failed with 30,000 tracks of overflow (section 3).
+that the flow reads. In run r10 the first pass of the global router left
+11,721 tracks of overflow on 7,832 gcell edges, which its further passes
+removed.
 
-Detailed routing takes about 10 s on 8 threads and ends without markers.
+Detailed routing took 7 s on 8 threads in run r10 and ended without
+markers.
 
 10. Final layout
 ================
@@ -572,30 +613,51 @@ rule M1.b beside routed Metal1. The final database, DEF and netlist are
 written before any extraction. The GDS is the final DEF streamed by KLayout
 with the kit's own standard-cell and SRAM layouts, and each port has its
 pin shape and label on the datatypes of the kit's layer map. The table
-gives the final layout (``make gds``), with setup at the slow corner and
-hold at the fast one, from the kit's nominal extraction.
+gives the final layout of run r10 (``make gds``), with setup at the slow
+corner and hold at the fast one, on the kit's nominal extraction.
 
-.. table:: Final layout, LANES = 8
+.. table:: Final layout, LANES = 8, run r10
 
    ===========================  ======================================
    Item                         Value
    ===========================  ======================================
-   Setup WNS, ``clk_core``      +0.367 ns (TNS 0)
-   Setup WNS, ``clk_link``      +2.904 ns (TNS 0)
-   Setup WNS, ``clk_apb``       +7.595 ns (TNS 0)
-   Hold WNS, ``clk_core``       +0.067 ns
-   Hold WNS, ``clk_link``       +0.098 ns
-   Hold WNS, ``clk_apb``        +0.120 ns
-   Shift mode, setup and hold   +14.015 ns and +0.067 ns
-   Standard cells               65,890 (748 hold cells, 1,851 clock
-                                buffers, 361 port buffers, 5,923 tie
-                                cells, 141 diodes)
-   Area of cells and SRAMs      1,654,793 um2 (56.2% of the core)
+   Setup WNS, ``clk_core``      +0.441 ns (TNS 0)
+   Setup WNS, ``clk_link``      +2.865 ns (TNS 0)
+   Setup WNS, ``clk_apb``       +7.452 ns (TNS 0)
+   Hold WNS, ``clk_core``       +0.138 ns
+   Hold WNS, ``clk_link``       +0.148 ns
+   Hold WNS, ``clk_apb``        +0.124 ns
+   Shift mode, setup and hold   +13.837 ns and +0.124 ns
+   Standard cells               67,093 (1,803 hold cells, 1,851 clock
+                                buffers, 361 port buffers, 5,922 tie
+                                cells, 132 diodes)
+   Filler cells                 117,248
+   Area of cells and SRAMs      1,662,865 um2 (56.5% of the core)
    ===========================  ======================================
 
-The worst core path at the slow corner runs from the depth unit's metric
-register to its slope register (6.13 ns of data), whose capture clock
-arrives 0.26 ns before its launch clock.
+The worst core path at the slow corner runs from the correction unit's
+held z fraction (``u_correct.fraction_z_held[1]``) to a plane register
+(``u_correct.g_plane[0].plane_q[19]``), with 6.10 ns of data, and its
+capture clock arrives 0.22 ns before its launch clock.
+
+The project's own timing summary of run r10, with the kit's Liberty and
+corner factors, reads +0.049 ns of setup (functional mode, slow corner) and
++0.082 ns of hold (fast corner), with no failing end in either mode at any
+corner. It reads less than the flow because of the Liberty revision and
+the extraction factors (run r07). The table gives the sign-off of the same
+layout (run r11).
+
+.. table:: Sign-off of the final layout, run r11
+
+   ===========================================  ============
+   Item                                         Value
+   ===========================================  ============
+   Setup WNS by the sign-off, func, slow        +0.395 ns
+   Setup WNS by the sign-off, shift, slow       +2.209 ns
+   Hold WNS by the sign-off, each mode, fast    +0.090 ns
+   DRC markers                                  0
+   LVS                                          clean
+   ===========================================  ============
 
 ``make final-picture`` draws the final layout into
 ``build/evp/reports/6_final.png``.
@@ -603,42 +665,127 @@ arrives 0.26 ns before its launch clock.
 10.1 Views
 ----------
 
-``make views`` writes the hand-off views into ``build/evp/views``. Each
-corner's Liberty model is written in a session that loads that corner
-alone, from the functional SDC without its driving cells, which name the
-slow library. The parasitics scale the kit's nominal extraction by the
-factors of the project's own timing checks.
+``make views`` writes the hand-off views into ``build/evp/views`` from the
+final layout, each in a session of its own. The layout's die starts at
+(0.24, 0.24) um, and the abstract writer keeps layout coordinates, so the
+abstract stage moves every shape by that offset and KLayout moves the GDS
+by the same. Both views therefore have their origin at the die's lower
+left corner. The SDC views are written on the final tree with each
+reference pin held by name, and their driving cells name no library, so
+they can be read at any corner without the files that the constraint
+sources read. Each corner's Liberty model is written in a session that loads
+that corner's libraries alone, from the functional SDC view without its
+driving cells, because the chip adds its own driver. The parasitics scale
+the kit's nominal extraction by the sign-off's factors (resistance,
+coupling and ground capacitance 1.00, 1.12 and 1.12 at the slow corner,
+1.00, 0.88 and 0.88 at the fast one, 1.00 at the typical one), so the SPEF
+views and the timing summary carry the sign-off's parasitics. The table
+gives the views and how each is read back.
 
 .. table:: Hand-off views
 
-   ===========================  ============================================
-   File                         Contents
-   ===========================  ============================================
-   ``evp.lef``                  abstract, every used layer closed over the
-                                die, pins at the edges
-   ``evp_slow.lib``,            timing model of ``evp_top`` at each corner
-   ``evp_fast.lib``,
-   ``evp_typ.lib``
-   ``evp.v``                    final netlist without fillers
-   ``evp_slow.spef``,           parasitics of each corner
-   ``evp_fast.spef``,
+   =========================  ========================================  ==========================================
+   File                       Contents                                  Read back by
+   =========================  ========================================  ==========================================
+   ``evp.gds``                final layout with the kit's cells and     KLayout: one top cell ``evp_top``, every
+                              SRAMs, origin at the die corner           placed cell with a layout, 8 and 2 SRAMs,
+                                                                        box equal to the die, a label on every
+                                                                        abstract pin, nothing on TopMetal2
+   ``evp.lef``                outline, 408 signal pins, VDD and VSS on  OpenROAD: pins against the interface
+                              TopMetal1, Metal1 to TopMetal1 closed     specification's port table, edges, layers,
+                              over the die                              digitizer order, closed layers, supplies
+   ``evp.v``, ``evp_pg.v``    final netlist without and with supply     OpenSTA with the kit's Liberty, slow and
+                              pins, fillers left out                    fast, and the supply pins of ``evp_pg.v``
+                                                                        against the cells' LEF
+   ``evp_func.sdc``,          constraints of each mode with the grade,  OpenSTA with the netlist alone, slow and
+   ``evp_shift.sdc``          reference pins and numbers resolved       fast, no warning
+   ``evp_slow.spef``,         parasitics of each corner                 the model comparison and the timing
+   ``evp_fast.spef``,                                                   summary
    ``evp_typ.spef``
-   ``evp_func.sdc``,            constraints of each mode with the grade, on
-   ``evp_shift.sdc``            the final tree
-   ===========================  ============================================
+   ``evp_slow.lib``,          timing model of ``evp_top`` in the        OpenSTA, against flat timing of the
+   ``evp_fast.lib``,          functional mode, one per corner           netlist and SPEF of its corner
+   ``evp_typ.lib``
+   ``evp_timing.txt``         derated WNS, TNS and failing ends of      written from the SDC and SPEF views
+                              each mode, corner and path group, and
+                              the worst path of each group
+   =========================  ========================================  ==========================================
+
+``make check-views`` runs every read-back and fails when any of them
+fails. The model comparison times the ports with the model and with the
+flat netlist under the same port constraints, with a tolerance of
+0.020 ns on every slack and clock-to-output delay.
+``make check-views-fault`` gives each check its bad input (a damaged
+abstract and GDS, an SDC that sources a file, the plain netlist in place of
+the one with supply pins, and the slow model timed at the fast corner), and
+each check must reject it.
+
+The model's setup and hold arcs hold the derates of the functional
+constraints, but its clock-to-output arcs hold none, which its header
+states. The reset ports are bounded by a maximum delay without clock
+latency, which a Liberty arc cannot hold, so their 7.0 ns bound stays with
+the chip. The three inputs that the RTL leaves unread (``apb_paddr[1:0]``
+and ``apb_penable``) drive nothing and have no arc. There is no model of
+the scan shift mode.
+
+Run r08 built every view from the layout of run r06 and passed every
+read-back. The integration notes, section 10, give its model comparison.
+No read-back of views built from the layout of run r10 is recorded.
 
 10.2 ECO
 --------
 
-``make eco`` repairs what is left on the final layout: setup, hold with a
-margin of 0.05 ns, and slew and capacitance inside the flow's margin. It
-takes the fillers out, lets the repair size and add cells and route what
-it touched, fills again and writes the final files, and then the GDS. It
-writes nothing when nothing fails, as on the final layout above. On a copy
-of the final layout with the core clock's setup uncertainty raised to
-0.80 ns and the link clock's hold uncertainty to 0.20 ns, it took setup
-from -0.219 ns to +0.042 ns and hold from -0.052 ns to +0.060 ns in 26 s,
-with no router marker.
+The routed ECO (``flow/evp/eco.tcl``, ``make eco``) is the stage
+``5_eco`` of every build, between the detailed route and the stage
+``trunks``. It repairs the layout to at least 0.42 ns of setup slack and
+0.10 ns of hold slack on the flow's nominal extraction, and keeps slew and
+capacitance 20% inside their limits. The margins cover the differences
+found in run r07. The own timing reads up to 0.37 ns less setup and
+0.03 ns less hold than the sign-off, and the sign-off reads about 0.04 ns
+less setup than the flow's extraction.
+
+The stage first sizes the buffer that drives each SRAM clock pin whose gap
+to its registers exceeds 0.10 ns. Every size from ``sg13g2_buf_1`` to
+``sg13g2_buf_16`` is timed twice at the slow corner, on the nominal
+extraction and on the same wires with the kit's maximum resistance (1.17)
+and the sign-off's capacitance (1.12), because a weak buffer on a long wire
+moves most with resistance. The size whose worse gap of the two is least
+wins, among those that keep the clock-path slew 0.05 ns under its limit.
+The wire stays as routed, and the changed cells are routed again
+incrementally. Setup, hold, slew and capacitance are then repaired with
+incremental routing only where a margin is missed. The stage checks
+placement, routing, antennas and supplies before it saves the layout.
+
+The table gives the SRAM clock drivers that the stage resized in run r10,
+with the worse of the two gaps before and after.
+
+.. table:: SRAM clock drivers resized by the ECO, run r10
+
+   ==================================  ================  ================  ==========  ==========
+   Clock pin                           Driver before     Driver after      Gap before  Gap after
+   ==================================  ================  ================  ==========  ==========
+   ``u_correct.g_bank[0]``, port A     ``sg13g2_buf_4``  ``sg13g2_buf_2``  0.103 ns    0.079 ns
+   ``u_out_fifo.u_sram_high``, port A  ``sg13g2_buf_4``  ``sg13g2_buf_2``  0.127 ns    0.121 ns
+   ``u_out_fifo.u_sram_low``, port A   ``sg13g2_buf_1``  ``sg13g2_buf_8``  0.144 ns    0.114 ns
+   ==================================  ================  ================  ==========  ==========
+
+No size brought the two FIFO SRAMs within 0.10 ns, and both stay within
+the 0.15 ns of the plan. The repair then resized 6 cells for setup and
+added 1,059 hold buffers (107 cells resized), because the route stage
+repairs hold to 0.05 ns only.
+The next table gives the layout of run r10 before and after the stage, on
+the nominal extraction.
+
+.. table:: Routed ECO, run r10
+
+   =========================================  ===========  ===========
+   Item                                       Before       After
+   =========================================  ===========  ===========
+   Setup WNS, slow corner                     +0.368 ns    +0.441 ns
+   Hold WNS, fast corner                      +0.056 ns    +0.124 ns
+   Worst SRAM clock gap, slow corner          0.136 ns     0.119 ns
+   Pins over a slew or capacitance limit      0            0
+   Router markers                             0            0
+   =========================================  ===========  ===========
 
 10.3 Metal density
 ------------------
