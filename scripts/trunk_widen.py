@@ -1,5 +1,5 @@
 # ==========================================================================
-# trunk_widen.py: tapered clock trunk wire widened to the trunk rule
+# trunk_widen.py: trunk wire brought to the rule after routing
 # ==========================================================================
 
 import argparse
@@ -16,6 +16,8 @@ parser.add_argument("def_out")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--rule", required=True, help="non-default rule of the trunks")
 parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
+parser.add_argument("--access-layers", nargs="+", default=["Metal2", "Metal3"])
+parser.add_argument("--access-um", type=float, default=0.5, help="reach of a pin's via stack around the pin")
 options = parser.parse_args()
 
 try:
@@ -41,7 +43,7 @@ buckets = {}
 
 
 def add(owner, layer, rect):
-    if layer not in width:
+    if layer not in width and layer not in options.access_layers:
         return
     for bx in range(int(rect[0] // BUCKET), int(rect[2] // BUCKET) + 1):
         for by in range(int(rect[1] // BUCKET), int(rect[3] // BUCKET) + 1):
@@ -85,8 +87,8 @@ for instance, (master, *_rest) in layout.components.items():
         add(f"{instance} obstruction", layer, rect)
 
 
-def clear(name, layer, rect):
-    limit = spacing[layer]
+def clear(name, layer, rect, limit=None):
+    limit = spacing[layer] if limit is None else limit
     for bx in range(int((rect[0] - limit) // BUCKET), int((rect[2] + limit) // BUCKET) + 1):
         for by in range(int((rect[1] - limit) // BUCKET), int((rect[3] + limit) // BUCKET) + 1):
             for owner, shape in buckets.get((layer, bx, by), []):
@@ -120,7 +122,34 @@ segment = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) \( 
 patch = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) RECT \( (\S+) (\S+) (\S+) (\S+) \)(.*)$")
 net_start = re.compile(r"^\s*- (\S+)")
 
-counts = {"widened": 0, "kept": 0}
+# The router pads each via of a stack on Metal2 and Metal3 to the layer's
+# least area with a patch on one side of the via. At a trunk pin a patch
+# that reaches out of the stack's place is turned to the via's other side
+# or centred on it, where that keeps it by the pin and clear of other nets.
+def pin_reach(name):
+    found = []
+    for instance, pin in layout.nets[name]["connections"]:
+        shapes = layout.pins[pin]["shapes"] if instance == "PIN" else layout.instance_shapes(instance, pin)
+        found += [(rect[0] - options.access_um, rect[1] - options.access_um,
+                   rect[2] + options.access_um, rect[3] + options.access_um)
+                  for layer, rect in shapes if layer not in width and layer not in options.access_layers]
+    return found
+
+
+def inside(rect, boxes):
+    return any(box[0] <= rect[0] + 1e-6 and box[1] <= rect[1] + 1e-6 and rect[2] <= box[2] + 1e-6
+               and rect[3] <= box[3] + 1e-6 for box in boxes)
+
+
+def turned(left, bottom, right, top):
+    """The patch mirrored through its via, then centred on it."""
+    yield -right, bottom, -left, top
+    yield left, -top, right, -bottom
+    half_x, half_y = (right - left) // 2, (top - bottom) // 2
+    yield -half_x, -half_y, right - left - half_x, top - bottom - half_y
+
+
+counts = {"widened": 0, "kept": 0, "turned": 0}
 kept = []
 output = []
 in_nets = False
@@ -156,6 +185,29 @@ for line in open(options.def_in):
         continue
 
     match = patch.match(text)
+    if match and match.group(2) in options.access_layers:
+        head, layer, x, y, left, bottom, right, top, tail = match.groups()
+        origin_x, origin_y = int(x), int(y)
+        left, bottom, right, top = (int(value) for value in (left, bottom, right, top))
+        place = lambda box: tuple(value / units for value in
+                                  (origin_x + box[0], origin_y + box[1], origin_x + box[2], origin_y + box[3]))
+        reach = pin_reach(current)
+        left_pad = round(lef.layers[layer]["width"] * units / 2)
+        if not inside(place((left, bottom, right, top)), reach):
+            for box in turned(left, bottom, right, top):
+                if not (box[0] < left_pad and box[2] > -left_pad and box[1] < left_pad and box[3] > -left_pad):
+                    continue
+                if inside(place(box), reach) and clear(current, layer, place(box), lef.layers[layer]["spacing"]):
+                    output.append(f"{head}{layer} TAPER ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} ){tail}\n")
+                    add(current, layer, place(box))
+                    counts["turned"] += 1
+                    break
+            else:
+                output.append(line)
+            continue
+        output.append(line)
+        continue
+
     if match and match.group(2) in width:
         head, layer, x, y, left, bottom, right, top, tail = match.groups()
         left, bottom, right, top = (int(value) for value in (left, bottom, right, top))
@@ -188,4 +240,4 @@ for name, layer, rect in kept:
     print(f"  kept narrow: {name} on {layer} at ({(rect[0] + rect[2]) / 2:.2f}, {(rect[1] + rect[3]) / 2:.2f}), "
           f"the rule's spacing is not free")
 print(f"trunk_widen: {counts['widened']} tapered trunk pieces widened to the rule, {counts['kept']} kept at the layer's "
-      f"width, in {len(trunk_nets)} trunks, {options.def_out}")
+      f"width, {counts['turned']} via patches turned to their pin, in {len(trunk_nets)} trunks, {options.def_out}")
