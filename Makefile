@@ -306,8 +306,11 @@ ci-function:
 
 signoff: signoff-run own-checks-selftest own-checks
 
+# SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # --------------------------------------------------------------------------
 # Cleaning
