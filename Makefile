@@ -1,8 +1,6 @@
 # ==========================================================================
 # Makefile: evp synthesis, layout flow and checks
 # ==========================================================================
-# The command lines of the synthesis, layout and equivalence tools are in
-# tools/flow.mk.
 
 BLOCK   := evp
 TOP     := evp_top
@@ -37,8 +35,7 @@ all: gds
 # --------------------------------------------------------------------------
 # Stage stamps
 # --------------------------------------------------------------------------
-# A stamp holds the hashes of a stage's inputs and is rewritten only when
-# they change, so a stage reruns on new content and never on a new date.
+# Stamps hash a stage's inputs, so a new date alone reruns nothing.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } > $@.new
@@ -98,8 +95,7 @@ gds: $(FINAL_GDS)
 # --------------------------------------------------------------------------
 # CI: the flow through global placement and its checks
 # --------------------------------------------------------------------------
-# The placement stage itself stops on an unconstrained endpoint, a name in
-# the constraints that matches nothing, an illegal macro or an open supply.
+# Placement with its checks
 ci-flow: place equivalence early check-floorplan check-floorplan-fault
 
 early: $(PLACED_DEF)
@@ -109,8 +105,7 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(BLOCK) \
 	    --report $(BUILD)/reports/floorplan_check.rpt
 
-# The same check on the placed design damaged as the case file says: it
-# passes only if every check named there fails.
+# Floorplan check on a damaged layout
 check-floorplan-fault: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(BLOCK) --edits tests/cases/floorplan_bad.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad.rpt
@@ -118,8 +113,7 @@ check-floorplan-fault: $(PLACED_DEF)
 # --------------------------------------------------------------------------
 # GDS
 # --------------------------------------------------------------------------
-# The final DEF is streamed with the kit's own cell and SRAM layouts, which
-# are read where they lie.
+# GDS merge
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS        := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -152,12 +146,8 @@ final-picture: $(FINAL_DEF)
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
-# GDS, LEF abstract, both netlists, the SDC of each mode, per corner the
-# parasitics and a Liberty model, and the derated timing summary. Each
-# corner's model is written in a session of its own. The parasitics scale
-# the kit's nominal extraction as the sign-off does, with coupling and
-# ground capacitance 12% up at the slow corner and 12% down at the fast one
-# and resistance nominal (factors for resistance, coupling, ground).
+# The parasitics scale the nominal extraction by the sign-off's factors
+# (resistance, coupling, ground), not by the kit's corner rules.
 VIEW_CORNERS := slow fast typ
 VIEW_RC_slow := 1.00 1.12 1.12
 VIEW_RC_fast := 1.00 0.88 0.88
@@ -173,8 +163,7 @@ views: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).v $(VIEWS)/
        $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEWS)/$(BLOCK)_timing.txt
 	@ls -l $^
 
-# The abstract's origin is the die's lower left corner, so the layout is
-# moved by the same offset.
+# GDS moved to the die origin
 $(VIEWS)/$(BLOCK).gds: $(FINAL_GDS) $(FINAL_DEF) flow/stages/gds_view.py
 	@mkdir -p $(@D) $(BUILD)/logs
 	klayout -zz -rd gds=$(FINAL_GDS) -rd design=$(FINAL_DEF) -rd top=$(TOP) -rd out=$@ -r flow/stages/gds_view.py \
@@ -187,8 +176,8 @@ $(VIEWS)/$(BLOCK)_%.spef: $(FINAL_DEF) scripts/extract_spef.tcl
 	CHECK_RC_FACTORS="$(VIEW_RC_$*)" CHECK_SPEF=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    scripts/extract_spef.tcl > $(BUILD)/logs/spef_$*.log 2>&1 || { tail -10 $(BUILD)/logs/spef_$*.log; exit 1; }
 
-# A driving cell on the inputs would be counted into every arc of the
-# model, and the chip adds its own driver again.
+# The model is written without input driving cells, because the chip adds
+# its own driver and the arcs would count it twice.
 $(VIEWS)/$(BLOCK)_func_model.sdc: $(VIEWS)/$(BLOCK)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
@@ -201,9 +190,6 @@ $(VIEWS)/$(BLOCK)_timing.txt: $(VIEW_TIMING)
 # --------------------------------------------------------------------------
 # Read-back of the views
 # --------------------------------------------------------------------------
-# Each view is read by another tool than the one that wrote it. The model
-# is compared with flat timing of the netlist and the SPEF of its corner,
-# read with the same libraries as the model.
 VIEW_CHECKS       := $(BUILD)/reports/views
 VIEW_TOLERANCE_NS := 0.020
 VIEW_MACROS       := RM_IHPSG13_1P_256x32_c2_bm_bist=8 RM_IHPSG13_2P_256x32_c2_bm_bist=2
@@ -241,7 +227,7 @@ check-views-gds: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(FINAL_DEF)
 	@$(call keep,$(VIEW_CHECKS)/gds.rpt,$(CHECK_KLAYOUT_PYTHON) scripts/check_gds.py $(VIEWS)/$(BLOCK).gds --top $(TOP) \
 	  --def $(FINAL_DEF) --lef $(VIEWS)/$(BLOCK).lef --map $(PLATFORM_DIR)/sg13g2.map --macros $(VIEW_MACROS))
 
-# With the kit's own Liberty at the slow and the fast corner
+# Kit Liberty, slow and fast
 check-views-read: $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_pg.v $(VIEW_SDCS)
 	@$(call keep,$(VIEW_CHECKS)/read_slow.rpt,python3 scripts/check_views.py --netlist $(VIEWS)/$(BLOCK).v \
 	  --pg-netlist $(VIEWS)/$(BLOCK)_pg.v --top $(TOP) --libs $(LIBS_slow) --lefs $(VIEW_CELL_LEFS) \
@@ -260,9 +246,7 @@ check-views-models: $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEWS)/$(BLOCK).v $(VIEWS)/$(
 check-views-model-%:
 	@$(call keep,$(VIEW_CHECKS)/model_$*.rpt,$(call check_model,$*,$(VIEWS)/$(BLOCK)_$*.lib,$(VIEW_CHECKS)/model_$*))
 
-# Bad inputs: a damaged abstract and GDS, an SDC that needs helpers, the
-# plain netlist given as the one with supply pins, and the slow model timed
-# at the fast corner. Each check must reject its own.
+# Each read-back on its bad input
 check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEW_MODELS) $(VIEW_SPEFS)
 	@mkdir -p $(VIEW_CHECKS)/bad
 	python3 scripts/check_floorplan.py --lef $(VIEWS)/$(BLOCK).lef --def $(FINAL_DEF) --flow flow/$(BLOCK) \
@@ -281,7 +265,7 @@ check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK)
 # --------------------------------------------------------------------------
 # Bench
 # --------------------------------------------------------------------------
-# Simulation targets come from their own include.
+# Simulation targets
 -include tools/sim.mk
 
 # --------------------------------------------------------------------------
@@ -293,9 +277,6 @@ include scripts/checks.mk
 # --------------------------------------------------------------------------
 # CI and sign-off
 # --------------------------------------------------------------------------
-# CI holds the RTL to its bench, coverage and mutants, then runs the flow
-# through placement with its checks. Sign-off rebuilds the layout to GDS,
-# runs every check of the sign-off command and then the project's own.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function signoff signoff-run

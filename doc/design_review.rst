@@ -111,14 +111,16 @@ finding's test or run.
    ======  ==============================================================  =========
    R1      latency 46 cycles, 47 as bounded at the ports, limit 48         closed
    R2      every event of the workload run within the bound                closed
-   R3      ``reset_link`` passes in both simulators and on the netlists    closed
+   R3      ``reset_link`` passes on the RTL and the netlists               closed
    R4      ``fifo_reset`` and ``reset_min`` pass                           closed
    R5      ``reset_core`` and ``apb_reset`` read the grid back intact      closed
    R6      no overflow after global routing, 56.2% final utilization       closed
    R7      floorplan check and the macros check pass                       closed
-   R8      378 trunk segments and vias off the rule                        open
-   R9      routed SRAM paths meet setup and hold, but the upper FIFO SRAM  open
-           is 0.187 ns from its write pointer, over 0.15 ns
+   R8      148 trunk segments and vias off the rule after three attempts   open
+           (run r10), 378 in run r06
+   R9      routed SRAM paths meet setup and hold, and the worst SRAM       closed
+           clock window is 0.133 ns against 0.15 ns (run r10), where it
+           was 0.187 ns in run r06
    R10     ``faces`` passes                                                closed
    R11     the FIFO logic is placed in the gap between the FIFO SRAMs      closed
    R12     ``tables`` reads the grid back while idle                       closed

@@ -19,8 +19,7 @@ the floorplan inside the block. Section 10 lists the hand-off views.
 
 The layout for hand-off is that of run r10, built from the frozen RTL. Its
 outline, pins, supply straps and scan chains are those of the layout of
-run r06, which went through the last whole sign-off on record. Every
-figure below names its run. The sign-off of the r10 layout is run r11,
+run r06, the first whole sign-off. Every figure below names its run. The sign-off of the r10 layout is run r11,
 which passed every check of the sign-off command but the comparison with
 the recorded figures. The block is not signed off, because the project's
 clock trunk check still misses (section 9).
@@ -545,7 +544,9 @@ table gives the project's own checks on the layout of run r10.
 The SRAM clock window now passes, and the trunk rule is the one open item
 of the block. It does not break timing at the ports. The sign-off command
 checks the r10 layout in run r11: every check passed but ``record``, with
-setup +0.395 ns and hold +0.090 ns, no DRC marker and LVS clean.
+setup +0.395 ns and hold +0.090 ns, no DRC marker and LVS clean. Its RTL
+check is not a full proof, because 703 of its 26,946 compare points rest on
+20,000 random cycles.
 
 9.2 Timing
 ----------

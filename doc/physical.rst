@@ -25,8 +25,8 @@ The core area is the standard-cell area after the scan swap plus the macro
 area, divided by the 52% utilization. The core is then made 1.6 times as
 wide as it is high and rounded to whole sites (0.48 um) and rows (3.78 um).
 The die adds a 30 um margin on every side for the chip's ring. The table
-gives the figures of ``make floorplan`` at ``LANES = 8`` (floorplan log
-``build/evp/logs/floorplan.log``).
+gives the figures of ``make floorplan`` at ``LANES = 8`` in run r06
+(floorplan log ``build/evp/logs/floorplan.log``).
 
 .. table:: Outline derivation, LANES = 8
 
@@ -410,9 +410,8 @@ the layout of run r06.
 Placement runs at 140 MHz under the long-life grade, with the slow and fast
 corners loaded and ideal clocks. The table gives the setup slack of ``make
 place`` at ``LANES = 8`` at the slow corner in the functional mode
-(``build/evp/reports/2_place_timing_slow.rpt``). The figures of this
-specification come from one run on the RTL at hand, and every run of the
-flow prints them again.
+(``build/evp/reports/2_place_timing_slow.rpt``) for the frozen RTL. No run
+record keeps these figures, and every build of the flow prints them again.
 
 .. table:: Placed setup slack, slow corner, functional mode
 
@@ -508,7 +507,7 @@ Metal5 to the rule wherever the rule's spacing to every other net is free.
 The other pieces keep the layer's width. The design is then read back from
 the widened DEF, and the stage stops on any marker of the router's own
 check or any wiring fault. ``finish`` starts from this stage
-(``5_trunks``). In run r10 the stage widened 1,343 pieces, kept 77 at the
+(``5_trunks``). In run r09 the stage widened 1,343 pieces, kept 77 at the
 layer's width and found no marker.
 
 8.4 Results
@@ -564,7 +563,10 @@ Metal3 at 67 buffer and gate pins, where the Metal4 above the pin holds
 another trunk, the cell's other trunk or a signal. The count was 378 in
 run r06. The record of run r09 (Run r09: clock trunks and their rule,
 sections 2 and 3) gives the causes, the changes that were kept and the
-trials that did not help. The rule remains a known miss of the layout.
+trials that did not help. A later change to the trunk stage (commit
+ed6f5a6) reads 136 pieces on the layout of run r10 in ``signoff/pending``,
+but no run record holds that count. The rule remains a known miss of the
+layout.
 
 9. Routing
 ==========

@@ -39,11 +39,11 @@ whose cell count lay nearer the first estimate of 32,000 cells. That estimate
 was low. At ``LANES = 8`` the first synthesis gave 50,721 cells and 16 lanes
 64,098 (run r01), so the planned size of the block is the one measured at
 ``LANES = 8``. With the registers kept for the equivalence check, the
-synthesized netlist of the frozen RTL holds 51,652 cells (run r10), 8,332 of them
-registers, and the final layout of run r10 holds 67,103 cells without the
-fillers, with the clock trees, repairs, tie cells and diodes. The function
-does not change with the size. The sign-off holds the synthesized netlist
-under its ceiling of 64,000 cells.
+synthesized netlist of the frozen RTL holds 51,642 cells (run r06), 8,332 of
+them registers. The final layout of run r10 holds 67,093 cells without the
+fillers, with the clock trees, repairs, tie cells and diodes (run r11). The
+function does not change with the size. The sign-off holds the synthesized
+netlist under its ceiling of 64,000 cells.
 
 1.2 Units
 ---------
@@ -253,6 +253,8 @@ the gain-corrected charge, so that unity gain saturates at ``S = 131072``:
   set.
 * ``DEPTH = Z >> 6``
 
+The record is packed as the table gives it.
+
 .. table:: Record fields
 
    ===========  ======  ==============================================
@@ -277,7 +279,7 @@ which their events were accepted.
 Nothing in the pipeline stalls. Backpressure ends at ``dig_ready``. Latency is
 counted from the core cycle in which the last beat of an event is accepted
 (cycle 0) to the cycle in which its record is written into the FIFO. It is the
-same for every event. The bound is 48 cycles, and the design keeps at least two
+same for every event. The bound is 48 cycles, and the budget below keeps two
 cycles to spare.
 
 .. table:: Latency budget at LANES = 8
@@ -296,8 +298,8 @@ cycles to spare.
    FIFO input register and SRAM write                   2       46
    ==================================================  ======  =======
 
-The measured constant stands in ``runs/`` with the run that measured it. At
-``LANES = 16`` the lanes need one cycle less and the tree one level more.
+The testbench measures the latency at the ports, one cycle more than the
+budget counts, and read 47 cycles in the sign-off of run r06. At ``LANES = 16`` the lanes need one cycle less and the tree one level more.
 
 The sustained rate is one event per ``P`` cycles with the digitizer always
 valid: 8 cycles (17.5 M events/s) at ``LANES = 8``, 5 cycles at 16.
@@ -331,6 +333,8 @@ slowest clock for each synchronizer, and the FIFO and APB handshakes that follow
 
 4.1 Reset of one domain alone
 -----------------------------
+
+The table gives the outcome of each reset when it is asserted alone.
 
 .. table:: Reset outcomes
 
@@ -401,7 +405,7 @@ write. The correction gate also opens for APB grid accesses.
 The RTL was frozen at commit 9d9920a, whose last change made the reset
 bypass an instantiated mux. The outline was fixed with it from the
 synthesized area at 52% starting utilization, as the table below gives it
-(run r06).
+(run r06). The layout of run r10 fills 56.5% of the core (run r11).
 
 .. table:: Frozen outline
 
@@ -416,7 +420,7 @@ synthesized area at 52% starting utilization, as the table below gives it
    scan swap of 8,332 flops          120,941 um2
    SRAMs                             588,441 um2
    utilization at the floorplan      52.0%
-   utilization of the final layout   56.2%
+   utilization of the r06 layout     56.2%
    ================================  ======================
 
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -506,7 +510,8 @@ reference model.
 The run ``reset_min`` starts from random register and memory content in both
 simulators (``+verilator+rand+reset+2`` in Verilator, and a random two-state
 start in the simulator that ``tools/`` names). Every run in the table passed in
-the sign-off bench check and in that simulator, so no rule is listed as missed.
+the bench check of the sign-off run r11 (17 of 17 items), so no rule is listed
+as missed. Their results in the other simulator are not kept in a run record.
 
 Two rules are only partly checked. The end of the low ``dig_ready`` after a
 link reset is judged for 50 ns after the release, because the bench cannot see
@@ -516,6 +521,7 @@ marks every record in flight at a reset as one that may be lost.
 
 The simulator warns twice in every run that the ``unique case`` of the APB
 register state in ``evp_regs`` matches no item. Both warnings come before the
-first clock edge in reset, while the state is still unknown, as a probe of the
-state in a ``reset_core`` run showed (unknown at 0 and 1 ns, ``REGS_ARMING`` at
-100 ns). No warning follows the reset.
+first clock edge in reset, while the state is still unknown. A probe of the
+state in one ``reset_core`` run read it unknown at 0 and 1 ns and
+``REGS_ARMING`` at 100 ns, with no warning after the reset. That probe is not
+kept in a run record.

@@ -34,10 +34,8 @@ proc flow_read_constraints {} {
     source $::design(wire_rc)
 }
 
-# Both modes on the built tree. The functional mode keeps the scenes of the
-# corners, and the shift mode gets one scene for each corner, so that
-# repairs also see the scan_en and shift paths that the functional mode
-# holds constant. The functional mode stays the mode of commands.
+# The shift mode gets a scene per corner so that repairs see the scan_en
+# paths, which the functional mode holds constant.
 proc flow_read_modes {} {
     flow_check_sdc $::design(sdc) func
     flow_check_sdc $::design(sdc_shift) shift
@@ -53,8 +51,7 @@ proc flow_set_layers {} {
     set_routing_layers -signal $::design(signal_layers) -clock $::design(clock_trunk_layers)
 }
 
-# Supply pins of the cells and SRAMs. The rules live in the database, so a
-# design read back from DEF needs them again.
+# Supply connections, again after a DEF read
 proc flow_global_connections {} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -77,11 +74,7 @@ proc flow_save {stage} {
 # --------------------------------------------------------------------------
 # Port buffers
 # --------------------------------------------------------------------------
-# Every port that switches meets the block through a buffer of its own, so
-# that the neighbours on the die see one known cell: an input whose loads
-# are not all buffers gets one, and so does an output not driven by one.
-# The clocks have their trees, and a port held in every mode keeps its net,
-# which only the repair of case-analysis ports buffers for slew.
+# Port buffers
 proc flow_buffer_ports {cell} {
     set block [ord::get_db_block]
     set clocks [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
@@ -120,11 +113,9 @@ proc flow_buffer_ports {cell} {
 # --------------------------------------------------------------------------
 # Constant nets
 # --------------------------------------------------------------------------
-# The layout timer gives a net behind a tie cell no slew, so its repairs
-# leave buffers and inverters there that drive long wires (the reset pins
-# of registers without reset), which sign-off times at over 1 ns. Each such
-# buffer is replaced by a tie cell for each 30 um square of its loads,
-# until none is left.
+# The layout timer sees no slew behind a tie cell, but sign-off reads over
+# 1 ns there. Buffers left behind ties are replaced by a tie cell per 30 um
+# square of loads.
 proc flow_tie_constant_buffers {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -194,9 +185,8 @@ proc flow_tie_constant_buffers {} {
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-# A name that matches nothing only warns in the timer, so the constraints
-# are read under capture and any such warning stops the run. A probe name
-# is looked up in the same capture to prove that the warning is seen.
+# An unmatched name only warns in the timer, so the warnings are captured
+# and stop the run. A probe name shows that the capture works.
 proc flow_check_sdc {file {mode ""}} {
     set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
     with_output_to_variable text {
@@ -213,11 +203,9 @@ proc flow_check_sdc {file {mode ""}} {
     }
 }
 
-# Once input delays count from a reference pin on the built tree, the layout
-# timer lists an input port that drives nothing (apb_paddr[1:0] and
-# apb_penable, which the RTL leaves unread) as an unconstrained endpoint.
-# Such a port starts no path, so it is named in the report and not counted;
-# every other line still stops the run.
+# The unread inputs (apb_paddr[1:0], apb_penable) show up as unconstrained
+# endpoints once delays count from the built tree. They are reported and not
+# counted.
 proc flow_check_constrained {stage} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
     set block [ord::get_db_block]
@@ -300,9 +288,7 @@ proc flow_check_macros {stage} {
 # --------------------------------------------------------------------------
 # Timing report
 # --------------------------------------------------------------------------
-# Worst and total negative slack of each clock in each scene that the
-# session has, from the end-point listing, then the worst paths. Setup is
-# read at the slow corners and hold at all.
+# Slack of each clock and scene
 proc flow_slack_lines {out stage scene delay} {
     set kind [expr {$delay eq "max" ? "setup" : "hold"}]
     foreach clock [lsort [lmap one [all_clocks] {get_name $one}]] {
@@ -366,10 +352,7 @@ proc flow_report_design {stage} {
 # --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
-# Clock nets from each clock port down to the register and macro clock
-# pins, as {net trunk} pairs. A net that drives anything other than a
-# register or macro clock pin is a trunk, and the walk goes on through
-# that cell; a net that loads only such pins is a leaf.
+# Clock nets as {net trunk} pairs
 proc flow_clock_nets {} {
     set block [ord::get_db_block]
     set found {}
@@ -402,7 +385,7 @@ proc flow_clock_nets {} {
     return $found
 }
 
-# Every trunk gets the grade's rule and layers; leaves get their own layers.
+# Trunk rule and clock layers
 proc flow_rule_trunks {} {
     set rule [[ord::get_db_block] findNonDefaultRule $::grade::trunk_rule]
     if {$rule eq "NULL"} { error "flow_rule_trunks: the database has no rule $::grade::trunk_rule" }
@@ -425,9 +408,7 @@ proc flow_rule_trunks {} {
         [llength $leaves] leaf nets on $::design(clock_leaf_layers)"
 }
 
-# Register clock pins that launch into an SRAM port or capture from it. The
-# pins of a port share the prefix of its clock pin (A_CLK, A_ADDR), and the
-# tied BIST pins are left out.
+# Registers at each SRAM port
 proc flow_sram_neighbours {clock_pin} {
     set instance [get_cells -of_objects $clock_pin]
     set prefix [string range [get_name $clock_pin] 0 1]
@@ -454,10 +435,7 @@ proc flow_sram_neighbours {clock_pin} {
     return [lsort -unique $found]
 }
 
-# Insertion delay and skew of each clock by the late arrival at its
-# register and macro clock pins, the worst slew on any clock pin, and each
-# SRAM clock pin against the registers that launch into it or capture from
-# it. Figures are at the corner of the worst late arrival, the slow one.
+# Clock tree report, slow corner
 proc flow_report_clocks {stage} {
     set file $::flow(reports)/${stage}_clocks.rpt
     set out [open $file w]
@@ -520,16 +498,13 @@ proc flow_report_clocks {stage} {
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
-# The global router stops on overflow, so a stage that goes on has none.
-# Congested places are written for the picture and the run record.
+# Congestion report
 proc flow_global_route {stage} {
     global_route -verbose -congestion_report_file $::flow(reports)/${stage}_congestion.rpt
 }
 
-# Repairs on global routes: placement changes are legalized and only the
-# nets they touch are routed again. Slew is repaired last, because timing
-# repair takes out the buffers of nets that are constant in the functional
-# mode (scan_out behind its gate), which still have a slew limit.
+# Slew is repaired last, because timing repair removes buffers on nets that
+# the functional mode holds constant (scan_out behind its gate).
 proc flow_repair_routed_placement {hold_margin} {
     global_route -start_incremental
     repair_timing -setup -hold -hold_margin $hold_margin
@@ -540,9 +515,9 @@ proc flow_repair_routed_placement {hold_margin} {
     global_route -end_incremental
 }
 
-# The layout timer gives a net that case analysis holds no slew, though
-# sign-off limits it (the scan_mode tree to every scan_out gate), so these
-# nets are repaired with their ports released in the functional mode.
+# Nets held by case analysis get no slew in the layout timer, but sign-off
+# limits them (the scan_mode tree), so they are repaired with the ports
+# released.
 proc flow_repair_held_slew {} {
     set ports [get_ports [dict keys $::design(held_ports)]]
     unset_case_analysis $ports
@@ -579,8 +554,7 @@ proc flow_worst_hold {} {
     return $slack
 }
 
-# Parasitics of the routed wires by the kit's nominal rules, for both
-# corners; sign-off extracts each corner with its own.
+# Nominal extraction, both corners
 proc flow_extract {} {
     extract_parasitics -for_timing -ext_model_file $::design(rcx_rules)
 }
@@ -610,10 +584,8 @@ proc flow_report_routing {stage} {
     return $markers
 }
 
-# The router keeps a trunk's double spacing to signal wires but only the
-# layer's own spacing to supply shapes. Each supply wire and via pad on the
-# trunk layers is therefore ringed by a routing obstruction as wide as the
-# difference, which every net keeps its own spacing to.
+# The router keeps the trunk rule's spacing to signals but not to supply
+# shapes, so supply shapes on the trunk layers are ringed by obstructions.
 proc flow_trunk_keepouts {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]

@@ -1,8 +1,6 @@
 # ==========================================================================
 # merge_gds.py: final DEF streamed with the kit's cell layouts
 # ==========================================================================
-# klayout -zz -rd design=D -rd out=G -rd lefs="L.." -rd cells="C.." -rd map=M
-#         -r flow/merge_gds.py
 
 import sys
 
@@ -14,9 +12,7 @@ cells = cells.split()  # noqa: F821
 # --------------------------------------------------------------------------
 # Reading
 # --------------------------------------------------------------------------
-# Every cell comes from its GDS, never from its LEF outline. Port shapes go
-# to the drawn and pin datatypes with their label on the text datatype, as
-# the kit's layer map gives them, which the DRC and LVS decks read.
+# DEF read through the kit's layer map
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = map  # noqa: F821

@@ -1,8 +1,6 @@
 # ==========================================================================
 # picture.tcl: layout picture of a saved stage
 # ==========================================================================
-# openroad -exit flow/picture.tcl, with FLOW_BLOCK, FLOW_BUILD and
-# FLOW_STAGE set; QT_QPA_PLATFORM=offscreen draws without a display.
 
 source flow/$::env(FLOW_BLOCK)/config.tcl
 foreach lef $::design(lef) { read_lef $lef }

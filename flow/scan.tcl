@@ -16,9 +16,7 @@ proc scan_port_net {name} {
 # --------------------------------------------------------------------------
 # Swap
 # --------------------------------------------------------------------------
-# Every flop takes its scan twin in place, with the test enable on scan_en.
-# The twin has two more pins, so a new instance takes the old one's nets,
-# place and name.
+# Scan flop swap
 proc scan_swap {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -82,11 +80,8 @@ proc scan_domain {inst} {
 # --------------------------------------------------------------------------
 # Stitch
 # --------------------------------------------------------------------------
-# A register whose output feeds only the data pin of one other register of
-# its domain is kept directly ahead of it, so a synchronizer's first stage
-# is always followed by its second and never ends a chain. Groups are then
-# ordered in a serpentine over the die, and each domain's order is cut into
-# as many chains of equal length as the block settings give the domain.
+# A register feeding only one register of its domain stays directly ahead
+# of it, so no chain ends on a synchronizer's first stage.
 proc scan_stitch {} {
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]

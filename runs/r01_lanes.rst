@@ -45,8 +45,9 @@ it (18,700 over, against 32,100), so ``LANES`` is 8 and the throughput goal
 stays at 8 cycles per event. The excess comes mostly from the correction unit
 (21 interpolation multipliers and the bank registers), the depth unit (the
 calibration table alone is 1,408 flops) and the ingest's event buffer and
-timestamp queue. No logic was added or removed to approach the estimate. Both
-counts stay under the ceiling of 1.5 times the locked planned size.
+timestamp queue. No logic was added or removed to approach the estimate. The count at
+``LANES = 8`` stays under the sign-off's ceiling of 64,000 cells, twice the
+planned size, and the count at 16 lies 98 cells over it.
 
 The first whole-design latency measured 49 cycles at ``LANES = 8``, over the
 48-cycle bound. Three cycles were then taken out of the lanes, the reduction

@@ -23,7 +23,7 @@ was sized from the synthesized area for 52% utilization.
    utilization after placement          54%
    ===================================  ======================
 
-Placed timing met the issue's bound of 5% of each period with room to spare.
+Placed timing met the placement bound of 5% of each period with room to spare.
 
 .. table:: Placed timing, func, slow corner
 

@@ -19,8 +19,8 @@ The run failed on the items below.
    =================  ======================================================================
    Check              Report line
    =================  ======================================================================
-   rtl, structure,    ``Cannot add cell `\clkbuf_leaf_203_clk_core_sram0' because a signal
-   crossings, equiv   with the same name was already created``
+   rtl, structure,    ``Cannot add cell `\clkbuf_leaf_203_clk_core_sram0' because a signal``
+   crossings, equiv   ``with the same name was already created``
    parasitics         ``10 of 63072 loaded nets have no or partial parasitics``
    electrical         ``71 pins over; worst u_correct.g_bank[7].capture_q[15]/RESET_B 1.33 ns``
    electrical         ``98 ports meet logic with no buffer or pad between``

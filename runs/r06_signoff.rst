@@ -24,7 +24,7 @@ SIGNOFF FAIL on that item alone. The table below gives the main figures.
    =======================================  ==============
    setup slack, func, slow                  +0.251 ns
    setup slack, shift, slow                 +2.170 ns
-   hold slack, worst (func and shift, fast) +0.013 ns
+   hold slack, worst (both modes, fast)     +0.013 ns
    clock latency, clk_core, slow            1.666 ns
    clock skew                               0.304 ns
    port skew                                0.167 ns
@@ -52,8 +52,8 @@ all 16 chains, the four-state reset check and the timing summary. Two miss:
    ===========  ==============================================================  ==============
    trunk_rule   378 trunk segments and vias off the rule in 555 trunks          0
                 (198 off Metal4 and Metal5, 177 narrower, 3 short of spacing)
-   clock_tree   SRAM to register 0.187 ns at ``u_out_fifo.u_sram_high`` port   0.15 ns
-                A against ``write_pointer[6]``, slow corner
+   clock_tree   SRAM to register 0.187 ns at ``u_out_fifo.u_sram_high``         0.15 ns
+                port A against ``write_pointer[6]``, slow corner
    ===========  ==============================================================  ==============
 
 Most trunk pieces off the rule are the router's short jogs to buffer pins and

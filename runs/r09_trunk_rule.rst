@@ -42,6 +42,8 @@ is off by spacing.
    width    patch  Metal5  1
    =======  =====  ======  =====
 
+The next table names the cell and pin nearest each piece.
+
 .. table:: Run r06, pieces by the cell and pin nearest them
 
    =======  ================  ========  ======  =====
@@ -74,6 +76,8 @@ is off by spacing.
    spacing  sg13g2_buf_16     X         output  1
    spacing  sg13g2_buf_4      A         input   1
    =======  ================  ========  ======  =====
+
+The table below gives the distance of each piece from that pin.
 
 .. table:: Run r06, pieces by distance from that pin (um)
 
@@ -176,7 +180,7 @@ repairs of a full run.
 ===============
 
 The flow of commit d499e75 (run r10, the layout that was signed off next)
-leaves 148 pieces.
+leaves 148 pieces. The tables below sort them as those of run r06.
 
 .. table:: Run r10, pieces by cause, kind and layer
 
@@ -193,6 +197,8 @@ leaves 148 pieces.
    spacing  wire   Metal5  3
    spacing  wire   Metal4  2
    =======  =====  ======  =====
+
+The next table names the cell and pin nearest each piece.
 
 .. table:: Run r10, pieces by the cell and pin nearest them
 
@@ -221,6 +227,9 @@ leaves 148 pieces.
    spacing  sg13g2_slgcp_1    CLK       input   1
    =======  ================  ========  ======  =====
 
+The last table gives the other wire over the 67 pins where pieces leave the
+trunk layers.
+
 .. table:: Run r10, other wire over the 67 pins with pieces off the trunk layers
 
    ======  ======================  ====
@@ -236,13 +245,22 @@ leaves 148 pieces.
    Metal3  trunk of the same cell  1
    ======  ======================  ====
 
-The 134 pieces off by layer remain at 67 pins where the Metal4 above the pin
+A last step was added to the trunk stage (commit ed6f5a6). The router pads
+each via of a stack on Metal2 and Metal3 with a patch on one side of the via,
+and 17 such patches at trunk pins reached out of the pin's 0.5 um. The stage
+now turns such a patch to the via's other side, or centres it, where it then
+stays by the pin and clear of other nets. On the layout of run r10 it turned
+12 patches, the router's check stayed clean, and the sign-off's DRC of that
+layout found no marker, which left 136 pieces: 122 off the layers, 9 too
+narrow and 5 too close. The release run r13 builds the same.
+
+The 134 pieces off by layer of run r10 remain at 67 pins where the Metal4 above the pin
 holds another trunk (34 pins), the cell's other trunk (17) or a signal
 (20), or where Metal2 and Metal3 hold signals over the pin. The nine pieces
 off by width are tapers that lie nearer than 0.42 um to another net, among
 them the wires from the three clock ports, whose pins lie 0.415 um from the
 ``rst_core_n`` pin. The item stays open in ``signoff/pending`` with this
-count.
+count, 136 since the patch step.
 
 4. Not checked
 ==============

@@ -11,7 +11,7 @@ import sys
 # --------------------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------------------
-# Placement may add buffers and repair cells over the 52% of the outline.
+# Placed utilization margin
 PLACED_UTILIZATION_MAX = 0.60
 TOLERANCE_UM = 0.01
 BANK_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -30,7 +30,7 @@ DIGITIZER_ORDER = (bits("dig_data", 0, 95) + bits("dig_timestamp", 0, 23)
                    + ["dig_first", "dig_valid", "dig_ready"] + bits("dig_data", 96, 191))
 WEST_PREFIXES = ("apb_", "clk_", "rst_", "scan_")
 
-# Abstract: pin layer of each edge, closed layers and supply pins
+# Abstract settings
 EDGE_LAYERS = {"south": "Metal2", "north": "Metal2", "west": "Metal3"}
 CLOSED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYER = "TopMetal1"
@@ -373,7 +373,7 @@ def run_abstract_checks(arguments):
         faults.append(f"digitizer pins out of order west to east at {wrong[:4]}")
     check("abstract_pins", faults, f"{len(found)} signal pins, {len(wanted)} port bits in the table")
 
-    # Obstructions: each closed layer over the whole outline, nothing on the chip's layer
+    # Obstructions
     faults, closed = [], set()
     for box in master.getObstructions():
         layer = box.getTechLayer().getName()
@@ -725,7 +725,8 @@ def main():
         if not expected or not edits:
             raise SystemExit(f"check_floorplan: {options['--edits']} needs edits and expect lines")
 
-    # The abstract's own folder is the hand-off, so its work files go beside the report
+    # Work files go beside the report, because the abstract's folder is the
+    # hand-off.
     checked = (options["--report"] or options["--lef"]) if options["--lef"] else options["--def"]
     out = os.path.abspath(checked) + ".check.json"
     if os.path.exists(out):

@@ -73,8 +73,8 @@ if not pins:
 # --------------------------------------------------------------------------
 # Damage for the self-test
 # --------------------------------------------------------------------------
-# Edits, one a line: rename_top NAME, clear_cell CELL, move_label TEXT DX DY
-# (um), add_box LAYER X1 Y1 X2 Y2 (um, in the top cell).
+# Edits: rename_top NAME, clear_cell CELL, move_label TEXT DX DY,
+# add_box LAYER X1 Y1 X2 Y2 (um)
 if options.edits:
     with open(options.edits) as handle:
         edits = [line.split("#", 1)[0].split() for line in handle]
@@ -111,8 +111,7 @@ check("outline", [] if box == wanted else [f"bounding box {top.dbbox()}, expecte
 # --------------------------------------------------------------------------
 # Cells
 # --------------------------------------------------------------------------
-# Every placed cell must bring its own layout: an empty one is a reference
-# that the merge did not resolve.
+# An empty cell is a reference that the merge did not resolve.
 counts = {}
 for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
@@ -129,7 +128,7 @@ if not kit:
 check("cells", faults, f"{len(counts)} cells, {kit} standard-cell instances")
 
 # --------------------------------------------------------------------------
-# Pin labels at the abstract's pins, and nothing on the chip's layer
+# Pin labels and TopMetal2
 # --------------------------------------------------------------------------
 texts = {}
 for name, pair in labels.items():

@@ -47,16 +47,14 @@ with open(wrapper, "w") as handle:
 # --------------------------------------------------------------------------
 # Port constraints shared by both sessions
 # --------------------------------------------------------------------------
-# Only statements on clocks and ports are kept. The reference pins of the
-# port budgets lie inside the block, so both sessions count the budgets
-# from the clock edge at the port instead.
+# The budgets' reference pins lie inside the block, so both sides count from
+# the clock edge at the port.
 KEPT = {"create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_input_delay", "set_output_delay",
         "set_load", "set_driving_cell", "set_case_analysis", "set_timing_derate", "set_max_delay", "set_false_path"}
 with open(options.sdc) as handle:
     statements = handle.read().replace("\\\n", " ").splitlines()
-# A bound that ignores clock latency (the asynchronous resets) has no form
-# in Liberty, whose arcs count from the clock pin. Those ports are timed in
-# both sessions from the edge of the clock that the model relates them to.
+# Liberty cannot hold a bound without clock latency, so the reset ports are
+# timed from the clock that the model relates them to.
 with open(options.model) as handle:
     liberty = handle.read()
 kept, unbounded = [], []
@@ -117,8 +115,7 @@ def number(text):
 # --------------------------------------------------------------------------
 # Model file
 # --------------------------------------------------------------------------
-# The header must name the corner and the derates, every pin must carry its
-# capacitance, and each clock port must be a clock pin.
+# Model header and pins
 faults = []
 comment = re.search(r'^\s*comment : "([^"]*)";', liberty, re.M)
 if not comment or f"corner {options.corner} " not in comment[1] or "set_timing_derate" not in comment[1]:
@@ -175,8 +172,7 @@ for ((name, direction), quantity), (difference, port, count) in sorted(groups.it
     if mark:
         faults.append(f"{port} {quantity} differs by {difference:+.3f} ns")
 
-# Clock-to-output is what the chip times hold against, so its range is shown
-# for both sources.
+# Clock-to-output range
 for index, label in ((2, "late"), (3, "early")):
     for name, rows in (("flat", flat), ("model", model)):
         values = [figures[index] for direction, figures in rows.values() if direction == "output" and figures[index] is not None]

@@ -21,12 +21,12 @@ os.makedirs(options.out, exist_ok=True)
 here = os.path.dirname(os.path.abspath(__file__))
 results = []
 
-# Commands that only a helper of this machine defines, and reading of files
+# Sourced files and sign-off procedures
 HELPER_WORDS = re.compile(r"^\s*(source|at_mean_arrival|mean_clock_arrival|package\s+require)\b|\[\s*(at_mean_arrival|mean_clock_arrival)\b", re.M)
 # The long-life grade must come with every mode
 GRADE_LINES = [r"^set_timing_derate -early ", r"^set_timing_derate -cell_delay -late ", r"^set_timing_derate -net_delay -late ",
                r"^set_max_transition \S+ \[current_design\]", r"^set_max_transition -clock_path "]
-# The timer knows no supply pins, which the kit's Liberty holds as pg_pin
+# Supply pins checked in the text
 SUPPLY_WARNING = re.compile(r"Warning\s*\d*:.*port (VDD|VSS|VDD!|VSS!|VDDARRAY!) not found")
 
 
@@ -61,8 +61,7 @@ results.append(("netlist", faults, figure))
 # --------------------------------------------------------------------------
 # Netlist with supply pins
 # --------------------------------------------------------------------------
-# Each instance must join every supply pin of its master, power to VDD and
-# ground to VSS, and hold the same instances as the plain netlist.
+# Supply pins of every instance
 if options.pg_netlist:
     supplies, master = {}, None
     for lef in options.lefs:

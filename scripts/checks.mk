@@ -2,7 +2,7 @@
 # checks.mk: the project's own sign-off checks
 # ==========================================================================
 
-# Recursive runs read the same makefile that included this one
+# Makefile for recursive runs
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECKS_MAKE      = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE)
 
@@ -57,14 +57,11 @@ CHECK_CORNERS ?= slow fast typ
 SDC_func      ?= constraints/evp_func.sdc
 SDC_shift     ?= constraints/evp_shift.sdc
 
-# Files that the SDCs source, so that a change times the sessions again
+# Files that the SDCs source
 CHECK_SDC_SOURCES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 
-# The kit's OpenRCX rules are nominal. The slow and fast corners scale
-# resistance, coupling and ground capacitance by the median ratio of the
-# kit's max and min rule sets to its nominal one. The hand-off views take
-# the sign-off's factors instead (capacitance alone, 1.12 and 0.88), so
-# these checks read less setup slack at slow and more hold slack at fast.
+# These factors are the kit's own corner ratios, not the sign-off's, so the
+# own checks read less setup at slow and more hold at fast (run r07).
 RCX_RULES ?= $(KIT_ROOT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_slow   ?= 1.17 1.10 1.15
 RC_fast   ?= 0.83 0.90 0.85
@@ -115,7 +112,7 @@ $(CHECK_OUT)/spef/%.spef: $(CHECK_DEF) scripts/extract_spef.tcl
 	CHECK_SPEF=$@ openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/extract_spef.tcl > $(@:.spef=.log) 2>&1 \
 	  || { tail -5 $(@:.spef=.log); exit 1; }
 
-# A session that fails leaves no table, and the check that reads it fails.
+# A failed timing run leaves no table, so the check that reads it fails.
 $(CHECK_OUT)/timing/%.tsv: $(CHECK_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(SPEF_$(corner))) \
                            $(foreach mode,$(CHECK_MODES),$(SDC_$(mode))) $(CHECK_SDC_SOURCES) scripts/timing_session.tcl
 	@mkdir -p $(@D)
@@ -181,7 +178,7 @@ own-reset-xcheck:
 SELFTEST_OUT ?= build/checks_selftest
 CASES        = tests/cases
 
-# A clock tree with a slow leaf, a long branch and an SRAM clocked apart
+# Bad clock tree case
 CLOCK_CASE = CHECK_OUT=$(SELFTEST_OUT)/clock_case CHECK_NETLIST=$(CASES)/clock_case.v CHECK_TOP=clock_case \
              CHECK_CORNERS="slow fast" SPEF_slow=$(CASES)/clock_case.spef SPEF_fast=$(CASES)/clock_case.spef \
              CLOCK_TREE_MODE=func SRAM_COUNT=1

@@ -23,7 +23,7 @@ for problem in problems:
 # --------------------------------------------------------------------------
 # Insertion delay and skew
 # --------------------------------------------------------------------------
-# Both use the late arrival of each register and macro clock pin.
+# Late arrivals at clock pins
 misses = 0
 insertion_worst = skew_worst = sram_worst = 0.0
 for (mode, corner), session in sorted(sessions.items()):

@@ -16,10 +16,8 @@ if {[file extension $layout] eq ".odb"} {
 # --------------------------------------------------------------------------
 # Extraction
 # --------------------------------------------------------------------------
-# The kit's OpenRCX rules are nominal, so each corner scales resistance,
-# coupling and ground capacitance by its own factors. Via resistance is
-# left as the technology LEF gives it. The extraction does not read it from
-# the database, and 2 ohm and 20 ohm a cut gave the same file.
+# The kit's rules are nominal, so each corner scales them by its own
+# factors. Via resistance stays as the LEF gives it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(CHECK_RULES)
 adjust_rc -res_factor $resistance -cc_factor $coupling -gndc_factor $ground
@@ -28,8 +26,8 @@ write_spef $spef.raw
 # --------------------------------------------------------------------------
 # Flat names
 # --------------------------------------------------------------------------
-# The layout is flat, so a slash inside a name is part of it. The timer
-# would read it as a level of hierarchy, so such a file gets another divider.
+# A slash in a flat name would read as hierarchy, so another divider is
+# used.
 set in [open $spef.raw]
 set text [read $in]
 close $in

@@ -20,9 +20,8 @@ if {$::env(CHECK_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
-# The model's setup and hold arcs already hold the derates, so its checks
-# get none at the chip. Its clock-to-output arcs are written without them
-# and take the chip's derates like any other cell.
+# The model's checks already hold the derates, so only its delays are
+# derated here.
 if {$::env(CHECK_MODEL_INSTANCE) ne ""} {
     set model [get_cells $::env(CHECK_MODEL_INSTANCE)]
     foreach side {-early -late} { set_timing_derate -cell_check $side 1.0 $model }
@@ -31,8 +30,7 @@ if {$::env(CHECK_MODEL_INSTANCE) ne ""} {
 # --------------------------------------------------------------------------
 # Ports
 # --------------------------------------------------------------------------
-# Slack through each port, and for an output the arrival at the port, which
-# is the clock-to-output delay of the block with the clock edge at zero.
+# Slack and arrival per port
 proc endpoint_arrival {port delay} {
     sta::redirect_string_begin
     report_checks -to $port -path_delay $delay -format end -digits 6
@@ -52,7 +50,7 @@ foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clocks} continue
     set direction [get_property $port direction]
-    # An input that drives nothing is timed as an endpoint of its own
+    # Unread inputs as endpoints
     set net [get_nets -quiet $name]
     if {$direction eq "input" && ($net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
         puts $out [join [list $name unloaded "" "" "" ""] \t]

@@ -14,7 +14,7 @@ read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
 read_spef $::env(CHECK_SPEF)
 
-# The port budgets in the SDC count from the built tree's mean arrival.
+# Constraints on the built tree
 set ::clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
@@ -42,7 +42,7 @@ foreach {check path} {setup max hold min} {
     puts $out [join [list slack $check [sta::time_sta_ui $worst] [sta::time_sta_ui $total]] \t]
 }
 
-# Worst path of each check, with the clock at its end
+# Worst path of each check
 foreach {check path} {setup max hold min} {
     set found [lindex [find_timing_paths -path_delay $path -sort_by_slack -group_path_count 1] 0]
     if {$found eq ""} continue
@@ -81,13 +81,13 @@ foreach pin [get_pins -hierarchical *] {
 # --------------------------------------------------------------------------
 # Sink arrivals
 # --------------------------------------------------------------------------
-# Arrivals count from the clock's own edge, late and early.
+# Clock pin arrivals
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
     foreach {edge offset} [list rise 0.0 fall $fall_edge] {
         foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
-            # A two-port SRAM is listed under each clock with both clock pins
+            # Two-port SRAMs under each clock
             if {$name ni [lmap found [get_property $pin clocks] {get_name $found}]} continue
             set late [get_property $pin arrival_max_$edge]
             set early [get_property $pin arrival_min_$edge]
@@ -101,8 +101,7 @@ foreach clock [all_clocks] {
 # --------------------------------------------------------------------------
 # Registers around each SRAM port
 # --------------------------------------------------------------------------
-# A port's pins share the prefix of its clock pin (A_CLK, A_ADDR). The BIST
-# pins are tied and are left out.
+# SRAM port pins by clock prefix
 proc register_clock_pin {pin} {
     set instance [get_cells -of_objects $pin]
     foreach candidate [get_pins -of_objects $instance] {

@@ -16,7 +16,7 @@ sessions, problems = read_sessions(options.tables)
 # --------------------------------------------------------------------------
 # Table
 # --------------------------------------------------------------------------
-# Slack in ns with the derates that the SDC sets, parasitics extracted.
+# Slack table
 print(f"  {'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10} {'unannotated':>12}")
 for (mode, corner), session in sorted(sessions.items()):
     figures = []

@@ -115,8 +115,7 @@ by_reach = collections.Counter((row["cause"], row["reach"]) for row in rows)
 table(f"{prefix}pieces by distance from that pin (um)", ["Cause", "Distance", "Count"],
       [list(key) + [count] for key, count in sorted(by_reach.items())])
 
-# Wire of other nets over each pin that a piece on Metal2 or Metal3 serves,
-# which is where the straight via stack to Metal4 would have stood
+# Other wire over each pin
 neighbours = collections.Counter()
 pins_seen = {}
 for row in rows:

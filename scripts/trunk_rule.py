@@ -52,10 +52,8 @@ print(f"  rule pin access: a via, patch or wire off these layers, or narrower th
 # --------------------------------------------------------------------------
 # Clock nets, trunks and leaves
 # --------------------------------------------------------------------------
-# A load is a sink where it is a register's clock pin or a macro pin. Any
-# other load makes its net a trunk, and the trace goes on through the cell.
-# A cell that drives nothing (the tree builder's dummy loads) passes no
-# clock on, so it leaves a leaf net a leaf.
+# A dummy load of the tree builder drives nothing, so it does not make its
+# net a trunk.
 net_of_pin = {}
 for name, net in layout.nets.items():
     for connection in net["connections"]:

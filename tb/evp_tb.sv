@@ -215,7 +215,7 @@ module evp_tb;
       board.fail($sformatf("%s (%h) reads %h, expected %h", name, address, data, wanted));
   endtask
 
-  // An address outside the map ends with an error, reads 0 and writes nothing
+  // Unmapped address
   task automatic check_unmapped(bit [13:0] address);
     bit [31:0] data;
     bit        error;
@@ -290,7 +290,7 @@ module evp_tb;
     check_reg(GRID_ADDR + 14'(4 * word), board.model.grid[word], $sformatf("GRID[%0d]", word));
   endtask
 
-  // Gains near unity, a few at the ends of the range
+  // Gains near unity
   task automatic load_gains(bit wide);
     for (int c = 0; c < 64; c++)
       write_gain(c, wide ? 12'($urandom) : 12'($urandom_range(1280, 768)));
@@ -304,7 +304,7 @@ module evp_tb;
                 16'($urandom_range(1600) - 800));
   endtask
 
-  // Thresholds in no order, repeated values and a slope of each sign
+  // Unsorted calibration table
   task automatic load_calibration_unsorted();
     for (int i = 0; i < 32; i++)
       write_cal(i, 16'($urandom_range(24000)), 12'($urandom), 16'($urandom));
@@ -312,7 +312,7 @@ module evp_tb;
     write_cal(9, 16'h0000, 12'($urandom), 16'h7FFF);
   endtask
 
-  // Load the corners of every cell that the given events will read
+  // Grid corners of the events
   task automatic load_words_for(charges_t events [$]);
     foreach (events[e]) begin
       board.model.locate(events[e]);
@@ -377,7 +377,7 @@ module evp_tb;
     board.reset_rise();
   endtask
 
-  // A new FIFO session opens within 130 ns of the later release
+  // FIFO handshake after release
   task automatic wait_fifo_running();
     bit [31:0] status;
     realtime   start;
@@ -435,8 +435,7 @@ module evp_tb;
   // Start and end of a run
   // ------------------------------------------------------------------------
 
-  // Power-up: the three resets together, then the identity, the size and
-  // the counters. Outputs are judged once the reset has had time to act.
+  // Power-up and identity
   task automatic bring_up(realtime reset_length);
     bit [31:0] data;
 
@@ -466,7 +465,7 @@ module evp_tb;
     check_counters(0, 0, 0, 0);
   endtask
 
-  // scan_out is held at 0 outside scan mode
+  // scan_out low in func
   always @(posedge clk_core)
     if (digitizer.judge && scan_out !== '0)
       board.fail($sformatf("scan_out is %h with scan_mode low", scan_out));
@@ -506,8 +505,7 @@ module evp_tb;
   // Run: workload
   // ------------------------------------------------------------------------
 
-  // 2,000 events back to back with the digitizer always valid and the
-  // serializer always ready. The rate is the spacing of first beats.
+  // Sustained workload, 2,000 events
   task automatic run_workload();
     charges_t  events [$];
     int        low;
@@ -529,7 +527,7 @@ module evp_tb;
     set_enable(1);
     send(events, 0, 0);
 
-    // Counter and status while events stream
+    // Counters while streaming
     wait_core(400);
     low = digitizer.events_closed;
     read_reg(EVENTS_ACCEPTED_ADDR, read_value);
@@ -562,8 +560,7 @@ module evp_tb;
   // Run: backpressure
   // ------------------------------------------------------------------------
 
-  // The serializer takes nothing until the FIFO is full and dig_ready has
-  // fallen. Then every record must still arrive, in order.
+  // Serializer backpressure until the FIFO fills
   task automatic run_backpressure();
     charges_t  events [$];
     bit [31:0] status;
@@ -695,7 +692,7 @@ module evp_tb;
     if (board.loss_edge_in == 0 || board.loss_edge_out == 0)
       board.fail("no discard fell next to the edge that decides the loss flag");
 
-    // Counters clear only when bit 0 of COUNT_CLEAR is written as 1
+    // COUNT_CLEAR bit 0
     write_reg(COUNT_CLEAR_ADDR, 32'hFFFF_FFFE);
     check_counters(digitizer.events_closed, digitizer.events_closed, digitizer.beats_discarded, 0);
     write_reg(COUNT_CLEAR_ADDR, 32'h0000_0001);
@@ -708,8 +705,7 @@ module evp_tb;
   // Run: tables
   // ------------------------------------------------------------------------
 
-  // Every table entry is written once and read back once, the whole grid
-  // among them. Then events stream while the grid is read and written.
+  // Every table entry written and read
   task automatic run_tables();
     charges_t  events [$];
     int        spare [$];
@@ -733,7 +729,7 @@ module evp_tb;
     for (int w = 0; w < 2048; w++)
       check_grid(w);
 
-    // Writes to read-only registers are ignored without an error
+    // Read-only registers
     write_reg(ID_ADDR, ~ID_VALUE);
     check_reg(ID_ADDR, ID_VALUE, "ID after a write");
     write_reg(LANES_ADDR, 32'hFFFF_FFFF);
@@ -752,7 +748,7 @@ module evp_tb;
     digitizer.enable_known = 1;
     check_reg(CTRL_ADDR, 0, "CTRL");
 
-    // The two low address bits are ignored
+    // Byte offset ignored
     write_reg(GAIN_ADDR + 14'd22, 32'h0000_0ABC);
     board.model.gain[5] = 12'hABC;
     check_reg(GAIN_ADDR + 14'd21, 32'h0000_0ABC, "GAIN[5] at offset 1");
@@ -761,7 +757,7 @@ module evp_tb;
     board.model.grid[2047] = 32'hDEAD_BEEF;
     check_grid(2047);
 
-    // Holes of the map, next to and between the tables
+    // Holes of the map
     foreach (holes[i])
       check_unmapped(holes[i]);
     for (int c = 0; c < 64; c += 9)
@@ -772,7 +768,7 @@ module evp_tb;
     check_reg(ID_ADDR, ID_VALUE, "ID after the unmapped writes");
     check_counters(0, 0, 0, 0);
 
-    // No event is admitted while CTRL.ENABLE is clear
+    // Admission needs CTRL.ENABLE
     for (int e = 0; e < 300; e++)
       events.push_back((e % 3 == 0) ? uniform(4095) : random_spot(-256, 2048, 4095, 100));
     spare_words(events, spare);
@@ -781,7 +777,7 @@ module evp_tb;
     if (digitizer.events_closed != 0)
       board.fail("events admitted with CTRL.ENABLE clear");
 
-    // Grid reads and writes meet the pipeline's bank reads
+    // Grid access against events
     board.check_latency = 1;
     set_enable(1);
     while (!digitizer.idle() && spare.size() > 0) begin
@@ -800,7 +796,7 @@ module evp_tb;
   // Helpers for the runs below
   // ------------------------------------------------------------------------
 
-  // Grid words that none of the given events reads
+  // Grid words not in use
   task automatic spare_words(charges_t events [$], output int spare [$]);
     bit used [2048];
 
@@ -822,7 +818,7 @@ module evp_tb;
       digitizer.add_event(events[e], stamp(), gap_before, 0);
   endtask
 
-  // Tables change only after the last event has left the pipeline
+  // Tables change when idle
   task automatic wait_idle();
     bit [31:0] status;
     int        tries;
@@ -858,7 +854,7 @@ module evp_tb;
     events.push_back(spot(2100, 2100, 4095, 300, 0));
     events.push_back(spot(-300, 2100, 4095, 300, 0));
     events.push_back(spot(2100, -300, 4095, 300, 0));
-    // Zero sums: no charge, and one unit of charge under a gain below unity
+    // Zero sums
     events.push_back(constant(0));
     events.push_back(single(0, 1));
     events.push_back(single(27, 1));
@@ -869,9 +865,7 @@ module evp_tb;
       events.push_back(random_spot(-512, 2304, 4095, 200));
   endfunction
 
-  // Events on every face of the grid, zero sums and saturated energy, under
-  // an unsorted calibration table and then under tables that put the depth
-  // on the top and bottom layers
+  // Grid faces, zero sums, saturation
   task automatic run_faces();
     charges_t events [$];
 
@@ -918,7 +912,7 @@ module evp_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // Grid writes that may meet a reset
+  // Grid writes into a reset
   // ------------------------------------------------------------------------
 
   // Words whose last write ended with an error hold either value
@@ -958,8 +952,8 @@ module evp_tb;
     board.model.grid[word] = data;
   endtask
 
-  // The access in the first APB cycle after a reset of another domain may
-  // still find the core in reset; if it completes, its data must be right.
+  // The first APB access after another domain's reset may still find the core
+  // in reset, so only a completed access is judged.
   task automatic first_access_after_reset();
     bit [31:0] data;
     bit        error;
@@ -1017,7 +1011,7 @@ module evp_tb;
         #150.0;
         stop_writer = 1;
 
-        // Core state is out of reach during the reset
+        // Core state during reset
         apb.access(0, CTRL_ADDR, 0, data, error, aborted);
         if ($realtime < fall + 500.0 && (!error || data !== 0 || apb.last_wait != 1))
           board.fail($sformatf("read of CTRL in a core reset: error %0d, data %h, %0d waits",
@@ -1031,7 +1025,7 @@ module evp_tb;
       end
     join
 
-    // The held record is still delivered, then only new events
+    // Held record delivered
     serializer.mode = SINK_ALWAYS;
     check_reg(CTRL_ADDR, 0, "CTRL after a core reset");
     check_counters(0, 0, 0, 0);
@@ -1041,7 +1035,7 @@ module evp_tb;
     drain(20000);
     check_counters(digitizer.events_closed, digitizer.events_closed, 0, 0);
 
-    // Tables and grid keep their content
+    // Tables kept
     foreach (uncertain_old[word])
       settle_word(word);
     for (int c = 0; c < 64; c++)
@@ -1125,7 +1119,7 @@ module evp_tb;
     load_words_for(events);
     set_enable(1);
 
-    // Mid-traffic, with a record waiting in the output register
+    // Mid-traffic
     send_range(events, 0, 300, 0);
     wait_core(700);
     serializer.mode = SINK_NEVER;
@@ -1160,9 +1154,7 @@ module evp_tb;
   // APB reset inside an access
   // ------------------------------------------------------------------------
 
-  // The APB reset falls a quarter cycle after the given APB edge of a grid
-  // write. An access started in the first cycle after the release completes
-  // normally and finds the old or the new value.
+  // APB reset inside a grid write
   task automatic apb_reset_in_write(int word, int cycles, realtime length);
     bit [31:0] old_value;
     bit [31:0] new_value;
@@ -1202,8 +1194,7 @@ module evp_tb;
     check_grid(word);
   endtask
 
-  // The APB reset falls half a cycle after apb_pready rises, while the
-  // slave still presents its answer. The master then sees the reset first.
+  // APB reset while the answer is presented
   task automatic apb_reset_in_answer(bit [13:0] address);
     bit [31:0] data;
     bit        error;
@@ -1245,7 +1236,7 @@ module evp_tb;
     send(events, 3, 0);
     wait_core(200);
 
-    // An error response just before the reset must not outlive it
+    // Error cleared by reset
     check_unmapped(14'h0100);
     reset_apb(RESET_MIN_NS);
     check_reg(ID_ADDR, ID_VALUE, "ID in the first cycle after an APB reset");
@@ -1279,7 +1270,7 @@ module evp_tb;
     int       first_index;
     int       dropped;
 
-    // Registers without a reset show whether the simulator started at random
+    // Random start seen
     #1.0;
     board.note($sformatf("outputs without a reset at 1 ns: %h %h", apb_prdata, ser_data));
     bring_up(RESET_MIN_NS - 1.0);
@@ -1313,7 +1304,7 @@ module evp_tb;
     drain(20000);
     check_drops(first_index, 0, dropped);
 
-    // APB, during a grid write while events stream
+    // APB reset in a grid write
     send_range(events, 300, 100, 0);
     wait_core(100);
     apb_reset_in_write(spare[0], 2, RESET_MIN_NS);
@@ -1340,10 +1331,7 @@ module evp_tb;
   // Run: resets inside APB accesses
   // ------------------------------------------------------------------------
 
-  // A core reset at every core cycle of a table write. The access ends once,
-  // with an error unless it ended before the APB side could see the reset,
-  // and the write is performed at most once: a later write of another value
-  // must stick.
+  // Core reset at every cycle of a table write
   task automatic core_reset_in_write(int offset);
     bit [13:0] address;
     bit [31:0] old_value;
@@ -1402,7 +1390,7 @@ module evp_tb;
     if (error && data !== 0)
       board.fail($sformatf("write to %h ended with an error and read data %h", address, data));
 
-    // Served normally from 100 ns after the release
+    // Served from 100 ns
     #100.0;
     apb.access(0, address, 0, data, error, aborted);
     if (error || aborted)
@@ -1422,9 +1410,7 @@ module evp_tb;
       board.model.grid[offset] = last_value;
   endtask
 
-  // A core reset at every core cycle of a read of a gain, the grid or ID.
-  // The read ends once, with an error and read data 0 unless its answer had
-  // crossed, and otherwise with the right value.
+  // Core reset at every cycle of a read
   task automatic core_reset_in_read(int offset);
     bit [13:0] address;
     bit [31:0] wanted;
@@ -1491,9 +1477,7 @@ module evp_tb;
     check_reg(address, wanted, "table entry after a read met a core reset");
   endtask
 
-  // The APB reset falls a quarter cycle after the given APB edge of a grid
-  // read. The read in the first cycle after the release must get its own
-  // answer, not that of the cut-off read.
+  // APB reset inside a grid read
   task automatic apb_reset_in_read(int word, int cycles);
     bit [31:0] data;
     bit        error;
@@ -1545,7 +1529,7 @@ module evp_tb;
     check_reg(CTRL_ADDR, 0, "CTRL after core resets");
     check_counters(0, 0, 0, 0);
 
-    // Then APB resets in every cycle of a grid write, while events stream
+    // APB resets in every cycle
     load_words_for(events);
     spare_words(events, spare);
     board.check_latency = 1;
@@ -1564,9 +1548,7 @@ module evp_tb;
   // Run: resets at every phase of a FIFO transfer
   // ------------------------------------------------------------------------
 
-  // One event alone, then a reset so many core cycles after its last beat;
-  // the sweep is centred on the record's FIFO write and its trip to the
-  // output register. The next event must always arrive.
+  // Reset swept across one record's transfer
   task automatic fifo_reset_step(bit core, int offset, charges_t first, charges_t second,
                                  ref int dropped);
     int     closed;
@@ -1625,8 +1607,7 @@ module evp_tb;
     check_counters(1, 1, 0, 0);
   endtask
 
-  // Core and link resets that overlap by any amount and end in either order.
-  // The session opens after the later release.
+  // Overlapping core and link resets
   task automatic overlap_step(realtime core_delay, realtime link_delay, charges_t charges);
     fork
       begin
@@ -1659,7 +1640,7 @@ module evp_tb;
     load_words_for(events);
     set_enable(1);
 
-    // The bound on one event's latency centres the sweep
+    // Sweep centred on latency
     board.check_latency = 1;
     send_range(events, 0, 1, 0);
     drain(3000);
@@ -1688,10 +1669,8 @@ module evp_tb;
   // Run: grid accesses against the pipeline, events at the admission limit
   // ------------------------------------------------------------------------
 
-  // One event alone, then a grid access so many core cycles after its last
-  // beat. Every event reads all eight banks, so the access always competes
-  // with the pipeline for its bank. A write to a corner that the event reads
-  // may land before or after that read, so either record is accepted.
+  // A grid write to a corner that the event reads may land on either side of
+  // that read, so either record is accepted.
   task automatic grid_meets_event(bit write, bit same_word, int delay, charges_t charges);
     int        word;
     int        corner;
@@ -1736,7 +1715,7 @@ module evp_tb;
       check_grid(word);
   endtask
 
-  // Beats of one event with the given gap before each
+  // Beats with gaps
   task automatic queue_gapped(charges_t charges, int gaps [4]);
     bit [191:0] data;
     bit [23:0]  time_stamp;
@@ -1749,10 +1728,7 @@ module evp_tb;
     end
   endtask
 
-  // Each first beat is presented from the cycle after the previous closing
-  // beat, so it must be taken at exactly the admission limit: P cycles after
-  // the previous first beat, or P - 3 after the previous closing beat,
-  // whichever is later.
+  // Events at the admission limit
   task automatic check_spacing(int first_index, int count, string name);
     longint wanted;
     longint seen;
@@ -1807,7 +1783,7 @@ module evp_tb;
     end
     check_counters(digitizer.events_closed, digitizer.events_closed, 0, 0);
 
-    // Gap-free events at the limit while grid words in use are read
+    // Gap-free events at the limit
     first_index = board.expected.size();
     send_range(events, 10, 100, 0);
     while (!digitizer.idle()) begin
@@ -1817,7 +1793,7 @@ module evp_tb;
     drain(20000);
     check_spacing(first_index, 100, "gap-free");
 
-    // Gaps inside events, so that the closing beat sets the limit
+    // Closing beat sets the limit
     first_index = board.expected.size();
     for (int e = 110; e < 310; e++) begin
       gaps[0] = 0;

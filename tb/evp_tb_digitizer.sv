@@ -216,10 +216,8 @@ module evp_tb_digitizer (
       return;
     end
 
-    // Inside an event ready is high after the first two beats, then in
-    // every second cycle from the one after the third beat. A first beat
-    // right after a discard may see ready low in the cycle after it, which
-    // was decided from the discard alone.
+    // A first beat right after a discard may see ready low in the next
+    // cycle, which was decided from the discard alone.
     if (open) begin
       if (beat_count < 3 && !dig_ready &&
           !(open_first_cycle == cycle - 1 && discard_cycle == cycle - 2))
@@ -269,10 +267,8 @@ module evp_tb_digitizer (
     end
   endtask
 
-  // Every admission rule holds, as far as the bench can tell. Whether a
-  // discarded event counts as the previous event is left open, so ready is
-  // required only where both readings agree. Cycles in which a FIFO session
-  // may still be opening are not judged.
+  // Ready is required only where both readings of a discard agree, and not
+  // while a FIFO session may still be opening.
   function automatic bit admission_open();
     realtime session_time;
 

@@ -37,9 +37,7 @@ package evp_tb_pkg;
   localparam int LATENCY_LIMIT = 48;
   localparam int RING          = 1024;
 
-  // Core cycles from the edge that accepts the last beat to the FIFO write,
-  // summed over the steps of the pipeline at LANES = 8. At 16 lanes the
-  // lanes take one cycle less and the reduction tree one level more.
+  // Latency from last beat to FIFO write
   function automatic int write_latency(int lanes);
     int steps [9] = '{5, 2, 3, 15, 7, 4, 6, 2, 2};
     int total;

@@ -5,11 +5,9 @@
 # --------------------------------------------------------------------------
 # Trees
 # --------------------------------------------------------------------------
-# The kit's Liberty limits every pin to a fanout of 8, clock pins too. The
-# leaves are built with 7 sinks, so that any leaf can take an SRAM clock pin
-# as its eighth. Leaves aim at 0.30 ns to keep 0.05 ns of the 0.35 ns
-# clock-path limit for routing, and the trunk rule is given by the flow
-# afterwards, to the trunks alone.
+# Leaves take 7 sinks so that any leaf can take an SRAM clock pin as the
+# eighth under the kit's fanout limit of 8. Their 0.30 ns slew target keeps
+# 0.05 ns of the limit for routing.
 set fanout_limit 8
 set leaf_sinks   7
 set leaf_slew    0.30
@@ -18,9 +16,8 @@ clock_tree_synthesis -sink_clustering_size $leaf_sinks -max_slew $leaf_slew -max
     -apply_ndr none -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_cts -out_file $::flow(reports)/3_cts_tree.rpt
 
-# A small clock gets a tree of one level, so its port can drive more leaf
-# buffers than the fanout limit allows (clk_apb, 13). Such a net is split
-# by place into groups of at most 8, each behind a buffer of its own.
+# A one-level tree can leave its port over the fanout limit (clk_apb, 13),
+# so such a net is split by place into groups of 8.
 proc clock_split_wide_nets {limit} {
     foreach item [flow_clock_nets] {
         lassign $item net trunk
@@ -44,9 +41,8 @@ proc clock_split_wide_nets {limit} {
 }
 clock_split_wide_nets $fanout_limit
 
-# The tree builder sets its root buffer near the middle of its sinks, so
-# the port drives a long wire from the west edge. A strong buffer 10 um
-# inside each clock port drives that wire instead, to keep its slew.
+# The root buffer lands near the middle of the sinks, so a strong buffer is
+# put 10 um inside each clock port to drive the long wire from the edge.
 proc clock_port_buffers {} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach clock [all_clocks] {
@@ -64,11 +60,9 @@ clock_port_buffers
 # --------------------------------------------------------------------------
 # SRAM clock leaves
 # --------------------------------------------------------------------------
-# The tree builder gives every SRAM clock pin a branch of its own and times
-# it 0.2 to 0.35 ns ahead of the registers at its pins, which the read path
-# and the 0.15 ns window around each SRAM do not allow. Each SRAM clock pin
-# is therefore moved to the leaf of those registers, within reach of the
-# pin, whose arrival lies nearest the middle of theirs.
+# The tree builder clocks each SRAM 0.2 to 0.35 ns ahead of its registers,
+# outside the 0.15 ns window, so each SRAM pin is moved onto its registers'
+# tree.
 set reach 150.0
 set beside_masters {
     sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
@@ -86,8 +80,7 @@ proc clock_driver {net} {
     return ""
 }
 
-# The first cell above a clock net that is no buffer: a clock gate, or the
-# port's own net where nothing drives it
+# Nearest gate or port above
 proc clock_root {net} {
     while {$net ne "NULL"} {
         set driver [clock_driver $net]
@@ -107,7 +100,7 @@ proc clock_loads {net} {
     return $loads
 }
 
-# Removes the buffers of a branch that drives nothing any more, upwards
+# Dead branch removal
 proc clock_prune {net} {
     set removed 0
     while {$net ne "NULL" && ![llength [clock_loads $net]] && ![llength [$net getBTerms]]} {
@@ -135,16 +128,14 @@ proc clock_arrival {iterm} {
     get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
 }
 
-# Arrival and slew at an SRAM clock pin as it is wired now
+# SRAM pin arrival and slew
 proc clock_measure {clock_iterm} {
     estimate_parasitics -placement
     set pin [get_pins "[[$clock_iterm getInst] getName]/[[$clock_iterm getMTerm] getName]"]
     list [get_property $pin arrival_max_rise] [get_property $pin slew_max]
 }
 
-# A new leaf buffer for the SRAM pin beside the leaf's buffer and under the
-# same parent net. With a second master, a repeater at the SRAM pin follows
-# it, for a pin that the single buffer would reach too early.
+# SRAM leaf buffer, optional repeater
 proc clock_beside {clock_iterm driver masters} {
     set block [ord::get_db_block]
     set leaf_buffer [$driver getInst]
@@ -178,8 +169,7 @@ proc clock_undo_beside {clock_iterm buffers} {
     }
 }
 
-# Run once the constraints count from the built tree and setup is repaired,
-# because setup repair still sizes the tree's buffers.
+# Run after setup repair, which still sizes the tree's buffers.
 proc clock_sram_leaves {} {
     global fanout_limit leaf_slew reach beside_masters
     set block [ord::get_db_block]
@@ -194,9 +184,8 @@ proc clock_sram_leaves {} {
             set pin_name "[$inst getName]/[[$clock_iterm getMTerm] getName]"
             set neighbours [flow_sram_neighbours [get_pins $pin_name]]
 
-            # Only registers under the SRAM's own clock gate may lend it a
-            # leaf: a leaf of another gate would clock the SRAM when that
-            # gate opens, which changes the function.
+            # Take leaves only under the SRAM's own clock gate. A leaf of
+            # another gate clocks the SRAM when that gate opens (run r05).
             set own_root [clock_root [$clock_iterm getNet]]
             set neighbours [lmap name $neighbours {
                 if {[clock_root [[clock_iterm $name] getNet]] ne $own_root} continue
@@ -204,14 +193,14 @@ proc clock_sram_leaves {} {
             }]
             if {![llength $neighbours]} continue
 
-            # The old branch goes first, because it loads the clock gate
-            # above the registers and its removal makes them earlier.
+            # Remove the old branch first, because its load on the gate
+            # delays the registers.
             set own_net [$clock_iterm getNet]
             $clock_iterm disconnect
             incr removed [clock_prune $own_net]
             estimate_parasitics -placement
 
-            # Leaves of the registers around the SRAM, and the middle of their arrivals
+            # Leaves and middle arrival
             set leaves {}
             set arrivals {}
             foreach name $neighbours {
@@ -227,7 +216,7 @@ proc clock_sram_leaves {} {
             }
             set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
 
-            # Within reach, best arrival first; the nearest leaf if none is in reach
+            # Candidate leaves
             set near {}
             foreach leaf [dict values $leaves] {
                 lassign $leaf net driver distance mean
@@ -239,12 +228,8 @@ proc clock_sram_leaves {} {
                 set near [lsort -real -index 2 [dict values $leaves]]
             }
 
-            # Each way of wiring the pin is timed: joining a leaf with room, or
-            # a new buffer beside the leaf's buffer under the same parent, which
-            # keeps a long wire to the SRAM off the leaf's registers. The way
-            # whose arrival lies nearest the middle wins, among those that keep
-            # the clock-path slew. Its buffer is then kept from the repairs, which
-            # would otherwise size it for hold into the SRAM.
+            # Time every way of wiring the pin. The chosen buffer is kept from
+            # the repairs, which would otherwise size it for hold into the SRAM.
             set ways {}
             foreach leaf [lrange $near 0 3] {
                 lassign $leaf net driver distance mean

@@ -6,15 +6,13 @@ set ::design(top)       evp_top
 set ::design(sdc)       constraints/evp_func.sdc
 set ::design(sdc_shift) constraints/evp_shift.sdc
 
-# Ports held by case analysis in both modes, with their functional value
+# Case-analysis ports
 set ::design(held_ports) {scan_mode 0}
 
 # --------------------------------------------------------------------------
 # Kit views
 # --------------------------------------------------------------------------
-# Standard cells come from the kit's reference flow platform, whose views
-# the sign-off reads too; the SRAMs come from the kit itself. The grade is
-# checked against the kit's own technology LEF and Liberty.
+# Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::design(kit_tech_lef) $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -42,44 +40,39 @@ set ::design(liberty,typ) [list \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
 
-# Wire values and extraction rules of the reference flow, read where they lie
+# Wire values and extraction
 set ::design(wire_rc)   $platform/setRC.tcl
 set ::design(rcx_rules) $platform/IHP_rcx_patterns.rules
 
 # --------------------------------------------------------------------------
 # Layers
 # --------------------------------------------------------------------------
-# Signals stay on Metal1 to Metal5; the router starts at Metal2 because
-# Metal1 carries the rails. TopMetal2 belongs to the chip.
+# Signal layers
 set ::design(signal_layers) Metal2-Metal5
 set ::design(top_signal_layer) Metal5
 set ::design(clock_trunk_layers) Metal4-Metal5
 
-# Clock leaves stay below the trunks. Leaf wire on Metal4 over a clock
-# buffer took the place of the trunk's via stack at its pin, and the trunk
-# then reached the pin by a jog on Metal2 or Metal3.
+# Leaves stay on Metal2 and Metal3, because leaf wire on Metal4 blocked the
+# trunk's via stack at buffer pins (run r09).
 set ::design(clock_leaf_layers) Metal2-Metal3
 
 # --------------------------------------------------------------------------
 # Repair margins
 # --------------------------------------------------------------------------
-# Slew and capacitance are repaired 20% inside their limits after global
-# routing, because sign-off times the slow corner with 12% more wire
-# capacitance than the kit's nominal extraction that the flow reads.
+# Repair 20% inside the limits, because sign-off adds 12% wire capacitance
+# at the slow corner.
 set ::design(slew_margin) 20
 
 # --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
-# Plain fillers only: the kit's decap cells break rule M1.b beside routed
-# Metal1.
+# Plain fillers only, because the kit's decap cells break rule M1.b.
 set ::design(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
-# Chains by clock domain, in the order of their scan ports: chains 0 to 13
-# are the core's, 14 the link's and 15 the APB's, as the constraints state
+# Scan chains per domain
 set ::design(scan_chains) {clk_core 14 clk_link 1 clk_apb 1}
 set ::design(scan_twins) {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1

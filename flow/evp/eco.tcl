@@ -14,20 +14,14 @@ flow_set_layers
 # --------------------------------------------------------------------------
 # Margins
 # --------------------------------------------------------------------------
-# The flow extracts with the kit's nominal rules at both corners. The
-# project's own timing reads the kit's Liberty, whose input pins carry
-# capacitance ranges, and the kit's corner factors for resistance and
-# capacitance. On the layout of run r06 it read setup up to 0.37 ns and
-# hold up to 0.03 ns worse than the sign-off (run r07), which reads about
-# 0.04 ns under this extraction. The routed layout keeps margins that cover
-# both. Each SRAM is brought within 0.10 ns of its registers here, against
-# the 0.15 ns of the plan.
+# The margins cover the gap between this extraction and the sign-off and
+# own timing (run r07).
 set setup_margin 0.42
 set hold_margin  0.10
 set sram_window  0.10
 
-# Fanout is left out: the layout timer counts antenna diodes as loads,
-# which sign-off sets aside.
+# Fanout is left out, because the layout timer counts antenna diodes as
+# loads and sign-off does not.
 proc eco_misses {} {
     global setup_margin hold_margin
     flow_extract
@@ -55,13 +49,8 @@ proc eco_sram_window {clock_pin} {
     expr {max(abs($low), abs($high))}
 }
 
-# The buffer that drives each SRAM clock pin alone, or its leaf buffer, is
-# given the size whose arrival lies nearest the middle of the registers,
-# among those that keep the clock-path slew. Each size is timed twice at the
-# slow corner: on the nominal extraction, and on the same wires with the
-# kit's maximum resistance and the sign-off's capacitance, because a weak
-# buffer on a long wire moves most with resistance. The size whose worse
-# window of the two is least wins. The wire stays as routed.
+# Each driver size is timed also with maximum resistance, because a weak
+# buffer on a long wire moves most with resistance (run r10).
 set sram_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_scaled  {1.17 1.12}
 

@@ -1,9 +1,6 @@
 # ==========================================================================
 # floorplan.tcl: evp outline, macros, pins and keep-outs
 # ==========================================================================
-# Bands run south to north along the data flow: ingest and lanes under the
-# digitizer pins, moments with divider and depth, the eight grid banks
-# around the interpolator channel, and the FIFO under the serializer pins.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -41,7 +38,7 @@ set fifo_height [microns [[$fifo(low) getMaster] getHeight]]
 # --------------------------------------------------------------------------
 # Core size from the synthesized area
 # --------------------------------------------------------------------------
-# Cells after the scan swap plus macros fill 52% of a 1.6:1 core.
+# 52% utilization, 1.6:1 core
 set utilization 0.52
 set aspect      1.6
 set ring_margin 30.0
@@ -68,8 +65,8 @@ set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $utilization}
 set sites       [expr {int(round(sqrt($core_area * $aspect) / $site_width))}]
 set rows        [expr {int(round($core_area / ($sites * $site_width) / $row_height))}]
 
-# The outline was frozen with the RTL. A netlist that derives another one is
-# reported and still gets the frozen outline.
+# A netlist that derives another outline is reported and still gets the
+# outline frozen with the RTL.
 set frozen_sites 4522
 set frozen_rows  359
 if {$sites != $frozen_sites || $rows != $frozen_rows} {
@@ -95,10 +92,7 @@ set bank_channel   200.0
 set fifo_channel   80.0
 set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
 
-# From the north edge down: FIFO memories over their channel, the upper
-# bank row under its halo, the interpolator channel and the lower bank row
-# with its halo. The two logic bands share the rest in the plan's ratio of
-# 250 to 320.
+# Bands from the north edge down
 set fifo_band       [expr {$fifo_height + $fifo_channel}]
 set correction_band [expr {$halo + 2 * $bank_height + $bank_channel + $halo}]
 set logic_bands     [expr {$core_height - $fifo_band - $correction_band}]
@@ -138,23 +132,21 @@ set core_right [microns [$core xMax]]
 # --------------------------------------------------------------------------
 # Macro placement
 # --------------------------------------------------------------------------
-# Origins go on the manufacturing grid.
+# Manufacturing grid
 proc on_grid {value step} { expr {round($value / $step) * $step} }
 proc place_at {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list [on_grid $x 0.005] [on_grid $y 0.005]] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 
-# FIFO memories in the north corners with their pins facing south
+# FIFO memories, north corners
 set fifo_y  [expr {$core_top - $fifo_height}]
 set upper_y [expr {$fifo_y - $fifo_channel - $halo - $bank_height}]
 set lower_y [expr {$upper_y - $bank_channel - $bank_height}]
 place_at $fifo(low)  $core_x $fifo_y R0
 place_at $fifo(high) [expr {$core_right - $fifo_width}] $fifo_y R0
 
-# Bank n = {z, y, x parity}: z picks the row, so z neighbours face across
-# the channel, and columns run (x0 y0) (x1 y0) (x0 y1) (x1 y1) from west.
-# The lower row is flipped so that both rows have their pins on the channel.
+# Bank rows by z parity, lower row flipped
 set row_x [expr {$core_x + ($core_width - $bank_row_width) / 2.0}]
 for {set number 0} {$number < 8} {incr number} {
     set column [expr {$number & 3}]
@@ -169,13 +161,8 @@ for {set number 0} {$number < 8} {incr number} {
 # --------------------------------------------------------------------------
 # Keep-outs
 # --------------------------------------------------------------------------
-# Pin edges face a channel and stay open for the registers at the pins;
-# every other macro edge keeps a 10 um halo. The gaps between banks carry
-# the routes that cross the bank rows, and the 10 um of row left between
-# two halos is dropped with every other piece under 20 um. Rows stop
-# 2.5 um short of a pin edge: the kit's rule NW.b1 keeps 1.8 um of p-well
-# between n-wells of different nets, a cell's n-well passes its row edge by
-# 0.39 um, and an SRAM's n-well lies 0.23 um inside its pin edge.
+# Rows stop 2.5 um short of an SRAM pin edge, because rule NW.b1 needs
+# 2.42 um there (run r03). Row pieces under 20 um are dropped.
 set pin_edge_gap 2.5
 cut_rows -halo_width_x $halo -halo_width_y $pin_edge_gap -row_min_width 20.0
 
@@ -232,16 +219,16 @@ proc bits {name first last} {
     return $names
 }
 
-# Digitizer on the south edge in the digitizer's bit order, west to east
+# Digitizer, south edge
 set digitizer [concat [bits dig_data 0 95] [bits dig_timestamp 0 23] \
     dig_first dig_valid dig_ready [bits dig_data 96 191]]
 place_row $digitizer Metal2 south $core_x $core_right
 
-# Serializer on the north edge, in the gap between the FIFO memories
+# Serializer, north edge
 set serializer [concat ser_ready ser_valid [bits ser_data 0 63]]
 place_row $serializer Metal2 north [expr {$core_x + $fifo_width + $halo}] [expr {$core_right - $fifo_width - $halo}]
 
-# Scan, resets, clocks and APB on the west edge, south to north
+# West edge, south to north
 set west [concat [bits scan_in 0 15] [bits scan_out 0 15] scan_en scan_mode \
     rst_core_n rst_link_n rst_apb_n clk_core clk_link clk_apb \
     apb_psel apb_penable apb_pwrite [bits apb_paddr 0 13] [bits apb_pwdata 0 31] \

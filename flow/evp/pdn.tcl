@@ -11,12 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # --------------------------------------------------------------------------
 # Strap pitch
 # --------------------------------------------------------------------------
-# The block pins are the TopMetal1 straps, so the drop inside the block is
-# the Metal1 rail between two straps of a net plus the via stack under a
-# strap. At four times the mean current density of 250 mW that drop stays
-# far inside half the 2% budget, so the pitch is set by the memories: each
-# SRAM gets at least four TopMetal1 straps of each net above its Metal5
-# straps.
+# The SRAMs set the strap pitch, not the drop: each needs four straps of
+# each net above its Metal5 grid.
 set supply_v        1.08
 set power_mw        250.0
 set hot_spot        4.0
@@ -62,24 +58,18 @@ if {$landing < $straps_per_sram} { error "grid: the narrowest SRAM gets $landing
 # --------------------------------------------------------------------------
 # Core grid
 # --------------------------------------------------------------------------
-# Metal1 rails east to west and TopMetal1 straps north to south, which are
-# also the block's supply pins. Nothing is drawn on TopMetal2, which
-# belongs to the chip.
+# Core grid, nothing on TopMetal2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-# The rails meet the TopMetal1 straps directly, with no Metal5 straps in
-# the core. A Metal5 strap over a rail needs a via along the whole overlap,
-# whose Metal2 to Metal4 pads close every signal track that crosses it, and
-# a strap joined to TopMetal1 alone leaves the rails under it unconnected.
+# No Metal5 straps in the core, because a via along a rail would close
+# every signal track across it.
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # --------------------------------------------------------------------------
 # Memory grids
 # --------------------------------------------------------------------------
-# The SRAMs' VDD!, VDDARRAY! and VSS! pins run north to south on Metal4.
-# Metal5 straps every 20 um cross all of them (VDD! holds the lower third
-# of a macro, VDDARRAY! the upper two) and meet the TopMetal1 straps above.
+# SRAM grids on Metal5
 define_pdn_grid -name memory -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -voltage_domains CORE -halo {10 0 10 0}
 add_pdn_stripe -grid memory -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}

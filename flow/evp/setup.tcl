@@ -1,15 +1,13 @@
 # ==========================================================================
 # setup.tcl: long-life grade built from the installed kit
 # ==========================================================================
-# The grade may only tighten the kit. Each value is compared with the kit's
-# own before it is used, and a looser one stops the flow.
 
 source constraints/evp_grade.tcl
 
 proc grade_fail {text} { error "long-life grade: $text" }
 
 # --------------------------------------------------------------------------
-# Transition limits against the standard-cell Liberty
+# Transition limits
 # --------------------------------------------------------------------------
 # The SRAMs' own pin limits (0.5952 ns) are tighter still and stay in force.
 set kit_transition {}
@@ -33,7 +31,7 @@ puts [format "grade: transition %.3f ns on data and %.3f ns on clocks, kit %.4f 
     $::grade::data_transition $::grade::clock_transition $kit_transition]
 
 # --------------------------------------------------------------------------
-# Derates against the kit's, which is 1.0 without OCV tables
+# Derates against the kit
 # --------------------------------------------------------------------------
 foreach name {late_cell late_net} {
     if {[set ::grade::$name] < 1.0} { grade_fail "$name [set ::grade::$name] would shorten late delays" }
@@ -45,10 +43,9 @@ puts [format "grade: late derate %.2f on cells and %.2f on nets, early %.2f and 
     $::grade::late_cell $::grade::late_net $::grade::early_cell $::grade::early_net]
 
 # --------------------------------------------------------------------------
-# Clock trunk rule from the technology LEF
+# Clock trunk rule
 # --------------------------------------------------------------------------
-# Least width, spacing and greatest width of each trunk layer, as the kit's
-# technology LEF states them
+# Trunk layer limits
 set channel [open $::design(kit_tech_lef)]
 set lef_text [read $channel]
 close $channel
@@ -64,7 +61,7 @@ foreach line [split $lef_text \n] {
     if {![info exists kit_rule($layer,MAXWIDTH)] && [regexp {^\s*MAXWIDTH\s+([0-9.]+)\s*;} $line -> value]} {
         set kit_rule($layer,MAXWIDTH) $value
     }
-    # A plain spacing, or the first entry of the spacing table's first row
+    # Least spacing of a layer
     if {![info exists kit_rule($layer,SPACING)] && [regexp {^\s*SPACING\s+([0-9.]+)\s*;} $line -> value]} {
         set kit_rule($layer,SPACING) $value
     }

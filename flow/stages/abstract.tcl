@@ -7,18 +7,15 @@ source flow/lib.tcl
 flow_read_libraries
 flow_read_stage 6_final
 
-# Every layer that the block uses is closed over the whole die, so the chip
-# routes over it on TopMetal2 alone and reaches the pins at the edges.
+# Used layers closed over the die
 set lef $::env(FLOW_VIEWS)/$::flow(block).lef
 write_abstract_lef -bloat_occupied_layers $lef.raw
 
 # --------------------------------------------------------------------------
 # Origin at the die corner
 # --------------------------------------------------------------------------
-# The writer takes SIZE from the die's upper right corner and keeps layout
-# coordinates, but the die starts at (0.24, 0.24) um. Every shape is moved
-# by that offset so that the outline is the die and the pins lie on its
-# edges. The GDS view is moved by the same offset.
+# The writer keeps layout coordinates, but the die starts at (0.24, 0.24) um,
+# so every shape is moved by that offset, as the GDS view is.
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set dx [expr {[$die xMin] / double($units)}]

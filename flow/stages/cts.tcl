@@ -19,8 +19,8 @@ source flow/$::flow(block)/clock.tcl
 # --------------------------------------------------------------------------
 # Constraints on the built tree
 # --------------------------------------------------------------------------
-# Port budgets count from the mean arrival at the port registers, which
-# exists only now, so the constraints are read again, with the shift mode.
+# Port budgets need the built tree's mean arrival, so the constraints are
+# read again here.
 set ::clock_tree_built 1
 flow_read_modes
 estimate_parasitics -placement
@@ -29,9 +29,8 @@ estimate_parasitics -placement
 # Repair in both modes at both corners
 # --------------------------------------------------------------------------
 # scan_mode is held in both modes and keeps its buffer tree only with
-# -case_ports. The SRAM clock pins are joined to their registers' leaves
-# between setup and hold repair. Hold is padded to 0.1 ns, which the SRAM
-# inputs need to keep hold after routing.
+# -case_ports. Hold gets 0.1 ns of margin, which the SRAM inputs need after
+# routing.
 repair_design -case_ports
 repair_timing -setup
 clock_sram_leaves

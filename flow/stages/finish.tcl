@@ -26,8 +26,8 @@ flow_check_antennas 6_final
 flow_check_macros 6_final
 flow_check_supplies 6_final
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# Write the database and DEF before extraction, which drops the router's
+# patches.
 flow_save 6_final
 
 # --------------------------------------------------------------------------

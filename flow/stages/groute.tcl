@@ -20,8 +20,7 @@ flow_trunk_keepouts
 # --------------------------------------------------------------------------
 # Capacity
 # --------------------------------------------------------------------------
-# Metal2 holds most pin access and Metal3 the short hops, so both keep a
-# large share of their tracks back for the detailed router.
+# Track reserve for detailed routing
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -35,8 +34,8 @@ estimate_parasitics -global_routing
 # --------------------------------------------------------------------------
 # Repair on global routes
 # --------------------------------------------------------------------------
-# Setup is repaired to zero slack and no further, because it reads worse
-# here than after extraction. Hold keeps the margin of the tree stage.
+# Setup is repaired only to zero, because it reads worse here than after
+# extraction.
 set hold_margin 0.1
 flow_repair_routed_placement $hold_margin
 
@@ -57,6 +56,5 @@ flow_report_clocks 4_groute
 flow_report_design 4_groute
 flow_save 4_groute
 
-# Detailed routing starts only from a clean global route with setup within
-# 1% of the core period, which extraction then usually recovers.
+# Routing verdict
 flow_judge_global_route 4_groute -0.07

@@ -4,8 +4,7 @@
 
 source flow/lib.tcl
 
-# Only this corner's libraries are loaded, so that no arc of the model is
-# taken from another corner.
+# This corner's libraries only
 set corner $::env(FLOW_CORNER)
 set views $::env(FLOW_VIEWS)
 define_corners $corner
@@ -21,9 +20,8 @@ write_timing_model -corner $corner -library_name $::flow(block)_$corner -cell_na
 # --------------------------------------------------------------------------
 # Header
 # --------------------------------------------------------------------------
-# The setup and hold arcs hold the derates of the functional constraints,
-# but the writer leaves them off the clock-to-output arcs. The header says
-# so, because the chip must derate this cell's delays and not its checks.
+# The writer leaves the derates off the clock-to-output arcs only, so the
+# header tells the chip to derate the delays and not the checks.
 set in [open $sdc]
 set derates {}
 foreach line [split [read $in] \n] {

@@ -28,8 +28,7 @@ global_placement -incremental -timing_driven -density $density
 # --------------------------------------------------------------------------
 flow_buffer_ports sg13g2_buf_4
 estimate_parasitics -placement
-# scan_en and scan_mode are held by case analysis in the functional mode,
-# which would otherwise leave their nets unbuffered
+# Buffer trees for the held scan nets
 repair_design -case_ports
 detailed_placement
 check_placement -verbose

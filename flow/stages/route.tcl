@@ -14,8 +14,8 @@ flow_set_layers
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
-# A run that has not converged in 40 minutes is stopped with its markers
-# left, because by then the cause lies in the placement or global route.
+# Stop the router after 40 minutes, because by then the cause lies in the
+# placement or global route.
 set route_limit 2400
 detailed_route -output_drc $::flow(reports)/5_route_drc.rpt -droute_time_limit $route_limit -verbose 1
 flow_check_antennas 5_route
@@ -23,16 +23,15 @@ flow_check_antennas 5_route
 # --------------------------------------------------------------------------
 # Routed timing
 # --------------------------------------------------------------------------
-# Besides setup and hold, the repair takes slew and capacitance inside the
-# flow's margin, and routes what it changes.
+# Routed repair
 set hold_margin 0.05
 repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $::design(rcx_rules)] \
     -design_args [list -case_ports -slew_margin $::design(slew_margin) -cap_margin $::design(slew_margin)] \
     -route_args [list -droute_time_limit $route_limit]
 flow_check_antennas 5_route
 
-# The database and DEF are written ahead of the last extraction, which
-# drops the router's patches.
+# Write the database and DEF before extraction, which drops the router's
+# patches.
 detailed_route -check_only -output_drc $::flow(reports)/5_route_drc.rpt
 flow_remove_trunk_keepouts
 flow_save 5_route

@@ -7,8 +7,7 @@ source flow/lib.tcl
 flow_read_libraries
 flow_read_stage 6_final
 
-# Port budgets are written against the final tree's mean arrival, so the
-# view holds each reference pin by name and needs no helper to be read.
+# Reference pins by name
 set mode $::env(FLOW_MODE)
 set ::design(sdc) constraints/$::flow(block)_$mode.sdc
 set ::clock_tree_built 1
@@ -19,9 +18,8 @@ write_sdc -digits 6 $sdc.raw
 # --------------------------------------------------------------------------
 # Driving cells at every corner
 # --------------------------------------------------------------------------
-# The writer names the slow library in each set_driving_cell, which a
-# session of another corner lacks. The option is dropped so that the cell is
-# found in whichever library is loaded.
+# The library name is dropped from set_driving_cell, so that the view reads
+# at any corner.
 set in [open $sdc.raw]
 set text [read $in]
 close $in

@@ -41,8 +41,7 @@ puts $out ""
 # --------------------------------------------------------------------------
 # Slack by path group
 # --------------------------------------------------------------------------
-# Every end point of every group, the clocks' and that of the reset ports'
-# maximum delay, which no clock owns.
+# End points of every group
 set worst {}
 puts $out [format "%-6s %-11s %-11s %10s %12s %10s" check corner group wns_ns tns_ns failing]
 foreach {check delay} {setup max hold min} {

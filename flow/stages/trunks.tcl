@@ -8,10 +8,8 @@ source constraints/$::flow(block)_grade.tcl
 # --------------------------------------------------------------------------
 # Tapered trunk wire
 # --------------------------------------------------------------------------
-# The router draws trunk wire at the layer's own width for about 2.3 um
-# around each pin it reaches. Such wire on Metal4 and Metal5 is widened to
-# the rule in the routed DEF wherever the rule's spacing to every other net
-# is free, and the design is read back from that DEF.
+# The router tapers trunks to the layer width near each pin, so the taper is
+# widened wherever the rule's spacing is free (run r09).
 set routed $::flow(build)/5_eco.def
 set widened $::flow(build)/5_trunks_widened.def
 puts [exec python3 scripts/trunk_widen.py $routed $widened --lef {*}$::design(lef) \
@@ -29,7 +27,7 @@ flow_set_layers
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-# A widened piece that the router's own check marks stops the flow.
+# Router check of widened wire
 detailed_route -check_only -output_drc $::flow(reports)/5_trunks_drc.rpt
 set markers [flow_report_routing 5_trunks]
 if {$markers > 0} { error "trunks: $markers router markers after widening" }

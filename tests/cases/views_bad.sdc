@@ -1,8 +1,8 @@
 # ==========================================================================
-# views_bad.sdc: SDC view that leans on files and helpers
+# views_bad.sdc: SDC view that the read-back must reject
 # ==========================================================================
-# The read-back check must reject it: it reads a file, calls a helper that
-# the timer lacks, and names a port that the block does not have.
+# It sources a file, calls a procedure that the timer lacks, and names a
+# port that the block does not have.
 
 create_clock -name clk_core -period 7.142857 [get_ports clk_core]
 source constraints/evp_grade.tcl
