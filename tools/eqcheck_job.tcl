@@ -1,9 +1,8 @@
 # ==========================================================================
 # eqcheck_job.tcl: eqcheck job for the placed netlist against the RTL
 # ==========================================================================
-# tclsh tools/eqcheck_job.tcl DIR NETLIST STAGES TOP LIBERTY..
-# DIR is a real folder, no link on its path; the reference from gatesyn ref
-# is already in DIR/in. The inputs go one level below DIR, as eqcheck wants.
+# eqcheck refuses a path through a link and inputs in its own folder, so
+# the work folder must be a real path with the inputs one level below it.
 
 lassign $argv work netlist stages top
 set libraries [lrange $argv 4 end]
@@ -13,8 +12,7 @@ set inputs $work/in
 # --------------------------------------------------------------------------
 # Netlist without the scan outputs
 # --------------------------------------------------------------------------
-# scan_out is rewired by scan insertion and is not in the reference, so it
-# leaves the port list and stays as a plain wire.
+# scan_out is not in the reference, so it leaves the port list.
 set channel [open $netlist]
 set text [read $channel]
 close $channel
@@ -43,9 +41,8 @@ file copy $stages $inputs/stages
 # --------------------------------------------------------------------------
 # Job
 # --------------------------------------------------------------------------
-# Three asynchronous clocks: the pulse and crossing rule cannot hold, so it
-# is off, and crossings are left to the sign-off. scan_en is held at 0 so
-# that the comparison is in functional mode.
+# The control rule is off because the three clocks are asynchronous, so
+# crossings are left to the sign-off.
 set channel [open $work/job.yaml w]
 puts $channel "input_paths:"
 puts $channel "  - \['in/ref.v', 'in/ref.v.boxes'\]"

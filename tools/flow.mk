@@ -1,8 +1,6 @@
 # ==========================================================================
 # flow.mk: synthesis, layout and equivalence command lines
 # ==========================================================================
-# Included by the Makefile, which sets BLOCK, TOP, LANES, BUILD, THREADS,
-# RTL_FILES, the stage stamps and the database names.
 
 LOGS := $(BUILD)/logs
 
@@ -16,7 +14,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth.stamp
 	    || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(LOGS)/synth.log
 
-# Cells and registers of each unit, from a run that keeps the modules apart
+# Cell counts per unit
 units: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
 	@mkdir -p $(LOGS) $(BUILD)/units_$(LANES)
 	gatesyn tools/synth.tcl $(BUILD)/units_$(LANES) $(LANES) -units $(RTL_FILES) > $(LOGS)/units_$(LANES).log 2>&1 \
@@ -72,7 +70,7 @@ $(FINAL_DB) $(FINAL_DEF) $(BUILD)/6_final.v &: $(BUILD)/finish.stamp
 	@grep -E '^(timing|hold|clock|route)[ :]' $(LOGS)/finish.log
 
 # --------------------------------------------------------------------------
-# Hand-off views (laypnr), one session for each mode and corner
+# Hand-off views
 # --------------------------------------------------------------------------
 $(VIEWS)/$(BLOCK).lef: $(FINAL_DB) flow/stages/abstract.tcl
 	@mkdir -p $(@D) $(LOGS)
@@ -103,10 +101,10 @@ $(VIEWS)/timing/%.txt: $(FINAL_DB) flow/stages/summary.tcl
 	    || { tail -20 $(LOGS)/summary_$*.log; exit 1; }
 
 # --------------------------------------------------------------------------
-# Equivalence of the placed netlist with the RTL (eqcheck)
+# Placed netlist equivalence
 # --------------------------------------------------------------------------
-# eqcheck refuses paths through links and inputs in its working folder, so
-# the job runs in the real build folder with its inputs one level below.
+# eqcheck refuses linked paths and inputs in its own folder, so the job runs
+# in the real build folder with its inputs one level below.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -1,8 +1,6 @@
 # ==========================================================================
 # sim.mk: testbench builds and runs in Poppy and Verilator
 # ==========================================================================
-# Included by the Makefile, which sets TOP and RTL_FILES. Every product
-# goes under build/sim/.
 
 SIM_BUILD   := build/sim
 SIM_THREADS := 4
@@ -12,8 +10,7 @@ CORE_PERIOD := 7.142857
 # --------------------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------------------
-# The kit's cell and SRAM models are read where they lie; the SRAM wrappers
-# take the functional branch of the macro models.
+# Kit models
 SIM_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -34,7 +31,7 @@ TB_FILES := tb/evp_model.sv \
 BENCH_RUNS := workload backpressure malformed tables faces reset_core reset_link reset_apb \
               reset_min apb_reset fifo_reset contention
 
-# The minimum-length reset run starts every variable and memory at random
+# Random start for reset_min
 RAND_START_VERILATOR := +verilator+rand+reset+2 +verilator+seed+7
 RAND_START_POPPY     := --two-state=random:7 --two-state-module $(TOP)
 
@@ -48,10 +45,9 @@ $(SIM_BUILD)/bench.f: $(SIM_MODELS) $(RTL_FILES) $(TB_FILES)
 VERILATOR_DIR := $(SIM_BUILD)/verilator
 VERILATOR_BIN := $(VERILATOR_DIR)/obj/V$(TB_TOP)
 
-# A fresh object folder each time: precompiled headers left by an earlier
-# build can stop the compiler. The runs' tasks are inlined into one coroutine
-# of some 200,000 lines, which takes over five minutes to optimize, so the
-# bench is compiled at -O0 and runs about five times slower.
+# Build in a fresh folder, because stale precompiled headers can stop the
+# compiler. The bench builds at -O0, because optimizing its one large
+# coroutine takes over five minutes.
 $(VERILATOR_BIN): $(SIM_BUILD)/bench.f
 	rm -rf $(VERILATOR_DIR)/obj && mkdir -p $(VERILATOR_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
@@ -64,7 +60,7 @@ $(VERILATOR_BIN): $(SIM_BUILD)/bench.f
 .PHONY: bench bench-verilator model-test $(addprefix bench-verilator-,$(BENCH_RUNS)) \
         $(addprefix bench-poppy-,$(BENCH_RUNS))
 
-# A run passes when its last line is BENCH PASS
+# Pass on BENCH PASS
 define bench_verdict
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    last=$$(grep -v '^- ' $(1)/$$run.log | tail -1); \

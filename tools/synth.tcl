@@ -1,9 +1,6 @@
 # ==========================================================================
 # synth.tcl: gatesyn synthesis of evp_top
 # ==========================================================================
-# gatesyn tools/synth.tcl OUT_DIR LANES [-units] SOURCES..
-# With -units the modules are kept apart and only their cell counts are
-# written, for the unit table of the plan.
 
 lassign $argv out_dir lanes
 set sources [lrange $argv 2 end]
@@ -17,14 +14,13 @@ set_thread_count 8
 # --------------------------------------------------------------------------
 # Libraries
 # --------------------------------------------------------------------------
-# The slow standard cells come first and set the units; the SRAMs go last.
+# Slow cells first to set units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-# Scan flops and delay cells come later in the flow, clock gates only as
-# the RTL instantiates them
+# Cells kept from mapping
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_sighold sg13g2_antennanp sg13g2_ebufn*}
 
 # --------------------------------------------------------------------------
@@ -32,7 +28,7 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_sighold
 # --------------------------------------------------------------------------
 read_rtl -top evp_top -parameter LANES=$lanes {*}$sources
 
-# Registers keep their names and stored polarity for the equivalence check
+# Registers kept for equivalence
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -40,10 +36,10 @@ if {$units_only} { set_keep_hierarchy -all }
 
 read_sdc -read_dir /opt/signoff constraints/evp_func.sdc
 
-# Keep every instantiated clock gate, also one whose enable is constant
+# Instantiated clock gates kept
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
-# Keep the scan bypass muxes of the reset synchronizers
+# Reset bypass muxes kept
 set_dont_touch [get_cells -filter "ref_name == sg13g2_mux2_1" *]
 
 # --------------------------------------------------------------------------
@@ -53,8 +49,7 @@ if {$units_only} {
     synthesize
     report_cell_usage > $out_dir/units.rpt
 
-    # Cells and registers of each module, buffers and ties aside; the
-    # variants of one module (evp_lane__hash) are added up
+    # Cell counts per unit
     set channel [open $out_dir/units.rpt]
     set module ""
     array set cells {}
