@@ -132,13 +132,15 @@ $(FINAL_GDS): $(BUILD)/gds.stamp
 # Layout pictures
 # --------------------------------------------------------------------------
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=2_place \
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=2_place FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	@echo "picture in $(BUILD)/reports/2_place.png"
 
+PICTURE_WIDTH ?= 1600
+
 final-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final \
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
 	@echo "picture in $(BUILD)/reports/6_final.png"

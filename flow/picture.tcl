@@ -14,4 +14,4 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/StdCells" visible true
 gui::set_display_controls "Instances/Macro" visible true
-save_image -width 1600 $::env(FLOW_BUILD)/reports/$::env(FLOW_STAGE).png
+save_image -width $::env(FLOW_PICTURE_WIDTH) $::env(FLOW_BUILD)/reports/$::env(FLOW_STAGE).png
