@@ -29,6 +29,7 @@ fill. A record of each run that decided something stands beside this table.
    r10   d499e75  GDS          +0.441     0      +0.124     0         n/a   1,074,424     SRAM drivers sized twice
    r11   d499e75  sign-off     +0.395     0      +0.090     0         0     1,074,424     whole sign-off of run r10
    r12   97284b8  formal       n/a        n/a    n/a        n/a       n/a   n/a           two mutants: one not equivalent
+   r13   abbf60e  release      +0.395     0      +0.090     0         0     1,074,424     release 1.0, trunk rule open
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
