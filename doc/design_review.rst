@@ -116,8 +116,8 @@ finding's test or run.
    R5      ``reset_core`` and ``apb_reset`` read the grid back intact      closed
    R6      no overflow after global routing, 56.2% final utilization       closed
    R7      floorplan check and the macros check pass                       closed
-   R8      148 trunk segments and vias off the rule after three attempts   open
-           (run r10), 378 in run r06
+   R8      136 trunk segments and vias off the rule after three attempts   open
+           (release run r13), 378 in run r06
    R9      routed SRAM paths meet setup and hold, and the worst SRAM       closed
            clock window is 0.133 ns against 0.15 ns (run r10), where it
            was 0.187 ns in run r06

@@ -17,12 +17,14 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
-The layout for hand-off is that of run r10, built from the frozen RTL. Its
-outline, pins, supply straps and scan chains are those of the layout of
-run r06, the first whole sign-off. Every figure below names its run. The sign-off of the r10 layout is run r11,
-which passed every check of the sign-off command but the comparison with
-the recorded figures. The block is not signed off, because the project's
-clock trunk check still misses (section 9).
+The layout for hand-off is that of release 1.0, built by the release run
+r13 from a clean checkout of commit abbf60e with the frozen RTL. It is the
+layout of run r10 with 12 via patches of the clock trunks turned toward
+their pins, and its outline, pins, supply straps and scan chains are those
+of the layout of run r06, the first whole sign-off. Every figure below
+names its run. The sign-off command passed on the release layout, with its
+figures recorded and again in its release mode. The block is not signed
+off, because the project's clock trunk check still misses (section 9).
 
 2. Outline and pins
 ===================
@@ -538,7 +540,7 @@ table gives the project's own checks on the layout of run r10.
    Timing summary                                 pass, six modes and corners timed, worst setup
                                                   +0.049 ns and hold +0.082 ns
    Clock trunk rule                               miss, 148 trunk segments and vias off the rule, where
-                                                  none is allowed
+                                                  none is allowed (136 in the release run r13)
    =============================================  ======================================================
 
 The SRAM clock window now passes, and the trunk rule is the one open item

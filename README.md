@@ -14,7 +14,8 @@ cycles), timed at end of life.
 **Release 1.0.** The figures below come from the release run r13 on commit
 abbf60e, a `make signoff` from a clean checkout with `build/` linked to an
 empty folder. Its record is `runs/r13_release.rst`, and `runs/runs.rst`
-lists every run. Later commits change documents and comments only.
+lists every run. Later commits change documents, comments and the picture
+script only.
 
 <img src="runs/layout.png" alt="Final layout" width="480">
 
