@@ -87,6 +87,8 @@ Weaknesses that the runs found and that stay listed:
   layout (integration notes, section 8).
 - The DRC treats the SRAMs as black boxes, and the SRAM timing rests on the
   kit's Liberty views.
+- The sign-off's RTL-to-netlist check is not a full proof: 703 of 26,946
+  compare points rest on 20,000 random cycles (runs r11 and r13).
 
 ## Layout of the repository
 
