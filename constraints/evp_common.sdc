@@ -1,6 +1,7 @@
 # ==========================================================================
 # evp_common.sdc: grade, drivers and crossings of every mode
 # ==========================================================================
+# Sourced by evp_func.sdc and evp_shift.sdc after their clocks.
 
 source constraints/evp_grade.tcl
 
@@ -34,21 +35,27 @@ set_false_path -hold -from $reset_ports
 # --------------------------------------------------------------------------
 # Clock-domain crossings
 # --------------------------------------------------------------------------
-# The bound is set per launching domain, so a cdc_ register keeps its setup
-# and hold checks inside its own domain.
+# Every register that launches into another domain is named cdc_, and is
+# read there through evp_sync or as a word held stable by a synchronized
+# handshake. Each launching domain is bounded separately, so the paths of a
+# cdc_ register inside its own domain keep their setup and hold checks.
 set crossing_starts {*cdc_*/Q*}
 
-# Core-side launches
+# Core side: FIFO write pointer and handshake, register ready, acknowledge,
+# read data and error for the APB
 set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock clk_core] -through $crossing_starts -to [get_clocks {clk_link clk_apb}]
-# No hold check, because the far side synchronizes or waits for a handshake
+# No hold check on core-side crossings: the far side samples them through a
+# synchronizer, or reads them only while a handshake holds them still
 set_false_path -hold -from [all_registers -clock clk_core] -through $crossing_starts -to [get_clocks {clk_link clk_apb}]
 
-# Link-side launches
+# Link side: FIFO read pointer and reset handshake
 set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock clk_link] -through $crossing_starts -to [get_clocks clk_core]
-# No hold check, because the far side synchronizes or waits for a handshake
+# No hold check on link-side crossings: the far side samples them through a
+# synchronizer, or reads them only while a handshake holds them still
 set_false_path -hold -from [all_registers -clock clk_link] -through $crossing_starts -to [get_clocks clk_core]
 
-# APB-side launches
+# APB side: request, address and write data held for the core
 set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock clk_apb] -through $crossing_starts -to [get_clocks clk_core]
-# No hold check, because the far side synchronizes or waits for a handshake
+# No hold check on APB-side crossings: the far side samples them through a
+# synchronizer, or reads them only while a handshake holds them still
 set_false_path -hold -from [all_registers -clock clk_apb] -through $crossing_starts -to [get_clocks clk_core]
