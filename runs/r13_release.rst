@@ -112,6 +112,11 @@ passed, and every read-back check failed on its bad input:
 The derated timing summary of the views reads +0.395 ns of setup (func,
 slow) and +0.090 ns of hold (fast), as the sign-off does.
 
+Later commits change documents, comments and the picture script. A rebuild
+of the layout from commit feb5568 gave a final DEF identical byte for byte
+to the release's, and ``.ci/run`` passed on a clean clone of that commit in
+7 minutes 43 seconds.
+
 4. Not checked
 ==============
 
