@@ -2,7 +2,7 @@
 # sim.mk: testbench builds and runs in Poppy and Verilator
 # ==========================================================================
 
-SIM_BUILD   := build/sim
+SIM_BUILD   ?= build/sim
 SIM_THREADS := 4
 SIM_SEED    ?= 1
 CORE_PERIOD := 7.142857
@@ -26,7 +26,8 @@ TB_FILES := tb/evp_model.sv \
             tb/evp_tb_digitizer.sv \
             tb/evp_tb_serializer.sv \
             tb/evp_tb_apb.sv \
-            tb/evp_tb.sv
+            tb/evp_tb.sv \
+            tb/evp_tb_grid_timing.sv
 
 BENCH_RUNS := workload backpressure malformed tables faces reset_core reset_link reset_apb \
               reset_min apb_reset fifo_reset contention
@@ -60,12 +61,14 @@ $(VERILATOR_BIN): $(SIM_BUILD)/bench.f
 .PHONY: bench bench-verilator model-test $(addprefix bench-verilator-,$(BENCH_RUNS)) \
         $(addprefix bench-poppy-,$(BENCH_RUNS))
 
-# Pass on BENCH PASS
+# Pass on BENCH PASS with no assertion error. Poppy reports a failed
+# assertion and still ends the run, so its logs are searched for errors too.
 define bench_verdict
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    last=$$(grep -v '^- ' $(1)/$$run.log | tail -1); \
-	    printf '%-14s %s\n' $$run "$$last"; \
-	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	    errors=$$(grep -c -e '^ERROR' -e '%Error' $(1)/$$run.log); \
+	    printf '%-14s %s\n' $$run "$$last$$([ $$errors -eq 0 ] || echo ", $$errors simulator errors")"; \
+	    [ "$$last" = "BENCH PASS" ] && [ $$errors -eq 0 ] || failed=1; \
 	done; exit $$failed
 endef
 
@@ -107,3 +110,120 @@ model-test:
 	poppy sim tb/evp_model.sv tb/evp_model_test.sv --top evp_model_test --seed $(SIM_SEED) \
 	    > $(MODEL_DIR)/poppy.log
 	grep -x 'MODEL PASS.*' $(MODEL_DIR)/poppy.log
+
+# --------------------------------------------------------------------------
+# Runs on edited copies of the RTL
+# --------------------------------------------------------------------------
+# LANES = 16 and the mutants are elaborated from copies, because rtl/ is
+# frozen, the bench may not override parameters, and Verilator takes no
+# defparam below the first level. Every edit must change exactly one line.
+COPY_DIR := $(SIM_BUILD)/copies
+
+.PHONY: sim-lanes16 mutant-93 mutant-110 mutant-tests
+
+# $(call copy_rtl,NAME) copies rtl/ into NAME
+define copy_rtl
+	rm -rf $(COPY_DIR)/$(1) && mkdir -p $(COPY_DIR)/$(1)/rtl
+	cp $(RTL_FILES) $(COPY_DIR)/$(1)/rtl/
+endef
+
+# $(call edit_line,NAME,FILE,SED) edits one line of FILE in copy NAME
+define edit_line
+	sed -i '$(3)' $(COPY_DIR)/$(1)/rtl/$(2)
+	@test "$$(diff rtl/$(2) $(COPY_DIR)/$(1)/rtl/$(2) | grep -c '^>')" = 1 \
+	    || { echo "$(1): the edit of $(2) did not change exactly one line"; exit 1; }
+endef
+
+# The sign-off's mutant check reads the RTL without its assertions, so the
+# mutant copies drop them too and only the bench can catch the mutant.
+define strip_assertions
+	for file in $(COPY_DIR)/$(1)/rtl/*.sv; do \
+	    awk '/assert property \(/ { skip = 1 } skip { if (/\);/) skip = 0; next } { print }' $$file > $$file.new \
+	    && mv $$file.new $$file; \
+	done
+	@! grep -l 'assert property' $(COPY_DIR)/$(1)/rtl/*.sv
+endef
+
+# $(call copy_run,NAME,RUN) runs RUN of the bench on copy NAME, with every
+# bench error printed
+define copy_run
+	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(addprefix $(COPY_DIR)/$(1)/rtl/,$(notdir $(RTL_FILES))) \
+	    $(TB_FILES) > $(COPY_DIR)/$(1)/bench.f
+	poppy sim -f $(COPY_DIR)/$(1)/bench.f --top $(TB_TOP) --seed $(SIM_SEED) --threads 1 --build-threads 1 \
+	    --cache $(COPY_DIR)/$(1)/cache +test=$(2) +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD) +errors=100000 \
+	    > $(COPY_DIR)/$(1)/$(2).log 2> $(COPY_DIR)/$(1)/$(2).err; echo $$? > $(COPY_DIR)/$(1)/$(2).status
+endef
+
+LANES16_EDIT := s/^\(    parameter int LANES = \)8$$/\116/
+LANES16_LOG  := $(COPY_DIR)/lanes16/workload.log
+WRITE_TIME   := ser_valid rose at .* write due at
+
+# $(call record_errors,LOG) counts the bench errors other than write times
+record_errors = $$(grep 'BENCH ERROR' $(1) | grep -vc '$(WRITE_TIME)')
+
+# Workload at LANES = 16
+$(LANES16_LOG): $(RTL_FILES) $(TB_FILES)
+	$(call copy_rtl,lanes16)
+	$(call edit_line,lanes16,evp_top.sv,$(LANES16_EDIT))
+	$(call copy_run,lanes16,workload)
+
+# The records are judged apart from their write time, so that a mutant that
+# corrupts records is told from a miss of the write time.
+sim-lanes16: $(LANES16_LOG)
+	@last=$$(grep -v '^- ' $< | tail -1); \
+	spacing=$$(grep -c 'LANES = 16, event period P = 5 cycles' $<); \
+	rate=$$(grep -o 'cycles_per_event [0-9.]*' $<); \
+	late=$$(grep 'BENCH ERROR' $< | grep -c '$(WRITE_TIME)'); \
+	errors=$$(grep -c '^ERROR' $<); \
+	echo "sim-lanes16: LANES = 16 and P = 5 seen $$spacing, $$rate"; \
+	echo "sim-lanes16: $(call record_errors,$<) record errors against the model, $$late write-time errors, $$errors simulator errors"; \
+	echo "sim-lanes16: $$last"; \
+	[ $$spacing -eq 1 ] && [ "$$last" = "BENCH PASS" ] && [ $$errors -eq 0 ]
+
+# Mutant 93, grid_busy inverted in 'grid_busy & grid_req'
+# It must fail on grid_access_in_time alone, with the bench's own checks
+# passing, where the same run on rtl/ passes.
+mutant-93: bench-poppy-contention
+	$(call copy_rtl,mutant93)
+	$(call edit_line,mutant93,evp_correct.sv,s/(grid_busy & grid_req)/(~grid_busy \& grid_req)/)
+	$(call strip_assertions,mutant93)
+	$(call copy_run,mutant93,contention)
+	@log=$(COPY_DIR)/mutant93/contention.log; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	caught=$$(grep -c '^ERROR: .*grid_access_in_time' $$log); \
+	other=$$(grep '^ERROR' $$log | grep -vc 'grid_access_in_time'); \
+	status=$$(cat $(COPY_DIR)/mutant93/contention.status); \
+	unmutated=$$(grep -v '^- ' $(POPPY_DIR)/contention.log | tail -1); \
+	unmutated_errors=$$(grep -c '^ERROR' $(POPPY_DIR)/contention.log); \
+	echo "mutant-93: unmutated $$unmutated, $$unmutated_errors simulator errors"; \
+	echo "mutant-93: $$caught failures of grid_access_in_time, $$other other simulator errors, exit $$status"; \
+	echo "mutant-93: $$last"; \
+	if [ "$$unmutated" = "BENCH PASS" ] && [ $$unmutated_errors -eq 0 ] && [ $$caught -gt 0 ] && [ $$other -eq 0 ] \
+	   && [ $$status -ne 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "mutant-93: PASS, caught by grid_access_in_time"; \
+	else echo "mutant-93: FAIL"; exit 1; fi
+
+# Mutant 110, stage_valid[4] inverted as the hold enable, at LANES = 16
+# It must fail on records against the model, where the unmutated run at
+# LANES = 16 has no record error.
+mutant-110: $(LANES16_LOG)
+	$(call copy_rtl,mutant110)
+	$(call edit_line,mutant110,evp_top.sv,$(LANES16_EDIT))
+	$(call edit_line,mutant110,evp_correct.sv,s/if (stage_valid\[4\]) begin/if (!stage_valid[4]) begin/)
+	$(call strip_assertions,mutant110)
+	$(call copy_run,mutant110,workload)
+	@log=$(COPY_DIR)/mutant110/workload.log; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	spacing=$$(grep -c 'LANES = 16, event period P = 5 cycles' $$log); \
+	records=$(call record_errors,$$log); \
+	unmutated=$(call record_errors,$(LANES16_LOG)); \
+	spacing=$$((spacing + $$(grep -c 'LANES = 16, event period P = 5 cycles' $(LANES16_LOG)))); \
+	errors=$$(grep -c '^ERROR' $$log); \
+	echo "mutant-110: LANES = 16 and P = 5 seen $$spacing of 2, $$records record errors against the model" \
+	     "($$unmutated unmutated), $$errors simulator errors"; \
+	echo "mutant-110: $$(echo "$$last" | cut -c 1-100)"; \
+	if [ $$spacing -eq 2 ] && [ $$records -gt 0 ] && [ $$unmutated -eq 0 ] && [ $$errors -eq 0 ]; then \
+	    echo "mutant-110: PASS, caught by the record check"; \
+	else echo "mutant-110: FAIL"; exit 1; fi
+
+mutant-tests: mutant-93 mutant-110
