@@ -185,10 +185,11 @@ CLOCK_CASE = CHECK_OUT=$(SELFTEST_OUT)/clock_case CHECK_NETLIST=$(CASES)/clock_c
 
 .PHONY: own-checks-selftest own-clock-slew-selftest own-trunk-rule-selftest own-clock-tree-selftest \
         own-utilization-selftest own-tm2-spacing-selftest own-timing-summary-selftest own-scan-shift-selftest \
-        own-reset-xcheck-selftest
+        own-scan-chains-selftest own-reset-xcheck-selftest
 
 own-checks-selftest: own-clock-slew-selftest own-trunk-rule-selftest own-clock-tree-selftest own-utilization-selftest \
-                     own-tm2-spacing-selftest own-timing-summary-selftest own-scan-shift-selftest own-reset-xcheck-selftest
+                     own-tm2-spacing-selftest own-timing-summary-selftest own-scan-shift-selftest own-scan-chains-selftest \
+                     own-reset-xcheck-selftest
 	@echo "own-checks-selftest: PASS: every check failed on its bad input"
 
 own-clock-slew-selftest:
@@ -223,6 +224,13 @@ own-scan-shift-selftest:
 	@$(call expect_miss,$(SELFTEST_OUT)/scan_shift.txt,chain  3 .* broken,\
 	  $(CHECKS_MAKE) own-scan-shift CHECK_OUT=$(SELFTEST_OUT)/gate_case CHECK_NETLIST=$(CASES)/gate_case.v \
 	  CHECK_CHAIN_FILE=$(CASES)/gate_case_chains.txt)
+
+# The trace must end as a miss (its FAIL line), not as a run that could not start.
+own-scan-chains-selftest:
+	@$(call expect_miss,$(SELFTEST_OUT)/scan_chains.txt,off every chain: flop_1_1,\
+	  $(CHECKS_MAKE) own-scan-shift CHECK_OUT=$(SELFTEST_OUT)/scan_case CHECK_NETLIST=$(CASES)/scan_skip.v \
+	  CHECK_TOP=scan_skip SCAN_CHAIN_COUNT=4 CHECK_CHAIN_FILE=$(CASES)/scan_skip_chains.txt)
+	@grep -q '^scan_chains: FAIL' $(SELFTEST_OUT)/scan_chains.txt || { echo "selftest: scan_chains did not end as a miss"; exit 1; }
 
 own-reset-xcheck-selftest:
 	@$(call expect_miss,$(SELFTEST_OUT)/reset_x.txt,dig_ready: X at,\
