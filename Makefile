@@ -275,6 +275,7 @@ check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK)
 # --------------------------------------------------------------------------
 CHECK_STAGE := 6_final
 include scripts/checks.mk
+include formal/formal.mk
 
 # --------------------------------------------------------------------------
 # CI and sign-off
@@ -282,7 +283,7 @@ include scripts/checks.mk
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function signoff signoff-run
-ci: ci-function ci-flow
+ci: ci-function bench mutant-tests ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
