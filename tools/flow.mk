@@ -60,9 +60,15 @@ $(ECO_DB) $(BUILD)/5_eco.def &: $(BUILD)/eco.stamp
 	@grep -E '^(timing|hold|clock|route|eco)[ :]' $(LOGS)/eco.log
 
 $(TRUNKS_DB) $(BUILD)/5_trunks.def &: $(BUILD)/trunks.stamp
+	$(PNR) -log $(LOGS)/trunks_alone.log flow/stages/trunks_alone.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/trunks_alone.log; exit 1; }
+	@grep -E '^(trunk_hold|clock|route)[ :]' $(LOGS)/trunks_alone.log
+	$(PNR) -log $(LOGS)/trunks_held.log flow/stages/trunks_held.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(LOGS)/trunks_held.log; exit 1; }
+	@grep -E '^(trunk_widen|trunk_hold|clock)[ :]|DRT-9910' $(LOGS)/trunks_held.log
 	$(PNR) -log $(LOGS)/trunks.log flow/stages/trunks.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/trunks.log; exit 1; }
-	@grep -E '^(trunk_widen|route)[ :]' $(LOGS)/trunks.log
+	@grep -E '^(trunk_hold|timing|clock|route)[ :]' $(LOGS)/trunks.log
 
 $(FINAL_DB) $(FINAL_DEF) $(BUILD)/6_final.v &: $(BUILD)/finish.stamp
 	$(PNR) -log $(LOGS)/finish.log flow/stages/finish.tcl > /dev/null 2>&1 \
