@@ -177,7 +177,7 @@ def closest(name, layer, rect, limit):
                 if other == name:
                     continue
                 distance = gap(rect, shape)
-                if distance < limit and (best is None or distance < best[0]):
+                if distance < limit - 1e-6 and (best is None or distance < best[0]):
                     best = (distance, other)
     return best
 
