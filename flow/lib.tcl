@@ -408,6 +408,32 @@ proc flow_rule_trunks {} {
         [llength $leaves] leaf nets on $::design(clock_leaf_layers)"
 }
 
+# Cells on the trunks: every clock buffer or gate with a pin on a trunk
+proc flow_trunk_cells {} {
+    set cells {}
+    foreach item [flow_clock_nets] {
+        lassign $item net trunk
+        if {!$trunk} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            dict set cells [$inst getName] $inst
+        }
+    }
+    return [dict values $cells]
+}
+
+# Each trunk pin needs a rule-width landing on Metal4 above it, so the
+# clock cells on trunks are kept apart by the rule's spacing and more.
+proc flow_pad_trunk_cells {sites} {
+    set names [lmap inst [flow_trunk_cells] {
+        if {![string match sg13g2_*buf* [[$inst getMaster] getName]] && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        $inst getName
+    }]
+    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+    puts "clock: [llength $names] cells on trunks padded by $sites sites each side"
+}
+
 # Registers at each SRAM port
 proc flow_sram_neighbours {clock_pin} {
     set instance [get_cells -of_objects $clock_pin]
@@ -586,14 +612,14 @@ proc flow_report_routing {stage} {
 
 # The router keeps the trunk rule's spacing to signals but not to supply
 # shapes, so supply shapes on the trunk layers are ringed by obstructions.
-proc flow_trunk_keepouts {} {
+proc flow_trunk_keepouts {{scale 1}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set rule [$block findNonDefaultRule $::grade::trunk_rule]
     set count 0
     foreach name $::grade::trunk_layers {
         set layer [$tech findLayer $name]
-        set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+        set extra [expr {$scale * ([[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
         if {$extra <= 0} continue
         foreach net [$block getNets] {
             if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
@@ -614,6 +640,40 @@ proc flow_trunk_keepouts {} {
         }
     }
     puts "clock: $count supply shapes on the trunk layers keep the trunk spacing"
+}
+
+# With the trunks routed alone, the SRAMs' shapes on the trunk layers are
+# ringed too, so that no trunk runs along an SRAM edge at the layer's own
+# spacing (run r15).
+proc flow_trunk_macro_keepouts {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set rule [$block findNonDefaultRule $::grade::trunk_rule]
+    set count 0
+    foreach name $::grade::trunk_layers {
+        set layer [$tech findLayer $name]
+        set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock]} continue
+            set transform [$inst getTransform]
+            set boxes {}
+            foreach obstruction [$master getObstructions] { lappend boxes $obstruction }
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+            }
+            foreach box $boxes {
+                if {[$box getTechLayer] ne $layer} continue
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                odb::dbObstruction_create $block $layer [expr {[$rect xMin] - $extra}] [expr {[$rect yMin] - $extra}] \
+                    [expr {[$rect xMax] + $extra}] [expr {[$rect yMax] + $extra}]
+                incr count
+            }
+        }
+    }
+    puts "clock: $count SRAM shapes on the trunk layers keep the trunk spacing"
 }
 
 # The obstructions serve the router alone and are taken out before a stage

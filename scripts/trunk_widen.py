@@ -16,8 +16,6 @@ parser.add_argument("def_out")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--rule", required=True, help="non-default rule of the trunks")
 parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
-parser.add_argument("--access-layers", nargs="+", default=["Metal2", "Metal3"])
-parser.add_argument("--access-um", type=float, default=0.5, help="reach of a pin's via stack around the pin")
 options = parser.parse_args()
 
 try:
@@ -43,7 +41,7 @@ buckets = {}
 
 
 def add(owner, layer, rect):
-    if layer not in width and layer not in options.access_layers:
+    if layer not in width:
         return
     for bx in range(int(rect[0] // BUCKET), int(rect[2] // BUCKET) + 1):
         for by in range(int(rect[1] // BUCKET), int(rect[3] // BUCKET) + 1):
@@ -102,7 +100,8 @@ def clear(name, layer, rect, limit=None):
 # --------------------------------------------------------------------------
 # The router writes wire near pins at the layer's own width (TAPER). Such a
 # wire loses its keyword and a patch is drawn at the rule's width, where
-# that keeps the rule's spacing to every other net.
+# that keeps the rule's spacing to every other net. A patch that rule-width
+# wire of its net covers is left out.
 units = layout.scale
 grid = None
 for path in options.lef:
@@ -122,38 +121,105 @@ segment = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) \( 
 patch = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) RECT \( (\S+) (\S+) (\S+) (\S+) \)(.*)$")
 net_start = re.compile(r"^\s*- (\S+)")
 
-# The router pads each via of a stack on Metal2 and Metal3 to the layer's
-# least area with a patch on one side of the via. At a trunk pin a patch
-# that reaches out of the stack's place is turned to the via's other side
-# or centred on it, where that keeps it by the pin and clear of other nets.
-def pin_reach(name):
-    found = []
-    for instance, pin in layout.nets[name]["connections"]:
-        shapes = layout.pins[pin]["shapes"] if instance == "PIN" else layout.instance_shapes(instance, pin)
-        found += [(rect[0] - options.access_um, rect[1] - options.access_um,
-                   rect[2] + options.access_um, rect[3] + options.access_um)
-                  for layer, rect in shapes if layer not in width and layer not in options.access_layers]
-    return found
-
-
 def inside(rect, boxes):
     return any(box[0] <= rect[0] + 1e-6 and box[1] <= rect[1] + 1e-6 and rect[2] <= box[2] + 1e-6
                and rect[3] <= box[3] + 1e-6 for box in boxes)
 
 
-def turned(left, bottom, right, top):
-    """The patch mirrored through its via, then centred on it."""
-    yield -right, bottom, -left, top
-    yield left, -top, right, -bottom
-    half_x, half_y = (right - left) // 2, (top - bottom) // 2
-    yield -half_x, -half_y, right - left - half_x, top - bottom - half_y
-
-
-counts = {"widened": 0, "kept": 0, "turned": 0}
+counts = {"widened": 0, "kept": 0, "covered": 0}
 kept = []
+
+
+def widen_segment(name, text):
+    """A tapered wire on a rule layer, widened where its spacing is free."""
+    head, layer, x1, y1, x2, y2, tail = segment.match(text).groups()
+    start = (int(x1) / units, int(y1) / units)
+    end = ((start[0] if x2 == "*" else int(x2) / units), (start[1] if y2 == "*" else int(y2) / units))
+    rect = wire_rect(start, end, width[layer] / 2)
+    if clear(name, layer, rect):
+        add(name, layer, rect)
+        counts["widened"] += 1
+        return f"{head}{layer} ( {x1} {y1} ) ( {x2} {y2} ){tail}", (layer, rect)
+    counts["kept"] += 1
+    kept.append((name, layer, rect))
+    return text, None
+
+
+def widen_patch(name, text, wide):
+    """A tapered patch on a rule layer: left out where rule-width wire of
+    its net covers it, else widened where its spacing is free."""
+    head, layer, x, y, left, bottom, right, top, tail = patch.match(text).groups()
+    left, bottom, right, top = (int(value) for value in (left, bottom, right, top))
+    origin_x, origin_y = int(x), int(y)
+    own = ((origin_x + left) / units, (origin_y + bottom) / units, (origin_x + right) / units, (origin_y + top) / units)
+    if any(wide_layer == layer and inside(own, [box]) for wide_layer, box in wide):
+        counts["covered"] += 1
+        return None
+    half = width[layer] * units / 2
+    if right - left < top - bottom:
+        middle = origin_x + (left + right) / 2
+        left = min(left, on_grid(middle - half, math.floor) - origin_x)
+        right = max(right, on_grid(middle + half, math.ceil) - origin_x)
+    else:
+        middle = origin_y + (bottom + top) / 2
+        bottom = min(bottom, on_grid(middle - half, math.floor) - origin_y)
+        top = max(top, on_grid(middle + half, math.ceil) - origin_y)
+    rect = (origin_x / units + left / units, origin_y / units + bottom / units,
+            origin_x / units + right / units, origin_y / units + top / units)
+    if min(rect[2] - rect[0], rect[3] - rect[1]) + 1e-6 >= width[layer] and clear(name, layer, rect):
+        add(name, layer, rect)
+        counts["widened"] += 1
+        return f"{head}{layer} ( {x} {y} ) RECT ( {left} {bottom} {right} {top} ){tail}"
+    counts["kept"] += 1
+    kept.append((name, layer, rect))
+    return text
+
+
+def rule_wire(name, text):
+    """Rule-width wire of a trunk on a rule layer, as written."""
+    match = re.match(r"^\s*(?:\+ ROUTED|NEW) (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    if not match or match.group(1) not in width:
+        return None
+    layer, x1, y1, x2, y2 = match.groups()
+    start = (int(x1) / units, int(y1) / units)
+    end = ((start[0] if x2 == "*" else int(x2) / units), (start[1] if y2 == "*" else int(y2) / units))
+    return layer, wire_rect(start, end, width[layer] / 2)
+
+
+def trunk_entry(name, lines):
+    """The lines of one trunk, wires first, then patches."""
+    texts = [line.rstrip("\n") for line in lines]
+    closed = texts[-1].rstrip().endswith(";")
+    if closed:
+        texts[-1] = texts[-1].rstrip()[:-1].rstrip()
+    wide = []
+    for index, text in enumerate(texts):
+        if " TAPER " in text:
+            match = segment.match(text)
+            if match and match.group(2) in width:
+                texts[index], shape = widen_segment(name, text)
+                if shape:
+                    wide.append(shape)
+                continue
+        found = rule_wire(name, text)
+        if found:
+            wide.append(found)
+    for index, text in enumerate(texts):
+        if " TAPER " not in text:
+            continue
+        match = patch.match(text)
+        if match and match.group(2) in width:
+            texts[index] = widen_patch(name, text, wide)
+    texts = [text for text in texts if text is not None]
+    if closed:
+        texts[-1] += " ;"
+    return [text + "\n" for text in texts]
+
+
 output = []
 in_nets = False
 current = None
+pending = []
 for line in open(options.def_in):
     if line.startswith("NETS "):
         in_nets = True
@@ -163,74 +229,11 @@ for line in open(options.def_in):
         match = net_start.match(line)
         if match:
             current = match.group(1)
-    if not in_nets or current not in trunk_nets or " TAPER " not in line:
-        output.append(line)
-        continue
-
-    text = line.rstrip("\n")
-    match = segment.match(text)
-    if match and match.group(2) in width:
-        head, layer, x1, y1, x2, y2, tail = match.groups()
-        start = (int(x1) / units, int(y1) / units)
-        end = ((start[0] if x2 == "*" else int(x2) / units), (start[1] if y2 == "*" else int(y2) / units))
-        rect = wire_rect(start, end, width[layer] / 2)
-        if clear(current, layer, rect):
-            output.append(f"{head}{layer} ( {x1} {y1} ) ( {x2} {y2} ){tail}\n")
-            add(current, layer, rect)
-            counts["widened"] += 1
-        else:
-            output.append(line)
-            counts["kept"] += 1
-            kept.append((current, layer, rect))
-        continue
-
-    match = patch.match(text)
-    if match and match.group(2) in options.access_layers:
-        head, layer, x, y, left, bottom, right, top, tail = match.groups()
-        origin_x, origin_y = int(x), int(y)
-        left, bottom, right, top = (int(value) for value in (left, bottom, right, top))
-        place = lambda box: tuple(value / units for value in
-                                  (origin_x + box[0], origin_y + box[1], origin_x + box[2], origin_y + box[3]))
-        reach = pin_reach(current)
-        left_pad = round(lef.layers[layer]["width"] * units / 2)
-        if not inside(place((left, bottom, right, top)), reach):
-            for box in turned(left, bottom, right, top):
-                if not (box[0] < left_pad and box[2] > -left_pad and box[1] < left_pad and box[3] > -left_pad):
-                    continue
-                if inside(place(box), reach) and clear(current, layer, place(box), lef.layers[layer]["spacing"]):
-                    output.append(f"{head}{layer} TAPER ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} ){tail}\n")
-                    add(current, layer, place(box))
-                    counts["turned"] += 1
-                    break
-            else:
-                output.append(line)
-            continue
-        output.append(line)
-        continue
-
-    if match and match.group(2) in width:
-        head, layer, x, y, left, bottom, right, top, tail = match.groups()
-        left, bottom, right, top = (int(value) for value in (left, bottom, right, top))
-        half = width[layer] * units / 2
-        origin_x, origin_y = int(x), int(y)
-        if right - left < top - bottom:
-            middle = origin_x + (left + right) / 2
-            left = min(left, on_grid(middle - half, math.floor) - origin_x)
-            right = max(right, on_grid(middle + half, math.ceil) - origin_x)
-        else:
-            middle = origin_y + (bottom + top) / 2
-            bottom = min(bottom, on_grid(middle - half, math.floor) - origin_y)
-            top = max(top, on_grid(middle + half, math.ceil) - origin_y)
-        origin_x, origin_y = origin_x / units, origin_y / units
-        rect = (origin_x + left / units, origin_y + bottom / units, origin_x + right / units, origin_y + top / units)
-        if clear(current, layer, rect):
-            output.append(f"{head}{layer} ( {x} {y} ) RECT ( {left} {bottom} {right} {top} ){tail}\n")
-            add(current, layer, rect)
-            counts["widened"] += 1
-        else:
-            output.append(line)
-            counts["kept"] += 1
-            kept.append((current, layer, rect))
+    if in_nets and current in trunk_nets:
+        pending.append(line)
+        if line.rstrip().endswith(";"):
+            output += trunk_entry(current, pending)
+            pending = []
         continue
     output.append(line)
 
@@ -240,4 +243,5 @@ for name, layer, rect in kept:
     print(f"  kept narrow: {name} on {layer} at ({(rect[0] + rect[2]) / 2:.2f}, {(rect[1] + rect[3]) / 2:.2f}), "
           f"the rule's spacing is not free")
 print(f"trunk_widen: {counts['widened']} tapered trunk pieces widened to the rule, {counts['kept']} kept at the layer's "
-      f"width, {counts['turned']} via patches turned to their pin, in {len(trunk_nets)} trunks, {options.def_out}")
+      f"width, {counts['covered']} patches left out under rule-width wire, in {len(trunk_nets)} trunks, "
+      f"{options.def_out}")

@@ -270,3 +270,29 @@ proc clock_sram_leaves {} {
     }
     puts "clock: $moved_to_leaf SRAM clock pins joined a register leaf, $moved_beside got a leaf buffer beside one, $removed buffers of their old branches removed"
 }
+
+# --------------------------------------------------------------------------
+# Buffers between two trunks
+# --------------------------------------------------------------------------
+# A buffer whose input and output are both trunks needs two rule-width
+# landings on Metal4. The input and output pins of sg13g2_buf_1 and
+# sg13g2_buf_2 lie under 1 um apart, so such buffers become sg13g2_buf_4.
+proc clock_size_trunk_buffers {} {
+    set trunks {}
+    foreach item [flow_clock_nets] {
+        lassign $item net trunk
+        if {$trunk} { dict set trunks [$net getName] 1 }
+    }
+    set sized 0
+    foreach inst [flow_trunk_cells] {
+        set master [[$inst getMaster] getName]
+        if {$master ni {sg13g2_buf_1 sg13g2_buf_2} || [$inst isDoNotTouch]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        if {![dict exists $trunks [$input getName]] || ![dict exists $trunks [$output getName]]} continue
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+        incr sized
+    }
+    puts "clock: $sized buffers between two trunks sized up to sg13g2_buf_4"
+}

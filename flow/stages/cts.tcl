@@ -34,6 +34,8 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 clock_sram_leaves
+clock_size_trunk_buffers
+flow_pad_trunk_cells 2
 
 set hold_margin 0.1
 repair_timing -setup -hold -hold_margin $hold_margin
