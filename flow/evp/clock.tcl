@@ -5,7 +5,6 @@
 # --------------------------------------------------------------------------
 # Trees
 # --------------------------------------------------------------------------
-# The tree builder makes the leaves and the trees under the clock gates.
 # Leaves take 7 sinks so that any leaf can take an SRAM clock pin as the
 # eighth under the kit's fanout limit of 8. Their 0.30 ns slew target keeps
 # 0.05 ns of the limit for routing.
@@ -16,6 +15,47 @@ set tree_skew    0.30
 clock_tree_synthesis -sink_clustering_size $leaf_sinks -max_slew $leaf_slew -max_skew $tree_skew \
     -apply_ndr none -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 report_cts -out_file $::flow(reports)/3_cts_tree.rpt
+
+# A one-level tree can leave its port over the fanout limit (clk_apb, 13),
+# so such a net is split by place into groups of 8.
+proc clock_split_wide_nets {limit} {
+    foreach item [flow_clock_nets] {
+        lassign $item net trunk
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $y $x "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {[llength $loads] <= $limit} continue
+        set loads [lsort -real -index 0 $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap member $members {lindex $member 2}]] \
+                -buffer_name clkbuf_split_[$net getName]_$group -net_name clknet_split_[$net getName]_$group
+        }
+        puts "clock: [$net getName] with [llength $loads] loads split into $groups groups"
+    }
+}
+clock_split_wide_nets $fanout_limit
+
+# The root buffer lands near the middle of the sinks, so a strong buffer is
+# put 10 um inside each clock port to drive the long wire from the edge.
+proc clock_port_buffers {} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach clock [all_clocks] {
+        set port [get_full_name [get_property $clock sources]]
+        set bterm [[ord::get_db_block] findBTerm $port]
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        set x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($units) + 10.0}]
+        set y [expr {$pin_y / double($units)}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [get_ports $port]] \
+            -location [list $x $y] -buffer_name clkbuf_port_$port -net_name clknet_port_$port
+    }
+}
+clock_port_buffers
 
 # --------------------------------------------------------------------------
 # SRAM clock leaves
@@ -232,247 +272,6 @@ proc clock_sram_leaves {} {
 }
 
 # --------------------------------------------------------------------------
-# Upper trees
-# --------------------------------------------------------------------------
-# Above its leaves and clock gates the tree builder chains repeaters, and
-# each link is one more trunk with two pins to land on Metal4. That part is
-# replaced by a planned tree. Each leaf buffer and gate gets a depth from
-# the delay below it, so that a gate with a deep tree of its own is driven
-# from nearer the root and an ungated leaf from farther down. The sinks of
-# the deepest level are split by place into groups of at most 8, with a
-# buffer at the middle of each group. These buffers join the sinks of the
-# next level up, and so on to the root. A strong buffer 10 um inside the
-# port drives the long wire to the root.
-set level_delay  0.15
-set plan_rounds  8
-set plan_masters {sinks sg13g2_buf_8 buffers sg13g2_buf_16 port sg13g2_buf_16}
-
-proc clock_is_buffer {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-
-proc clock_is_gate {inst} {
-    string match sg13g2_*lgcp* [[$inst getMaster] getName]
-}
-
-proc clock_drives_tree {net} {
-    foreach iterm [clock_loads $net] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {[clock_is_buffer $inst] || [clock_is_gate $inst]} { return 1 }
-    }
-    return 0
-}
-
-# Buffers of the upper tree below a net
-proc clock_upper_buffers {net} {
-    set found {}
-    foreach iterm [clock_loads $net] {
-        set inst [$iterm getInst]
-        if {![clock_is_buffer $inst]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output eq "NULL" || ![clock_drives_tree $output]} continue
-        lappend found $inst {*}[clock_upper_buffers $output]
-    }
-    return $found
-}
-
-# Register and SRAM clock pins below an input pin of the tree
-proc clock_registers {iterm} {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || (![clock_is_buffer $inst] && ![clock_is_gate $inst])} { return [list $iterm] }
-    set found {}
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [clock_loads [$output getNet]] { lappend found {*}[clock_registers $load] }
-    }
-    return $found
-}
-
-# Delay from a sink's input to the mean arrival at its registers
-proc clock_delay_below {iterm} {
-    set arrivals [lmap register [clock_registers $iterm] {
-        set arrival [clock_arrival $register]
-        if {$arrival eq ""} continue
-        set arrival
-    }]
-    if {![llength $arrivals]} { return 0.0 }
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival $iterm]}
-}
-
-# Groups of at most LIMIT items {x y iterm}, split at the median of the
-# longer side
-proc clock_groups {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
-    set half [expr {([llength $sorted] + 1) / 2}]
-    concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [clock_groups [lrange $sorted $half end] $limit]
-}
-
-# One buffer at the middle of ITEMS, driving their pins
-proc clock_plan_buffer {name items} {
-    global plan_masters
-    set block [ord::get_db_block]
-    set master [dict get $plan_masters sinks]
-    foreach item $items {
-        if {[string match clkbuf_plan_* [[[lindex $item 2] getInst] getName]]} { set master [dict get $plan_masters buffers] }
-    }
-    set x [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double([llength $items]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items]))}]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_plan_$name]
-    set net [odb::dbNet_create $block clknet_plan_$name]
-    $net setSigType CLOCK
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm X] connect $net
-    foreach item $items { [lindex $item 2] connect $net }
-    return [list $x $y [$inst findITerm A]]
-}
-
-proc clock_at_depth {by_depth depth} {
-    if {[dict exists $by_depth $depth]} { return [dict get $by_depth $depth] }
-    return {}
-}
-
-# Tree from the root net down to SINKS {x y iterm depth}. A level that
-# would hold one buffer alone is left out, so that no buffer drives a
-# single buffer.
-proc clock_plan_build {port root_net sinks} {
-    global fanout_limit
-    set by_depth {}
-    foreach sink $sinks { dict lappend by_depth [lindex $sink 3] [lrange $sink 0 2] }
-    set depth [tcl::mathfunc::max {*}[dict keys $by_depth]]
-    set items {}
-    set created {}
-    while {$depth > 0} {
-        set items [concat $items [clock_at_depth $by_depth $depth]]
-        if {[llength $items] > 1} {
-            set drivers {}
-            foreach group [clock_groups $items $fanout_limit] {
-                lappend drivers [clock_plan_buffer ${port}_${depth}_[llength $drivers] $group]
-            }
-            lappend created {*}[lmap driver $drivers {[lindex $driver 2] getInst}]
-            set items $drivers
-        }
-        incr depth -1
-    }
-    set items [concat $items [clock_at_depth $by_depth 0]]
-    while {[llength $items] > $fanout_limit} {
-        set drivers {}
-        foreach group [clock_groups $items $fanout_limit] {
-            lappend drivers [clock_plan_buffer ${port}_top[llength $created]_[llength $drivers] $group]
-        }
-        lappend created {*}[lmap driver $drivers {[lindex $driver 2] getInst}]
-        set items $drivers
-    }
-    set root [clock_plan_buffer ${port}_root $items]
-    lappend created [[lindex $root 2] getInst]
-    [lindex $root 2] connect $root_net
-    return $created
-}
-
-proc clock_plan_remove {created} {
-    foreach inst $created {
-        set output [[$inst findITerm X] getNet]
-        foreach iterm [clock_loads $output] { $iterm disconnect }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    }
-}
-
-# Mean register arrival below each sink, and their spread
-proc clock_plan_arrivals {sinks} {
-    estimate_parasitics -placement
-    set means [lmap sink $sinks {
-        set arrivals [lmap register [clock_registers [lindex $sink 2]] {
-            set arrival [clock_arrival $register]
-            if {$arrival eq ""} continue
-            set arrival
-        }]
-        expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : ""}
-    }]
-    set known [lsort -real [lmap mean $means {if {$mean eq ""} continue; set mean}]]
-    list $means [lindex $known [expr {[llength $known] / 2}]] [expr {[lindex $known end] - [lindex $known 0]}]
-}
-
-proc clock_plan_tree {port} {
-    global level_delay plan_masters plan_rounds
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set port_net [$bterm getNet]
-
-    # Sinks of the upper tree with the delay below each, and the builder's
-    # buffers above them
-    set upper [clock_upper_buffers $port_net]
-    set nets [concat [list $port_net] [lmap inst $upper {[$inst findITerm X] getNet}]]
-    set sinks {}
-    set dummies {}
-    estimate_parasitics -placement
-    foreach net $nets {
-        foreach iterm [clock_loads $net] {
-            set inst [$iterm getInst]
-            if {$inst in $upper} continue
-            if {[clock_is_buffer $inst] && ([[$inst findITerm X] getNet] eq "NULL"
-                    || ![llength [clock_loads [[$inst findITerm X] getNet]]])} {
-                lappend dummies $inst
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $x $y $iterm [clock_delay_below $iterm]]
-        }
-    }
-    set deepest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 3}]]
-    foreach item $sinks { [lindex $item 2] disconnect }
-    foreach inst [concat $upper $dummies] {
-        set output [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} { odb::dbNet_destroy $output }
-    }
-
-    # Port buffer
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    lassign [$bterm getFirstPinLocation] found pin_x pin_y
-    set x [expr {[[$block getCoreArea] xMin] + round(10.0 * $units)}]
-    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $plan_masters port]] clkbuf_port_$port]
-    set root_net [odb::dbNet_create $block clknet_port_$port]
-    $root_net setSigType CLOCK
-    $port_buffer setLocation $x $pin_y
-    $port_buffer setPlacementStatus PLACED
-    [$port_buffer findITerm A] connect $port_net
-    [$port_buffer findITerm X] connect $root_net
-
-    # A first depth from the delay below each sink, then rounds that move
-    # each early sink one depth down and each late one up, keeping the
-    # round with the least spread
-    set sinks [lmap sink $sinks {
-        lreplace $sink 3 3 [expr {round(($deepest - [lindex $sink 3]) / $level_delay)}]
-    }]
-    set best {}
-    for {set round 0} {$round < $plan_rounds} {incr round} {
-        set created [clock_plan_build $port $root_net $sinks]
-        lassign [clock_plan_arrivals $sinks] means middle spread
-        puts [format "clock: %s round %d, %d buffers, spread %.3f ns over the sinks' registers" $port $round \
-            [llength $created] $spread]
-        if {![llength $best] || $spread < [lindex $best 1]} { set best [list $sinks $spread] }
-        clock_plan_remove $created
-        set sinks [lmap sink $sinks mean $means {
-            if {$mean eq "" || abs($mean - $middle) < 0.75 * $level_delay} { set sink } else {
-                lreplace $sink 3 3 [expr {max(0, [lindex $sink 3] + ($mean < $middle ? 1 : -1))}]
-            }
-        }]
-    }
-    set created [clock_plan_build $port $root_net [lindex $best 0]]
-    puts [format "clock: %s planned tree of %d buffers for %d leaf buffers and gates, spread %.3f ns,\
-        %d buffers of the builder and %d dummy loads removed" $port [llength $created] [llength $sinks] \
-        [lindex $best 1] [llength $upper] [llength $dummies]]
-}
-
-# --------------------------------------------------------------------------
 # Buffers between two trunks
 # --------------------------------------------------------------------------
 # A buffer whose input and output are both trunks needs two rule-width
@@ -497,13 +296,3 @@ proc clock_size_trunk_buffers {} {
     }
     puts "clock: $sized buffers between two trunks sized up to sg13g2_buf_4"
 }
-
-# --------------------------------------------------------------------------
-# Upper trees of every clock
-# --------------------------------------------------------------------------
-# Arrivals below the sinks need the built trees' delays.
-set_propagated_clock [all_clocks]
-foreach clock [all_clocks] {
-    clock_plan_tree [get_full_name [get_property $clock sources]]
-}
-unset_propagated_clock [all_clocks]
