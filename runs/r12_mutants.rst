@@ -42,7 +42,8 @@ between requests, the depth inputs changing only with ``dep_valid``, whose
 pulses are the admission spacing apart, the resets ordered as the reset
 synchronizers give them, and ``scan_en`` low. Clock gates were modelled as
 enables, and each SRAM by an abstraction that tracks one word. The miter and
-its scripts were made for this run and are not kept in the repository.
+its scripts are now kept in ``formal/``, and run r14 repeated every row
+below with ``make formal-mutants``, with the same verdicts.
 
 .. table:: Formal runs on the surviving mutants
 
