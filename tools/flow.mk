@@ -65,7 +65,7 @@ $(TRUNKS_DB) $(BUILD)/5_trunks.def &: $(BUILD)/trunks.stamp
 	@grep -E '^(trunk_hold|clock|route)[ :]' $(LOGS)/trunks_alone.log
 	$(PNR) -log $(LOGS)/trunks_held.log flow/stages/trunks_held.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/trunks_held.log; exit 1; }
-	@grep -E '^(trunk_widen|trunk_hold|clock)[ :]|DRT-9910' $(LOGS)/trunks_held.log
+	@grep -E '^(trunk_access|trunk_widen|trunk_hold|clock)[ :]|DRT-9910' $(LOGS)/trunks_held.log
 	$(PNR) -log $(LOGS)/trunks.log flow/stages/trunks.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/trunks.log; exit 1; }
 	@grep -E '^(trunk_hold|timing|clock|route)[ :]' $(LOGS)/trunks.log
