@@ -417,10 +417,14 @@ class Def:
                 x = self._number(words[index + 1], x)
                 y = self._number(words[index + 2], y)
                 index += 4 if words[index + 3] == ")" else 5
+                # Special wire ends are flush with their points, as the
+                # database and the GDS read them; only the width is added.
                 if previous is not None and width > 0:
                     half = width / 2
-                    self.special.append((name, layer, (min(previous[0], x) - half, min(previous[1], y) - half,
-                                                       max(previous[0], x) + half, max(previous[1], y) + half)))
+                    grow_x = half if previous[0] == x else 0.0
+                    grow_y = half if previous[1] == y else 0.0
+                    self.special.append((name, layer, (min(previous[0], x) - grow_x, min(previous[1], y) - grow_y,
+                                                       max(previous[0], x) + grow_x, max(previous[1], y) + grow_y)))
                 previous = (x, y)
             elif word in ("MASK", "VIAMASK"):
                 index += 2
