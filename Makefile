@@ -65,7 +65,8 @@ $(BUILD)/eco.stamp: $(ROUTED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/$(BLOCK)/eco.tc
 	$(call stamp,eco)
 
 $(BUILD)/trunks.stamp: $(ECO_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/trunks_alone.tcl flow/stages/trunks_held.tcl \
-                       flow/stages/trunks.tcl scripts/trunk_hold.py scripts/trunk_widen.py scripts/layout.py FORCE
+                       flow/stages/trunks.tcl scripts/trunk_hold.py scripts/trunk_access.py scripts/trunk_widen.py \
+                       scripts/layout.py FORCE
 	$(call stamp,trunks)
 
 $(BUILD)/finish.stamp: $(TRUNKS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finish.tcl FORCE

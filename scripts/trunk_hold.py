@@ -18,7 +18,6 @@ parser.add_argument("--trunks", help="DEF with the routed trunks (hold, join)")
 parser.add_argument("--lef", nargs="+", default=[])
 parser.add_argument("--rule", required=True, help="non-default rule of the trunks")
 parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
-parser.add_argument("--keep-routing", action="store_true", help="alone: keep the trunks' routing")
 parser.add_argument("--stacks", action="store_true", help="alone: draw a via stack and Metal4 landing at each pin")
 options = parser.parse_args()
 
@@ -126,30 +125,42 @@ def pin_stacks():
 
     def rect_of(segment):
         (x1, y1), (x2, y2) = segment
-        return (min(x1, x2) / 1000 - half / 1000, min(y1, y2) / 1000 - half / 1000,
-                max(x1, x2) / 1000 + half / 1000, max(y1, y2) / 1000 + half / 1000)
+        return ("Metal4", (min(x1, x2) / 1000 - half / 1000, min(y1, y2) / 1000 - half / 1000,
+                           max(x1, x2) / 1000 + half / 1000, max(y1, y2) / 1000 + half / 1000))
 
-    def free(name, rects):
-        for landing in rects:
-            near = [item for bx in range(int((landing[0] - 1) // bucket), int((landing[2] + 1) // bucket) + 1)
-                    for by in range(int((landing[1] - 1) // bucket), int((landing[3] + 1) // bucket) + 1)
-                    for item in grid.get((bx, by), [])]
-            if any(owner != name and gap(landing, other) < (space if owner else 0.21) for owner, layer, other in near
-                   if layer == "Metal4" or owner is None):
-                return False
+    def patches(x, y):
+        return [(layer, ((x + box[0]) / 1000, (y + box[1]) / 1000, (x + box[2]) / 1000, (y + box[3]) / 1000))
+                for layer, box in PATCHES]
+
+    # Another net or a fixed shape must keep the layer's spacing, the rule's
+    # on Metal4. Shapes of one net touch or keep the layer's spacing, so
+    # that they leave no notch.
+    limits = {"Metal2": 0.21, "Metal3": 0.21, "Metal4": space}
+
+    def cells(rect, margin=0.0):
+        return [(bx, by) for bx in range(int((rect[0] - margin) // bucket), int((rect[2] + margin) // bucket) + 1)
+                for by in range(int((rect[1] - margin) // bucket), int((rect[3] + margin) // bucket) + 1)]
+
+    def free(name, shapes):
+        for layer, rect in shapes:
+            for key in cells(rect, 1.0):
+                for owner, other_layer, other in grid.get(key, []):
+                    if other_layer != layer:
+                        continue
+                    distance = gap(rect, other)
+                    if owner == name and 0 < distance < 0.21 or owner != name and distance < limits[layer] - 1e-6:
+                        return False
         return True
 
-    def take(name, rects):
-        for landing in rects:
-            for bx in range(int(landing[0] // bucket), int(landing[2] // bucket) + 1):
-                for by in range(int(landing[1] // bucket), int(landing[3] // bucket) + 1):
-                    grid.setdefault((bx, by), []).append((name, "Metal4", landing))
+    def take(name, shapes):
+        for layer, rect in shapes:
+            for key in cells(rect):
+                grid.setdefault(key, []).append((name, layer, rect))
 
-    def drop(name, rects):
-        for landing in rects:
-            for bx in range(int(landing[0] // bucket), int(landing[2] // bucket) + 1):
-                for by in range(int(landing[1] // bucket), int(landing[3] // bucket) + 1):
-                    grid[(bx, by)] = [item for item in grid.get((bx, by), []) if item[0] != name]
+    def drop(name, shapes):
+        for layer, rect in shapes:
+            for key in cells(rect):
+                grid[key] = [item for item in grid.get(key, []) if item[0] != name]
 
     # Landings, up from the pin or else down
     places = {}
@@ -178,8 +189,9 @@ def pin_stacks():
         kept, segments = [], []
         for x, y, via in places[name]:
             for segment in (((x, y), (x, y + LANDING)), ((x, y), (x, y - LANDING))):
-                if free(name, [rect_of(segment)]):
-                    take(name, [rect_of(segment)])
+                shapes = patches(x, y) + [rect_of(segment)]
+                if free(name, shapes):
+                    take(name, shapes)
                     kept.append((x, y, via))
                     segments.append(segment)
                     break
@@ -198,21 +210,23 @@ def pin_stacks():
         if abs(x2 - x1) > JOIN_REACH or y2 - y1 > JOIN_REACH:
             continue
         ways = [[((x1, y1), (x1, y2)), ((x1, y2), (x2, y2))], [((x1, y1), (x2, y1)), ((x2, y1), (x2, y2))]]
+        own = stacks.get(name)
+        own_shapes = []
+        if own:
+            own_shapes = [shape for x, y, _ in own[0] for shape in patches(x, y)] + [rect_of(segment) for segment in own[1]]
         for way in ways:
             way = [segment for segment in way if segment[0] != segment[1]]
             if not way:
                 continue
-            own = stacks.get(name)
-            if own:
-                drop(name, [rect_of(segment) for segment in own[1]])
-            if free(name, [rect_of(segment) for segment in way]):
-                take(name, [rect_of(segment) for segment in way])
+            shapes = [shape for x, y, _ in places[name] for shape in patches(x, y)] + [rect_of(segment) for segment in way]
+            drop(name, own_shapes)
+            if free(name, shapes):
+                take(name, shapes)
                 skipped -= 2 - (len(own[0]) if own else 0)
                 stacks[name] = (places[name], way)
                 joined += 1
                 break
-            if own:
-                take(name, [rect_of(segment) for segment in own[1]])
+            take(name, own_shapes)
     return stacks, skipped, joined
 
 
@@ -234,9 +248,7 @@ if options.step == "alone":
     for name, header, routing in entries:
         if name not in trunk_names:
             continue
-        if options.keep_routing:
-            kept.append(header + routing)
-        elif name in stacks:
+        if name in stacks:
             entry = unrouted(header)
             entry[-1] = entry[-1].rstrip().rstrip(";").rstrip()
             entry += stack_routing(*stacks[name])

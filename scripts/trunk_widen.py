@@ -16,6 +16,8 @@ parser.add_argument("def_out")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--rule", required=True, help="non-default rule of the trunks")
 parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
+parser.add_argument("--access-layers", nargs="+", default=["Metal2", "Metal3"])
+parser.add_argument("--access-um", type=float, default=0.5, help="reach of a pin's via stack around the pin")
 options = parser.parse_args()
 
 try:
@@ -41,7 +43,7 @@ buckets = {}
 
 
 def add(owner, layer, rect):
-    if layer not in width:
+    if layer not in width and layer not in options.access_layers:
         return
     for bx in range(int(rect[0] // BUCKET), int(rect[2] // BUCKET) + 1):
         for by in range(int(rect[1] // BUCKET), int(rect[3] // BUCKET) + 1):
@@ -113,6 +115,16 @@ if not grid:
     sys.exit(2)
 
 
+least_area = {}
+for path in options.lef:
+    for layer, value in re.findall(r"^LAYER (\S+)\s*$(?:(?!^END).)*?^\s*AREA\s+([0-9.]+)", open(path).read(), re.M | re.S):
+        least_area[layer] = float(value)
+missing = [layer for layer in options.access_layers if layer not in least_area]
+if missing:
+    print(f"trunk_widen: cannot run: no least area for {', '.join(missing)} in the LEF files")
+    sys.exit(2)
+
+
 def on_grid(value, rounding):
     return int(rounding(value / grid)) * grid
 
@@ -121,12 +133,35 @@ segment = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) \( 
 patch = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )(\S+) TAPER \( (\S+) (\S+) \) RECT \( (\S+) (\S+) (\S+) (\S+) \)(.*)$")
 net_start = re.compile(r"^\s*- (\S+)")
 
+# The router pads a via of a stack on Metal2 or Metal3 to the layer's least
+# area with a patch on one side. At a trunk pin a patch that reaches out of
+# the stack's place is turned to the via's other side, or centred on it,
+# where it then stays by the pin and clear of other nets. A turned patch is
+# made long enough for the layer's least area on its own.
+def pin_reach(name):
+    found = []
+    for instance, pin in layout.nets[name]["connections"]:
+        shapes = layout.pins[pin]["shapes"] if instance == "PIN" else layout.instance_shapes(instance, pin)
+        found += [(rect[0] - options.access_um, rect[1] - options.access_um,
+                   rect[2] + options.access_um, rect[3] + options.access_um)
+                  for layer, rect in shapes if layer not in width and layer not in options.access_layers]
+    return found
+
+
+def turned(left, bottom, right, top):
+    """The patch mirrored through its via, then centred on it."""
+    yield -right, bottom, -left, top
+    yield left, -top, right, -bottom
+    half_x, half_y = (right - left) // 2, (top - bottom) // 2
+    yield -half_x, -half_y, right - left - half_x, top - bottom - half_y
+
+
 def inside(rect, boxes):
     return any(box[0] <= rect[0] + 1e-6 and box[1] <= rect[1] + 1e-6 and rect[2] <= box[2] + 1e-6
                and rect[3] <= box[3] + 1e-6 for box in boxes)
 
 
-counts = {"widened": 0, "kept": 0, "covered": 0}
+counts = {"widened": 0, "kept": 0, "covered": 0, "turned": 0}
 kept = []
 
 
@@ -143,6 +178,43 @@ def widen_segment(name, text):
     counts["kept"] += 1
     kept.append((name, layer, rect))
     return text, None
+
+
+def lengthened(box, area):
+    """A patch made long enough for the least area on its own."""
+    left, bottom, right, top = box
+    width_x, width_y = right - left, top - bottom
+    if width_x * width_y >= area:
+        return box
+    if width_x >= width_y:
+        extra = -(-(-(-area // width_y) - width_x) // (2 * grid)) * 2 * grid
+        return left - extra // 2, bottom, right + extra // 2, top
+    extra = -(-(-(-area // width_x) - width_y) // (2 * grid)) * 2 * grid
+    return left, bottom - extra // 2, right, top + extra // 2
+
+
+def turn_patch(name, text):
+    head, layer, x, y, left, bottom, right, top, tail = patch.match(text).groups()
+    origin_x, origin_y = int(x), int(y)
+    left, bottom, right, top = (int(value) for value in (left, bottom, right, top))
+    place = lambda box: tuple(value / units for value in
+                              (origin_x + box[0], origin_y + box[1], origin_x + box[2], origin_y + box[3]))
+    reach = pin_reach(name)
+    if inside(place((left, bottom, right, top)), reach):
+        return text
+    left_pad = round(lef.layers[layer]["width"] * units / 2)
+    area = round(least_area[layer] * units * units)
+    for box in turned(left, bottom, right, top):
+        if not (box[0] < left_pad and box[2] > -left_pad and box[1] < left_pad and box[3] > -left_pad):
+            continue
+        box = lengthened(box, area)
+        rect = place(box)
+        if not inside(rect, reach) or not clear(name, layer, rect, lef.layers[layer]["spacing"]):
+            continue
+        add(name, layer, rect)
+        counts["turned"] += 1
+        return f"{head}{layer} TAPER ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} ){tail}"
+    return text
 
 
 def widen_patch(name, text, wide):
@@ -208,8 +280,16 @@ def trunk_entry(name, lines):
         if " TAPER " not in text:
             continue
         match = patch.match(text)
-        if match and match.group(2) in width:
+        if match and match.group(2) in options.access_layers:
+            texts[index] = turn_patch(name, text)
+        elif match and match.group(2) in width:
             texts[index] = widen_patch(name, text, wide)
+    # A dropped first piece hands its ROUTED keyword to the next one
+    routed = next((index for index, text in enumerate(texts) if text is not None and "+ ROUTED" in text), None)
+    if routed is None:
+        first = next((index for index, text in enumerate(texts) if text is not None and text.lstrip().startswith("NEW ")), None)
+        if first is not None and any(text is None for text in texts):
+            texts[first] = texts[first].replace("NEW ", "+ ROUTED ", 1)
     texts = [text for text in texts if text is not None]
     if closed:
         texts[-1] += " ;"
@@ -243,5 +323,5 @@ for name, layer, rect in kept:
     print(f"  kept narrow: {name} on {layer} at ({(rect[0] + rect[2]) / 2:.2f}, {(rect[1] + rect[3]) / 2:.2f}), "
           f"the rule's spacing is not free")
 print(f"trunk_widen: {counts['widened']} tapered trunk pieces widened to the rule, {counts['kept']} kept at the layer's "
-      f"width, {counts['covered']} patches left out under rule-width wire, in {len(trunk_nets)} trunks, "
-      f"{options.def_out}")
+      f"width, {counts['covered']} patches left out under rule-width wire, {counts['turned']} via patches "
+      f"turned to their pin, in {len(trunk_nets)} trunks, {options.def_out}")

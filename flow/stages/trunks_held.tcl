@@ -8,14 +8,17 @@ source constraints/$::flow(block)_grade.tcl
 # --------------------------------------------------------------------------
 # Trunk wiring
 # --------------------------------------------------------------------------
-# Every taper is widened without regard to signal wire, because the signals
-# in the way are rerouted below.
+# A jog on Metal2 or Metal3 that the router still left at a pin is moved up
+# to Metal4 over a stack on the pin, and every taper is widened, without
+# regard to signal wire, because the signals in the way are rerouted below.
 set routed   $::flow(build)/5_eco.def
 set alone    $::flow(build)/5_trunks_alone_routed.def
+set stood    $::flow(build)/5_trunks_stood.def
 set widened  $::flow(build)/5_trunks_widened.def
 set held     $::flow(build)/5_trunks_held.def
 set rule     $::grade::trunk_rule
-puts [exec python3 scripts/trunk_widen.py $alone $widened --lef {*}$::design(lef) --rule $rule \
+puts [exec python3 scripts/trunk_access.py $alone $stood --lef {*}$::design(lef) --rule $rule]
+puts [exec python3 scripts/trunk_widen.py $stood $widened --lef {*}$::design(lef) --rule $rule \
     --layers {*}$::grade::trunk_layers]
 puts [exec python3 scripts/trunk_hold.py hold $routed $held --trunks $widened --lef {*}$::design(lef) --rule $rule]
 

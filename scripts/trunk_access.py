@@ -1,0 +1,352 @@
+# ==========================================================================
+# trunk_access.py: trunk jogs at pins moved up to Metal4
+# ==========================================================================
+
+import argparse
+import re
+import sys
+
+from layout import Def, Lef, gap
+from netlist import CannotRead
+
+CANNOT_RUN = 2
+
+parser = argparse.ArgumentParser(description="stand each trunk's via stack over its pin and jog on Metal4")
+parser.add_argument("def_in")
+parser.add_argument("def_out")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--rule", required=True, help="non-default rule of the trunks")
+parser.add_argument("--access-um", type=float, default=0.5, help="reach of a pin's via stack around the pin")
+options = parser.parse_args()
+
+try:
+    lef = Lef(options.lef)
+    layout = Def(options.def_in, lef)
+except CannotRead as error:
+    print(f"trunk_access: cannot run: {error}")
+    sys.exit(CANNOT_RUN)
+
+rule = layout.rules.get(options.rule)
+if not rule or not rule.get("Metal4", (0, 0))[0]:
+    print(f"trunk_access: cannot run: {options.def_in} has no rule {options.rule} on Metal4")
+    sys.exit(CANNOT_RUN)
+units = int(layout.scale)
+landing_width, landing_space = (round(value * units) for value in rule["Metal4"])
+trunk_nets = {name for name, net in layout.nets.items() if net["rule"] == options.rule}
+access_layers = {"Metal2", "Metal3", "Via1", "Via2", "Via3"}
+reach_units = round(options.access_um * units)
+SNAP = round(0.1 * units)
+spacing = {layer: round(lef.layers[layer]["spacing"] * units)
+           for layer in ("Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3")}
+
+least_area = {}
+for path in options.lef:
+    for layer, area in re.findall(r"^LAYER (\S+)\s*$(?:(?!^END).)*?^\s*AREA\s+([0-9.]+)", open(path).read(), re.M | re.S):
+        least_area[layer] = float(area)
+if any(layer not in least_area for layer in ("Metal2", "Metal3")):
+    print("trunk_access: cannot run: no least area for Metal2 and Metal3 in the LEF files")
+    sys.exit(CANNOT_RUN)
+
+# Least-area patches, the long side along the layer's direction
+patch_half = {}
+for layer in ("Metal2", "Metal3"):
+    width = round(lef.layers[layer]["width"] * units)
+    length = -(-round(least_area[layer] * units * units) // width)
+    half_width, half_length = width // 2, -(-length // 20) * 10
+    patch_half[layer] = (half_width, half_length) if layer == "Metal2" else (half_length, half_width)
+
+# --------------------------------------------------------------------------
+# Shapes of every net, for spacing
+# --------------------------------------------------------------------------
+BUCKET = 5000
+buckets = {}
+
+
+def add(owner, layer, rect):
+    for bx in range(rect[0] // BUCKET, rect[2] // BUCKET + 1):
+        for by in range(rect[1] // BUCKET, rect[3] // BUCKET + 1):
+            buckets.setdefault((layer, bx, by), []).append((owner, rect))
+
+
+def clear(owner, layer, rect, limit):
+    for bx in range((rect[0] - limit) // BUCKET, (rect[2] + limit) // BUCKET + 1):
+        for by in range((rect[1] - limit) // BUCKET, (rect[3] + limit) // BUCKET + 1):
+            for other, shape in buckets.get((layer, bx, by), []):
+                if other != owner and gap(shape, rect) < limit:
+                    return False
+    return True
+
+
+def to_units(rect):
+    return tuple(round(value * units) for value in rect)
+
+
+for name, layer, rect in layout.special:
+    add(name, layer, to_units(rect))
+for name, pin in layout.pins.items():
+    for layer, rect in pin["shapes"]:
+        add(pin["net"], layer, to_units(rect))
+net_of_pin = {connection: name for name, net in layout.nets.items() for connection in net["connections"]}
+for instance, (master, *_rest) in layout.components.items():
+    if master not in lef.macros:
+        continue
+    for pin in lef.macros[master]["pins"]:
+        for layer, rect in layout.instance_shapes(instance, pin):
+            if layer in ("Metal2", "Metal3", "Metal4"):
+                add(net_of_pin.get((instance, pin), f"{instance}/{pin}"), layer, to_units(rect))
+    for layer, rect in layout.instance_shapes(instance):
+        if layer in spacing:
+            add(f"{instance} obstruction", layer, to_units(rect))
+
+# --------------------------------------------------------------------------
+# Routing lines
+# --------------------------------------------------------------------------
+element_pattern = re.compile(r"^\s*(?:\+ ROUTED|NEW) (\S+)( TAPER)? \( (\S+) (\S+) (\S+ )?\) (.*?)\s*;?\s*$")
+
+
+def via_rects(via, x, y):
+    return [(layer, (x + round(rect[0] * units), y + round(rect[1] * units),
+                     x + round(rect[2] * units), y + round(rect[3] * units))) for layer, rect in layout.via_shapes(via)]
+
+
+def element(line):
+    """(kind, shapes, via) of one routing line, or None."""
+    match = element_pattern.match(line)
+    if not match:
+        return None
+    layer, taper, x, y, extension, rest = match.groups()
+    x, y = int(x), int(y)
+    half = round(lef.layers[layer]["width"] * units) // 2
+    if not taper and rule.get(layer, (0, 0))[0]:
+        half = round(rule[layer][0] * units) // 2
+    wire = re.fullmatch(r"\( (\S+) (\S+)(?: \S+)? \)", rest)
+    if extension or (wire is None and rest.startswith("(")):
+        return None
+    if wire:
+        end_x = x if wire.group(1) == "*" else int(wire.group(1))
+        end_y = y if wire.group(2) == "*" else int(wire.group(2))
+        return "wire", [(layer, (min(x, end_x) - half, min(y, end_y) - half, max(x, end_x) + half, max(y, end_y) + half))], None
+    patch = re.fullmatch(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", rest)
+    if patch:
+        left, bottom, right, top = (int(value) for value in patch.groups())
+        return "rect", [(layer, (x + left, y + bottom, x + right, y + top))], None
+    if re.fullmatch(r"\S+", rest):
+        return "via", via_rects(rest, x, y), (rest, x, y)
+    return None
+
+
+def touches(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def inside(rect, box):
+    return box[0] <= rect[0] and box[1] <= rect[1] and rect[2] <= box[2] and rect[3] <= box[3]
+
+
+def bridged(layer, first, second, shapes):
+    """A gap between two shapes of a net that a third shape fills."""
+    low_x, high_x = sorted((max(first[0], second[0]), min(first[2], second[2])))
+    low_y, high_y = sorted((max(first[1], second[1]), min(first[3], second[3])))
+    space = (low_x, low_y, high_x, high_y)
+    return any(other_layer == layer and other not in (first, second) and inside(space, other)
+               for other_layer, other in shapes)
+
+
+def along(first, second):
+    """Two wires that overlap along the same direction, or by more than a
+    square of the landing's width."""
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    if min(width, height) < 0:
+        return False
+    lying = [rect[2] - rect[0] > rect[3] - rect[1] for rect in (first, second)]
+    standing = [rect[3] - rect[1] > rect[2] - rect[0] for rect in (first, second)]
+    if all(lying):
+        return width > landing_width
+    if all(standing):
+        return height > landing_width
+    return min(width, height) > landing_width
+
+
+# --------------------------------------------------------------------------
+# Each trunk pin
+# --------------------------------------------------------------------------
+# A pin whose Via1 reaches Metal4 through a jog on Metal2 or Metal3 that
+# leaves the pin's reach gets its stack over the Via1 and its jog on Metal4,
+# where that keeps every spacing and leaves no notch in its own net.
+def stand(name, lines):
+    elements = [element(line) for line in lines]
+    if any(item is None for item in elements):
+        return None, 0, 1
+    low = [index for index, (_, shapes, _) in enumerate(elements) if any(layer in access_layers for layer, _ in shapes)]
+    removed, added, moved = set(), [], 0
+    for instance, pin in layout.nets[name]["connections"]:
+        if instance == "PIN":
+            continue
+        pin_shapes = [to_units(rect) for layer, rect in layout.instance_shapes(instance, pin) if layer == "Metal1"]
+        reach = [(rect[0] - reach_units, rect[1] - reach_units, rect[2] + reach_units, rect[3] + reach_units)
+                 for rect in pin_shapes]
+        starts = [index for index in low if elements[index][0] == "via" and elements[index][2][0].startswith("Via1")
+                  and any(touches(rect, pin_rect) for layer, rect in elements[index][1] if layer == "Metal1"
+                          for pin_rect in pin_shapes)]
+        if len(starts) != 1:
+            continue
+
+        # The pin's stack and jog, up to the Via3 that reaches Metal4
+        group, pending = set(starts), list(starts)
+        while pending:
+            index = pending.pop()
+            kind, shapes, via = elements[index]
+            if kind == "via" and via[0].startswith("Via3"):
+                continue
+            for other in low:
+                if other not in group and any(
+                        layer == other_layer and layer in ("Metal2", "Metal3") and touches(rect, other_rect)
+                        for layer, rect in shapes for other_layer, other_rect in elements[other][1]):
+                    group.add(other)
+                    pending.append(other)
+        tops = [index for index in group if elements[index][0] == "via" and elements[index][2][0].startswith("Via3")]
+        bottoms = [index for index in group if elements[index][0] == "via" and elements[index][2][0].startswith("Via1")]
+        if len(tops) != 1 or not 1 <= len(bottoms) <= 3 or group & removed:
+            continue
+        if all(any(inside(rect, box) for box in reach) for index in group for layer, rect in elements[index][1]
+               if layer in access_layers):
+            continue
+
+        # New stack over each Via1 of the group, such as that of an antenna
+        # diode beside the pin, and its jog on Metal4 to the old Via3
+        via3, land_x, land_y = elements[tops[0]][2]
+        via2 = next((elements[index][2][0] for index in group if elements[index][0] == "via"
+                     and elements[index][2][0].startswith("Via2")), "Via2_YX")
+        new_lines, new_shapes, landing_rects = [], [], []
+        half = landing_width // 2
+        # The Via1 nearest the old Via3 lands on it, each other one on the
+        # stack before it, so that no two jogs run along each other.
+        bottoms.sort(key=lambda index: abs(elements[index][2][1] - land_x) + abs(elements[index][2][2] - land_y))
+        target_x, target_y = land_x, land_y
+        for bottom in bottoms:
+            via1, pin_x, pin_y = elements[bottom][2]
+
+            # A stack less than a via's width off its target stands on the
+            # target, with the Metal2 patch over the Via1 joining the two.
+            stand_x = target_x if abs(pin_x - target_x) <= SNAP else pin_x
+            stand_y = target_y if abs(pin_y - target_y) <= SNAP else pin_y
+            new_lines += [f"NEW Metal1 ( {pin_x} {pin_y} ) {via1}", f"NEW Metal2 ( {stand_x} {stand_y} ) {via2}",
+                          f"NEW Metal3 ( {stand_x} {stand_y} ) {via3}"]
+            new_shapes += via_rects(via1, pin_x, pin_y) + via_rects(via2, stand_x, stand_y) + via_rects(via3, stand_x, stand_y)
+            for layer, (half_x, half_y) in patch_half.items():
+                at_x, at_y = (pin_x, pin_y) if layer == "Metal2" else (stand_x, stand_y)
+                new_lines.append(f"NEW {layer} ( {at_x} {at_y} ) RECT ( {-half_x} {-half_y} {half_x} {half_y} )")
+                new_shapes.append((layer, (at_x - half_x, at_y - half_y, at_x + half_x, at_y + half_y)))
+            if stand_x != pin_x:
+                new_lines.append(f"NEW Metal2 TAPER ( {pin_x} {pin_y} ) ( {stand_x} * )")
+            if stand_y != pin_y:
+                new_lines.append(f"NEW Metal2 TAPER ( {stand_x} {pin_y} ) ( * {stand_y} )")
+            landing = []
+            if target_x != stand_x:
+                landing.append(((stand_x, stand_y), (target_x, stand_y)))
+            if target_y != stand_y:
+                landing.append(((target_x, stand_y), (target_x, target_y)))
+            target_x, target_y = stand_x, stand_y
+            for (x1, y1), (x2, y2) in landing:
+                new_lines.append(f"NEW Metal4 ( {x1} {y1} ) ( {x2 if x2 != x1 else '*'} {y2 if y2 != y1 else '*'} )")
+                landing_rects.append((min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+        new_shapes += [("Metal4", rect) for rect in landing_rects]
+
+        # Patches of two stacks too close together are joined
+        anchor_x, anchor_y = elements[bottoms[0]][2][1:]
+        joins = []
+        for layer in ("Metal2", "Metal3"):
+            mine = [rect for shape_layer, rect in new_shapes if shape_layer == layer]
+            for first_index, first in enumerate(mine):
+                for second in mine[first_index + 1:]:
+                    if not 0 < gap(first, second) < spacing[layer]:
+                        continue
+                    overlap_x = min(first[2], second[2]) - max(first[0], second[0])
+                    overlap_y = min(first[3], second[3]) - max(first[1], second[1])
+                    low_x, high_x = sorted((max(first[0], second[0]), min(first[2], second[2])))
+                    low_y, high_y = sorted((max(first[1], second[1]), min(first[3], second[3])))
+                    width = round(lef.layers[layer]["width"] * units)
+                    if max(overlap_x, overlap_y) < width or min(overlap_x, overlap_y) >= 0:
+                        continue
+                    joins.append((layer, (low_x, low_y, high_x, high_y)))
+        for layer, (low_x, low_y, high_x, high_y) in joins:
+            new_lines.append(f"NEW {layer} ( {anchor_x} {anchor_y} ) RECT ( {low_x - anchor_x} {low_y - anchor_y} "
+                             f"{high_x - anchor_x} {high_y - anchor_y} )")
+            new_shapes.append((layer, (low_x, low_y, high_x, high_y)))
+
+        limits = dict(spacing, Metal4=landing_space)
+        if not all(clear(name, layer, rect, limits[layer]) for layer, rect in new_shapes if layer in limits):
+            continue
+        own = [(layer, rect) for index, (_, shapes, _) in enumerate(elements) if index not in group | removed
+               for layer, rect in shapes]
+        outer = [(layer, rect) for layer, rect in new_shapes
+                 if not any(other != rect and other_layer == layer and inside(rect, other) for other_layer, other in new_shapes)]
+        shapes_here = own + new_shapes
+        if any(layer == own_layer and layer in ("Metal2", "Metal3", "Metal4") and 0 < gap(rect, own_rect) < spacing[layer]
+               and not bridged(layer, rect, own_rect, shapes_here)
+               for layer, rect in outer for own_layer, own_rect in own):
+            continue
+        if any(own_layer == "Metal4" and touches(rect, own_rect)
+               and (not touches(own_rect, (land_x - SNAP, land_y - SNAP, land_x + SNAP, land_y + SNAP))
+                    or along(rect, own_rect))
+               for rect in landing_rects for own_layer, own_rect in own):
+            continue
+        removed |= group
+        added += new_lines
+        for layer, rect in new_shapes:
+            add(name, layer, rect)
+        moved += 1
+    if not moved:
+        return None, 0, 0
+    kept = [line for index, line in enumerate(lines) if index not in removed]
+    return kept + added, moved, 0
+
+
+# --------------------------------------------------------------------------
+# Trunk shapes, then the rewrite
+# --------------------------------------------------------------------------
+text = open(options.def_in).read().split("\n")
+start = next((index for index, line in enumerate(text) if line.startswith("NETS ")), None)
+end = next((index for index, line in enumerate(text) if line.strip() == "END NETS"), None)
+if start is None or end is None:
+    print(f"trunk_access: cannot run: {options.def_in} has no NETS section")
+    sys.exit(CANNOT_RUN)
+entries, entry = [], []
+for line in text[start + 1:end]:
+    entry.append(line)
+    if line.rstrip().endswith(";"):
+        entries.append(entry)
+        entry = []
+for entry in entries:
+    name = entry[0].split()[1]
+    for line in entry:
+        found = element(line) if ("+ ROUTED" in line or line.lstrip().startswith("NEW")) else None
+        for layer, rect in (found[1] if found else []):
+            add(name, layer, rect)
+
+body = []
+stood = changed = unread = 0
+for entry in entries:
+    name = entry[0].split()[1]
+    routed = next((index for index, line in enumerate(entry) if line.lstrip().startswith("+ ROUTED")), None)
+    if name not in trunk_nets or routed is None:
+        body += entry
+        continue
+    lines = [line for line in entry[routed:] if line.strip() not in ("", ";")]
+    result, moved, bad = stand(name, lines)
+    unread += bad
+    if result is None:
+        body += entry
+        continue
+    routing = [re.sub(r"^\s*(?:\+ ROUTED|NEW) ", "      NEW ", line.rstrip().rstrip(";").rstrip()) for line in result]
+    routing[0] = routing[0].replace("      NEW ", "      + ROUTED ", 1)
+    routing[-1] += " ;"
+    body += entry[:routed] + routing
+    stood += moved
+    changed += 1
+
+with open(options.def_out, "w") as out:
+    out.write("\n".join(text[:start + 1] + body + text[end:]))
+print(f"trunk_access: {stood} pin stacks stood over their pins in {changed} trunks, {unread} trunks left as routed "
+      f"for routing lines that were not read, {options.def_out}")
