@@ -202,6 +202,10 @@ proc place_row {ports layer edge from to} {
     set pitch [expr {($to - $from) / $count}]
     set index 0
     foreach port $ports {
+        if {$port eq "-"} {
+            incr index
+            continue
+        }
         set along [expr {$from + ($index + 0.5) * $pitch}]
         switch $edge {
             south { set location [list $along [microns [$die yMin]]] }
@@ -228,9 +232,10 @@ place_row $digitizer Metal2 south $core_x $core_right
 set serializer [concat ser_ready ser_valid [bits ser_data 0 63]]
 place_row $serializer Metal2 north [expr {$core_x + $fifo_width + $halo}] [expr {$core_right - $fifo_width - $halo}]
 
-# West edge, south to north
+# West edge, south to north. Each clock port has an empty slot on both
+# sides, so that its trunk keeps the rule's spacing from the next port.
 set west [concat [bits scan_in 0 15] [bits scan_out 0 15] scan_en scan_mode \
-    rst_core_n rst_link_n rst_apb_n clk_core clk_link clk_apb \
+    rst_core_n rst_link_n rst_apb_n - clk_core - clk_link - clk_apb - \
     apb_psel apb_penable apb_pwrite [bits apb_paddr 0 13] [bits apb_pwdata 0 31] \
     [bits apb_prdata 0 31] apb_pready apb_pslverr]
 place_row $west Metal3 west [expr {$core_y + 20.0}] [expr {$fifo_y - $fifo_channel}]
