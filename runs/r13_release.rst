@@ -12,7 +12,9 @@ checkout of that commit, with ``build/`` linked to an empty folder, ran
 GDS, the whole sign-off with its figures written to ``runs/signoff.csv``, the
 self-tests of the own checks and the own checks. It took 46 minutes on 8
 threads. ``r13_signoff_excerpt.txt`` and ``r13_own_checks_excerpt.txt`` hold
-the summary lines. The flow built the layout of run r10 with the 12 via
+the summary lines. In the ``lock`` line of the excerpts the folder that the
+command named, outside the checkout, is replaced by a description in
+brackets. The flow built the layout of run r10 with the 12 via
 patches that the trunk stage now turns, and its ECO chose the same three
 SRAM clock drivers.
 
