@@ -29,7 +29,7 @@ SIGNOFF_EARLY := build/signoff/$(BLOCK).early
 SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
-        check-floorplan-fault equivalence early picture final-picture clean FORCE
+        check-floorplan-fault equivalence early picture final-picture closeup clean FORCE
 all: gds
 
 # --------------------------------------------------------------------------
@@ -139,6 +139,15 @@ picture: $(PLACED_DEF)
 	@echo "picture in $(BUILD)/reports/2_place.png"
 
 PICTURE_WIDTH ?= 1600
+
+# Close-up of the final layout's trunks (CLOSEUP_AREA in um: x1 y1 x2 y2)
+CLOSEUP_AREA ?= 448.6 595.5 468.6 607.5
+closeup: $(FINAL_DEF)
+	python3 scripts/trunk_hold.py pictured $(FINAL_DEF) $(BUILD)/6_final_trunks.def --rule evp_clock_trunk
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final_trunks FLOW_PICTURE_WIDTH=800 \
+	    FLOW_PICTURE_AREA="$(CLOSEUP_AREA)" openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/closeup.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/closeup.log; exit 1; }
+	@echo "picture in $(BUILD)/reports/6_final_trunks_closeup.png"
 
 final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \

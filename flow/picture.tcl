@@ -14,4 +14,12 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/StdCells" visible true
 gui::set_display_controls "Instances/Macro" visible true
-save_image -width $::env(FLOW_PICTURE_WIDTH) $::env(FLOW_BUILD)/reports/$::env(FLOW_STAGE).png
+
+# Close-up of a region, without the cells' own Metal1
+if {[info exists ::env(FLOW_PICTURE_AREA)] && $::env(FLOW_PICTURE_AREA) ne ""} {
+    gui::set_display_controls "Layers/Metal1" visible false
+    save_image -area $::env(FLOW_PICTURE_AREA) -width $::env(FLOW_PICTURE_WIDTH) \
+        $::env(FLOW_BUILD)/reports/$::env(FLOW_STAGE)_closeup.png
+} else {
+    save_image -width $::env(FLOW_PICTURE_WIDTH) $::env(FLOW_BUILD)/reports/$::env(FLOW_STAGE).png
+}

@@ -11,7 +11,7 @@ from netlist import CannotRead
 CANNOT_RUN = 2
 
 parser = argparse.ArgumentParser(description="DEF steps of routing the clock trunks ahead of the signals")
-parser.add_argument("step", choices=["alone", "hold", "join"])
+parser.add_argument("step", choices=["alone", "hold", "join", "pictured"])
 parser.add_argument("def_in")
 parser.add_argument("def_out")
 parser.add_argument("--trunks", help="DEF with the routed trunks (hold, join)")
@@ -241,6 +241,14 @@ def stack_routing(places, segments):
     return [("      + ROUTED " if index == 0 else "      NEW ") + f"{layer} {text}"
             for index, (layer, text) in enumerate(items)]
 
+
+# Trunks alone, with their wiring, for a close-up picture
+if options.step == "pictured":
+    kept = [header + routing for name, header, routing in entries if name in trunk_names]
+    body = [line for entry in kept for line in entry]
+    write(options.def_out, lines[:start] + [f"NETS {len(kept)} ;"] + body + lines[end:])
+    print(f"trunk_hold: {len(kept)} trunks kept for the picture")
+    sys.exit(0)
 
 if options.step == "alone":
     stacks, skipped, joined = pin_stacks() if options.stacks else ({}, 0, 0)
