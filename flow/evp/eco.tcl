@@ -139,6 +139,53 @@ proc eco_sram_clocks {} {
 }
 
 # --------------------------------------------------------------------------
+# Clock leaves
+# --------------------------------------------------------------------------
+# Sign-off holds the slew at register clock pins to 150 ps at the typical
+# corner, which the flow does not load. At the worst such pin the typical
+# slew is 0.63 times the slow one, so a leaf driver whose sinks see more
+# than 0.21 ns at the slow corner is sized up (run r16).
+set leaf_sink_slew 0.21
+set leaf_masters   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc eco_leaf_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# Runs on the extraction that the SRAM step leaves, because a resized cell's
+# pins touch its old wiring until the routing is repaired.
+proc eco_clock_leaves {} {
+    global leaf_sink_slew leaf_masters
+    set resized {}
+    foreach item [flow_clock_nets] {
+        lassign $item net trunk
+        if {$trunk} continue
+        set inst ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
+        if {$inst eq ""} continue
+        set master [[$inst getMaster] getName]
+        if {$master ni $leaf_masters || [$inst isDoNotTouch]} continue
+        set sta_net [get_nets [$net getName]]
+        set before [eco_leaf_slew $sta_net]
+        if {$before <= $leaf_sink_slew} continue
+        set cell [get_cells [$inst getName]]
+        foreach bigger [lrange $leaf_masters [expr {[lsearch $leaf_masters $master] + 1}] end] {
+            replace_cell $cell $bigger
+            if {[eco_leaf_slew $sta_net] <= $leaf_sink_slew} break
+        }
+        lappend resized [$inst getName]
+        puts [format "eco: leaf %s %s to %s, sink slew %.3f to %.3f ns" [$net getName] $master \
+            [[$inst getMaster] getName] $before [eco_leaf_slew $sta_net]]
+    }
+    return $resized
+}
+
+# --------------------------------------------------------------------------
 # Repair with incremental routing
 # --------------------------------------------------------------------------
 lassign [eco_misses] setup hold limits
@@ -147,6 +194,7 @@ puts [format "eco: before, setup %.4f ns and hold %.4f ns over their margins, %d
 set route_limit 2400
 flow_trunk_keepouts
 set resized [eco_sram_clocks]
+lappend resized {*}[eco_clock_leaves]
 if {[llength $resized]} {
     global_route -start_incremental
     detailed_placement
