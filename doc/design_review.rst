@@ -97,6 +97,36 @@ through in the same way, as the table below gives it.
                    (trial on the netlist of run r02).
    ====  ========  ============================================  ============================================  ============================================
 
+2.2 Review of release 1.0
+-------------------------
+
+A review of release 1.0 (run r13) raised the cases below. None changes the
+RTL.
+
+.. table:: Review of release 1.0
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   D1    serious   At 67 trunk pins the router reached Metal4    Buffers between two trunks sized up and       Trunk check on the final layout (runs r15
+                   by a jog on Metal2 or Metal3, because the     trunk cells padded; trunks routed alone over  and r16).
+                   place above the pin held another trunk, the   drawn Metal4 landings, then held while the
+                   cell's other trunk or a signal.               signals near them reroute; leftover jogs
+                                                                 moved up to Metal4.
+   D2    serious   The clock port wires lay 0.415 um from the    An empty pin slot on both sides of each       Trunk check on the port trunks and the
+                   ``rst_core_n`` pin, under the trunk rule's    clock port on the west edge.                  floorplan check.
+                   spacing.
+   D3    minor     The conflicts rule "at most one cycle later"  Assertion ``grid_access_in_time`` bound into  ``make mutant-93`` (run r14).
+                   for APB grid accesses had no check, and       the correction unit, outside the sign-off's
+                   mutant 93 breaks exactly it.                  bench, which may not reach into the design.
+   D4    minor     Mutant 110 differs only at ``LANES = 16``,    A workload run on a copy of the RTL at        ``make mutant-110`` (run r14).
+                   which no run elaborated.                      ``LANES = 16``.
+   D5    minor     The formal runs of r12 could not be rebuilt.  Miter and scripts kept in ``formal/`` with    ``make formal-mutants`` (run r14).
+                                                                 ``make formal-mutants``.
+   D6    minor     ``scripts/scan_chains.py`` was never seen to  A chain that skips a flop, as a bad input of  ``make own-checks-selftest``.
+                   fail.                                         its self-test.
+   ====  ========  ============================================  ============================================  ============================================
+
 3. Results
 ==========
 
@@ -116,8 +146,8 @@ finding's test or run.
    R5      ``reset_core`` and ``apb_reset`` read the grid back intact      closed
    R6      no overflow after global routing, 56.2% final utilization       closed
    R7      floorplan check and the macros check pass                       closed
-   R8      136 trunk segments and vias off the rule after three attempts   open
-           (release run r13), 378 in run r06
+   R8      no trunk segment or via off the rule (run r16), where run r06   closed
+           had 378 and release 1.0 (run r13) 136
    R9      routed SRAM paths meet setup and hold, and the worst SRAM       closed
            clock window is 0.133 ns against 0.15 ns (run r10), where it
            was 0.187 ns in run r06
@@ -136,4 +166,16 @@ finding's test or run.
            static IR drop of 0.133% on VDD and 0.098% on VSS, against 2%
    C2      rule withdrawn after run r02. With the lanes placed freely,     closed
            setup at the slow corner is +0.251 ns
+   D1      no trunk segment or via off the rule in the 545 trunks of run   closed
+           r16, 131 in release 1.0 with the check's faults fixed (run r15)
+   D2      the port trunks keep the rule, and the floorplan check passes   closed
+           (run r16)
+   D3      ``grid_access_in_time`` fails 18 times on mutant 93 and passes  closed
+           on the RTL; the sign-off's mutant check still lists 93
+   D4      the ``LANES = 16`` workload finds 3,999 wrong records with      open
+           mutant 110; on the RTL it misses the specification's write
+           time of 46 cycles, as the RTL writes after 43
+   D5      the formal runs give r12's verdicts, 110 undecided at a         closed
+           spacing of 8
+   D6      the self-test fails on the skipped flop                         closed
    ======  ==============================================================  =========
