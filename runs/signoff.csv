@@ -1,16 +1,16 @@
 name,figure,value
 evp,bench_cycles_per_event,8
 evp,bench_latency_cycles,47
-evp,cell_area_um2,1.07442e+06
+evp,cell_area_um2,1.07657e+06
 evp,core_area_um2,2.94549e+06
 evp,die_area_um2,3.16075e+06
-evp,excepted_endpoints,1466
+evp,excepted_endpoints,1474
 evp,exceptions,11
-evp,hold_slack_ns,0.090177
+evp,hold_slack_ns,0.107422
 evp,max_delays_ns,7
 evp,period_ns,7.14286
-evp,power_mw,52.9711
-evp,setup_slack_ns,0.395402
+evp,power_mw,52.1678
+evp,setup_slack_ns,0.310497
 evp,synth_cells,51642
-evp,timed_endpoints,43870
-evp,wire_length_um,3.60811e+06
+evp,timed_endpoints,43874
+evp,wire_length_um,3.59693e+06
