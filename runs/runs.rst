@@ -30,8 +30,15 @@ fill. A record of each run that decided something stands beside this table.
    r11   d499e75  sign-off     +0.395     0      +0.090     0         0     1,074,424     whole sign-off of run r10
    r12   97284b8  formal       n/a        n/a    n/a        n/a       n/a   n/a           two mutants: one not equivalent
    r13   abbf60e  release      +0.395     0      +0.090     0         0     1,074,424     release 1.0, trunk rule open
+   r14   72b90aa  bench        n/a        n/a    n/a        n/a       n/a   n/a           mutants 93 and 110 caught outside
+                                                                                          sign-off; formal runs rebuilt
+   r15   39311e3  GDS          +0.526     0      +0.12      0         n/a   1,076,625     trunks alone, held, joined: trunk
+                                                                                          rule 0
+   r16   3821d15  release      +0.310     0      +0.107     0         0     1,076,571     release 1.1, signed off; a first
+                                                                                          run on cb35c4b failed clock slew
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
 r03 stands for the state just before it. Overflow is that of the final global
-route, before detailed routing.
+route, before detailed routing. The slack of r15 is the flow's own report,
+because no sign-off ran on that layout.

@@ -11,11 +11,11 @@ counters are reached over APB3. The block is hardened in IHP SG13G2 as one
 flat level, `evp`, at 140 MHz with eight gain lanes (one event every 8 core
 cycles), timed at end of life.
 
-**Release 1.0.** The figures below come from the release run r13 on commit
-abbf60e, a `make signoff` from a clean checkout with `build/` linked to an
-empty folder. Its record is `runs/r13_release.rst`, and `runs/runs.rst`
-lists every run. Later commits change documents, comments and the picture
-script only.
+**Release 1.1.** The figures below come from the release run r16 on commit
+3821d15, a `make signoff` from a clean checkout beside the working
+checkout, so that the locked limits were compared too, with `build/` linked
+to an empty folder. Its record is `runs/r16_release.rst`, and
+`runs/runs.rst` lists every run. Later commits change documents only.
 
 <img src="runs/layout.png" alt="Final layout" width="480">
 
@@ -26,17 +26,37 @@ resets and scan on the west edge.
 
 ## Status
 
-The block is **not signed off**. The `signoff` command passes on the
-release layout, in the whole run with its figures recorded
-(`SIGNOFF PASS evp: 28 passed`) and again with
-`signoff run signoff/evp.toml --release` (`SIGNOFF PASS evp: 29 passed`).
-Every own check passes but one: 136 clock trunk segments and vias lie off
-the double-width, double-spacing rule on Metal4 and Metal5, where the
-physical specification allows none. The sign-off command does not judge
-that check, so its release verdict does not see the miss. Three attempts
-took the count from 378 (run r06) to 136 (record r09); the item stands in
-`signoff/pending` with its cause, and release 1.0 carries it as its one
-open item.
+The block is **signed off**. The `signoff` command passes on the release
+layout, in the whole run with its figures recorded and the locked limits
+compared (`SIGNOFF PASS evp: 29 passed`), and again with
+`signoff run signoff/evp.toml --release` (`SIGNOFF PASS evp: 30 passed`, the recorded figures compared). Every own check
+passes, the clock trunk rule among them: no trunk segment or via lies off
+the double-width, double-spacing rule on Metal4 and Metal5, where release
+1.0 had 136. `signoff/pending` is empty and has been removed.
+
+Release 1.1 changes the layout flow alone; the RTL is that of release 1.0
+(frozen at commit 9d9920a).
+
+- The trunk stage routes the clock trunks alone over drawn Metal4 landings
+  at their pins, holds them while the signals near them are routed again,
+  moves the router's last jogs at pins up to Metal4, and joins them back
+  (record r15).
+- Buffers between two trunks are at least `sg13g2_buf_4`, and clock cells
+  on trunks are padded by two sites.
+- `clk_core`, `clk_link` and `clk_apb` have an empty pin slot on both sides
+  on the west edge. The outline did not change.
+- The routed ECO sizes up clock leaf drivers whose register clock pins see
+  more than 0.21 ns of slew at the slow corner. A first release run (on
+  commit cb35c4b) failed the sign-off's clock slew at the typical corner,
+  154 ps against 150 ps, without it (record r16).
+- The own trunk check no longer counts a trunk exactly at the rule's
+  spacing, nor extends special wires beyond their ends.
+- Tests: an assertion of the grid access timing bound into the correction
+  unit, a `LANES = 16` run, `make mutant-tests`, the formal runs kept in
+  `formal/`, and a failing input of the scan chain trace (record r14).
+
+Release 1.0 is rebuilt from commit abbf60e: check it out into a clean
+folder and run `make gds` (or `make signoff`), as record r13 describes.
 
 The table gives each target against its measured figure. Timing is the
 sign-off command's (func and shift modes, slow, typical and fast corners,
@@ -45,50 +65,55 @@ named.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.395 ns | r13 | closed |
-| Setup, shift, slow corner, 25 MHz | >= 0 | +2.209 ns | r13 | closed |
-| Hold, every mode and corner | >= 0 | +0.090 ns (fast corner) | r13 | closed |
-| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.049 ns, hold +0.082 ns | r13 | closed |
-| Throughput, workload run | <= 8.0 cycles per event | 8.0 | r13 | closed |
-| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | r13 | closed |
-| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.273 ns | r13, own | closed |
-| clk_core insertion delay | <= 3.0 ns | 1.969 ns | r13, own | closed |
-| clk_core skew, macro pins included | <= 0.6 ns | 0.303 ns | r13, own | closed |
-| SRAM clock against its registers | within 0.15 ns | 0.133 ns | r13, own | closed |
-| Clock trunk segments off the double rule | 0 | 136 | r13, own | **open** |
-| Static IR drop per rail | <= 2% | 0.133% (1.60 mV) | r13 | closed |
-| Die area (frozen outline) | <= 3,160,750 um2 | 3,160,748 um2 | r13 | closed |
-| Utilization at the floorplan | 52% | 52.0% (56.5% final) | r13, own | closed |
-| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | r13, own | closed |
-| DRC and LVS | clean | 0 markers, LVS clean | r13 | closed |
-| Scan chains | 16, each shifts through | 16 of 16 | r13, own | closed |
-| Control outputs after reset, four-state | none unknown | 20 of 20 known | r13, own | closed |
-| Coverage | 90% lines and branches | 100% and 100% | r13 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | r13 | closed |
-| Cells, synthesized | under 64,000 | 51,642 | r13 | closed |
-| Power, workload | none | 52.97 mW | r13 | recorded |
+| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.310 ns | r16 | closed |
+| Setup, shift, slow corner, 25 MHz | >= 0 | +2.636 ns | r16 | closed |
+| Hold, every mode and corner | >= 0 | +0.107 ns (fast corner) | r16 | closed |
+| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.161 ns, hold +0.096 ns | r16 | closed |
+| Throughput, workload run | <= 8.0 cycles per event | 8.0 | r16 | closed |
+| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | r16 | closed |
+| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.264 ns | r16, own | closed |
+| clk_core insertion delay | <= 3.0 ns | 1.881 ns | r16, own | closed |
+| clk_core skew, macro pins included | <= 0.6 ns | 0.230 ns | r16, own | closed |
+| SRAM clock against its registers | within 0.15 ns | 0.121 ns | r16, own | closed |
+| Clock trunk segments off the double rule | 0 | 0 | r16, own | closed |
+| Static IR drop per rail | <= 2% | 0.104% (1.25 mV) | r16 | closed |
+| Die area (frozen outline) | <= 3,160,750 um2 | 3,160,748 um2 | r16 | closed |
+| Utilization at the floorplan | 52% | 52.0% (56.5% final) | r16, own | closed |
+| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | r16, own | closed |
+| DRC and LVS | clean | 0 markers, LVS clean | r16 | closed |
+| Scan chains | 16, each shifts through | 16 of 16 | r16, own | closed |
+| Control outputs after reset, four-state | none unknown | 20 of 20 known | r16, own | closed |
+| Coverage | 90% lines and branches | 100% and 100% | r16 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | r16 | closed |
+| Cells, synthesized | under 64,000 | 51,642 | r16 | closed |
+| Power, workload | none | 52.17 mW | r16 | recorded |
 
 Weaknesses that the runs found and that stay listed:
 
-- Two control mutants survive, `grid_busy` and `stage_valid[4]` inverted in
-  `evp_correct` (record r12). A bounded model check of the unit shows the
-  first is not equivalent: a grid access that meets the index stage is
-  acknowledged one core cycle later, which by the record's timing argument
-  stays inside the APB access at the block's ports. The equivalence of the
-  second at the block's admission spacing of 8 cycles was not decided. The
-  directed `contention` run covers the collisions that the interface
-  specification names.
+- The sign-off's mutant check still leaves two control mutants of
+  `evp_correct` alive, `grid_busy` and `stage_valid[4]` inverted (records
+  r12 and r14). The testbench's `grid_access_in_time` assertion, bound into
+  the unit, catches the first, and a workload at `LANES = 16` catches the
+  second (`make mutant-tests`). The sign-off sees neither, because its bench
+  may not reach into the design and runs at `LANES = 8` only, where the
+  equivalence of the second was not decided.
+- At `LANES = 16` the RTL writes a record 43 cycles after the last beat,
+  where the specification gives 46, so `make sim-lanes16` fails on the
+  write time of every record while every record equals the model's (record
+  r14). The block is built at `LANES = 8`, where the latency is 46 cycles.
 - The own timing reads the kit's newer Liberty revision, with input
-  capacitance ranges, and the kit's resistance corners, and so reads
-  0.26 to 0.37 ns less setup than the sign-off (record r07). The flow keeps
-  margins for both.
+  capacitance ranges, and the kit's resistance corners, and so reads less
+  setup than the sign-off (record r07). The flow keeps margins for both.
 - Metal density was not checked, and the block carries no fill. The chip
   must fill over the block and run the kit's density rules on the merged
   layout (integration notes, section 8).
 - The DRC treats the SRAMs as black boxes, and the SRAM timing rests on the
   kit's Liberty views.
-- The sign-off's RTL-to-netlist check is not a full proof: 703 of 26,946
-  compare points rest on 20,000 random cycles (runs r11 and r13).
+- The sign-off's RTL-to-netlist check is not a full proof: 708 of 26,946
+  compare points rest on 20,000 random cycles (run r16).
+- A planned tree above the leaf buffers and gates, in place of the tree
+  builder's upper levels, gave more skew and an SRAM gap outside the window
+  and was not kept (record r15).
 
 ## Layout of the repository
 
@@ -99,10 +124,11 @@ Weaknesses that the runs found and that stay listed:
 | `constraints/` | SDC for `func` and `shift`, with the long-life grade |
 | `flow/` | Tcl flow: setup, floorplan, power grid, clock, ECO and stage scripts |
 | `scripts/` | the project's own checks of the layout and the views |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, physical specification, integration notes, review table |
 | `runs/` | table of runs, the record of each run that decided something, `signoff.csv` |
 | `tools/` | tool versions, the synthesis script and the tools' command lines |
+| `formal/` | miters and scripts of the formal runs on the surviving mutants |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
 The tools that run each step, and their versions, are listed in
@@ -117,12 +143,16 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, then synthesis through placement with equivalence, the early sign-off and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, then synthesis through placement with equivalence, the early sign-off and the floorplan check |
 | `make gds` | the layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
 | `make signoff` | the GDS, the whole `signoff` run and the own checks with their self-tests (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | every hand-off view in `build/evp/views` |
 | `make check-views` | reads each view back; `make check-views-fault` shows each check failing on its bad input |
 | `make bench` | every testbench run in the simulator |
+| `make mutant-tests` | the two control mutants that the sign-off leaves alive, each on a copy of the RTL, caught by the testbench |
+| `make sim-lanes16` | the workload at `LANES = 16` on a copy of the RTL (fails on the write time, record r14) |
+| `make formal-mutants` | the formal runs on those mutants (outside CI, about 18 minutes) |
+| `make closeup` | a close-up picture of the final layout's trunks |
 
 The views that `make views` builds from the final layout are the following.
 
