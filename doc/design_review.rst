@@ -167,11 +167,12 @@ finding's test or run.
    C2      rule withdrawn after run r02. With the lanes placed freely,     closed
            setup at the slow corner is +0.251 ns
    D1      no trunk segment or via off the rule in the 545 trunks of run   closed
-           r16, 131 in release 1.0 with the check's faults fixed (run r15)
+           r16, where release 1.0 has 131 with the check's faults fixed
+           (run r15)
    D2      the port trunks keep the rule, and the floorplan check passes   closed
            (run r16)
-   D3      ``grid_access_in_time`` fails 18 times on mutant 93 and passes  closed
-           on the RTL; the sign-off's mutant check still lists 93
+   D3      ``grid_access_in_time`` fails 18 times on mutant 93 and         closed
+           passes on the RTL; the sign-off's mutant check still lists 93
    D4      the ``LANES = 16`` workload finds 3,999 wrong records with      open
            mutant 110; on the RTL it misses the specification's write
            time of 46 cycles, as the RTL writes after 43

@@ -17,14 +17,18 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
-The layout for hand-off is that of release 1.0, built by the release run
-r13 from a clean checkout of commit abbf60e with the frozen RTL. It is the
-layout of run r10 with 12 via patches of the clock trunks turned toward
-their pins, and its outline, pins, supply straps and scan chains are those
-of the layout of run r06, the first whole sign-off. Every figure below
-names its run. The sign-off command passed on the release layout, with its
-figures recorded and again in its release mode. The block is not signed
-off, because the project's clock trunk check still misses (section 9).
+The layout for hand-off is that of release 1.1, built by the release run
+r16 from a clean checkout of commit 3821d15. Release 1.1 changes only the
+layout flow of release 1.0 (run r13, commit abbf60e): the clock trunk
+stage, the spacing of the clock pins and the sizing of the clock leaf
+drivers in the routed ECO. The RTL is the frozen RTL of release 1.0, and
+the outline and supply straps are those of run r06, the first whole
+sign-off. Every figure below names its run. In run r16 the sign-off
+command gave ``SIGNOFF PASS`` with its figures recorded, and all eight of
+the project's own checks passed, the clock trunk rule included
+(section 9.1). The sign-off's release mode then passed on the same build,
+with the recorded figures compared. The block is therefore signed off at 140 MHz under the
+long-life grade.
 
 2. Outline and pins
 ===================
@@ -32,13 +36,14 @@ off, because the project's clock trunk check still misses (section 9).
 2.1 Outline
 -----------
 
-The table gives the outline of the layouts of runs r06 and r10 in the
-layout's coordinates, in which the die box does not start at the origin.
+The table gives the outline of the layout of run r16 in the layout's
+coordinates, in which the die box does not start at the origin. The
+outline is that of run r06 and has not changed since.
 The GDS and LEF views move the origin to the die's lower left corner, so
 every coordinate in those views is 0.24 um less in x and in y than in the
 tables of this section.
 
-.. table:: Outline, runs r06 and r10
+.. table:: Outline, run r16
 
    ===============================  ========================================
    Item                             Value
@@ -57,9 +62,11 @@ placement would reverse the digitizer's bit order along the south edge.
 
 Each signal pin is a rectangle of 0.20 x 0.72 um on the die edge, reaching
 0.72 um into the die. Because pin centres lie on the routing tracks, the
-pitch along an edge varies by one track. The table gives the pins of each edge.
+pitch along an edge varies by one track, apart from the empty slots beside
+the clock pins. The table gives the pins of each
+edge in the layout of run r16.
 
-.. table:: Pins by edge, runs r06 and r10
+.. table:: Pins by edge, run r16
 
    ======  =====  =========  ====================  ============  ==========================================
    Edge    Pins   Layer      Centres (um)          Pitch (um)    Order
@@ -67,7 +74,7 @@ pitch along an edge varies by one track. The table gives the pins of each edge.
    South   219    Metal2     x 35.28 to 2195.76    9.60, 10.08   digitizer, west to east (section 2.3)
    North   66     Metal2     x 748.56 to 1482.48   11.04, 11.52  ``ser_ready``, ``ser_valid``,
                                                                  ``ser_data[0..63]``, west to east
-   West    123    Metal3     y 54.84 to 1165.74    8.82, 9.24    ``scan_in[0..15]``, ``scan_out[0..15]``,
+   West    123    Metal3     y 54.84 to 1165.74    8.40, 8.82    ``scan_in[0..15]``, ``scan_out[0..15]``,
                                                                  ``scan_en``, ``scan_mode``,
                                                                  ``rst_core_n``, ``rst_link_n``,
                                                                  ``rst_apb_n``, ``clk_core``,
@@ -80,9 +87,12 @@ pitch along an edge varies by one track. The table gives the pins of each edge.
    East    0
    ======  =====  =========  ====================  ============  ==========================================
 
-The clock pins lie at y 391.68 um (``clk_core``), 400.92 um (``clk_link``)
-and 409.74 um (``clk_apb``), just above the three reset pins. The supply
-pins are the TopMetal1 straps of section 3.1.
+The west edge has 127 pin slots for its 123 pins. The clock pins lie at
+y 389.58 um (``clk_core``), 407.22 um (``clk_link``) and 424.86 um
+(``clk_apb``), above the three reset pins, with an empty slot on both
+sides of each clock. Each clock pin is therefore 17.64 um from the next
+pin, so that the clock trunk from the pin keeps the trunk rule's spacing
+(section 6.3). The supply pins are the TopMetal1 straps of section 3.1.
 
 2.3 Digitizer bit order
 -----------------------
@@ -93,7 +103,7 @@ and 96. Field ``f`` of a beat is ``dig_data[12f+11:12f]``, so fields 0 to 7
 lie west of the control pins and fields 8 to 15 east of them. The table
 gives the groups from west to east.
 
-.. table:: South edge, west to east, runs r06 and r10
+.. table:: South edge, west to east, run r16
 
    ===============================================  =====  ============  ============
    Group                                            Pins   First x (um)  Last x (um)
@@ -115,8 +125,8 @@ therefore routes nothing over the block on those layers, and reaches each
 pin from outside the die edge on the pin's layer. TopMetal2 belongs to
 the chip, under the rule of section 3.2.
 
-The 30 um margin inside the die edge holds no cells of the block (runs
-r06 and r10).
+The 30 um margin inside the die edge holds no cells of the block (run
+r16).
 The block's nearest n-well therefore lies about 30 um inside the die edge,
 far beyond the kit's 1.8 um rule between n-wells of different nets, and the
 chip needs no halo around the block for the block's sake. Cells of the
@@ -131,9 +141,10 @@ section 8.
 
 The block's supply pins are its TopMetal1 straps, which run from south to
 north over the whole core height (y 30.02 to about 1387.5 um). The two nets
-alternate every 49.2 um. The table gives the straps of runs r06 and r10.
+alternate every 49.2 um. The table gives the straps of run r16, which are
+those of run r06.
 
-.. table:: TopMetal1 straps, runs r06 and r10
+.. table:: TopMetal1 straps, run r16
 
    =====  ======  ======  ==================  =================  ==========
    Net    Straps  Width   First centre x      Last centre x      Pitch
@@ -152,7 +163,7 @@ straps of their net.
 
 The block draws nothing on TopMetal2. The project's TopMetal2 check found no
 TopMetal2 shape in the block and no violation of the kit's rule TM2.bR
-(runs r06 and r10). The chip's TopMetal2 over the block must keep TM2.bR:
+(run r16, as in run r06). The chip's TopMetal2 over the block must keep TM2.bR:
 where one of two TopMetal2 lines is wider than 5 um and they run side by
 side for more than 50 um, they must be at least 5 um apart. This applies
 to the chip's power straps and rings too. The chip's DRC must check this
@@ -166,49 +177,46 @@ The drops of the chip's grid and of the block's grid add. Of the chip's
 static IR-drop budget, 2% of the supply on each rail is allotted to the
 block, measured from its TopMetal1 straps at the workload's power. The
 chip's grid must hold the drop from its supply pads to the straps within
-the chip's budget less this 2%. The table gives the drop measured in run
-r06, with ideal supplies on the 22 straps of each net and the workload's
-power at the typical corner (1.20 V).
+the chip's budget less this 2%. The table gives the drop measured by the
+sign-off of run r16, with ideal supplies on the 22 straps of each net and
+the workload's power at the typical corner (1.20 V).
 
-.. table:: Static IR drop, run r06
+.. table:: Static IR drop, run r16
 
    =====  ==========  ========  ========  ==============================================
    Rail   Worst drop  Share     Allotted  Worst place
    =====  ==========  ========  ========  ==============================================
-   VDD    1.59 mV     0.133%    2%        west end of the core beside the clock pins
-                                          (x 38, y 389 um)
-   VSS    1.17 mV     0.098%    2%        a clock leaf buffer at x 1564, y 325 um
+   VDD    1.25 mV     0.104%    2%        west end of the core beside the clock pins
+                                          (x 38, y 397 um)
+   VSS    1.08 mV     0.090%    2%        a clock leaf buffer at x 225, y 1051 um
    =====  ==========  ========  ========  ==============================================
 
-The block uses about a fifteenth of its share. The chip should still plan
+The block uses about a nineteenth of its share. The chip should still plan
 with the full 2%, because the measured figure rests on one workload at the
-typical corner and on the SRAMs' abstract supply pins (section 9.3). The
-grid of the r10 layout is that of run r06, and run r11 measured the same
-worst static drop on VDD, 1.60 mV (0.133%).
+typical corner and on the SRAMs' abstract supply pins (section 9.3). Run
+r06 measured 1.59 mV on VDD on the same grid.
 
 3.4 Power at the workload
 -------------------------
 
-The table gives the power of run r06 at the typical corner (1.20 V, 25 C),
+The table gives the power of run r16 at the typical corner (1.20 V, 25 C),
 with the activity of the testbench's workload run, in which the digitizer
 offers an event every 8 core cycles (17.5 M events/s) for 164.3 us. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. Power at the slow and fast corners was not measured.
 
-.. table:: Power at the workload, typical corner, run r06
+.. table:: Power at the workload, typical corner, run r16
 
    ===========================  ===========
    Group                        Power
    ===========================  ===========
-   Clock network                11.38 mW
-   Sequential cells             31.00 mW
-   Combinational cells          10.12 mW
+   Clock network                10.58 mW
+   Sequential cells             30.87 mW
+   Combinational cells          10.42 mW
    SRAMs                        0.29 mW
-   Total                        52.80 mW
+   Total                        52.17 mW
    Leakage, included above      0.014 mW
    ===========================  ===========
-
-The r10 layout draws 52.97 mW at the same workload (run r11).
 
 4. Clocks and resets
 ====================
@@ -225,12 +233,12 @@ clock arrival at the block's registers, from which the port budgets count.
 .. table:: Clocks
 
    ============  ==========  ==========  ===========  ===========  ==========================
-   Clock         Functional  Scan shift  Setup        Hold         Mean arrival, run r06
+   Clock         Functional  Scan shift  Setup        Hold         Mean arrival, run r16
                                          uncertainty  uncertainty  (slow, typical, fast)
    ============  ==========  ==========  ===========  ===========  ==========================
-   ``clk_core``  140 MHz     25 MHz      0.214 ns     0.05 ns      1.666, 1.095, 0.762 ns
-   ``clk_link``  100 MHz     25 MHz      0.300 ns     0.05 ns      1.223, 0.801, 0.557 ns
-   ``clk_apb``   50 MHz      25 MHz      0.600 ns     0.05 ns      0.444, 0.287, 0.201 ns
+   ``clk_core``  140 MHz     25 MHz      0.214 ns     0.05 ns      1.598, 1.025, 0.694 ns
+   ``clk_link``  100 MHz     25 MHz      0.300 ns     0.05 ns      1.161, 0.749, 0.516 ns
+   ``clk_apb``   50 MHz      25 MHz      0.600 ns     0.05 ns      0.442, 0.284, 0.198 ns
    ============  ==========  ==========  ===========  ===========  ==========================
 
 The setup uncertainty is 3% of each functional period and 1.2 ns in scan
@@ -278,9 +286,9 @@ of ``rst_core_n`` and ``rst_link_n`` rises. An APB access to core state
 whose setup phase comes 100 ns or more after ``rst_core_n`` rises is served
 normally. An earlier one may end with ``apb_pslverr``.
 
-The testbench of run r06 applied each reset at the minimum length, alone
-and together, from a random start state and in mid-traffic, and all these
-runs passed on the RTL and the netlists.
+The testbench applies each reset at the minimum length, alone and
+together, from a random start state and in mid-traffic. All these runs
+passed in run r16 on the RTL and on the synthesized and final netlists.
 
 4.3 Start-up sequence
 ---------------------
@@ -300,9 +308,9 @@ To change a table that events in flight use, software clears
 =======
 
 Every flop of the block is a scan flop on one of 16 chains, and no chain
-crosses a clock domain. The table gives the chains of runs r06 and r10.
+crosses a clock domain. The table gives the chains of run r16.
 
-.. table:: Scan chains, runs r06 and r10
+.. table:: Scan chains, run r16
 
    ==========  ======================  ============  ==============  ==========
    Chains      Pins                    Domain        Registers each  Registers
@@ -335,8 +343,8 @@ The test set-up must keep to these rules:
   timed.
 
 The flow writes the chain order of each layout to
-``build/evp/scan_chains.txt``. Runs r06 and r10 shifted a pattern through
-each of the 16 chains at its length in the simulator. No pattern generation
+``build/evp/scan_chains.txt``. Run r16 shifted a pattern through each of
+the 16 chains at its length in the simulator. No pattern generation
 was run, and the block's fault coverage was not measured.
 
 6. Port timing
@@ -369,9 +377,9 @@ core cycle remain inside the block.
                                                            delay               delay
    ========================================  ============  ==================  ==================
 
-Run r06 met all budgets in both modes at the slow, typical and fast
+Run r16 met all budgets in both modes at the slow, typical and fast
 corners with extracted parasitics (section 9.2). The clock arrival at the
-port registers spread over 0.167 ns.
+port registers spread over 0.121 ns.
 
 6.2 Driver and load
 -------------------
@@ -410,9 +418,11 @@ paths into and out of the block.
 A trunk is a clock net that drives a buffer or clock-gate input. A leaf
 net loads only register and SRAM clock pins, and the grade sets no rule for
 it, though the flow keeps leaves on Metal2 and Metal3. In the project's own
-check of run r10 the worst clock-path slew is 0.273 ns at the slow corner,
-and the flow's report of run r10 finds no data pin over 0.9 ns. The trunk
-rule is not met yet (section 9.1).
+check of run r16 the worst clock-path slew is 0.264 ns at the slow corner,
+and the flow's report of run r16 finds no pin over its slew limit. The
+sign-off of run r16 also holds the slew at register clock pins to 150 ps at
+the typical corner, and finds 137 ps at worst. Every trunk of run r16 keeps the trunk rule
+(section 9.1).
 
 7. SRAMs
 ========
@@ -456,21 +466,20 @@ the SRAMs, and no such run was made.
 =========================
 
 The block carries no metal fill. Its rows are closed with filler cells
-without decap, and nothing else is added. The DRC of run r06 ran 862 rules
-of the kit's deck on the merged GDS with no marker, but it did not check
-density, and no density figure of the block was measured. The DRC marker
-count of the r10 layout is 0 as well (run r11). Fill and density
-are left to the chip.
+without decap, and nothing else is added. The DRC of run r16 ran the kit's
+deck on the merged GDS with no marker, as that of run r06 had with 862
+rules, but it did not check density, and no density figure of the block
+was measured. Fill and density are left to the chip.
 
 The kit's density rules hold for the whole chip and, on Metal1 to Metal5,
 for any window of 800 x 800 um. Because the block is 2231 x 1417 um, such
 windows lie wholly inside it, and the block cannot be left without fill. The
-routed signal wires of run r10 are 0.77 m on Metal2, 1.20 m on Metal3,
-0.69 m on Metal4 and 0.94 m on Metal5, which at the minimum width of
+routed signal wires of run r16 are 0.77 m on Metal2, 1.21 m on Metal3,
+0.69 m on Metal4 and 0.93 m on Metal5, which at the minimum width of
 0.20 um cover less than 8% of the die on each layer, against the kit's
 minimum of 25% in a window. This is an estimate from wire lengths, not a
-measurement. The TopMetal1 straps of runs r06 and r10 cover about 4% of the
-die, against a minimum global TopMetal1 density of 25%.
+measurement. The TopMetal1 straps of run r16 cover about 4% of the die,
+against a minimum global TopMetal1 density of 25%.
 
 The chip must therefore:
 
@@ -489,105 +498,76 @@ The chip must therefore:
 9.1 Checks
 ----------
 
-Run r06 passed all checks of the sign-off command except the record of its
-figures, which failed only because the record file did not yet exist and
-was written afterwards from the same layout. The table gives the checks and
-the project's checks on that layout.
+Run r16 passed every check of the sign-off command, with its figures
+recorded, and every one of the project's own checks. The table gives the
+checks of the sign-off command and the project's own checks on the release
+layout.
 
-.. table:: Checks of run r06
+.. table:: Checks of run r16
 
    =============================================  ======================================================
    Check                                          Outcome
    =============================================  ======================================================
-   Testbench on RTL and netlists                  pass, 8 cycles per event, latency 47 cycles at the
-                                                  ports
-   Coverage and mutants                           pass, 100% of lines and branches, two control mutants
-                                                  survive in the correction unit
+   Testbench on RTL and netlists                  pass, 12 runs on the RTL and 24 on the synthesized and
+                                                  final netlists, 8 cycles per event, latency 47 cycles
+                                                  at the ports
+   Coverage and mutants                           pass, 100% of lines and branches, 30 of 30 mutants
+                                                  and 18 of 20 control mutants caught, two control
+                                                  mutants survive in the correction unit
    Equivalence and RTL structure                  pass, with ``scan_en`` and ``scan_mode`` at 0 and the
                                                   scan outputs not compared
    Clock-domain crossings                         pass, crossings inside the two-port SRAMs not seen
    Setup and hold, both modes, three corners      pass (section 9.2)
-   Slew, capacitance, fanout, port buffers        pass
+   Slew, capacitance, fanout, clocks, port skew   pass
    Placement, routing, antennas, macros           pass, no router marker
    Power grid and static IR drop                  pass (section 3.3)
    DRC and LVS                                    pass, SRAM interiors not checked, density not checked
-   Clock-path slew (project check)                pass, 0.308 ns at worst against 0.35 ns
-   TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape
-   Scan shift through 16 chains (project check)   pass
-   Four-state reset (project check)               pass, 20 of 20 control outputs known after reset
-   Clock trunk rule (project check)               miss, 378 trunk segments and vias off the rule, where
-                                                  none is allowed
-   SRAM clock window (project check)              miss, 0.187 ns between the upper FIFO SRAM and its
-                                                  write pointer, against 0.15 ns
-   =============================================  ======================================================
-
-The two misses were the open items of the block on the r06 layout. The
-table gives the project's own checks on the layout of run r10.
-
-.. table:: Own checks of run r10
-
-   =============================================  ======================================================
-   Check                                          Outcome
-   =============================================  ======================================================
-   Clock-path slew                                pass, 0.273 ns at worst against 0.35 ns, both modes,
+   Clock-path slew (project check)                pass, 0.264 ns at worst against 0.35 ns, both modes,
                                                   three corners
-   Clock tree and SRAM clock window               pass, ``clk_core`` insertion 1.969 ns and skew
-                                                  0.303 ns, SRAM to register 0.133 ns against 0.15 ns
-   TopMetal2 shapes and TM2.bR                    pass, no TopMetal2 shape
-   Scan shift through 16 chains                   pass
-   Four-state reset                               pass, 20 of 20 control outputs known after reset
-   Utilization                                    pass, 52.0% at the floorplan, 56.5% final
-   Timing summary                                 pass, six modes and corners timed, worst setup
-                                                  +0.049 ns and hold +0.082 ns
-   Clock trunk rule                               miss, 148 trunk segments and vias off the rule, where
-                                                  none is allowed (136 in the release run r13)
+   Clock tree and SRAM clock window (project      pass, ``clk_core`` insertion 1.881 ns and skew
+   check)                                         0.230 ns, SRAM to register 0.121 ns against 0.15 ns
+   Clock trunk rule (project check)               pass, no trunk segment or via off the rule in 545
+                                                  trunks
+   TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape
+   Utilization (project check)                    pass, 52.0% at the floorplan, 56.5% final
+   Timing summary (project check)                 pass, six modes and corners timed, worst setup
+                                                  +0.161 ns and hold +0.096 ns
+   Scan shift through 16 chains (project check)   pass, every chain shifts through at its length, 8,332
+                                                  flops on the chains
+   Four-state reset (project check)               pass, 20 of 20 control outputs known after reset
    =============================================  ======================================================
 
-The SRAM clock window now passes, and the trunk rule is the one open item
-of the block. It does not break timing at the ports. The sign-off command
-checks the r10 layout in run r11: every check passed but ``record``, with
-setup +0.395 ns and hold +0.090 ns, no DRC marker and LVS clean. Its RTL
-check is not a full proof, because 703 of its 26,946 compare points rest on
-20,000 random cycles.
+The trunk rule was the last open item of the block. Release 1.0 (run r13)
+left 136 trunk segments and vias off the rule, and run r06 had left 378.
+The SRAM clock window, the other miss of run r06, has passed since run
+r10. The sign-off's RTL check is not a full proof, because 708 of its
+26,946 compare points rest on 20,000 random cycles.
 
 9.2 Timing
 ----------
 
-The table gives the worst slack of run r06 in each mode and corner, with
-extracted parasitics and the grade of section 6.3.
+The table gives the worst slack of run r16 in each mode and corner by the
+sign-off, with extracted parasitics and the grade of section 6.3.
 
-.. table:: Worst slack, run r06
-
-   ==========================  =============  ============
-   Mode and corner             Setup          Hold
-   ==========================  =============  ============
-   func, slow                  +0.251 ns      +0.163 ns
-   func, typical               +1.369 ns      +0.093 ns
-   func, fast                  +1.667 ns      +0.013 ns
-   shift, slow                 +2.170 ns      +0.163 ns
-   shift, typical              +4.055 ns      +0.093 ns
-   shift, fast                 +5.103 ns      +0.013 ns
-   ==========================  =============  ============
-
-In run r06 hold at the fast corner had only 13 ps of margin. The flow now
-keeps 0.10 ns of hold on its own extraction. The table gives the worst
-slack of the r10 layout by the sign-off (run r11).
-
-.. table:: Worst slack, run r11
+.. table:: Worst slack, run r16
 
    ==========================  =============  ============
    Mode and corner             Setup          Hold
    ==========================  =============  ============
-   func, slow                  +0.395 ns      +0.329 ns
-   func, typical               +1.376 ns      +0.211 ns
-   func, fast                  +1.668 ns      +0.090 ns
-   shift, slow                 +2.209 ns      +0.329 ns
-   shift, typical              +4.201 ns      +0.211 ns
-   shift, fast                 +5.240 ns      +0.090 ns
+   func, slow                  +0.310 ns      +0.330 ns
+   func, typical               +1.352 ns      +0.210 ns
+   func, fast                  +1.659 ns      +0.107 ns
+   shift, slow                 +2.636 ns      +0.330 ns
+   shift, typical              +4.419 ns      +0.210 ns
+   shift, fast                 +5.375 ns      +0.107 ns
    ==========================  =============  ============
 
-The own timing summary of run r10 reads +0.049 ns of setup and +0.082 ns of
-hold on the same layout.
+The worst setup path runs inside the register block, from
+``u_regs.command_write`` to ``u_regs.cdc_regs_rdata[22]``. The worst hold
+path runs from ``u_correct.sum_held[4]`` to the scan input of a bank's
+capture register. The own timing summary of run r16 reads +0.161 ns of
+setup and +0.096 ns of hold on the same layout. Release 1.0 (run r13) read
++0.395 ns of setup and +0.090 ns of hold by the sign-off.
 
 9.3 Estimates and what was not run
 ----------------------------------
@@ -609,9 +589,7 @@ These were not run for the block:
 * metal density, and timing with fill (section 8),
 * pattern generation and fault coverage, and at-speed capture (section 5),
 * power at the slow and fast corners, and dynamic IR drop,
-* the chip's TopMetal2 over the block (section 3.2),
-* the read-back of views built from the r10 layout, and their model
-  comparison (section 10).
+* the chip's TopMetal2 over the block (section 3.2).
 
 10. Hand-off views
 ==================
@@ -662,7 +640,8 @@ OpenROAD against the interface specification's port table, the GDS in
 KLayout, and the netlists and SDC views in OpenSTA at the slow and fast
 corners. Each model is timed against the flat netlist and its corner's SPEF
 view. ``make check-views-fault`` gives each of these checks a bad input,
-which it must reject.
+which it must reject. On the views of the layout of run r16 every
+read-back passed and every check rejected its bad input.
 
 10.2 Timing model
 -----------------
@@ -696,24 +675,27 @@ the port, because the view's reference pins lie inside the block, and the
 reset ports were timed from the edge of the clock that the model relates
 them to. The tolerance is 0.020 ns on every slack and clock-to-output
 delay. The table gives the largest difference of each kind, model less
-flat, measured in run r08 on the layout of run r06. A negative difference
-means that the model is the more pessimistic.
+flat, measured on the views of the layout of run r16 (release 1.1). A
+negative difference means that the model is the more pessimistic.
 
-.. table:: Liberty model less flat timing, largest difference, run r08
+.. table:: Liberty model less flat timing, largest difference, run r16
 
    ===========================  ==========  ==========  ==========
    Quantity                     Slow        Fast        Typical
    ===========================  ==========  ==========  ==========
-   Input setup slack            -0.008 ns   -0.007 ns   -0.007 ns
-   Input hold slack             -0.010 ns   +0.006 ns   -0.006 ns
-   Output setup slack           -0.019 ns   -0.015 ns   -0.017 ns
+   Input setup slack            -0.013 ns   -0.010 ns   -0.010 ns
+   Input hold slack             +0.012 ns   +0.008 ns   +0.009 ns
+   Output setup slack           -0.015 ns   -0.012 ns   -0.014 ns
    Output hold slack            +0.004 ns   +0.002 ns   +0.003 ns
-   Clock-to-output, late        +0.019 ns   +0.015 ns   +0.017 ns
+   Clock-to-output, late        +0.015 ns   +0.012 ns   +0.014 ns
    Clock-to-output, early       +0.004 ns   +0.002 ns   +0.003 ns
-   Reset setup slack            +0.003 ns   +0.002 ns   +0.002 ns
+   Reset setup slack            +0.002 ns   +0.002 ns   +0.002 ns
    ===========================  ==========  ==========  ==========
 
-Every difference lies within the tolerance. The largest late difference at
-the outputs is at ``dig_ready`` at every corner, where the model is the
-more pessimistic by up to 0.019 ns. The three unread inputs were not
-compared. No comparison of models built from the r10 layout is recorded.
+Every difference lies within the tolerance, and the check of each corner
+passed with no fault. The largest late difference at the
+outputs is at ``dig_ready`` at every corner, where the model is the more
+pessimistic by up to 0.015 ns, and the largest at the inputs is at
+``dig_timestamp[3]``. The three unread inputs were not compared. The
+comparison of run r08 on the layout of run r06 found differences of the
+same size, up to 0.019 ns.

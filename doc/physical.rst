@@ -194,18 +194,23 @@ edge. The table gives the groups.
                       ``dig_data[96..191]``, over the whole core width
    North       66     ``ser_ready``, ``ser_valid``, ``ser_data[0..63]``,      11.6 um
                       in the gap between the FIFO SRAMs
-   West        123    ``scan_in[0..15]``, ``scan_out[0..15]``, ``scan_en``,   9.2 um
+   West        123    ``scan_in[0..15]``, ``scan_out[0..15]``, ``scan_en``,   8.82 um
                       ``scan_mode``, resets, clocks, APB inputs, APB
                       outputs, from 20 um above the core's south edge to
-                      the FIFO channel
+                      the FIFO channel, with an empty slot on both sides
+                      of each clock
    ==========  =====  ======================================================  ========
+
+The west edge has 127 slots for its 123 pins. The empty slots keep each
+clock port 17.64 um from the next port, so that the trunk from the port
+keeps the trunk rule's spacing (run r15).
 
 Lane ``j`` takes ``dig_data[24j +: 24]``, an eighth of the south edge, but
 the lanes are not placed over their slices (section 1.2). The supply pins
 are the TopMetal1 straps (section 3).
 
 Every port that switches meets the block through a buffer of its own
-(``sg13g2_buf_4``), inserted in placement: 361 ports get one. The clock
+(``sg13g2_buf_4``), inserted in placement: 365 ports got one in run r16. The clock
 ports drive their trees, and ``scan_mode``, which both modes hold by case
 analysis, keeps its net so that the repair of case-analysis ports can
 buffer it for slew. The port buffers are kept from later repairs, which
@@ -410,23 +415,25 @@ the layout of run r06.
 Placement runs at 140 MHz under the long-life grade, with the slow and fast
 corners loaded and ideal clocks. The table gives the setup slack of ``make
 place`` at ``LANES = 8`` at the slow corner in the functional mode
-(``build/evp/reports/2_place_timing_slow.rpt``) for the frozen RTL. No run
-record keeps these figures, and every build of the flow prints them again.
+(``build/evp/reports/2_place_timing_slow.rpt``) for the frozen RTL, in the
+build of run r16.
 
-.. table:: Placed setup slack, slow corner, functional mode
+.. table:: Placed setup slack, slow corner, functional mode, run r16
 
-   ============  ==========  ========  ================
-   Clock         WNS         TNS       Failing ends
-   ============  ==========  ========  ================
-   ``clk_core``  +0.367 ns   0         0
-   ``clk_link``  +2.539 ns   0         0
-   ``clk_apb``   +7.201 ns   0         0
-   ============  ==========  ========  ================
+   ============  ==========  ==========  ================
+   Clock         WNS         TNS         Failing ends
+   ============  ==========  ==========  ================
+   ``clk_core``  -0.048 ns   -0.053 ns   2
+   ``clk_link``  +2.551 ns   0           0
+   ``clk_apb``   +6.524 ns   0           0
+   ============  ==========  ==========  ================
 
 The worst core path runs from the depth unit's metric register to its
-slope register (6.19 ns of data). Hold is -0.62 ns at the slow corner and
--0.25 ns at the fast one before the tree, into the SRAMs' inputs, as the
-plan foresees. Hold is repaired after the tree.
+slope register (6.63 ns of arrival). The two failing ends are repaired
+after the tree, where setup at the slow corner reads +0.76 ns with the
+built tree. Hold is -0.63 ns at the slow corner and -0.26 ns at the fast
+one before the tree, into the SRAMs' inputs, as the plan foresees. Hold is
+repaired after the tree.
 
 8. Clock tree
 =============
@@ -482,6 +489,12 @@ buffers by 5,257 tie cells in run r10). For the same reason the tree of
 ``scan_mode``, which both modes hold, is repaired once more with the port
 released in the functional mode, after the repair on global routes.
 
+The sign-off holds the slew at register clock pins to 150 ps at the
+typical corner, which the flow does not load. At the worst such pin of run
+r16 the typical slew was 0.63 times the slow one, so the routed ECO sizes
+up every leaf driver whose register clock pins see more than 0.21 ns at the
+slow corner (section 10.2).
+
 8.3 Trunks
 ----------
 
@@ -489,84 +502,97 @@ Every net that drives a buffer or clock-gate input is a trunk. It carries
 the rule ``evp_clock_trunk`` and routes on Metal4 and Metal5 alone. Every
 other clock net is a leaf. The grade sets no rule for leaves, but the flow
 holds them to Metal2 and Metal3, because leaf wire on Metal4 over a clock
-buffer took the place of the trunk's via stack at the buffer's pin, and
-the trunk then reached the pin by a jog on Metal2 or Metal3 (run r09). The
-rule and the layers of every clock net are set before global routing.
+buffer took the place of the trunk's via stack at the buffer's pin (run
+r09). The rule and the layers of every clock net are set before global
+routing. A trunk reaches each of its pins, which lie on Metal1, through a
+via stack, and the trunk check allows wire below Metal4 only within
+0.5 um of a pin.
+
+Each trunk pin needs a rule-width landing on Metal4 above it. After the
+tree is built, every buffer whose input and output are both trunks becomes
+at least ``sg13g2_buf_4``, whose pins lie more than 1 um apart, and every
+clock buffer and gate with a pin on a trunk is padded by two sites on each
+side before the placement is legalized.
 
 The router keeps a rule's double spacing to signal wires but only the
 layer's own spacing to supply shapes. Before global routing, and again in
 the routed ECO, each supply wire and via pad on Metal4 and Metal5 is
-therefore ringed by a routing obstruction 0.21 um wide. The route and ECO
-stages take the obstructions out before they save the layout, so no supply
-shape of the final layout lies inside one.
+therefore ringed by a routing obstruction 0.21 um wide. The stages take
+the obstructions out before they save the layout, so no supply shape of
+the final layout lies inside one.
 
-Near each pin that it reaches, the router draws a trunk at the layer's own
-width for about 2.3 um and writes that wire as a taper. The stage
-``trunks`` follows the routed ECO and widens each such piece on Metal4 and
-Metal5 to the rule wherever the rule's spacing to every other net is free.
-The other pieces keep the layer's width. The design is then read back from
-the widened DEF, and the stage stops on any marker of the router's own
-check or any wiring fault. ``finish`` starts from this stage
-(``5_trunks``). In run r09 the stage widened 1,343 pieces, kept 77 at the
-layer's width and found no marker.
+The stage ``trunks`` follows the routed ECO and routes the trunks again,
+ahead of the signals near them, in three sessions (run r15).
+
+1. Every net but the trunks is left out, and the trunks' wiring is taken
+   out. Each cell pin of a trunk gets a via stack where the router's Via1
+   stood, least-area patches on Metal2 and Metal3 and a rule-width Metal4
+   landing, and two pins of a two-pin trunk within 5 um are joined on
+   Metal4. The trunks are routed with supply shapes on Metal4 and Metal5
+   ringed by 0.42 um of obstruction and SRAM shapes by 0.21 um. The router
+   replaces the drawn stacks with its own, but with the landings drawn it
+   stacks its vias over the pins.
+2. A jog on Metal2 or Metal3 that the router still left at a pin is moved
+   up to Metal4 over a new stack on the pin. Via patches that reach out of
+   a pin are turned to the via's other side and lengthened to the layer's
+   least area. Every taper, which the router draws at the layer's width
+   near a pin, is widened to the rule.
+3. The trunks are marked special, so that the router leaves them as they
+   are, and their shapes stand as obstructions, grown by 0.21 um on Metal4
+   and Metal5. Every signal or leaf net too close to them is routed again.
+4. The trunks' wiring is joined back. The stage stops on any marker of the
+   router's own check or any wiring fault. ``finish`` starts from this
+   stage (``5_trunks``).
 
 8.4 Results
 -----------
 
-The table gives the trees of the final layout of run r10 at the slow
-corner, on the kit's nominal extraction that the flow reads
+The table gives the trees of the final layout of commit 3821d15 (run r16)
+at the slow corner, on the kit's nominal extraction that the flow reads
 (``build/evp/reports/6_final_clocks.rpt``). Insertion and skew are taken
 from the late arrivals at every register and SRAM clock pin.
 
-.. table:: Clock trees, final layout, slow corner, run r10
+.. table:: Clock trees, final layout, slow corner, run r16
 
    ============  =======  ===========  ============  ========
    Clock         Sinks    Earliest     Insertion     Skew
    ============  =======  ===========  ============  ========
-   ``clk_core``  8,137    1.523 ns     1.834 ns      0.311 ns
-   ``clk_link``  116      1.217 ns     1.295 ns      0.078 ns
-   ``clk_apb``   91       0.460 ns     0.464 ns      0.005 ns
+   ``clk_core``  8,137    1.536 ns     1.801 ns      0.264 ns
+   ``clk_link``  116      1.128 ns     1.243 ns      0.116 ns
+   ``clk_apb``   91       0.461 ns     0.465 ns      0.004 ns
    ============  =======  ===========  ============  ========
 
-The trees hold 1,851 buffers on 555 trunks and 1,452 leaves. The worst
-clock-path slew in the flow's report is 0.268 ns
-(``clkbuf_leaf_5__000418_/A``). The project's own checks extract with the
-kit's corner factors and read the kit's Liberty. In run r10 they read
-0.273 ns at the same pin against the limit of 0.35 ns, and a ``clk_core``
-insertion delay of 1.969 ns with 0.303 ns of skew at the slow corner,
-against 3.0 ns and 0.6 ns.
+The trees have 545 trunks and 1,476 leaves. The worst clock-path slew in
+the flow's report is 0.247 ns (``clkbuf_2_4_0__000526_/A``). The project's
+own checks extract with the kit's corner factors and read the kit's
+Liberty. They read 0.264 ns at the same pin against the limit of 0.35 ns,
+and a ``clk_core`` insertion delay of 1.881 ns with 0.230 ns of skew at the
+slow corner, against 3.0 ns and 0.6 ns.
 
 Each SRAM clock pin must lie within 0.15 ns of every register that
 launches into its port or captures from it. The table gives the worst gap
-over the twelve SRAM clock pins of run r10 after each stage.
+over the twelve SRAM clock pins after each stage of run r16.
 
-.. table:: SRAM clock window, slow corner, run r10
+.. table:: SRAM clock window, slow corner, run r16
 
-   ====================  ========================  ==========  =====================================
-   Stage                 Parasitics                Worst gap   Pin
-   ====================  ========================  ==========  =====================================
-   global route          estimate from the routes  0.135 ns    ``u_out_fifo.u_sram_low``, port A
-   detailed route        nominal extraction        0.136 ns    ``u_out_fifo.u_sram_low``, port A
-   routed ECO, final     nominal extraction        0.119 ns    ``u_out_fifo.u_sram_high``, port A
-   final, own check      kit's corner factors      0.133 ns    ``u_out_fifo.u_sram_low``, port A
-   ====================  ========================  ==========  =====================================
+   ====================  ========================  ==========
+   Stage                 Parasitics                Worst gap
+   ====================  ========================  ==========
+   global route          estimate from the routes  0.137 ns
+   detailed route        nominal extraction        0.129 ns
+   routed ECO            nominal extraction        0.117 ns
+   trunks, final         nominal extraction        0.116 ns
+   final, own check      kit's corner factors      0.121 ns
+   ====================  ========================  ==========
 
-In the own check the write pointer (``u_out_fifo.write_pointer[6]``) is
-clocked 0.133 ns after port A of the lower FIFO SRAM, which is within the
-0.15 ns of the plan. The bank pins lie within 0.071 ns.
+In the own check the output register ``u_out_fifo.ser_data[33]`` is
+clocked 0.121 ns before port B of the upper FIFO SRAM, which is within the
+0.15 ns of the plan.
 
-The project's trunk check counts 148 trunk segments and vias off the rule
-in the 555 trunks of run r10, where the plan allows none. Of these, 134 are
-off the trunk layers, 9 are narrower than the rule and 5 are closer than
-its spacing. Most of the pieces off the layers are jogs on Metal2 or
-Metal3 at 67 buffer and gate pins, where the Metal4 above the pin holds
-another trunk, the cell's other trunk or a signal. The count was 378 in
-run r06. The record of run r09 (Run r09: clock trunks and their rule,
-sections 2 and 3) gives the causes, the changes that were kept and the
-trials that did not help. A later step of the trunk stage (commit ed6f5a6)
-turns 12 via patches toward their pins, and the release layout of run r13
-reads 136 pieces: 122 off the trunk layers, 9 too narrow and 5 too close.
-The rule remains a known miss of the layout.
+The project's trunk check finds no trunk segment or via off the rule in
+the 545 trunks of run r16. It counted 378 pieces in run r06 and 136 in the
+release layout of run r13 (131 with the check's two faults fixed). The
+records of runs r09 and r15 give the causes and the changes.
 
 9. Routing
 ==========
@@ -577,9 +603,10 @@ router, because Metal2 holds most pin access. Detailed routing starts only
 from a global route without overflow and with setup no worse than
 -0.07 ns. Antenna diodes are placed after global routing, and the detailed
 router mends the rest with jumpers. The table gives the routing of the
-final layout of run r10.
+final layout of run r16 (commit 3821d15). The wire lengths are the
+router's count on the final layout, after the trunk stage.
 
-.. table:: Routing, final layout, run r10
+.. table:: Routing, final layout, run r16
 
    ============================================  ===================
    Item                                          Value
@@ -588,11 +615,11 @@ final layout of run r10.
                                                  over the adjusted
                                                  capacity, all with
                                                  free tracks)
-   Global route wire                             4.84 m
-   Antenna diodes                                132
-   Detailed route wire                           3.61 m
-   Metal2, Metal3, Metal4, Metal5                0.77, 1.20, 0.69,
-                                                 0.94 m
+   Global route wire                             4.86 m
+   Antenna diodes                                136
+   Detailed route wire                           3.60 m
+   Metal2, Metal3, Metal4, Metal5                0.77, 1.21, 0.69,
+                                                 0.93 m
    Router markers                                0
    Antenna violations                            0
    ============================================  ===================
@@ -600,12 +627,12 @@ final layout of run r10.
 After global routing and after detailed routing, slew and capacitance are
 repaired 20% inside their limits, because the sign-off times the slow
 corner with 12% more wire capacitance than the kit's nominal extraction
-that the flow reads. In run r10 the first pass of the global router left
-11,721 tracks of overflow on 7,832 gcell edges, which its further passes
+that the flow reads. In run r16 the first pass of the global router left
+12,548 tracks of overflow on 8,253 gcell edges, which its further passes
 removed.
 
-Detailed routing took 7 s on 8 threads in run r10 and ended without
-markers.
+Detailed routing took 8 s on 8 threads in run r16 and ended without
+markers, after 45 jumpers had been added against antenna faults.
 
 10. Final layout
 ================
@@ -615,48 +642,50 @@ rule M1.b beside routed Metal1. The final database, DEF and netlist are
 written before any extraction. The GDS is the final DEF streamed by KLayout
 with the kit's own standard-cell and SRAM layouts, and each port has its
 pin shape and label on the datatypes of the kit's layer map. The table
-gives the final layout of run r10 (``make gds``), with setup at the slow
-corner and hold at the fast one, on the kit's nominal extraction.
+gives the final layout of run r16 (``make gds``, commit 3821d15), with
+setup at the slow corner and hold at the fast one, on the kit's nominal
+extraction. The cell counts are taken from the final DEF.
 
-.. table:: Final layout, LANES = 8, run r10
+.. table:: Final layout, LANES = 8, run r16
 
    ===========================  ======================================
    Item                         Value
    ===========================  ======================================
-   Setup WNS, ``clk_core``      +0.441 ns (TNS 0)
-   Setup WNS, ``clk_link``      +2.865 ns (TNS 0)
-   Setup WNS, ``clk_apb``       +7.452 ns (TNS 0)
-   Hold WNS, ``clk_core``       +0.138 ns
-   Hold WNS, ``clk_link``       +0.148 ns
-   Hold WNS, ``clk_apb``        +0.124 ns
-   Shift mode, setup and hold   +13.837 ns and +0.124 ns
-   Standard cells               67,093 (1,803 hold cells, 1,851 clock
-                                buffers, 361 port buffers, 5,922 tie
-                                cells, 132 diodes)
-   Filler cells                 117,248
-   Area of cells and SRAMs      1,662,865 um2 (56.5% of the core)
+   Setup WNS, ``clk_core``      +0.547 ns (TNS 0)
+   Setup WNS, ``clk_link``      +2.873 ns (TNS 0)
+   Setup WNS, ``clk_apb``       +6.979 ns (TNS 0)
+   Hold WNS, ``clk_core``       +0.124 ns
+   Hold WNS, ``clk_link``       +0.141 ns
+   Hold WNS, ``clk_apb``        +0.121 ns
+   Shift mode, setup and hold   +12.478 ns and +0.121 ns
+   Standard cells               67,855 (2,331 hold cells, 1,865 clock
+                                buffers, 365 port buffers, 5,958 tie
+                                cells, 136 diodes)
+   Filler cells                 117,641
+   Area of cells and SRAMs      1,665,012 um2 (56.5% of the core)
    ===========================  ======================================
 
-The worst core path at the slow corner runs from the correction unit's
-held z fraction (``u_correct.fraction_z_held[1]``) to a plane register
-(``u_correct.g_plane[0].plane_q[19]``), with 6.10 ns of data, and its
-capture clock arrives 0.22 ns before its launch clock.
+The worst core path at the slow corner runs from the depth unit's metric
+register (``u_depth.metric[2]``) to its slope register
+(``u_depth.slope_found[9]``), with 5.92 ns from the launch clock pin to
+the data pin. Its capture clock arrives 0.29 ns before its launch clock,
+and the reconvergence credit gives 0.17 ns of that back.
 
-The project's own timing summary of run r10, with the kit's Liberty and
-corner factors, reads +0.049 ns of setup (functional mode, slow corner) and
-+0.082 ns of hold (fast corner), with no failing end in either mode at any
+The project's own timing summary of run r16, with the kit's Liberty and
+corner factors, reads +0.161 ns of setup (functional mode, slow corner) and
++0.096 ns of hold (fast corner), with no failing end in either mode at any
 corner. It reads less than the flow because of the Liberty revision and
 the extraction factors (run r07). The table gives the sign-off of the same
-layout (run r11).
+layout in run r16, which passed every check.
 
-.. table:: Sign-off of the final layout, run r11
+.. table:: Sign-off of the final layout, run r16
 
    ===========================================  ============
    Item                                         Value
    ===========================================  ============
-   Setup WNS by the sign-off, func, slow        +0.395 ns
-   Setup WNS by the sign-off, shift, slow       +2.209 ns
-   Hold WNS by the sign-off, each mode, fast    +0.090 ns
+   Setup WNS by the sign-off, func, slow        +0.310 ns
+   Setup WNS by the sign-off, shift, slow       +2.636 ns
+   Hold WNS by the sign-off, each mode, fast    +0.107 ns
    DRC markers                                  0
    LVS                                          clean
    ===========================================  ============
@@ -729,9 +758,14 @@ the chip. The three inputs that the RTL leaves unread (``apb_paddr[1:0]``
 and ``apb_penable``) drive nothing and have no arc. There is no model of
 the scan shift mode.
 
-Run r08 built every view from the layout of run r06 and passed every
-read-back. The integration notes, section 10, give its model comparison.
-No read-back of views built from the layout of run r10 is recorded.
+The views of the release layout of run r16 were built with ``make views``
+from its final DEF and read back with ``make check-views`` and ``make
+check-views-fault``. Every read-back passed, each corner's model agreed
+with the flat timing within the tolerance, and every check rejected its bad
+input. The derated timing summary of the views reads +0.311 ns of setup
+(functional mode, slow corner) and +0.107 ns of hold (fast corner),
+within 0.001 ns of the sign-off's figures. The integration notes, section 10, give the model
+comparison. Run r08 had done the same for the layout of run r06.
 
 10.2 ECO
 --------
@@ -752,39 +786,46 @@ extraction and on the same wires with the kit's maximum resistance (1.17)
 and the sign-off's capacitance (1.12), because a weak buffer on a long wire
 moves most with resistance. The size whose worse gap of the two is least
 wins, among those that keep the clock-path slew 0.05 ns under its limit.
-The wire stays as routed, and the changed cells are routed again
-incrementally. Setup, hold, slew and capacitance are then repaired with
-incremental routing only where a margin is missed. The stage checks
-placement, routing, antennas and supplies before it saves the layout.
+It then sizes up every leaf driver, one size at a time up to
+``sg13g2_buf_16``, until no register or SRAM clock pin on its leaf sees
+more than 0.21 ns of slew at the slow corner on the nominal extraction
+(section 8.2). The buffers of the SRAM
+clock pins are left out of this step. The wire stays as routed, and the
+changed cells are routed again incrementally. Setup, hold, slew and
+capacitance are then repaired with incremental routing only where a margin
+is missed. The stage checks placement, routing, antennas and supplies
+before it saves the layout.
 
-The table gives the SRAM clock drivers that the stage resized in run r10,
+The table gives the SRAM clock drivers that the stage resized in run r16,
 with the worse of the two gaps before and after.
 
-.. table:: SRAM clock drivers resized by the ECO, run r10
+.. table:: SRAM clock drivers resized by the ECO, run r16
 
-   ==================================  ================  ================  ==========  ==========
-   Clock pin                           Driver before     Driver after      Gap before  Gap after
-   ==================================  ================  ================  ==========  ==========
-   ``u_correct.g_bank[0]``, port A     ``sg13g2_buf_4``  ``sg13g2_buf_2``  0.103 ns    0.079 ns
-   ``u_out_fifo.u_sram_high``, port A  ``sg13g2_buf_4``  ``sg13g2_buf_2``  0.127 ns    0.121 ns
-   ``u_out_fifo.u_sram_low``, port A   ``sg13g2_buf_1``  ``sg13g2_buf_8``  0.144 ns    0.114 ns
-   ==================================  ================  ================  ==========  ==========
+   ==================================  ================  =================  ==========  ==========
+   Clock pin                           Driver before     Driver after       Gap before  Gap after
+   ==================================  ================  =================  ==========  ==========
+   ``u_correct.g_bank[4]``, port A     ``sg13g2_buf_2``  ``sg13g2_buf_1``   0.129 ns    0.102 ns
+   ``u_out_fifo.u_sram_high``, port B  ``sg13g2_buf_8``  ``sg13g2_buf_16``  0.123 ns    0.118 ns
+   ==================================  ================  =================  ==========  ==========
 
-No size brought the two FIFO SRAMs within 0.10 ns, and both stay within
-the 0.15 ns of the plan. The repair then resized 6 cells for setup and
-added 1,059 hold buffers (107 cells resized), because the route stage
-repairs hold to 0.05 ns only.
-The next table gives the layout of run r10 before and after the stage, on
-the nominal extraction.
+No size brought either pin within 0.10 ns, and both stay within the
+0.15 ns of the plan. The leaf step then sized 49 leaf drivers, every one
+from ``sg13g2_buf_1`` to ``sg13g2_buf_2``. Before, their worst clock pins
+saw 0.210 to 0.237 ns of slew at the slow corner, and after, 0.115 to
+0.128 ns. Setup kept its margin, but hold at the fast corner missed its
+margin by 0.001 ns, so the repair resized 120 cells and added 1,300 hold
+buffers, because the route stage repairs hold to 0.05 ns only. The next
+table gives the layout of run r16 before and after the stage, on the
+nominal extraction.
 
-.. table:: Routed ECO, run r10
+.. table:: Routed ECO, run r16
 
    =========================================  ===========  ===========
    Item                                       Before       After
    =========================================  ===========  ===========
-   Setup WNS, slow corner                     +0.368 ns    +0.441 ns
-   Hold WNS, fast corner                      +0.056 ns    +0.124 ns
-   Worst SRAM clock gap, slow corner          0.136 ns     0.119 ns
+   Setup WNS, slow corner                     +0.541 ns    +0.540 ns
+   Hold WNS, fast corner                      +0.099 ns    +0.121 ns
+   Worst SRAM clock gap, slow corner          0.129 ns     0.117 ns
    Pins over a slew or capacitance limit      0            0
    Router markers                             0            0
    =========================================  ===========  ===========
