@@ -123,6 +123,9 @@ read-back passed, and every read-back check failed on its bad input:
    check_model: PASS: corner typ, 405 ports, 408 model pins, 3 clock pins, 0 faults
    check-views: PASS: abstract, GDS, netlists, SDC and models
 
+``.ci/run`` passed on a clean clone of commit c77e9dd, with an empty home
+folder, in 10 minutes. Later commits change documents only.
+
 5. Not checked
 ==============
 
