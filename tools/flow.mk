@@ -27,6 +27,15 @@ units: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
 PNR = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
       laypnr -threads $(THREADS) -no_init -exit
 
+ifdef ECO
+# Functional ECO: the final layout is the frozen one, changed
+$(FINAL_DB) $(FINAL_DEF) $(BUILD)/6_final.v &: $(BUILD)/change.stamp
+	@mkdir -p $(LOGS)
+	FLOW_FROZEN=$(FROZEN_BUILD) FLOW_CHANGES=$(ECO_CHANGES) FLOW_PLACES=$(ECO_PLACES) $(PNR) -log $(LOGS)/change.log flow/$(BLOCK)/change.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(LOGS)/change.log; exit 1; }
+	@grep -E '^(change|timing|hold|clock|route)[ :]' $(LOGS)/change.log
+else
+
 $(FLOORPLAN_DB): $(BUILD)/floorplan.stamp
 	@mkdir -p $(LOGS)
 	$(PNR) -log $(LOGS)/floorplan.log flow/stages/floorplan.tcl > /dev/null 2>&1 \
@@ -74,6 +83,8 @@ $(FINAL_DB) $(FINAL_DEF) $(BUILD)/6_final.v &: $(BUILD)/finish.stamp
 	$(PNR) -log $(LOGS)/finish.log flow/stages/finish.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E '^(timing|hold|clock|route)[ :]' $(LOGS)/finish.log
+
+endif
 
 # --------------------------------------------------------------------------
 # Hand-off views
