@@ -30,7 +30,7 @@ SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
         check-floorplan-fault equivalence early picture final-picture closeup clean FORCE
-all: gds
+all: gds eco-gds
 
 # --------------------------------------------------------------------------
 # Stage stamps
@@ -74,6 +74,21 @@ $(BUILD)/finish.stamp: $(TRUNKS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finis
 
 $(BUILD)/gds.stamp: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(call stamp,gds)
+
+# Functional ECO of release 1.2 on the frozen final layout
+FROZEN_BUILD := build/$(BLOCK)
+ECO_CHANGES  := $(BUILD)/changes.tcl
+ECO_PLACES   := $(BUILD)/places.tcl
+
+$(BUILD)/patch.stamp: $(SYNTH_NETLIST) $(FROZEN_BUILD)/synth/evp.v $(FROZEN_BUILD)/6_final.v scripts/eco_patch.py FORCE
+	$(call stamp,patch)
+
+$(BUILD)/sites.stamp: $(FROZEN_BUILD)/6_final.def $(ECO_CHANGES) scripts/eco_place.py FORCE
+	$(call stamp,sites)
+
+$(BUILD)/change.stamp: $(FROZEN_BUILD)/6_final.odb $(ECO_CHANGES) $(ECO_PLACES) $(CONSTRAINTS) $(FLOW_LIB) \
+                       flow/$(BLOCK)/change.tcl FORCE
+	$(call stamp,change)
 
 FORCE:
 
@@ -284,8 +299,81 @@ check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK)
 # Own checks of the final layout
 # --------------------------------------------------------------------------
 CHECK_STAGE := 6_final
+CHECK_DIR   := $(BUILD)
 include scripts/checks.mk
 include formal/formal.mk
+
+# --------------------------------------------------------------------------
+# Release 1.2: the ECO's sources, netlist change and layout
+# --------------------------------------------------------------------------
+# The release 1.1 sources stay as they are. The ECO's patches apply to a
+# copy, which the ECO's own make runs synthesize, simulate and sign off.
+ECO_BUILD   := build/$(BLOCK)_eco
+ECO_SOURCE  := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG  := signoff/$(BLOCK)_eco.toml
+ECO_MAKE     = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+               RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" TB_FILES="$(addprefix $(ECO_SOURCE)/,$(TB_FILES))" \
+               SIM_BUILD=$(ECO_BUILD)/sim CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
+               CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt
+
+.PHONY: eco-source eco-gds eco-views eco-check-views eco-signoff eco-bench eco-closeup
+
+ifndef ECO
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(TB_FILES) design.json
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	tar -cf - $(RTL_FILES) $(TB_FILES) design.json | tar -xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
+
+eco-gds: gds eco-source
+	$(ECO_MAKE) gds
+
+eco-views: eco-gds
+	$(ECO_MAKE) views
+
+eco-check-views: eco-views
+	$(ECO_MAKE) check-views
+
+eco-bench: eco-source
+	$(ECO_MAKE) bench
+
+# Close-up of the new cells (ECO_CELLS: a pattern of their names)
+ECO_CELLS  ?= eco_
+ECO_MARGIN ?= 6
+eco-closeup: eco-gds
+	klayout -zz -rd design=$(ECO_BUILD)/6_final.def -rd gds=$(ECO_BUILD)/6_final.gds -rd lefs="$(GDS_LEFS)" \
+	    -rd cells="$(ECO_CELLS)" -rd margin=$(ECO_MARGIN) -rd width=800 \
+	    -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    -rd out=$(ECO_BUILD)/reports/closeup.png -r flow/eco_closeup.py
+
+eco-signoff: eco-gds
+	$(ECO_MAKE) signoff-run own-checks
+
+views: eco-views
+check-views: eco-check-views
+endif
+
+# Netlist change from the frozen and the patched synthesis
+$(ECO_CHANGES) $(BUILD)/changes.json &: $(BUILD)/patch.stamp
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/eco_patch.py --frozen-synth $(FROZEN_BUILD)/synth/evp.v --patched-synth $(SYNTH_NETLIST) \
+	    --layout $(FROZEN_BUILD)/6_final.v --lib $(VIEW_LIBS_slow) --tcl $(ECO_CHANGES) --json $(BUILD)/changes.json \
+	    --report $(BUILD)/reports/changes.txt
+
+# Free sites of the new cells in the frozen layout
+$(ECO_PLACES): $(BUILD)/sites.stamp
+	python3 scripts/eco_place.py --def $(FROZEN_BUILD)/6_final.def --lef $(GDS_LEFS) --changes $(BUILD)/changes.json \
+	    --fill-cells $(ECO_FILL_CELLS) --padding $(ECO_PADDING) --trunk-rule $(ECO_TRUNK_RULE) --tcl $@ \
+	    > $(BUILD)/reports/places.txt || { cat $(BUILD)/reports/places.txt; rm -f $@; exit 1; }
+	@cat $(BUILD)/reports/places.txt
+
+# Fill cells, trunk padding and trunk rule as the flow sets them
+ECO_FILL_CELLS := $(shell sed -n 's/^set ::design(fill_cells) {\(.*\)}/\1/p' flow/$(BLOCK)/config.tcl)
+ECO_PADDING    := $(shell sed -n 's/^flow_pad_trunk_cells \([0-9]*\)$$/\1/p' flow/stages/cts.tcl)
+ECO_TRUNK_RULE := $(shell sed -n 's/^ *variable trunk_rule *\([a-z_]*\)$$/\1/p' constraints/$(BLOCK)_grade.tcl)
 
 # --------------------------------------------------------------------------
 # CI and sign-off
@@ -293,12 +381,16 @@ include formal/formal.mk
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function signoff signoff-run
-ci: ci-function bench mutant-tests ci-flow
+ci: ci-function bench mutant-tests ci-flow ci-eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-signoff: signoff-run own-checks-selftest own-checks
+signoff: signoff-run own-checks-selftest own-checks eco-signoff
+
+# The ECO's sources, bench and the release 1.1 bench's miss on them
+ci-eco: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

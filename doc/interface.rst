@@ -127,8 +127,10 @@ Where two requests can meet on one address or resource, the outcome is as below.
    Counter read in a cycle in which it counts          The read returns the value at the core edge that samples
                                                        it, which holds every count up to that edge. No count is
                                                        lost.
-   ``COUNT_CLEAR`` in a cycle in which a counter       The clear wins. That count is lost.
-   counts
+   ``COUNT_CLEAR`` in a cycle in which a counter       The count of that cycle is kept. Each counter reads 1
+   counts                                              after the clear if it counted in the clearing cycle, and
+                                                       0 if it did not. Release 1.1 loses that count (the
+                                                       clear wins).
    FIFO read and write on one address                  Cannot occur. The core side writes only entries that the
                                                        link side has finished reading, and the link side reads
                                                        only entries whose write it has seen through the
