@@ -317,14 +317,14 @@ ECO_MAKE     = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) SIGNOFF_CON
                SIM_BUILD=$(ECO_BUILD)/sim CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
                CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt
 
-.PHONY: eco-source eco-gds eco-views eco-check-views eco-signoff eco-bench eco-closeup
+.PHONY: eco-source eco-gds eco-views eco-check-views eco-signoff eco-bench eco-bench-frozen eco-closeup
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
 
-$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(TB_FILES) design.json
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.json
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	tar -cf - $(RTL_FILES) $(TB_FILES) design.json | tar -xf - -C $(ECO_SOURCE)
+	tar -cf - rtl tb design.json | tar -xf - -C $(ECO_SOURCE)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
 
@@ -339,6 +339,15 @@ eco-check-views: eco-views
 
 eco-bench: eco-source
 	$(ECO_MAKE) bench
+
+# The ECO's bench on the release 1.1 RTL, which must fail the clear case
+eco-bench-frozen: eco-source
+	$(MAKE) --no-print-directory TB_FILES="$(addprefix $(ECO_SOURCE)/,$(TB_FILES))" SIM_BUILD=$(ECO_BUILD)/sim_frozen \
+	    bench-verilator-contention
+	@grep 'BENCH FAIL' $(ECO_BUILD)/sim_frozen/verilator/contention.log | grep -q 'after a COUNT_CLEAR met' \
+	    || { tail -3 $(ECO_BUILD)/sim_frozen/verilator/contention.log; echo "eco-bench-frozen: the release 1.1 RTL passed"; exit 1; }
+	@grep -c 'BENCH ERROR.*after a COUNT_CLEAR met' $(ECO_BUILD)/sim_frozen/verilator/contention.log \
+	    | sed 's/^/eco-bench-frozen: the release 1.1 RTL loses the count of the clearing cycle, errors: /'
 
 # Close-up of the new cells (ECO_CELLS: a pattern of their names)
 ECO_CELLS  ?= eco_
@@ -389,7 +398,7 @@ ci-function:
 signoff: signoff-run own-checks-selftest own-checks eco-signoff
 
 # The ECO's sources, bench and the release 1.1 bench's miss on them
-ci-eco: eco-source
+ci-eco: eco-source eco-bench-frozen
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
