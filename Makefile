@@ -317,7 +317,14 @@ ECO_MAKE     = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) SIGNOFF_CON
                SIM_BUILD=$(ECO_BUILD)/sim CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
                CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt
 
-.PHONY: eco-source eco-gds eco-views eco-check-views eco-signoff eco-bench eco-bench-frozen eco-closeup
+# The ECO's own make runs synthesize the patched copy alone
+ifdef ECO
+ifneq ($(filter-out $(ECO_SOURCE)/%,$(RTL_FILES)),)
+$(error ECO=1 needs RTL_FILES from $(ECO_SOURCE); run the eco-* targets)
+endif
+endif
+
+.PHONY: eco-source eco-gds eco-views eco-check-views eco-signoff eco-bench eco-bench-frozen eco-closeup eco-own-checks
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -357,6 +364,9 @@ eco-closeup: eco-gds
 	    -rd cells="$(ECO_CELLS)" -rd margin=$(ECO_MARGIN) -rd width=800 \
 	    -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    -rd out=$(ECO_BUILD)/reports/closeup.png -r flow/eco_closeup.py
+
+eco-own-checks: eco-gds
+	$(ECO_MAKE) own-checks
 
 eco-signoff: eco-gds
 	$(ECO_MAKE) signoff-run own-checks

@@ -425,6 +425,14 @@ synthesized area at 52% starting utilization, as the table below gives it
 
 A later RTL change needs a reason from a report, a review or a failing test.
 
+Release 1.2 makes one such change as an ECO, because the acquisition
+software clears the counters during a run and its count-rate correction
+needs every event counted. A ``COUNT_CLEAR`` write now keeps the count of
+its own cycle (interface specification, section 3). The RTL, model and
+testbench changes are a patch in ``eco/`` that make applies to a copy of
+the sources. The frozen RTL and flow still rebuild the release 1.1 layout,
+on which the change is made by one gate on bit 0 of each counter.
+
 8. Reset test plan
 ==================
 

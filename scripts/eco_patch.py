@@ -239,6 +239,11 @@ class Netlist:
                 stack.append((source, False))
         return order, cuts
 
+    def fanout(self, net):
+        """Input pins on a net, antenna diodes and other cells without an output aside."""
+        return sum(1 for name, _ in self.loads.get(net, [])
+                   if self.library.get(self.instances[name][0], {}).get("outputs"))
+
     def cut_net(self, cut):
         kind, name = cut.split(":", 1)
         if kind in ("port", "undriven"):
@@ -357,6 +362,13 @@ def database_name(name):
     return name
 
 
+def default_max_fanout(path):
+    match = re.search(r"default_max_fanout\s*:\s*([0-9.]+)", open(path).read())
+    if not match:
+        sys.exit(f"eco_patch: FAIL: no default_max_fanout in {path}")
+    return float(match.group(1))
+
+
 def register_name(name):
     return name.split("$")[0].lstrip("\\").strip()
 
@@ -425,13 +437,23 @@ def main():
     if not changed:
         sys.exit("eco_patch: FAIL: no register differs in function")
 
-    # A gate on nets of the routed netlist for each changed register
-    changes = []
-    for register, support in changed:
+    # A gate on nets of the routed netlist for each changed register. Its
+    # inputs come from the cones of every changed register, so that a net
+    # that has reached the fanout limit can be passed over for a copy.
+    max_fanout = default_max_fanout(arguments.lib[0])
+    added_loads = {}
+    cones = {}
+    for register, _ in changed:
         if register not in layout.instances:
             sys.exit(f"eco_patch: FAIL: {register_name(register)} is not in the routed netlist")
+        cones[register] = layout.cone(layout.instances[register][1]["D"])
+    shared = []
+    for register, _ in changed:
+        shared += [net for net in reversed(cones[register][0]) if net not in shared]
+    changes = []
+    for register, support in changed:
         old_net = layout.instances[register][1]["D"]
-        order, layout_cuts = layout.cone(old_net)
+        order, layout_cuts = cones[register]
         cuts = sorted(set(support) | layout_cuts)
         if len(cuts) > MAX_SUPPORT:
             sys.exit(f"eco_patch: FAIL: {register_name(register)} needs {len(cuts)} inputs, too many to decide")
@@ -440,20 +462,27 @@ def main():
         target = target_values[patched.assigns.get(new_d, new_d)]
         values, mask = tables(layout, [old_net], cuts)
         candidates = [old_net] + [net for net in reversed(order) if net != old_net]
-        for cut in cuts:
-            net = layout.cut_net(cut)
-            if net not in candidates:
-                candidates.append(net)
-                values.setdefault(net, tables(layout, [net], cuts)[0][net])
-        candidates = [net for net in candidates if net in values]
+        candidates += [net for net in shared if net not in candidates and layout.cone(net)[1] <= set(cuts)]
+        candidates += [layout.cut_net(cut) for cut in cuts if layout.cut_net(cut) not in candidates]
+        for net in candidates:
+            if net not in values:
+                values[net] = tables(layout, [net], cuts)[0][net]
+        candidates = [net for net in candidates
+                      if net == old_net or layout.fanout(net) + added_loads.get(net, 0) < max_fanout]
         patch = find_patch(layout, register, target, candidates, values, mask, old_net)
         if patch is None:
             sys.exit(f"eco_patch: FAIL: no single gate gives the new next state of {register_name(register)}")
         master, output, pins = patch
+        for net in pins.values():
+            if net != old_net:
+                added_loads[net] = added_loads.get(net, 0) + 1
         changes.append((register, master, output, pins, old_net))
+    for register, master, output, pins, old_net in changes:
         wiring = ", ".join(f"{pin}={net}" for pin, net in pins.items())
-        lines.append(f"{register_name(register)}: D from {master} {instance_name(register)} ({wiring}), "
-                     f"{len(cuts)} inputs")
+        lines.append(f"{register_name(register)}: D from {master} {instance_name(register)} ({wiring})")
+    for net in sorted(added_loads):
+        lines.append(f"{net}: {layout.fanout(net)} loads, {layout.fanout(net) + added_loads[net]} after the change "
+                     f"(at most {max_fanout:g})")
 
     # Tcl list for the layout script
     with open(arguments.tcl, "w") as out:

@@ -21,8 +21,8 @@ reason = "netlist, logic and base layers change with the counters' next state; f
 
 # Planned change: one gate on the next state of each counter's bit 0 (fill
 # cells are not counted), and only the nets at the new gates' pins routed
-# again: four new outputs, the four old next-state nets, three clear nets
-# and four count nets.
+# again: four new outputs, the four old next-state nets, two copies of the
+# clear and four count nets.
 [[goal]]
 figure = "cells_added"
 max    = 4
@@ -37,7 +37,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 15
+max    = 14
 
 # --------------------------------------------------------------------------
 # Modes
