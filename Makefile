@@ -324,7 +324,7 @@ $(error ECO=1 needs RTL_FILES from $(ECO_SOURCE); run the eco-* targets)
 endif
 endif
 
-.PHONY: eco-source eco-gds eco-views eco-check-views eco-signoff eco-bench eco-bench-frozen eco-closeup eco-own-checks
+.PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-bench-frozen eco-closeup eco-own-checks eco-picture
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -343,6 +343,9 @@ eco-views: eco-gds
 
 eco-check-views: eco-views
 	$(ECO_MAKE) check-views
+
+eco-check-views-fault: eco-views
+	$(ECO_MAKE) check-views-fault
 
 eco-bench: eco-source
 	$(ECO_MAKE) bench
@@ -364,6 +367,9 @@ eco-closeup: eco-gds
 	    -rd cells="$(ECO_CELLS)" -rd margin=$(ECO_MARGIN) -rd width=800 \
 	    -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    -rd out=$(ECO_BUILD)/reports/closeup.png -r flow/eco_closeup.py
+
+eco-picture: eco-gds
+	$(ECO_MAKE) final-picture PICTURE_WIDTH=800
 
 eco-own-checks: eco-gds
 	$(ECO_MAKE) own-checks
