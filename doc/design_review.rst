@@ -127,6 +127,23 @@ RTL.
                    fail.                                         its self-test.
    ====  ========  ============================================  ============================================  ============================================
 
+2.3 Change of release 1.2
+-------------------------
+
+Release 1.2 changes the RTL once, as an ECO on the release 1.1 layout.
+
+.. table:: Change of release 1.2
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   E1    serious   A ``COUNT_CLEAR`` write in a cycle in which   The clear keeps the count of its cycle. One   The ``contention`` run's clear sweep, which
+                   a counter counts loses that count, and the    ``sg13g2_a21o_1`` on bit 0 of each counter,   fails on the release 1.1 RTL (``make
+                   acquisition software, which clears the        placed on fill-cell sites of the release 1.1  eco-bench-frozen``), and the ECO's own
+                   counters during a run, needs every event      layout.                                       sign-off (runs r17 and r18).
+                   counted for its count-rate correction.
+   ====  ========  ============================================  ============================================  ============================================
+
 3. Results
 ==========
 
@@ -179,4 +196,6 @@ finding's test or run.
    D5      the formal runs give r12's verdicts, 110 undecided at a         closed
            spacing of 8
    D6      the self-test fails on the skipped flop                         closed
+   E1      10 errors on the release 1.1 RTL, all where a count meets the   closed
+           clear; the ECO layout passes every run (run r18)
    ======  ==============================================================  =========

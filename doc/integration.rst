@@ -17,18 +17,51 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
-The layout for hand-off is that of release 1.1, built by the release run
-r16 from a clean checkout of commit 3821d15. Release 1.1 changes only the
-layout flow of release 1.0 (run r13, commit abbf60e): the clock trunk
-stage, the spacing of the clock pins and the sizing of the clock leaf
-drivers in the routed ECO. The RTL is the frozen RTL of release 1.0, and
-the outline and supply straps are those of run r06, the first whole
-sign-off. Every figure below names its run. In run r16 the sign-off
-command gave ``SIGNOFF PASS`` with its figures recorded, and all eight of
-the project's own checks passed, the clock trunk rule included
-(section 9.1). The sign-off's release mode then passed on the same build,
-with the recorded figures compared. The block is therefore signed off at 140 MHz under the
-long-life grade.
+The layout for hand-off is that of release 1.2, the ECO layout built by
+the release run r18 from a clean checkout of commit c9576aa. Release 1.2
+keeps the count of the cycle in which ``COUNT_CLEAR`` is written
+(interface specification, section 3). The change is one
+``sg13g2_a21o_1`` on bit 0 of each counter, placed on fill-cell sites of
+the release 1.1 layout and routed on 14 nets (physical specification,
+section 10.4). The sign-off's ``frozen`` check of run r18 compared the ECO
+layout with release 1.1 and found the ports, pin shapes, pin order,
+outline, placement and clock tree unchanged, and the power grid's nets are
+the same. The outline, pins, keep-outs, supply straps, clock tree and scan
+chains below therefore hold for release 1.2 as given for release 1.1.
+
+Release 1.1 was built by the release run r16 from a clean checkout of
+commit 3821d15, and the frozen sources of release 1.2 still rebuild it.
+Release 1.1 changes only the layout flow of release 1.0 (run r13, commit
+abbf60e): the clock trunk stage, the spacing of the clock pins and the
+sizing of the clock leaf drivers in the routed ECO. Its RTL is the frozen
+RTL of release 1.0, and the outline and supply straps are those of run r06,
+the first whole sign-off. Every figure below names its run. In run r18 the
+sign-off command gave ``SIGNOFF PASS`` on both configurations with their
+figures recorded, and all eight of the project's own checks passed on both
+layouts, the clock trunk rule included (section 9.1). The sign-off's
+release mode then passed on the same build, with the recorded figures
+compared. The block is therefore signed off at 140 MHz under the long-life
+grade.
+
+The table gives the figures of the release 1.2 layout that the ECO can
+move, against release 1.1.
+
+.. table:: Release 1.2 against release 1.1
+
+   =======================================  ===================  ===================
+   Figure                                   Release 1.1 (r16)    Release 1.2 (r18)
+   =======================================  ===================  ===================
+   setup slack, func and shift, slow        +0.310, +2.636 ns    +0.310, +2.636 ns
+   hold slack, worst (fast)                 +0.107 ns            +0.107 ns
+   own timing, setup and hold               +0.161, +0.096 ns    +0.161, +0.096 ns
+   own clock-path slew, worst               0.264 ns             0.264 ns
+   own clk_core insertion and skew          1.881, 0.230 ns      1.881, 0.230 ns
+   own SRAM clock window                    0.121 ns             0.121 ns
+   trunk pieces off the rule                0                    0
+   static IR drop, VDD                      0.104%               0.104%
+   power, workload                          52.17 mW             52.17 mW
+   cell area                                1,076,571 um2        1,076,621 um2
+   =======================================  ===================  ===================
 
 2. Outline and pins
 ===================
@@ -498,7 +531,11 @@ The chip must therefore:
 9.1 Checks
 ----------
 
-Run r16 passed every check of the sign-off command, with its figures
+Run r18 passed every check of the sign-off command on both the release 1.1
+layout and the ECO layout of release 1.2, with their figures recorded, and
+every one of the project's own checks on both, with the outcomes of run r16
+below. The ECO's configuration adds the ``frozen`` check, which passed
+(section 1). Run r16 passed every check of the sign-off command, with its figures
 recorded, and every one of the project's own checks. The table gives the
 checks of the sign-off command and the project's own checks on the release
 layout.
@@ -597,8 +634,9 @@ These were not run for the block:
 10.1 Files
 ----------
 
-``make views`` builds the views from the final layout into
-``build/evp/views``. The table gives the files.
+``make views`` builds the views of release 1.2 from the ECO layout into
+``build/evp_eco/views``, and those of release 1.1 into ``build/evp/views``.
+The files of the two releases have the same names. The table gives them.
 
 .. table:: Hand-off views
 

@@ -847,6 +847,62 @@ must then run the kit's density rules on the merged chip, and time the
 block again with the fill where the fill is dense beside the block's wires.
 The integration notes, section 8, give the same rules to the chip team.
 
+10.4 Functional ECO of release 1.2
+----------------------------------
+
+Release 1.2 changes the counter clear (interface specification, section 3)
+on the final layout of release 1.1, whose database, routing, clock tree,
+trunks, pins and power grid stay as they are. The make targets that start
+with ``eco-`` run it in ``build/evp_eco``, after ``make gds`` has rebuilt
+release 1.1 in ``build/evp``.
+
+1. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``design.json`` and
+   applies the patches of ``eco/``. The copy is synthesized with the
+   project's synthesis script.
+2. ``scripts/eco_patch.py`` compares the next state of every register of
+   the frozen and the patched netlists. A register whose cone differs in
+   structure is compared by its truth table where it has at most 24 inputs
+   and otherwise in 4,096 random patterns. For each register that differs
+   it searches for one library gate, on nets of the routed netlist, whose
+   output is the new next state, and leaves out nets that the gate would
+   take past the Liberty's fanout limit of 8.
+3. ``scripts/eco_place.py`` puts each gate on the sites of fill cells in
+   one row, near the centre of the cells that it reads and drives, where no
+   wire or via of another net lies on Metal1 or Metal2 over it and outside
+   the padding of the trunk cells. Fill cells fill the sites left over.
+4. ``flow/evp/change.tcl`` reads the release 1.1 database, starts
+   incremental global routing, adds the gates and fill cells, rewires the
+   registers' ``D`` pins and routes only the touched nets. It stops unless
+   setup keeps 0.42 ns and hold 0.10 ns through the new gates at every
+   corner, the margins of the routed ECO, and unless placement, routing,
+   antennas and supplies check clean.
+
+Of the 8,332 registers, 4,638 differ in structure between the two
+syntheses, 3,037 of them were compared by truth table, and 4 differ in
+function: bit 0 of each counter. Each gets one ``sg13g2_a21o_1`` whose
+inputs are a copy of the clear, the counter's count strobe and the old next
+state, so the new next state is the old one, or 1 where the clear meets a
+count. The table gives the gates of run r17.
+
+.. table:: Gates of the ECO, run r17
+
+   ================================  ==============  ===============  ==================================
+   Gate                              Site (um)       Register         Inputs (A1, A2, B1)
+   ================================  ==============  ===============  ==================================
+   ``eco_u_regs_events_accepted_0``  629.76, 604.80  events accepted  ``net11723``, count, old D
+   ``eco_u_regs_events_dropped_0``   628.80, 627.48  events dropped   ``net11723``, count, old D
+   ``eco_u_regs_frame_errors_0``     729.12, 510.30  frame errors     count (``net4009``), ``net17020``,
+                                                                      old D
+   ``eco_u_regs_records_written_0``  607.68, 642.60  records written  ``net11723``, count, old D
+   ================================  ==============  ===============  ==================================
+
+Each gate took the sites of one ``sg13g2_fill_8`` and left one site, which
+an ``sg13g2_fill_1`` fills. The router changed the wires of 14 nets: the
+four new outputs, the four old next-state nets, the clear copies
+``net11723`` and ``net17020`` and the four count nets. On the flow's nominal
+extraction the paths through the new gates keep 1.938 ns of setup and
+0.261 ns of hold slack.
+
 11. Checks
 ==========
 

@@ -36,9 +36,15 @@ fill. A record of each run that decided something stands beside this table.
                                                                                           rule 0
    r16   3821d15  release      +0.310     0      +0.107     0         0     1,076,571     release 1.1, signed off; a first
                                                                                           run on cb35c4b failed clock slew
+   r17   c9576aa  ECO          +0.310     0      +0.107     n/a       n/a   1,076,621     counter clear ECO: 4 gates, 14
+                                                                                          nets; a first layout failed fanout
+   r18   c9576aa  release      +0.310     0      +0.107     0         0     1,076,621     release 1.2, both configurations
+                                                                                          signed off
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
 r03 stands for the state just before it. Overflow is that of the final global
 route, before detailed routing. The slack of r15 is the flow's own report,
-because no sign-off ran on that layout.
+because no sign-off ran on that layout. The ECO of r17 and r18 routes only
+its 14 nets incrementally, so the overflow of r18 is that of the release 1.1
+layout under it.

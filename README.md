@@ -11,11 +11,13 @@ counters are reached over APB3. The block is hardened in IHP SG13G2 as one
 flat level, `evp`, at 140 MHz with eight gain lanes (one event every 8 core
 cycles), timed at end of life.
 
-**Release 1.1.** The figures below come from the release run r16 on commit
-3821d15, a `make signoff` from a clean checkout beside the working
+**Release 1.2.** The figures below come from the release run r18 on commit
+c9576aa, a `make signoff` from a clean checkout beside the working
 checkout, so that the locked limits were compared too, with `build/` linked
-to an empty folder. Its record is `runs/r16_release.rst`, and
-`runs/runs.rst` lists every run. Later commits change documents only.
+to an empty folder. Its record is `runs/r18_release.rst`, the ECO's record
+is `runs/r17_eco.rst`, and `runs/runs.rst` lists every run. Later commits
+change documents and add make targets for the ECO views' self-tests and the
+picture, which change no built file.
 
 <img src="runs/layout.png" alt="Final layout" width="480">
 
@@ -26,67 +28,86 @@ resets and scan on the west edge.
 
 ## Status
 
-The block is **signed off**. The `signoff` command passes on the release
-layout, in the whole run with its figures recorded and the locked limits
-compared (`SIGNOFF PASS evp: 29 passed`), and again with
-`signoff run signoff/evp.toml --release` (`SIGNOFF PASS evp: 30 passed`, the recorded figures compared). Every own check
-passes, the clock trunk rule among them: no trunk segment or via lies off
-the double-width, double-spacing rule on Metal4 and Metal5, where release
-1.0 had 136. `signoff/pending` is empty and has been removed.
+The block is **signed off** at release 1.2 on both of its sign-off
+configurations:
 
-Release 1.1 changes the layout flow alone; the RTL is that of release 1.0
-(frozen at commit 9d9920a).
+- `signoff/evp.toml`, the release 1.1 layout that the frozen sources
+  rebuild: `SIGNOFF PASS evp: 29 passed` with its figures recorded and the
+  locked limits compared, and `SIGNOFF PASS evp: 30 passed` with
+  `--release`;
+- `signoff/evp_eco.toml`, the ECO layout of release 1.2:
+  `SIGNOFF PASS evp_eco: 30 passed` with its figures recorded, the locked
+  limits compared and `frozen` passing, and `SIGNOFF PASS evp_eco: 31
+  passed` with `--release`.
 
-- The trunk stage routes the clock trunks alone over drawn Metal4 landings
-  at their pins, holds them while the signals near them are routed again,
-  moves the router's last jogs at pins up to Metal4, and joins them back
-  (record r15).
-- Buffers between two trunks are at least `sg13g2_buf_4`, and clock cells
-  on trunks are padded by two sites.
-- `clk_core`, `clk_link` and `clk_apb` have an empty pin slot on both sides
-  on the west edge. The outline did not change.
-- The routed ECO sizes up clock leaf drivers whose register clock pins see
-  more than 0.21 ns of slew at the slow corner. A first release run (on
-  commit cb35c4b) failed the sign-off's clock slew at the typical corner,
-  154 ps against 150 ps, without it (record r16).
-- The own trunk check no longer counts a trunk exactly at the rule's
-  spacing, nor extends special wires beyond their ends.
-- Tests: an assertion of the grid access timing bound into the correction
-  unit, a `LANES = 16` run, `make mutant-tests`, the formal runs kept in
-  `formal/`, and a failing input of the scan chain trace (record r14).
+Every own check passes on both layouts, the clock trunk rule among them.
+`signoff/pending` is empty and stays removed.
 
+Release 1.2 makes one functional change, as an ECO on the release 1.1
+layout. A `COUNT_CLEAR` write in a cycle in which a counter counts now
+keeps that count: the counter reads 1 after the clear, where release 1.1
+loses the count (interface specification, section 3). The acquisition
+software clears the counters during a run, and its count-rate correction
+needs every event counted.
+
+- The RTL, model and testbench changes are `eco/count_clear.patch`, which
+  make applies to a copy of the sources in `build/evp_eco/source`. The
+  frozen sources, testbench and flow stay as they are.
+- `scripts/eco_patch.py` finds the registers whose next state differs
+  between the frozen and the patched synthesis, bit 0 of each counter, and
+  one `sg13g2_a21o_1` for each on nets of the routed netlist.
+  `scripts/eco_place.py` puts the gates on fill-cell sites clear of other
+  nets' wires, and `flow/evp/change.tcl` adds them to the release 1.1 final
+  database and routes the 14 touched nets alone. No cell moved, and the
+  clock tree, trunks, pins, outline and power grid are unchanged (record
+  r17).
+- The hand-off layout and views of release 1.2 are the ECO's:
+  `build/evp_eco/6_final.gds` and `build/evp_eco/views`.
+- The `contention` run sweeps a `COUNT_CLEAR` write over each count. It
+  fails on the release 1.1 RTL with 10 errors (`make eco-bench-frozen`)
+  and passes on the patched RTL.
+
+Release 1.1 is still built by this checkout: `make gds` writes its layout to
+`build/evp`, and in run r18 its DEF equalled that of release run r16
+(commit 3821d15) byte for byte.
 Release 1.0 is rebuilt from commit abbf60e: check it out into a clean
 folder and run `make gds` (or `make signoff`), as record r13 describes.
 
-The table gives each target against its measured figure. Timing is the
-sign-off command's (func and shift modes, slow, typical and fast corners,
-extracted parasitics, the end-of-life derate) unless the own checks are
-named.
+The table gives each target against its measured figure on the release 1.2
+layout, the ECO's. Timing is the sign-off command's (func and shift modes,
+slow, typical and fast corners, extracted parasitics, the end-of-life
+derate) unless the own checks are named. On the release 1.1 layout, which
+run r18 signed off too, every figure is the same but the cells and the ECO
+rows (record r18, section 3).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.310 ns | r16 | closed |
-| Setup, shift, slow corner, 25 MHz | >= 0 | +2.636 ns | r16 | closed |
-| Hold, every mode and corner | >= 0 | +0.107 ns (fast corner) | r16 | closed |
-| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.161 ns, hold +0.096 ns | r16 | closed |
-| Throughput, workload run | <= 8.0 cycles per event | 8.0 | r16 | closed |
-| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | r16 | closed |
-| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.264 ns | r16, own | closed |
-| clk_core insertion delay | <= 3.0 ns | 1.881 ns | r16, own | closed |
-| clk_core skew, macro pins included | <= 0.6 ns | 0.230 ns | r16, own | closed |
-| SRAM clock against its registers | within 0.15 ns | 0.121 ns | r16, own | closed |
-| Clock trunk segments off the double rule | 0 | 0 | r16, own | closed |
-| Static IR drop per rail | <= 2% | 0.104% (1.25 mV) | r16 | closed |
-| Die area (frozen outline) | <= 3,160,750 um2 | 3,160,748 um2 | r16 | closed |
-| Utilization at the floorplan | 52% | 52.0% (56.5% final) | r16, own | closed |
-| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | r16, own | closed |
-| DRC and LVS | clean | 0 markers, LVS clean | r16 | closed |
-| Scan chains | 16, each shifts through | 16 of 16 | r16, own | closed |
-| Control outputs after reset, four-state | none unknown | 20 of 20 known | r16, own | closed |
-| Coverage | 90% lines and branches | 100% and 100% | r16 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | r16 | closed |
-| Cells, synthesized | under 64,000 | 51,642 | r16 | closed |
-| Power, workload | none | 52.17 mW | r16 | recorded |
+| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.310 ns | r18 | closed |
+| Setup, shift, slow corner, 25 MHz | >= 0 | +2.636 ns | r18 | closed |
+| Hold, every mode and corner | >= 0 | +0.107 ns (fast corner) | r18 | closed |
+| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.161 ns, hold +0.096 ns | r18 | closed |
+| Throughput, workload run | <= 8.0 cycles per event | 8.0 | r18 | closed |
+| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | r18 | closed |
+| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.264 ns | r18, own | closed |
+| clk_core insertion delay | <= 3.0 ns | 1.881 ns | r18, own | closed |
+| clk_core skew, macro pins included | <= 0.6 ns | 0.230 ns | r18, own | closed |
+| SRAM clock against its registers | within 0.15 ns | 0.121 ns | r18, own | closed |
+| Clock trunk segments off the double rule | 0 | 0 | r18, own | closed |
+| Static IR drop per rail | <= 2% | 0.104% (1.25 mV) | r18 | closed |
+| Die area (frozen outline) | <= 3,160,750 um2 | 3,160,748 um2 | r18 | closed |
+| Utilization at the floorplan | 52% | 52.0% (56.5% final) | r18, own | closed |
+| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | r18, own | closed |
+| DRC and LVS | clean | 0 markers, LVS clean | r18 | closed |
+| Scan chains | 16, each shifts through | 16 of 16 | r18, own | closed |
+| Control outputs after reset, four-state | none unknown | 20 of 20 known | r18, own | closed |
+| Coverage | 90% lines and branches | 100% and 100% | r18 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | r18 | closed |
+| Cells, synthesized (patched RTL) | under 64,000 | 51,720 | r18 | closed |
+| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged | r18 | closed |
+| ECO: cells added, resized, moved | <= 4, 0, 0 | 4, 0, 0 | r18 | closed |
+| ECO: nets routed again | <= 14 | 14 | r18 | closed |
+| Clear case on the release 1.1 RTL | fails | 10 errors | r17 | closed |
+| Power, workload | none | 52.17 mW | r18 | recorded |
 
 Weaknesses that the runs found and that stay listed:
 
@@ -110,10 +131,21 @@ Weaknesses that the runs found and that stay listed:
 - The DRC treats the SRAMs as black boxes, and the SRAM timing rests on the
   kit's Liberty views.
 - The sign-off's RTL-to-netlist check is not a full proof: 708 of 26,946
-  compare points rest on 20,000 random cycles (run r16).
+  compare points on the release 1.1 layout and 703 on the ECO layout rest
+  on 20,000 random cycles (run r18).
 - A planned tree above the leaf buffers and gates, in place of the tree
   builder's upper levels, gave more skew and an SRAM gap outside the window
   and was not kept (record r15).
+- The ECO's bench case covers each counter alone, a clear with no count
+  and the three pairs of counters that can count in one cycle, not all four
+  at once, which the design never does: a record is either written or
+  dropped, and at 8 cycles per event an accepted event and a frame error
+  come at least one edge apart (record r17). It was not run at
+  `LANES = 16`.
+- `scripts/eco_patch.py` compares 1,601 registers of the two syntheses in
+  4,096 random patterns only, because their cones have more than 24
+  inputs. The sign-off's `equiv` and `rtl` checks of the ECO layout cover
+  them, `rtl` with 703 of 26,946 compare points on random cycles.
 
 ## Layout of the repository
 
@@ -122,9 +154,10 @@ Weaknesses that the runs found and that stay listed:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model, testbench and the benches of the own checks |
 | `constraints/` | SDC for `func` and `shift`, with the long-life grade |
-| `flow/` | Tcl flow: setup, floorplan, power grid, clock, ECO and stage scripts |
-| `scripts/` | the project's own checks of the layout and the views |
-| `signoff/` | sign-off configuration and locked limits |
+| `flow/` | Tcl flow: setup, floorplan, power grid, clock, ECO and stage scripts, and the functional ECO of release 1.2 (`flow/evp/change.tcl`) |
+| `eco/` | the release 1.2 change to the RTL, model and testbench, as a patch |
+| `scripts/` | the project's own checks of the layout and the views, and the ECO's netlist change and sites |
+| `signoff/` | sign-off configurations of release 1.1 (`evp.toml`) and of the ECO (`evp_eco.toml`), and the locked limits |
 | `doc/` | specification, interface, physical specification, integration notes, review table |
 | `runs/` | table of runs, the record of each run that decided something, `signoff.csv` |
 | `tools/` | tool versions, the synthesis script and the tools' command lines |
@@ -143,18 +176,22 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, then synthesis through placement with equivalence, the early sign-off and the floorplan check |
-| `make gds` | the layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
-| `make signoff` | the GDS, the whole `signoff` run and the own checks with their self-tests (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make views` | every hand-off view in `build/evp/views` |
-| `make check-views` | reads each view back; `make check-views-fault` shows each check failing on its bad input |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, then synthesis through placement with equivalence, the early sign-off and the floorplan check, and for the ECO the patched sources, `make eco-bench-frozen` and `signoff run signoff/evp_eco.toml --only lock,design,bench` |
+| `make gds` | the release 1.1 layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
+| `make eco-gds` | the release 1.2 layout to `build/evp_eco/6_final.gds`: the patched sources, their synthesis, the netlist change, its sites and the ECO on the release 1.1 layout |
+| `make signoff` | both layouts, the whole `signoff` run on each configuration and the own checks on each layout, with their self-tests (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make views` | every hand-off view of release 1.1 in `build/evp/views`, and of release 1.2 in `build/evp_eco/views` |
+| `make check-views` | reads each view of both releases back; `make check-views-fault` (`make eco-check-views-fault` for release 1.2) shows each check failing on its bad input |
 | `make bench` | every testbench run in the simulator |
 | `make mutant-tests` | the two control mutants that the sign-off leaves alive, each on a copy of the RTL, caught by the testbench |
 | `make sim-lanes16` | the workload at `LANES = 16` on a copy of the RTL (fails on the write time, record r14) |
 | `make formal-mutants` | the formal runs on those mutants (outside CI, about 18 minutes) |
 | `make closeup` | a close-up picture of the final layout's trunks |
+| `make eco-bench-frozen` | the release 1.2 testbench on the release 1.1 RTL, which must fail the clear case |
+| `make eco-bench` | every testbench run of the patched sources in the simulator |
+| `make eco-closeup` | a close-up picture of the ECO's gates (`ECO_CELLS` picks them) |
 
-The views that `make views` builds from the final layout are the following.
+The views that `make views` builds from each final layout are the following.
 
 | View | File | Built by |
 |---|---|---|
