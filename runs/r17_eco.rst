@@ -166,6 +166,29 @@ The ``frozen`` check compared the layout with the release 1.1 DEF:
    nets rerouted           <= 14     14
    ======================  ========  =====
 
+The table gives the figures of the layout before and after the ECO, both
+from the release run r18, whose record has the full list.
+
+.. table:: Before and after the ECO, run r18
+
+   =================================  ====================  ====================
+   Figure                             Before (release 1.1)  After (ECO)
+   =================================  ====================  ====================
+   setup slack, func and shift, slow  +0.310 ns, +2.636 ns  +0.310 ns, +2.636 ns
+   hold slack, worst (fast)           +0.107 ns             +0.107 ns
+   own timing, setup and hold         +0.161 ns, +0.096 ns  +0.161 ns, +0.096 ns
+   own clock-path slew, worst         0.264 ns              0.264 ns
+   own clk_core insertion and skew    1.881 ns, 0.230 ns    1.881 ns, 0.230 ns
+   own SRAM clock window              0.121 ns              0.121 ns
+   trunk pieces off the rule          0                     0
+   static IR drop, VDD                0.104%                0.104%
+   DRC markers, LVS                   0, pass               0, pass
+   throughput, latency                8, 47 cycles          8, 47 cycles
+   outline (die)                      3,160,748 um2         3,160,748 um2
+   cell area                          1,076,571 um2         1,076,621 um2
+   power, workload                    52.17 mW              52.17 mW
+   =================================  ====================  ====================
+
 ``rtl`` and ``lvs`` had passed on the first layout, before the fanout fix.
 Its ``drc`` was stopped unfinished when the layout changed. The whole sign-off of both configurations is run r18. The
 hand-off views of the ECO layout were built with ``make eco-views`` and read
