@@ -143,7 +143,8 @@ this run's. Every read-back passed:
 bad input with the ECO's views. The timing summary of the views reads
 +0.311 ns of setup at the slow corner in ``func``. ``.ci/run`` passed on a clean clone of commit c9576aa, with an
 empty home folder, in 10 minutes, the ECO's ``eco-bench-frozen`` and
-``signoff run signoff/evp_eco.toml --only lock,design,bench`` included.
+``signoff run signoff/evp_eco.toml --only lock,design,bench`` included,
+and again on commit 0e62401, which holds these records, in 10 minutes.
 
 5. Not checked
 ==============
