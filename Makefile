@@ -30,7 +30,7 @@ SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
         check-floorplan-fault equivalence early picture final-picture closeup clean FORCE
-all: gds eco-gds
+all: gds
 
 # --------------------------------------------------------------------------
 # Stage stamps
@@ -304,10 +304,11 @@ include scripts/checks.mk
 include formal/formal.mk
 
 # --------------------------------------------------------------------------
-# Release 1.2: the ECO's sources, netlist change and layout
+# Functional ECO on the final layout
 # --------------------------------------------------------------------------
-# The release 1.1 sources stay as they are. The ECO's patches apply to a
-# copy, which the ECO's own make runs synthesize, simulate and sign off.
+# A change after the base layers are frozen is a patch in eco/, applied to a
+# copy of the sources, which the ECO's own make runs synthesize, simulate and
+# sign off with signoff/$(BLOCK)_eco.toml. The layout above stays as built.
 ECO_BUILD   := build/$(BLOCK)_eco
 ECO_SOURCE  := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -324,12 +325,14 @@ $(error ECO=1 needs RTL_FILES from $(ECO_SOURCE); run the eco-* targets)
 endif
 endif
 
-.PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-bench-frozen eco-closeup eco-own-checks eco-picture
+.PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-closeup eco-own-checks eco-picture
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
 
 $(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv) design.json
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: eco/ holds no patch"; exit 1; }
+	@test -f $(ECO_CONFIG) || { echo "eco-source: $(ECO_CONFIG) is missing"; exit 1; }
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	tar -cf - rtl tb design.json | tar -xf - -C $(ECO_SOURCE)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
@@ -350,15 +353,6 @@ eco-check-views-fault: eco-views
 eco-bench: eco-source
 	$(ECO_MAKE) bench
 
-# The ECO's bench on the release 1.1 RTL, which must fail the clear case
-eco-bench-frozen: eco-source
-	$(MAKE) --no-print-directory TB_FILES="$(addprefix $(ECO_SOURCE)/,$(TB_FILES))" SIM_BUILD=$(ECO_BUILD)/sim_frozen \
-	    bench-verilator-contention
-	@grep 'BENCH FAIL' $(ECO_BUILD)/sim_frozen/verilator/contention.log | grep -q 'after a COUNT_CLEAR met' \
-	    || { tail -3 $(ECO_BUILD)/sim_frozen/verilator/contention.log; echo "eco-bench-frozen: the release 1.1 RTL passed"; exit 1; }
-	@grep -c 'BENCH ERROR.*after a COUNT_CLEAR met' $(ECO_BUILD)/sim_frozen/verilator/contention.log \
-	    | sed 's/^/eco-bench-frozen: the release 1.1 RTL loses the count of the clearing cycle, errors: /'
-
 # Close-up of the new cells (ECO_CELLS: a pattern of their names)
 ECO_CELLS  ?= eco_
 ECO_MARGIN ?= 6
@@ -376,9 +370,6 @@ eco-own-checks: eco-gds
 
 eco-signoff: eco-gds
 	$(ECO_MAKE) signoff-run own-checks
-
-views: eco-views
-check-views: eco-check-views
 endif
 
 # Netlist change from the frozen and the patched synthesis
@@ -406,16 +397,12 @@ ECO_TRUNK_RULE := $(shell sed -n 's/^ *variable trunk_rule *\([a-z_]*\)$$/\1/p' 
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function signoff signoff-run
-ci: ci-function bench mutant-tests ci-flow ci-eco
+ci: ci-function bench mutant-tests ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-signoff: signoff-run own-checks-selftest own-checks eco-signoff
-
-# The ECO's sources, bench and the release 1.1 bench's miss on them
-ci-eco: eco-source eco-bench-frozen
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
+signoff: signoff-run own-checks-selftest own-checks
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

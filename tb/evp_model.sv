@@ -45,6 +45,14 @@ package evp_model_pkg;
     bit     energy_sat;
   } evp_trace_t;
 
+  // Counters of the register map, in address order
+  typedef enum int {
+    EVENTS_ACCEPTED,
+    RECORDS_WRITTEN,
+    FRAME_ERRORS,
+    EVENTS_DROPPED
+  } counter_t;
+
   // ------------------------------------------------------------------------
   // Model with its own copy of the tables
   // ------------------------------------------------------------------------
@@ -57,6 +65,10 @@ package evp_model_pkg;
     bit [15:0]  cal_k [32];
     bit [31:0]  grid  [2048];
     evp_trace_t trace;
+
+    // Core edges at which counts and COUNT_CLEAR writes take effect
+    longint     count_edges [4][$];
+    longint     clear_edges [$];
 
     function new();
       foreach (gain[c])
@@ -270,6 +282,41 @@ package evp_model_pkg;
       result[62]    = trace.energy_sat;
       result[63]    = loss;
       return result;
+    endfunction
+
+    // --------------------------------------------------------------------
+    // Counters
+    // --------------------------------------------------------------------
+
+    function void count(counter_t counter, longint cycle);
+      count_edges[counter].push_back(cycle);
+    endfunction
+
+    function void clear_counters(longint cycle);
+      clear_edges.push_back(cycle);
+    endfunction
+
+    function void forget_counts();
+      foreach (count_edges[i])
+        count_edges[i].delete();
+      clear_edges.delete();
+    endfunction
+
+    // Value read at a sampling edge: the counts before that edge, from the
+    // last clear before it on. A clear keeps the count of its own edge.
+    function int counter_value(counter_t counter, longint sample_edge);
+      longint cleared;
+      int     value;
+
+      cleared = -(longint'(1) << 62);
+      foreach (clear_edges[i])
+        if (clear_edges[i] < sample_edge && clear_edges[i] > cleared)
+          cleared = clear_edges[i];
+      value = 0;
+      for (int i = 0; i < count_edges[counter].size(); i++)
+        if (count_edges[counter][i] < sample_edge && count_edges[counter][i] >= cleared)
+          value++;
+      return value;
     endfunction
 
   endclass

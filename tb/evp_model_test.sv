@@ -243,6 +243,28 @@ module evp_model_test;
     expect_value("single energy", result[35:24], 511);
     expect_value("single energy flag", result[62], 0);
 
+    // ----------------------------------------------------------------------
+    // Counters around a COUNT_CLEAR at edge 100
+    // ----------------------------------------------------------------------
+
+    model.forget_counts();
+    model.count(EVENTS_ACCEPTED, 90);
+    model.count(EVENTS_ACCEPTED, 100);
+    model.count(RECORDS_WRITTEN, 99);
+    model.count(FRAME_ERRORS, 101);
+    model.clear_counters(100);
+    expect_value("accepted read at 100", model.counter_value(EVENTS_ACCEPTED, 100), 1);
+    expect_value("accepted read at 101", model.counter_value(EVENTS_ACCEPTED, 101), 1);
+    expect_value("written read at 100", model.counter_value(RECORDS_WRITTEN, 100), 1);
+    expect_value("written read at 101", model.counter_value(RECORDS_WRITTEN, 101), 0);
+    expect_value("frame errors read at 101", model.counter_value(FRAME_ERRORS, 101), 0);
+    expect_value("frame errors read at 102", model.counter_value(FRAME_ERRORS, 102), 1);
+    expect_value("dropped read at 200", model.counter_value(EVENTS_DROPPED, 200), 0);
+    model.count(EVENTS_DROPPED, 150);
+    model.clear_counters(150);
+    expect_value("dropped after a second clear", model.counter_value(EVENTS_DROPPED, 151), 1);
+    expect_value("accepted after a second clear", model.counter_value(EVENTS_ACCEPTED, 151), 0);
+
     if (errors == 0)
       $display("MODEL PASS (%0d checks)", checks);
     else
