@@ -30,18 +30,24 @@ foreach inst [$block getInsts] {
 if {[array size bank] != 8 || [array size fifo] != 2} {
     error "floorplan: found banks [lsort [array names bank]] and FIFO halves [array names fifo], expected 0..7 and low, high"
 }
-set bank_width  [microns [[$bank(0) getMaster] getWidth]]
-set bank_height [microns [[$bank(0) getMaster] getHeight]]
-set fifo_width  [microns [[$fifo(low) getMaster] getWidth]]
-set fifo_height [microns [[$fifo(low) getMaster] getHeight]]
 
 # --------------------------------------------------------------------------
-# Core size from the synthesized area
+# Frozen outline
 # --------------------------------------------------------------------------
-# 52% utilization, 1.6:1 core
-set utilization 0.52
-set aspect      1.6
-set ring_margin 30.0
+# The outline, macro origins and pin rows were fixed at RTL freeze and stay
+# where release 1.0 put them. The floorplan stops when the netlist would
+# start above 52% of the frozen core, to the nearest percent.
+set utilization  0.52
+set ring_margin  30.0
+set frozen_sites 4522
+set frozen_rows  359
+set frozen_die   {0.24 0.24 2230.80 1417.26}
+
+# Plan sizes that the frozen origins keep, read by the floorplan check
+set aspect       1.6
+set bank_gap     30.0
+set bank_channel 200.0
+set fifo_channel 80.0
 
 set cell_area 0.0
 set macro_area 0.0
@@ -61,55 +67,26 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
-set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set sites       [expr {int(round(sqrt($core_area * $aspect) / $site_width))}]
-set rows        [expr {int(round($core_area / ($sites * $site_width) / $row_height))}]
-
-# A netlist that derives another outline is reported and still gets the
-# outline frozen with the RTL.
-set frozen_sites 4522
-set frozen_rows  359
-if {$sites != $frozen_sites || $rows != $frozen_rows} {
-    puts "floorplan: derived $sites sites x $rows rows, frozen $frozen_sites x $frozen_rows kept"
-}
 set sites       $frozen_sites
 set rows        $frozen_rows
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+set needed      [expr {$cell_area + $scan_growth + $macro_area}]
+set start_utilization [expr {100.0 * $needed / ($core_width * $core_height)}]
 
 puts "floorplan: standard cells          [format %10.0f $cell_area] um2"
 puts "floorplan: scan swap of $flops flops [format %10.0f $scan_growth] um2"
 puts "floorplan: macros                  [format %10.0f $macro_area] um2"
-puts "floorplan: core at [expr {int($utilization * 100)}]%            [format %10.0f $core_area] um2"
-puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um ($sites sites x $rows rows, aspect [format %.3f [expr {$core_width / $core_height}]])"
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um ($sites sites x $rows rows, frozen)"
+puts "floorplan: starting utilization    [format %10.2f $start_utilization] %"
+if {round($start_utilization) > round(100.0 * $utilization)} {
+    error "floorplan: the netlist needs [format %.2f $start_utilization]% of the frozen core, over [expr {round(100.0 * $utilization)}]%"
+}
 
 # --------------------------------------------------------------------------
-# Band and bank geometry
+# Keep-out size
 # --------------------------------------------------------------------------
-set halo           10.0
-set bank_gap       30.0
-set bank_channel   200.0
-set fifo_channel   80.0
-set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
-
-# Bands from the north edge down
-set fifo_band       [expr {$fifo_height + $fifo_channel}]
-set correction_band [expr {$halo + 2 * $bank_height + $bank_channel + $halo}]
-set logic_bands     [expr {$core_height - $fifo_band - $correction_band}]
-set lanes_band      [expr {$logic_bands * 250.0 / 570.0}]
-set moments_band    [expr {$logic_bands - $lanes_band}]
-
-if {$bank_row_width + 2 * $halo > $core_width} {
-    error "floorplan: a bank row needs [format %.2f [expr {$bank_row_width + 2 * $halo}]] um, the core is [format %.2f $core_width] um wide"
-}
-if {2 * $fifo_width + 2 * $halo > $core_width} {
-    error "floorplan: the FIFO memories do not fit side by side"
-}
-if {$lanes_band < 150.0 || $moments_band < 190.0} {
-    error "floorplan: logic bands of [format %.0f $lanes_band] and [format %.0f $moments_band] um are too low"
-}
-puts "floorplan: bands south to north [format %.1f $lanes_band], [format %.1f $moments_band], [format %.1f $correction_band], [format %.1f $fifo_band] um"
-puts "floorplan: bank row [format %.2f $bank_row_width] um, FIFO gap [format %.2f [expr {$core_width - 2 * $fifo_width}]] um"
+set halo 10.0
 
 # --------------------------------------------------------------------------
 # Outline
@@ -123,11 +100,11 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 align_tracks
 
-set core [$block getCoreArea]
-set core_x [microns [$core xMin]]
-set core_y [microns [$core yMin]]
-set core_top [microns [$core yMax]]
-set core_right [microns [$core xMax]]
+set die [$block getDieArea]
+set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+foreach found $die_box frozen $frozen_die {
+    if {abs($found - $frozen) > 0.001} { error "floorplan: die $die_box, frozen $frozen_die" }
+}
 
 # --------------------------------------------------------------------------
 # Macro placement
@@ -139,23 +116,22 @@ proc place_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# FIFO memories, north corners
-set fifo_y  [expr {$core_top - $fifo_height}]
-set upper_y [expr {$fifo_y - $fifo_channel - $halo - $bank_height}]
-set lower_y [expr {$upper_y - $bank_channel - $bank_height}]
-place_at $fifo(low)  $core_x $fifo_y R0
-place_at $fifo(high) [expr {$core_right - $fifo_width}] $fifo_y R0
-
-# Bank rows by z parity, lower row flipped
-set row_x [expr {$core_x + ($core_width - $bank_row_width) / 2.0}]
-for {set number 0} {$number < 8} {incr number} {
-    set column [expr {$number & 3}]
-    set x [expr {$row_x + $column * ($bank_width + $bank_gap)}]
-    if {$number < 4} {
-        place_at $bank($number) $x $lower_y MX
-    } else {
-        place_at $bank($number) $x $upper_y R0
-    }
+# Frozen origins: FIFO memories in the north corners, banks in two rows by z
+# parity under them, the lower row flipped to face its pins south
+set macro_origins {
+    fifo low      30.24 1250.29 R0
+    fifo high   1497.97 1250.29 R0
+    bank 0       237.24  722.73 MX
+    bank 1       683.88  722.73 MX
+    bank 2      1130.52  722.73 MX
+    bank 3      1577.16  722.73 MX
+    bank 4       237.24 1041.51 R0
+    bank 5       683.88 1041.51 R0
+    bank 6      1130.52 1041.51 R0
+    bank 7      1577.16 1041.51 R0
+}
+foreach {kind key x y orient} $macro_origins {
+    place_at [set ${kind}($key)] $x $y $orient
 }
 
 # --------------------------------------------------------------------------
@@ -223,14 +199,16 @@ proc bits {name first last} {
     return $names
 }
 
+# Pin rows as frozen
+
 # Digitizer, south edge
 set digitizer [concat [bits dig_data 0 95] [bits dig_timestamp 0 23] \
     dig_first dig_valid dig_ready [bits dig_data 96 191]]
-place_row $digitizer Metal2 south $core_x $core_right
+place_row $digitizer Metal2 south 30.24 2200.80
 
 # Serializer, north edge
 set serializer [concat ser_ready ser_valid [bits ser_data 0 63]]
-place_row $serializer Metal2 north [expr {$core_x + $fifo_width + $halo}] [expr {$core_right - $fifo_width - $halo}]
+place_row $serializer Metal2 north 743.07 1487.97
 
 # West edge, south to north. Each clock port has an empty slot on both
 # sides, so that its trunk keeps the rule's spacing from the next port.
@@ -238,7 +216,7 @@ set west [concat [bits scan_in 0 15] [bits scan_out 0 15] scan_en scan_mode \
     rst_core_n rst_link_n rst_apb_n - clk_core - clk_link - clk_apb - \
     apb_psel apb_penable apb_pwrite [bits apb_paddr 0 13] [bits apb_pwdata 0 31] \
     [bits apb_prdata 0 31] apb_pready apb_pslverr]
-place_row $west Metal3 west [expr {$core_y + 20.0}] [expr {$fifo_y - $fifo_channel}]
+place_row $west Metal3 west 50.24 1170.29
 
 set placed 0
 foreach bterm [$block getBTerms] {
