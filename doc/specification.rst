@@ -30,8 +30,8 @@ specification.
 ``LANES`` is the number of gain lanes. It must divide 16, so that every lane owns
 whole 12-bit fields of the digitizer bus. Each lane owns ``F = 16 / LANES``
 fields and therefore ``4F`` channels of an event. ``LANES = 4`` is excluded,
-because the lanes would then take 13 cycles after the last beat and the latency
-bound could not be met. The event period is ``P = max(64 / LANES, 5)`` core
+because a record would then be written 53 cycles after the last beat, over the
+latency bound (section 3). The event period is ``P = max(64 / LANES, 5)`` core
 cycles, since the divider needs five issue slots per event.
 
 The value was set from the first synthesis (run r01): of 8 and 16, the one
@@ -279,27 +279,47 @@ which their events were accepted.
 Nothing in the pipeline stalls. Backpressure ends at ``dig_ready``. Latency is
 counted from the core cycle in which the last beat of an event is accepted
 (cycle 0) to the cycle in which its record is written into the FIFO. It is the
-same for every event. The bound is 48 cycles, and the budget below keeps two
-cycles to spare.
+same for every event, and the bound is 48 cycles.
 
-.. table:: Latency budget at LANES = 8
+Only the lanes and the reduction tree depend on ``LANES``. In gap-free traffic
+the first beat is accepted three cycles before the last, and its first channel
+leaves for the lanes at once. The ``4F`` channels of the event follow one per
+cycle, so the last leaves ``4F - 4`` cycles after the last beat and reaches the
+lanes one cycle later. The ingest holds the ``F`` channels of the last beat to
+this schedule when the digitizer leaves gaps inside the event too, so the
+latency does not depend on the gaps. The tree has ``log2(LANES)`` adder levels
+in ``log2(LANES) - 1`` register stages, because its first two levels share one
+stage. The steps from the accumulator on take 36 cycles at every size. The
+write time is
 
-   ==================================================  ======  =======
-   Step                                                Cycles  Done at
-   ==================================================  ======  =======
-   lanes take the last buffered channel                 5       5
-   multiply and weights                                 2       7
-   reduction tree (2), accumulate (1)                   3       10
-   divider, five issues, 10 stages, collect             15      25
-   spread, metric, table search, interpolation          7       32
-   grid index, bank address register, SRAM, capture     4       36
-   trilinear interpolation, three levels                6       42
-   offsets, energy, record                              2       44
-   FIFO input register and SRAM write                   2       46
-   ==================================================  ======  =======
+``W = (4F - 3) + 2 + (log2(LANES) - 1) + 1 + 36 = 64 / LANES + log2(LANES) + 35``
 
-The testbench measures the latency at the ports, one cycle more than the
-budget counts, and read 47 cycles in the sign-off of run r06. At ``LANES = 16`` the lanes need one cycle less and the tree one level more.
+The table below gives the budget for the sizes of section 1.1.
+
+.. table:: Latency budget by LANES
+
+   ==================================================  ========  ========  ========
+   Step                                                4 lanes   8 lanes   16 lanes
+   ==================================================  ========  ========  ========
+   lanes take the last channel (``4F - 3``)            13        5         1
+   multiply and weights                                2         2         2
+   reduction tree (``log2(LANES) - 1``)                1         2         3
+   accumulate                                          1         1         1
+   divider, five issues, 10 stages, collect            15        15        15
+   spread, metric, table search, interpolation         7         7         7
+   grid index, bank address register, SRAM, capture    4         4         4
+   trilinear interpolation, three levels               6         6         6
+   offsets, energy, record                             2         2         2
+   FIFO input register and SRAM write                  2         2         2
+   write time ``W``                                    53        46        43
+   ==================================================  ========  ========  ========
+
+The bound leaves two cycles to spare at ``LANES = 8`` and five at 16. At 4 it
+is exceeded by five cycles, so that size is excluded. The testbench times
+every record from a write ``W`` cycles after the last beat, with ``W`` for the
+``LANES`` that it reads from the register. Bounded at the ports it measures
+one cycle more, and read 47 cycles at ``LANES = 8`` in the sign-off of run
+r06.
 
 The sustained rate is one event per ``P`` cycles with the digitizer always
 valid: 8 cycles (17.5 M events/s) at ``LANES = 8``, 5 cycles at 16.
@@ -402,8 +422,8 @@ write. The correction gate also opens for APB grid accesses.
 7. RTL freeze
 =============
 
-The RTL was frozen at commit 9d9920a, whose last change made the reset
-bypass an instantiated mux. The outline was fixed with it from the
+The RTL was first frozen at commit 9d9920a, whose last change made the
+reset bypass an instantiated mux. The outline was fixed with it from the
 synthesized area at 52% starting utilization, as the table below gives it
 (run r06). The layout of run r10 fills 56.5% of the core (run r11).
 
@@ -425,13 +445,14 @@ synthesized area at 52% starting utilization, as the table below gives it
 
 A later RTL change needs a reason from a report, a review or a failing test.
 
-Release 1.2 makes one such change as an ECO, because the acquisition
-software clears the counters during a run and its count-rate correction
-needs every event counted. A ``COUNT_CLEAR`` write now keeps the count of
-its own cycle (interface specification, section 3). The RTL, model and
-testbench changes are a patch in ``eco/`` that make applies to a copy of
-the sources. The frozen RTL and flow still rebuild the release 1.1 layout,
-on which the change is made by one gate on bit 0 of each counter.
+The RTL is frozen again at commit fc15134 for release 1.3, with review row
+E1 as the reason. The acquisition software clears the counters during a
+run, and its count-rate correction needs every event counted, so a
+``COUNT_CLEAR`` write keeps the count of its own cycle (interface
+specification, section 3). Release 1.2 made this change as an ECO on the
+release 1.1 layout. From commit fc15134 on it is in the RTL, the reference
+model and the testbench, and the outline, macro origins and pin rows stay
+as frozen (physical specification, section 1.1).
 
 8. Reset test plan
 ==================

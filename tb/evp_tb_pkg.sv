@@ -37,15 +37,15 @@ package evp_tb_pkg;
   localparam int LATENCY_LIMIT = 48;
   localparam int RING          = 1024;
 
-  // Latency from last beat to FIFO write
+  // Write time after the last beat
   function automatic int write_latency(int lanes);
-    int steps [9] = '{5, 2, 3, 15, 7, 4, 6, 2, 2};
+    int fields;
+    int steps [10];
     int total;
 
-    if (lanes == 16) begin
-      steps[0] -= 1;
-      steps[2] += 1;
-    end
+    // Lanes, multiply, tree and accumulate, then the fixed steps
+    fields = 16 / lanes;
+    steps = '{4 * fields - 3, 2, $clog2(lanes) - 1, 1, 15, 7, 4, 6, 2, 2};
     total = 0;
     foreach (steps[i])
       total += steps[i];
