@@ -11,6 +11,16 @@ def   = "build/evp/6_final.def"
 gds   = "build/evp/6_final.gds"
 
 # --------------------------------------------------------------------------
+# Frozen outline
+# --------------------------------------------------------------------------
+# Outline, rows, macros and pins of the release 1.2 layout, extracted from its final
+# DEF by scripts/frozen_extract.py
+[frozen]
+start  = "signoff/evp_release_1.2.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a base-layer spin: cells, nets and wires change, and the outline, macros, ports and pins stay as released"
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 [[mode]]
