@@ -29,7 +29,7 @@ SIGNOFF_EARLY := build/signoff/$(BLOCK).early
 SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
-        check-floorplan-fault equivalence early picture final-picture closeup clean FORCE
+        check-floorplan-fault equivalence early picture final-picture closeup frozen-extract clean FORCE
 all: gds
 
 # --------------------------------------------------------------------------
@@ -49,7 +49,7 @@ $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_LIB) flow/stage
                           flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl FORCE
 	$(call stamp,floorplan)
 
-$(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/place.tcl FORCE
+$(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/place.tcl flow/$(BLOCK)/spares.tcl FORCE
 	$(call stamp,place)
 
 $(BUILD)/cts.stamp: $(PLACED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl FORCE
@@ -125,6 +125,13 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-fault: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(BLOCK) --edits tests/cases/floorplan_bad.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad.rpt
+
+# Outline, macros and pins of release 1.2 for the sign-off's frozen table,
+# from its final DEF (make eco-gds at commit e8f031d builds it)
+RELEASE_1_2_DEF ?= build/evp_eco/6_final.def
+frozen-extract:
+	python3 scripts/frozen_extract.py $(RELEASE_1_2_DEF) signoff/evp_release_1.2.def \
+	    --source "the release 1.2 layout (run r18)" --macro 'RM_IHPSG13_*'
 
 # --------------------------------------------------------------------------
 # GDS

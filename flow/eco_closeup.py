@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_closeup.py: close-up picture of the cells an ECO added
+# eco_closeup.py: close-up picture of named cells in a layout
 # ==========================================================================
 
 import re
@@ -16,7 +16,7 @@ for lef in lefs.split():  # noqa: F821
     for match in re.finditer(r"\nMACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(lef).read(), re.S):
         sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
 boxes = []
-pattern = r"\n\s+- (?P<name>(?:" + cells + r")\S*) (?P<master>\S+) \+ PLACED \( (?P<x>\d+) (?P<y>\d+) \)"  # noqa: F821
+pattern = r"\n\s+- (?P<name>(?:" + cells + r")\S*) (?P<master>\S+) \+ (?:PLACED|FIXED) \( (?P<x>\d+) (?P<y>\d+) \)"  # noqa: F821
 for match in re.finditer(pattern, text):
     cell_width, cell_height = sizes[match.group("master")]
     x, y = int(match.group("x")) / units, int(match.group("y")) / units

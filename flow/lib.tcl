@@ -128,6 +128,7 @@ proc flow_tie_constant_buffers {} {
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
             if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
+            if {[$inst isDoNotTouch]} continue
             set input [[$inst findITerm A] getNet]
             if {$input eq "NULL"} continue
             foreach iterm [$input getITerms] {

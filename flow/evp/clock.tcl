@@ -57,6 +57,11 @@ proc clock_port_buffers {} {
 }
 clock_port_buffers
 
+# Spare flops are protected once they are on a leaf
+set spare_flops [get_cells -quiet spare_*_flop_*]
+if {[llength $spare_flops]} { set_dont_touch $spare_flops }
+puts "clock: [llength $spare_flops] spare flops on leaves protected"
+
 # --------------------------------------------------------------------------
 # SRAM clock leaves
 # --------------------------------------------------------------------------

@@ -193,6 +193,7 @@ puts [format "eco: before, setup %.4f ns and hold %.4f ns over their margins, %d
 
 set route_limit 2400
 flow_trunk_keepouts
+flow_pad_trunk_cells 2
 set resized [eco_sram_clocks]
 lappend resized {*}[eco_clock_leaves]
 if {[llength $resized]} {

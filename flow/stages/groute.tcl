@@ -17,6 +17,10 @@ flow_set_layers
 flow_rule_trunks
 flow_trunk_keepouts
 
+# The trunk cells' padding is set again for every legalization here, so
+# that repair buffers and antenna diodes keep off the trunk pins' landings.
+flow_pad_trunk_cells 2
+
 # --------------------------------------------------------------------------
 # Capacity
 # --------------------------------------------------------------------------

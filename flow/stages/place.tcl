@@ -18,8 +18,10 @@ set density 0.55
 global_placement -timing_driven -density $density
 
 # --------------------------------------------------------------------------
-# Scan chains by location
+# Spare groups and scan chains by location
 # --------------------------------------------------------------------------
+# A build without spares (FLOW_NO_SPARES) measures what they cost
+if {![info exists ::env(FLOW_NO_SPARES)]} { source flow/$::flow(block)/spares.tcl }
 scan_stitch
 global_placement -incremental -timing_driven -density $density
 
