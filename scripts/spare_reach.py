@@ -1,0 +1,513 @@
+# ==========================================================================
+# spare_reach.py: distance each spare cell can reach
+# ==========================================================================
+
+import argparse
+import json
+import math
+import re
+import sys
+
+# Spare types and the pins a change may tap (None: every data input)
+SPARES = [
+    ("inv",   "sg13g2_inv_2",         None),
+    ("buf",   "sg13g2_buf_2",         None),
+    ("nand2", "sg13g2_nand2_1",       None),
+    ("nor2",  "sg13g2_nor2_1",        None),
+    ("a21oi", "sg13g2_a21oi_1",       None),
+    ("o21ai", "sg13g2_o21ai_1",       None),
+    ("xor2",  "sg13g2_xor2_1",        None),
+    ("mux2",  "sg13g2_mux2_1",        None),
+    ("dly",   "sg13g2_dlygate4sd3_1", None),
+    ("flop",  "sg13g2_sdfrbp_1",      ("D",)),
+]
+
+SPARE_PINS = {kind: pins for kind, _cell, pins in SPARES}
+
+# Reach counts what the detour adds to a spare's delay. A gate's own delay
+# belongs to the changed path, whose slack the change's timing step reads;
+# the delay cell is placed for its delay, and the flop starts a new path.
+# The table also gives the reach with a logic gate's own delay counted.
+DETOUR_ONLY = {"dly", "flop"}
+
+WEAK_DRIVER = "sg13g2_inv_1"
+DELAY_ARCS = {"combinational", "rising_edge", "falling_edge"}
+TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
+STEP_UM = 5.0
+LIMIT_UM = 20000.0
+
+parser = argparse.ArgumentParser(description="spare cell reach within the ECO setup margin")
+parser.add_argument("--lib", required=True, help="slow corner Liberty")
+parser.add_argument("--rc", required=True, help="platform wire values (set_layer_rc)")
+parser.add_argument("--grade", required=True, help="long-life grade values")
+parser.add_argument("--sdc", default="constraints/evp_func.sdc", help="functional constraints, for the period")
+parser.add_argument("--clock", default="clk_core")
+parser.add_argument("--layers", nargs="+", default=["Metal2", "Metal3"])
+parser.add_argument("--budget-ns", type=float, default=0.42, help="setup margin of the routed ECO")
+parser.add_argument("--slew-margin-pct", type=float, default=20.0)
+parser.add_argument("--cap-scale", type=float, default=1.12, help="sign-off wire capacitance at the slow corner")
+parser.add_argument("--res-scale", type=float, default=1.00)
+parser.add_argument("--input-slew-ns", type=float, default=0.3, help="least slew at a spare input")
+parser.add_argument("--detail", default="nand2", help="spare type shown step by step")
+parser.add_argument("--json")
+options = parser.parse_args()
+
+
+class BadInput(Exception):
+    pass
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise BadInput(f"{path}: {error.strerror}")
+
+
+# --------------------------------------------------------------------------
+# Liberty reader
+# --------------------------------------------------------------------------
+TOKEN = re.compile(r'\s*(?:"((?:[^"\\]|\\.)*)"|([^\s"(){}:;,]+)|([(){}:;,]))')
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    position = 0
+    while True:
+        match = TOKEN.match(text, position)
+        if not match or match.end() == position:
+            if text[position:].strip():
+                raise BadInput(f"Liberty text not understood near '{text[position:position + 40].strip()}'")
+            return
+        position = match.end()
+        quoted, word, mark = match.groups()
+        if quoted is not None:
+            yield ("word", quoted)
+        elif word is not None:
+            yield ("word", word)
+        else:
+            yield ("mark", mark)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attrs = {}
+        self.groups = []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+    def name(self):
+        return self.args[0] if self.args else ""
+
+
+def parse_group(stream, group):
+    for kind, value in stream:
+        if (kind, value) == ("mark", "}"):
+            return group
+        if kind != "word":
+            continue
+        head = value
+        kind, value = next(stream, ("mark", ";"))
+        if value == ":":
+            words = []
+            for kind, value in stream:
+                if (kind, value) == ("mark", ";"):
+                    break
+                words.append(value)
+            group.attrs[head] = " ".join(words)
+        elif value == "(":
+            args = []
+            for kind, value in stream:
+                if (kind, value) == ("mark", ")"):
+                    break
+                if kind == "word":
+                    args.append(value)
+            kind, value = next(stream, ("mark", ";"))
+            if value == "{":
+                group.groups.append(parse_group(stream, Group(head, args)))
+            else:
+                group.attrs[head] = args
+    return group
+
+
+def cell_text(library, cell):
+    match = re.search(r'\bcell\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(cell), library)
+    if not match:
+        raise BadInput(f"no cell {cell} in the Liberty")
+    depth = 1
+    position = match.end()
+    while depth and position < len(library):
+        character = library[position]
+        depth += character == "{"
+        depth -= character == "}"
+        position += 1
+    if depth:
+        raise BadInput(f"cell {cell} is not closed in the Liberty")
+    return library[match.end():position]
+
+
+def numbers(words, where):
+    try:
+        return [float(value) for word in words for value in word.split(",") if value.strip()]
+    except ValueError:
+        raise BadInput(f"{where}: numbers not understood")
+
+
+# --------------------------------------------------------------------------
+# Delay tables
+# --------------------------------------------------------------------------
+def interpolate(axis, value):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    upper = 1
+    while upper < len(axis) - 1 and axis[upper] < value:
+        upper += 1
+    lower = upper - 1
+    return lower, upper, (value - axis[lower]) / (axis[upper] - axis[lower])
+
+
+class Table:
+    def __init__(self, group, templates, where):
+        template = templates.get(group.name(), {})
+        variables = [template.get("variable_1"), template.get("variable_2")]
+        first = numbers(group.attrs.get("index_1", template.get("index_1", [])), where)
+        second = numbers(group.attrs.get("index_2", template.get("index_2", [])), where)
+        rows = [numbers([row], where) for row in group.attrs.get("values", [])]
+        if group.name() == "scalar":
+            variables, first, second = ["input_net_transition", "total_output_net_capacitance"], [0.0], [0.0]
+        if not rows or not first:
+            raise BadInput(f"{where}: table without values")
+        if not second:
+            second, rows = [0.0], [[value] for value in rows[0]]
+        if len(rows) != len(first) or any(len(row) != len(second) for row in rows):
+            raise BadInput(f"{where}: table size differs from its indices")
+        self.slew_first = variables[0] != "total_output_net_capacitance"
+        self.first, self.second, self.rows = first, second, rows
+        self.loads = second if self.slew_first else first
+
+    def __call__(self, slew, load):
+        one, two = (slew, load) if self.slew_first else (load, slew)
+        low1, high1, part1 = interpolate(self.first, one)
+        low2, high2, part2 = interpolate(self.second, two)
+        rows = self.rows
+        near = rows[low1][low2] + part2 * (rows[low1][high2] - rows[low1][low2])
+        far = rows[high1][low2] + part2 * (rows[high1][high2] - rows[high1][low2])
+        return near + part1 * (far - near)
+
+
+def templates_of(library):
+    first_cell = re.search(r"^\s*cell\s*\(", library, re.M)
+    header = library[:first_cell.start()] if first_cell else library
+    root = parse_group(tokens(header + "}"), Group("library", []))
+    found = {}
+    for group in root.groups:
+        for template in group.children("lu_table_template"):
+            found[template.name()] = dict(template.attrs)
+    return found
+
+
+# --------------------------------------------------------------------------
+# Cells
+# --------------------------------------------------------------------------
+class Arc:
+    def __init__(self, cell, output, group, templates):
+        self.related = group.attrs.get("related_pin", "").strip()
+        where = f"{cell} {output} from {self.related}"
+        self.tables = {}
+        for kind in TABLES:
+            found = group.children(kind)
+            if not found:
+                raise BadInput(f"{where} has no {kind} table")
+            self.tables[kind] = Table(found[0], templates, f"{where} {kind}")
+
+    def delay(self, slew, load):
+        return max(self.tables["cell_rise"](slew, load), self.tables["cell_fall"](slew, load))
+
+    def transition(self, slew, load):
+        return max(self.tables["rise_transition"](slew, load), self.tables["fall_transition"](slew, load))
+
+
+class Cell:
+    def __init__(self, library, name, templates):
+        self.name = name
+        root = parse_group(tokens(cell_text(library, name)), Group("cell", [name]))
+        self.inputs = {}
+        self.clocks = set()
+        self.arcs = []
+        self.max_load = math.inf
+        for pin in root.children("pin"):
+            direction = pin.attrs.get("direction", "").strip()
+            if direction == "input":
+                values = [pin.attrs[key] for key in ("capacitance", "rise_capacitance", "fall_capacitance") if key in pin.attrs]
+                if not values:
+                    raise BadInput(f"{name} pin {pin.name()} has no capacitance")
+                self.inputs[pin.name()] = max(numbers(values, f"{name} pin {pin.name()}"))
+                if pin.attrs.get("clock", "").strip() == "true":
+                    self.clocks.add(pin.name())
+            elif direction == "output":
+                for timing in pin.children("timing"):
+                    if timing.attrs.get("timing_type", "combinational").strip() in DELAY_ARCS:
+                        self.arcs.append(Arc(name, pin.name(), timing, templates))
+                if "max_capacitance" in pin.attrs:
+                    self.max_load = min(self.max_load, numbers([pin.attrs["max_capacitance"]], name)[0])
+        if not self.arcs:
+            raise BadInput(f"{name} has no delay arc")
+        for arc in self.arcs:
+            if arc.related not in self.inputs:
+                raise BadInput(f"{name} arc from unknown pin {arc.related}")
+
+    def data_inputs(self):
+        return {pin: cap for pin, cap in self.inputs.items() if pin not in self.clocks}
+
+
+# --------------------------------------------------------------------------
+# Grade, period and wire values
+# --------------------------------------------------------------------------
+def grade_value(text, name, path):
+    match = re.search(r"^\s*variable\s+%s\s+([0-9.eE+-]+)\s*$" % name, text, re.M)
+    try:
+        return float(match.group(1))
+    except (AttributeError, ValueError):
+        raise BadInput(f"{path}: no value for {name}")
+
+
+def clock_period(path, clock):
+    match = re.search(r"create_clock\s+-name\s+%s\s+-period\s+([0-9.]+)" % re.escape(clock), read(path))
+    if not match:
+        raise BadInput(f"{path}: no period for {clock}")
+    return float(match.group(1))
+
+
+def wire_values(path, layers):
+    text = read(path)
+    values = {}
+    for layer in layers:
+        match = re.search(r"set_layer_rc\s+-layer\s+%s\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)" % re.escape(layer), text)
+        if not match:
+            raise BadInput(f"{path}: no resistance and capacitance for {layer}")
+        values[layer] = (float(match.group(1)), float(match.group(2)))
+    # Worst resistance and worst capacitance of the layers, each on its own
+    resistance = max(values[layer][0] for layer in layers)
+    capacitance = max(values[layer][1] for layer in layers)
+    return values, resistance, capacitance
+
+
+# --------------------------------------------------------------------------
+# Delay of one change through a spare
+# --------------------------------------------------------------------------
+class Model:
+    def __init__(self, driver, wire_res, wire_cap, cell_derate, net_derate, load_cap, clock_slew):
+        self.count_own = False
+        self.driver = driver
+        self.wire_res = wire_res
+        self.wire_cap = wire_cap
+        self.cell_derate = cell_derate
+        self.net_derate = net_derate
+        self.load_cap = load_cap
+        self.clock_slew = clock_slew
+
+        # Chord of the weak driver's delay over its load table
+        slew = options.input_slew_ns
+        if any(len(arc.tables[kind].loads) < 2 for arc in driver.arcs for kind in ("cell_rise", "cell_fall")):
+            raise BadInput(f"{driver.name} delay tables have a single load")
+        self.drive_res = max(
+            (arc.tables[kind](slew, table.loads[-1]) - arc.tables[kind](slew, table.loads[0]))
+            / (table.loads[-1] - table.loads[0])
+            for arc in driver.arcs for kind in ("cell_rise", "cell_fall") for table in [arc.tables[kind]])
+
+    def elmore(self, distance, pin_cap):
+        return self.wire_res * distance * (self.wire_cap * distance / 2 + pin_cap)
+
+    # The tapped net keeps one load pin of its own. Its slew at the spare
+    # input adds the wire's 20-80% step response (ln 4 times the Elmore delay)
+    # and is never taken below the stated input slew.
+    def input_slew(self, distance, tap_cap):
+        wire = self.wire_cap * distance
+        driver_slew = max(arc.transition(options.input_slew_ns, self.load_cap + wire + tap_cap)
+                          for arc in self.driver.arcs)
+        return max(options.input_slew_ns, math.hypot(driver_slew, math.log(4) * self.elmore(distance, tap_cap)))
+
+    def cell_delay(self, cell, slew_in, load):
+        slews = [self.clock_slew if arc.related in cell.clocks else slew_in for arc in cell.arcs]
+        delay = max(arc.delay(slew, load) for arc, slew in zip(cell.arcs, slews))
+        transition = max(arc.transition(slew, load) for arc, slew in zip(cell.arcs, slews))
+        return delay, transition
+
+    def parts(self, kind, cell, distance):
+        tap_pins = SPARE_PINS[kind] or list(cell.data_inputs())
+        tap_cap = max(cell.inputs[pin] for pin in tap_pins)
+        wire = self.wire_cap * distance
+
+        # Tapped net
+        driver = self.cell_derate * self.drive_res * (wire + tap_cap)
+        input_elmore = self.elmore(distance, tap_cap)
+        tapped = driver + self.net_derate * input_elmore
+        slew_in = self.input_slew(distance, tap_cap)
+
+        # Spare cell
+        own, slew_out = self.cell_delay(cell, slew_in, wire + self.load_cap)
+        if kind in DETOUR_ONLY or not self.count_own:
+            own -= self.cell_delay(cell, self.input_slew(0.0, tap_cap), self.load_cap)[0]
+        spare = self.cell_derate * own
+
+        # Output wire
+        output = self.net_derate * self.elmore(distance, self.load_cap)
+        return {
+            "distance_um": distance, "tapped_ns": tapped, "spare_ns": spare, "output_ns": output,
+            "total_ns": tapped + spare + output, "slew_in_ns": slew_in, "slew_out_ns": slew_out,
+            "output_load_pf": wire + self.load_cap, "tap_pin_pf": tap_cap, "driver_ns": driver,
+            "input_elmore_ns": input_elmore, "raw_cell_ns": own,
+        }
+
+
+def reach(model, kind, cell, budget, slew_limit):
+    best = None
+    distance = STEP_UM
+    while distance <= LIMIT_UM:
+        parts = model.parts(kind, cell, distance)
+        if parts["total_ns"] > budget or parts["slew_out_ns"] > slew_limit:
+            break
+        best = parts
+        distance += STEP_UM
+    return best, model.parts(kind, cell, distance)
+
+
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+try:
+    # The grade's late cell derate already holds both the 5% variation and
+    # the 6% aging, so it is applied once and not stacked with another.
+    grade_text = read(options.grade)
+    late_cell = grade_value(grade_text, "late_cell", options.grade)
+    late_net = grade_value(grade_text, "late_net", options.grade)
+    data_transition = grade_value(grade_text, "data_transition", options.grade)
+    clock_transition = grade_value(grade_text, "clock_transition", options.grade)
+    if not (1.0 <= late_cell < 2.0 and 1.0 <= late_net < 2.0):
+        raise BadInput(f"{options.grade}: late derates {late_cell} and {late_net} are out of range")
+    period = clock_period(options.sdc, options.clock)
+    layer_values, layer_res, layer_cap = wire_values(options.rc, options.layers)
+
+    library = read(options.lib)
+    templates = templates_of(library)
+    driver = Cell(library, WEAK_DRIVER, templates)
+    cells = {kind: Cell(library, name, templates) for kind, name, _pins in SPARES}
+    for kind, name, pins in SPARES:
+        for pin in pins or []:
+            if pin not in cells[kind].inputs:
+                raise BadInput(f"{name} has no pin {pin}")
+
+    wire_res = layer_res * options.res_scale
+    wire_cap = layer_cap * options.cap_scale
+    load_cap, load_name = max((cap, f"{cells[kind].name} {pin}")
+                              for kind, cell in cells.items() for pin, cap in cell.data_inputs().items())
+    model = Model(driver, wire_res, wire_cap, late_cell, late_net, load_cap, clock_transition)
+except BadInput as error:
+    print(f"spare_reach: FAIL: {error}")
+    sys.exit(1)
+
+slew_limit = data_transition * (1 - options.slew_margin_pct / 100)
+
+print("Inputs")
+print(f"  budget            {options.budget_ns:.3f} ns setup margin of the routed ECO")
+print(f"  slew target       {slew_limit:.3f} ns ({data_transition} ns data limit less {options.slew_margin_pct:g}%)")
+print(f"  cell derate       {late_cell:.3f} (grade late_cell)")
+print(f"  wire derate       {late_net:.3f} (grade late_net)")
+for layer, (resistance, capacitance) in layer_values.items():
+    print(f"  {layer:<17} {resistance * 1000:.3f} ohm/um {capacitance * 1000:.4f} fF/um")
+print(f"  wire              {wire_res * 1000:.3f} ohm/um {wire_cap * 1000:.4f} fF/um "
+      f"(worst layer values, R x {options.res_scale:.2f}, C x {options.cap_scale:.2f})")
+print(f"  weak driver       {WEAK_DRIVER}, {model.drive_res:.3f} kohm at {options.input_slew_ns} ns input slew")
+print(f"  load pin          {load_cap * 1000:.2f} fF ({load_name})")
+print(f"  clock slew        {clock_transition:.3f} ns at the flop clock pin")
+print(f"  period            {period:.3f} ns ({options.clock})")
+print()
+
+# --------------------------------------------------------------------------
+# Reach of each spare type
+# --------------------------------------------------------------------------
+results = {}
+problems = []
+print(f"  {'type':<6} {'cell':<21} {'reach':>6} {'tapped':>7} {'spare':>7} {'output':>7} {'total':>7} "
+      f"{'slew':>6}  {'limited by':<10} {'own':>5} {'period':>7}")
+print(f"  {'':<6} {'':<21} {'um':>6} {'ns':>7} {'ns':>7} {'ns':>7} {'ns':>7} {'ns':>6}  {'':<10} {'um':>5} {'um':>7}")
+for kind, name, _pins in SPARES:
+    cell = cells[kind]
+    best, beyond = reach(model, kind, cell, options.budget_ns, slew_limit)
+    alone, _next = reach(model, kind, cell, period, math.inf)
+    model.count_own = True
+    with_own, _next = reach(model, kind, cell, options.budget_ns, slew_limit)
+    model.count_own = False
+    with_own_um = with_own["distance_um"] if with_own else 0.0
+    alone_um = alone["distance_um"] if alone else 0.0
+    if best is None:
+        problems.append(f"{kind} ({name}) does not fit even at {STEP_UM:g} um")
+        print(f"  {kind:<6} {name:<21} {0:6.0f}")
+        results[kind] = {"reach_um": 0.0, "period_um": alone_um}
+        continue
+    limit = "slew" if beyond["slew_out_ns"] > slew_limit else "budget"
+    print(f"  {kind:<6} {name:<21} {best['distance_um']:6.0f} {best['tapped_ns']:7.3f} {best['spare_ns']:7.3f} "
+          f"{best['output_ns']:7.3f} {best['total_ns']:7.3f} {best['slew_out_ns']:6.3f}  {limit:<10} "
+          f"{with_own_um if kind not in DETOUR_ONLY else best['distance_um']:5.0f} {alone_um:7.0f}")
+    results[kind] = {"reach_um": best["distance_um"], "period_um": alone_um, "parts": best, "period_parts": alone}
+print()
+print("The own column counts a logic gate's whole delay in the budget; the period column is the reach")
+print("with the whole clock period as budget and no slew target.")
+
+# --------------------------------------------------------------------------
+# Worked example
+# --------------------------------------------------------------------------
+if options.detail in results and "parts" in results[options.detail]:
+    parts = results[options.detail]["parts"]
+    distance = parts["distance_um"]
+    wire = wire_cap * distance
+    print()
+    print(f"Worked example: {options.detail} ({cells[options.detail].name}) at {distance:.0f} um")
+    print(f"  wire                 {wire * 1000:7.2f} fF  {wire_res * distance * 1000:7.1f} ohm")
+    print(f"  tapped net           {late_cell:.2f} x {model.drive_res:.3f} kohm x ({wire * 1000:.2f} + "
+          f"{parts['tap_pin_pf'] * 1000:.2f}) fF = {parts['driver_ns']:.4f} ns")
+    print(f"  input wire           {late_net:.2f} x {parts['input_elmore_ns']:.4f} ns Elmore")
+    print(f"  (a) tapped           {parts['tapped_ns']:.4f} ns, slew at spare input {parts['slew_in_ns']:.3f} ns")
+    print(f"  (b) spare            {late_cell:.2f} x {parts['raw_cell_ns']:.4f} ns at "
+          f"{parts['output_load_pf'] * 1000:.2f} fF = {parts['spare_ns']:.4f} ns")
+    print(f"  (c) output wire      {parts['output_ns']:.4f} ns")
+    print(f"  total                {parts['total_ns']:.4f} ns of {options.budget_ns:.3f} ns")
+    print(f"  output slew          {parts['slew_out_ns']:.3f} ns of {slew_limit:.3f} ns")
+    alone = results[options.detail]["period_parts"]
+    print(f"  period alone         {alone['distance_um']:.0f} um, total {alone['total_ns']:.3f} ns, output slew "
+          f"{alone['slew_out_ns']:.3f} ns, load {alone['output_load_pf'] * 1000:.0f} fF "
+          f"(cell limit {cells[options.detail].max_load * 1000:.0f} fF)")
+
+# --------------------------------------------------------------------------
+# Record and verdict
+# --------------------------------------------------------------------------
+if options.json:
+    record = {kind: result["reach_um"] for kind, result in results.items()}
+    record["period_um"] = {kind: result["period_um"] for kind, result in results.items()}
+    record["inputs"] = {
+        "liberty": options.lib, "wire_values": options.rc, "grade": options.grade, "sdc": options.sdc,
+        "budget_ns": options.budget_ns, "slew_target_ns": round(slew_limit, 4), "cell_derate": late_cell,
+        "wire_derate": late_net, "layers": options.layers, "wire_ohm_per_um": round(wire_res * 1000, 4),
+        "wire_ff_per_um": round(wire_cap * 1000, 4), "cap_scale": options.cap_scale, "res_scale": options.res_scale,
+        "weak_driver": WEAK_DRIVER, "drive_kohm": round(model.drive_res, 4), "load_pin": load_name,
+        "load_pin_ff": round(load_cap * 1000, 4), "input_slew_ns": options.input_slew_ns,
+        "clock_slew_ns": clock_transition, "period_ns": period, "step_um": STEP_UM,
+    }
+    with open(options.json, "w") as handle:
+        json.dump(record, handle, indent=2)
+        handle.write("\n")
+
+print()
+if problems:
+    for problem in problems:
+        print(f"  {problem}")
+    print(f"spare_reach: FAIL: spare types with no reach: {len(problems)}")
+    sys.exit(1)
+gates = [results[kind]["reach_um"] for kind, _name, _pins in SPARES if kind not in DETOUR_ONLY]
+print(f"spare_reach: PASS: logic gates reach {min(gates):.0f} to {max(gates):.0f} um, "
+      f"delay cell {results['dly']['reach_um']:.0f} um, flop {results['flop']['reach_um']:.0f} um")
