@@ -14,9 +14,10 @@ and the ten SRAMs at 52% utilization. The data flow runs from the south edge
 to the north edge in four bands: ingest and gain lanes under the digitizer
 pins, moments with divider and depth, the eight grid banks around the
 interpolator channel, and the output FIFO under the serializer pins. The
-floorplan script finds every macro by its master and instance name and
-derives the outline from the synthesized netlist at each run, so the sizes
-below follow the netlist that made them.
+floorplan script finds every macro by its master and instance name. The
+outline was derived from the synthesized netlist at RTL freeze, as below,
+and the script now takes the core, the die, the macro origins and the pin
+rows as fixed values.
 
 1.1 Derived sizes
 -----------------
@@ -43,10 +44,16 @@ gives the figures of ``make floorplan`` at ``LANES = 8`` in run r06
    ===================================  ==============
 
 The synthesized area is 21% over the plan's 680,000 um2, so the outline is
-larger than the plan's 1,970 x 1,230 um. The synthesized area follows the
-RTL of the run and moves by some thousand um2 between RTL revisions. A bank
-row needs 1,776.56 um with its end halos, and the script stops when the
-derived core is narrower.
+larger than the plan's 1,970 x 1,230 um. A bank row needs 1,776.56 um with
+its end halos.
+
+The synthesized area moves by some thousand um2 between RTL revisions. The
+core width held at 4,522 sites only within about 42 cells of area, so a
+derived outline would have moved with the counter clear change of release
+1.3. The floorplan therefore keeps the frozen outline and computes the
+starting utilization of the netlist in it. It stops when that utilization,
+rounded to whole percent, is above 52%. The merged RTL of release 1.3
+starts at 52.03% (run r19).
 
 1.2 Bands
 ---------
@@ -903,7 +910,208 @@ four new outputs, the four old next-state nets, the clear copies
 extraction the paths through the new gates keep 1.938 ns of setup and
 0.261 ns of hold slack.
 
-11. Checks
+11. Spare cells
+===============
+
+Spare groups are placed over the standard-cell area from release 1.3 on,
+so that a late change can be made in the metal layers alone. A change then
+connects spare gates and flops by new wires and vias and leaves every
+transistor, well and contact as it is. Every spare name starts with
+``spare_``, and a group's cells share the prefix ``spare_gNNN_``, so that a
+later frozen table and the project's checks find them by name.
+
+11.1 Contents of a group
+------------------------
+
+A group holds the cells that late changes to this block most often need:
+counter and status bits, enables, selects, polarity, set and clear terms,
+a state bit, and hold delay. The table lists the gates of every group.
+
+.. table:: Gates of a spare group
+
+   =======  ========================  =====  ======================================
+   Type     Cell                      Count  Typical use
+   =======  ========================  =====  ======================================
+   inv      ``sg13g2_inv_2``          2      polarity, a clear term
+   buf      ``sg13g2_buf_2``          1      a copy of a loaded net
+   nand2    ``sg13g2_nand2_1``        2      enables, set terms
+   nor2     ``sg13g2_nor2_1``         2      enables, clear terms
+   a21oi    ``sg13g2_a21oi_1``        1      a held bit with a set or clear
+   o21ai    ``sg13g2_o21ai_1``        1      a held bit with a set or clear
+   xor2     ``sg13g2_xor2_1``         1      a counter bit, a parity term
+   mux2     ``sg13g2_mux2_1``         1      a select, a load of a register
+   dly      ``sg13g2_dlygate4sd3_1``  1      hold delay
+   =======  ========================  =====  ======================================
+
+Each group also holds scan flops with asynchronous reset
+(``sg13g2_sdfrbp_1``, as the design's own registers), whose number and
+clock domains depend on the place of the group (section 11.4). The delay
+cell is needed because a change that feeds a register from a neighbour's
+output through one spare gate keeps only about 0.15 ns of hold at the fast
+corner. The base layout needed 2,331 hold cells, and an SRAM input needs
+0.34 ns plus the 0.15 ns window, so the groups in the interpolator channel
+between the bank rows carry a second delay cell.
+
+Every gate input and the flop's ``D`` are tied low through the group's own
+``sg13g2_tielo`` cells, and the flop's ``RESET_B`` is tied high through an
+``sg13g2_tiehi``. No tie cell drives more than eight inputs, the kit's
+fanout limit. Gate outputs and the flop's ``Q_N`` are left open. The flop's
+clock, ``SCE``, ``SCD`` and ``Q`` are connected as section 11.5 gives.
+
+A plain group holds 12 gates, one flop, three ``sg13g2_tielo`` (24 low
+inputs) and one ``sg13g2_tiehi``: 17 cells of 57.6 um of row, 218 um2. It
+is laid out in three rows of at most 20 um, so that its cells lie within
+10 um across and 5.7 um up or down of its centre. The spread of a group is
+taken as 16 um in the derivations below.
+
+11.2 Reach
+----------
+
+The reach of a spare type is the longest detour, in Manhattan distance,
+from the net that a change taps and to the load that the spare drives, at
+which the change still fits the routed ECO's setup margin of 0.42 ns. The
+delay counted is the added delay on the tapped net, which a weak driver
+(``sg13g2_inv_1``, 4.68 kohm) sees as the detour wire and the spare's input
+pin, the spare's delay into the detour wire and one load pin (5.45 fF),
+less its delay into the load pin alone, and the Elmore delay of the output
+wire. Everything is taken at the slow corner with the grade's late cell
+derate of 1.11, which holds both the variation and the end-of-life aging,
+the late net derate of 1.05, and the sign-off's slow capacitance factor of
+1.12 on the worse of Metal2 and Metal3 (2.535 ohm/um, 0.205 fF/um). The
+input slew at the spare is 0.3 ns, and its output slew must stay under the
+flow's slew target of 0.72 ns (0.9 ns less the 20% repair margin).
+
+The spare's own delay into a load pin is not counted in the reach. It
+belongs to the path that the change makes, and the change's timing step
+reads that path's slack. Counted into the 0.42 ns, it would leave
+``sg13g2_mux2_1`` 5 um of reach, which no placement can serve. The table
+gives the reach that ``scripts/spare_reach.py`` derives from the slow
+Liberty, the parts of the delay at that reach, the reach with a logic
+gate's own delay counted, and the reach that the whole core period would
+allow.
+
+.. table:: Reach of each spare type, slow corner, end of life
+
+   ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
+   Type    Reach (um)  Tapped    Spare    Output   Total    Slew (ns)   With own   Period
+                       net (ns)  (ns)     (ns)     (ns)                 delay (um) alone (um)
+   ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
+   inv     170         0.220     0.176    0.010    0.406    0.190       130        2,030
+   buf     215         0.256     0.140    0.016    0.411    0.172       95         2,310
+   nand2   125         0.153     0.248    0.006    0.407    0.332       65         1,645
+   nor2    110         0.136     0.273    0.005    0.414    0.400       50         1,525
+   a21oi   115         0.142     0.267    0.005    0.414    0.424       45         1,525
+   o21ai   100         0.127     0.273    0.004    0.404    0.449       35         1,440
+   xor2    120         0.162     0.252    0.006    0.419    0.430       25         1,555
+   mux2    175         0.221     0.179    0.011    0.411    0.277       5          2,085
+   dly     175         0.203     0.197    0.011    0.410    0.285       175        2,060
+   flop    185         0.221     0.178    0.012    0.411    0.291       185        2,180
+   ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
+
+As an example, ``sg13g2_nand2_1`` at 125 um adds 25.6 fF and 317 ohm of
+wire. The tapped net gains 1.11 x 4.682 kohm x (25.6 + 2.9) fF = 0.148 ns
+plus 0.005 ns of wire. The gate takes 0.248 ns more into 31.1 fF than into
+the load pin alone, and the output wire adds 0.006 ns, 0.407 ns in all,
+with 0.332 ns of output slew. The period alone would allow 1.6 mm, where
+the gate's output slew is 3.3 ns and its load over the cell's 300 fF
+limit, so the period sets no useful reach.
+
+Every standard cell must have a spare of each type within that type's
+reach. The smallest reach, 100 um of ``sg13g2_o21ai_1``, sets the grid.
+
+11.3 Grid and count
+-------------------
+
+Groups are placed after the first global placement on a staggered grid.
+The points lie in rows R apart, 2R apart along a row, and every other row is
+shifted by R, so the diamonds of Manhattan radius R around the points tile
+the core. With the group's spread of 16 um, R is 100 - 16 = 84 um: rows
+84 um apart and points 168 um apart. Each group then serves a diamond of
+2R^2 = 14,100 um2. Near the register file, the APB crossing, the FIFO
+control and the correction control, where late changes are most likely,
+every cell must have each type within half its reach, so those four places
+get a grid of R = 50 - 16 = 34 um inside a square of 168 um around the
+median place of their registers.
+
+The standard-cell area of the core is about 2.36 mm2 (the core less the
+SRAMs and their halos), which needs about 167 groups on the grid, and the
+four dense places add about 12 groups each, less the grid points that they
+replace. The count is therefore about 210 groups, or about 3,700 cells and
+48,000 um2, 1.6% of the core and about 5% of the placed instances. A grid
+point whose group finds no free rows within R of it (inside an SRAM, for
+example) is left out. The trial of run r19 placed 221 groups of 3,875
+cells and 51,900 um2.
+
+A group is placed on the nearest free rows to its point, outside the SRAM
+halos and the blockages of the floorplan, and is fixed there (FIRM), so
+that the placer and the legalizer place the logic around it.
+
+11.4 Kinds of group
+-------------------
+
+The place of a group sets its flops. The table gives the kinds.
+
+.. table:: Kinds of spare group
+
+   =================  =============================  ===================  ====================
+   Kind               Place                          Flops                Other
+   =================  =============================  ===================  ====================
+   plain              the rest of the core           1 ``clk_core``
+   channel            between the bank rows          1 ``clk_core``       second delay cell
+   fifo               FIFO gap between the FIFO      1 ``clk_core``,
+                      SRAMs                          1 ``clk_link``
+   apb                APB crossing                   2 ``clk_core``,
+                                                     2 ``clk_apb``
+   control            FIFO control                   2 ``clk_core``,
+                                                     2 ``clk_link``
+   =================  =============================  ===================  ====================
+
+Where a new crossing may be needed, at the APB crossing and the FIFO
+control, two flops of each domain stand side by side in one group, so that
+either side can receive through a two-stage synchronizer. The register file
+and the correction control get plain groups at the dense pitch.
+
+11.5 Clock and scan
+-------------------
+
+Each spare flop's clock pin is joined to its domain's clock port net before
+the tree is built, so the tree builder clusters it with its nearest
+registers onto an ungated leaf. Its ``SCE`` is on ``scan_en``, and the flops
+are stitched by place into the chains of their domain with the design's own
+registers, which keeps the chain lengths within one register of each other
+in a domain. A change that uses a spare flop therefore touches no clock
+net, and the flop stays in its chain.
+
+11.6 Protection
+---------------
+
+The spare gates and tie cells are marked ``dont_touch`` as soon as they are
+placed, so that no repair sizes, removes or reuses them, and the step that
+replaces buffers behind tie cells leaves them alone. The spare flops are
+marked once the tree is built, because the tree builder stops on a
+``dont_touch`` sink.
+
+The trunk cells are padded by two sites after the tree (section 8.3), and
+their padding holds the Metal4 landing above their pins. The legalizer
+keeps that padding clear of the fixed groups, and the spare check holds
+every spare outside it on the final layout.
+
+11.7 Checks of the spares
+-------------------------
+
+``make own-spares`` checks the final layout (``scripts/check_spares.py``).
+Every spare must be placed and named with the master of its type, every
+group must hold its kind's cells, every input must be tied as above with
+at most eight loads on a tie cell, gate outputs must be open, each flop
+must be on an ungated leaf of its own domain and on a chain of that domain,
+no spare gate may be on a clock net, no spare may lie in an SRAM halo or a
+trunk cell's padding, and every standard cell must have a spare of each
+type within its reach (half of it in a dense place). The case
+``tests/cases/spares_bad.txt`` removes the groups of the register file's
+dense place, and the check must fail on it. The floorplan check also holds
+every spare to the SRAM halos and the rows on the placed design in CI.
+
+12. Checks
 ==========
 
 The placed design is held to this specification by
