@@ -20,7 +20,7 @@ covers it. Bench runs are named by their ``+test`` plusarg.
    Id    Severity  Failing case                                  Fix                                           Covered by
    ====  ========  ============================================  ============================================  ============================================
    R1    serious   At four lanes a lane drains 16 channels, so   ``LANES`` is 8 or 16, chosen by the cell      ``latency_cycles`` of the workload run
-                   the latency is about 52 cycles, over 48.      count nearest 32,000.                         against the locked goal.
+                   the latency is 53 cycles, over 48.            count nearest 32,000.                         against the locked goal.
    R2    serious   Back-to-back events wait behind a busy lane   A first beat waits ``P`` cycles after the     Workload run, latency asserted on every
                    and reach 49 cycles.                          previous first beat. A lane buffers one       event.
                                                                  event.
@@ -190,9 +190,10 @@ finding's test or run.
            (run r16)
    D3      ``grid_access_in_time`` fails 18 times on mutant 93 and         closed
            passes on the RTL; the sign-off's mutant check still lists 93
-   D4      the ``LANES = 16`` workload finds 3,999 wrong records with      open
-           mutant 110; on the RTL it misses the specification's write
-           time of 46 cycles, as the RTL writes after 43
+   D4      the ``LANES = 16`` workload finds 3,999 wrong records with      closed
+           mutant 110 (runs r14 and r19); the specification now derives
+           the write time for each ``LANES`` value, 43 cycles at 16, and
+           the workload passes on the RTL (run r19)
    D5      the formal runs give r12's verdicts, 110 undecided at a         closed
            spacing of 8
    D6      the self-test fails on the skipped flop                         closed
