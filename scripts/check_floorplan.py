@@ -228,6 +228,28 @@ def run_checks(arguments):
             pin_faults.append(f"FIFO {half} has its pins on the {pin_side(inst)} edge")
     check("keep_outs", faults + pin_faults, f"{len(zones)} halo strips of {settings['halo']} um")
 
+    # Spares on row sites and outside the halos
+    rows = {}
+    for row in block.getRows():
+        rows.setdefault(row.getBBox().yMin(), []).append(row)
+    spares = [inst for inst in cells if inst.getName().startswith("spare_")]
+    faults = [] if spares else ["the placed design holds no spare cell"]
+    for inst in spares:
+        name, cell = inst.getName(), inst.getBBox()
+        if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "FIXED"):
+            faults.append(f"{name} is {inst.getPlacementStatus()}")
+            continue
+        for macro, side, (x1, y1, x2, y2) in zones:
+            if cell.xMin() < x2 and x1 < cell.xMax() and cell.yMin() < y2 and y1 < cell.yMax():
+                faults.append(f"{name} lies in the {side} halo of {macro}")
+        sites = [row for row in rows.get(cell.yMin(), [])
+                 if row.getBBox().xMin() <= cell.xMin() and cell.xMax() <= row.getBBox().xMax()
+                 and (cell.xMin() - row.getBBox().xMin()) % row.getSite().getWidth() == 0
+                 and inst.getOrient() == row.getOrient()]
+        if not sites:
+            faults.append(f"{name} at ({um(cell.xMin()):.2f}, {um(cell.yMin()):.2f}) {inst.getOrient()} is on no row site")
+    check("spares", faults, f"{len(spares)} spare cells on row sites, outside the halo strips")
+
     # Pins
     faults = []
     places = {}
@@ -633,7 +655,8 @@ def scan_figure(block, settings):
 # Damage for the self-test
 # --------------------------------------------------------------------------
 def apply_edits(block, edits, units):
-    """Edits, one a line: orient INSTANCE ORIENT, swap_pins PORT PORT, move_pin PORT DX DY (um), swap_scan PORT PORT (the first flops of two chains)."""
+    """Edits, one a line: orient INSTANCE ORIENT, swap_pins PORT PORT, move_pin PORT DX DY (um), swap_scan PORT PORT (the first flops of two chains),
+    place_cell INSTANCE X Y (um, lower left corner)."""
     for words in edits:
         kind = words[0]
         if kind == "orient":
@@ -654,6 +677,12 @@ def apply_edits(block, edits, units):
             else:
                 dx, dy = round(float(words[2]) * units), round(float(words[3]) * units)
                 place_pin(first, here[0], (here[1] + dx, here[2] + dy, here[3] + dx, here[4] + dy))
+        elif kind == "place_cell":
+            inst = block.findInst(words[1])
+            status = inst.getPlacementStatus()
+            inst.setPlacementStatus("PLACED")
+            inst.setLocation(round(float(words[2]) * units), round(float(words[3]) * units))
+            inst.setPlacementStatus(status)
         elif kind == "swap_scan":
             heads = []
             for port in words[1:3]:

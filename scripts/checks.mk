@@ -20,6 +20,7 @@ CHECK_FLOORPLAN_DEF  ?= $(CHECK_DIR)/1_floorplan.def
 CHECK_NETLIST        ?= $(CHECK_DIR)/$(CHECK_STAGE).v
 CHECK_GDS            ?= $(CHECK_DIR)/$(CHECK_STAGE).gds
 CHECK_CHAIN_FILE     ?= $(CHECK_DIR)/scan_chains.txt
+CHECK_FLOW           ?= flow/evp
 CHECK_THREADS        ?= 4
 CHECK_PYTHON         ?= python3
 CHECK_KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -90,6 +91,11 @@ UTILIZATION_BAND   ?= 2
 SCAN_CHAIN_COUNT   ?= 16
 RESET_NS           ?= 200
 
+# The tree and its trunk padding exist from the clock stage on
+SPARES_STAGE       ?= $(if $(filter %place,$(CHECK_STAGE)),placed,final)
+SPARES_EDITS       ?=
+CHECK_SPARE_PLACES ?= $(CHECK_DIR)/spare_places.txt
+
 # --------------------------------------------------------------------------
 # Recipes
 # --------------------------------------------------------------------------
@@ -125,16 +131,17 @@ $(CHECK_OUT)/timing/%.tsv: $(CHECK_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-.PHONY: own-checks own-clock-slew own-trunk-rule own-clock-tree own-utilization own-tm2-spacing \
-        own-timing-summary own-scan-shift own-reset-xcheck
+OWN_CHECKS = clock-slew trunk-rule clock-tree utilization tm2-spacing timing-summary scan-shift reset-xcheck spares
+
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
 own-checks:
 	@failed=""; \
-	for check in clock-slew trunk-rule clock-tree utilization tm2-spacing timing-summary scan-shift reset-xcheck; do \
+	for check in $(OWN_CHECKS); do \
 	  $(CHECKS_MAKE) own-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: PASS: all eight checks"
+	echo "own-checks: PASS: all $(words $(OWN_CHECKS)) checks"
 
 own-clock-slew: $(CHECK_SESSIONS)
 	@$(call keep,$(CHECK_OUT)/clock_slew.txt,$(CHECK_PYTHON) scripts/clock_slew.py $(CHECK_SESSIONS) --limit-ns $(CLOCK_SLEW_NS))
@@ -172,6 +179,16 @@ own-reset-xcheck:
 	@$(call keep,$(CHECK_OUT)/reset/reset_x.txt,$(call gate_sim,evp_reset_x_tb,$(CHECK_OUT)/reset/files.f,+reset_ns=$(RESET_NS)))
 	@grep -q '^reset_xcheck: PASS' $(CHECK_OUT)/reset/reset_x.txt
 
+# Reach of each spare type first, from the slow Liberty and the grade
+own-spares:
+	@$(call keep,$(CHECK_OUT)/spare_reach.txt,$(CHECK_PYTHON) scripts/spare_reach.py \
+	  --lib $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --rc $(CHECK_PLATFORM)/setRC.tcl \
+	  --grade constraints/evp_grade.tcl --json $(CHECK_OUT)/spare_reach.json)
+	@$(call keep,$(CHECK_OUT)/spares.txt,$(CHECK_PYTHON) scripts/check_spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) \
+	  --chains $(CHECK_CHAIN_FILE) --reach $(CHECK_OUT)/spare_reach.json --places $(CHECK_SPARE_PLACES) \
+	  --flow $(CHECK_FLOW) --stage $(SPARES_STAGE) \
+	  $(if $(SPARES_EDITS),--edits $(SPARES_EDITS)))
+
 # --------------------------------------------------------------------------
 # Self-tests on bad inputs
 # --------------------------------------------------------------------------
@@ -185,11 +202,11 @@ CLOCK_CASE = CHECK_OUT=$(SELFTEST_OUT)/clock_case CHECK_NETLIST=$(CASES)/clock_c
 
 .PHONY: own-checks-selftest own-clock-slew-selftest own-trunk-rule-selftest own-clock-tree-selftest \
         own-utilization-selftest own-tm2-spacing-selftest own-timing-summary-selftest own-scan-shift-selftest \
-        own-scan-chains-selftest own-reset-xcheck-selftest
+        own-scan-chains-selftest own-reset-xcheck-selftest own-spares-selftest own-spare-reach-selftest
 
 own-checks-selftest: own-clock-slew-selftest own-trunk-rule-selftest own-clock-tree-selftest own-utilization-selftest \
                      own-tm2-spacing-selftest own-timing-summary-selftest own-scan-shift-selftest own-scan-chains-selftest \
-                     own-reset-xcheck-selftest
+                     own-reset-xcheck-selftest own-spares-selftest own-spare-reach-selftest
 	@echo "own-checks-selftest: PASS: every check failed on its bad input"
 
 own-clock-slew-selftest:
@@ -235,3 +252,14 @@ own-scan-chains-selftest:
 own-reset-xcheck-selftest:
 	@$(call expect_miss,$(SELFTEST_OUT)/reset_x.txt,dig_ready: X at,\
 	  $(CHECKS_MAKE) own-reset-xcheck CHECK_OUT=$(SELFTEST_OUT)/gate_case CHECK_NETLIST=$(CASES)/gate_case.v)
+
+# The layout under check with the groups of one dense place removed
+own-spares-selftest:
+	@$(call expect_miss,$(SELFTEST_OUT)/spares.txt,cells in .* dense place register_file$$,\
+	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_case SPARES_EDITS=$(CASES)/spares_bad.txt)
+	@grep -q '^check_spares: FAIL: .*reach' $(SELFTEST_OUT)/spares.txt || { echo "selftest: the reach item did not fail"; exit 1; }
+
+own-spare-reach-selftest:
+	@$(call expect_miss,$(SELFTEST_OUT)/spare_reach.txt,^spare_reach: FAIL: sg13g2_nand2_1 Y from A has no cell_fall table,\
+	  $(CHECK_PYTHON) scripts/spare_reach.py --lib $(CASES)/spare_no_table.lib --rc $(CHECK_PLATFORM)/setRC.tcl \
+	  --grade constraints/evp_grade.tcl --json $(SELFTEST_OUT)/spare_reach_case.json)

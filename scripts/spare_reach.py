@@ -24,13 +24,17 @@ SPARES = [
 
 SPARE_PINS = {kind: pins for kind, _cell, pins in SPARES}
 
-# Reach counts what the detour adds to a spare's delay. A gate's own delay
-# belongs to the changed path, whose slack the change's timing step reads;
-# the delay cell is placed for its delay, and the flop starts a new path.
-# The table also gives the reach with a logic gate's own delay counted.
+# Reach counts what the detour adds to a spare's delay, because a gate's
+# own delay is the same wherever the spare stands. It belongs to the logic
+# of the change, whose slack the change's timing step reads. The table also
+# gives the reach with a logic gate's own delay counted.
 DETOUR_ONLY = {"dly", "flop"}
+OWN_COUNTED = set()
 
-WEAK_DRIVER = "sg13g2_inv_1"
+# A change taps a register, buffer or inverter output, and the weakest of
+# these drives the tapped net, which carries a load of its own.
+WEAK_DRIVERS = ("sg13g2_inv_1", "sg13g2_buf_1", "sg13g2_sdfrbpq_1")
+TAPPED_LOAD_PF = 0.010
 DELAY_ARCS = {"combinational", "rising_edge", "falling_edge"}
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 STEP_UM = 5.0
@@ -300,9 +304,9 @@ def wire_values(path, layers):
 # Delay of one change through a spare
 # --------------------------------------------------------------------------
 class Model:
-    def __init__(self, driver, wire_res, wire_cap, cell_derate, net_derate, load_cap, clock_slew):
+    def __init__(self, drivers, wire_res, wire_cap, cell_derate, net_derate, load_cap, clock_slew):
         self.count_own = False
-        self.driver = driver
+        self.drivers = drivers
         self.wire_res = wire_res
         self.wire_cap = wire_cap
         self.cell_derate = cell_derate
@@ -310,14 +314,18 @@ class Model:
         self.load_cap = load_cap
         self.clock_slew = clock_slew
 
-        # Chord of the weak driver's delay over its load table
-        slew = options.input_slew_ns
-        if any(len(arc.tables[kind].loads) < 2 for arc in driver.arcs for kind in ("cell_rise", "cell_fall")):
-            raise BadInput(f"{driver.name} delay tables have a single load")
-        self.drive_res = max(
-            (arc.tables[kind](slew, table.loads[-1]) - arc.tables[kind](slew, table.loads[0]))
-            / (table.loads[-1] - table.loads[0])
-            for arc in driver.arcs for kind in ("cell_rise", "cell_fall") for table in [arc.tables[kind]])
+    def arc_slew(self, cell, arc, slew):
+        return self.clock_slew if arc.related in cell.clocks else slew
+
+    # Largest rise or fall increase of any arc from one load to another
+    def increment(self, cell, slew, low, high):
+        return max(arc.tables[kind](self.arc_slew(cell, arc, slew), high)
+                   - arc.tables[kind](self.arc_slew(cell, arc, slew), low)
+                   for arc in cell.arcs for kind in ("cell_rise", "cell_fall"))
+
+    def driver_increment(self, added):
+        return max(self.increment(driver, options.input_slew_ns, TAPPED_LOAD_PF, TAPPED_LOAD_PF + added)
+                   for driver in self.drivers)
 
     def elmore(self, distance, pin_cap):
         return self.wire_res * distance * (self.wire_cap * distance / 2 + pin_cap)
@@ -327,8 +335,9 @@ class Model:
     # and is never taken below the stated input slew.
     def input_slew(self, distance, tap_cap):
         wire = self.wire_cap * distance
-        driver_slew = max(arc.transition(options.input_slew_ns, self.load_cap + wire + tap_cap)
-                          for arc in self.driver.arcs)
+        driver_slew = max(arc.transition(self.arc_slew(driver, arc, options.input_slew_ns),
+                                         TAPPED_LOAD_PF + wire + tap_cap)
+                          for driver in self.drivers for arc in driver.arcs)
         return max(options.input_slew_ns, math.hypot(driver_slew, math.log(4) * self.elmore(distance, tap_cap)))
 
     def cell_delay(self, cell, slew_in, load):
@@ -343,15 +352,15 @@ class Model:
         wire = self.wire_cap * distance
 
         # Tapped net
-        driver = self.cell_derate * self.drive_res * (wire + tap_cap)
+        driver = self.cell_derate * self.driver_increment(wire + tap_cap)
         input_elmore = self.elmore(distance, tap_cap)
         tapped = driver + self.net_derate * input_elmore
         slew_in = self.input_slew(distance, tap_cap)
 
         # Spare cell
         own, slew_out = self.cell_delay(cell, slew_in, wire + self.load_cap)
-        if kind in DETOUR_ONLY or not self.count_own:
-            own -= self.cell_delay(cell, self.input_slew(0.0, tap_cap), self.load_cap)[0]
+        if kind in DETOUR_ONLY or (kind not in OWN_COUNTED and not self.count_own):
+            own = self.increment(cell, slew_in, self.load_cap, wire + self.load_cap)
         spare = self.cell_derate * own
 
         # Output wire
@@ -395,7 +404,7 @@ try:
 
     library = read(options.lib)
     templates = templates_of(library)
-    driver = Cell(library, WEAK_DRIVER, templates)
+    drivers = [Cell(library, name, templates) for name in WEAK_DRIVERS]
     cells = {kind: Cell(library, name, templates) for kind, name, _pins in SPARES}
     for kind, name, pins in SPARES:
         for pin in pins or []:
@@ -406,7 +415,7 @@ try:
     wire_cap = layer_cap * options.cap_scale
     load_cap, load_name = max((cap, f"{cells[kind].name} {pin}")
                               for kind, cell in cells.items() for pin, cap in cell.data_inputs().items())
-    model = Model(driver, wire_res, wire_cap, late_cell, late_net, load_cap, clock_transition)
+    model = Model(drivers, wire_res, wire_cap, late_cell, late_net, load_cap, clock_transition)
 except BadInput as error:
     print(f"spare_reach: FAIL: {error}")
     sys.exit(1)
@@ -422,7 +431,7 @@ for layer, (resistance, capacitance) in layer_values.items():
     print(f"  {layer:<17} {resistance * 1000:.3f} ohm/um {capacitance * 1000:.4f} fF/um")
 print(f"  wire              {wire_res * 1000:.3f} ohm/um {wire_cap * 1000:.4f} fF/um "
       f"(worst layer values, R x {options.res_scale:.2f}, C x {options.cap_scale:.2f})")
-print(f"  weak driver       {WEAK_DRIVER}, {model.drive_res:.3f} kohm at {options.input_slew_ns} ns input slew")
+print(f"  tapped net        driven by the worst of {', '.join(WEAK_DRIVERS)}, from {TAPPED_LOAD_PF * 1000:.0f} fF of its own")
 print(f"  load pin          {load_cap * 1000:.2f} fF ({load_name})")
 print(f"  clock slew        {clock_transition:.3f} ns at the flop clock pin")
 print(f"  period            {period:.3f} ns ({options.clock})")
@@ -469,7 +478,7 @@ if options.detail in results and "parts" in results[options.detail]:
     print()
     print(f"Worked example: {options.detail} ({cells[options.detail].name}) at {distance:.0f} um")
     print(f"  wire                 {wire * 1000:7.2f} fF  {wire_res * distance * 1000:7.1f} ohm")
-    print(f"  tapped net           {late_cell:.2f} x {model.drive_res:.3f} kohm x ({wire * 1000:.2f} + "
+    print(f"  tapped net           {late_cell:.2f} x increase from {TAPPED_LOAD_PF * 1000:.0f} fF by ({wire * 1000:.2f} + "
           f"{parts['tap_pin_pf'] * 1000:.2f}) fF = {parts['driver_ns']:.4f} ns")
     print(f"  input wire           {late_net:.2f} x {parts['input_elmore_ns']:.4f} ns Elmore")
     print(f"  (a) tapped           {parts['tapped_ns']:.4f} ns, slew at spare input {parts['slew_in_ns']:.3f} ns")
@@ -494,7 +503,7 @@ if options.json:
         "budget_ns": options.budget_ns, "slew_target_ns": round(slew_limit, 4), "cell_derate": late_cell,
         "wire_derate": late_net, "layers": options.layers, "wire_ohm_per_um": round(wire_res * 1000, 4),
         "wire_ff_per_um": round(wire_cap * 1000, 4), "cap_scale": options.cap_scale, "res_scale": options.res_scale,
-        "weak_driver": WEAK_DRIVER, "drive_kohm": round(model.drive_res, 4), "load_pin": load_name,
+        "weak_drivers": list(WEAK_DRIVERS), "tapped_load_pf": TAPPED_LOAD_PF, "load_pin": load_name,
         "load_pin_ff": round(load_cap * 1000, 4), "input_slew_ns": options.input_slew_ns,
         "clock_slew_ns": clock_transition, "period_ns": period, "step_um": STEP_UM,
     }

@@ -1,7 +1,7 @@
 /* ==========================================================================
    spare_no_table.lib: spare cells with a delay table missing
    ==========================================================================
-   Every spare cell and the weak driver are present with small invented
+   Every spare cell and the weak drivers are present with small invented
    tables. The NAND2 arc has no cell_fall table, so the reach cannot be
    derived for it. */
 
@@ -26,6 +26,63 @@ library (spare_case) {
       timing () {
         related_pin : "A";
         timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("0.05, 0.45", "0.15, 0.55");
+        }
+        cell_fall (delay_2x2) {
+          values ("0.05, 0.45", "0.15, 0.55");
+        }
+        rise_transition (delay_2x2) {
+          values ("0.03, 0.43", "0.13, 0.53");
+        }
+        fall_transition (delay_2x2) {
+          values ("0.03, 0.43", "0.13, 0.53");
+        }
+      }
+    }
+  }
+  cell (sg13g2_buf_1) {
+    pin (A) {
+      direction : input;
+      capacitance : 0.003;
+    }
+    pin (X) {
+      direction : output;
+      max_capacitance : 0.3;
+      timing () {
+        related_pin : "A";
+        timing_type : combinational;
+        cell_rise (delay_2x2) {
+          values ("0.05, 0.45", "0.15, 0.55");
+        }
+        cell_fall (delay_2x2) {
+          values ("0.05, 0.45", "0.15, 0.55");
+        }
+        rise_transition (delay_2x2) {
+          values ("0.03, 0.43", "0.13, 0.53");
+        }
+        fall_transition (delay_2x2) {
+          values ("0.03, 0.43", "0.13, 0.53");
+        }
+      }
+    }
+  }
+  cell (sg13g2_sdfrbpq_1) {
+    pin (CLK) {
+      direction : input;
+      capacitance : 0.003;
+      clock : true;
+    }
+    pin (D) {
+      direction : input;
+      capacitance : 0.002;
+    }
+    pin (Q) {
+      direction : output;
+      max_capacitance : 0.3;
+      timing () {
+        related_pin : "CLK";
+        timing_type : rising_edge;
         cell_rise (delay_2x2) {
           values ("0.05, 0.45", "0.15, 0.55");
         }
