@@ -57,11 +57,6 @@ proc clock_port_buffers {} {
 }
 clock_port_buffers
 
-# Spare flops are protected once they are on a leaf
-set spare_flops [get_cells -quiet spare_*_flop_*]
-if {[llength $spare_flops]} { set_dont_touch $spare_flops }
-puts "clock: [llength $spare_flops] spare flops on leaves protected"
-
 # --------------------------------------------------------------------------
 # SRAM clock leaves
 # --------------------------------------------------------------------------
@@ -300,4 +295,66 @@ proc clock_size_trunk_buffers {} {
         incr sized
     }
     puts "clock: $sized buffers between two trunks sized up to sg13g2_buf_4"
+}
+
+# --------------------------------------------------------------------------
+# Spare flops
+# --------------------------------------------------------------------------
+# Domain of a leaf net reached from its port through buffers and inverters
+# alone, or nothing where a clock gate drives it
+proc clock_ungated_domain {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [clock_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# The tree builder gives spare flops far from other registers leaves of
+# their own. Each spare flop moves to the nearest ungated leaf of its domain
+# that has room under the fanout limit, where that leaf's buffer is at
+# least 10 um nearer and within the reach of a leaf, and emptied branches
+# are removed. A longer branch broke the clock-path slew (run r20).
+proc clock_spare_leaves {limit reach} {
+    set leaves {}
+    foreach item [flow_clock_nets] {
+        lassign $item net trunk
+        if {$trunk} continue
+        set driver [clock_driver $net]
+        if {$driver eq ""} continue
+        set domain [clock_ungated_domain $net]
+        if {$domain ne ""} { lappend leaves [list $net $driver $domain] }
+    }
+    set moved 0
+    set emptied {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_.*_flop_(clk_[a-z]+)_} [$inst getName] -> domain]} continue
+        set clock_pin [$inst findITerm CLK]
+        set current [$clock_pin getNet]
+        set current_driver [clock_driver $current]
+        set best ""
+        set best_distance [expr {$current_driver eq "" ? 1e9 : [clock_distance $clock_pin $current_driver] - 10.0}]
+        foreach leaf $leaves {
+            lassign $leaf net driver leaf_domain
+            if {$leaf_domain ne $domain || $net eq $current || [llength [clock_loads $net]] >= $limit} continue
+            set distance [clock_distance $clock_pin $driver]
+            if {$distance < $best_distance && $distance <= $reach} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} continue
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+        if {![llength [clock_loads $current]]} { lappend emptied $current }
+    }
+    set removed 0
+    foreach net $emptied { incr removed [clock_prune $net] }
+    puts "clock: $moved spare flops moved to a nearer ungated leaf, $removed buffers of emptied branches removed"
 }

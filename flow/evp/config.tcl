@@ -85,10 +85,12 @@ set ::design(scan_out_gate) sg13g2_and2_1
 # --------------------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------------------
-# Smallest reach of a spare gate type, and how far a group's cells spread
-# from its centre (physical specification, section 11)
-set ::design(spare_reach)  100.0
-set ::design(spare_spread) 16.0
+# Smallest reach of a spare gate type, how far the gates of least reach
+# lie from their group's centre, and how far legalization moves a cell
+# (physical specification, section 11)
+set ::design(spare_reach)        85.0
+set ::design(spare_spread)       12.0
+set ::design(spare_legalization) 5.0
 
 # Type, cell and count of the gates in every group, in placement order
 set ::design(spare_gates) {
@@ -103,6 +105,9 @@ set ::design(spare_gates) {
     o21ai sg13g2_o21ai_1       1
 }
 set ::design(spare_flop) sg13g2_sdfrbp_1
+
+# Gates of least reach, kept in the middle row of a group
+set ::design(spare_short) {nand2 nor2 a21oi o21ai xor2}
 
 # Flops by kind of place. The interpolator channel gets a second delay
 # cell, because hold fixes into the banks need 0.49 ns there.

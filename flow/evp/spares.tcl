@@ -14,41 +14,17 @@ set tie_fanout        $::design(spare_tie_fanout)
 set group_row_width   $::design(spare_row_width)
 
 # --------------------------------------------------------------------------
-# Grid
+# Grid radii
 # --------------------------------------------------------------------------
 # Groups lie on a staggered grid whose diamonds of Manhattan radius R tile
-# the core: rows R apart, groups 2R apart along a row, every other row
-# shifted by R. R is the smallest reach less the spread of a group, and
-# half the reach less the spread in the dense places.
-set lattice_radius [expr {$::design(spare_reach) - $::design(spare_spread)}]
-set dense_radius   [expr {$::design(spare_reach) / 2.0 - $::design(spare_spread)}]
+# the core: rows R apart, points 2R apart along a row, every other row
+# shifted by R. R is the smallest reach less the spread of a group and
+# less what legalization moves a cell. The dense places get half that pitch.
+set legalization   $::design(spare_legalization)
+set lattice_radius [expr {$::design(spare_reach) - $::design(spare_spread) - $legalization}]
+set dense_radius   [expr {$lattice_radius / 2.0}]
 
-proc spare_um {value} { expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
-
-# Dense places: a square of twice the lattice radius around the median
-# place of their registers
-proc spare_dense_box {patterns side} {
-    set xs {}
-    set ys {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-        set name [$inst getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lassign [$inst getLocation] x y
-                lappend xs [spare_um $x]
-                lappend ys [spare_um $y]
-                break
-            }
-        }
-    }
-    if {[llength $xs] < 4} { error "spares: dense place $patterns has [llength $xs] registers" }
-    set middle [expr {[llength $xs] / 2}]
-    set x [lindex [lsort -real $xs] $middle]
-    set y [lindex [lsort -real $ys] $middle]
-    set half [expr {$side / 2.0}]
-    return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-}
+proc spare_um {value} { expr {$value / double($::units)} }
 
 proc spare_inside {box x y} {
     lassign $box x1 y1 x2 y2
@@ -58,44 +34,13 @@ proc spare_inside {box x y} {
 set core [$block getCoreArea]
 set core_box [list [spare_um [$core xMin]] [spare_um [$core yMin]] [spare_um [$core xMax]] [spare_um [$core yMax]]]
 
-array unset dense
-foreach {place patterns} $::design(spare_dense) {
-    set dense($place) [spare_dense_box $patterns [expr {2.0 * $lattice_radius}]]
-    puts "spares: dense place $place [lmap value $dense($place) {format %.1f $value}] um"
-}
-
-proc spare_lattice {box radius} {
-    lassign $box x1 y1 x2 y2
-    set points {}
-    set row 0
-    for {set y [expr {$y1 + $radius / 2.0}]} {$y < $y2} {set y [expr {$y + $radius}]} {
-        set shift [expr {$row % 2 ? $radius : 0.0}]
-        for {set x [expr {$x1 + $radius / 2.0 + $shift}]} {$x < $x2} {set x [expr {$x + 2.0 * $radius}]} {
-            lappend points [list $x $y]
-        }
-        incr row
-    }
-    return $points
-}
-
-# Regular points outside the dense places, then the dense points
-set points {}
-foreach point [spare_lattice $core_box $lattice_radius] {
-    set inside 0
-    foreach place [array names dense] { if {[spare_inside $dense($place) {*}$point]} { set inside 1 } }
-    if {!$inside} { lappend points [concat $point plain] }
-}
-foreach place [lsort [array names dense]] {
-    foreach point [spare_lattice $dense($place) $dense_radius] { lappend points [concat $point $place] }
-}
-
 # --------------------------------------------------------------------------
-# Kind of each place
+# Places
 # --------------------------------------------------------------------------
 # FIFO gap between the FIFO memories, and the channel between the bank rows
 proc spare_macro_boxes {master_name} {
     set boxes {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getName] ne $master_name} continue
         set box [$inst getBBox]
         lappend boxes [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
@@ -109,8 +54,52 @@ set bank_tops [lsort -real -unique [lmap box $bank_boxes {lindex $box 3}]]
 set bank_bottoms [lsort -real -unique [lmap box $bank_boxes {lindex $box 1}]]
 set channel [list [lindex $core_box 0] [lindex $bank_tops 0] [lindex $core_box 2] [lindex $bank_bottoms end]]
 
-proc spare_kind {x y place} {
-    switch $place {
+# Dense places: the tiles of the grid's pitch that hold at least a quarter
+# of a place's registers, and at least its densest tile
+set tile [expr {2.0 * $lattice_radius}]
+set dense_tiles {}
+foreach {place patterns} $::design(spare_dense) {
+    array unset held
+    set total 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {![string match $pattern $name]} continue
+            lassign [$inst getLocation] x y
+            set key [expr {int((([spare_um $x]) - [lindex $core_box 0]) / $tile)}],[expr {int((([spare_um $y]) - [lindex $core_box 1]) / $tile)}]
+            incr held($key)
+            incr total
+            break
+        }
+    }
+    if {$total < 4} { error "spares: dense place $place has $total registers" }
+    set densest [tcl::mathfunc::max {*}[lmap key [array names held] {set held($key)}]]
+    set least [expr {min($densest, max(4, int(ceil(0.25 * $total))))}]
+    set kept 0
+    foreach key [lsort [array names held]] {
+        if {$held($key) < $least} continue
+        lassign [split $key ,] column row
+        set x1 [expr {[lindex $core_box 0] + $column * $tile}]
+        set y1 [expr {[lindex $core_box 1] + $row * $tile}]
+        set box [list $x1 $y1 [expr {min($x1 + $tile, [lindex $core_box 2])}] [expr {min($y1 + $tile, [lindex $core_box 3])}]]
+        lappend dense_tiles [list $place $box $held($key)]
+        incr kept $held($key)
+    }
+    puts "spares: dense place $place, [llength [lsearch -all -index 0 $dense_tiles $place]] tiles of\
+        [format %.0f $tile] um with $kept of its $total registers"
+}
+
+proc spare_dense_place {x y} {
+    foreach item $::dense_tiles {
+        lassign $item place box
+        if {[spare_inside $box $x $y]} { return $place }
+    }
+    return ""
+}
+
+proc spare_kind {x y} {
+    switch [spare_dense_place $x $y] {
         apb_crossing { return apb }
         fifo_control { return control }
     }
@@ -119,11 +108,21 @@ proc spare_kind {x y place} {
     return plain
 }
 
+# Dense tiles for the own check
+set listing [open $::flow(build)/spare_places.txt w]
+puts $listing "# dense place, tile x1 y1 x2 y2 (um), registers held; grid radius [format %.1f $lattice_radius] um,\
+    dense [format %.1f $dense_radius] um, legalization [format %.1f $legalization] um"
+foreach item $dense_tiles {
+    lassign $item place box count
+    puts $listing [format "%-20s %9.2f %9.2f %9.2f %9.2f %5d" $place {*}$box $count]
+}
+close $listing
+
 # --------------------------------------------------------------------------
 # Free row space
 # --------------------------------------------------------------------------
-# Rows by height, each a list of free spans; blockages and macros are taken
-# out, and every placed group is taken out in turn.
+# Rows by height, each a list of free spans; blockages are taken out, and
+# every placed group is taken out in turn.
 array unset free
 array unset row_orient
 foreach row [$block getRows] {
@@ -134,6 +133,7 @@ foreach row [$block getRows] {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set first_row_y [lindex [lsort -integer [array names free]] 0]
 
 proc spare_take {y x1 x2} {
     set spans {}
@@ -168,21 +168,19 @@ proc spare_fits {y x1 x2} {
 proc spare_site {x y widths limit} {
     set rows [llength $widths]
     set sites [expr {int(ceil([tcl::mathfunc::max {*}$widths] * $::units / double($::site_width)))}]
-    set heights [lsort -integer [array names ::free]]
-    set first_y [lindex $heights 0]
     set row_um [expr {$::row_height / double($::units)}]
     for {set distance 0.0} {$distance <= $limit} {set distance [expr {$distance + 2.0}]} {
         for {set dy [expr {-$distance}]} {$dy <= $distance} {set dy [expr {$dy + $row_um}]} {
             set rest [expr {$distance - abs($dy)}]
             foreach dx [lsort -unique [list $rest [expr {-$rest}]]] {
-                set row [expr {int(round((($y + $dy) * $::units - $first_y) / double($::row_height) - $rows / 2.0))}]
+                set row [expr {int(round((($y + $dy) * $::units - $::first_row_y) / double($::row_height) - $rows / 2.0))}]
                 set x1 [expr {int(round((($x + $dx) * $::units) / $::site_width - $sites / 2.0)) * $::site_width}]
                 set x2 [expr {$x1 + $sites * $::site_width}]
                 set ok 1
                 for {set index 0} {$index < $rows} {incr index} {
-                    if {![spare_fits [expr {$first_y + ($row + $index) * $::row_height}] $x1 $x2]} { set ok 0; break }
+                    if {![spare_fits [expr {$::first_row_y + ($row + $index) * $::row_height}] $x1 $x2]} { set ok 0; break }
                 }
-                if {$ok} { return [list $x1 [expr {$first_y + $row * $::row_height}]] }
+                if {$ok} { return [list $x1 [expr {$::first_row_y + $row * $::row_height}]] }
             }
         }
     }
@@ -190,140 +188,301 @@ proc spare_site {x y widths limit} {
 }
 
 # --------------------------------------------------------------------------
+# Grid points
+# --------------------------------------------------------------------------
+# Points of the infinite grid within R of a box, pulled onto the box, so
+# that the edges are covered as well as the inside
+proc spare_lattice {box radius} {
+    lassign $box x1 y1 x2 y2
+    set points {}
+    set rows [expr {int(ceil(($y2 - $y1) / $radius)) + 1}]
+    set columns [expr {int(ceil(($x2 - $x1) / (2.0 * $radius))) + 2}]
+    for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {min($y1 + $row * $radius, $y2)}]
+        for {set column -1} {$column < $columns} {incr column} {
+            set x [expr {$x1 + $column * 2.0 * $radius + ($row % 2 ? $radius : 0.0)}]
+            if {$x < $x1 - $radius || $x > $x2 + $radius} continue
+            lappend points [list [expr {min(max($x, $x1), $x2)}] $y]
+        }
+    }
+    return [lsort -unique $points]
+}
+
+set points {}
+# The points stand a row closer than the radius, so that a group moved by
+# a row onto free sites leaves no sliver of cells uncovered.
+set slack [spare_um $row_height]
+foreach point [spare_lattice $core_box [expr {$lattice_radius - $slack}]] {
+    if {[spare_dense_place {*}$point] eq ""} { lappend points [concat $point grid] }
+}
+foreach item $dense_tiles {
+    lassign $item place box
+    foreach point [spare_lattice $box [expr {$dense_radius - $slack / 2.0}]] { lappend points [concat $point $place] }
+}
+
+# --------------------------------------------------------------------------
+# Group layout
+# --------------------------------------------------------------------------
+# Cells of a kind in placement order, each as name, master and tie of its
+# inputs, packed into rows of at most the group row width
+proc spare_members {kind} {
+    set members {}
+    set low 0
+    set high 0
+    array set serial {}
+    foreach domain [dict get $::spare_kinds $kind] {
+        if {![info exists serial($domain)]} { set serial($domain) 0 }
+        lappend members [list flop_${domain}_$serial($domain) $::spare_flop flop]
+        incr serial($domain)
+        incr low
+        incr high
+    }
+    foreach {type master number} $::spare_gates {
+        if {$type eq "dly" && $kind in $::extra_delay_kinds} { incr number }
+        for {set index 0} {$index < $number} {incr index} {
+            lappend members [list ${type}_$index $master [expr {$type in $::design(spare_short) ? "short" : "long"}]]
+            foreach mterm [[$::db findMaster $master] getMTerms] {
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr low }
+            }
+        }
+    }
+    for {set index 0} {$index * $::tie_fanout < $low} {incr index} { lappend members [list tielo_$index sg13g2_tielo tie] }
+    for {set index 0} {$index * $::tie_fanout < $high} {incr index} { lappend members [list tiehi_$index sg13g2_tiehi tie] }
+    return $members
+}
+
+# Each class fills rows of its own, two flops to a row. The gates of least
+# reach take the row at the middle of the group, with the flops split above
+# and below, and every row is centred.
+proc spare_rows {members} {
+    array set rows {flop {} short {} long {} tie {}}
+    set flop_width [spare_um [[$::db findMaster $::spare_flop] getWidth]]
+    foreach member $members {
+        set class [lindex $member 2]
+        set width [spare_um [[$::db findMaster [lindex $member 1]] getWidth]]
+        set limit [expr {$class eq "flop" ? 2.0 * $flop_width : $::group_row_width}]
+        set last [lindex $rows($class) end]
+        if {![llength $last] || [lindex $last 0] + $width > $limit} {
+            lappend rows($class) [list 0.0]
+        }
+        set last [lindex $rows($class) end]
+        lappend last [list $member [lindex $last 0]]
+        lset last 0 [expr {[lindex $last 0] + $width}]
+        lset rows($class) end $last
+    }
+    set half [expr {[llength $rows(flop)] / 2}]
+    set order [concat [lrange $rows(flop) 0 [expr {$half - 1}]] $rows(long) $rows(short) $rows(tie) \
+        [lrange $rows(flop) $half end]]
+    set widest [tcl::mathfunc::max {*}[lmap row $order {lindex $row 0}]]
+    set site [spare_um $::site_width]
+    set widths {}
+    set layout {}
+    foreach row $order {
+        set shift [expr {floor(($widest - [lindex $row 0]) / 2.0 / $site) * $site}]
+        foreach item [lrange $row 1 end] {
+            lassign $item member offset
+            lassign $member name master class
+            lappend layout [list $name $master $class [llength $widths] [expr {$offset + $shift}]]
+        }
+        lappend widths $widest
+    }
+    list $widths $layout
+}
+
+# --------------------------------------------------------------------------
 # Groups
 # --------------------------------------------------------------------------
-set clock_net(clk_core) [[$block findBTerm clk_core] getNet]
-set clock_net(clk_link) [[$block findBTerm clk_link] getNet]
-set clock_net(clk_apb)  [[$block findBTerm clk_apb] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
-foreach name {clk_core clk_link clk_apb} {
-    if {$clock_net($name) eq "NULL"} { error "spares: port $name has no net" }
-}
-if {$scan_enable eq "NULL"} { error "spares: port scan_en has no net" }
-
-proc spare_tie {group kind loads} {
-    set master [expr {$kind eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-    set pin [expr {$kind eq "low" ? "L_LO" : "L_HI"}]
-    set cells {}
-    for {set first 0} {$first < [llength $loads]} {incr first $::tie_fanout} {
-        set index [expr {$first / $::tie_fanout}]
-        set tie [odb::dbInst_create $::block [$::db findMaster $master] ${group}_tie[expr {$kind eq "low" ? "lo" : "hi"}]_$index]
-        set net [odb::dbNet_create $::block ${group}_${kind}_$index]
-        [$tie findITerm $pin] connect $net
-        foreach load [lrange $loads $first [expr {$first + $::tie_fanout - 1}]] { $load connect $net }
-        lappend cells $tie
-    }
-    return $cells
+foreach name {clk_core clk_link clk_apb scan_en} {
+    set port_net($name) [[$block findBTerm $name] getNet]
+    if {$port_net($name) eq "NULL"} { error "spares: port $name has no net" }
 }
 
-set count 0
-set skipped 0
-set cells_total 0
-set area_total 0.0
-set flops_by_domain [dict create clk_core 0 clk_link 0 clk_apb 0]
-set report [open $::flow(reports)/spares.rpt w]
-puts $report [format "%-10s %-8s %-12s %10s %10s %6s" group kind place x_um y_um cells]
-foreach point $points {
-    lassign $point x y place
-    set limit [expr {$place eq "plain" ? $lattice_radius : $dense_radius}]
-    if {![spare_inside $core_box $x $y]} continue
-    set kind [spare_kind $x $y $place]
-    set group [format "spare_g%03d" $count]
-
-    # Cells
-    set cells {}
+proc spare_group {group kind site_x site_y layout} {
     set low {}
     set high {}
-    foreach {type master number} $spare_gates {
-        if {$type eq "dly" && $kind in $extra_delay_kinds} { incr number }
-        for {set index 0} {$index < $number} {incr index} {
-            set inst [odb::dbInst_create $block [$db findMaster $master] ${group}_${type}_$index]
-            lappend cells $inst
+    set cells {}
+    foreach item $layout {
+        lassign $item member master class row offset
+        set inst [odb::dbInst_create $::block [$::db findMaster $master] ${group}_$member]
+        set row_y [expr {$site_y + $row * $::row_height}]
+        $inst setOrient $::row_orient($row_y)
+        $inst setLocation [expr {$site_x + int(round($offset * $::units))}] $row_y
+        $inst setPlacementStatus FIRM
+        lappend cells $inst
+        if {$class eq "flop"} {
+            regexp {^flop_(clk_[a-z]+)_} $member -> domain
+            [$inst findITerm CLK] connect $::port_net($domain)
+            [$inst findITerm SCE] connect $::port_net(scan_en)
+            lappend low [$inst findITerm D]
+            lappend high [$inst findITerm RESET_B]
+        } elseif {$class ne "tie"} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} { lappend low $iterm }
             }
         }
     }
-    set flops {}
-    array unset serial
-    foreach domain [dict get $spare_kinds $kind] {
-        if {![info exists serial($domain)]} { set serial($domain) 0 }
-        set inst [odb::dbInst_create $block [$db findMaster $spare_flop] ${group}_flop_${domain}_$serial($domain)]
-        incr serial($domain)
-        [$inst findITerm CLK] connect $clock_net($domain)
-        [$inst findITerm SCE] connect $scan_enable
-        lappend low [$inst findITerm D]
-        lappend high [$inst findITerm RESET_B]
-        lappend flops $inst
+    foreach {kind_of_tie loads pin} [list low $low L_LO high $high L_HI] {
+        set ties [lmap inst $cells { if {[string match *_tie[expr {$kind_of_tie eq "low" ? "lo" : "hi"}]_* [$inst getName]]} { set inst } else continue }]
+        for {set first 0} {$first < [llength $loads]} {incr first $::tie_fanout} {
+            set index [expr {$first / $::tie_fanout}]
+            set net [odb::dbNet_create $::block ${group}_${kind_of_tie}_$index]
+            [[lindex $ties $index] findITerm $pin] connect $net
+            foreach load [lrange $loads $first [expr {$first + $::tie_fanout - 1}]] { $load connect $net }
+        }
     }
-    set ties [concat [spare_tie $group low $low] [spare_tie $group high $high]]
+    return $cells
+}
 
-    # Rows of at most the group row width, widest cells first
-    set members [concat $flops $cells $ties]
-    set widths {}
-    set layout {}
-    foreach inst $members {
-        set width [spare_um [[$inst getMaster] getWidth]]
-        set placed 0
-        for {set row 0} {$row < [llength $widths]} {incr row} {
-            if {[lindex $widths $row] + $width <= $group_row_width || [lindex $widths $row] == 0} {
-                lset widths $row [expr {[lindex $widths $row] + $width}]
-                lappend layout [list $inst $row]
-                set placed 1
-                break
+set groups {}
+set skipped {}
+set report [open $::flow(reports)/spares.rpt w]
+puts $report [format "%-10s %-8s %-20s %9s %9s %9s %9s %6s" group kind place point_x point_y centre_x centre_y cells]
+
+# Places a group near a point, its kind taken from where it lands unless
+# one is given
+proc spare_place {x y place limit {given ""}} {
+    set kind [expr {$given eq "" ? [spare_kind $x $y] : $given}]
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        lassign [spare_rows [spare_members $kind]] widths layout
+        set site [spare_site $x $y $widths $limit]
+        if {$site eq ""} { return "" }
+        lassign $site site_x site_y
+        set centre_x [expr {[spare_um $site_x] + [tcl::mathfunc::max {*}$widths] / 2.0}]
+        set centre_y [expr {[spare_um $site_y] + [llength $widths] * [spare_um $::row_height] / 2.0}]
+        set landed [spare_kind $centre_x $centre_y]
+        if {$landed eq $kind || $given ne ""} break
+        set kind $landed
+    }
+    set group [format "spare_g%03d" [llength $::groups]]
+    set cells [spare_group $group $kind $site_x $site_y $layout]
+    for {set row 0} {$row < [llength $widths]} {incr row} {
+        spare_take [expr {$site_y + $row * $::row_height}] $site_x \
+            [expr {$site_x + int(ceil([lindex $widths $row] * $::units / $::site_width)) * $::site_width}]
+    }
+    lappend ::groups [list $group $kind $centre_x $centre_y [llength $cells]]
+    puts $::report [format "%-10s %-8s %-20s %9.2f %9.2f %9.2f %9.2f %6d" $group $kind $place $x $y $centre_x $centre_y [llength $cells]]
+    return $group
+}
+
+foreach point $points {
+    lassign $point x y place
+    set limit [expr {$place eq "grid" ? $lattice_radius : $dense_radius}]
+    if {[spare_place $x $y $place $limit] eq ""} { lappend skipped $point }
+}
+set placed_on_grid [llength $groups]
+
+# --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+# A cell whose nearest group centre lies beyond the grid radius (half of it
+# in a dense place) gets a group of its own near it. Groups moved off their
+# points by an SRAM or a core edge leave such cells.
+set bucket [expr {$lattice_radius}]
+array unset near
+proc spare_bucket_add {entry} {
+    lassign $entry group kind x y
+    lappend ::near([expr {int($x / $::bucket)}],[expr {int($y / $::bucket)}]) [list $x $y]
+}
+foreach entry $groups { spare_bucket_add $entry }
+
+proc spare_covered {x y radius} {
+    set column [expr {int($x / $::bucket)}]
+    set row [expr {int($y / $::bucket)}]
+    set reach [expr {int(ceil($radius / $::bucket))}]
+    for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+        for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+            if {![info exists ::near($i,$j)]} continue
+            foreach point $::near($i,$j) {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $radius} { return 1 }
             }
         }
-        if {!$placed} {
-            lappend widths $width
-            lappend layout [list $inst [expr {[llength $widths] - 1}]]
-        }
     }
+    return 0
+}
 
-    set site [spare_site $x $y $widths $limit]
-    if {$site eq ""} {
-        foreach inst $members { odb::dbInst_destroy $inst }
-        foreach net [$block getNets] { if {[string match ${group}_* [$net getName]]} { odb::dbNet_destroy $net } }
-        incr skipped
-        continue
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set radius [expr {[spare_dense_place $x $y] eq "" ? $lattice_radius : $dense_radius}]
+    if {![spare_covered $x $y $radius]} { lappend cells [list $x $y $radius] }
+}
+# Port buffers come later in placement, at the core edge beside their ports
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    lassign $core_box x1 y1 x2 y2
+    set x [expr {min(max([spare_um $x], $x1 + 2.0), $x2 - 2.0)}]
+    set y [expr {min(max([spare_um $y], $y1 + 2.0), $y2 - 2.0)}]
+    set radius [expr {[spare_dense_place $x $y] eq "" ? $lattice_radius : $dense_radius}]
+    if {![spare_covered $x $y $radius]} { lappend cells [list $x $y $radius] }
+}
+set uncovered_at_start [llength $cells]
+set uncovered {}
+# Each new group goes to the middle of the uncovered cells within the
+# radius of the first one, so that it fills the hole and not its edge, and
+# to the first cell itself where that leaves the cell uncovered. A plain
+# group, which is smaller, is the last try.
+while {[llength $cells]} {
+    lassign [lindex $cells 0] first_x first_y radius
+    set sum_x 0.0
+    set sum_y 0.0
+    set members 0
+    foreach cell $cells {
+        lassign $cell x y
+        if {abs($x - $first_x) + abs($y - $first_y) > $radius} continue
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr members
     }
-    lassign $site site_x site_y
-    array unset along
-    foreach item $layout {
-        lassign $item inst row
-        if {![info exists along($row)]} { set along($row) $site_x }
-        set row_y [expr {$site_y + $row * $row_height}]
-        $inst setOrient $row_orient($row_y)
-        $inst setLocation $along($row) $row_y
-        $inst setPlacementStatus FIRM
-        set along($row) [expr {$along($row) + [[$inst getMaster] getWidth]}]
+    foreach {x y kind} [list [expr {$sum_x / $members}] [expr {$sum_y / $members}] "" $first_x $first_y "" \
+                            $first_x $first_y plain] {
+        if {[spare_covered $first_x $first_y $radius]} break
+        if {[spare_place $x $y fill $radius $kind] ne ""} { spare_bucket_add [lindex $groups end] }
     }
-    for {set row 0} {$row < [llength $widths]} {incr row} {
-        spare_take [expr {$site_y + $row * $row_height}] $site_x [expr {$site_x + int(ceil([lindex $widths $row] * $units / $site_width)) * $site_width}]
+    if {![spare_covered $first_x $first_y $radius]} { lappend uncovered [lindex $cells 0] }
+    set rest {}
+    foreach cell [lrange $cells 1 end] {
+        if {![spare_covered {*}$cell]} { lappend rest $cell }
     }
-    foreach inst $members {
-        set area_total [expr {$area_total + [spare_um [[$inst getMaster] getWidth]] * [spare_um [[$inst getMaster] getHeight]]}]
-    }
-    incr cells_total [llength $members]
-    foreach domain [dict get $spare_kinds $kind] { dict incr flops_by_domain $domain }
-    puts $report [format "%-10s %-8s %-12s %10.2f %10.2f %6d" $group $kind $place \
-        [spare_um $site_x] [spare_um $site_y] [llength $members]]
-    incr count
+    set cells $rest
 }
 close $report
+
+# Cells left without a group near them
+set listing [open $::flow(reports)/spares_uncovered.rpt w]
+foreach cell $uncovered { puts $listing [format "%9.2f %9.2f" {*}[lrange $cell 0 1]] }
+close $listing
 
 # --------------------------------------------------------------------------
 # Protection
 # --------------------------------------------------------------------------
 # Repair must neither size, remove nor reuse a spare. Flops stay free until
 # the tree is built, because the tree builder stops on a dont_touch sink.
-set protected [lmap inst [$block getInsts] {
+set protected {}
+set flops [dict create clk_core 0 clk_link 0 clk_apb 0]
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name] || [string match spare_*_flop_* $name]} continue
-    set name
-}]
+    if {![string match spare_* $name]} continue
+    incr spare_cells
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
+    if {[regexp {_flop_(clk_[a-z]+)_} $name -> domain]} {
+        dict incr flops $domain
+        continue
+    }
+    lappend protected $name
+}
 set_dont_touch [get_cells $protected]
 
-puts "spares: $count groups of $cells_total cells, [format %.0f $area_total] um2, lattice radius\
-    [format %.1f $lattice_radius] um, dense [format %.1f $dense_radius] um, $skipped places without room"
-puts "spares: flops [dict get $flops_by_domain clk_core] clk_core, [dict get $flops_by_domain clk_link] clk_link,\
-    [dict get $flops_by_domain clk_apb] clk_apb"
+puts "spares: [llength $groups] groups ($placed_on_grid on the grid, [expr {[llength $groups] - $placed_on_grid}] for\
+    $uncovered_at_start cells off it), $spare_cells cells, [format %.0f $spare_area] um2, grid radius\
+    [format %.1f $lattice_radius] um, dense [format %.1f $dense_radius] um"
+puts "spares: [llength $skipped] grid points without room, [llength $uncovered] cells without a group near them"
+puts "spares: flops [dict get $flops clk_core] clk_core, [dict get $flops clk_link] clk_link, [dict get $flops clk_apb] clk_apb"
