@@ -161,7 +161,7 @@ def inside(rect, boxes):
                and rect[3] <= box[3] + 1e-6 for box in boxes)
 
 
-counts = {"widened": 0, "kept": 0, "covered": 0, "turned": 0}
+counts = {"widened": 0, "kept": 0, "covered": 0, "turned": 0, "filled": 0}
 kept = []
 
 
@@ -258,6 +258,54 @@ def rule_wire(name, text):
     return layer, wire_rect(start, end, width[layer] / 2)
 
 
+# Two shapes of one trunk that face each other closer than the layer's
+# spacing leave a notch, which the router's check counts as a spacing
+# fault of the net (run r20). The gap between them is filled.
+piece = re.compile(r"^\s*(?:\+ ROUTED|NEW) (\S+)( TAPER)? \( (\S+) (\S+) \) (?:\( (\S+) (\S+) \)|RECT \( (\S+) (\S+) (\S+) (\S+) \))")
+
+
+def shapes_of(texts):
+    found = []
+    for text in texts:
+        match = piece.match(text)
+        if not match or match.group(1) not in width:
+            continue
+        layer, taper, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+        if match.group(7) is not None:
+            left, bottom, right, top = (int(match.group(index)) for index in range(7, 11))
+            found.append((layer, (x + left, y + bottom, x + right, y + top)))
+            continue
+        end_x = x if match.group(5) == "*" else int(match.group(5))
+        end_y = y if match.group(6) == "*" else int(match.group(6))
+        half = round((lef.layers[layer]["width"] if taper else width[layer]) * units / 2)
+        found.append((layer, (min(x, end_x) - half, min(y, end_y) - half, max(x, end_x) + half, max(y, end_y) + half)))
+    return found
+
+
+def notch_fills(name, texts):
+    shapes = shapes_of(texts)
+    fills = []
+    for index, (layer, first) in enumerate(shapes):
+        limit = round(lef.layers[layer]["spacing"] * units)
+        for other_layer, second in shapes[index + 1:]:
+            if other_layer != layer:
+                continue
+            across = max(second[0] - first[2], first[0] - second[2])
+            along = max(second[1] - first[3], first[1] - second[3])
+            if 0 < across < limit and along < 0:
+                left, right = sorted((min(first[2], second[2]), max(first[0], second[0])))
+                bottom, top = max(first[1], second[1]), min(first[3], second[3])
+            elif 0 < along < limit and across < 0:
+                left, right = max(first[0], second[0]), min(first[2], second[2])
+                bottom, top = sorted((min(first[3], second[3]), max(first[1], second[1])))
+            else:
+                continue
+            fills.append(f"      NEW {layer} ( {left} {bottom} ) RECT ( 0 0 {right - left} {top - bottom} )")
+            add(name, layer, (left / units, bottom / units, right / units, top / units))
+    counts["filled"] += len(fills)
+    return fills
+
+
 def trunk_entry(name, lines):
     """The lines of one trunk, wires first, then patches."""
     texts = [line.rstrip("\n") for line in lines]
@@ -291,6 +339,7 @@ def trunk_entry(name, lines):
         if first is not None and any(text is None for text in texts):
             texts[first] = texts[first].replace("NEW ", "+ ROUTED ", 1)
     texts = [text for text in texts if text is not None]
+    texts += notch_fills(name, texts)
     if closed:
         texts[-1] += " ;"
     return [text + "\n" for text in texts]
@@ -324,4 +373,4 @@ for name, layer, rect in kept:
           f"the rule's spacing is not free")
 print(f"trunk_widen: {counts['widened']} tapered trunk pieces widened to the rule, {counts['kept']} kept at the layer's "
       f"width, {counts['covered']} patches left out under rule-width wire, {counts['turned']} via patches "
-      f"turned to their pin, in {len(trunk_nets)} trunks, {options.def_out}")
+      f"turned to their pin, {counts['filled']} notches filled, in {len(trunk_nets)} trunks, {options.def_out}")
