@@ -29,7 +29,7 @@ SIGNOFF_EARLY := build/signoff/$(BLOCK).early
 SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
-        check-floorplan-fault equivalence early picture final-picture closeup frozen-extract clean FORCE
+        check-floorplan-fault spares-placed equivalence early picture final-picture closeup frozen-extract clean FORCE
 all: gds
 
 # --------------------------------------------------------------------------
@@ -112,7 +112,12 @@ gds: $(FINAL_GDS)
 # CI: the flow through global placement and its checks
 # --------------------------------------------------------------------------
 # Placement with its checks
-ci-flow: place equivalence early check-floorplan check-floorplan-fault
+ci-flow: place equivalence early check-floorplan check-floorplan-fault spares-placed
+
+# Spare check on the placed design, and on its bad input
+spares-placed: $(PLACED_DEF)
+	$(MAKE) --no-print-directory own-spares own-spares-selftest CHECK_DIR=$(BUILD) CHECK_STAGE=2_place \
+	    CHECK_OUT=$(BUILD)/checks_placed SELFTEST_OUT=$(BUILD)/checks_placed/selftest
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
