@@ -144,6 +144,64 @@ Release 1.2 changes the RTL once, as an ECO on the release 1.1 layout.
                    counted for its count-rate correction.
    ====  ========  ============================================  ============================================  ============================================
 
+2.4 Spare cell plan of release 1.3
+----------------------------------
+
+The spare cell plan (physical specification, section 11) was read against
+the requirements and against the trial layout of run r20 in its first form,
+in which the reach took ``sg13g2_inv_1`` as a straight line over its whole
+load table, the grid started R / 2 inside the core, and each dense place
+was one square around the median of its registers. The table gives the
+cases raised.
+
+.. table:: Review of the spare cell plan
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   P1    serious   55% of the layout's drivers are weaker than   A change taps a register, buffer or inverter  ``scripts/spare_reach.py`` and its bad
+                   ``sg13g2_inv_1``, and a straight line over    output: the weakest of ``sg13g2_inv_1``,      Liberty case; the reach table of the
+                   its whole load table understates the slope    ``sg13g2_buf_1`` and ``sg13g2_sdfrbpq_1``,    physical specification, section 11.2.
+                   at small loads: nand2 at 125 um needs         read from its table as the increase from a
+                   0.55 ns behind an ``sg13g2_a22oi_1``.         10 fF load. The smallest reach became 85 um
+                                                                 (o21ai), and the grid follows it.
+   P2    serious   The grid started R / 2 inside the core, so    The grid starts at the core's edges, its      Spare check, reach item, on the placed
+                   346 cells on the core edges were out of the   points stand a row closer than R, and a       layout in CI and on the final layout (runs
+                   o21ai reach (``port_dig_data_191`` at         coverage step places a group among the cells  r20 and r21).
+                   145.6 um), and 45 groups moved over 10 um     and port buffer places farther than R from
+                   from their points.                            every group.
+   P3    minor     Leaving a gate's own delay out of the         Not changed: a gate's own delay is the same   The physical specification, section 11.2,
+                   reach does not match a budget that names      wherever the spare stands, so it is charged   which states the rule and that every change
+                   "the spare gate", and a buffer copying a      to the change's path, whose slack the         is signed off again; the table gives the
+                   loaded net puts its delay on an existing      change's timing step reads. The reach with    reach with own delay too.
+                   path.                                         own delay is listed for each type.
+   P4    serious   Each dense place was a 168 um square around   A dense place is the tiles of 2R that hold    Spare check, dense item (runs r20 and r21).
+                   the median of its registers and held 7 of     at least a quarter of its registers, written
+                   74 correction-control registers; the check    by the flow to ``spare_places.txt``, which
+                   recomputed other squares on the final         the check reads.
+                   layout.
+   P5    minor     A group's kind came from its grid point, so   The kind is taken from where the group        Spare check, contents item.
+                   nine groups moved into the interpolator       lands.
+                   channel lacked the second delay cell.
+   P6    minor     77 spare flops shared leaves with spares      After the tree each spare flop moves to the   Spare check, leaf item; the clock-path slew
+                   only, 18 were over 50 um farther from their   nearest ungated leaf of its domain with room  check (run r21).
+                   leaf than from the nearest ungated leaf of    whose buffer is at least 10 um nearer.
+                   registers, and such a flop set the worst
+                   clock-path slew (0.287 ns).
+   P7    minor     The gate's added delay took the largest arc   The increase is taken for each arc and edge   ``scripts/spare_reach.py``.
+                   at each load before subtracting, 0.013 ns     before the largest is chosen.
+                   short for nand2.
+   P8    minor     The plan gave three rows a group and chains   Rows centred, two flops to a row, the gates   The physical specification, sections 11.1,
+                   within one register, where the build had      of least reach in the middle row; the plan    11.3 and 11.6, with the figures of run r20.
+                   four to seven rows and chains 597 to 601      states the chain spread and the trial's
+                   long, and cited a trial figure of no run.     figures with their run.
+   P9    minor     A change that uses the whole 0.42 ns margin   Stated: every change is signed off again.     The physical specification, section 11.2.
+                   leaves about 0.04 ns at sign-off.
+   P10   minor     The bad case failed on reach, but the good    The good layout now passes the reach item,    ``make own-spares-selftest``.
+                   layout failed reach too, so the case proved   so the case's reach failure stands on its
+                   nothing there.                                own.
+   ====  ========  ============================================  ============================================  ============================================
+
 3. Results
 ==========
 

@@ -53,7 +53,7 @@ derived outline would have moved with the counter clear change of release
 1.3. The floorplan therefore keeps the frozen outline and computes the
 starting utilization of the netlist in it. It stops when that utilization,
 rounded to whole percent, is above 52%. The merged RTL of release 1.3
-starts at 52.03% (run r19).
+starts at 52.03% (run r20).
 
 1.2 Bands
 ---------
@@ -945,7 +945,7 @@ a state bit, and hold delay. The table lists the gates of every group.
 
 Each group also holds scan flops with asynchronous reset
 (``sg13g2_sdfrbp_1``, as the design's own registers), whose number and
-clock domains depend on the place of the group (section 11.4). The delay
+clock domains depend on the place of the group (section 11.5). The delay
 cell is needed because a change that feeds a register from a neighbour's
 output through one spare gate keeps only about 0.15 ns of hold at the fast
 corner. The base layout needed 2,331 hold cells, and an SRAM input needs
@@ -956,37 +956,52 @@ Every gate input and the flop's ``D`` are tied low through the group's own
 ``sg13g2_tielo`` cells, and the flop's ``RESET_B`` is tied high through an
 ``sg13g2_tiehi``. No tie cell drives more than eight inputs, the kit's
 fanout limit. Gate outputs and the flop's ``Q_N`` are left open. The flop's
-clock, ``SCE``, ``SCD`` and ``Q`` are connected as section 11.5 gives.
+clock, ``SCE``, ``SCD`` and ``Q`` are connected as section 11.6 gives.
 
 A plain group holds 12 gates, one flop, three ``sg13g2_tielo`` (24 low
-inputs) and one ``sg13g2_tiehi``: 17 cells of 57.6 um of row, 218 um2. It
-is laid out in three rows of at most 20 um, so that its cells lie within
-10 um across and 5.7 um up or down of its centre. The spread of a group is
-taken as 16 um in the derivations below.
+inputs) and one ``sg13g2_tiehi``: 17 cells of 57.6 um of row, 218 um2.
+Its rows are centred on one another and at most 20 um wide, with two flops
+to a row of their own. The gates of least reach (nand2, nor2, a21oi, o21ai
+and xor2, 16.3 um of row) take the middle row, so that they lie within
+8.2 um across and 1.9 um up or down of the group's centre. The derivations
+below take their spread as 12 um.
 
 11.2 Reach
 ----------
 
 The reach of a spare type is the longest detour, in Manhattan distance,
 from the net that a change taps and to the load that the spare drives, at
-which the change still fits the routed ECO's setup margin of 0.42 ns. The
-delay counted is the added delay on the tapped net, which a weak driver
-(``sg13g2_inv_1``, 4.68 kohm) sees as the detour wire and the spare's input
-pin, the spare's delay into the detour wire and one load pin (5.45 fF),
-less its delay into the load pin alone, and the Elmore delay of the output
-wire. Everything is taken at the slow corner with the grade's late cell
-derate of 1.11, which holds both the variation and the end-of-life aging,
-the late net derate of 1.05, and the sign-off's slow capacitance factor of
-1.12 on the worse of Metal2 and Metal3 (2.535 ohm/um, 0.205 fF/um). The
-input slew at the spare is 0.3 ns, and its output slew must stay under the
-flow's slew target of 0.72 ns (0.9 ns less the 20% repair margin).
+which the detour still fits the routed ECO's setup margin of 0.42 ns. Three
+parts are counted at the slow corner:
 
-The spare's own delay into a load pin is not counted in the reach. It
-belongs to the path that the change makes, and the change's timing step
-reads that path's slack. Counted into the 0.42 ns, it would leave
-``sg13g2_mux2_1`` 5 um of reach, which no placement can serve. The table
-gives the reach that ``scripts/spare_reach.py`` derives from the slow
-Liberty, the parts of the delay at that reach, the reach with a logic
+1. The tapped net's added delay. A change taps a register, buffer or
+   inverter output, so the weakest of ``sg13g2_inv_1``, ``sg13g2_buf_1``
+   and ``sg13g2_sdfrbpq_1`` drives it. The delay is read from its Liberty
+   table as the increase from a load of 10 fF, the net's own, to that load
+   plus the detour wire and the spare's input pin, for each arc and edge,
+   and the wire's Elmore delay is added.
+2. The spare's added delay: its delay into the detour wire and one load
+   pin (5.45 fF, the largest input of the group) less its delay into the
+   load pin alone, for each arc and edge.
+3. The output wire's Elmore delay.
+
+Cell delays take the grade's late derate of 1.11, which holds both the
+variation and the end-of-life aging, and wires the late net derate of
+1.05, on the worse of Metal2 and Metal3 with the sign-off's slow
+capacitance factor of 1.12 (2.535 ohm/um, 0.205 fF/um). The input slew at
+the spare is 0.3 ns, and its output slew must stay under the flow's slew
+target of 0.72 ns (0.9 ns less the 20% repair margin).
+
+A spare's own delay into a load pin is not counted, because it is the same
+wherever the spare stands. It belongs to the logic of the change, and the
+change's timing step must find it in the slack of the changed path, over
+the 0.42 ns margin. Counted into the margin, it would leave
+``sg13g2_mux2_1`` no reach at all. A change that uses the whole margin
+leaves about 0.04 ns at sign-off (section 10.2), so every change is signed
+off again.
+
+The table gives the reach that ``scripts/spare_reach.py`` derives from the
+slow Liberty, the parts of the delay at that reach, the reach with a logic
 gate's own delay counted, and the reach that the whole core period would
 allow.
 
@@ -996,60 +1011,88 @@ allow.
    Type    Reach (um)  Tapped    Spare    Output   Total    Slew (ns)   With own   Period
                        net (ns)  (ns)     (ns)     (ns)                 delay (um) alone (um)
    ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
-   inv     170         0.220     0.176    0.010    0.406    0.190       130        2,030
-   buf     215         0.256     0.140    0.016    0.411    0.172       95         2,310
-   nand2   125         0.153     0.248    0.006    0.407    0.332       65         1,645
-   nor2    110         0.136     0.273    0.005    0.414    0.400       50         1,525
-   a21oi   115         0.142     0.267    0.005    0.414    0.424       45         1,525
-   o21ai   100         0.127     0.273    0.004    0.404    0.449       35         1,440
-   xor2    120         0.162     0.252    0.006    0.419    0.430       25         1,555
-   mux2    175         0.221     0.179    0.011    0.411    0.277       5          2,085
-   dly     175         0.203     0.197    0.011    0.410    0.285       175        2,060
-   flop    185         0.221     0.178    0.012    0.411    0.291       185        2,180
+   inv     150         0.256     0.154    0.008    0.418    0.177       105        2,070
+   buf     195         0.291     0.113    0.013    0.417    0.160       65         2,450
+   nand2   100         0.182     0.221    0.004    0.407    0.291       50         1,690
+   nor2    90          0.170     0.243    0.004    0.416    0.352       40         1,565
+   a21oi   90          0.170     0.243    0.004    0.416    0.364       30         1,565
+   o21ai   85          0.166     0.243    0.003    0.412    0.407       25         1,495
+   xor2    90          0.185     0.219    0.004    0.407    0.356       15         1,590
+   mux2    145         0.246     0.165    0.008    0.418    0.239       0          2,185
+   dly     150         0.234     0.175    0.008    0.417    0.254       150        2,200
+   flop    140         0.229     0.175    0.007    0.411    0.236       140        2,200
    ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
 
-As an example, ``sg13g2_nand2_1`` at 125 um adds 25.6 fF and 317 ohm of
-wire. The tapped net gains 1.11 x 4.682 kohm x (25.6 + 2.9) fF = 0.148 ns
-plus 0.005 ns of wire. The gate takes 0.248 ns more into 31.1 fF than into
-the load pin alone, and the output wire adds 0.006 ns, 0.407 ns in all,
-with 0.332 ns of output slew. The period alone would allow 1.6 mm, where
-the gate's output slew is 3.3 ns and its load over the cell's 300 fF
-limit, so the period sets no useful reach.
+As an example, ``sg13g2_nand2_1`` at 100 um adds 20.5 fF and 254 ohm of
+wire. The tapped net's driver takes 1.11 x 0.161 ns = 0.179 ns longer for
+the 23.4 fF added to its 10 fF, and the wire adds 0.003 ns. The gate takes
+1.11 x 0.199 ns = 0.221 ns more into 25.9 fF than into the load pin alone,
+and the output wire adds 0.004 ns, 0.407 ns in all, with 0.291 ns of output
+slew. The period alone would allow 1.7 mm, where the gate's output slew is
+3.4 ns and its load over the cell's 300 fF limit, so the period sets no
+useful reach.
 
 Every standard cell must have a spare of each type within that type's
-reach. The smallest reach, 100 um of ``sg13g2_o21ai_1``, sets the grid.
+reach. The smallest reach, 85 um of ``sg13g2_o21ai_1``, sets the grid.
 
 11.3 Grid and count
 -------------------
 
 Groups are placed after the first global placement on a staggered grid.
-The points lie in rows R apart, 2R apart along a row, and every other row is
-shifted by R, so the diamonds of Manhattan radius R around the points tile
-the core. With the group's spread of 16 um, R is 100 - 16 = 84 um: rows
-84 um apart and points 168 um apart. Each group then serves a diamond of
-2R^2 = 14,100 um2. Near the register file, the APB crossing, the FIFO
-control and the correction control, where late changes are most likely,
-every cell must have each type within half its reach, so those four places
-get a grid of R = 50 - 16 = 34 um inside a square of 168 um around the
-median place of their registers.
+The points lie in rows R apart, 2R apart along a row, and every other row
+is shifted by R, so the diamonds of Manhattan radius R around the points
+tile the core. R is the smallest reach less the 12 um spread and less 5 um
+that legalization and later repairs can move a cell: 85 - 12 - 5 = 68 um.
+The points of the grid stand one row (3.78 um) closer than R, so that a
+group moved onto free rows leaves no sliver uncovered, and the rows and
+points start at the core's edges, so that cells on the edges are covered as
+well. A group is placed on the nearest free rows within R of its point,
+outside the SRAM halos and the blockages of the floorplan, and is fixed
+there (FIRM), so that the placer and the legalizer place the logic around
+it. A point inside an SRAM thus moves to the SRAM's edge.
 
-The standard-cell area of the core is about 2.36 mm2 (the core less the
-SRAMs and their halos), which needs about 167 groups on the grid, and the
-four dense places add about 12 groups each, less the grid points that they
-replace. The count is therefore about 210 groups, or about 3,700 cells and
-48,000 um2, 1.6% of the core and about 5% of the placed instances. A grid
-point whose group finds no free rows within R of it (inside an SRAM, for
-example) is left out. The trial of run r19 placed 221 groups of 3,875
-cells and 51,900 um2.
+A coverage step then finds every cell, and the place of every port buffer
+still to come, whose nearest group centre is farther than R, and places a
+group in the middle of such cells. Where no group fits, a plain group, the
+smallest, is tried, and the cells left are listed in
+``reports/spares_uncovered.rpt`` of the build.
 
-A group is placed on the nearest free rows to its point, outside the SRAM
-halos and the blockages of the floorplan, and is fixed there (FIRM), so
-that the placer and the legalizer place the logic around it.
+Near the register file, the APB crossing, the FIFO control and the
+correction control, where late changes are most likely, the grid has half
+the pitch, R / 2 = 34 um. Each such dense place is made of the tiles of
+2R = 136 um that hold at least a quarter of the place's registers (and at
+least its densest tile), found after the first global placement. The flow
+writes the tiles to ``spare_places.txt`` of the build, which the spare
+check reads.
 
-11.4 Kinds of group
+With R = 68 um a group serves a diamond of 2R^2 = 9,250 um2, and the
+core's 2.95 mm2 needs about 320 points, to which the grid's edge rows, the
+dense tiles and the coverage step add. The first estimate of about 80
+groups on a 200 um grid would leave cells 150 um from the nearest group,
+past every gate's reach. The trial of run r20 placed 459 groups of 8,139
+cells and 110,047 um2 (3.7% of the core), 435 of them on the grid and 24 in
+the coverage step.
+
+11.4 Protection
+---------------
+
+The spare gates and tie cells are marked ``dont_touch`` as soon as they are
+placed, so that no repair sizes, removes or reuses them, and the step that
+replaces buffers behind tie cells leaves them alone. The spare flops are
+marked once the tree is built, because the tree builder stops on a
+``dont_touch`` sink.
+
+The trunk cells are padded by two sites after the tree (section 8.3), and
+their padding holds the Metal4 landing above their pins. The padding is set
+again in global routing and in the routed ECO, so that no repair buffer,
+antenna diode or later legalization comes into it, and the fixed groups stay
+clear of it too.
+
+11.5 Kinds of group
 -------------------
 
-The place of a group sets its flops. The table gives the kinds.
+The place where a group lands sets its flops and delay cells. The table
+gives the kinds.
 
 .. table:: Kinds of spare group
 
@@ -1060,56 +1103,55 @@ The place of a group sets its flops. The table gives the kinds.
    channel            between the bank rows          1 ``clk_core``       second delay cell
    fifo               FIFO gap between the FIFO      1 ``clk_core``,
                       SRAMs                          1 ``clk_link``
-   apb                APB crossing                   2 ``clk_core``,
+   apb                APB crossing tiles             2 ``clk_core``,
                                                      2 ``clk_apb``
-   control            FIFO control                   2 ``clk_core``,
+   control            FIFO control tiles             2 ``clk_core``,
                                                      2 ``clk_link``
    =================  =============================  ===================  ====================
 
 Where a new crossing may be needed, at the APB crossing and the FIFO
 control, two flops of each domain stand side by side in one group, so that
 either side can receive through a two-stage synchronizer. The register file
-and the correction control get plain groups at the dense pitch.
+and the correction control get plain or channel groups at the dense pitch.
 
-11.5 Clock and scan
+11.6 Clock and scan
 -------------------
 
 Each spare flop's clock pin is joined to its domain's clock port net before
-the tree is built, so the tree builder clusters it with its nearest
-registers onto an ungated leaf. Its ``SCE`` is on ``scan_en``, and the flops
-are stitched by place into the chains of their domain with the design's own
-registers, which keeps the chain lengths within one register of each other
-in a domain. A change that uses a spare flop therefore touches no clock
-net, and the flop stays in its chain.
-
-11.6 Protection
----------------
-
-The spare gates and tie cells are marked ``dont_touch`` as soon as they are
-placed, so that no repair sizes, removes or reuses them, and the step that
-replaces buffers behind tie cells leaves them alone. The spare flops are
-marked once the tree is built, because the tree builder stops on a
-``dont_touch`` sink.
-
-The trunk cells are padded by two sites after the tree (section 8.3), and
-their padding holds the Metal4 landing above their pins. The legalizer
-keeps that padding clear of the fixed groups, and the spare check holds
-every spare outside it on the final layout.
+the tree is built, so the tree builder takes it as a sink of the ungated
+root. Spare flops far from other registers then share leaves of their own.
+After the tree each spare flop therefore moves to the nearest ungated leaf
+of its domain that has room under the fanout limit of 8, where that leaf's
+buffer is at least 10 um nearer, and the branches so emptied are removed.
+Its ``SCE`` is on ``scan_en``, and the flops are stitched by place into the
+chains of their domain with the design's own registers. The stitch cuts a
+domain's chains at group borders, so chain lengths within a domain differ
+by a few registers. A change that uses a spare flop therefore touches no
+clock net, and the flop stays in its chain.
 
 11.7 Checks of the spares
 -------------------------
 
-``make own-spares`` checks the final layout (``scripts/check_spares.py``).
-Every spare must be placed and named with the master of its type, every
-group must hold its kind's cells, every input must be tied as above with
-at most eight loads on a tie cell, gate outputs must be open, each flop
-must be on an ungated leaf of its own domain and on a chain of that domain,
-no spare gate may be on a clock net, no spare may lie in an SRAM halo or a
-trunk cell's padding, and every standard cell must have a spare of each
-type within its reach (half of it in a dense place). The case
-``tests/cases/spares_bad.txt`` removes the groups of the register file's
-dense place, and the check must fail on it. The floorplan check also holds
-every spare to the SRAM halos and the rows on the placed design in CI.
+``make own-spares`` checks a layout (``scripts/check_spares.py``):
+
+- every spare is placed and named with the master of its type, and every
+  group holds its kind's cells;
+- every input is tied as above, with at most eight loads on a tie cell;
+- gate outputs and ``Q_N`` are open, and a flop's ``Q`` goes only to the
+  next scan element;
+- each flop is on an ungated leaf of its own domain (on the final layout;
+  on its domain's root net at placement) and on a chain of that domain;
+- no spare pin but a flop's clock is on a clock net;
+- every standard cell has a spare of each type within that type's reach,
+  and every cell of a dense tile has a group centre within R / 2 plus the
+  5 um of legalization;
+- no spare lies in an SRAM halo or, on the final layout, in a trunk cell's
+  padding.
+
+The case ``tests/cases/spares_bad.txt`` removes the groups of the register
+file's dense place and unties one input, and the check must fail on both.
+The floorplan check also holds every spare to the SRAM halos and the rows
+on the placed design in CI.
 
 12. Checks
 ==========
