@@ -161,7 +161,7 @@ def inside(rect, boxes):
                and rect[3] <= box[3] + 1e-6 for box in boxes)
 
 
-counts = {"widened": 0, "kept": 0, "covered": 0, "turned": 0, "filled": 0}
+counts = {"widened": 0, "kept": 0, "covered": 0, "turned": 0, "filled": 0, "notches": 0}
 kept = []
 
 
@@ -260,7 +260,8 @@ def rule_wire(name, text):
 
 # Two shapes of one trunk that face each other closer than the layer's
 # spacing leave a notch, which the router's check counts as a spacing
-# fault of the net (run r20). The gap between them is filled.
+# fault of the net (run r20). The gap between them is filled at the rule's
+# width, so that the fill keeps the trunk rule.
 piece = re.compile(r"^\s*(?:\+ ROUTED|NEW) (\S+)( TAPER)? \( (\S+) (\S+) \) (?:\( (\S+) (\S+) \)|RECT \( (\S+) (\S+) (\S+) (\S+) \))")
 
 
@@ -273,35 +274,68 @@ def shapes_of(texts):
         layer, taper, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
         if match.group(7) is not None:
             left, bottom, right, top = (int(match.group(index)) for index in range(7, 11))
-            found.append((layer, (x + left, y + bottom, x + right, y + top)))
+            found.append((layer, (x + left, y + bottom, x + right, y + top), False))
             continue
         end_x = x if match.group(5) == "*" else int(match.group(5))
         end_y = y if match.group(6) == "*" else int(match.group(6))
         half = round((lef.layers[layer]["width"] if taper else width[layer]) * units / 2)
-        found.append((layer, (min(x, end_x) - half, min(y, end_y) - half, max(x, end_x) + half, max(y, end_y) + half)))
+        found.append((layer, (min(x, end_x) - half, min(y, end_y) - half, max(x, end_x) + half, max(y, end_y) + half), True))
     return found
 
 
 def notch_fills(name, texts):
+    """Fills across the gap at the rule's width, where the rule's spacing
+    to other nets allows it."""
     shapes = shapes_of(texts)
     fills = []
-    for index, (layer, first) in enumerate(shapes):
+    for index, (layer, first, first_wire) in enumerate(shapes):
         limit = round(lef.layers[layer]["spacing"] * units)
-        for other_layer, second in shapes[index + 1:]:
-            if other_layer != layer:
+        least = round(width[layer] * units)
+        for other_layer, second, second_wire in shapes[index + 1:]:
+            if other_layer != layer or not (first_wire or second_wire):
                 continue
             across = max(second[0] - first[2], first[0] - second[2])
             along = max(second[1] - first[3], first[1] - second[3])
+            # A gap that another shape of the net already covers is no notch
             if 0 < across < limit and along < 0:
-                left, right = sorted((min(first[2], second[2]), max(first[0], second[0])))
-                bottom, top = max(first[1], second[1]), min(first[3], second[3])
+                middle = ((min(first[2], second[2]) + max(first[0], second[0])) / 2,
+                          (max(first[1], second[1]) + min(first[3], second[3])) / 2)
             elif 0 < along < limit and across < 0:
-                left, right = max(first[0], second[0]), min(first[2], second[2])
-                bottom, top = sorted((min(first[3], second[3]), max(first[1], second[1])))
+                middle = ((max(first[0], second[0]) + min(first[2], second[2])) / 2,
+                          (min(first[3], second[3]) + max(first[1], second[1])) / 2)
             else:
                 continue
-            fills.append(f"      NEW {layer} ( {left} {bottom} ) RECT ( 0 0 {right - left} {top - bottom} )")
-            add(name, layer, (left / units, bottom / units, right / units, top / units))
+            if any(shape_layer == layer and shape[0] <= middle[0] <= shape[2] and shape[1] <= middle[1] <= shape[3]
+                   for shape_layer, shape, _wire in shapes):
+                continue
+            if 0 < across < limit and along < 0:
+                left, right = min(first[0], second[0]), max(first[2], second[2])
+                bottom, top = max(first[1], second[1]), min(first[3], second[3])
+                if top - bottom < least:
+                    middle = (top + bottom) // 2
+                    bottom, top = on_grid(middle - least / 2, math.floor), on_grid(middle + least / 2, math.ceil)
+            elif 0 < along < limit and across < 0:
+                bottom, top = min(first[1], second[1]), max(first[3], second[3])
+                left, right = max(first[0], second[0]), min(first[2], second[2])
+                if right - left < least:
+                    middle = (left + right) // 2
+                    left, right = on_grid(middle - least / 2, math.floor), on_grid(middle + least / 2, math.ceil)
+            else:
+                continue
+            rect = (left / units, bottom / units, right / units, top / units)
+            if not clear(name, layer, rect):
+                counts["notches"] += 1
+                continue
+            # The patch hangs on the corner of the gap on the first shape's
+            # edge, or the router counts it as loose.
+            if across > 0:
+                x = first[2] if first[2] < second[0] else first[0]
+                y = max(first[1], second[1])
+            else:
+                x = max(first[0], second[0])
+                y = first[3] if first[3] < second[1] else first[1]
+            fills.append(f"      NEW {layer} ( {x} {y} ) RECT ( {left - x} {bottom - y} {right - x} {top - y} )")
+            add(name, layer, rect)
     counts["filled"] += len(fills)
     return fills
 
@@ -373,4 +407,4 @@ for name, layer, rect in kept:
           f"the rule's spacing is not free")
 print(f"trunk_widen: {counts['widened']} tapered trunk pieces widened to the rule, {counts['kept']} kept at the layer's "
       f"width, {counts['covered']} patches left out under rule-width wire, {counts['turned']} via patches "
-      f"turned to their pin, {counts['filled']} notches filled, in {len(trunk_nets)} trunks, {options.def_out}")
+      f"turned to their pin, {counts['filled']} notches filled and {counts['notches']} left where the rule's spacing is not free, in {len(trunk_nets)} trunks, {options.def_out}")
