@@ -29,7 +29,7 @@ SIGNOFF_EARLY := build/signoff/$(BLOCK).early
 SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
-        check-floorplan-fault spares-placed equivalence early picture final-picture closeup frozen-extract clean FORCE
+        check-floorplan-fault spares-placed equivalence early picture final-picture spare-picture closeup frozen-extract clean FORCE
 all: gds
 
 # --------------------------------------------------------------------------
@@ -175,6 +175,18 @@ closeup: $(FINAL_DEF)
 	    FLOW_PICTURE_AREA="$(CLOSEUP_AREA)" openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/closeup.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/closeup.log; exit 1; }
 	@echo "picture in $(BUILD)/reports/6_final_trunks_closeup.png"
+
+# Spare cells over the final layout, and a close-up of one group
+# (SPARE_CELLS: a pattern of their names)
+SPARE_CELLS  ?= spare_g000_
+SPARE_MARGIN ?= 15
+spare-picture: $(FINAL_GDS)
+	klayout -zz -rd design=$(FINAL_DEF) -rd gds=$(FINAL_GDS) -rd lefs="$(GDS_LEFS)" -rd cells=spare_ -rd margin=30 \
+	    -rd width=1200 -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    -rd out=$(BUILD)/reports/spares.png -r flow/eco_closeup.py
+	klayout -zz -rd design=$(FINAL_DEF) -rd gds=$(FINAL_GDS) -rd lefs="$(GDS_LEFS)" -rd cells="$(SPARE_CELLS)" \
+	    -rd margin=$(SPARE_MARGIN) -rd width=800 -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    -rd out=$(BUILD)/reports/spare_closeup.png -r flow/eco_closeup.py
 
 final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
