@@ -343,6 +343,7 @@ puts $report [format "%-10s %-8s %-20s %9s %9s %9s %9s %6s" group kind place poi
 proc spare_place {x y place limit {given ""}} {
     set kind [expr {$given eq "" ? [spare_kind $x $y] : $given}]
     for {set attempt 0} {$attempt < 3} {incr attempt} {
+        set built $kind
         lassign [spare_rows [spare_members $kind]] widths layout
         set site [spare_site $x $y $widths $limit]
         if {$site eq ""} { return "" }
@@ -353,6 +354,9 @@ proc spare_place {x y place limit {given ""}} {
         if {$landed eq $kind || $given ne ""} break
         set kind $landed
     }
+    # A group that lands on a border between places keeps the kind of its
+    # last layout.
+    set kind $built
     set group [format "spare_g%03d" [llength $::groups]]
     set cells [spare_group $group $kind $site_x $site_y $layout]
     for {set row 0} {$row < [llength $widths]} {incr row} {
