@@ -737,3 +737,78 @@ pessimistic by up to 0.015 ns, and the largest at the inputs is at
 ``dig_timestamp[3]``. The three unread inputs were not compared. The
 comparison of run r08 on the layout of run r06 found differences of the
 same size, up to 0.019 ns.
+
+11. Spare cells and metal-only changes
+======================================
+
+11.1 Spare groups
+-----------------
+
+From release 1.3 the layout carries 459 spare groups of 8,139 cells and
+110,047 um2 (run r20), so that a late change can be made in the metal
+layers alone. Every spare is named ``spare_gNNN_TYPE_K`` (a flop
+``spare_gNNN_flop_CLOCK_K``), and its tie cells ``spare_gNNN_tielo_K`` and
+``spare_gNNN_tiehi_K``. The table gives the kinds of group, their places and
+their clock domains, as the spare check counts them by their cells.
+
+.. table:: Spare groups of release 1.3, run r20
+
+   =======  ======  ===================================  ==================================  =========
+   Kind     Groups  Place                                Flops                               Cells
+   =======  ======  ===================================  ==================================  =========
+   plain    319     the grid over the rest of the core   1 ``clk_core``                      17
+   channel  84      between the bank rows                1 ``clk_core``, and a second        19
+                                                         delay cell
+   fifo     28      the FIFO gap between the FIFO SRAMs  1 ``clk_core``, 1 ``clk_link``       19
+   apb      16      the APB crossing's dense tile        2 ``clk_core``, 2 ``clk_apb``        21
+   control  12      the FIFO control's dense tile        2 ``clk_core``, 2 ``clk_link``       21
+   =======  ======  ===================================  ==================================  =========
+
+Every group holds two ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``, and one
+``sg13g2_dlygate4sd3_1``. Each flop is an ``sg13g2_sdfrbp_1``. The groups
+stand on a staggered grid with a Manhattan radius of 68 um, and at half
+that pitch in one tile each of the register file, the APB crossing, the
+FIFO control and the correction control. ``reports/spares.rpt`` of the
+build lists every group with its kind and centre, and ``spare_places.txt``
+the dense tiles. Every standard cell has a spare of each type within that
+type's reach, which the physical specification derives (section 11.2):
+85 um for ``sg13g2_o21ai_1`` up to 195 um for ``sg13g2_buf_2``.
+
+Every spare input is tied, gate outputs and ``Q_N`` are open, and each
+spare flop is clocked from an ungated leaf of its domain and stitched into
+that domain's scan chain. The spare flops hold no reset and are part of
+the scan test like the design's registers. The spares draw leakage only,
+and the power of section 3.4 includes them.
+
+11.2 Metal-only changes
+-----------------------
+
+A change on the spares keeps every cell where it is and changes wires and
+vias only. It is made as the ECO of release 1.2 was made (physical
+specification, section 10.4), with these differences:
+
+1. The RTL, model and testbench changes are a patch in ``eco/``, and the
+   ECO's own sign-off configuration ``signoff/evp_eco.toml`` keeps
+   ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+   ``base_layers`` and ``clock_tree`` against the release 1.3 layout in
+   its ``[frozen]`` table, with goals of no cell added, resized or moved.
+2. ``scripts/eco_patch.py`` derives the gates of the change. Each gate must
+   be one of the spare types, or a combination of them, and is mapped to
+   the nearest free spare of its type whose reach covers the nets that it
+   reads and drives. A new register takes a spare flop of its domain, which
+   is already on a leaf and in a chain.
+3. The change stage disconnects the spare's inputs from its tie net,
+   connects them and its output to the nets of the change, and routes only
+   the touched nets, incrementally. The tie cells stay, with fewer loads.
+   A new register's ``RESET_B`` is joined to its domain's reset net and
+   its ``D`` to the new logic, and its scan chain is left as it is.
+4. The change's own timing step must find each new gate's own delay in the
+   slack of its path over the 0.42 ns margin of the routed ECO, because the
+   reach covers only the detour. Hold into a register that a spare now
+   feeds is mended with the group's delay cell.
+5. The ECO's sign-off and the own checks then run on the changed layout,
+   and the whole block is signed off again. The spare check holds every
+   spare to its ties, so the change must give it the list of the spares
+   that it uses, which the check does not take yet.

@@ -40,6 +40,10 @@ fill. A record of each run that decided something stands beside this table.
                                                                                           nets; a first layout failed fanout
    r18   c9576aa  release      +0.310     0      +0.107     0         0     1,076,621     release 1.2, both configurations
                                                                                           signed off
+   r19   a173c44  bench        n/a        n/a    n/a        n/a       n/a   n/a           merged RTL: coverage, mutants;
+                                                                                          write time derived per ``LANES``
+   r20   55b5962  GDS          +0.404     0      +0.088     0         n/a   1,197,364     spares: 459 groups, 8,139 cells;
+                                                                                          a build without them beside it
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
