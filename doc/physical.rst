@@ -861,7 +861,10 @@ Release 1.2 changes the counter clear (interface specification, section 3)
 on the final layout of release 1.1, whose database, routing, clock tree,
 trunks, pins and power grid stay as they are. The make targets that start
 with ``eco-`` run it in ``build/evp_eco``, after ``make gds`` has rebuilt
-release 1.1 in ``build/evp``.
+release 1.1 in ``build/evp``. Release 1.3 carries the change in its RTL, so
+its tree holds no patch. Release 1.2 is rebuilt with ``make eco-gds`` at
+commit e8f031d, and the steps below serve the next change, on the release
+1.3 layout.
 
 1. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``design.json`` and
    applies the patches of ``eco/``. The copy is synthesized with the
