@@ -257,4 +257,31 @@ finding's test or run.
    D6      the self-test fails on the skipped flop                         closed
    E1      10 errors on the release 1.1 RTL, all where a count meets the   closed
            clear; the ECO layout passes every run (run r18)
+   P1      the reach runs from 85 um (``sg13g2_o21ai_1``) to 195 um        closed
+           (``sg13g2_buf_2``); ``scripts/spare_reach.py`` fails on its
+           bad Liberty case, and the reach item passes on the final
+           layout (runs r20 and r21)
+   P2      no standard cell or port place lies outside any type's reach    closed
+           on the final layout; 24 of 459 groups were placed by the
+           coverage step (runs r20 and r21)
+   P3      stated in the physical specification, section 11.2, with the    accepted
+           reach including the gate's own delay listed; no change has yet
+           used a spare, so no run measures it
+   P4      the reach item holds each of the four dense places that the    closed
+           flow wrote to the half pitch, and fails on the register file's
+           place with its groups removed (``make own-spares-selftest``,
+           run r21)
+   P5      the contents item passes: every group of the interpolator       closed
+           channel holds two delay cells, by where it landed (run r21)
+   P6      every spare flop is on an ungated leaf of its domain; the       closed
+           worst own clock-path slew is 0.295 ns against 0.35 ns (runs
+           r20 and r21)
+   P7      each arc's increase is taken before the largest; nand2's reach  closed
+           is 100 um (``scripts/spare_reach.py``, run r20)
+   P8      the physical specification, sections 11.1, 11.3 and 11.6,       closed
+           gives the rows and the chain spread of run r20
+   P9      stated in the physical specification, section 11.2              accepted
+   P10     the final layout passes all nine items, and the bad case       closed
+           fails the reach item on the register file's dense place
+           (``make own-spares-selftest``, run r21)
    ======  ==============================================================  =========
