@@ -17,50 +17,47 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
-The layout for hand-off is that of release 1.2, the ECO layout built by
-the release run r18 from a clean checkout of commit c9576aa. Release 1.2
-keeps the count of the cycle in which ``COUNT_CLEAR`` is written
-(interface specification, section 3). The change is one
-``sg13g2_a21o_1`` on bit 0 of each counter, placed on fill-cell sites of
-the release 1.1 layout and routed on 14 nets (physical specification,
-section 10.4). The sign-off's ``frozen`` check of run r18 compared the ECO
-layout with release 1.1 and found the ports, pin shapes, pin order,
-outline, placement and clock tree unchanged, and the power grid's nets are
-the same. The outline, pins, keep-outs, supply straps, clock tree and scan
-chains below therefore hold for release 1.2 as given for release 1.1.
+The layout for hand-off is that of release 1.3, built by the release run
+r21 from a clean checkout of commit 42f8e88. Release 1.3 is a new
+base-layer spin. Its RTL holds the change of release 1.2, so a
+``COUNT_CLEAR`` write keeps the count of its cycle (interface
+specification, section 3), and its layout carries 459 groups of spare
+cells for later changes in the metal layers alone (section 11). The
+outline, macro places, pins, pin order and supply straps are frozen at
+those of release 1.2. The sign-off's ``frozen`` check of run r21 compared
+the layout with the final layout of release 1.2 and found the ports, pin
+shapes, pin order, outline and macro places unchanged, and the straps of
+section 3.1 are those of run r06. Everything inside the core was placed,
+clocked and routed again.
 
-Release 1.1 was built by the release run r16 from a clean checkout of
-commit 3821d15, and the frozen sources of release 1.2 still rebuild it.
-Release 1.1 changes only the layout flow of release 1.0 (run r13, commit
-abbf60e): the clock trunk stage, the spacing of the clock pins and the
-sizing of the clock leaf drivers in the routed ECO. Its RTL is the frozen
-RTL of release 1.0, and the outline and supply straps are those of run r06,
-the first whole sign-off. Every figure below names its run. In run r18 the
-sign-off command gave ``SIGNOFF PASS`` on both configurations with their
-figures recorded, and all eight of the project's own checks passed on both
-layouts, the clock trunk rule included (section 9.1). The sign-off's
+In run r21 the sign-off command gave ``SIGNOFF PASS`` with its figures
+recorded, and all nine of the project's own checks passed, the clock
+trunk rule and the spare check included (section 9.1). The sign-off's
 release mode then passed on the same build, with the recorded figures
-compared. The block is therefore signed off at 140 MHz under the long-life
-grade.
+compared. The block is therefore signed off at 140 MHz under the
+long-life grade. Every figure below names its run.
 
-The table gives the figures of the release 1.2 layout that the ECO can
-move, against release 1.1.
+Release 1.2 (run r18, commit c9576aa) was the layout of release 1.1 (run
+r16, commit 3821d15) with four gates added on fill-cell sites, and release
+1.1 changed only the layout flow of release 1.0 (run r13, commit abbf60e).
+The table gives the figures of release 1.3 against release 1.2.
 
-.. table:: Release 1.2 against release 1.1
+.. table:: Release 1.3 against release 1.2
 
    =======================================  ===================  ===================
-   Figure                                   Release 1.1 (r16)    Release 1.2 (r18)
+   Figure                                   Release 1.2 (r18)    Release 1.3 (r21)
    =======================================  ===================  ===================
-   setup slack, func and shift, slow        +0.310, +2.636 ns    +0.310, +2.636 ns
-   hold slack, worst (fast)                 +0.107 ns            +0.107 ns
-   own timing, setup and hold               +0.161, +0.096 ns    +0.161, +0.096 ns
-   own clock-path slew, worst               0.264 ns             0.264 ns
-   own clk_core insertion and skew          1.881, 0.230 ns      1.881, 0.230 ns
-   own SRAM clock window                    0.121 ns             0.121 ns
+   setup slack, func and shift, slow        +0.310, +2.636 ns    +0.404, +2.338 ns
+   hold slack, worst (fast)                 +0.107 ns            +0.088 ns
+   own timing, setup and hold               +0.161, +0.096 ns    +0.132, +0.082 ns
+   own clock-path slew, worst               0.264 ns             0.295 ns
+   own clk_core insertion and skew          1.881, 0.230 ns      1.923, 0.316 ns
+   own SRAM clock window                    0.121 ns             0.141 ns
    trunk pieces off the rule                0                    0
-   static IR drop, VDD                      0.104%               0.104%
-   power, workload                          52.17 mW             52.17 mW
-   cell area                                1,076,571 um2        1,076,621 um2
+   static IR drop, worst rail               0.104%               0.090%
+   power, workload                          52.17 mW             56.85 mW
+   cell area                                1,076,621 um2        1,197,364 um2
+   scan flops                               8,332                8,903
    =======================================  ===================  ===================
 
 2. Outline and pins
@@ -71,7 +68,8 @@ move, against release 1.1.
 
 The table gives the outline of the layout of run r16 in the layout's
 coordinates, in which the die box does not start at the origin. The
-outline is that of run r06 and has not changed since.
+outline is that of run r06, and the frozen check of run r21 found it
+unchanged in release 1.3.
 The GDS and LEF views move the origin to the die's lower left corner, so
 every coordinate in those views is 0.24 um less in x and in y than in the
 tables of this section.
@@ -97,7 +95,9 @@ Each signal pin is a rectangle of 0.20 x 0.72 um on the die edge, reaching
 0.72 um into the die. Because pin centres lie on the routing tracks, the
 pitch along an edge varies by one track, apart from the empty slots beside
 the clock pins. The table gives the pins of each
-edge in the layout of run r16.
+edge in the layout of run r16. The frozen check of run r21 found every
+pin shape and the pin order of release 1.3 equal to those of release 1.2,
+which are those of run r16.
 
 .. table:: Pins by edge, run r16
 
@@ -158,8 +158,8 @@ therefore routes nothing over the block on those layers, and reaches each
 pin from outside the die edge on the pin's layer. TopMetal2 belongs to
 the chip, under the rule of section 3.2.
 
-The 30 um margin inside the die edge holds no cells of the block (run
-r16).
+The 30 um margin inside the die edge holds no cells of the block (runs
+r16 and r21).
 The block's nearest n-well therefore lies about 30 um inside the die edge,
 far beyond the kit's 1.8 um rule between n-wells of different nets, and the
 chip needs no halo around the block for the block's sake. Cells of the
@@ -175,7 +175,7 @@ section 8.
 The block's supply pins are its TopMetal1 straps, which run from south to
 north over the whole core height (y 30.02 to about 1387.5 um). The two nets
 alternate every 49.2 um. The table gives the straps of run r16, which are
-those of run r06.
+those of run r06 and of run r21.
 
 .. table:: TopMetal1 straps, run r16
 
@@ -196,7 +196,7 @@ straps of their net.
 
 The block draws nothing on TopMetal2. The project's TopMetal2 check found no
 TopMetal2 shape in the block and no violation of the kit's rule TM2.bR
-(run r16, as in run r06). The chip's TopMetal2 over the block must keep TM2.bR:
+(run r21, as in runs r06 and r16). The chip's TopMetal2 over the block must keep TM2.bR:
 where one of two TopMetal2 lines is wider than 5 um and they run side by
 side for more than 50 um, they must be at least 5 um apart. This applies
 to the chip's power straps and rings too. The chip's DRC must check this
@@ -211,45 +211,51 @@ static IR-drop budget, 2% of the supply on each rail is allotted to the
 block, measured from its TopMetal1 straps at the workload's power. The
 chip's grid must hold the drop from its supply pads to the straps within
 the chip's budget less this 2%. The table gives the drop measured by the
-sign-off of run r16, with ideal supplies on the 22 straps of each net and
+sign-off of run r21, with ideal supplies on the 22 straps of each net and
 the workload's power at the typical corner (1.20 V).
 
-.. table:: Static IR drop, run r16
+.. table:: Static IR drop, run r21
 
    =====  ==========  ========  ========  ==============================================
    Rail   Worst drop  Share     Allotted  Worst place
    =====  ==========  ========  ========  ==============================================
-   VDD    1.25 mV     0.104%    2%        west end of the core beside the clock pins
-                                          (x 38, y 397 um)
-   VSS    1.08 mV     0.090%    2%        a clock leaf buffer at x 225, y 1051 um
+   VDD    1.05 mV     0.088%    2%        a clock buffer of ``clk_core`` at x 1446,
+                                          y 526 um
+   VSS    1.07 mV     0.090%    2%        a divider register at the east end of the
+                                          core (x 2185, y 522 um)
    =====  ==========  ========  ========  ==============================================
 
-The block uses about a nineteenth of its share. The chip should still plan
+The block uses about a twentieth of its share. The chip should still plan
 with the full 2%, because the measured figure rests on one workload at the
-typical corner and on the SRAMs' abstract supply pins (section 9.3). Run
-r06 measured 1.59 mV on VDD on the same grid.
+typical corner and on the SRAMs' abstract supply pins (section 9.3). Runs
+r06 and r16 measured 1.59 mV and 1.25 mV on VDD on the same grid.
 
 3.4 Power at the workload
 -------------------------
 
-The table gives the power of run r16 at the typical corner (1.20 V, 25 C),
+The table gives the power of run r21 at the typical corner (1.20 V, 25 C),
 with the activity of the testbench's workload run, in which the digitizer
 offers an event every 8 core cycles (17.5 M events/s) for 164.3 us. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. Power at the slow and fast corners was not measured.
 
-.. table:: Power at the workload, typical corner, run r16
+.. table:: Power at the workload, typical corner, run r21
 
-   ===========================  ===========
-   Group                        Power
-   ===========================  ===========
-   Clock network                10.58 mW
-   Sequential cells             30.87 mW
-   Combinational cells          10.42 mW
-   SRAMs                        0.29 mW
-   Total                        52.17 mW
-   Leakage, included above      0.014 mW
-   ===========================  ===========
+   ===========================  ===========  ===========
+   Group                        Run r21      Run r16
+   ===========================  ===========  ===========
+   Clock network                12.20 mW     10.58 mW
+   Sequential cells             34.02 mW     30.87 mW
+   Combinational cells          10.33 mW     10.42 mW
+   SRAMs                        0.29 mW      0.29 mW
+   Total                        56.85 mW     52.17 mW
+   Leakage, included above      0.016 mW     0.014 mW
+   ===========================  ===========  ===========
+
+The 4.7 mW between the two runs lie in the clock network and the
+sequential cells. Release 1.3 adds 571 spare flops on ungated leaves
+(section 11.1), which are clocked at every edge like the design's own
+registers, while the spare gates draw leakage only.
 
 4. Clocks and resets
 ====================
@@ -266,12 +272,12 @@ clock arrival at the block's registers, from which the port budgets count.
 .. table:: Clocks
 
    ============  ==========  ==========  ===========  ===========  ==========================
-   Clock         Functional  Scan shift  Setup        Hold         Mean arrival, run r16
+   Clock         Functional  Scan shift  Setup        Hold         Mean arrival, run r21
                                          uncertainty  uncertainty  (slow, typical, fast)
    ============  ==========  ==========  ===========  ===========  ==========================
-   ``clk_core``  140 MHz     25 MHz      0.214 ns     0.05 ns      1.598, 1.025, 0.694 ns
-   ``clk_link``  100 MHz     25 MHz      0.300 ns     0.05 ns      1.161, 0.749, 0.516 ns
-   ``clk_apb``   50 MHz      25 MHz      0.600 ns     0.05 ns      0.442, 0.284, 0.198 ns
+   ``clk_core``  140 MHz     25 MHz      0.214 ns     0.05 ns      1.616, 1.030, 0.691 ns
+   ``clk_link``  100 MHz     25 MHz      0.300 ns     0.05 ns      1.135, 0.741, 0.514 ns
+   ``clk_apb``   50 MHz      25 MHz      0.600 ns     0.05 ns      0.558, 0.358, 0.249 ns
    ============  ==========  ==========  ===========  ===========  ==========================
 
 The setup uncertainty is 3% of each functional period and 1.2 ns in scan
@@ -321,7 +327,7 @@ normally. An earlier one may end with ``apb_pslverr``.
 
 The testbench applies each reset at the minimum length, alone and
 together, from a random start state and in mid-traffic. All these runs
-passed in run r16 on the RTL and on the synthesized and final netlists.
+passed in run r21 on the RTL and on the synthesized and final netlists.
 
 4.3 Start-up sequence
 ---------------------
@@ -341,21 +347,25 @@ To change a table that events in flight use, software clears
 =======
 
 Every flop of the block is a scan flop on one of 16 chains, and no chain
-crosses a clock domain. The table gives the chains of run r16.
+crosses a clock domain. The spare flops of section 11 are on the chains
+of their domains. The table gives the chains of run r21.
 
-.. table:: Scan chains, run r16
+.. table:: Scan chains, run r21
 
    ==========  ======================  ============  ==============  ==========
    Chains      Pins                    Domain        Registers each  Registers
    ==========  ======================  ============  ==============  ==========
-   0 to 13     ``scan_in[0..13]``,     ``clk_core``  580 or 581      8,127
+   0 to 13     ``scan_in[0..13]``,     ``clk_core``  615 or 616      8,614
                ``scan_out[0..13]``
-   14          ``scan_in[14]``,        ``clk_link``  114             114
+   14          ``scan_in[14]``,        ``clk_link``  166             166
                ``scan_out[14]``
-   15          ``scan_in[15]``,        ``clk_apb``   91              91
+   15          ``scan_in[15]``,        ``clk_apb``   123             123
                ``scan_out[15]``
-   Total                                                             8,332
+   Total                                                             8,903
    ==========  ======================  ============  ==============  ==========
+
+Of these, 8,332 are the design's registers and 571 are spare flops (487
+on ``clk_core``, 52 on ``clk_link`` and 32 on ``clk_apb``).
 
 The test set-up must keep to these rules:
 
@@ -364,7 +374,7 @@ The test set-up must keep to these rules:
 * ``scan_en`` high shifts the chains. It is also the test enable of all
   clock gates, so all flops are clocked while the chains shift.
 * Shift runs at 25 MHz on all three clocks, with 20 ns outside the block on
-  each scan pin. A load takes 581 shift cycles. ``scan_en`` is timed
+  each scan pin. A load takes 616 shift cycles. ``scan_en`` is timed
   against ``clk_core`` and reaches the link and APB registers within the
   same 40 ns cycle, because the three shift clocks share one waveform.
 * With ``scan_mode`` at 1 each reset pin bypasses its synchronizer through a
@@ -376,7 +386,7 @@ The test set-up must keep to these rules:
   timed.
 
 The flow writes the chain order of each layout to
-``build/evp/scan_chains.txt``. Run r16 shifted a pattern through each of
+``build/evp/scan_chains.txt``. Run r21 shifted a pattern through each of
 the 16 chains at its length in the simulator. No pattern generation
 was run, and the block's fault coverage was not measured.
 
@@ -410,9 +420,11 @@ core cycle remain inside the block.
                                                            delay               delay
    ========================================  ============  ==================  ==================
 
-Run r16 met all budgets in both modes at the slow, typical and fast
+Run r21 met all budgets in both modes at the slow, typical and fast
 corners with extracted parasitics (section 9.2). The clock arrival at the
-port registers spread over 0.121 ns.
+port registers of ``clk_core`` lay within 0.168 ns of its mean in the
+functional mode and within 0.175 ns in scan shift, at worst at spare
+flops on the chains.
 
 6.2 Driver and load
 -------------------
@@ -451,10 +463,10 @@ paths into and out of the block.
 A trunk is a clock net that drives a buffer or clock-gate input. A leaf
 net loads only register and SRAM clock pins, and the grade sets no rule for
 it, though the flow keeps leaves on Metal2 and Metal3. In the project's own
-check of run r16 the worst clock-path slew is 0.264 ns at the slow corner,
-and the flow's report of run r16 finds no pin over its slew limit. The
-sign-off of run r16 also holds the slew at register clock pins to 150 ps at
-the typical corner, and finds 137 ps at worst. Every trunk of run r16 keeps the trunk rule
+check of run r21 the worst clock-path slew is 0.295 ns at the slow corner,
+at the input of a leaf buffer of ``clk_core``. The sign-off of run r21
+holds the slew at register clock pins to 150 ps at the typical corner, and
+finds 136 ps at worst. Every trunk of run r21 keeps the trunk rule
 (section 9.1).
 
 7. SRAMs
@@ -499,19 +511,19 @@ the SRAMs, and no such run was made.
 =========================
 
 The block carries no metal fill. Its rows are closed with filler cells
-without decap, and nothing else is added. The DRC of run r16 ran the kit's
-deck on the merged GDS with no marker, as that of run r06 had with 862
-rules, but it did not check density, and no density figure of the block
+without decap, and nothing else is added. The DRC of run r21 ran the kit's
+862 rules on the merged GDS with no marker, as those of runs r06 and r16
+had, but it did not check density, and no density figure of the block
 was measured. Fill and density are left to the chip.
 
 The kit's density rules hold for the whole chip and, on Metal1 to Metal5,
 for any window of 800 x 800 um. Because the block is 2231 x 1417 um, such
 windows lie wholly inside it, and the block cannot be left without fill. The
-routed signal wires of run r16 are 0.77 m on Metal2, 1.21 m on Metal3,
-0.69 m on Metal4 and 0.93 m on Metal5, which at the minimum width of
+routed signal wires of run r21 are 0.79 m on Metal2, 1.18 m on Metal3,
+0.75 m on Metal4 and 0.95 m on Metal5, which at the minimum width of
 0.20 um cover less than 8% of the die on each layer, against the kit's
 minimum of 25% in a window. This is an estimate from wire lengths, not a
-measurement. The TopMetal1 straps of run r16 cover about 4% of the die,
+measurement. The TopMetal1 straps of run r21 cover about 4% of the die,
 against a minimum global TopMetal1 density of 25%.
 
 The chip must therefore:
@@ -531,16 +543,14 @@ The chip must therefore:
 9.1 Checks
 ----------
 
-Run r18 passed every check of the sign-off command on both the release 1.1
-layout and the ECO layout of release 1.2, with their figures recorded, and
-every one of the project's own checks on both, with the outcomes of run r16
-below. The ECO's configuration adds the ``frozen`` check, which passed
-(section 1). Run r16 passed every check of the sign-off command, with its figures
-recorded, and every one of the project's own checks. The table gives the
+Run r21 passed every check of the sign-off command on the release 1.3
+layout, with its figures recorded and the locked limits compared, and
+every one of the project's own checks. The sign-off's ``frozen`` check
+compared the layout with release 1.2 (section 1). The table gives the
 checks of the sign-off command and the project's own checks on the release
 layout.
 
-.. table:: Checks of run r16
+.. table:: Checks of run r21
 
    =============================================  ======================================================
    Check                                          Outcome
@@ -554,57 +564,58 @@ layout.
    Equivalence and RTL structure                  pass, with ``scan_en`` and ``scan_mode`` at 0 and the
                                                   scan outputs not compared
    Clock-domain crossings                         pass, crossings inside the two-port SRAMs not seen
+   Frozen outline, macros, ports, pins, order     pass, no change against release 1.2
    Setup and hold, both modes, three corners      pass (section 9.2)
    Slew, capacitance, fanout, clocks, port skew   pass
    Placement, routing, antennas, macros           pass, no router marker
    Power grid and static IR drop                  pass (section 3.3)
    DRC and LVS                                    pass, SRAM interiors not checked, density not checked
-   Clock-path slew (project check)                pass, 0.264 ns at worst against 0.35 ns, both modes,
+   Clock-path slew (project check)                pass, 0.295 ns at worst against 0.35 ns, both modes,
                                                   three corners
-   Clock tree and SRAM clock window (project      pass, ``clk_core`` insertion 1.881 ns and skew
-   check)                                         0.230 ns, SRAM to register 0.121 ns against 0.15 ns
-   Clock trunk rule (project check)               pass, no trunk segment or via off the rule in 545
+   Clock tree and SRAM clock window (project      pass, ``clk_core`` insertion 1.923 ns and skew
+   check)                                         0.316 ns, SRAM to register 0.141 ns against 0.15 ns
+   Clock trunk rule (project check)               pass, no trunk segment or via off the rule in 627
                                                   trunks
    TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape
-   Utilization (project check)                    pass, 52.0% at the floorplan, 56.5% final
+   Utilization (project check)                    pass, 52.0% at the floorplan, 60.6% final
    Timing summary (project check)                 pass, six modes and corners timed, worst setup
-                                                  +0.161 ns and hold +0.096 ns
-   Scan shift through 16 chains (project check)   pass, every chain shifts through at its length, 8,332
+                                                  +0.132 ns and hold +0.082 ns
+   Scan shift through 16 chains (project check)   pass, every chain shifts through at its length, 8,903
                                                   flops on the chains
    Four-state reset (project check)               pass, 20 of 20 control outputs known after reset
+   Spare cells (project check)                    pass, all nine items on 459 groups (section 11)
    =============================================  ======================================================
 
-The trunk rule was the last open item of the block. Release 1.0 (run r13)
-left 136 trunk segments and vias off the rule, and run r06 had left 378.
-The SRAM clock window, the other miss of run r06, has passed since run
-r10. The sign-off's RTL check is not a full proof, because 708 of its
-26,946 compare points rest on 20,000 random cycles.
+The sign-off's RTL check is not a full proof, because 705 of its 26,946
+compare points rest on 20,000 random cycles.
 
 9.2 Timing
 ----------
 
-The table gives the worst slack of run r16 in each mode and corner by the
+The table gives the worst slack of run r21 in each mode and corner by the
 sign-off, with extracted parasitics and the grade of section 6.3.
 
-.. table:: Worst slack, run r16
+.. table:: Worst slack, run r21
 
    ==========================  =============  ============
    Mode and corner             Setup          Hold
    ==========================  =============  ============
-   func, slow                  +0.310 ns      +0.330 ns
-   func, typical               +1.352 ns      +0.210 ns
-   func, fast                  +1.659 ns      +0.107 ns
-   shift, slow                 +2.636 ns      +0.330 ns
-   shift, typical              +4.419 ns      +0.210 ns
-   shift, fast                 +5.375 ns      +0.107 ns
+   func, slow                  +0.404 ns      +0.292 ns
+   func, typical               +1.356 ns      +0.194 ns
+   func, fast                  +1.665 ns      +0.088 ns
+   shift, slow                 +2.338 ns      +0.292 ns
+   shift, typical              +4.141 ns      +0.194 ns
+   shift, fast                 +5.045 ns      +0.088 ns
    ==========================  =============  ============
 
-The worst setup path runs inside the register block, from
-``u_regs.command_write`` to ``u_regs.cdc_regs_rdata[22]``. The worst hold
-path runs from ``u_correct.sum_held[4]`` to the scan input of a bank's
-capture register. The own timing summary of run r16 reads +0.161 ns of
-setup and +0.096 ns of hold on the same layout. Release 1.0 (run r13) read
-+0.395 ns of setup and +0.090 ns of hold by the sign-off.
+The worst setup path in the functional mode runs inside the depth unit,
+from ``u_depth.metric[4]`` to ``u_depth.slope_found[2]``. In scan shift
+the worst setup figure is the recovery of ``rst_core_n`` at a divider
+register. The worst hold path runs along a scan chain, from
+``u_ingest.time_queue[13][18]`` to the scan input of
+``u_ingest.time_queue[12][9]``. The own timing summary of run r21 reads
++0.132 ns of setup and +0.082 ns of hold on the same layout. Release 1.2
+(run r18) read +0.310 ns of setup and +0.107 ns of hold by the sign-off.
 
 9.3 Estimates and what was not run
 ----------------------------------
@@ -634,9 +645,8 @@ These were not run for the block:
 10.1 Files
 ----------
 
-``make views`` builds the views of release 1.2 from the ECO layout into
-``build/evp_eco/views``, and those of release 1.1 into ``build/evp/views``.
-The files of the two releases have the same names. The table gives them.
+``make views`` builds the views of release 1.3 from the final layout into
+``build/evp/views``. The table gives them.
 
 .. table:: Hand-off views
 
@@ -678,7 +688,7 @@ OpenROAD against the interface specification's port table, the GDS in
 KLayout, and the netlists and SDC views in OpenSTA at the slow and fast
 corners. Each model is timed against the flat netlist and its corner's SPEF
 view. ``make check-views-fault`` gives each of these checks a bad input,
-which it must reject. On the views of the layout of run r16 every
+which it must reject. On the views of the layout of run r21 every
 read-back passed and every check rejected its bad input.
 
 10.2 Timing model
@@ -713,30 +723,30 @@ the port, because the view's reference pins lie inside the block, and the
 reset ports were timed from the edge of the clock that the model relates
 them to. The tolerance is 0.020 ns on every slack and clock-to-output
 delay. The table gives the largest difference of each kind, model less
-flat, measured on the views of the layout of run r16 (release 1.1). A
+flat, measured on the views of the layout of run r21 (release 1.3). A
 negative difference means that the model is the more pessimistic.
 
-.. table:: Liberty model less flat timing, largest difference, run r16
+.. table:: Liberty model less flat timing, largest difference, run r21
 
    ===========================  ==========  ==========  ==========
    Quantity                     Slow        Fast        Typical
    ===========================  ==========  ==========  ==========
-   Input setup slack            -0.013 ns   -0.010 ns   -0.010 ns
-   Input hold slack             +0.012 ns   +0.008 ns   +0.009 ns
-   Output setup slack           -0.015 ns   -0.012 ns   -0.014 ns
+   Input setup slack            +0.003 ns   +0.002 ns   +0.003 ns
+   Input hold slack             -0.011 ns   -0.004 ns   -0.005 ns
+   Output setup slack           -0.017 ns   -0.013 ns   -0.015 ns
    Output hold slack            +0.004 ns   +0.002 ns   +0.003 ns
-   Clock-to-output, late        +0.015 ns   +0.012 ns   +0.014 ns
+   Clock-to-output, late        +0.017 ns   +0.013 ns   +0.015 ns
    Clock-to-output, early       +0.004 ns   +0.002 ns   +0.003 ns
-   Reset setup slack            +0.002 ns   +0.002 ns   +0.002 ns
+   Reset setup slack            +0.003 ns   +0.002 ns   +0.002 ns
    ===========================  ==========  ==========  ==========
 
 Every difference lies within the tolerance, and the check of each corner
-passed with no fault. The largest late difference at the
-outputs is at ``dig_ready`` at every corner, where the model is the more
-pessimistic by up to 0.015 ns, and the largest at the inputs is at
-``dig_timestamp[3]``. The three unread inputs were not compared. The
-comparison of run r08 on the layout of run r06 found differences of the
-same size, up to 0.019 ns.
+passed with no fault. The largest late difference at the outputs is at
+``ser_data`` (bit 9 at the slow and typical corners), where the model is
+the more pessimistic by up to 0.017 ns, and the largest at the inputs is
+the hold slack of ``apb_pwdata[29]`` at the slow corner. The three unread
+inputs were not compared. The comparisons of run r08 on the layout of run
+r06 and of run r16 found differences of the same size, up to 0.019 ns.
 
 11. Spare cells and metal-only changes
 ======================================
@@ -745,13 +755,13 @@ same size, up to 0.019 ns.
 -----------------
 
 From release 1.3 the layout carries 459 spare groups of 8,139 cells and
-110,047 um2 (run r20), so that a late change can be made in the metal
+110,047 um2 (runs r20 and r21), so that a late change can be made in the metal
 layers alone. Every spare is named ``spare_gNNN_TYPE_K`` (a flop
 ``spare_gNNN_flop_CLOCK_K``), and its tie cells ``spare_gNNN_tielo_K`` and
 ``spare_gNNN_tiehi_K``. The table gives the kinds of group, their places and
 their clock domains, as the spare check counts them by their cells.
 
-.. table:: Spare groups of release 1.3, run r20
+.. table:: Spare groups of release 1.3, run r21
 
    =======  ======  ===================================  ==================================  =========
    Kind     Groups  Place                                Flops                               Cells
@@ -779,26 +789,31 @@ type's reach, which the physical specification derives (section 11.2):
 Every spare input is tied, gate outputs and ``Q_N`` are open, and each
 spare flop is clocked from an ungated leaf of its domain and stitched into
 that domain's scan chain. The spare flops hold no reset and are part of
-the scan test like the design's registers. The spares draw leakage only,
-and the power of section 3.4 includes them.
+the scan test like the design's registers. The spare gates draw leakage
+only. The spare flops are clocked at every edge, and the power of section
+3.4 includes them.
 
 11.2 Metal-only changes
 -----------------------
 
 A change on the spares keeps every cell where it is and changes wires and
-vias only. It is made as the ECO of release 1.2 was made (physical
-specification, section 10.4), with these differences:
+vias only. It follows the steps of the ECO of release 1.2 (physical
+specification, section 10.4), with the differences below. The ECO steps
+in the tree place new gates on fill-cell sites, which changes the base
+layers, so the mapping of step 2 and the list of step 5 must be written
+before the first metal-only change can be made by script.
 
 1. The RTL, model and testbench changes are a patch in ``eco/``, and the
    ECO's own sign-off configuration ``signoff/evp_eco.toml`` keeps
-   ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
-   ``base_layers`` and ``clock_tree`` against the release 1.3 layout in
-   its ``[frozen]`` table, with goals of no cell added, resized or moved.
-2. ``scripts/eco_patch.py`` derives the gates of the change. Each gate must
-   be one of the spare types, or a combination of them, and is mapped to
-   the nearest free spare of its type whose reach covers the nets that it
-   reads and drives. A new register takes a spare flop of its domain, which
-   is already on a leaf and in a chain.
+   ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and
+   ``clock_tree`` against the release 1.3 layout in its ``[frozen]``
+   table, with goals of no cell added, resized or moved.
+2. ``scripts/eco_patch.py`` derives the gates of the change as before.
+   Each gate must be one of the spare types, or a combination of them, and
+   is mapped to the nearest free spare of its type whose reach covers the
+   nets that it reads and drives. A new register takes a spare flop of its
+   domain, which is already on a leaf and in a chain. This mapping takes
+   the place of ``scripts/eco_place.py`` and is not written yet.
 3. The change stage disconnects the spare's inputs from its tie net,
    connects them and its output to the nets of the change, and routes only
    the touched nets, incrementally. The tie cells stay, with fewer loads.
