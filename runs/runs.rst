@@ -44,6 +44,8 @@ fill. A record of each run that decided something stands beside this table.
                                                                                           write time derived per ``LANES``
    r20   55b5962  GDS          +0.404     0      +0.088     0         n/a   1,197,364     spares: 459 groups, 8,139 cells;
                                                                                           a build without them beside it
+   r21   42f8e88  release      +0.404     0      +0.088     0         0     1,197,364     release 1.3, signed off with the
+                                                                                          outline of release 1.2 frozen
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so

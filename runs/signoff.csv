@@ -1,31 +1,16 @@
 name,figure,value
 evp,bench_cycles_per_event,8
 evp,bench_latency_cycles,47
-evp,cell_area_um2,1.07657e+06
+evp,cell_area_um2,1.19736e+06
 evp,core_area_um2,2.94549e+06
 evp,die_area_um2,3.16075e+06
-evp,excepted_endpoints,1474
+evp,excepted_endpoints,1466
 evp,exceptions,11
-evp,hold_slack_ns,0.107422
+evp,hold_slack_ns,0.088374
 evp,max_delays_ns,7
 evp,period_ns,7.14286
-evp,power_mw,52.1678
-evp,setup_slack_ns,0.310497
-evp,synth_cells,51642
-evp,timed_endpoints,43874
-evp,wire_length_um,3.59693e+06
-evp_eco,bench_cycles_per_event,8
-evp_eco,bench_latency_cycles,47
-evp_eco,cell_area_um2,1.07662e+06
-evp_eco,core_area_um2,2.94549e+06
-evp_eco,die_area_um2,3.16075e+06
-evp_eco,excepted_endpoints,1474
-evp_eco,exceptions,11
-evp_eco,hold_slack_ns,0.107422
-evp_eco,max_delays_ns,7
-evp_eco,period_ns,7.14286
-evp_eco,power_mw,52.1683
-evp_eco,setup_slack_ns,0.310497
-evp_eco,synth_cells,51720
-evp_eco,timed_endpoints,43874
-evp_eco,wire_length_um,3.59746e+06
+evp,power_mw,56.8479
+evp,setup_slack_ns,0.403729
+evp,synth_cells,51720
+evp,timed_endpoints,45583
+evp,wire_length_um,3.67438e+06
