@@ -252,10 +252,10 @@ left out. Power at the slow and fast corners was not measured.
    Leakage, included above      0.016 mW     0.014 mW
    ===========================  ===========  ===========
 
-The 4.7 mW between the two runs lie in the clock network and the
-sequential cells. Release 1.3 adds 571 spare flops on ungated leaves
-(section 11.1), which are clocked at every edge like the design's own
-registers, while the spare gates draw leakage only.
+Of the 4.7 mW between the two runs, the spares take 4.11 mW: a build of
+the same RTL without them drew 52.74 mW in run r21. The 571 spare flops
+sit on ungated leaves (section 11.1) and are clocked at every edge like
+the design's own registers, while the spare gates draw leakage only.
 
 4. Clocks and resets
 ====================
