@@ -1130,7 +1130,10 @@ Its ``SCE`` is on ``scan_en``, and the flops are stitched by place into the
 chains of their domain with the design's own registers. The stitch cuts a
 domain's chains at group borders, so chain lengths within a domain differ
 by a few registers. A change that uses a spare flop therefore touches no
-clock net, and the flop stays in its chain.
+clock net, and the flop stays in its chain. The price is clock power,
+because a flop on an ungated leaf is clocked at every edge: the spares
+drew 4.11 mW of the workload's 56.85 mW in run r21, against a build
+without them.
 
 11.7 Checks of the spares
 -------------------------
