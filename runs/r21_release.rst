@@ -167,7 +167,9 @@ every check failed on its bad input:
 The largest difference between the timing models and flat timing is
 0.017 ns, at ``ser_data[9]`` at the slow corner, against the tolerance of
 0.020 ns (integration notes, section 10.3). ``.ci/run`` passed on a clean
-clone of commit 42f8e88, with an empty home folder, in 9 minutes.
+clone of commit 42f8e88, with an empty home folder, in 9 minutes, and
+again on commit 3282eba, which holds these records and the README, in 11
+minutes.
 
 6. Not checked
 ==============
