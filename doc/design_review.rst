@@ -267,7 +267,7 @@ finding's test or run.
    P3      stated in the physical specification, section 11.2, with the    accepted
            reach including the gate's own delay listed; no change has yet
            used a spare, so no run measures it
-   P4      the reach item holds each of the four dense places that the    closed
+   P4      the reach item holds each of the four dense places that the     closed
            flow wrote to the half pitch, and fails on the register file's
            place with its groups removed (``make own-spares-selftest``,
            run r21)
@@ -281,7 +281,7 @@ finding's test or run.
    P8      the physical specification, sections 11.1, 11.3 and 11.6,       closed
            gives the rows and the chain spread of run r20
    P9      stated in the physical specification, section 11.2              accepted
-   P10     the final layout passes all nine items, and the bad case       closed
-           fails the reach item on the register file's dense place
-           (``make own-spares-selftest``, run r21)
+   P10     the final layout passes all nine items, and the bad case fails  closed
+           the reach item on the register file's dense place (``make
+           own-spares-selftest``, run r21)
    ======  ==============================================================  =========

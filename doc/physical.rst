@@ -1010,21 +1010,21 @@ allow.
 
 .. table:: Reach of each spare type, slow corner, end of life
 
-   ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
-   Type    Reach (um)  Tapped    Spare    Output   Total    Slew (ns)   With own   Period
-                       net (ns)  (ns)     (ns)     (ns)                 delay (um) alone (um)
-   ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
-   inv     150         0.256     0.154    0.008    0.418    0.177       105        2,070
-   buf     195         0.291     0.113    0.013    0.417    0.160       65         2,450
-   nand2   100         0.182     0.221    0.004    0.407    0.291       50         1,690
-   nor2    90          0.170     0.243    0.004    0.416    0.352       40         1,565
-   a21oi   90          0.170     0.243    0.004    0.416    0.364       30         1,565
-   o21ai   85          0.166     0.243    0.003    0.412    0.407       25         1,495
-   xor2    90          0.185     0.219    0.004    0.407    0.356       15         1,590
-   mux2    145         0.246     0.165    0.008    0.418    0.239       0          2,185
-   dly     150         0.234     0.175    0.008    0.417    0.254       150        2,200
-   flop    140         0.229     0.175    0.007    0.411    0.236       140        2,200
-   ======  ==========  ========  =======  =======  =======  ==========  =========  ==========
+   ======  ==========  ========  =======  =======  =======  ==========  ==========  ==========
+   Type    Reach (um)  Tapped    Spare    Output   Total    Slew (ns)   With own    Period
+                       net (ns)  (ns)     (ns)     (ns)                 delay (um)  alone (um)
+   ======  ==========  ========  =======  =======  =======  ==========  ==========  ==========
+   inv     150         0.256     0.154    0.008    0.418    0.177       105         2,070
+   buf     195         0.291     0.113    0.013    0.417    0.160       65          2,450
+   nand2   100         0.182     0.221    0.004    0.407    0.291       50          1,690
+   nor2    90          0.170     0.243    0.004    0.416    0.352       40          1,565
+   a21oi   90          0.170     0.243    0.004    0.416    0.364       30          1,565
+   o21ai   85          0.166     0.243    0.003    0.412    0.407       25          1,495
+   xor2    90          0.185     0.219    0.004    0.407    0.356       15          1,590
+   mux2    145         0.246     0.165    0.008    0.418    0.239       0           2,185
+   dly     150         0.234     0.175    0.008    0.417    0.254       150         2,200
+   flop    140         0.229     0.175    0.007    0.411    0.236       140         2,200
+   ======  ==========  ========  =======  =======  =======  ==========  ==========  ==========
 
 As an example, ``sg13g2_nand2_1`` at 100 um adds 20.5 fF and 254 ohm of
 wire. The tapped net's driver takes 1.11 x 0.161 ns = 0.179 ns longer for
