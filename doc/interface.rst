@@ -91,8 +91,10 @@ The map below lists every address. Reserved bits read 0 and ignore writes.
    0x0000           ``ID``                 RO    0x45560100
    0x0004           ``CTRL``               RW    bit 0 ENABLE, reset 0
    0x0008           ``STATUS``             RO    bit 0 FIFO running, bit 1 events in flight,
-                                                 bits 24:16 FIFO fill seen from the core side
-   0x000C           ``COUNT_CLEAR``        WO    writing bit 0 = 1 clears the four counters; reads 0
+                                                 bit 2 DROPPED, bits 24:16 FIFO fill seen from
+                                                 the core side
+   0x000C           ``COUNT_CLEAR``        WO    writing bit 0 = 1 clears the four counters,
+                                                 writing bit 1 = 1 clears DROPPED; reads 0
    0x0010           ``EVENTS_ACCEPTED``    RO    events whose fourth beat was accepted
    0x0014           ``RECORDS_WRITTEN``    RO    records written into the FIFO
    0x0018           ``FRAME_ERRORS``       RO    discarded beats, and the beats of a discarded event
@@ -107,6 +109,15 @@ The map below lists every address. Reserved bits read 0 and ignore writes.
 The counters are 32 bits wide, wrap at 2^32 and clear at a core reset. The gain
 table, the calibration table and the grid have no reset. Their content is
 undefined after power-up and must be loaded before events are enabled.
+
+DROPPED, ``STATUS`` bit 2, is a sticky flag. It reads 1 once an event has
+been dropped at the FIFO write, so that software that polls ``STATUS`` once
+per acquisition frame sees a lost event without reading ``EVENTS_DROPPED``.
+Only a ``COUNT_CLEAR`` write with bit 1 = 1 and a core reset clear it, so that
+software can rearm it without clearing the counters. A read of ``STATUS``
+does not clear it. Section 3 gives its outcomes. Release 1.4 is the first
+release with DROPPED. Release 1.3 reads bit 2 as 0 and ignores
+``COUNT_CLEAR`` bit 1.
 
 3. Conflicts
 ============
@@ -131,6 +142,19 @@ Where two requests can meet on one address or resource, the outcome is as below.
    counts                                              after the clear if it counted in the clearing cycle, and
                                                        0 if it did not. Release 1.1 loses that count (the
                                                        clear wins).
+   Event dropped at the FIFO write                     ``EVENTS_DROPPED`` counts it, and DROPPED reads 1 from
+                                                       the next core edge. A ``STATUS`` read in the cycle of
+                                                       the drop returns the flag at its sampling edge, as for
+                                                       a counter. Release 1.3 reads 0.
+   ``COUNT_CLEAR`` with bit 1 = 1, no drop in that     DROPPED reads 0 afterwards. The counters clear only if
+   cycle                                               bit 0 = 1 as well. Release 1.3 ignores bit 1.
+   ``COUNT_CLEAR`` with bit 1 = 1 in a cycle in which  DROPPED stays 1, as ``EVENTS_DROPPED`` keeps that count
+   a drop is counted                                   (the drop wins).
+   ``COUNT_CLEAR`` with bit 0 = 1 and bit 1 = 0        The counters clear as above. DROPPED is unchanged.
+   ``STATUS`` read with DROPPED set                    Returns 1 and does not clear DROPPED.
+   Core reset with DROPPED set                         DROPPED reads 0 after the reset, with the counters, also
+                                                       while events flow. Events lost with the reset are not
+                                                       counted as dropped (section 5.2.2) and do not set it.
    FIFO read and write on one address                  Cannot occur. The core side writes only entries that the
                                                        link side has finished reading, and the link side reads
                                                        only entries whose write it has seen through the
