@@ -28,12 +28,67 @@ PNR = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
       laypnr -threads $(THREADS) -no_init -exit
 
 ifdef ECO
-# Functional ECO: the final layout is the frozen one, changed
+# --------------------------------------------------------------------------
+# Metal-only ECO on the frozen layout
+# --------------------------------------------------------------------------
+ECO_TIMING = FLOW_FROZEN=$(FROZEN_BUILD) $(PNR)
+
+# Slack of the nets that the change may tap, on the placement estimate
+$(ECO_SLACKS): $(BUILD)/slacks.stamp
+	@mkdir -p $(LOGS)
+	FLOW_CANDIDATES=$(ECO_CANDIDATES) FLOW_SLACKS=$@ $(ECO_TIMING) -log $(LOGS)/eco_slacks.log \
+	    flow/$(BLOCK)/eco_timing.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/eco_slacks.log; exit 1; }
+	@grep '^eco_timing:' $(LOGS)/eco_slacks.log
+
+# $(call eco_proof,NETLIST,FOLDER,LOG) proves a changed netlist equal to the
+# patched RTL; eqcheck needs a real folder with its inputs one level below.
+# The patched synthesis guides the search.
+define eco_proof
+	rm -rf $(2) && mkdir -p $(2)/in
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(3:.log=_ref.log) 2>&1 \
+	    || { tail -20 $(3:.log=_ref.log); exit 1; }
+	tclsh tools/eqcheck_job.tcl $(2) $(1) $(BUILD)/synth/stages $(TOP) $(EQ_LIBS) > /dev/null
+	cd $(2) && eqcheck --config job.yaml > $(3) 2>&1
+endef
+
+# Before any routing, the changed netlist is proved equal to the patched RTL
+ECO_PROOF_DIR = $(realpath $(BUILD))/proof
+$(ECO_WORK)/proof.txt: $(BUILD)/proof.stamp
+	@test -n "$(realpath $(BUILD))" || { echo "no build folder"; exit 1; }
+	$(call eco_proof,$(realpath $(ECO_NETLIST)),$(ECO_PROOF_DIR),$(realpath $(LOGS))/proof.log) \
+	    || { tail -12 $(LOGS)/proof.log; exit 1; }
+	@grep 'Verdict' $(LOGS)/proof.log | sed 's/.*\] //' | tee $@
+
+# The change with one term left out must fail the proof
+ECO_BAD_WORK = $(realpath $(BUILD))/eco_bad
+.PHONY: eco-proof-fault
+eco-proof-fault: $(ECO_SLACKS) $(ECO_REACH) $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_BAD_WORK)
+	python3 scripts/eco_spare.py --change $(ECO_BAD_CHANGE) --netlist $(FROZEN_BUILD)/6_final.v \
+	    --def $(FROZEN_BUILD)/6_final.def --lef $(GDS_LEFS) --lib $(firstword $(VIEW_LIBS_slow)) --reach $(ECO_REACH) \
+	    --slacks $(ECO_SLACKS) --out-netlist $(ECO_BAD_WORK)/changed.v --out-connections $(ECO_BAD_WORK)/connections.tcl \
+	    --out-used $(ECO_BAD_WORK)/used_spares.txt --out-json $(ECO_BAD_WORK)/change.json > $(ECO_BAD_WORK)/map.txt
+	-$(call eco_proof,$(ECO_BAD_WORK)/changed.v,$(ECO_BAD_WORK)/proof,$(ECO_BAD_WORK)/proof.log)
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BAD_WORK)/proof.log \
+	    || { tail -5 $(ECO_BAD_WORK)/proof.log; echo "eco-proof-fault: FAIL: the proof did not find the missing term"; exit 1; }
+	@grep -m1 'Found difference' $(ECO_BAD_WORK)/proof.log | sed 's/.*\] /eco-proof-fault: /'
+	@echo "eco-proof-fault: PASS: the change without its write term is not equal to the patched RTL"
+
+# Changed paths and the tapped nets' paths, with the spares' own delays
+$(ECO_WORK)/timing.txt: $(BUILD)/timing.stamp
+	@mkdir -p $(LOGS)
+	FLOW_CONNECTIONS=$(ECO_CONNECTIONS) $(ECO_TIMING) -log $(LOGS)/eco_timing.log flow/$(BLOCK)/eco_timing.tcl \
+	    > /dev/null 2>&1 || { sed -n '/^Paths through/,$$p' $(LOGS)/eco_timing.log | tail -60; exit 1; }
+	cp $(BUILD)/reports/eco_timing.rpt $@
+	@grep '^eco_timing:' $(LOGS)/eco_timing.log
+
+# New branches on Metal1 to Metal3, every other wire held
 $(FINAL_DB) $(FINAL_DEF) $(BUILD)/6_final.v &: $(BUILD)/change.stamp
 	@mkdir -p $(LOGS)
-	FLOW_FROZEN=$(FROZEN_BUILD) FLOW_CHANGES=$(ECO_CHANGES) FLOW_PLACES=$(ECO_PLACES) $(PNR) -log $(LOGS)/change.log flow/$(BLOCK)/change.tcl \
-	    > /dev/null 2>&1 || { tail -20 $(LOGS)/change.log; exit 1; }
-	@grep -E '^(change|timing|hold|clock|route)[ :]' $(LOGS)/change.log
+	FLOW_FROZEN=$(FROZEN_BUILD) FLOW_CONNECTIONS=$(ECO_CONNECTIONS) $(PNR) -log $(LOGS)/eco_route.log \
+	    flow/$(BLOCK)/eco_route.tcl > /dev/null 2>&1 || { grep -E '^eco_route|FAIL' $(LOGS)/eco_route.log | tail -20; exit 1; }
+	@grep -E '^eco_route: (PASS|[0-9]+ nets to route)' $(LOGS)/eco_route.log | cut -c 1-120
 else
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan.stamp
