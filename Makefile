@@ -75,19 +75,41 @@ $(BUILD)/finish.stamp: $(TRUNKS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finis
 $(BUILD)/gds.stamp: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(call stamp,gds)
 
-# Functional ECO of release 1.2 on the frozen final layout
-FROZEN_BUILD := build/$(BLOCK)
-ECO_CHANGES  := $(BUILD)/changes.tcl
-ECO_PLACES   := $(BUILD)/places.tcl
+# Metal-only ECO on the release 1.3 spare cells
+FROZEN_BUILD    := build/$(BLOCK)
+ECO_CHANGE      := $(firstword $(wildcard eco/*.change))
+ECO_WORK        := $(BUILD)/eco
+ECO_DIGEST      := signoff/evp_release_1.3.digest
+ECO_REACH       := $(ECO_WORK)/spare_reach.json
+ECO_CANDIDATES  := $(ECO_WORK)/candidates.txt
+ECO_SLACKS      := $(ECO_WORK)/slacks.txt
+ECO_CONNECTIONS := $(ECO_WORK)/connections.tcl
+ECO_USED        := $(ECO_WORK)/used_spares.txt
+ECO_NETLIST     := $(ECO_WORK)/changed.v
+ECO_PLAN        := $(ECO_WORK)/change.json
 
-$(BUILD)/patch.stamp: $(SYNTH_NETLIST) $(FROZEN_BUILD)/synth/evp.v $(FROZEN_BUILD)/6_final.v scripts/eco_patch.py FORCE
-	$(call stamp,patch)
+$(BUILD)/base.stamp: $(FROZEN_BUILD)/6_final.def $(ECO_DIGEST) scripts/base_digest.py FORCE
+	$(call stamp,base)
 
-$(BUILD)/sites.stamp: $(FROZEN_BUILD)/6_final.def $(ECO_CHANGES) scripts/eco_place.py FORCE
-	$(call stamp,sites)
+$(BUILD)/candidates.stamp: $(BUILD)/base.stamp $(ECO_CHANGE) $(FROZEN_BUILD)/6_final.v scripts/eco_spare.py FORCE
+	$(call stamp,candidates)
 
-$(BUILD)/change.stamp: $(FROZEN_BUILD)/6_final.odb $(ECO_CHANGES) $(ECO_PLACES) $(CONSTRAINTS) $(FLOW_LIB) \
-                       flow/$(BLOCK)/change.tcl FORCE
+$(BUILD)/slacks.stamp: $(ECO_CANDIDATES) $(FROZEN_BUILD)/6_final.odb $(CONSTRAINTS) $(FLOW_LIB) flow/$(BLOCK)/eco_timing.tcl FORCE
+	$(call stamp,slacks)
+
+$(BUILD)/map.stamp: $(ECO_SLACKS) $(ECO_REACH) $(ECO_CHANGE) $(FROZEN_BUILD)/6_final.def scripts/eco_spare.py \
+                    scripts/layout.py FORCE
+	$(call stamp,map)
+
+$(BUILD)/proof.stamp: $(ECO_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck_job.tcl FORCE
+	$(call stamp,proof)
+
+$(BUILD)/timing.stamp: $(ECO_CONNECTIONS) $(FROZEN_BUILD)/6_final.odb $(CONSTRAINTS) $(FLOW_LIB) \
+                       flow/$(BLOCK)/eco_timing.tcl FORCE
+	$(call stamp,timing)
+
+$(BUILD)/change.stamp: $(ECO_CONNECTIONS) $(ECO_WORK)/proof.txt $(ECO_WORK)/timing.txt $(FROZEN_BUILD)/6_final.def \
+                       $(FLOW_LIB) flow/$(BLOCK)/eco_route.tcl scripts/eco_route.py FORCE
 	$(call stamp,change)
 
 FORCE:
@@ -350,6 +372,7 @@ endif
 endif
 
 .PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-closeup eco-own-checks eco-picture
+.PHONY: eco-bench-frozen ci-eco
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -374,8 +397,40 @@ eco-check-views: eco-views
 eco-check-views-fault: eco-views
 	$(ECO_MAKE) check-views-fault
 
+# The ECO's bench on the patched sources: every run, the status_dropped case
+# of release 1.4, and the model's hand-worked cases
+ECO_BENCH_RUNS := $(BENCH_RUNS) status_dropped
 eco-bench: eco-source
-	$(ECO_MAKE) bench
+	$(ECO_MAKE) bench BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(ECO_BUILD)/sim \
+	    model-test
+
+# The status_dropped case on the release 1.3 RTL in Verilator, with every
+# bench error printed, which must fail it on STATUS.DROPPED alone: release
+# 1.3 reads STATUS bit 2 as 0
+ECO_FROZEN_BIN := $(ECO_BUILD)/sim_frozen/verilator/obj/V$(TB_TOP)
+ECO_FROZEN_LOG := $(ECO_BUILD)/sim_frozen/verilator/status_dropped.log
+eco-bench-frozen: eco-source
+	$(MAKE) --no-print-directory TB_FILES="$(addprefix $(ECO_SOURCE)/,$(TB_FILES))" SIM_BUILD=$(ECO_BUILD)/sim_frozen \
+	    $(ECO_FROZEN_BIN)
+	-$(ECO_FROZEN_BIN) +test=status_dropped +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD) +errors=100000 \
+	    > $(ECO_FROZEN_LOG) 2> $(ECO_FROZEN_LOG:.log=.err)
+	@last=$$(grep -v '^- ' $(ECO_FROZEN_LOG) | tail -1); \
+	flag=$$(grep -c 'BENCH ERROR: STATUS.DROPPED reads 0 ' $(ECO_FROZEN_LOG)); \
+	other=$$(grep 'BENCH ERROR' $(ECO_FROZEN_LOG) | grep -vc 'BENCH ERROR: STATUS.DROPPED reads 0 '); \
+	errors=$$(cat $(ECO_FROZEN_LOG) $(ECO_FROZEN_LOG:.log=.err) | grep -c -e '^ERROR' -e '%Error'); \
+	echo "eco-bench-frozen: $$(echo "$$last" | cut -c 1-120)"; \
+	echo "eco-bench-frozen: $$flag errors of STATUS.DROPPED reading 0, $$other other bench errors," \
+	     "$$errors simulator errors"; \
+	if echo "$$last" | grep -q '^BENCH FAIL: .*, first: STATUS.DROPPED reads 0 ' && [ $$flag -gt 0 ] \
+	   && [ $$other -eq 0 ] && [ $$errors -eq 0 ]; then \
+	    echo "eco-bench-frozen: PASS, the release 1.3 RTL fails the case on STATUS.DROPPED alone"; \
+	else echo "eco-bench-frozen: FAIL, the release 1.3 RTL did not fail the case on STATUS.DROPPED alone"; exit 1; fi
+
+# The ECO's sources, the release 1.3 RTL's miss of the new case, and the
+# ECO's lock, design and bench checks
+ci-eco: eco-source eco-bench-frozen
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
 # Close-up of the new cells (ECO_CELLS: a pattern of their names)
 ECO_CELLS  ?= eco_
@@ -396,24 +451,36 @@ eco-signoff: eco-gds
 	$(ECO_MAKE) signoff-run own-checks
 endif
 
-# Netlist change from the frozen and the patched synthesis
-$(ECO_CHANGES) $(BUILD)/changes.json &: $(BUILD)/patch.stamp
-	@mkdir -p $(BUILD)/reports
-	python3 scripts/eco_patch.py --frozen-synth $(FROZEN_BUILD)/synth/evp.v --patched-synth $(SYNTH_NETLIST) \
-	    --layout $(FROZEN_BUILD)/6_final.v --lib $(VIEW_LIBS_slow) --tcl $(ECO_CHANGES) --json $(BUILD)/changes.json \
-	    --report $(BUILD)/reports/changes.txt
+ifdef ECO
+# Release 1.3's rebuilt base layers against the committed digest, first
+$(ECO_WORK)/base.txt: $(BUILD)/base.stamp
+	@mkdir -p $(@D)
+	python3 scripts/base_digest.py compare $(FROZEN_BUILD)/6_final.def $(ECO_DIGEST) > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@ && tail -1 $@
 
-# Free sites of the new cells in the frozen layout
-$(ECO_PLACES): $(BUILD)/sites.stamp
-	python3 scripts/eco_place.py --def $(FROZEN_BUILD)/6_final.def --lef $(GDS_LEFS) --changes $(BUILD)/changes.json \
-	    --fill-cells $(ECO_FILL_CELLS) --padding $(ECO_PADDING) --trunk-rule $(ECO_TRUNK_RULE) --tcl $@ \
-	    > $(BUILD)/reports/places.txt || { cat $(BUILD)/reports/places.txt; rm -f $@; exit 1; }
-	@cat $(BUILD)/reports/places.txt
+# Reach of each spare type
+$(ECO_REACH): scripts/spare_reach.py constraints/$(BLOCK)_grade.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	python3 scripts/spare_reach.py --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --rc $(PLATFORM_DIR)/setRC.tcl --grade constraints/$(BLOCK)_grade.tcl --json $@ > $(ECO_WORK)/spare_reach.txt
 
-# Fill cells, trunk padding and trunk rule as the flow sets them
-ECO_FILL_CELLS := $(shell sed -n 's/^set ::design(fill_cells) {\(.*\)}/\1/p' flow/$(BLOCK)/config.tcl)
-ECO_PADDING    := $(shell sed -n 's/^flow_pad_trunk_cells \([0-9]*\)$$/\1/p' flow/stages/cts.tcl)
-ECO_TRUNK_RULE := $(shell sed -n 's/^ *variable trunk_rule *\([a-z_]*\)$$/\1/p' constraints/$(BLOCK)_grade.tcl)
+# Nets of the frozen netlist that the change may tap
+$(ECO_CANDIDATES): $(BUILD)/candidates.stamp $(ECO_WORK)/base.txt
+	python3 scripts/eco_spare.py --change $(ECO_CHANGE) --netlist $(FROZEN_BUILD)/6_final.v \
+	    --lib $(firstword $(VIEW_LIBS_slow)) --candidates $@
+
+# Spares of the change, its connections and the changed netlist
+$(ECO_CONNECTIONS) $(ECO_USED) $(ECO_NETLIST) $(ECO_PLAN) &: $(BUILD)/map.stamp
+	python3 scripts/eco_spare.py --change $(ECO_CHANGE) --netlist $(FROZEN_BUILD)/6_final.v \
+	    --def $(FROZEN_BUILD)/6_final.def --lef $(GDS_LEFS) --lib $(firstword $(VIEW_LIBS_slow)) --reach $(ECO_REACH) \
+	    --slacks $(ECO_SLACKS) --out-netlist $(ECO_NETLIST) --out-connections $(ECO_CONNECTIONS) \
+	    --out-used $(ECO_USED) --out-json $(ECO_PLAN) > $(ECO_WORK)/map.txt || { cat $(ECO_WORK)/map.txt; exit 1; }
+	@cat $(ECO_WORK)/map.txt
+
+# The change with one term left out must fail the proof
+ECO_BAD_CHANGE := tests/cases/status_dropped_bad.change
+endif
 
 # --------------------------------------------------------------------------
 # CI and sign-off
