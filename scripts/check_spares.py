@@ -16,6 +16,9 @@ from layout import Def, Lef, place as placed_rect
 from netlist import CannotRead
 
 TIES = {"tielo": ("sg13g2_tielo", "L_LO"), "tiehi": ("sg13g2_tiehi", "L_HI")}
+TIE_CELL = re.compile(r"sg13g2_tie")
+GROUP_KINDS = ("plain", "channel", "fifo", "apb", "control")
+REGIONS = (("nw", "n", "ne"), ("w", "c", "e"), ("sw", "s", "se"))
 SPARE_NAME = re.compile(r"(spare_g\d{3})_(?:flop_(clk_[a-z]+)|([a-z0-9]+))_(\d+)$")
 ACCEPTED_STATUS = ("PLACED", "FIRM", "FIXED")
 REGISTER = re.compile(r"sg13g2_\w*df")
@@ -40,6 +43,7 @@ parser.add_argument("--flow", default="flow/evp")
 parser.add_argument("--stage", choices=("placed", "final"), default="final")
 parser.add_argument("--places", required=True, help="dense tiles that the flow used (spare_places.txt of the build)")
 parser.add_argument("--edits", help="damage the layout as this file says before the checks")
+parser.add_argument("--used", help="spares that a change uses, one a line: instance, then the pins it connects")
 options = parser.parse_args()
 
 
@@ -341,7 +345,8 @@ def overlap(first, second):
 # Damage for the self-test
 # --------------------------------------------------------------------------
 def apply_edits(layout, path, groups, dense):
-    """Edits, one a line: remove dense PLACE (every group whose centre lies in the place), untie INSTANCE PIN."""
+    """Edits, one a line: remove dense PLACE (every group whose centre lies in the place), untie INSTANCE PIN,
+    connect INSTANCE PIN NET (a net or a port's net)."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -370,11 +375,54 @@ def apply_edits(layout, path, groups, dense):
             layout.nets[net].remove((words[1], words[2]))
             layout.index()
             done.append(f"untied {words[1]}/{words[2]} from {net}")
+        elif (words[0] == "connect" and len(words) == 4 and words[1] in layout.components
+              and words[2] in layout.lef.macros[layout.master(words[1])]["pins"]
+              and (words[3] in layout.nets or words[3] in layout.pins)):
+            net = layout.pins[words[3]]["net"] if words[3] in layout.pins else words[3]
+            old = layout.net_of.get((words[1], words[2]))
+            if old is not None:
+                layout.nets[old].remove((words[1], words[2]))
+            layout.nets[net].append((words[1], words[2]))
+            layout.index()
+            done.append(f"connected {words[1]}/{words[2]} to {net}, off {old}")
         else:
             raise CannotRead(f"edits {path}: '{line.strip()}' is no edit of this layout")
     if not done:
         raise CannotRead(f"edits {path} holds no edit")
     return done
+
+
+# --------------------------------------------------------------------------
+# Spares that a change uses
+# --------------------------------------------------------------------------
+def read_used(path, layout, spares, type_of):
+    """Listed spares and the pins to check; with no pin named, every input and the output."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CannotRead(f"used spares {path}: {error.strerror}")
+    known, used = set(spares), {}
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        name, pins = words[0], words[1:]
+        kind = type_of(name)[0] if name in known else None
+        if kind is None or kind in TIES:
+            raise CannotRead(f"used spares {path} line {number}: {name} is no spare gate or flop of the layout")
+        if name in used:
+            raise CannotRead(f"used spares {path} line {number}: {name} is listed twice")
+        inputs = layout.signal_pins(name, "INPUT")
+        outputs = layout.signal_pins(name, "OUTPUT")
+        unknown = [pin for pin in pins if pin not in inputs + outputs]
+        if unknown:
+            raise CannotRead(f"used spares {path} line {number}: {name} ({layout.master(name)}) has no pin "
+                             f"{', '.join(unknown)}")
+        if not pins:
+            pins = inputs + (["Q"] if kind == "flop" else outputs)
+        used[name] = set(pins)
+    return used
 
 
 # --------------------------------------------------------------------------
@@ -493,7 +541,10 @@ def run():
             return TIES[kind][0]
         return gate_types.get(kind)
 
+    used = read_used(options.used, layout, spares, type_of) if options.used else {}
+
     # 1 Placed and named
+    group_kind = {}
     kinds_found, area, cells, flops_by_domain = {}, 0.0, 0, {domain: 0 for domain in domains}
     for name in spares:
         kind, domain = type_of(name)
@@ -531,6 +582,7 @@ def run():
             faults.append(f"{group}: flops {sorted(flops)} and {counts.get('dly', 0)} delay cells match no kind of place")
             continue
         kind = matching[0]
+        group_kind[group] = kind
         kinds_found[kind] = kinds_found.get(kind, 0) + 1
         wanted = dict(gate_counts)
         if kind in settings["extra_delay"]:
@@ -563,18 +615,23 @@ def run():
         else:
             continue
         for pin, tie in pins:
+            if pin in used.get(name, ()):
+                continue
             checked += 1
             net = layout.net_of.get((name, pin))
             if net is None:
                 faults.append(f"{name}/{pin} is on no net")
                 continue
+
+            # A used spare may tie a pin that the change leaves to either level of its group
+            levels = list(TIES) if name in used else [tie]
             drivers = layout.drivers(net)
-            good = [(instance, port) for instance, port in drivers
-                    if re.fullmatch(rf"{group}_{tie}_\d+", instance) and port == TIES[tie][1]
-                    and layout.master(instance) == TIES[tie][0]]
+            good = [(instance, port) for instance, port in drivers for level in levels
+                    if re.fullmatch(rf"{group}_{level}_\d+", instance) and port == TIES[level][1]
+                    and layout.master(instance) == TIES[level][0]]
             if len(drivers) != 1 or len(good) != 1:
                 shown = ", ".join(f"{instance}/{port}" for instance, port in drivers) or "nothing"
-                faults.append(f"{name}/{pin} on {net} is driven by {shown}, expected a {tie} of {group}")
+                faults.append(f"{name}/{pin} on {net} is driven by {shown}, expected a {' or '.join(levels)} of {group}")
     largest = 0
     for net, (tie, group) in sorted(tie_nets.items()):
         loads = layout.loads(net)
@@ -595,6 +652,7 @@ def run():
             position.setdefault(register, []).append((index, domain, place, registers))
     open_pins = 0
     scan_pins = 0
+    beyond = {}
     for name in spares:
         kind, _domain = type_of(name)
         if kind in gate_types:
@@ -604,6 +662,8 @@ def run():
         else:
             continue
         for pin in pins:
+            if pin in used.get(name, ()):
+                continue
             open_pins += 1
             net = layout.net_of.get((name, pin))
             if net is not None and len(layout.nets[net]) > 1:
@@ -617,13 +677,16 @@ def run():
         loads = reached(layout, net) if net else []
         if place + 1 < len(registers):
             wanted = f"{registers[place + 1]}/SCD"
-            good = loads == [(registers[place + 1], "SCD")]
+            chained = [load for load in loads if load == (registers[place + 1], "SCD")]
         else:
             wanted = f"the {family(settings['scan_out_gate'])} gate before scan_out[{index}]"
-            good = (len(loads) == 1 and loads[0][0] != "PIN" and family(layout.master(loads[0][0])) == family(settings["scan_out_gate"])
-                    and f"scan_out[{index}]" in [port for instance, port in
-                                                 sum((reached(layout, output) for output in layout.outputs(loads[0][0])), [])
-                                                 if instance == "PIN"])
+            chained = [load for load in loads if load[0] != "PIN"
+                       and family(layout.master(load[0])) == family(settings["scan_out_gate"])
+                       and f"scan_out[{index}]" in [port for instance, port in
+                                                    sum((reached(layout, output) for output in layout.outputs(load[0])), [])
+                                                    if instance == "PIN"]]
+        beyond[name] = [load for load in loads if load not in chained]
+        good = len(chained) == 1 and ("Q" in used.get(name, ()) or not beyond[name])
         if not good:
             shown = ", ".join(f"{instance}/{pin}" for instance, pin in loads) or "nothing"
             faults.append(f"{name}/Q reaches {shown}, the chain file gives {wanted}")
@@ -709,6 +772,18 @@ def run():
             enable = layout.net_of.get((above[0][0], "A"))
         if enable is None or "scan_en" not in layout.ports(enable) or inversions % 2:
             faults.append(f"{name}/SCE on {net} is not scan_en")
+
+        # Scan input of a used flop from its chain
+        if name in used and len(places) == 1:
+            index, _domain, place, registers = places[0]
+            if place:
+                origin = f"{registers[place - 1]}/Q"
+                source = layout.net_of.get((registers[place - 1], "Q"))
+            else:
+                origin = f"scan_in[{index}]"
+                source = layout.pins.get(origin, {}).get("net")
+            if source is None or (name, "SCD") not in reached(layout, source):
+                faults.append(f"{name}/SCD on {layout.net_of.get((name, 'SCD'))} is not reached from {origin}")
     listed = sorted({register for _index, _domain, registers in chains for register in registers
                      if register.startswith("spare_")} - set(flops))
     if listed:
@@ -865,7 +940,120 @@ def run():
                     faults.append(f"{name} lies within {pad:.2f} um of the trunk cell {cell}")
         item("7b", "trunk_padding", faults, f"{len(padded)} clock cells on {len(trunks)} trunk nets, "
                                             f"padding {settings['pad_sites']} sites ({pad:.2f} um) each side")
+
+    # 8 Spares in use
+    if options.used:
+        used_item(layout, settings, groups, group_kind, spares, used, beyond, type_of)
     return edits
+
+
+def used_item(layout, settings, groups, group_kind, spares, used, beyond, type_of):
+    """Listed spares connected, every other gate and flop free, and what is left."""
+    group_of = {member: group for group, members in groups.items() for member in members}
+
+    def tie_net(net):
+        drivers = layout.drivers(net)
+        return any(instance != "PIN" and TIE_CELL.match(layout.master(instance)) for instance, _pin in drivers)
+
+    def functional_inputs(name):
+        if type_of(name)[0] == "flop":
+            return ["D", "RESET_B"]
+        return layout.signal_pins(name, "INPUT")
+
+    def outputs(name):
+        return ["Q", "Q_N"] if type_of(name)[0] == "flop" else layout.signal_pins(name, "OUTPUT")
+
+    def loaded(name, pin):
+        if type_of(name)[0] == "flop" and pin == "Q":
+            return bool(beyond.get(name))
+        net = layout.net_of.get((name, pin))
+        return net is not None and any(connection != (name, pin) for connection in layout.nets[net])
+
+    def connections(name):
+        """Pins of a spare that leave its ties or drive a load."""
+        found = []
+        for pin in functional_inputs(name):
+            net = layout.net_of.get((name, pin))
+            if net is not None and not tie_net(net):
+                found.append(f"{pin} on {net}")
+        for pin in outputs(name):
+            if loaded(name, pin):
+                found.append(f"{pin} loaded")
+        return found
+
+    # Listed spares
+    faults = []
+    for name in sorted(used):
+        inputs = layout.signal_pins(name, "INPUT")
+        for pin in sorted(used[name]):
+            net = layout.net_of.get((name, pin))
+            if pin in inputs:
+                if net is None:
+                    faults.append(f"{name}/{pin} is listed but on no net")
+                elif not layout.drivers(net):
+                    faults.append(f"{name}/{pin} is listed but {net} has no driver")
+                elif tie_net(net):
+                    faults.append(f"{name}/{pin} is listed but still on the tie net {net}")
+            elif not loaded(name, pin):
+                faults.append(f"{name}/{pin} is listed but drives nothing{' beyond its chain' if pin == 'Q' else ''}")
+        if not connections(name):
+            faults.append(f"{name} is listed but still fully tied")
+
+    # Spares in use but not listed
+    gates_and_flops = [name for name in spares if type_of(name)[0] not in TIES and type_of(name)[0] is not None]
+    taken = set(used)
+    for name in gates_and_flops:
+        if name in used:
+            continue
+        found = connections(name)
+        if found:
+            taken.add(name)
+            faults.append(f"{name} is connected ({', '.join(found)}) but not in the used list")
+
+    # Free spares by type, kind of group and place in the core
+    details = []
+    core = layout.core()
+    kinds = [kind for kind in GROUP_KINDS if kind in settings["kinds"]] + sorted(set(settings["kinds"]) - set(GROUP_KINDS))
+    types = [kind for kind, _master, _count in settings["gates"]] + ["flop"]
+    free = {kind: {} for kind in types}
+    totals = {kind: [0, 0] for kind in types}
+    for name in gates_and_flops:
+        kind = type_of(name)[0]
+        totals[kind][0] += 1
+        if name in taken:
+            totals[kind][1] += 1
+            continue
+        x, y = layout.centre(name)
+        column = min(2, max(0, int(3 * (x - core[0]) / (core[2] - core[0]))))
+        row = min(2, max(0, int(3 * (core[3] - y) / (core[3] - core[1]))))
+        for key in (group_kind.get(group_of[name], "other"), REGIONS[row][column]):
+            free[kind][key] = free[kind].get(key, 0) + 1
+    places = [region for line in REGIONS for region in line]
+    details.append("free spares by kind of group and by ninth of the core")
+    details.append(f"{'type':<6} {'total':>5} {'used':>5} {'free':>5} " + " ".join(f"{kind:>7}" for kind in kinds)
+                   + "  " + " ".join(f"{place:>4}" for place in places))
+    for kind in types:
+        total, taken_count = totals[kind]
+        details.append(f"{kind:<6} {total:5d} {taken_count:5d} {total - taken_count:5d} "
+                       + " ".join(f"{free[kind].get(group, 0):7d}" for group in kinds)
+                       + "  " + " ".join(f"{free[kind].get(place, 0):4d}" for place in places))
+
+    # Used spares and their nets
+    if used:
+        details.append("used spares")
+        details.append(f"{'spare':<32} {'group':<6} {'kind':<8} {'x um':>8} {'y um':>8}  pins")
+    for name in sorted(used):
+        x, y = layout.centre(name)
+        pins = " ".join(f"{pin}={layout.net_of.get((name, pin))}" for pin in sorted(used[name]))
+        details.append(f"{name:<32} {group_of[name][6:]:<6} {group_kind.get(group_of[name], '-'):<8} {x:8.1f} {y:8.1f}  {pins}")
+
+    kinds_used = {}
+    for name in used:
+        kinds_used[type_of(name)[0]] = kinds_used.get(type_of(name)[0], 0) + 1
+    shown = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds_used.items())) or "none"
+    left = sum(total - taken_count for total, taken_count in totals.values())
+    item(8, "used_spares", faults, f"{len(used)} spares listed as used ({shown}), {left} of "
+                                   f"{len(gates_and_flops)} gates and flops free", details)
 
 
 # --------------------------------------------------------------------------

@@ -96,6 +96,9 @@ SPARES_STAGE       ?= $(if $(filter %place,$(CHECK_STAGE)),placed,final)
 SPARES_EDITS       ?=
 CHECK_SPARE_PLACES ?= $(CHECK_DIR)/spare_places.txt
 
+# Spares that a metal-only change connects (instance, then its pins)
+CHECK_SPARES_USED  ?=
+
 # --------------------------------------------------------------------------
 # Recipes
 # --------------------------------------------------------------------------
@@ -187,7 +190,43 @@ own-spares:
 	@$(call keep,$(CHECK_OUT)/spares.txt,$(CHECK_PYTHON) scripts/check_spares.py $(CHECK_DEF) --lef $(CHECK_LEFS) \
 	  --chains $(CHECK_CHAIN_FILE) --reach $(CHECK_OUT)/spare_reach.json --places $(CHECK_SPARE_PLACES) \
 	  --flow $(CHECK_FLOW) --stage $(SPARES_STAGE) \
-	  $(if $(SPARES_EDITS),--edits $(SPARES_EDITS)))
+	  $(if $(SPARES_EDITS),--edits $(SPARES_EDITS)) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)))
+
+# --------------------------------------------------------------------------
+# Base layers of release 1.3 under a metal-only change
+# --------------------------------------------------------------------------
+BASE_DEF           ?= build/evp/6_final.def
+BASE_DIGEST        ?= signoff/evp_release_1.3.digest
+BASE_CHECK_DEF     ?= build/evp/6_final.def
+BASE_XOR_GDS       ?= build/evp_eco/6_final.gds
+BASE_XOR_REFERENCE ?= build/evp/6_final.gds
+BASE_XOR_THREADS   ?= 4
+
+.PHONY: base-digest check-base-digest check-base-digest-fault check-base-xor check-base-xor-fault
+
+base-digest:
+	$(CHECK_PYTHON) scripts/base_digest.py write $(BASE_DEF) $(BASE_DIGEST) \
+	    --source "the release 1.3 layout" --command "make base-digest, from $(BASE_DEF)"
+
+# The release layout, where it is built, names the instances that differ
+check-base-digest:
+	@$(call keep,$(CHECK_OUT)/base_digest.txt,$(CHECK_PYTHON) scripts/base_digest.py compare $(BASE_CHECK_DEF) $(BASE_DIGEST) \
+	  $(if $(wildcard $(BASE_DEF)),--reference $(BASE_DEF)))
+
+check-base-digest-fault:
+	@$(call expect_miss,$(SELFTEST_OUT)/base_digest.txt,^base_digest: FAIL: .* 3 rows differ,\
+	  $(CHECK_PYTHON) scripts/base_digest.py compare $(BASE_DEF) $(BASE_DIGEST) --reference $(BASE_DEF) \
+	  --edits $(CASES)/digest_bad.txt)
+
+# Layers below Metal1, flattened from the top cell
+check-base-xor:
+	@$(call keep,$(CHECK_OUT)/base_xor.txt,$(CHECK_KLAYOUT_PYTHON) scripts/gds_xor.py $(BASE_XOR_GDS) $(BASE_XOR_REFERENCE) \
+	  --top $(CHECK_TOP) --map $(CHECK_PLATFORM)/sg13g2.map --threads $(BASE_XOR_THREADS))
+
+check-base-xor-fault:
+	@$(call expect_miss,$(SELFTEST_OUT)/base_xor.txt,^  differs: 1/0: ,\
+	  $(CHECK_KLAYOUT_PYTHON) scripts/gds_xor.py $(BASE_XOR_REFERENCE) $(BASE_XOR_REFERENCE) --top $(CHECK_TOP) \
+	  --map $(CHECK_PLATFORM)/sg13g2.map --threads $(BASE_XOR_THREADS) --edits $(CASES)/xor_bad.txt)
 
 # --------------------------------------------------------------------------
 # Self-tests on bad inputs
@@ -202,11 +241,12 @@ CLOCK_CASE = CHECK_OUT=$(SELFTEST_OUT)/clock_case CHECK_NETLIST=$(CASES)/clock_c
 
 .PHONY: own-checks-selftest own-clock-slew-selftest own-trunk-rule-selftest own-clock-tree-selftest \
         own-utilization-selftest own-tm2-spacing-selftest own-timing-summary-selftest own-scan-shift-selftest \
-        own-scan-chains-selftest own-reset-xcheck-selftest own-spares-selftest own-spare-reach-selftest
+        own-scan-chains-selftest own-reset-xcheck-selftest own-spares-selftest own-spares-used-selftest \
+        own-spare-reach-selftest
 
 own-checks-selftest: own-clock-slew-selftest own-trunk-rule-selftest own-clock-tree-selftest own-utilization-selftest \
                      own-tm2-spacing-selftest own-timing-summary-selftest own-scan-shift-selftest own-scan-chains-selftest \
-                     own-reset-xcheck-selftest own-spares-selftest own-spare-reach-selftest
+                     own-reset-xcheck-selftest own-spares-selftest own-spares-used-selftest own-spare-reach-selftest
 	@echo "own-checks-selftest: PASS: every check failed on its bad input"
 
 own-clock-slew-selftest:
@@ -258,6 +298,17 @@ own-spares-selftest:
 	@$(call expect_miss,$(SELFTEST_OUT)/spares.txt,cells in .* dense place register_file$$,\
 	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_case SPARES_EDITS=$(CASES)/spares_bad.txt)
 	@grep -q '^check_spares: FAIL: .*reach' $(SELFTEST_OUT)/spares.txt || { echo "selftest: the reach item did not fail"; exit 1; }
+
+# Two spares of group 0 connected to scan_en, and a used list that names the
+# inverter alone. The edits stay with the recipe because they only make sense
+# with that list.
+own-spares-used-selftest:
+	@mkdir -p $(SELFTEST_OUT)/spares_used_case
+	@printf '%s\n' 'connect spare_g000_inv_0 A scan_en' 'connect spare_g000_nand2_0 A scan_en' \
+	  > $(SELFTEST_OUT)/spares_used_case/edits.txt
+	@$(call expect_miss,$(SELFTEST_OUT)/spares_used.txt,spare_g000_nand2_0 is connected .* but not in the used list,\
+	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_used_case \
+	  SPARES_EDITS=$(SELFTEST_OUT)/spares_used_case/edits.txt CHECK_SPARES_USED=$(CASES)/spares_used_bad.txt)
 
 own-spare-reach-selftest:
 	@$(call expect_miss,$(SELFTEST_OUT)/spare_reach.txt,^spare_reach: FAIL: sg13g2_nand2_1 Y from A has no cell_fall table,\
