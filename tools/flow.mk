@@ -83,6 +83,13 @@ $(ECO_WORK)/timing.txt: $(BUILD)/timing.stamp
 	cp $(BUILD)/reports/eco_timing.rpt $@
 	@grep '^eco_timing:' $(LOGS)/eco_timing.log
 
+# The same paths on the routed and extracted ECO layout
+$(ECO_WORK)/timing_routed.txt: $(FINAL_DB) $(ECO_CONNECTIONS) flow/$(BLOCK)/eco_timing.tcl
+	FLOW_ROUTED=$(FINAL_DB) FLOW_CONNECTIONS=$(ECO_CONNECTIONS) $(ECO_TIMING) -log $(LOGS)/eco_timing_routed.log \
+	    flow/$(BLOCK)/eco_timing.tcl > /dev/null 2>&1 || { sed -n '/^Paths through/,$$p' $(LOGS)/eco_timing_routed.log | tail -60; exit 1; }
+	cp $(BUILD)/reports/eco_timing_routed.rpt $@
+	@grep '^eco_timing:' $(LOGS)/eco_timing_routed.log
+
 # New branches on Metal1 to Metal3, every other wire held
 $(FINAL_DB) $(FINAL_DEF) $(BUILD)/6_final.v &: $(BUILD)/change.stamp
 	@mkdir -p $(LOGS)
