@@ -30,7 +30,7 @@ SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
         check-floorplan-fault spares-placed equivalence early picture final-picture spare-picture closeup frozen-extract clean FORCE
-all: gds
+all: gds eco-gds
 
 # --------------------------------------------------------------------------
 # Stage stamps
@@ -362,7 +362,8 @@ ECO_CONFIG  := signoff/$(BLOCK)_eco.toml
 ECO_MAKE     = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) \
                RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" TB_FILES="$(addprefix $(ECO_SOURCE)/,$(TB_FILES))" \
                SIM_BUILD=$(ECO_BUILD)/sim CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
-               CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt
+               CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt CHECK_SPARE_PLACES=$(BUILD)/spare_places.txt \
+               CHECK_SPARES_USED=$(ECO_BUILD)/eco/used_spares.txt
 
 # The ECO's own make runs synthesize the patched copy alone
 ifdef ECO
@@ -429,7 +430,7 @@ eco-bench-frozen: eco-source
 
 # The ECO's sources, the release 1.3 RTL's miss of the new case, and the
 # ECO's lock, design and bench checks
-ci-eco: eco-source eco-bench-frozen
+ci-eco: eco-source eco-bench-frozen eco-mutant-tests
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
 # Close-up of the new cells (ECO_CELLS: a pattern of their names)
@@ -447,8 +448,23 @@ eco-picture: eco-gds
 eco-own-checks: eco-gds
 	$(ECO_MAKE) own-checks
 
+# The ECO's sign-off and own checks, its base layers against release 1.3
+# (digest of the rebuild, XOR of the GDS below Metal1), the proof's and the
+# checks' bad inputs, and the mutants of the new flag
 eco-signoff: eco-gds
-	$(ECO_MAKE) signoff-run own-checks
+	@failed=""; \
+	for target in signoff-run own-checks eco-proof-fault $(ECO_BUILD)/eco/timing_routed.txt; do \
+	  $(ECO_MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	for target in check-base-digest check-base-xor check-base-digest-fault check-base-xor-fault eco-mutant-tests; do \
+	  $(MAKE) --no-print-directory $$target CHECK_OUT=$(ECO_BUILD)/checks || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-signoff: PASS: sign-off run, own checks, base layers, bad inputs and mutants"
+
+# The hand-off views are the ECO layout's as well
+views: eco-views
+check-views: eco-check-views
 endif
 
 ifdef ECO
@@ -488,12 +504,12 @@ endif
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function signoff signoff-run
-ci: ci-function bench mutant-tests ci-flow
+ci: ci-function bench mutant-tests ci-flow ci-eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-signoff: signoff-run own-checks-selftest own-checks
+signoff: signoff-run own-checks-selftest own-checks eco-signoff
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

@@ -4,8 +4,11 @@
 
 source flow/lib.tcl
 
+# Before routing the frozen layout takes the change on the placement
+# estimate; after routing the ECO layout is extracted.
+set routed [info exists ::env(FLOW_ROUTED)]
 flow_read_libraries
-read_db $::env(FLOW_FROZEN)/6_final.odb
+read_db [expr {$routed ? $::env(FLOW_ROUTED) : "$::env(FLOW_FROZEN)/6_final.odb"}]
 set ::clock_tree_built 1
 flow_read_modes
 source flow/$::flow(block)/setup.tcl
@@ -65,7 +68,8 @@ if {[info exists ::env(FLOW_CANDIDATES)]} {
 }
 
 source $::env(FLOW_CONNECTIONS)
-set report [open $::flow(reports)/eco_timing.rpt w]
+set report_file $::flow(reports)/[expr {$routed ? "eco_timing_routed.rpt" : "eco_timing.rpt"}]
+set report [open $report_file w]
 
 # --------------------------------------------------------------------------
 # Tapped nets before the change
@@ -76,7 +80,11 @@ foreach connection $eco_connections {
     if {[string match eco_* $net_name] || $net_name in $tapped} continue
     lappend tapped $net_name
 }
-estimate_parasitics -placement
+if {$routed} {
+    flow_extract
+} else {
+    estimate_parasitics -placement
+}
 foreach net_name $tapped {
     set net [get_nets $net_name]
     set before($net_name) [list [eco_slack max through $net] [eco_slack min through $net]]
@@ -85,7 +93,7 @@ foreach net_name $tapped {
 # --------------------------------------------------------------------------
 # Change
 # --------------------------------------------------------------------------
-foreach connection $eco_connections {
+foreach connection [expr {$routed ? {} : $eco_connections}] {
     lassign $connection instance pin net_name
     set inst [$block findInst $instance]
     if {$inst eq "NULL"} { error "eco_timing: no instance $instance" }
@@ -100,13 +108,16 @@ foreach connection $eco_connections {
     $iterm disconnect
     $iterm connect $net
 }
-estimate_parasitics -placement
+if {!$routed} {
+    estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Changed paths and tapped nets after the change
 # --------------------------------------------------------------------------
 set failed {}
-puts $report "Paths through the change, placement estimate, slow scenes for setup and fast for hold (ns)"
+puts $report "Paths through the change, [expr {$routed ? "routed and extracted" : "placement estimate"}],\
+    slow scenes for setup and fast for hold (ns)"
 puts $report [format "%-40s %-8s %8s %8s" pin kind setup hold]
 foreach connection $eco_connections {
     lassign $connection instance pin net_name
@@ -127,7 +138,7 @@ foreach connection $eco_connections {
     }
 }
 puts $report ""
-puts $report "Paths through each tapped net with its added loads (ns)"
+puts $report "Paths through each tapped net with its added loads (ns)[expr {$routed ? ", both columns routed" : ""}]"
 puts $report [format "%-40s %8s %8s %8s %8s" net "setup" "after" "hold" "after"]
 foreach net_name $tapped {
     set net [get_nets $net_name]
@@ -144,7 +155,7 @@ foreach net_name $tapped {
     }
 }
 close $report
-puts [exec cat $::flow(reports)/eco_timing.rpt]
+puts [exec cat $report_file]
 if {[llength $failed]} {
     error "eco_timing: FAIL: [join $failed {; }]"
 }
