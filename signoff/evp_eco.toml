@@ -23,8 +23,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "b
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "a metal-only change: spare cells are wired by new Metal1 to Metal3 branches, and the upper layers carry the clock trunks, signal wire and the grid as released"
 
-# Planned change: 25 spare cells connected and none added, removed, resized
-# or moved; 58 nets routed (24 new, 11 tapped, 23 losing a pin to the change).
+# Planned change (scripts/eco_spare.py): 25 spare cells connected and none
+# added, removed, resized or moved; 56 nets routed, of which 24 are new, 11
+# tapped and 21 lose a pin to the change.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -43,7 +44,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 58
+max    = 56
 
 # --------------------------------------------------------------------------
 # Modes
