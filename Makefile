@@ -373,7 +373,7 @@ endif
 endif
 
 .PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-closeup eco-own-checks eco-picture
-.PHONY: eco-bench-frozen ci-eco
+.PHONY: eco-bench-frozen ci-eco eco-record
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -433,14 +433,17 @@ eco-bench-frozen: eco-source
 ci-eco: eco-source eco-bench-frozen eco-mutant-tests
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
-# Close-up of the new cells (ECO_CELLS: a pattern of their names)
-ECO_CELLS  ?= eco_
-ECO_MARGIN ?= 6
+# Close-up of the used spares (ECO_CELLS: a pattern of their names) on the
+# ECO layout and on release 1.3
+ECO_CELLS  ?= spare_g298_(nand2_0|nand2_1|nor2_0|buf_0)
+ECO_MARGIN ?= 8
 eco-closeup: eco-gds
-	klayout -zz -rd design=$(ECO_BUILD)/6_final.def -rd gds=$(ECO_BUILD)/6_final.gds -rd lefs="$(GDS_LEFS)" \
-	    -rd cells="$(ECO_CELLS)" -rd margin=$(ECO_MARGIN) -rd width=800 \
-	    -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	    -rd out=$(ECO_BUILD)/reports/closeup.png -r flow/eco_closeup.py
+	for layout in $(ECO_BUILD) $(BUILD); do \
+	  klayout -zz -rd design=$$layout/6_final.def -rd gds=$$layout/6_final.gds -rd lefs="$(GDS_LEFS)" \
+	      -rd cells="$(ECO_CELLS)" -rd margin=$(ECO_MARGIN) -rd width=800 \
+	      -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	      -rd out=$(ECO_BUILD)/reports/closeup_$$(basename $$layout).png -r flow/eco_closeup.py || exit 1; \
+	done
 
 eco-picture: eco-gds
 	$(ECO_MAKE) final-picture PICTURE_WIDTH=800
@@ -461,6 +464,13 @@ eco-signoff: eco-gds
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-signoff: PASS: sign-off run, own checks, base layers, bad inputs and mutants"
+
+# Spares of the change with their distances and slacks, for the run record
+eco-record: eco-gds
+	$(ECO_MAKE) $(ECO_BUILD)/eco/timing_routed.txt
+	python3 scripts/eco_record.py --plan $(ECO_BUILD)/eco/change.json --def $(ECO_BUILD)/6_final.def --lef $(GDS_LEFS) \
+	    --before $(ECO_BUILD)/eco/timing.txt --after $(ECO_BUILD)/eco/timing_routed.txt > $(ECO_BUILD)/reports/spares_used.txt
+	@cat $(ECO_BUILD)/reports/spares_used.txt
 
 # The hand-off views are the ECO layout's as well
 views: eco-views
