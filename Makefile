@@ -363,7 +363,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) SIGNOFF_CON
                RTL_FILES="$(addprefix $(ECO_SOURCE)/,$(RTL_FILES))" TB_FILES="$(addprefix $(ECO_SOURCE)/,$(TB_FILES))" \
                SIM_BUILD=$(ECO_BUILD)/sim CHECK_FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
                CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt CHECK_SPARE_PLACES=$(BUILD)/spare_places.txt \
-               CHECK_SPARES_USED=$(ECO_BUILD)/eco/used_spares.txt
+               CHECK_SPARES_USED=$(ECO_BUILD)/eco/used_spares.txt RESET_X_BENCH=$(ECO_SOURCE)/tb/evp_reset_x_tb.sv
 
 # The ECO's own make runs synthesize the patched copy alone
 ifdef ECO
@@ -373,7 +373,7 @@ endif
 endif
 
 .PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-closeup eco-own-checks eco-picture
-.PHONY: eco-bench-frozen ci-eco eco-record
+.PHONY: eco-bench-frozen ci-eco eco-record eco-xcheck-fault
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -459,11 +459,23 @@ eco-signoff: eco-gds
 	for target in signoff-run own-checks eco-proof-fault $(ECO_BUILD)/eco/timing_routed.txt; do \
 	  $(ECO_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	for target in check-base-digest check-base-xor check-base-digest-fault check-base-xor-fault eco-mutant-tests; do \
+	for target in check-base-digest check-base-xor check-base-digest-fault check-base-xor-fault eco-mutant-tests \
+	              eco-xcheck-fault; do \
 	  $(MAKE) --no-print-directory $$target CHECK_OUT=$(ECO_BUILD)/checks || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-signoff: PASS: sign-off run, own checks, base layers, bad inputs and mutants"
+
+# The four-state check on the ECO netlist with the new flag's reset left on
+# its tie, which must leave STATUS bit 2 unknown
+ECO_XCHECK_BAD := $(ECO_BUILD)/checks/xcheck_bad
+eco-xcheck-fault: eco-gds
+	@mkdir -p $(ECO_XCHECK_BAD)
+	flop=$$(awk '$$1 ~ /_flop_/ { print $$1 }' $(ECO_BUILD)/eco/used_spares.txt); \
+	sed "/ $$flop (/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(ECO_BUILD)/6_final.v > $(ECO_XCHECK_BAD)/6_final.v; \
+	cmp -s $(ECO_XCHECK_BAD)/6_final.v $(ECO_BUILD)/6_final.v && { echo "eco-xcheck-fault: $$flop not found"; exit 1; } || true
+	@$(call expect_miss,$(ECO_XCHECK_BAD)/reset_x.txt,STATUS bit 2 unknown,\
+	  $(ECO_MAKE) own-reset-xcheck CHECK_NETLIST=$(ECO_XCHECK_BAD)/6_final.v CHECK_OUT=$(ECO_XCHECK_BAD))
 
 # Spares of the change with their distances and slacks, for the run record
 eco-record: eco-gds

@@ -96,6 +96,9 @@ SPARES_STAGE       ?= $(if $(filter %place,$(CHECK_STAGE)),placed,final)
 SPARES_EDITS       ?=
 CHECK_SPARE_PLACES ?= $(CHECK_DIR)/spare_places.txt
 
+# Four-state reset bench (an ECO's patched copy adds its reads)
+RESET_X_BENCH      ?= tb/evp_reset_x_tb.sv
+
 # Spares that a metal-only change connects (instance, then its pins)
 CHECK_SPARES_USED  ?=
 
@@ -178,7 +181,7 @@ own-scan-shift:
 
 own-reset-xcheck:
 	@mkdir -p $(CHECK_OUT)/reset
-	@printf '%s\n' $(GATE_MODELS) $(CHECK_NETLIST) tb/evp_reset_x_tb.sv > $(CHECK_OUT)/reset/files.f
+	@printf '%s\n' $(GATE_MODELS) $(CHECK_NETLIST) $(RESET_X_BENCH) > $(CHECK_OUT)/reset/files.f
 	@$(call keep,$(CHECK_OUT)/reset/reset_x.txt,$(call gate_sim,evp_reset_x_tb,$(CHECK_OUT)/reset/files.f,+reset_ns=$(RESET_NS)))
 	@grep -q '^reset_xcheck: PASS' $(CHECK_OUT)/reset/reset_x.txt
 
