@@ -497,8 +497,8 @@ class Mapping:
     def covered(self, spare, pins, nets):
         """Other nets' Metal1 and Metal2 shapes on the pins that the change uses.
         The group's own ties do not count: a tie line runs over the pins of the
-        group, so one that still covers a used pin once its pieces to the used
-        inputs are cut off is routed again within the group (tie_covers)."""
+        group, and the routing stage routes one again within the group where it
+        still covers an input that it lost (tie_covers lists them)."""
         found = set()
         group = re.match(r"(spare_g\d+_)", spare).group(1)
         for pin in pins:
@@ -909,8 +909,8 @@ def main():
         print(f"  {tap['node']:<26} {tap['pin']:<7} from {tap['net']:<32} {tap['distance']:7.1f} um  {chain}")
     print(f"eco_spare: nets to route: {len(new_nets) + len(tapped) + len(losing)} ({len(new_nets)} new, "
           f"{len(tapped)} tapped, {len(losing)} losing a pin)")
-    print(f"eco_spare: {len(ties)} group ties still lie over a used pin and are routed again in their group: "
-          f"{' '.join(ties)}")
+    print(f"eco_spare: {len(ties)} group ties still lie over a used pin once cut, and the routing stage routes "
+          f"again those over a freed input: {' '.join(ties)}")
     print(f"eco_spare: PASS: {len(mapping.connections)} connections")
 
 
