@@ -202,6 +202,56 @@ cases raised.
                    nothing there.                                own.
    ====  ========  ============================================  ============================================  ============================================
 
+2.5 Change of release 1.4
+-------------------------
+
+Release 1.4 adds one status bit as a metal-only ECO on the spares of the
+release 1.3 layout (physical specification, section 11.8). The plan of the
+change was read against the requirements and the release 1.3 layout, and
+its first mapping against the routed result of run r22. The table gives the
+change and the cases raised.
+
+.. table:: Change of release 1.4
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   E2    major     Software that polls ``STATUS`` once a frame   ``STATUS`` bit 2 DROPPED, set by a drop at    The ``status_dropped`` case, which fails on
+                   cannot see a lost event without reading and   the FIFO write and cleared by                 the release 1.3 RTL (``make
+                   comparing ``EVENTS_DROPPED``, and clearing    ``COUNT_CLEAR`` bit 1, a drop in the          eco-bench-frozen``), the five mutants of
+                   the counters to rearm loses their counts.     clearing cycle winning. One spare flop and    ``make eco-mutant-tests``, and the ECO's own
+                                                                 eight spare gates.                            sign-off.
+   U1    serious   ``scripts/eco_patch.py`` stops on a new       The change file names the register and the    ``make eco-proof-fault``: the change without
+                   register and decides the cone of              gates on chosen nets; the equivalence         its write term is not equal (runs r22 and
+                   ``cdc_regs_rdata[2]`` by random patterns,     checker proves the changed netlist equal to   r23).
+                   which miss a STATUS read with the flag set    the patched RTL before any routing, and an
+                   in most seeds.                                undecided point fails.
+   U2    serious   Rerouting a tapped net whole, as release 1.2  Tapped nets are held as special wiring and    The routing stage's check (held nets,
+                   did, removes its Metal4 and Metal5 pieces,    their branch is routed from the nearest old   tapped nets' old shapes, nothing new on
+                   and the router also moves neighbours and      pin on Metal2 and Metal3; every other net is  Metal4 or above) and the sign-off's
+                   the clock trunks.                             held. A trial that left tapped nets as        ``frozen`` layers (runs r22 and r23).
+                                                                 ordinary nets had all eleven routed anew.
+   U3    minor     A flag cleared with the counters, or by a     Its own clear, ``COUNT_CLEAR`` bit 1; bit 0   The ``status_dropped`` case and the
+                   read, loses the drops that software has not   and reads leave it.                           ``bit0-clears`` and ``read-clears`` mutants.
+                   seen or must clear the counts to rearm.
+   U4    serious   A new pin under another net's Metal1 or       The mapping rejects a spare whose used pin    The mapping's fanout check, the sign-off's
+                   Metal2 shape moved that wire in release       another net covers and any tap past 8         ``electrical`` fanout item and the routing
+                   1.2, and its first layout failed the fanout   loads, the reset tap included.                stage's router check (runs r22 and r23).
+                   check at 9.
+   U5    serious   A rebuild that placed one cell differently    The ECO stage compares the rebuild with the   ``make check-base-digest-fault``, the digest
+                   would pass every check while the new metal    committed digest of release 1.3's base and    compare of every run, and the XOR (runs
+                   no longer fits the released base layers.      stops on any difference; the ECO GDS is       r22 and r23).
+                                                                 XORed with release 1.3's below Metal1.
+   U6    major     Each group's tie net runs as one Metal2 line  A tie line that still lies over an input      The routing stage's report names each tie
+                   over the group's inputs; with it counted as   that it lost is routed again within its       routed again; the router and DRC checks
+                   covering, no spare near the address decode    group on Metal1 to Metal3, and the mapping    (runs r22 and r23).
+                   was free, and a trimmed line left the         does not count the group's own ties.
+                   router no access point (DRT-0073).
+   U7    minor     The change's nets lie up to 960 um apart,     A chain of ``sg13g2_buf_2`` spares carries    The routed timing of every changed path
+                   beyond every type's reach of 85 to 195 um.    each such net, the fewest first; 16           (``timing_routed.txt``) and the sign-off's
+                                                                 repeaters in the change.                      slack (runs r22 and r23).
+   ====  ========  ============================================  ============================================  ============================================
+
 3. Results
 ==========
 

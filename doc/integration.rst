@@ -797,33 +797,58 @@ only. The spare flops are clocked at every edge, and the power of section
 -----------------------
 
 A change on the spares keeps every cell where it is and changes wires and
-vias only. It follows the steps of the ECO of release 1.2 (physical
-specification, section 10.4), with the differences below. The ECO steps
-in the tree place new gates on fill-cell sites, which changes the base
-layers, so the mapping of step 2 and the list of step 5 must be written
-before the first metal-only change can be made by script.
+vias on Metal1 to Metal3 only (physical specification, section 11.8). The
+frozen RTL and flow stay as they are, so that ``make gds`` still rebuilds
+release 1.3, and the change is a stage of its own in ``build/evp_eco``:
 
-1. The RTL, model and testbench changes are a patch in ``eco/``, and the
-   ECO's own sign-off configuration ``signoff/evp_eco.toml`` keeps
-   ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and
-   ``clock_tree`` against the release 1.3 layout in its ``[frozen]``
-   table, with goals of no cell added, resized or moved.
-2. ``scripts/eco_patch.py`` derives the gates of the change as before.
-   Each gate must be one of the spare types, or a combination of them, and
-   is mapped to the nearest free spare of its type whose reach covers the
-   nets that it reads and drives. A new register takes a spare flop of its
-   domain, which is already on a leaf and in a chain. This mapping takes
-   the place of ``scripts/eco_place.py`` and is not written yet.
-3. The change stage disconnects the spare's inputs from its tie net,
-   connects them and its output to the nets of the change, and routes only
-   the touched nets, incrementally. The tie cells stay, with fewer loads.
-   A new register's ``RESET_B`` is joined to its domain's reset net and
-   its ``D`` to the new logic, and its scan chain is left as it is.
-4. The change's own timing step must find each new gate's own delay in the
-   slack of its path over the 0.42 ns margin of the routed ECO, because the
-   reach covers only the detour. Hold into a register that a spare now
-   feeds is mended with the group's delay cell.
-5. The ECO's sign-off and the own checks then run on the changed layout,
-   and the whole block is signed off again. The spare check holds every
-   spare to its ties, so the change must give it the list of the spares
-   that it uses, which the check does not take yet.
+1. ``make eco-source`` applies the patches of ``eco/`` to a copy of the
+   RTL, model and testbench, and the ECO's own sign-off configuration
+   ``signoff/evp_eco.toml`` keeps ports, pins, pin order, outline,
+   placement, clock tree and base layers against the release 1.3 layout.
+2. The rebuilt release 1.3 layout is compared with the committed digest of
+   its base layers, and the stage stops on any difference.
+3. ``scripts/eco_spare.py`` maps the change file of ``eco/`` onto free
+   spares, with ``sg13g2_buf_2`` repeaters where a net lies beyond a
+   type's reach, and writes the list of used spares.
+4. The equivalence checker proves the changed netlist equal to the patched
+   RTL, and the changed paths are timed with the spares' own delays, before
+   any routing.
+5. Only the new branches are routed, with every other wire held, and the
+   ECO's sign-off and own checks run on the changed layout. The spare check
+   takes the list of used spares and reports the spares left.
+
+``make eco-gds`` builds the changed layout and ``make eco-signoff`` signs
+it off. A second change starts from the release 1.4 layout in the same
+way, with the spares of release 1.4 that the spare check reports free.
+
+11.3 Change of release 1.4
+--------------------------
+
+Release 1.4 adds ``STATUS`` bit 2, DROPPED (interface specification,
+sections 2 and 3), on the release 1.3 base layers. The hand-off layout and
+views are those of ``build/evp_eco``. The new register takes a spare flop
+of group 274, whose ``D`` takes the new logic and whose ``RESET_B`` moved
+from its tie to a leaf of the core's synchronized reset. It keeps its
+``clk_core`` leaf and its place in its scan chain. The answer word's bit 2
+takes the flag on a ``STATUS`` read in the execute state through a spare
+multiplexer in front of its register. The change uses the 25 spares below.
+
+.. table:: Spares used by release 1.4
+
+   =========================  ================================  ========================================
+   Type                       Spares                            Use
+   =========================  ================================  ========================================
+   ``sg13g2_sdfrbp_1``        ``spare_g274_flop_clk_core_0``    the DROPPED register
+   ``sg13g2_nand2_1``         ``spare_g298_nand2_0``,           address of ``COUNT_CLEAR``, the clear
+                              ``spare_g298_nand2_1``,           with bit 1, ``STATUS`` in the execute
+                              ``spare_g107_nand2_0``            state
+   ``sg13g2_nor2_1``          ``spare_g298_nor2_0``,            write of ``COUNT_CLEAR``, read of
+                              ``spare_g107_nor2_0``             ``STATUS``
+   ``sg13g2_a21oi_1``         ``spare_g274_a21oi_0``            the flag's next state, inverted
+   ``sg13g2_inv_2``           ``spare_g274_inv_1``              the flag's next state
+   ``sg13g2_mux2_1``          ``spare_g222_mux2_0``             next state of the answer word's bit 2
+   ``sg13g2_buf_2``           16 spares of groups 105 to 107,   repeaters of the clear, the address
+                              255 to 264, 274 to 298, 392 and   decode, the write bit, the read select
+                              395                               and the flag
+   =========================  ================================  ========================================
+

@@ -863,8 +863,11 @@ trunks, pins and power grid stay as they are. The make targets that start
 with ``eco-`` run it in ``build/evp_eco``, after ``make gds`` has rebuilt
 release 1.1 in ``build/evp``. Release 1.3 carries the change in its RTL, so
 its tree holds no patch. Release 1.2 is rebuilt with ``make eco-gds`` at
-commit e8f031d, and the steps below serve the next change, on the release
-1.3 layout.
+commit e8f031d, where the steps below were run. Steps 3 and 4 put new cells
+on fill sites, which changes the base layers, so a change on the release
+1.3 layout takes the spare cells instead (section 11.8), and
+``scripts/eco_place.py`` and ``flow/evp/change.tcl`` are no longer in the
+tree.
 
 1. ``make eco-source`` copies ``rtl/``, ``tb/`` and ``design.json`` and
    applies the patches of ``eco/``. The copy is synthesized with the
@@ -1158,6 +1161,84 @@ The case ``tests/cases/spares_bad.txt`` removes the groups of the register
 file's dense place and unties one input, and the check must fail on both.
 The floorplan check also holds every spare to the SRAM halos and the rows
 on the placed design in CI.
+
+After a metal-only change the check takes the list of spares that the
+change uses (``--used``, one spare a line with the pins that it connects).
+Those spares must be connected on the listed pins, and every other spare
+is checked as above. A connected spare that the list lacks fails the
+check, and so does a listed spare that is still tied. The check then
+reports the free spares left by type and by ninth of the core. The case
+``tests/cases/spares_used_bad.txt`` leaves a used spare out of the list,
+and the check must fail on it.
+
+11.8 Metal-only change
+----------------------
+
+A change on the spares leaves every cell, well, contact and the first
+metal's cell shapes as released, and adds wires and vias on Metal1 to
+Metal3. It is made as a stage of its own on the final database that
+``make`` rebuilds from release 1.3's commit, in ``build/evp_eco``:
+
+1. The rebuilt base is compared with ``signoff/evp_release_1.3.digest``
+   (``scripts/base_digest.py``), which holds the die, the rows and a
+   SHA-256 per row over every instance with its master, status, place and
+   orientation, fill included. Any difference stops the stage, because new
+   metal drawn for another placement would not fit the released masks.
+2. The change file in ``eco/`` names the new register, the next states of
+   the registers that change, and each gate, of a spare type, with the nets
+   of the frozen netlist that it reads. A net stands for itself and its
+   copies through buffers and inverter pairs.
+3. ``scripts/eco_spare.py`` maps the change onto spares. A new register
+   takes a free ``clk_core`` spare flop, which keeps its leaf, ``SI`` and
+   ``SE``, and whose ``RESET_B`` moves from its tie to the nearest leaf of
+   the register's reset with room under the fanout limit. Each gate takes
+   the free spare of its type, near the median of what it connects, with
+   the fewest repeaters and then the shortest wire to its nets and load.
+   Where a net or load lies beyond the type's reach (section 11.2), a chain
+   of ``sg13g2_buf_2`` spares carries it, with no hop longer than 195 um.
+   A spare is rejected where another net's Metal1 or Metal2 shape lies on
+   a pin that the change uses. No tap may take a net past 8 loads, and a
+   tapped copy must keep 0.47 ns of setup on the placement estimate (the
+   routed ECO's margin of 0.42 ns and 0.05 ns for the load).
+4. Before any routing, the equivalence checker proves the changed netlist
+   equal to the patched RTL, and an undecided point fails the step. The
+   case ``tests/cases/status_dropped_bad.change`` leaves out one term and
+   must fail the proof.
+5. ``flow/evp/eco_timing.tcl`` times every changed path and every path
+   through a tapped net with its added load, recovery and removal of the
+   new register included, at the slow scenes with the grade's derates for
+   setup and the fast scenes for hold. The stage stops below 0.42 ns of
+   setup or 0.10 ns of hold.
+6. ``flow/evp/eco_route.tcl`` routes only the new branches. In a scratch
+   layout read from the DEF, every other net is held as special wiring with
+   its shapes. A tapped net keeps its wiring, held the same way, and its
+   branch is routed from the new pins to its nearest old pin. The router
+   cannot enter that pin beside the held via, so the via is left out of
+   the scratch layout and the splice joins the router's way in to the old
+   via by a Metal2 jog. A net that loses a pin loses only the dead end to
+   that pin. Branches are held to Metal2 and Metal3 and reach pins on
+   Metal1, so Metal4, Metal5 and TopMetal1 keep every wire and via. The
+   routed nets are spliced into the base DEF text, and the stage checks
+   that every held net is unchanged, no tapped net lost a shape, nothing new
+   lies on Metal4 or above, and the router, the wiring check and the
+   antenna check find nothing.
+
+A group's tie nets run as one Metal2 line over the inputs of the group, so
+the line of a used input often still lies over that input, or over the
+gate's output, once its dead end is cut off. A tie net whose line still
+lies over an input that it lost is routed again within its group on Metal1
+to Metal3, because the router finds no way into that input beside it. The
+mapping therefore does not count the group's own ties as covering. Counted,
+they left no free spare near the address decode.
+
+The ECO's sign-off configuration ``signoff/evp_eco.toml`` keeps ports,
+pins, pin order, outline, placement, clock tree and base layers against the
+rebuilt release 1.3 layout of the same run, with Via3 to TopMetal1 in its
+layers, and its goals are no cell added, removed, resized or moved and at
+most the number of routed nets that the mapping plans. ``make signoff``
+also compares the ECO GDS with the release 1.3 GDS of the same run by an
+XOR of every layer below Metal1 (``scripts/gds_xor.py``), which must be
+empty.
 
 12. Checks
 ==========

@@ -46,6 +46,9 @@ fill. A record of each run that decided something stands beside this table.
                                                                                           a build without them beside it
    r21   42f8e88  release      +0.404     0      +0.088     0         0     1,197,364     release 1.3, signed off with the
                                                                                           outline of release 1.2 frozen
+   r22   e45bb4a  ECO          +0.404     0      +0.088     n/a       n/a   1,197,364     STATUS bit 2 on 25 spares, 56
+                                                                                          nets on Metal1 to Metal3; partial
+                                                                                          sign-off
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
