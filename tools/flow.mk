@@ -58,7 +58,7 @@ $(ECO_WORK)/proof.txt: $(BUILD)/proof.stamp
 	@test -n "$(realpath $(BUILD))" || { echo "no build folder"; exit 1; }
 	$(call eco_proof,$(realpath $(ECO_NETLIST)),$(ECO_PROOF_DIR),$(realpath $(LOGS))/proof.log) \
 	    || { tail -12 $(LOGS)/proof.log; exit 1; }
-	@grep 'Verdict' $(LOGS)/proof.log | sed 's/.*\] //' | tee $@
+	@grep 'Verdict' $(LOGS)/proof.log | sed 's/^\(\[[^]]*\] \)*//' | tee $@
 
 # The change with one term left out must fail the proof
 ECO_BAD_WORK = $(realpath $(BUILD))/eco_bad
@@ -72,7 +72,7 @@ eco-proof-fault: $(ECO_SLACKS) $(ECO_REACH) $(SYNTH_NETLIST)
 	-$(call eco_proof,$(ECO_BAD_WORK)/changed.v,$(ECO_BAD_WORK)/proof,$(ECO_BAD_WORK)/proof.log)
 	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BAD_WORK)/proof.log \
 	    || { tail -5 $(ECO_BAD_WORK)/proof.log; echo "eco-proof-fault: FAIL: the proof did not find the missing term"; exit 1; }
-	@grep -m1 'Found difference' $(ECO_BAD_WORK)/proof.log | sed 's/.*\] /eco-proof-fault: /'
+	@grep -m1 'Found difference' $(ECO_BAD_WORK)/proof.log | sed 's/^\(\[[^]]*\] \)*/eco-proof-fault: /'
 	@echo "eco-proof-fault: PASS: the change without its write term is not equal to the patched RTL"
 
 # Changed paths and the tapped nets' paths, with the spares' own delays
