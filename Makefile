@@ -234,7 +234,7 @@ VIEW_TIMING  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 
 views: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_pg.v \
        $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEWS)/$(BLOCK)_timing.txt
-	@ls -l $^
+	@ls -l $(filter-out eco-views,$^)
 
 # GDS moved to the die origin
 $(VIEWS)/$(BLOCK).gds: $(FINAL_GDS) $(FINAL_DEF) flow/stages/gds_view.py
