@@ -334,4 +334,25 @@ finding's test or run.
    P10     the final layout passes all nine items, and the bad case fails  closed
            the reach item on the register file's dense place (``make
            own-spares-selftest``, run r21)
+   E2      the ``status_dropped`` case fails on the release 1.3 RTL with   closed
+           40 errors, all ``STATUS.DROPPED reads 0``, passes on the ECO,
+           and catches 5 of 5 mutants of the flag; the ECO layout signs
+           off (run r23)
+   U1      the changed netlist is proved equal to the patched RTL before   closed
+           routing, and the change without its write term is not
+           (``make eco-proof-fault``, runs r22 and r23)
+   U2      no held net differs, no tapped net lost a shape, and Via3 to    closed
+           TopMetal1 are unchanged in the ``frozen`` check (run r23)
+   U3      the ``bit0-clears`` and ``read-clears`` mutants are caught,     closed
+           and the case's clears of bit 0 alone leave the flag (run r23)
+   U4      no used pin under another net's Metal1 or Metal2, no tapped     closed
+           net past 8 loads, the sign-off's fanout item and the router
+           check pass (run r23)
+   U5      the rebuild equals the digest, the XOR below Metal1 is empty,   closed
+           and both fail on their bad inputs (run r23)
+   U6      three tie lines were routed again within their groups, where    accepted
+           the rule asks that a net lose only the piece to its lost pin;
+           the next spin should tie each input by its own stub (run r22)
+   U7      16 of the 25 spares are repeaters; the changed paths keep       closed
+           +0.745 ns of setup and more after routing (run r23)
    ======  ==============================================================  =========

@@ -17,47 +17,55 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
-The layout for hand-off is that of release 1.3, built by the release run
-r21 from a clean checkout of commit 42f8e88. Release 1.3 is a new
-base-layer spin. Its RTL holds the change of release 1.2, so a
-``COUNT_CLEAR`` write keeps the count of its cycle (interface
-specification, section 3), and its layout carries 459 groups of spare
-cells for later changes in the metal layers alone (section 11). The
-outline, macro places, pins, pin order and supply straps are frozen at
-those of release 1.2. The sign-off's ``frozen`` check of run r21 compared
-the layout with the final layout of release 1.2 and found the ports, pin
-shapes, pin order, outline and macro places unchanged, and the straps of
-section 3.1 are those of run r06. Everything inside the core was placed,
-clocked and routed again.
+The layout for hand-off is that of release 1.4, built by the release run
+r23 from a clean checkout of commit f3ae416 in ``build/evp_eco``. Release
+1.4 adds ``STATUS`` bit 2, DROPPED (interface specification, sections 2
+and 3), as a metal-only change on the spare cells of release 1.3 (section
+11.3). It keeps every cell, well, contact and wire of release 1.3 above
+Metal3, and adds wires and vias on Metal1 to Metal3 only. The sign-off's
+``frozen`` check of run r23 compared it with the release 1.3 layout rebuilt
+in the same run and found the ports, pins, pin order, outline, placement,
+clock tree and base layers, and every wire and via on Via3 to TopMetal1,
+unchanged. The rebuild equals the committed digest of release 1.3's base
+layers, and the XOR of the two GDS files below Metal1 is empty, so the
+release 1.3 base masks serve release 1.4.
 
-In run r21 the sign-off command gave ``SIGNOFF PASS`` with its figures
-recorded, and all nine of the project's own checks passed, the clock
+Release 1.3 (run r21, commit 42f8e88) was a new base-layer spin. Its RTL
+holds the change of release 1.2, so a ``COUNT_CLEAR`` write keeps the
+count of its cycle (interface specification, section 3), and its layout
+carries 459 groups of spare cells (section 11). Its outline, macro places,
+pins, pin order and supply straps are frozen at those of release 1.2.
+
+In run r23 the sign-off command gave ``SIGNOFF PASS`` on both the release
+1.3 and the release 1.4 configurations with their figures recorded, and
+all nine of the project's own checks passed on both layouts, the clock
 trunk rule and the spare check included (section 9.1). The sign-off's
-release mode then passed on the same build, with the recorded figures
-compared. The block is therefore signed off at 140 MHz under the
+release mode then passed on the same build for both, with the recorded
+figures compared. The block is therefore signed off at 140 MHz under the
 long-life grade. Every figure below names its run.
 
 Release 1.2 (run r18, commit c9576aa) was the layout of release 1.1 (run
 r16, commit 3821d15) with four gates added on fill-cell sites, and release
 1.1 changed only the layout flow of release 1.0 (run r13, commit abbf60e).
-The table gives the figures of release 1.3 against release 1.2.
+The table gives the figures of release 1.4 against release 1.3.
 
-.. table:: Release 1.3 against release 1.2
+.. table:: Release 1.4 against release 1.3
 
    =======================================  ===================  ===================
-   Figure                                   Release 1.2 (r18)    Release 1.3 (r21)
+   Figure                                   Release 1.3 (r21)    Release 1.4 (r23)
    =======================================  ===================  ===================
-   setup slack, func and shift, slow        +0.310, +2.636 ns    +0.404, +2.338 ns
-   hold slack, worst (fast)                 +0.107 ns            +0.088 ns
-   own timing, setup and hold               +0.161, +0.096 ns    +0.132, +0.082 ns
-   own clock-path slew, worst               0.264 ns             0.295 ns
-   own clk_core insertion and skew          1.881, 0.230 ns      1.923, 0.316 ns
-   own SRAM clock window                    0.121 ns             0.141 ns
+   setup slack, func and shift, slow        +0.404, +2.338 ns    +0.404, +2.338 ns
+   hold slack, worst (fast)                 +0.088 ns            +0.088 ns
+   own timing, setup and hold               +0.132, +0.082 ns    +0.132, +0.083 ns
+   own clock-path slew, worst               0.295 ns             0.295 ns
+   own clk_core insertion and skew          1.923, 0.316 ns      1.923, 0.316 ns
+   own SRAM clock window                    0.141 ns             0.141 ns
    trunk pieces off the rule                0                    0
-   static IR drop, worst rail               0.104%               0.090%
-   power, workload                          52.17 mW             56.85 mW
-   cell area                                1,076,621 um2        1,197,364 um2
-   scan flops                               8,332                8,903
+   static IR drop, worst rail               0.090%               0.090%
+   power, workload                          56.85 mW             56.85 mW
+   cell area                                1,197,364 um2        1,197,364 um2
+   scan flops                               8,903                8,903
+   wire length                              3,674,383 um         3,677,989 um
    =======================================  ===================  ===================
 
 2. Outline and pins
@@ -543,28 +551,36 @@ The chip must therefore:
 9.1 Checks
 ----------
 
-Run r21 passed every check of the sign-off command on the release 1.3
-layout, with its figures recorded and the locked limits compared, and
-every one of the project's own checks. The sign-off's ``frozen`` check
-compared the layout with release 1.2 (section 1). The table gives the
-checks of the sign-off command and the project's own checks on the release
-layout.
+Run r23 passed every check of the sign-off command on the release 1.4
+layout and on the rebuilt release 1.3 layout, with their figures recorded
+and the locked files compared, and every one of the project's own checks
+on both. The ECO's ``frozen`` check compared the release 1.4 layout with
+release 1.3 (section 1). The table gives the checks of the sign-off
+command and the project's own checks on the release 1.4 layout.
 
-.. table:: Checks of run r21
+.. table:: Checks of run r23, release 1.4 layout
 
    =============================================  ======================================================
    Check                                          Outcome
    =============================================  ======================================================
-   Testbench on RTL and netlists                  pass, 12 runs on the RTL and 24 on the synthesized and
-                                                  final netlists, 8 cycles per event, latency 47 cycles
-                                                  at the ports
+   Testbench on RTL and netlists                  pass, 12 runs on the patched RTL and 24 on the
+                                                  synthesized and final netlists, the ``status_dropped``
+                                                  case among them, 8 cycles per event, latency 47
+                                                  cycles at the ports
    Coverage and mutants                           pass, 100% of lines and branches, 30 of 30 mutants
                                                   and 18 of 20 control mutants caught, two control
                                                   mutants survive in the correction unit
-   Equivalence and RTL structure                  pass, with ``scan_en`` and ``scan_mode`` at 0 and the
-                                                  scan outputs not compared
-   Clock-domain crossings                         pass, crossings inside the two-port SRAMs not seen
-   Frozen outline, macros, ports, pins, order     pass, no change against release 1.2
+   Mutants of the new flag (project check)        pass, 5 of 5 caught by the ``status_dropped`` case
+   Equivalence and RTL structure                  pass against the patched RTL, with ``scan_en`` and
+                                                  ``scan_mode`` at 0 and the scan outputs not compared
+   Clock-domain crossings                         pass, no new entry, crossings inside the two-port
+                                                  SRAMs not seen
+   Frozen against release 1.3                     pass, no change to ports, pins, pin order, outline,
+                                                  placement, clock tree, base layers, or Via3 to
+                                                  TopMetal1; 0 cells added, removed, resized or moved;
+                                                  56 nets routed, as planned
+   Base-layer digest and XOR (project checks)     pass, the rebuild equals the digest, and the XOR below
+                                                  Metal1 is empty
    Setup and hold, both modes, three corners      pass (section 9.2)
    Slew, capacitance, fanout, clocks, port skew   pass
    Placement, routing, antennas, macros           pass, no router marker
@@ -579,14 +595,16 @@ layout.
    TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape
    Utilization (project check)                    pass, 52.0% at the floorplan, 60.6% final
    Timing summary (project check)                 pass, six modes and corners timed, worst setup
-                                                  +0.132 ns and hold +0.082 ns
+                                                  +0.132 ns and hold +0.083 ns
    Scan shift through 16 chains (project check)   pass, every chain shifts through at its length, 8,903
-                                                  flops on the chains
-   Four-state reset (project check)               pass, 20 of 20 control outputs known after reset
-   Spare cells (project check)                    pass, all nine items on 459 groups (section 11)
+                                                  flops on the chains, the used spare flop among them
+   Four-state reset (project check)               pass, 20 of 20 control outputs known after reset, and
+                                                  ``STATUS`` bit 2 reads 0 (commit 8d649f8)
+   Spare cells (project check)                    pass, all ten items with the list of 25 used spares
+                                                  (section 11)
    =============================================  ======================================================
 
-The sign-off's RTL check is not a full proof, because 705 of its 26,946
+The sign-off's RTL check is not a full proof, because 708 of its 26,949
 compare points rest on 20,000 random cycles.
 
 9.2 Timing
@@ -607,6 +625,10 @@ sign-off, with extracted parasitics and the grade of section 6.3.
    shift, typical              +4.141 ns      +0.194 ns
    shift, fast                 +5.045 ns      +0.088 ns
    ==========================  =============  ============
+
+Run r23 reads the same worst slack on the release 1.4 layout, within 1 ps
+in every mode and corner, because every changed path keeps +0.745 ns of
+setup and +0.216 ns of hold (run r22).
 
 The worst setup path in the functional mode runs inside the depth unit,
 from ``u_depth.metric[4]`` to ``u_depth.slope_found[2]``. In scan shift
@@ -645,8 +667,10 @@ These were not run for the block:
 10.1 Files
 ----------
 
-``make views`` builds the views of release 1.3 from the final layout into
-``build/evp/views``. The table gives them.
+``make views`` builds the views of release 1.4 from the ECO's final layout
+into ``build/evp_eco/views``, which is the hand-off set, and those of
+release 1.3 into ``build/evp/views``. The table gives them. On the views of
+run r23 every read-back of ``make check-views`` passed for both layouts.
 
 .. table:: Hand-off views
 
@@ -851,4 +875,31 @@ multiplexer in front of its register. The change uses the 25 spares below.
                               255 to 264, 274 to 298, 392 and   decode, the write bit, the read select
                               395                               and the flag
    =========================  ================================  ========================================
+
+The spare check of the ECO layout finds every other spare still tied and
+reports those left for the next change. The table gives them by type, with
+the number in each ninth of the core (north-west to south-east, rows from
+the north).
+
+.. table:: Spares left after release 1.4
+
+   =========================  =====  ====  =====  ==================================
+   Type                       Total  Used  Free   Free by ninth: nw n ne, w c e, sw s se
+   =========================  =====  ====  =====  ==================================
+   ``sg13g2_inv_2``           918    1     917    120 126 68, 104 78 96, 141 88 96
+   ``sg13g2_buf_2``           459    16    443    60 63 34, 43 39 48, 64 44 48
+   ``sg13g2_nand2_1``         918    3     915    120 126 68, 101 78 96, 142 88 96
+   ``sg13g2_nor2_1``          918    2     916    120 126 68, 102 78 96, 142 88 96
+   ``sg13g2_a21oi_1``         459    1     458    60 63 34, 52 39 48, 70 44 48
+   ``sg13g2_o21ai_1``         459    0     459    60 63 34, 52 39 48, 71 44 48
+   ``sg13g2_xor2_1``          459    0     459    61 62 34, 52 39 48, 71 44 48
+   ``sg13g2_mux2_1``          459    1     458    61 62 34, 51 39 48, 71 44 48
+   ``sg13g2_dlygate4sd3_1``   543    0     543    72 77 44, 65 56 66, 71 44 48
+   ``sg13g2_sdfrbp_1``        571    1     570    122 95 41, 82 38 48, 63 39 42
+   =========================  =====  ====  =====  ==================================
+
+The ``sg13g2_buf_2`` are the spares that a change spends fastest. The
+change of release 1.4 needed 16 of them as repeaters, because its nets lie
+up to 960 um apart (run r22), and a gate with two remote inputs needs one
+in reach for each, where a group holds one.
 

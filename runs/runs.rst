@@ -49,6 +49,9 @@ fill. A record of each run that decided something stands beside this table.
    r22   e45bb4a  ECO          +0.404     0      +0.088     n/a       n/a   1,197,364     STATUS bit 2 on 25 spares, 56
                                                                                           nets on Metal1 to Metal3; partial
                                                                                           sign-off
+   r23   f3ae416  release      +0.404     0      +0.088     0         0     1,197,364     release 1.4, both configurations
+                                                                                          signed off; ECO on the release
+                                                                                          1.3 base layers
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
@@ -56,4 +59,5 @@ r03 stands for the state just before it. Overflow is that of the final global
 route, before detailed routing. The slack of r15 is the flow's own report,
 because no sign-off ran on that layout. The ECO of r17 and r18 routes only
 its 14 nets incrementally, so the overflow of r18 is that of the release 1.1
-layout under it.
+layout under it. Likewise the ECO of r22 and r23 routes only its branches,
+and the overflow of r23 is that of the release 1.3 layout that it rebuilt.

@@ -14,3 +14,18 @@ evp,setup_slack_ns,0.403729
 evp,synth_cells,51720
 evp,timed_endpoints,45583
 evp,wire_length_um,3.67438e+06
+evp_eco,bench_cycles_per_event,8
+evp_eco,bench_latency_cycles,47
+evp_eco,cell_area_um2,1.19736e+06
+evp_eco,core_area_um2,2.94549e+06
+evp_eco,die_area_um2,3.16075e+06
+evp_eco,excepted_endpoints,1468
+evp_eco,exceptions,11
+evp_eco,hold_slack_ns,0.088374
+evp_eco,max_delays_ns,7
+evp_eco,period_ns,7.14286
+evp_eco,power_mw,56.8489
+evp_eco,setup_slack_ns,0.403731
+evp_eco,synth_cells,51804
+evp_eco,timed_endpoints,45587
+evp_eco,wire_length_um,3.67799e+06
