@@ -315,8 +315,9 @@ finding's test or run.
            on the final layout; 24 of 459 groups were placed by the
            coverage step (runs r20 and r21)
    P3      stated in the physical specification, section 11.2, with the    accepted
-           reach including the gate's own delay listed; no change has yet
-           used a spare, so no run measures it
+           reach including the gate's own delay listed; the first change
+           on the spares keeps +0.745 ns of setup on its worst changed
+           path with the gates' own delays (run r22)
    P4      the reach item holds each of the four dense places that the     closed
            flow wrote to the half pitch, and fails on the register file's
            place with its groups removed (``make own-spares-selftest``,
