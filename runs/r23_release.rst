@@ -148,3 +148,10 @@ all ``STATUS.DROPPED reads 0`` and no other, in ``make eco-bench-frozen``
 of CI on a clean clone of commit e45bb4a and in the working checkout (run
 r22), and passed in the ECO's bench and gate-level runs of this run, where
 it closes the ``reset_link`` run.
+
+``.ci/run`` passed with an empty ``HOME`` on clean clones of commit
+e45bb4a (15 minutes, while the release run ran beside it) and of commit
+a790873, which holds these records and the README (13 minutes). Its ECO
+part applied the patches, saw the new case fail on the release 1.3 RTL,
+caught the five mutants of the flag and passed the ECO's ``lock``,
+``design`` and ``bench`` checks.
