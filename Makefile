@@ -30,7 +30,7 @@ SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
         check-floorplan-fault spares-placed equivalence early picture final-picture spare-picture closeup frozen-extract clean FORCE
-all: gds eco-gds
+all: gds
 
 # --------------------------------------------------------------------------
 # Stage stamps
@@ -153,12 +153,12 @@ check-floorplan-fault: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(BLOCK) --edits tests/cases/floorplan_bad.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad.rpt
 
-# Outline, macros and pins of release 1.2 for the sign-off's frozen table,
-# from its final DEF (make eco-gds at commit e8f031d builds it)
-RELEASE_1_2_DEF ?= build/evp_eco/6_final.def
+# Outline, macros and pins of release 1.4 for the sign-off's frozen table,
+# from its final DEF (make eco-gds at commit a4afa9c builds it)
+RELEASE_1_4_DEF ?= build/evp_eco/6_final.def
 frozen-extract:
-	python3 scripts/frozen_extract.py $(RELEASE_1_2_DEF) signoff/evp_release_1.2.def \
-	    --source "the release 1.2 layout (run r18)" --macro 'RM_IHPSG13_*'
+	python3 scripts/frozen_extract.py $(RELEASE_1_4_DEF) signoff/evp_release_1.4.def \
+	    --source "the release 1.4 layout (run r23)" --macro 'RM_IHPSG13_*'
 
 # --------------------------------------------------------------------------
 # GDS
@@ -373,7 +373,7 @@ endif
 endif
 
 .PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-closeup eco-own-checks eco-picture
-.PHONY: eco-bench-frozen ci-eco eco-record eco-xcheck-fault
+.PHONY: ci-eco eco-record
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -398,39 +398,14 @@ eco-check-views: eco-views
 eco-check-views-fault: eco-views
 	$(ECO_MAKE) check-views-fault
 
-# The ECO's bench on the patched sources: every run, the status_dropped case
-# of release 1.4, and the model's hand-worked cases
-ECO_BENCH_RUNS := $(BENCH_RUNS) status_dropped
+# The ECO's bench on the patched sources, and the model's hand-worked cases
 eco-bench: eco-source
-	$(ECO_MAKE) bench BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	$(ECO_MAKE) bench
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(CURDIR)/tools/sim.mk SIM_BUILD=$(CURDIR)/$(ECO_BUILD)/sim \
 	    model-test
 
-# The status_dropped case on the release 1.3 RTL in Verilator, with every
-# bench error printed, which must fail it on STATUS.DROPPED alone: release
-# 1.3 reads STATUS bit 2 as 0
-ECO_FROZEN_BIN := $(ECO_BUILD)/sim_frozen/verilator/obj/V$(TB_TOP)
-ECO_FROZEN_LOG := $(ECO_BUILD)/sim_frozen/verilator/status_dropped.log
-eco-bench-frozen: eco-source
-	$(MAKE) --no-print-directory TB_FILES="$(addprefix $(ECO_SOURCE)/,$(TB_FILES))" SIM_BUILD=$(ECO_BUILD)/sim_frozen \
-	    $(ECO_FROZEN_BIN)
-	-$(ECO_FROZEN_BIN) +test=status_dropped +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD) +errors=100000 \
-	    > $(ECO_FROZEN_LOG) 2> $(ECO_FROZEN_LOG:.log=.err)
-	@last=$$(grep -v '^- ' $(ECO_FROZEN_LOG) | tail -1); \
-	flag=$$(grep -c 'BENCH ERROR: STATUS.DROPPED reads 0 ' $(ECO_FROZEN_LOG)); \
-	other=$$(grep 'BENCH ERROR' $(ECO_FROZEN_LOG) | grep -vc 'BENCH ERROR: STATUS.DROPPED reads 0 '); \
-	errors=$$(cat $(ECO_FROZEN_LOG) $(ECO_FROZEN_LOG:.log=.err) | grep -c -e '^ERROR' -e '%Error'); \
-	echo "eco-bench-frozen: $$(echo "$$last" | cut -c 1-120)"; \
-	echo "eco-bench-frozen: $$flag errors of STATUS.DROPPED reading 0, $$other other bench errors," \
-	     "$$errors simulator errors"; \
-	if echo "$$last" | grep -q '^BENCH FAIL: .*, first: STATUS.DROPPED reads 0 ' && [ $$flag -gt 0 ] \
-	   && [ $$other -eq 0 ] && [ $$errors -eq 0 ]; then \
-	    echo "eco-bench-frozen: PASS, the release 1.3 RTL fails the case on STATUS.DROPPED alone"; \
-	else echo "eco-bench-frozen: FAIL, the release 1.3 RTL did not fail the case on STATUS.DROPPED alone"; exit 1; fi
-
-# The ECO's sources, the release 1.3 RTL's miss of the new case, and the
-# ECO's lock, design and bench checks
-ci-eco: eco-source eco-bench-frozen eco-mutant-tests
+# The ECO's sources, and its lock, design and bench checks
+ci-eco: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
 # Close-up of the used spares (ECO_CELLS: a pattern of their names) on the
@@ -451,31 +426,19 @@ eco-picture: eco-gds
 eco-own-checks: eco-gds
 	$(ECO_MAKE) own-checks
 
-# The ECO's sign-off and own checks, its base layers against release 1.3
-# (digest of the rebuild, XOR of the GDS below Metal1), the proof's and the
-# checks' bad inputs, and the mutants of the new flag
+# The ECO's sign-off and own checks, its base layers against the release
+# (digest of the rebuild, XOR of the GDS below Metal1), and the proof's and
+# the checks' bad inputs
 eco-signoff: eco-gds
 	@failed=""; \
 	for target in signoff-run own-checks eco-proof-fault $(ECO_BUILD)/eco/timing_routed.txt; do \
 	  $(ECO_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	for target in check-base-digest check-base-xor check-base-digest-fault check-base-xor-fault eco-mutant-tests \
-	              eco-xcheck-fault; do \
+	for target in check-base-digest check-base-xor check-base-digest-fault check-base-xor-fault; do \
 	  $(MAKE) --no-print-directory $$target CHECK_OUT=$(ECO_BUILD)/checks || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-signoff: PASS: sign-off run, own checks, base layers, bad inputs and mutants"
-
-# The four-state check on the ECO netlist with the new flag's reset left on
-# its tie, which must leave STATUS bit 2 unknown
-ECO_XCHECK_BAD := $(ECO_BUILD)/checks/xcheck_bad
-eco-xcheck-fault: eco-gds
-	@mkdir -p $(ECO_XCHECK_BAD)
-	flop=$$(awk '$$1 ~ /_flop_/ { print $$1 }' $(ECO_BUILD)/eco/used_spares.txt); \
-	sed "/ $$flop (/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(ECO_BUILD)/6_final.v > $(ECO_XCHECK_BAD)/6_final.v; \
-	cmp -s $(ECO_XCHECK_BAD)/6_final.v $(ECO_BUILD)/6_final.v && { echo "eco-xcheck-fault: $$flop not found"; exit 1; } || true
-	@$(call expect_miss,$(ECO_XCHECK_BAD)/reset_x.txt,STATUS bit 2 unknown,\
-	  $(ECO_MAKE) own-reset-xcheck CHECK_NETLIST=$(ECO_XCHECK_BAD)/6_final.v CHECK_OUT=$(ECO_XCHECK_BAD))
 
 # Spares of the change with their distances and slacks, for the run record
 eco-record: eco-gds
@@ -484,9 +447,6 @@ eco-record: eco-gds
 	    --before $(ECO_BUILD)/eco/timing.txt --after $(ECO_BUILD)/eco/timing_routed.txt > $(ECO_BUILD)/reports/spares_used.txt
 	@cat $(ECO_BUILD)/reports/spares_used.txt
 
-# The hand-off views are the ECO layout's as well
-views: eco-views
-check-views: eco-check-views
 endif
 
 ifdef ECO
@@ -517,7 +477,7 @@ $(ECO_CONNECTIONS) $(ECO_USED) $(ECO_NETLIST) $(ECO_PLAN) &: $(BUILD)/map.stamp
 	@cat $(ECO_WORK)/map.txt
 
 # The change with one term left out must fail the proof
-ECO_BAD_CHANGE := tests/cases/status_dropped_bad.change
+ECO_BAD_CHANGE := $(patsubst eco/%.change,tests/cases/%_bad.change,$(ECO_CHANGE))
 endif
 
 # --------------------------------------------------------------------------
@@ -526,12 +486,12 @@ endif
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function signoff signoff-run
-ci: ci-function bench mutant-tests ci-flow ci-eco
+ci: ci-function bench mutant-tests ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-signoff: signoff-run own-checks-selftest own-checks eco-signoff
+signoff: signoff-run own-checks-selftest own-checks
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

@@ -13,10 +13,10 @@ gds   = "build/evp/6_final.gds"
 # --------------------------------------------------------------------------
 # Frozen outline
 # --------------------------------------------------------------------------
-# Outline, rows, macros and pins of the release 1.2 layout, extracted from its final
+# Outline, rows, macros and pins of the release 1.4 layout, extracted from its final
 # DEF by scripts/frozen_extract.py
 [frozen]
-start  = "signoff/evp_release_1.2.def"
+start  = "signoff/evp_release_1.4.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a base-layer spin: cells, nets and wires change, and the outline, macros, ports and pins stay as released"
 

@@ -66,9 +66,12 @@ package evp_model_pkg;
     bit [31:0]  grid  [2048];
     evp_trace_t trace;
 
-    // Core edges at which counts and COUNT_CLEAR writes take effect
+    // Core edges at which counts and COUNT_CLEAR writes take effect, and
+    // the first core edge after each core reset falls
     longint     count_edges [4][$];
     longint     clear_edges [$];
+    longint     flag_clear_edges [$];
+    longint     reset_edges [$];
 
     function new();
       foreach (gain[c])
@@ -296,10 +299,47 @@ package evp_model_pkg;
       clear_edges.push_back(cycle);
     endfunction
 
+    // STATUS.DROPPED alone, from COUNT_CLEAR bit 1
+    function void clear_dropped(longint cycle);
+      flag_clear_edges.push_back(cycle);
+    endfunction
+
+    // A COUNT_CLEAR write of data: bit 0 clears the counters, bit 1 the
+    // STATUS.DROPPED flag
+    function void count_clear(longint cycle, bit [31:0] data);
+      if (data[0])
+        clear_counters(cycle);
+      if (data[1])
+        clear_dropped(cycle);
+    endfunction
+
+    // A core reset clears the counters and the flag, and nothing counts
+    // while it is held
+    function void reset_core(longint cycle);
+      reset_edges.push_back(cycle);
+    endfunction
+
     function void forget_counts();
       foreach (count_edges[i])
         count_edges[i].delete();
       clear_edges.delete();
+      flag_clear_edges.delete();
+      reset_edges.delete();
+    endfunction
+
+    // Latest edge of edges before the sampling edge, or the reset before it
+    // if that is later
+    function longint cleared_at(longint edges [$], longint sample_edge);
+      longint cleared;
+
+      cleared = -(longint'(1) << 62);
+      foreach (edges[i])
+        if (edges[i] < sample_edge && edges[i] > cleared)
+          cleared = edges[i];
+      foreach (reset_edges[i])
+        if (reset_edges[i] < sample_edge && reset_edges[i] > cleared)
+          cleared = reset_edges[i];
+      return cleared;
     endfunction
 
     // Value read at a sampling edge: the counts before that edge, from the
@@ -308,15 +348,26 @@ package evp_model_pkg;
       longint cleared;
       int     value;
 
-      cleared = -(longint'(1) << 62);
-      foreach (clear_edges[i])
-        if (clear_edges[i] < sample_edge && clear_edges[i] > cleared)
-          cleared = clear_edges[i];
+      cleared = cleared_at(clear_edges, sample_edge);
       value = 0;
       for (int i = 0; i < count_edges[counter].size(); i++)
         if (count_edges[counter][i] < sample_edge && count_edges[counter][i] >= cleared)
           value++;
       return value;
+    endfunction
+
+    // STATUS.DROPPED read at a sampling edge: set by a drop before that edge
+    // and after the last clear of bit 1 before it. Like the counter, a
+    // clear keeps the drop of its own edge. A read does not clear it.
+    function bit dropped_flag(longint sample_edge);
+      longint cleared;
+
+      cleared = cleared_at(flag_clear_edges, sample_edge);
+      for (int i = 0; i < count_edges[EVENTS_DROPPED].size(); i++)
+        if (count_edges[EVENTS_DROPPED][i] < sample_edge &&
+            count_edges[EVENTS_DROPPED][i] >= cleared)
+          return 1;
+      return 0;
     endfunction
 
   endclass

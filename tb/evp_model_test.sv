@@ -265,6 +265,32 @@ module evp_model_test;
     expect_value("dropped after a second clear", model.counter_value(EVENTS_DROPPED, 151), 1);
     expect_value("accepted after a second clear", model.counter_value(EVENTS_ACCEPTED, 151), 0);
 
+    // ----------------------------------------------------------------------
+    // STATUS.DROPPED around COUNT_CLEAR writes and a core reset at edge 300
+    // ----------------------------------------------------------------------
+
+    model.forget_counts();
+    expect_value("flag with no drop", model.dropped_flag(500), 0);
+    model.count(EVENTS_DROPPED, 200);
+    model.count_clear(200, 32'h0000_0002);
+    expect_value("flag read at the drop's edge", model.dropped_flag(200), 0);
+    expect_value("flag after a clear in the drop's cycle", model.dropped_flag(201), 1);
+    expect_value("dropped after a clear of bit 1", model.counter_value(EVENTS_DROPPED, 201), 1);
+    model.count_clear(210, 32'h0000_0001);
+    expect_value("flag after a clear of bit 0 alone", model.dropped_flag(211), 1);
+    expect_value("dropped after a clear of bit 0", model.counter_value(EVENTS_DROPPED, 211), 0);
+    model.count_clear(220, 32'hFFFF_FFFE);
+    expect_value("flag after a clear of bit 1", model.dropped_flag(221), 0);
+    model.count(EVENTS_DROPPED, 250);
+    model.count_clear(251, 32'h0000_0002);
+    expect_value("flag one edge after a drop", model.dropped_flag(251), 1);
+    expect_value("flag after a clear one edge after a drop", model.dropped_flag(252), 0);
+    model.count(EVENTS_DROPPED, 280);
+    model.reset_core(300);
+    expect_value("flag before a core reset", model.dropped_flag(300), 1);
+    expect_value("flag after a core reset", model.dropped_flag(301), 0);
+    expect_value("dropped after a core reset", model.counter_value(EVENTS_DROPPED, 301), 0);
+
     if (errors == 0)
       $display("MODEL PASS (%0d checks)", checks);
     else

@@ -1,132 +1,0 @@
-# ==========================================================================
-# evp_eco.toml : sign-off configuration of the release 1.4 metal-only ECO
-# ==========================================================================
-
-include = "signoff/evp.limits.toml"
-design  = "build/evp_eco/source/design.json"
-
-# The patched RTL's netlist, and the release 1.3 layout with the change on
-# its spare cells
-[files]
-synth = "build/evp_eco/synth/evp.v"
-def   = "build/evp_eco/6_final.def"
-gds   = "build/evp_eco/6_final.gds"
-
-# --------------------------------------------------------------------------
-# Frozen layout
-# --------------------------------------------------------------------------
-# The start is the release 1.3 layout of the same run, which the ECO stage
-# first compares with the committed digest of the released base layers.
-[frozen]
-start  = "build/evp/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "a metal-only change: spare cells are wired by new Metal1 to Metal3 branches, and the upper layers carry the clock trunks, signal wire and the grid as released"
-
-# Planned change (scripts/eco_spare.py): 25 spare cells connected and none
-# added, removed, resized or moved; 56 nets routed, of which 24 are new, 11
-# tapped and 21 lose a pin to the change.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 56
-
-# --------------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/evp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/evp_shift.sdc"]
-
-# scan_in has no locked budget in func, where scan_en holds every chain off
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 3.571]
-
-# --------------------------------------------------------------------------
-# Macros
-# --------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# --------------------------------------------------------------------------
-# Scan
-# --------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped and stitched into 16 chains by the layout flow, and each scan_out is gated with scan_mode"
-
-# --------------------------------------------------------------------------
-# Crossings
-# --------------------------------------------------------------------------
-# Scan shift bypasses the reset synchronizers, so every raw reset reaches its
-# domain's flops directly there
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_link_n", "rst_apb_n"]
-modes  = ["shift"]
-reason = "in scan shift scan_mode selects each reset port past its synchronizer, so that the resets follow their ports while the tester shifts"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_link_n", "rst_apb_n"]
-modes  = ["func"]
-reason = "each reset port is released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_out_fifo.cdc_wptr_gray", "u_out_fifo.cdc_rptr_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes per write or read"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_out_fifo.cdc_link_req", "u_out_fifo.cdc_core_ready", "u_out_fifo.cdc_core_ack"]
-reason = "levels of the FIFO session handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.cdc_apb_req", "u_regs.cdc_regs_ack", "u_regs.cdc_regs_ready"]
-reason = "four-phase APB request and acknowledge, and the core side's ready level"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb.cdc_apb_addr", "u_apb.cdc_apb_write", "u_apb.cdc_apb_wdata"]
-reason = "held from one APB edge before the request until request and acknowledge are both low"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.cdc_regs_rdata", "u_regs.cdc_regs_error"]
-reason = "held from one core edge before the acknowledge until request and acknowledge are both low"
-
-# --------------------------------------------------------------------------
-# Structure
-# --------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "every access is to a whole word, so the byte offset is ignored; the slave takes an access in its setup phase, and the master's access phase that follows is implied by APB3"
