@@ -29,8 +29,9 @@ TB_FILES := tb/evp_model.sv \
             tb/evp_tb.sv \
             tb/evp_tb_grid_timing.sv
 
+# The sign-off takes twelve runs at most, so status_dropped runs here only.
 BENCH_RUNS := workload backpressure malformed tables faces reset_core reset_link reset_apb \
-              reset_min apb_reset fifo_reset contention
+              reset_min apb_reset fifo_reset contention status_dropped
 
 # Random start for reset_min
 RAND_START_VERILATOR := +verilator+rand+reset+2 +verilator+seed+7
@@ -226,73 +227,64 @@ mutant-110: $(LANES16_LOG)
 	    echo "mutant-110: PASS, caught by the record check"; \
 	else echo "mutant-110: FAIL"; exit 1; fi
 
-mutant-tests: mutant-93 mutant-110
+mutant-tests: mutant-93 mutant-110 dropped-mutant-tests
 
 # --------------------------------------------------------------------------
-# Mutants of the ECO's STATUS.DROPPED flag
+# Mutants of the STATUS.DROPPED flag
 # --------------------------------------------------------------------------
-# Each mutant edits one line of evp_regs.sv in a copy of the patched RTL
-# (make eco-source) and runs the bench's status_dropped case on it, with the
-# patched bench. A target passes when the case fails on STATUS.DROPPED, where
-# the unmutated copy passes it.
-ifndef ECO
-ECO_MUTANTS := clear-wins bit0-clears never-cleared read-clears reset-keeps
+# Each mutant edits one line of evp_regs.sv in a copy of the RTL and runs the
+# bench's status_dropped case on it. A target passes when the case fails on
+# STATUS.DROPPED, where the unmutated copy passes it.
+DROPPED_MUTANTS := clear-wins bit0-clears never-cleared read-clears reset-keeps
 
 # A clear of bit 1 wins over a drop in its cycle
-ECO_MUTANT_clear-wins    := s/end else if (count_dropped) begin/end else if (count_dropped \&\& !clear_dropped) begin/
+DROPPED_MUTANT_clear-wins    := s/end else if (count_dropped) begin/end else if (count_dropped \&\& !clear_dropped) begin/
 # COUNT_CLEAR bit 0 clears the flag as well
-ECO_MUTANT_bit0-clears   := s/ADDR_COUNT_CLEAR && command_wdata\[1\];/ADDR_COUNT_CLEAR \&\& |command_wdata[1:0];/
+DROPPED_MUTANT_bit0-clears   := s/ADDR_COUNT_CLEAR && command_wdata\[1\];/ADDR_COUNT_CLEAR \&\& |command_wdata[1:0];/
 # The flag is never cleared
-ECO_MUTANT_never-cleared := s/end else if (clear_dropped) begin/end else if (clear_dropped \&\& 1 == 0) begin/
+DROPPED_MUTANT_never-cleared := s/end else if (clear_dropped) begin/end else if (clear_dropped \&\& 1 == 0) begin/
 # A STATUS read clears the flag, and a COUNT_CLEAR of bit 1 still does
-ECO_MUTANT_read-clears   := s/^\(    assign clear_dropped = \).*;$$/\1state == REGS_EXECUTE \&\& (command_write ? command_addr == ADDR_COUNT_CLEAR \&\& command_wdata[1] : command_addr == ADDR_STATUS);/
+DROPPED_MUTANT_read-clears   := s/^\(    assign clear_dropped = \).*;$$/\1state == REGS_EXECUTE \&\& (command_write ? command_addr == ADDR_COUNT_CLEAR \&\& command_wdata[1] : command_addr == ADDR_STATUS);/
 # The core reset leaves the flag as it was
-ECO_MUTANT_reset-keeps   := 0,/dropped <= 1.b0;/s//dropped <= dropped;/
+DROPPED_MUTANT_reset-keeps   := 0,/dropped <= 1.b0;/s//dropped <= dropped;/
 
-ECO_CASE := status_dropped
+DROPPED_CASE := status_dropped
 
-.PHONY: eco-mutant-tests eco-mutant-none $(addprefix eco-mutant-,$(ECO_MUTANTS))
+.PHONY: dropped-mutant-tests dropped-mutant-none $(addprefix dropped-mutant-,$(DROPPED_MUTANTS))
 
-# $(call eco_mutant_run,NAME,SED) copies the patched RTL into NAME, edits one
-# line of evp_regs.sv with SED (none with SED empty), drops the assertions
-# and runs the case with every bench error printed
-define eco_mutant_run
-	rm -rf $(COPY_DIR)/$(1) && mkdir -p $(COPY_DIR)/$(1)/rtl
-	cp $(addprefix $(ECO_SOURCE)/,$(RTL_FILES)) $(COPY_DIR)/$(1)/rtl/
+# $(call dropped_mutant_run,NAME,SED) copies the RTL into NAME, edits one line
+# of evp_regs.sv with SED (none with SED empty), drops the assertions and runs
+# the case with every bench error printed
+define dropped_mutant_run
+	$(call copy_rtl,$(1))
 	$(if $(2),sed -i '$(2)' $(COPY_DIR)/$(1)/rtl/evp_regs.sv)
-	@test "$$(diff $(ECO_SOURCE)/rtl/evp_regs.sv $(COPY_DIR)/$(1)/rtl/evp_regs.sv | grep -c '^>')" = $(if $(2),1,0) \
+	@test "$$(diff rtl/evp_regs.sv $(COPY_DIR)/$(1)/rtl/evp_regs.sv | grep -c '^>')" = $(if $(2),1,0) \
 	    || { echo "$(1): the edit of evp_regs.sv did not change exactly $(if $(2),one line,no line)"; exit 1; }
 	$(call strip_assertions,$(1))
-	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(addprefix $(COPY_DIR)/$(1)/rtl/,$(notdir $(RTL_FILES))) \
-	    $(addprefix $(ECO_SOURCE)/,$(TB_FILES)) > $(COPY_DIR)/$(1)/bench.f
-	poppy sim -f $(COPY_DIR)/$(1)/bench.f --top $(TB_TOP) --seed $(SIM_SEED) --threads 1 --build-threads 1 \
-	    --cache $(COPY_DIR)/$(1)/cache +test=$(ECO_CASE) +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD) +errors=100000 \
-	    > $(COPY_DIR)/$(1)/$(ECO_CASE).log 2> $(COPY_DIR)/$(1)/$(ECO_CASE).err; \
-	    echo $$? > $(COPY_DIR)/$(1)/$(ECO_CASE).status
+	$(call copy_run,$(1),$(DROPPED_CASE))
 endef
 
 # The unmutated copy, with its assertions dropped as well, passes the case
-eco-mutant-none: eco-source
-	$(call eco_mutant_run,eco-none,)
-	@log=$(COPY_DIR)/eco-none/$(ECO_CASE).log; \
+dropped-mutant-none:
+	$(call dropped_mutant_run,dropped-none,)
+	@log=$(COPY_DIR)/dropped-none/$(DROPPED_CASE).log; \
 	last=$$(grep -v '^- ' $$log | tail -1); \
 	errors=$$(grep -c -e '^ERROR' -e '%Error' $$log); \
-	echo "eco-mutant-none: $$last, $$errors simulator errors"; \
-	[ "$$last" = "BENCH PASS" ] && [ $$errors -eq 0 ] || { echo "eco-mutant-none: FAIL"; exit 1; }
+	echo "dropped-mutant-none: $$last, $$errors simulator errors"; \
+	[ "$$last" = "BENCH PASS" ] && [ $$errors -eq 0 ] || { echo "dropped-mutant-none: FAIL"; exit 1; }
 
-$(addprefix eco-mutant-,$(ECO_MUTANTS)): eco-mutant-%: eco-mutant-none
-	$(call eco_mutant_run,eco-$*,$(ECO_MUTANT_$*))
-	@log=$(COPY_DIR)/eco-$*/$(ECO_CASE).log; \
+$(addprefix dropped-mutant-,$(DROPPED_MUTANTS)): dropped-mutant-%: dropped-mutant-none
+	$(call dropped_mutant_run,dropped-$*,$(DROPPED_MUTANT_$*))
+	@log=$(COPY_DIR)/dropped-$*/$(DROPPED_CASE).log; \
 	last=$$(grep -v '^- ' $$log | tail -1); \
 	caught=$$(grep -c 'BENCH ERROR: STATUS.DROPPED' $$log); \
 	other=$$(grep 'BENCH ERROR' $$log | grep -vc 'BENCH ERROR: STATUS.DROPPED'); \
-	echo "eco-mutant-$*: $$caught STATUS.DROPPED errors, $$other other bench errors"; \
-	[ $$caught -eq 0 ] || echo "eco-mutant-$*: first: $$(grep -m 1 'BENCH ERROR: STATUS.DROPPED' $$log | cut -d' ' -f 2-)"; \
-	echo "eco-mutant-$*: $$(echo "$$last" | cut -c 1-60)"; \
+	echo "dropped-mutant-$*: $$caught STATUS.DROPPED errors, $$other other bench errors"; \
+	[ $$caught -eq 0 ] || echo "dropped-mutant-$*: first: $$(grep -m 1 'BENCH ERROR: STATUS.DROPPED' $$log | cut -d' ' -f 2-)"; \
+	echo "dropped-mutant-$*: $$(echo "$$last" | cut -c 1-60)"; \
 	if [ $$caught -gt 0 ] && echo "$$last" | grep -q '^BENCH FAIL'; then \
-	    echo "eco-mutant-$*: PASS, caught by the STATUS.DROPPED checks"; \
-	else echo "eco-mutant-$*: FAIL, not caught"; exit 1; fi
+	    echo "dropped-mutant-$*: PASS, caught by the STATUS.DROPPED checks"; \
+	else echo "dropped-mutant-$*: FAIL, not caught"; exit 1; fi
 
-eco-mutant-tests: $(addprefix eco-mutant-,$(ECO_MUTANTS))
-	@echo "eco-mutant-tests: PASS, $(words $(ECO_MUTANTS)) of $(words $(ECO_MUTANTS)) mutants caught"
-endif
+dropped-mutant-tests: $(addprefix dropped-mutant-,$(DROPPED_MUTANTS))
+	@echo "dropped-mutant-tests: PASS, $(words $(DROPPED_MUTANTS)) of $(words $(DROPPED_MUTANTS)) mutants caught"
