@@ -57,6 +57,29 @@ proc clock_port_buffers {} {
 }
 clock_port_buffers
 
+# A clock gate is a weak driver. Where the tree builder hangs several
+# buffers on one gate, they spread over 200 um and its output slew passed
+# 0.35 ns, so one strong buffer beside the gate drives them all.
+proc clock_gate_root_buffers {limit} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inserted 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+        if {$loads <= $limit} continue
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name clkbuf_gate_$inserted -net_name clknet_gate_$inserted
+        incr inserted
+    }
+    puts "clock: $inserted clock gates with more than $limit buffers get one root buffer"
+}
+clock_gate_root_buffers 1
+
 # --------------------------------------------------------------------------
 # SRAM clock leaves
 # --------------------------------------------------------------------------
