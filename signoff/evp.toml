@@ -104,3 +104,15 @@ reason = "held from one core edge before the acknowledge until request and ackno
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "every access is to a whole word, so the byte offset is ignored; the slave takes an access in its setup phase, and the master's access phase that follows is implied by APB3"
+
+# --------------------------------------------------------------------------
+# Release 1.5 targets
+# --------------------------------------------------------------------------
+# Power recovery against release 1.4's 56.85 mW and 1,197,364 um2
+[[goal]]
+figure = "power_mw"
+max    = 46.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1110000
