@@ -288,3 +288,19 @@ $(addprefix dropped-mutant-,$(DROPPED_MUTANTS)): dropped-mutant-%: dropped-mutan
 
 dropped-mutant-tests: $(addprefix dropped-mutant-,$(DROPPED_MUTANTS))
 	@echo "dropped-mutant-tests: PASS, $(words $(DROPPED_MUTANTS)) of $(words $(DROPPED_MUTANTS)) mutants caught"
+
+# --------------------------------------------------------------------------
+# Workload dump for the power analysis
+# --------------------------------------------------------------------------
+# The whole bench is dumped with its arrays, because the register groups
+# include the ingest's buffers and queue, which are unpacked arrays.
+WORKLOAD_VCD := $(SIM_BUILD)/workload_dump/workload.vcd
+
+$(WORKLOAD_VCD): $(SIM_BUILD)/bench.f
+	@mkdir -p $(@D)
+	poppy sim -f $< --top $(TB_TOP) --seed $(SIM_SEED) --threads 1 --build-threads 1 --cache $(@D)/cache \
+	    -vcd $@.part +vcd_arrays +test=workload +seed=$(SIM_SEED) +period_ns=$(CORE_PERIOD) > $(@D)/workload.log 2>&1
+	@last=$$(grep -v '^- ' $(@D)/workload.log | tail -1); \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q -e '^ERROR' -e '%Error' $(@D)/workload.log \
+	    || { tail -5 $(@D)/workload.log; exit 1; }
+	mv $@.part $@
