@@ -348,6 +348,7 @@ CHECK_STAGE := 6_final
 CHECK_DIR   := $(BUILD)
 include scripts/checks.mk
 include formal/formal.mk
+include scripts/power.mk
 
 # --------------------------------------------------------------------------
 # Functional ECO on the final layout
