@@ -644,7 +644,7 @@ def main():
         cell = netlist.instances[name][0]
         if name not in components:
             raise Failed(f"DEF: no component {name}")
-        role = "spare" if name in spare_cells else "clock" if name in spare_only_clock else "tie"
+        role = "spare" if name in spare_cells else "clock" if name in spare_only_clock else "logic"
         spare_rows.append([name, cell, role, sizes.get(cell, 0.0), power[name][4] * 1e6])
     write_table(os.path.join(args.out, "spares.txt"), ["instance", "cell", "role", "area_um2", "power_uw"],
                 spare_rows, ["{}", "{}", "{}", "{:.2f}", "{:.3f}"])
@@ -654,7 +654,7 @@ def main():
         by_role[role][1] += area
         by_role[role][2] += microwatts
     spare_summary = []
-    for role in ("spare", "clock", "tie"):
+    for role in ("spare", "clock", "logic"):
         count, area, microwatts = by_role[role]
         spare_summary.append([role, count, area, microwatts / 1e3])
     spare_summary.append(["total"] + [sum(row[column] for row in spare_summary) for column in (1, 2, 3)])
@@ -674,7 +674,7 @@ def main():
             out.write(f"flop clock part {cell} {flop_clock[cell] * 1e6:.3f} uW ({len(values)} quiet flops)\n")
         out.write(f"groups {len(groups)}, flops {len(flops)}\n")
         out.write(f"spare cells {by_role['spare'][0]} {by_role['spare'][1]:.1f} um2, "
-                  f"with clock and ties {spare_summary[-1][1]} cells {spare_summary[-1][2]:.1f} um2 "
+                  f"with the cells that only spares load {spare_summary[-1][1]} cells {spare_summary[-1][2]:.1f} um2 "
                   f"{spare_summary[-1][3]:.3f} mW, of cell area {report.get('cell_area_um2', 0):.1f} um2\n")
     print(open(os.path.join(args.out, "summary.txt")).read(), end="")
     print(f"power_units: PASS, tables in {args.out}")
