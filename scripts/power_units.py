@@ -43,6 +43,7 @@ parser.add_argument("--groups", required=True, help="register groups: name, load
 parser.add_argument("--vcd", required=True, help="workload run on the RTL")
 parser.add_argument("--vcd-scope", default="evp_tb.dut")
 parser.add_argument("--instances", help="instance power table in place of the run's own")
+parser.add_argument("--spef", help="parasitics of the power corner (default: the run's typical SPEF)")
 parser.add_argument("--top", default="evp_top")
 parser.add_argument("--core-clock", default="clk_core")
 parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_link", "clk_apb"])
@@ -577,7 +578,10 @@ def main():
     gate_cell = netlist.instances[full_gates[0]][0]
     gate_pin = liberty[gate_cell].gate_clock_pin
     trunk_nets = {netlist.pin_net[(name, gate_pin)] for name in full_gates}
-    caps = read_spef_caps(os.path.join(args.run, "parasitics", "typ_1p20V_25C.spef"), trunk_nets)
+    spef = args.spef or os.path.join(args.run, "parasitics", "typ_1p20V_25C.spef")
+    if not os.path.exists(spef):
+        raise Failed(f"no SPEF {spef}")
+    caps = read_spef_caps(spef, trunk_nets)
     if not caps:
         raise Failed("SPEF: no capacitance of the nets at the clock gates")
     trunk_cap = statistics.median(caps.values()) + pin_capacitance(args.liberty, gate_cell, gate_pin)
@@ -642,10 +646,12 @@ def main():
     loaded_by_spares = [name for name, shares in flat.items() if set(shares) == {"spares"}]
     for name in sorted(spare_cells) + sorted(spare_only_clock) + sorted(loaded_by_spares):
         cell = netlist.instances[name][0]
-        if name not in components:
-            raise Failed(f"DEF: no component {name}")
+        if components.get(name) != cell:
+            raise Failed(f"DEF: {name} is {components.get(name, 'missing')}, the netlist has {cell}")
+        if cell not in sizes:
+            raise Failed(f"LEF: no size of {cell}")
         role = "spare" if name in spare_cells else "clock" if name in spare_only_clock else "logic"
-        spare_rows.append([name, cell, role, sizes.get(cell, 0.0), power[name][4] * 1e6])
+        spare_rows.append([name, cell, role, sizes[cell], power[name][4] * 1e6])
     write_table(os.path.join(args.out, "spares.txt"), ["instance", "cell", "role", "area_um2", "power_uw"],
                 spare_rows, ["{}", "{}", "{}", "{:.2f}", "{:.3f}"])
     by_role = defaultdict(lambda: [0, 0.0, 0.0])
