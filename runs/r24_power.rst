@@ -324,7 +324,8 @@ The 8,139 spare cells take 110,047 um2, which is 9.19% of the cell area of
 load. Their 4.00 mW per instance agrees with the 4.11 mW between the builds
 with and without spares of run r21. Nearly all of it is the flops on
 ungated leaves (3.26 mW) and the 63 clock buffers that only they load
-(0.74 mW), 30 of them ``sg13g2_buf_2``. The per-instance list
+(0.74 mW), 30 of them ``sg13g2_buf_2``. No tie cell outside the groups
+drives spare pins alone, since the groups carry their own ties. The per-instance list
 is written to ``spares.txt`` beside the other tables.
 
 7. What was run and what was not
