@@ -321,7 +321,7 @@ def settle(pending, edges, cycles, clock_code, clock_value, values, codes):
 # Netlist structure
 # --------------------------------------------------------------------------
 def classify(netlist, liberty, blocks, clocks, outputs):
-    """Class of every instance, and the clock nets, as the power report groups them."""
+    """Class of every instance, as the power report groups them."""
     kinds = {}
     for name, (cell, _) in netlist.instances.items():
         library = liberty.get(cell)
@@ -355,7 +355,7 @@ def classify(netlist, liberty, blocks, clocks, outputs):
             if outputs[name]:
                 kinds[name] = "clock"
                 frontier.extend(outputs[name])
-    return kinds, clock_nets
+    return kinds
 
 
 def pins_by_instance(netlist):
@@ -465,7 +465,7 @@ def main():
 
     # Classes against the report
     outputs, inputs = pins_by_instance(netlist)
-    kinds, clock_nets = classify(netlist, liberty, blocks, args.clocks, outputs)
+    kinds = classify(netlist, liberty, blocks, args.clocks, outputs)
     totals = Counter()
     for name, kind in kinds.items():
         totals[kind] += power[name][4]
