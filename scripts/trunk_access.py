@@ -135,6 +135,10 @@ def element(line):
     return None
 
 
+def grown(rect):
+    return (rect[0] - reach_units, rect[1] - reach_units, rect[2] + reach_units, rect[3] + reach_units)
+
+
 def touches(first, second):
     return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
 
@@ -169,6 +173,96 @@ def along(first, second):
 
 
 # --------------------------------------------------------------------------
+# Stacks and landings of one pin
+# --------------------------------------------------------------------------
+SHIFT_STEP = round(0.05 * units)
+limits = dict(spacing, Metal4=landing_space)
+
+
+def draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vertical_first, own_metal4):
+    """Routing lines and shapes of the new stacks, the first one standing at
+    first_stand if given, its Via3 moved by shift along Metal3, and the
+    Metal4 landing turned either way."""
+    new_lines, new_shapes, landing_rects = [], [], []
+    half = landing_width // 2
+    target_x, target_y = land_x, land_y
+    for number, bottom in enumerate(bottoms):
+        via1, pin_x, pin_y = elements[bottom][2]
+
+        # A stack less than a via's width off its target stands on the
+        # target, with the Metal2 patch over the Via1 joining the two.
+        stand_x = target_x if abs(pin_x - target_x) <= SNAP else pin_x
+        stand_y = target_y if abs(pin_y - target_y) <= SNAP else pin_y
+        if number == 0 and first_stand:
+            stand_x, stand_y = first_stand
+        top_x = stand_x + (shift if number == 0 else 0)
+        new_lines += [f"NEW Metal1 ( {pin_x} {pin_y} ) {via1}", f"NEW Metal2 ( {stand_x} {stand_y} ) {via2}",
+                      f"NEW Metal3 ( {top_x} {stand_y} ) {via3}"]
+        new_shapes += via_rects(via1, pin_x, pin_y) + via_rects(via2, stand_x, stand_y) + via_rects(via3, top_x, stand_y)
+        half_x, half_y = patch_half["Metal2"]
+        new_lines.append(f"NEW Metal2 ( {pin_x} {pin_y} ) RECT ( {-half_x} {-half_y} {half_x} {half_y} )")
+        new_shapes.append(("Metal2", (pin_x - half_x, pin_y - half_y, pin_x + half_x, pin_y + half_y)))
+
+        # One Metal3 patch covers both vias and the layer's least area
+        half_x, half_y = patch_half["Metal3"]
+        pad = max(max(rect[2] for layer, rect in layout.via_shapes(via) if layer == "Metal3") for via in (via2, via3))
+        pad = round(pad * units)
+        low, high = min(stand_x, top_x) - pad, max(stand_x, top_x) + pad
+        if high - low < 2 * half_x:
+            middle = (low + high) // 2 // 5 * 5
+            low, high = middle - half_x, middle + half_x
+        new_lines.append(f"NEW Metal3 ( {stand_x} {stand_y} ) RECT ( {low - stand_x} {-half_y} {high - stand_x} {half_y} )")
+        new_shapes.append(("Metal3", (low, stand_y - half_y, high, stand_y + half_y)))
+
+        # The router joins the two vias only by wire, never by the patch
+        if top_x != stand_x:
+            wire_half = round(lef.layers["Metal3"]["width"] * units) // 2
+            new_lines.append(f"NEW Metal3 TAPER ( {stand_x} {stand_y} ) ( {top_x} * )")
+            new_shapes.append(("Metal3", (min(stand_x, top_x) - wire_half, stand_y - wire_half,
+                                          max(stand_x, top_x) + wire_half, stand_y + wire_half)))
+
+        if stand_x != pin_x:
+            new_lines.append(f"NEW Metal2 TAPER ( {pin_x} {pin_y} ) ( {stand_x} * )")
+        if stand_y != pin_y:
+            new_lines.append(f"NEW Metal2 TAPER ( {stand_x} {pin_y} ) ( * {stand_y} )")
+        corner = (top_x, target_y) if vertical_first and number == 0 else (target_x, stand_y)
+        landing = [segment for segment in (((top_x, stand_y), corner), (corner, (target_x, target_y)))
+                   if segment[0] != segment[1]]
+        target_x, target_y = top_x, stand_y
+        for (x1, y1), (x2, y2) in landing:
+            rect = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+            # A landing piece inside the trunk's own wire adds nothing
+            if any(inside(rect, wire) for wire in own_metal4):
+                continue
+            new_lines.append(f"NEW Metal4 ( {x1} {y1} ) ( {x2 if x2 != x1 else '*'} {y2 if y2 != y1 else '*'} )")
+            landing_rects.append(rect)
+    new_shapes += [("Metal4", rect) for rect in landing_rects]
+
+    # Patches of two stacks too close together are joined
+    anchor_x, anchor_y = elements[bottoms[0]][2][1:]
+    joins = []
+    for layer in ("Metal2", "Metal3"):
+        mine = [rect for shape_layer, rect in new_shapes if shape_layer == layer]
+        for first_index, first in enumerate(mine):
+            for second in mine[first_index + 1:]:
+                if not 0 < gap(first, second) < spacing[layer]:
+                    continue
+                overlap_x = min(first[2], second[2]) - max(first[0], second[0])
+                overlap_y = min(first[3], second[3]) - max(first[1], second[1])
+                low_x, high_x = sorted((max(first[0], second[0]), min(first[2], second[2])))
+                low_y, high_y = sorted((max(first[1], second[1]), min(first[3], second[3])))
+                width = round(lef.layers[layer]["width"] * units)
+                if max(overlap_x, overlap_y) < width or min(overlap_x, overlap_y) >= 0:
+                    continue
+                joins.append((layer, (low_x, low_y, high_x, high_y)))
+    for layer, (low_x, low_y, high_x, high_y) in joins:
+        new_lines.append(f"NEW {layer} ( {anchor_x} {anchor_y} ) RECT ( {low_x - anchor_x} {low_y - anchor_y} "
+                         f"{high_x - anchor_x} {high_y - anchor_y} )")
+        new_shapes.append((layer, (low_x, low_y, high_x, high_y)))
+    return new_lines, new_shapes, landing_rects
+
+
+# --------------------------------------------------------------------------
 # Each trunk pin
 # --------------------------------------------------------------------------
 # A pin whose Via1 reaches Metal4 through a jog on Metal2 or Metal3 that
@@ -180,12 +274,13 @@ def stand(name, lines):
         return None, 0, 1
     low = [index for index, (_, shapes, _) in enumerate(elements) if any(layer in access_layers for layer, _ in shapes)]
     removed, added, moved = set(), [], 0
+    net_reach = [grown(to_units(rect)) for instance, pin in layout.nets[name]["connections"] if instance != "PIN"
+                 for layer, rect in layout.instance_shapes(instance, pin) if layer in ("Metal1", "Metal2", "Metal3")]
     for instance, pin in layout.nets[name]["connections"]:
         if instance == "PIN":
             continue
         pin_shapes = [to_units(rect) for layer, rect in layout.instance_shapes(instance, pin) if layer == "Metal1"]
-        reach = [(rect[0] - reach_units, rect[1] - reach_units, rect[2] + reach_units, rect[3] + reach_units)
-                 for rect in pin_shapes]
+        reach = [grown(rect) for rect in pin_shapes]
         starts = [index for index in low if elements[index][0] == "via" and elements[index][2][0].startswith("Via1")
                   and any(touches(rect, pin_rect) for layer, rect in elements[index][1] if layer == "Metal1"
                           for pin_rect in pin_shapes)]
@@ -218,79 +313,49 @@ def stand(name, lines):
         via3, land_x, land_y = elements[tops[0]][2]
         via2 = next((elements[index][2][0] for index in group if elements[index][0] == "via"
                      and elements[index][2][0].startswith("Via2")), "Via2_YX")
-        new_lines, new_shapes, landing_rects = [], [], []
-        half = landing_width // 2
         # The Via1 nearest the old Via3 lands on it, each other one on the
         # stack before it, so that no two jogs run along each other.
         bottoms.sort(key=lambda index: abs(elements[index][2][1] - land_x) + abs(elements[index][2][2] - land_y))
-        target_x, target_y = land_x, land_y
-        for bottom in bottoms:
-            via1, pin_x, pin_y = elements[bottom][2]
-
-            # A stack less than a via's width off its target stands on the
-            # target, with the Metal2 patch over the Via1 joining the two.
-            stand_x = target_x if abs(pin_x - target_x) <= SNAP else pin_x
-            stand_y = target_y if abs(pin_y - target_y) <= SNAP else pin_y
-            new_lines += [f"NEW Metal1 ( {pin_x} {pin_y} ) {via1}", f"NEW Metal2 ( {stand_x} {stand_y} ) {via2}",
-                          f"NEW Metal3 ( {stand_x} {stand_y} ) {via3}"]
-            new_shapes += via_rects(via1, pin_x, pin_y) + via_rects(via2, stand_x, stand_y) + via_rects(via3, stand_x, stand_y)
-            for layer, (half_x, half_y) in patch_half.items():
-                at_x, at_y = (pin_x, pin_y) if layer == "Metal2" else (stand_x, stand_y)
-                new_lines.append(f"NEW {layer} ( {at_x} {at_y} ) RECT ( {-half_x} {-half_y} {half_x} {half_y} )")
-                new_shapes.append((layer, (at_x - half_x, at_y - half_y, at_x + half_x, at_y + half_y)))
-            if stand_x != pin_x:
-                new_lines.append(f"NEW Metal2 TAPER ( {pin_x} {pin_y} ) ( {stand_x} * )")
-            if stand_y != pin_y:
-                new_lines.append(f"NEW Metal2 TAPER ( {stand_x} {pin_y} ) ( * {stand_y} )")
-            landing = []
-            if target_x != stand_x:
-                landing.append(((stand_x, stand_y), (target_x, stand_y)))
-            if target_y != stand_y:
-                landing.append(((target_x, stand_y), (target_x, target_y)))
-            target_x, target_y = stand_x, stand_y
-            for (x1, y1), (x2, y2) in landing:
-                new_lines.append(f"NEW Metal4 ( {x1} {y1} ) ( {x2 if x2 != x1 else '*'} {y2 if y2 != y1 else '*'} )")
-                landing_rects.append((min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
-        new_shapes += [("Metal4", rect) for rect in landing_rects]
-
-        # Patches of two stacks too close together are joined
-        anchor_x, anchor_y = elements[bottoms[0]][2][1:]
-        joins = []
-        for layer in ("Metal2", "Metal3"):
-            mine = [rect for shape_layer, rect in new_shapes if shape_layer == layer]
-            for first_index, first in enumerate(mine):
-                for second in mine[first_index + 1:]:
-                    if not 0 < gap(first, second) < spacing[layer]:
-                        continue
-                    overlap_x = min(first[2], second[2]) - max(first[0], second[0])
-                    overlap_y = min(first[3], second[3]) - max(first[1], second[1])
-                    low_x, high_x = sorted((max(first[0], second[0]), min(first[2], second[2])))
-                    low_y, high_y = sorted((max(first[1], second[1]), min(first[3], second[3])))
-                    width = round(lef.layers[layer]["width"] * units)
-                    if max(overlap_x, overlap_y) < width or min(overlap_x, overlap_y) >= 0:
-                        continue
-                    joins.append((layer, (low_x, low_y, high_x, high_y)))
-        for layer, (low_x, low_y, high_x, high_y) in joins:
-            new_lines.append(f"NEW {layer} ( {anchor_x} {anchor_y} ) RECT ( {low_x - anchor_x} {low_y - anchor_y} "
-                             f"{high_x - anchor_x} {high_y - anchor_y} )")
-            new_shapes.append((layer, (low_x, low_y, high_x, high_y)))
-
-        limits = dict(spacing, Metal4=landing_space)
-        if not all(clear(name, layer, rect, limits[layer]) for layer, rect in new_shapes if layer in limits):
-            continue
         own = [(layer, rect) for index, (_, shapes, _) in enumerate(elements) if index not in group | removed
                for layer, rect in shapes]
-        outer = [(layer, rect) for layer, rect in new_shapes
-                 if not any(other != rect and other_layer == layer and inside(rect, other) for other_layer, other in new_shapes)]
-        shapes_here = own + new_shapes
-        if any(layer == own_layer and layer in ("Metal2", "Metal3", "Metal4") and 0 < gap(rect, own_rect) < spacing[layer]
-               and not bridged(layer, rect, own_rect, shapes_here)
-               for layer, rect in outer for own_layer, own_rect in own):
-            continue
-        if any(own_layer == "Metal4" and touches(rect, own_rect)
-               and (not touches(own_rect, (land_x - SNAP, land_y - SNAP, land_x + SNAP, land_y + SNAP))
-                    or along(rect, own_rect))
-               for rect in landing_rects for own_layer, own_rect in own):
+        own_metal4 = [rect for layer, rect in own if layer == "Metal4"]
+
+        # Where another trunk keeps the Metal4 above the pin out of reach,
+        # the first stack may stand on the router's Via2, its Via3 moves
+        # along Metal3 toward the old Via3 as far as the pins' reach allows,
+        # and the landing may turn either way.
+        old_via2 = [elements[index][2][1:] for index in group if elements[index][0] == "via"
+                    and elements[index][2][0].startswith("Via2")]
+        candidates = []
+        for first_stand in [None] + old_via2[:1]:
+            first_x = first_stand[0] if first_stand else elements[bottoms[0]][2][1]
+            first_x = land_x if abs(first_x - land_x) <= SNAP and not first_stand else first_x
+            toward = 1 if land_x > first_x else -1
+            shifts = range(0, max(abs(land_x - first_x), 1), SHIFT_STEP)
+            candidates += [(first_stand, toward * shift, order) for shift in shifts for order in (False, True)]
+        for first_stand, shift, vertical_first in candidates:
+            drawn = draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vertical_first, own_metal4)
+            new_lines, new_shapes, landing_rects = drawn
+            if not all(any(inside(rect, box) for box in net_reach) for layer, rect in new_shapes if layer in access_layers):
+                continue
+            if not all(clear(name, layer, rect, limits[layer]) for layer, rect in new_shapes if layer in limits):
+                continue
+            outer = [(layer, rect) for layer, rect in new_shapes
+                     if not any(other != rect and other_layer == layer and inside(rect, other)
+                                for other_layer, other in new_shapes)]
+            shapes_here = own + new_shapes
+            if any(layer == own_layer and layer in ("Metal2", "Metal3", "Metal4") and 0 < gap(rect, own_rect) < spacing[layer]
+                   and not bridged(layer, rect, own_rect, shapes_here)
+                   for layer, rect in outer for own_layer, own_rect in own):
+                continue
+            if any(own_layer == "Metal4" and touches(rect, own_rect)
+                   and (not touches(own_rect, (land_x - SNAP, land_y - SNAP, land_x + SNAP, land_y + SNAP))
+                        or along(rect, own_rect))
+                   for rect in landing_rects for own_layer, own_rect in own):
+                continue
+            break
+        else:
+            unstood.append(f"{instance}/{pin}")
             continue
         removed |= group
         added += new_lines
@@ -326,6 +391,7 @@ for entry in entries:
             add(name, layer, rect)
 
 body = []
+unstood = []
 stood = changed = unread = 0
 for entry in entries:
     name = entry[0].split()[1]
@@ -348,5 +414,7 @@ for entry in entries:
 
 with open(options.def_out, "w") as out:
     out.write("\n".join(text[:start + 1] + body + text[end:]))
-print(f"trunk_access: {stood} pin stacks stood over their pins in {changed} trunks, {unread} trunks left as routed "
-      f"for routing lines that were not read, {options.def_out}")
+for pin in unstood:
+    print(f"  jog left out of the pin's reach: {pin}")
+print(f"trunk_access: {stood} pin stacks stood over their pins in {changed} trunks, {len(unstood)} jogs left out of "
+      f"reach, {unread} trunks left as routed for routing lines that were not read, {options.def_out}")
