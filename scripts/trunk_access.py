@@ -37,7 +37,7 @@ access_layers = {"Metal2", "Metal3", "Via1", "Via2", "Via3"}
 reach_units = round(options.access_um * units)
 SNAP = round(0.1 * units)
 spacing = {layer: round(lef.layers[layer]["spacing"] * units)
-           for layer in ("Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3")}
+           for layer in ("Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3")}
 
 least_area = {}
 for path in options.lef:
@@ -92,7 +92,7 @@ for instance, (master, *_rest) in layout.components.items():
         continue
     for pin in lef.macros[master]["pins"]:
         for layer, rect in layout.instance_shapes(instance, pin):
-            if layer in ("Metal2", "Metal3", "Metal4"):
+            if layer in ("Metal2", "Metal3", "Metal4", "Metal5"):
                 add(net_of_pin.get((instance, pin), f"{instance}/{pin}"), layer, to_units(rect))
     for layer, rect in layout.instance_shapes(instance):
         if layer in spacing:
@@ -176,18 +176,24 @@ def along(first, second):
 # Stacks and landings of one pin
 # --------------------------------------------------------------------------
 SHIFT_STEP = round(0.05 * units)
-limits = dict(spacing, Metal4=landing_space)
+VIA4 = "Via4_YX"
+bridge_width, bridge_space = (round(value * units) for value in rule.get("Metal5", (0, 0)))
+limits = dict(spacing, Metal4=landing_space, Metal5=bridge_space)
 
 
-def draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vertical_first, own_metal4):
-    """Routing lines and shapes of the new stacks, the first one standing at
-    first_stand if given, its Via3 moved by shift along Metal3, and the
-    Metal4 landing turned either way."""
+def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand, shift, way, own_metal4):
+    """Routing lines and shapes of the new stacks, the first one on
+    first_via1 and standing at first_stand if given, its Via3 moved by shift
+    along Metal3, and its landing drawn across, then down on Metal4, down
+    first, or over the Metal4 of another trunk on Metal5."""
     new_lines, new_shapes, landing_rects = [], [], []
+    split = None
     half = landing_width // 2
+    if way == "over" and not bridge_width:
+        return None
     target_x, target_y = land_x, land_y
     for number, bottom in enumerate(bottoms):
-        via1, pin_x, pin_y = elements[bottom][2]
+        via1, pin_x, pin_y = first_via1 if number == 0 and first_via1 else elements[bottom][2]
 
         # A stack less than a via's width off its target stands on the
         # target, with the Metal2 patch over the Via1 joining the two.
@@ -198,7 +204,8 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vert
         top_x = stand_x + (shift if number == 0 else 0)
         new_lines += [f"NEW Metal1 ( {pin_x} {pin_y} ) {via1}", f"NEW Metal2 ( {stand_x} {stand_y} ) {via2}",
                       f"NEW Metal3 ( {top_x} {stand_y} ) {via3}"]
-        new_shapes += via_rects(via1, pin_x, pin_y) + via_rects(via2, stand_x, stand_y) + via_rects(via3, top_x, stand_y)
+        new_shapes += via_rects(via1, pin_x, pin_y) + via_rects(via2, stand_x, stand_y)
+        new_shapes += via_rects(via3, top_x, stand_y)
         half_x, half_y = patch_half["Metal2"]
         new_lines.append(f"NEW Metal2 ( {pin_x} {pin_y} ) RECT ( {-half_x} {-half_y} {half_x} {half_y} )")
         new_shapes.append(("Metal2", (pin_x - half_x, pin_y - half_y, pin_x + half_x, pin_y + half_y)))
@@ -211,7 +218,8 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vert
         if high - low < 2 * half_x:
             middle = (low + high) // 2 // 5 * 5
             low, high = middle - half_x, middle + half_x
-        new_lines.append(f"NEW Metal3 ( {stand_x} {stand_y} ) RECT ( {low - stand_x} {-half_y} {high - stand_x} {half_y} )")
+        new_lines.append(f"NEW Metal3 ( {stand_x} {stand_y} ) RECT "
+                         f"( {low - stand_x} {-half_y} {high - stand_x} {half_y} )")
         new_shapes.append(("Metal3", (low, stand_y - half_y, high, stand_y + half_y)))
 
         # The router joins the two vias only by wire, never by the patch
@@ -221,11 +229,37 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vert
             new_shapes.append(("Metal3", (min(stand_x, top_x) - wire_half, stand_y - wire_half,
                                           max(stand_x, top_x) + wire_half, stand_y + wire_half)))
 
+        wire_half = round(lef.layers["Metal2"]["width"] * units) // 2
         if stand_x != pin_x:
             new_lines.append(f"NEW Metal2 TAPER ( {pin_x} {pin_y} ) ( {stand_x} * )")
+            new_shapes.append(("Metal2", (min(pin_x, stand_x) - wire_half, pin_y - wire_half,
+                                          max(pin_x, stand_x) + wire_half, pin_y + wire_half)))
         if stand_y != pin_y:
             new_lines.append(f"NEW Metal2 TAPER ( {stand_x} {pin_y} ) ( * {stand_y} )")
-        corner = (top_x, target_y) if vertical_first and number == 0 else (target_x, stand_y)
+            new_shapes.append(("Metal2", (stand_x - wire_half, min(pin_y, stand_y) - wire_half,
+                                          stand_x + wire_half, max(pin_y, stand_y) + wire_half)))
+
+        # Over another trunk: a rule-width square on Metal4 above the stack,
+        # a Via4 up, Metal5 across and a Via4 down onto the trunk
+        if way == "over" and number == 0:
+            down = [rect for layer, rect in via_rects(VIA4, target_x, stand_y) if layer == "Metal4"]
+            if top_x == target_x or stand_y != target_y and not any(inside(down[0], wire) for wire in own_metal4):
+                return None
+            new_lines += [f"NEW Metal4 ( {top_x} {stand_y} ) RECT ( {-half} {-half} {half} {half} )",
+                          f"NEW Metal4 ( {top_x} {stand_y} ) {VIA4}",
+                          f"NEW Metal5 ( {top_x} {stand_y} ) ( {target_x} * )",
+                          f"NEW Metal4 ( {target_x} {stand_y} ) {VIA4}"]
+            landing_rects.append((top_x - half, stand_y - half, top_x + half, stand_y + half))
+            bridge_half = bridge_width // 2
+            new_shapes += via_rects(VIA4, top_x, stand_y) + via_rects(VIA4, target_x, stand_y)
+            new_shapes.append(("Metal5", (min(top_x, target_x) - bridge_half, stand_y - bridge_half,
+                                          max(top_x, target_x) + bridge_half, stand_y + bridge_half)))
+            if stand_y != target_y:
+                split = (target_x, stand_y)
+            target_x, target_y = top_x, stand_y
+            continue
+
+        corner = (top_x, target_y) if way == "down" and number == 0 else (target_x, stand_y)
         landing = [segment for segment in (((top_x, stand_y), corner), (corner, (target_x, target_y)))
                    if segment[0] != segment[1]]
         target_x, target_y = top_x, stand_y
@@ -259,15 +293,38 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vert
         new_lines.append(f"NEW {layer} ( {anchor_x} {anchor_y} ) RECT ( {low_x - anchor_x} {low_y - anchor_y} "
                          f"{high_x - anchor_x} {high_y - anchor_y} )")
         new_shapes.append((layer, (low_x, low_y, high_x, high_y)))
-    return new_lines, new_shapes, landing_rects
+    return new_lines, new_shapes, landing_rects, split
+
+
+def split_wire(lines, elements, skipped, x, y, end_y):
+    """Index of the plain vertical Metal4 wire that passes through (x, y),
+    and its halves, less the one that ends at end_y on nothing else, or
+    None."""
+    for index, (kind, shapes, _) in enumerate(elements):
+        if index in skipped or kind != "wire" or shapes[0][0] != "Metal4":
+            continue
+        match = re.fullmatch(r"\s*(?:\+ ROUTED|NEW) Metal4 \( (\d+) (\d+) \) \( \* (\d+) \)\s*;?\s*", lines[index])
+        if not match or int(match.group(1)) != x:
+            continue
+        low, high = sorted((int(match.group(2)), int(match.group(3))))
+        if not low < y < high:
+            continue
+        end = (x - 1, end_y - 1, x + 1, end_y + 1)
+        loose = end_y in (low, high) and not any(
+            touches(rect, end) for other, (_, shapes, _) in enumerate(elements) if other not in skipped | {index}
+            for _, rect in shapes)
+        halves = [(low, y), (y, high)]
+        return index, [f"NEW Metal4 ( {x} {first} ) ( * {second} )" for first, second in halves
+                       if not (loose and end_y in (first, second))]
+    return None
 
 
 # --------------------------------------------------------------------------
 # Each trunk pin
 # --------------------------------------------------------------------------
 # A pin whose Via1 reaches Metal4 through a jog on Metal2 or Metal3 that
-# leaves the pin's reach gets its stack over the Via1 and its jog on Metal4,
-# where that keeps every spacing and leaves no notch in its own net.
+# leaves the pin's reach gets a stack inside the reach and its jog on Metal4
+# or Metal5, where that keeps every spacing and leaves no notch in its own net.
 def stand(name, lines):
     elements = [element(line) for line in lines]
     if any(item is None for item in elements):
@@ -332,11 +389,43 @@ def stand(name, lines):
             first_x = land_x if abs(first_x - land_x) <= SNAP and not first_stand else first_x
             toward = 1 if land_x > first_x else -1
             shifts = range(0, max(abs(land_x - first_x), 1), SHIFT_STEP)
-            candidates += [(first_stand, toward * shift, order) for shift in shifts for order in (False, True)]
-        for first_stand, shift, vertical_first in candidates:
-            drawn = draw(bottoms, elements, via2, via3, land_x, land_y, first_stand, shift, vertical_first, own_metal4)
-            new_lines, new_shapes, landing_rects = drawn
-            if not all(any(inside(rect, box) for box in net_reach) for layer, rect in new_shapes if layer in access_layers):
+            candidates += [(first_stand, toward * shift, way) for shift in shifts for way in ("across", "down")]
+
+        # Where the Metal4 of another trunk runs between the pin and the old
+        # Via3, the landing goes over it on Metal5, its Via3 moved either way.
+        for first_stand in [None] + old_via2[:1]:
+            shifts = range(0, 2 * reach_units, SHIFT_STEP)
+            candidates += [(first_stand, sign * shift, "over") for shift in shifts for sign in (1, -1)]
+        candidates = [(None, *candidate) for candidate in candidates]
+
+        # Last, the first Via1 moves to another place on its pin
+        via1_name, via1_x, via1_y = elements[bottoms[0]][2]
+        for via1 in ("Via1_XY", "Via1_YY"):
+            pad = next(rect for layer, rect in via_rects(via1, 0, 0) if layer == "Metal1")
+            for pin_rect in pin_shapes:
+                for x in range(pin_rect[0] - pad[0], pin_rect[2] - pad[2] + 1, SHIFT_STEP):
+                    for y in range(pin_rect[1] - pad[1], pin_rect[3] - pad[3] + 1, SHIFT_STEP):
+                        x, y = x // 5 * 5, y // 5 * 5
+                        if (via1, x, y) == (via1_name, via1_x, via1_y):
+                            continue
+                        candidates += [((via1, x, y), (x, y), sign * shift, way)
+                                       for shift in range(0, 2 * reach_units, SHIFT_STEP) for sign in (1, -1)
+                                       for way in ("across", "down", "over") if shift or sign == 1]
+        for first_via1, first_stand, shift, way in candidates:
+            drawn = draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand, shift, way, own_metal4)
+            if drawn is None:
+                continue
+            new_lines, new_shapes, landing_rects, split = drawn
+
+            # The router joins a via to a wire only at the wire's ends, so the
+            # trunk is cut in two where a Via4 lands on its middle.
+            cut = None
+            if split:
+                cut = split_wire(lines, elements, group | removed, *split, land_y)
+                if cut is None:
+                    continue
+            if not all(any(inside(rect, box) for box in net_reach)
+                       for layer, rect in new_shapes if layer in access_layers):
                 continue
             if not all(clear(name, layer, rect, limits[layer]) for layer, rect in new_shapes if layer in limits):
                 continue
@@ -344,7 +433,8 @@ def stand(name, lines):
                      if not any(other != rect and other_layer == layer and inside(rect, other)
                                 for other_layer, other in new_shapes)]
             shapes_here = own + new_shapes
-            if any(layer == own_layer and layer in ("Metal2", "Metal3", "Metal4") and 0 < gap(rect, own_rect) < spacing[layer]
+            if any(layer == own_layer and layer in ("Metal2", "Metal3", "Metal4", "Metal5")
+                   and 0 < gap(rect, own_rect) < spacing[layer]
                    and not bridged(layer, rect, own_rect, shapes_here)
                    for layer, rect in outer for own_layer, own_rect in own):
                 continue
@@ -355,9 +445,15 @@ def stand(name, lines):
                 continue
             break
         else:
-            unstood.append(f"{instance}/{pin}")
+            outside = [elements[index][0] for index in group for layer, rect in elements[index][1]
+                       if layer in access_layers and not any(inside(rect, box) for box in reach)]
+            unstood.append(("via patch" if set(outside) == {"rect"} else "jog", f"{instance}/{pin}"))
             continue
         removed |= group
+        if cut:
+            index, halves = cut
+            removed.add(index)
+            added += halves
         added += new_lines
         for layer, rect in new_shapes:
             add(name, layer, rect)
@@ -414,7 +510,10 @@ for entry in entries:
 
 with open(options.def_out, "w") as out:
     out.write("\n".join(text[:start + 1] + body + text[end:]))
-for pin in unstood:
-    print(f"  jog left out of the pin's reach: {pin}")
-print(f"trunk_access: {stood} pin stacks stood over their pins in {changed} trunks, {len(unstood)} jogs left out of "
-      f"reach, {unread} trunks left as routed for routing lines that were not read, {options.def_out}")
+# A via patch out of reach is turned to its pin by the widening that follows
+for kind, pin in unstood:
+    print(f"  {kind} left out of the pin's reach: {pin}")
+jogs = sum(kind == "jog" for kind, _ in unstood)
+print(f"trunk_access: {stood} pin stacks stood over their pins in {changed} trunks, {jogs} jogs and "
+      f"{len(unstood) - jogs} via patches left out of reach, {unread} trunks left as routed for routing lines that "
+      f"were not read, {options.def_out}")
