@@ -68,13 +68,13 @@ module evp_correct (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Valid bits and pipeline clock
+  // Valid bits and stage clocks
   // --------------------------------------------------------------------------
 
   logic        index_valid;
   logic [12:2] stage_valid;
-  logic        pipe_enable;
-  logic        pipe_clk;
+  logic        cell_clk;
+  logic [12:5] stage_clk;
 
   // The index stage drives the bank enables, so its valid bit clears
   // synchronously like every other register in front of the SRAMs.
@@ -90,17 +90,28 @@ module evp_correct (
     end
   end
 
-  assign pipe_enable = dep_valid | (|stage_valid[11:4]);
-  assign ts_pop      = stage_valid[11];
-  assign rec_valid   = stage_valid[12];
-  assign cor_busy    = index_valid | (|stage_valid);
+  assign ts_pop    = stage_valid[11];
+  assign rec_valid = stage_valid[12];
+  assign cor_busy  = index_valid | (|stage_valid);
 
-  evp_clock_gate u_pipe_gate (
+  // A stage's registers load only at the edge after the previous stage's
+  // valid bit, so each gate opens once per event. Registers at the bank
+  // ports stay on the banks' own gates, which also open for grid accesses.
+  evp_clock_gate u_cell_gate (
     .clk         (clk_core),
-    .enable      (pipe_enable),
+    .enable      (dep_valid),
     .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
+    .gated_clk   (cell_clk)
   );
+
+  for (genvar stage = 5; stage <= 12; stage++) begin : g_stage_gate
+    evp_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (stage_valid[stage - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
 
   // The depth unit holds its outputs until the next dep_valid, at least five
   // cycles later. The index stage and the first hold are loaded from them, and
@@ -131,16 +142,14 @@ module evp_correct (
   assign y_clamp = dep_cy[19:11] > 9'd14;
   assign z_clamp = dep_z[11:9] > 3'd6;
 
-  always_ff @(posedge pipe_clk) begin
-    if (dep_valid) begin
-      cell_x     <= x_clamp ? 4'd14 : dep_cx[14:11];
-      cell_y     <= y_clamp ? 4'd14 : dep_cy[14:11];
-      cell_z     <= z_clamp ? 3'd6 : dep_z[11:9];
-      fraction_x <= x_clamp ? 8'hFF : dep_cx[10:3];
-      fraction_y <= y_clamp ? 8'hFF : dep_cy[10:3];
-      fraction_z <= z_clamp ? 8'hFF : dep_z[8:1];
-      grid_clamp <= x_clamp | y_clamp | z_clamp;
-    end
+  always_ff @(posedge cell_clk) begin
+    cell_x     <= x_clamp ? 4'd14 : dep_cx[14:11];
+    cell_y     <= y_clamp ? 4'd14 : dep_cy[14:11];
+    cell_z     <= z_clamp ? 3'd6 : dep_z[11:9];
+    fraction_x <= x_clamp ? 8'hFF : dep_cx[10:3];
+    fraction_y <= y_clamp ? 8'hFF : dep_cy[10:3];
+    fraction_z <= z_clamp ? 8'hFF : dep_z[8:1];
+    grid_clamp <= x_clamp | y_clamp | z_clamp;
   end
 
   // --------------------------------------------------------------------------
@@ -284,30 +293,26 @@ module evp_correct (
   assign x_base = (|dep_cx[19:17]) ? 10'h3FF : dep_cx[16:7];
   assign y_base = (|dep_cy[19:17]) ? 10'h3FF : dep_cy[16:7];
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage_valid[4]) begin
-      x_base_held     <= x_base;
-      y_base_held     <= y_base;
-      sum_held        <= dep_sum;
-      zero_held       <= dep_zero;
-      depth_held      <= dep_z[11:6];
-      clamp_held      <= grid_clamp;
-      fraction_y_held <= fraction_y;
-      fraction_z_held <= fraction_z;
-      parity_y_held   <= cell_y[0];
-      parity_z_held   <= cell_z[0];
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    x_base_held     <= x_base;
+    y_base_held     <= y_base;
+    sum_held        <= dep_sum;
+    zero_held       <= dep_zero;
+    depth_held      <= dep_z[11:6];
+    clamp_held      <= grid_clamp;
+    fraction_y_held <= fraction_y;
+    fraction_z_held <= fraction_z;
+    parity_y_held   <= cell_y[0];
+    parity_z_held   <= cell_z[0];
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage_valid[8]) begin
-      x_base_last <= x_base_held;
-      y_base_last <= y_base_held;
-      sum_last    <= sum_held;
-      zero_last   <= zero_held;
-      depth_last  <= depth_held;
-      clamp_last  <= clamp_held;
-    end
+  always_ff @(posedge stage_clk[9]) begin
+    x_base_last <= x_base_held;
+    y_base_last <= y_base_held;
+    sum_last    <= sum_held;
+    zero_last   <= zero_held;
+    depth_last  <= depth_held;
+    clamp_last  <= clamp_held;
   end
 
   // --------------------------------------------------------------------------
@@ -340,19 +345,19 @@ module evp_correct (
       assign near = cell_x[0] ? capture[ODD_BANK] : capture[EVEN_BANK];
       assign far  = cell_x[0] ? capture[EVEN_BANK] : capture[ODD_BANK];
 
-      always_ff @(posedge pipe_clk) begin
+      always_ff @(posedge stage_clk[5]) begin
         x_near_q <= near;
         x_step_q <= step_between(near, far);
       end
 
-      always_ff @(posedge pipe_clk) begin
+      always_ff @(posedge stage_clk[6]) begin
         row_q <= blend(x_near_q, x_step_q, fraction_x);
       end
 
       assign row_result[row] = row_q;
     end
 
-    always_ff @(posedge pipe_clk) begin
+    always_ff @(posedge stage_clk[7]) begin
       if (parity_z_held) begin
         z_near_q <= row_result[1];
         z_step_q <= step_between(row_result[1], row_result[0]);
@@ -362,14 +367,14 @@ module evp_correct (
       end
     end
 
-    always_ff @(posedge pipe_clk) begin
+    always_ff @(posedge stage_clk[8]) begin
       plane_q <= blend(z_near_q, z_step_q, fraction_z_held);
     end
 
     assign plane_result[plane] = plane_q;
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     if (parity_y_held) begin
       y_near_q <= plane_result[1];
       y_step_q <= step_between(plane_result[1], plane_result[0]);
@@ -379,7 +384,7 @@ module evp_correct (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     corrected <= blend(y_near_q, y_step_q, fraction_y_held);
   end
 
@@ -401,7 +406,7 @@ module evp_correct (
   assign y_total = $signed({2'b00, y_base_last}) + $signed({{2{corrected.y[9]}}, corrected.y});
 
   // Energy gain split at bit 6, summed in the record stage
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[11]) begin
     if (x_total[11]) begin
       x_position <= '0;
     end else if (|x_total[10:9]) begin
@@ -426,17 +431,15 @@ module evp_correct (
 
   logic [62:0] record_q;
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage_valid[11]) begin
-      record_q[8:0]   <= x_position;
-      record_q[17:9]  <= y_position;
-      record_q[23:18] <= depth_last;
-      record_q[35:24] <= energy;
-      record_q[59:36] <= ts_data;
-      record_q[60]    <= zero_last;
-      record_q[61]    <= clamp_last;
-      record_q[62]    <= energy_saturated;
-    end
+  always_ff @(posedge stage_clk[12]) begin
+    record_q[8:0]   <= x_position;
+    record_q[17:9]  <= y_position;
+    record_q[23:18] <= depth_last;
+    record_q[35:24] <= energy;
+    record_q[59:36] <= ts_data;
+    record_q[60]    <= zero_last;
+    record_q[61]    <= clamp_last;
+    record_q[62]    <= energy_saturated;
   end
 
   // Bit 63 (LOSS) is set by the output FIFO.
