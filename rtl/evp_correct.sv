@@ -73,8 +73,15 @@ module evp_correct (
 
   logic        index_valid;
   logic [12:2] stage_valid;
-  logic        cell_clk;
-  logic [12:5] stage_clk;
+  logic        stage1_clk;
+  logic        stage5_clk;
+  logic        stage6_clk;
+  logic        stage7_clk;
+  logic        stage8_clk;
+  logic        stage9_clk;
+  logic        stage10_clk;
+  logic        stage11_clk;
+  logic        stage12_clk;
 
   // The index stage drives the bank enables, so its valid bit clears
   // synchronously like every other register in front of the SRAMs.
@@ -97,21 +104,68 @@ module evp_correct (
   // A stage's registers load only at the edge after the previous stage's
   // valid bit, so each gate opens once per event. Registers at the bank
   // ports stay on the banks' own gates, which also open for grid accesses.
-  evp_clock_gate u_cell_gate (
+  evp_clock_gate u_stage1_gate (
     .clk         (clk_core),
     .enable      (dep_valid),
     .test_enable (scan_en),
-    .gated_clk   (cell_clk)
+    .gated_clk   (stage1_clk)
   );
 
-  for (genvar stage = 5; stage <= 12; stage++) begin : g_stage_gate
-    evp_clock_gate u_gate (
-      .clk         (clk_core),
-      .enable      (stage_valid[stage - 1]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[stage])
-    );
-  end
+  evp_clock_gate u_stage5_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  evp_clock_gate u_stage6_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (stage6_clk)
+  );
+
+  evp_clock_gate u_stage7_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clk)
+  );
+
+  evp_clock_gate u_stage8_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[7]),
+    .test_enable (scan_en),
+    .gated_clk   (stage8_clk)
+  );
+
+  evp_clock_gate u_stage9_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[8]),
+    .test_enable (scan_en),
+    .gated_clk   (stage9_clk)
+  );
+
+  evp_clock_gate u_stage10_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[9]),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clk)
+  );
+
+  evp_clock_gate u_stage11_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[10]),
+    .test_enable (scan_en),
+    .gated_clk   (stage11_clk)
+  );
+
+  evp_clock_gate u_stage12_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (stage12_clk)
+  );
 
   // The depth unit holds its outputs until the next dep_valid, at least five
   // cycles later. The index stage and the first hold are loaded from them, and
@@ -142,7 +196,7 @@ module evp_correct (
   assign y_clamp = dep_cy[19:11] > 9'd14;
   assign z_clamp = dep_z[11:9] > 3'd6;
 
-  always_ff @(posedge cell_clk) begin
+  always_ff @(posedge stage1_clk) begin
     cell_x     <= x_clamp ? 4'd14 : dep_cx[14:11];
     cell_y     <= y_clamp ? 4'd14 : dep_cy[14:11];
     cell_z     <= z_clamp ? 3'd6 : dep_z[11:9];
@@ -293,7 +347,7 @@ module evp_correct (
   assign x_base = (|dep_cx[19:17]) ? 10'h3FF : dep_cx[16:7];
   assign y_base = (|dep_cy[19:17]) ? 10'h3FF : dep_cy[16:7];
 
-  always_ff @(posedge stage_clk[5]) begin
+  always_ff @(posedge stage5_clk) begin
     x_base_held     <= x_base;
     y_base_held     <= y_base;
     sum_held        <= dep_sum;
@@ -306,7 +360,7 @@ module evp_correct (
     parity_z_held   <= cell_z[0];
   end
 
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge stage9_clk) begin
     x_base_last <= x_base_held;
     y_base_last <= y_base_held;
     sum_last    <= sum_held;
@@ -321,6 +375,8 @@ module evp_correct (
 
   // Planes are indexed by bank bit 1 (y parity) and rows by bank bit 2
   // (z parity). The x and z steps of a plane stay beside its four banks.
+  // Each blend is a wire ahead of its stage register, because Verilator
+  // miscomputed blends called inside the separately gated blocks.
   grid_word_t plane_result [2];
   grid_word_t y_near_q;
   grid_step_t y_step_q;
@@ -345,19 +401,22 @@ module evp_correct (
       assign near = cell_x[0] ? capture[ODD_BANK] : capture[EVEN_BANK];
       assign far  = cell_x[0] ? capture[EVEN_BANK] : capture[ODD_BANK];
 
-      always_ff @(posedge stage_clk[5]) begin
+      always_ff @(posedge stage5_clk) begin
         x_near_q <= near;
         x_step_q <= step_between(near, far);
       end
 
-      always_ff @(posedge stage_clk[6]) begin
-        row_q <= blend(x_near_q, x_step_q, fraction_x);
+      grid_word_t row_next;
+      assign row_next = blend(x_near_q, x_step_q, fraction_x);
+
+      always_ff @(posedge stage6_clk) begin
+        row_q <= row_next;
       end
 
       assign row_result[row] = row_q;
     end
 
-    always_ff @(posedge stage_clk[7]) begin
+    always_ff @(posedge stage7_clk) begin
       if (parity_z_held) begin
         z_near_q <= row_result[1];
         z_step_q <= step_between(row_result[1], row_result[0]);
@@ -367,14 +426,17 @@ module evp_correct (
       end
     end
 
-    always_ff @(posedge stage_clk[8]) begin
-      plane_q <= blend(z_near_q, z_step_q, fraction_z_held);
+    grid_word_t plane_next;
+    assign plane_next = blend(z_near_q, z_step_q, fraction_z_held);
+
+    always_ff @(posedge stage8_clk) begin
+      plane_q <= plane_next;
     end
 
     assign plane_result[plane] = plane_q;
   end
 
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge stage9_clk) begin
     if (parity_y_held) begin
       y_near_q <= plane_result[1];
       y_step_q <= step_between(plane_result[1], plane_result[0]);
@@ -384,8 +446,11 @@ module evp_correct (
     end
   end
 
-  always_ff @(posedge stage_clk[10]) begin
-    corrected <= blend(y_near_q, y_step_q, fraction_y_held);
+  grid_word_t corrected_next;
+  assign corrected_next = blend(y_near_q, y_step_q, fraction_y_held);
+
+  always_ff @(posedge stage10_clk) begin
+    corrected <= corrected_next;
   end
 
   // --------------------------------------------------------------------------
@@ -406,7 +471,7 @@ module evp_correct (
   assign y_total = $signed({2'b00, y_base_last}) + $signed({{2{corrected.y[9]}}, corrected.y});
 
   // Energy gain split at bit 6, summed in the record stage
-  always_ff @(posedge stage_clk[11]) begin
+  always_ff @(posedge stage11_clk) begin
     if (x_total[11]) begin
       x_position <= '0;
     end else if (|x_total[10:9]) begin
@@ -431,7 +496,7 @@ module evp_correct (
 
   logic [62:0] record_q;
 
-  always_ff @(posedge stage_clk[12]) begin
+  always_ff @(posedge stage12_clk) begin
     record_q[8:0]   <= x_position;
     record_q[17:9]  <= y_position;
     record_q[23:18] <= depth_last;
