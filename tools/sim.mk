@@ -204,13 +204,14 @@ mutant-93: bench-poppy-contention
 	    echo "mutant-93: PASS, caught by grid_access_in_time"; \
 	else echo "mutant-93: FAIL"; exit 1; fi
 
-# Mutant 110, stage_valid[4] inverted as the hold enable, at LANES = 16
+# Mutant 110, stage_valid[4] inverted as the enable of the gate of the holds
+# and the x step, at LANES = 16
 # It must fail on records against the model, where the unmutated run at
 # LANES = 16 has no record error.
 mutant-110: $(LANES16_LOG)
 	$(call copy_rtl,mutant110)
 	$(call edit_line,mutant110,evp_top.sv,$(LANES16_EDIT))
-	$(call edit_line,mutant110,evp_correct.sv,s/if (stage_valid\[4\]) begin/if (!stage_valid[4]) begin/)
+	$(call edit_line,mutant110,evp_correct.sv,s/\.enable      (stage_valid\[4\])/.enable      (!stage_valid[4])/)
 	$(call strip_assertions,mutant110)
 	$(call copy_run,mutant110,workload)
 	@log=$(COPY_DIR)/mutant110/workload.log; \
