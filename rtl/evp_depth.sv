@@ -100,31 +100,37 @@ module evp_depth (
   end
 
   // --------------------------------------------------------------------------
-  // Valid bits and pipeline clock
+  // Valid bits and stage clocks
   // --------------------------------------------------------------------------
 
   logic [7:1] stage_valid;
-  logic       pipe_enable;
-  logic       pipe_clk;
+  logic [7:1] stage_load;
+  logic [7:1] stage_clk;
+
+  assign stage_load = {stage_valid[6:1], quo_valid};
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:1], quo_valid};
+      stage_valid <= stage_load;
     end
   end
 
-  assign pipe_enable = quo_valid | (|stage_valid[6:1]);
-  assign dep_valid   = stage_valid[7];
-  assign dep_busy    = |stage_valid;
+  assign dep_valid = stage_valid[7];
+  assign dep_busy  = |stage_valid;
 
-  evp_clock_gate u_pipe_gate (
-    .clk         (clk_core),
-    .enable      (pipe_enable),
-    .test_enable (scan_en),
-    .gated_clk   (pipe_clk)
-  );
+  // A stage loads only in the cycle in which its event enters, and its gate
+  // is enabled by the valid register in front of it. Stage 1 takes
+  // quo_valid, which is a register in the divider.
+  for (genvar stage = 1; stage <= 7; stage++) begin : g_stage
+    evp_clock_gate u_stage_gate (
+      .clk         (clk_core),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
 
   // The divider holds its quotients until the next quo_valid, at least five
   // cycles later. Stages 2 and 3 read the moments and the ratio in place, and
@@ -165,7 +171,7 @@ module evp_depth (
     assign high      = saturated[14:8];
     assign low       = saturated[7:0];
 
-    always_ff @(posedge pipe_clk) begin
+    always_ff @(posedge stage_clk[1]) begin
       high_square <= 14'(high) * 14'(high);
       mixed       <= 15'(high) * 15'(low);
       low_square  <= 16'(low) * 16'(low);
@@ -174,7 +180,7 @@ module evp_depth (
     assign square = {high_square, 16'h0000} + {6'b0, mixed, 9'b0} + {14'b0, low_square};
     assign excess = {1'b0, moment[axis]} - {3'b000, square[29:12]};
 
-    always_ff @(posedge pipe_clk) begin
+    always_ff @(posedge stage_clk[2]) begin
       if (excess[20]) begin
         spread_q <= '0;
       end else if (|excess[19:17]) begin
@@ -198,7 +204,7 @@ module evp_depth (
 
   assign metric_total = {2'b00, spread[0]} + {2'b00, spread[1]} + {1'b0, quo_ratio[19:4], 2'b00};
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (metric_total[18]) begin
       metric <= 16'hFFFF;
     end else begin
@@ -232,7 +238,7 @@ module evp_depth (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     metric_found    <= metric;
     threshold_found <= threshold[segment];
     base_found      <= base[segment];
@@ -253,7 +259,7 @@ module evp_depth (
   logic signed [33:0] depth_total;
   logic [11:0]        depth_clamped;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     if (found) begin
       distance <= metric_found - threshold_found;
     end else begin
@@ -264,7 +270,7 @@ module evp_depth (
   end
 
   // Distance split at bit 8, recombined with the base in stage 7
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     high_product <= $signed({1'b0, distance[15:8]}) * $signed(slope_distance);
     low_product  <= $signed({1'b0, distance[7:0]}) * $signed(slope_distance);
     base_product <= base_distance;
@@ -293,23 +299,19 @@ module evp_depth (
   logic [19:0] sum_held;
   logic        zero_held;
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage_valid[4]) begin
-      cx_held   <= quo_cx;
-      cy_held   <= quo_cy;
-      sum_held  <= quo_sum;
-      zero_held <= quo_zero;
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    cx_held   <= quo_cx;
+    cy_held   <= quo_cy;
+    sum_held  <= quo_sum;
+    zero_held <= quo_zero;
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (stage_valid[6]) begin
-      dep_cx   <= cx_held;
-      dep_cy   <= cy_held;
-      dep_z    <= depth_clamped;
-      dep_sum  <= sum_held;
-      dep_zero <= zero_held;
-    end
+  always_ff @(posedge stage_clk[7]) begin
+    dep_cx   <= cx_held;
+    dep_cy   <= cy_held;
+    dep_z    <= depth_clamped;
+    dep_sum  <= sum_held;
+    dep_zero <= zero_held;
   end
 
 endmodule
