@@ -1,0 +1,64 @@
+# ==========================================================================
+# depth_gating.mk: proof of the gated depth unit and its bad input
+# ==========================================================================
+
+BUILD_FORMAL ?= build/formal
+
+.PHONY: depth-gating depth-gating-bad
+
+# --------------------------------------------------------------------------
+# Unit copies
+# --------------------------------------------------------------------------
+DEPTH_GATING := $(BUILD_FORMAL)/depth_gating
+DEPTH_FREEZE := 06c9ba0
+
+# The solver's front end takes no concurrent assertion, so the copies drop
+# quotient_spacing. The miter drives quo_valid within that rule.
+DEPTH_STRIP := awk '/^  property /{ skip = 1 } skip { if (/endproperty/) skip = 0; next } /assert property/ { next } { print }'
+
+# The bad input enables the stage 4 gate from stage_valid[4], one cycle late
+DEPTH_BAD_EDIT := s/\.enable      (stage_load\[stage\]),/.enable      (stage == 4 ? stage_valid[4] : stage_load[stage]),/
+
+$(DEPTH_GATING)/depth_gold.sv:
+	@mkdir -p $(@D)
+	git show $(DEPTH_FREEZE):rtl/evp_depth.sv | sed 's/^module evp_depth (/module depth_gold (/' | $(DEPTH_STRIP) > $@
+	@test "$$(grep -c '^module depth_gold (' $@)" = 1 && ! grep -q 'property' $@ \
+	    || { echo "depth-gating: cannot run: no release 1.4 copy of evp_depth"; rm -f $@; exit 1; }
+
+$(DEPTH_GATING)/evp_depth.sv: rtl/evp_depth.sv
+	@mkdir -p $(@D)
+	$(DEPTH_STRIP) $< > $@
+	@! grep -q 'property' $@ || { echo "depth-gating: cannot run: assertions left in the copy"; exit 1; }
+
+$(DEPTH_GATING)/depth_bad.sv: $(DEPTH_GATING)/evp_depth.sv
+	sed '$(DEPTH_BAD_EDIT)' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 \
+	    || { echo "depth-gating-bad: the edit did not change exactly one line"; exit 1; }
+
+DEPTH_GATING_FILES := $(DEPTH_GATING)/depth_gold.sv formal/clock_gate_model.sv formal/depth_gating_miter.sv \
+                      formal/depth_gating.sby
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+# $(call depth_gating_run,TASK) runs one task of the proof and prints its
+# last line
+define depth_gating_run
+	cp formal/clock_gate_model.sv formal/depth_gating_miter.sv formal/depth_gating.sby $(DEPTH_GATING)/
+	cd $(DEPTH_GATING) && sby -f depth_gating.sby $(1) > $(1).log 2>&1 || true
+	@grep -h 'summary: Elapsed clock time' $(DEPTH_GATING)/$(1).log | sed 's/.*summary: /depth-gating $(1): /'
+	@grep -h 'DONE (' $(DEPTH_GATING)/$(1).log | sed 's/.*DONE (/depth-gating $(1): DONE (/' || echo "depth-gating $(1): no verdict"
+endef
+
+# Passes on PASS alone
+depth-gating: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/evp_depth.sv
+	$(call depth_gating_run,proof)
+	@grep -q 'DONE (PASS, rc=0)' $(DEPTH_GATING)/proof.log \
+	    && echo "depth-gating: PASS" || { echo "depth-gating: FAIL"; exit 1; }
+
+# Passes only when the proof fails on the bad input with a counterexample
+depth-gating-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_bad.sv
+	$(call depth_gating_run,bad)
+	@grep -q 'DONE (FAIL, rc=2)' $(DEPTH_GATING)/bad.log && grep -q 'failed assertion' $(DEPTH_GATING)/bad.log \
+	    && echo "depth-gating-bad: PASS, the bad input fails: $$(grep -m 1 -o 'failed assertion [^ ]*' $(DEPTH_GATING)/bad.log)" \
+	    || { echo "depth-gating-bad: FAIL, the bad input was not caught"; exit 1; }
