@@ -64,6 +64,31 @@ set ::design(clock_leaf_layers) Metal2-Metal3
 set ::design(slew_margin) 20
 
 # --------------------------------------------------------------------------
+# Register-file region
+# --------------------------------------------------------------------------
+# Registers of the APB crossing, the decode, the counters and the answer.
+# The command data (u_regs.command_wdata) stays free, because it loads the
+# tables across the core.
+set ::design(region_registers) {
+    u_apb.*
+    u_regs.cdc_*         u_regs.u_sync_*     u_regs.state*
+    u_regs.command_addr* u_regs.command_write*
+    u_regs.gain_write*   u_regs.cal_write*   u_regs.grid_req*
+    u_regs.enable*       u_regs.dropped*
+    u_regs.events_*      u_regs.records_*    u_regs.frame_*
+}
+
+# Tables whose read multiplexers stay out of the region
+set ::design(region_tables) {
+    g_lane*.u_lane.g_entry*.entry*
+    u_depth.g_breakpoint*_q*
+    u_correct.g_bank*.capture_q*
+}
+
+set ::design(region_density) 0.50
+set ::design(region_halo)    10.0
+
+# --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
 # Plain fillers only, because the kit's decap cells break rule M1.b.

@@ -12,6 +12,12 @@ source flow/$::flow(block)/setup.tcl
 flow_set_layers
 
 # --------------------------------------------------------------------------
+# Register-file region
+# --------------------------------------------------------------------------
+# A build without the region (FLOW_NO_REGION) gives the overflow to judge it by
+if {![info exists ::env(FLOW_NO_REGION)]} { source flow/$::flow(block)/region.tcl }
+
+# --------------------------------------------------------------------------
 # First placement
 # --------------------------------------------------------------------------
 set density 0.55
