@@ -351,6 +351,39 @@ proc flow_report_design {stage} {
 }
 
 # --------------------------------------------------------------------------
+# Downsizing
+# --------------------------------------------------------------------------
+# Cell area without fillers and macros
+proc flow_cell_area {} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] in $::design(fill_cells)} continue
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    expr {$area / ($units * $units)}
+}
+
+# Power at the timer's default activity, slow corner. It compares two states
+# of one layout and is no estimate of the workload's power.
+proc flow_default_power {} {
+    with_output_to_variable text { report_power -corner slow -digits 4 }
+    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+([-+.0-9eE]+)} $text -> watts]} {
+        error "flow_default_power: no total in '$text'"
+    }
+    expr {1000.0 * $watts}
+}
+
+proc flow_downsize {stage} {
+    set before [list [flow_cell_area] [flow_default_power] [flow_worst_setup] [flow_worst_hold]]
+    repair_timing -recover_power 100 -setup_margin $::design(downsize_floor)
+    set after [list [flow_cell_area] [flow_default_power] [flow_worst_setup] [flow_worst_hold]]
+    puts [format "downsize %s: area %.0f to %.0f um2, power %.2f to %.2f mW, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+        $stage {*}[concat {*}[lmap old $before new $after { list $old $new }]]]
+}
+
+# --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
 # Clock nets as {net trunk} pairs

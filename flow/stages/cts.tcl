@@ -45,6 +45,12 @@ flow_pad_trunk_cells 2
 
 set hold_margin 0.1
 repair_timing -setup -hold -hold_margin $hold_margin
+
+# Downsizing comes after the repair, because the tool keeps a recovery only
+# where it saves area overall, and before the repair it sizes up more than
+# it gains. Hold is repaired again at its margin.
+flow_downsize 3_cts
+repair_timing -hold -hold_margin $hold_margin
 flow_tie_constant_buffers
 detailed_placement
 check_placement -verbose

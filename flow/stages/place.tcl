@@ -24,6 +24,13 @@ set density 0.55
 global_placement -timing_driven -density $density
 
 # --------------------------------------------------------------------------
+# Downsizing
+# --------------------------------------------------------------------------
+# Ahead of the spare groups, whose reach is taken from the slack left here
+estimate_parasitics -placement
+flow_downsize 2_place
+
+# --------------------------------------------------------------------------
 # Spare groups and scan chains by location
 # --------------------------------------------------------------------------
 # A build without spares (FLOW_NO_SPARES) measures what they cost

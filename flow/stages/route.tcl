@@ -21,6 +21,19 @@ detailed_route -output_drc $::flow(reports)/5_route_drc.rpt -droute_time_limit $
 flow_check_antennas 5_route
 
 # --------------------------------------------------------------------------
+# Downsizing on extracted wires
+# --------------------------------------------------------------------------
+# Resized cells are legalized and only their nets are routed again. The
+# routed repair below then restores the hold margin.
+flow_extract
+global_route -start_incremental
+flow_downsize 5_route
+flow_pad_trunk_cells 2
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::flow(reports)/5_route_drc.rpt -droute_time_limit $route_limit -verbose 1
+
+# --------------------------------------------------------------------------
 # Routed timing
 # --------------------------------------------------------------------------
 # Routed repair
