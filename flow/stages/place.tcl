@@ -14,8 +14,11 @@ flow_set_layers
 # --------------------------------------------------------------------------
 # Register-file region
 # --------------------------------------------------------------------------
-# A build without the region (FLOW_NO_REGION) gives the overflow to judge it by
-if {![info exists ::env(FLOW_NO_REGION)]} { source flow/$::flow(block)/region.tcl }
+# Only with FLOW_REGION, because its first layout missed setup at sign-off by
+# 0.15 ns from the decode through the calibration table's read multiplexer to
+# the answer register, and broke the data slew limit at the table's gate
+# enables.
+if {[info exists ::env(FLOW_REGION)]} { source flow/$::flow(block)/region.tcl }
 
 # --------------------------------------------------------------------------
 # First placement
