@@ -12,10 +12,26 @@ source flow/$::flow(block)/setup.tcl
 flow_set_layers
 
 # --------------------------------------------------------------------------
+# Register-file region
+# --------------------------------------------------------------------------
+# Only with FLOW_REGION, because its first layout missed setup at sign-off by
+# 0.15 ns from the decode through the calibration table's read multiplexer to
+# the answer register, and broke the data slew limit at the table's gate
+# enables.
+if {[info exists ::env(FLOW_REGION)]} { source flow/$::flow(block)/region.tcl }
+
+# --------------------------------------------------------------------------
 # First placement
 # --------------------------------------------------------------------------
 set density 0.55
 global_placement -timing_driven -density $density
+
+# --------------------------------------------------------------------------
+# Downsizing
+# --------------------------------------------------------------------------
+# Ahead of the spare groups, whose reach is taken from the slack left here
+estimate_parasitics -placement
+flow_downsize 2_place
 
 # --------------------------------------------------------------------------
 # Spare groups and scan chains by location
