@@ -7,6 +7,7 @@ module evp_ingest #(
 ) (
     input  logic                        clk_core,
     input  logic                        core_rst_n,
+    input  logic                        scan_en,
 
     input  logic                        dig_valid,
     input  logic                        dig_first,
@@ -90,6 +91,8 @@ module evp_ingest #(
     logic       stray;
     logic       store_beat;
     logic       close_event;
+    logic       open_next;
+    logic [2:0] beats_next;
 
     assign event_open   = event_active && !beats_in[2];
     assign event_closed = event_active && beats_in[2];
@@ -100,20 +103,57 @@ module evp_ingest #(
     assign store_beat  = accepted && !beat_first && event_open;
     assign close_event = store_beat && beats_in == 3'd3;
 
+    // Gate enables. The framing decode of the next beat is registered
+    // (first_wanted is the inverse of event_open, beat_wanted[k] marks an
+    // open event holding k beats), because a gate gets its clock early and
+    // its enable must be at most two gate levels after a flop.
+    logic       first_wanted;
+    logic [3:1] beat_wanted;
+    logic       take_first;
+    logic       take_beat;
+    logic       load_first;
+
+    assign take_first = accepted && beat_first;
+    assign take_beat  = accepted && !beat_first;
+    assign load_first = take_first && first_wanted;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            first_wanted <= 1'b1;
+            beat_wanted  <= 3'd0;
+        end else begin
+            first_wanted <= !open_next;
+            for (int beat = 1; beat <= 3; beat++) begin
+                beat_wanted[beat] <= open_next && int'(beats_next) == beat;
+            end
+        end
+    end
+
     // Beat buffer, indexed by beat number; the last beat reuses the first
     // beat's entry, whose channels have left by then.
-    logic [191:0] beat_buffer [3];
+    logic [2:0]        entry_load;
+    logic [2:0][191:0] beat_buffer;
 
-    always_ff @(posedge clk_core) begin
-        if (start_event || close_event) begin
-            beat_buffer[0] <= beat_data;
+    assign entry_load[0] = load_first || (take_beat && beat_wanted[3]);
+    assign entry_load[1] = take_beat && beat_wanted[1];
+    assign entry_load[2] = take_beat && beat_wanted[2];
+
+    for (genvar entry = 0; entry < 3; entry++) begin : g_beat_entry
+        logic         entry_clk;
+        logic [191:0] entry_data;
+
+        evp_clock_gate u_gate (
+            .clk         (clk_core),
+            .enable      (entry_load[entry]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_data <= beat_data;
         end
-        if (store_beat && beats_in == 3'd1) begin
-            beat_buffer[1] <= beat_data;
-        end
-        if (store_beat && beats_in == 3'd2) begin
-            beat_buffer[2] <= beat_data;
-        end
+
+        assign beat_buffer[entry] = entry_data;
     end
 
     // ======================================================================
@@ -237,14 +277,29 @@ module evp_ingest #(
 
     // An entry is written with the first beat and committed by the fourth,
     // so a discarded event leaves nothing behind.
-    logic [23:0] time_queue [16];
-    logic [4:0]  queue_head;
-    logic [4:0]  queue_tail;
+    logic [15:0][23:0] time_queue;
+    logic [4:0]        queue_head;
+    logic [4:0]        queue_tail;
 
-    always_ff @(posedge clk_core) begin
-        if (start_event) begin
-            time_queue[queue_tail[3:0]] <= beat_time;
+    for (genvar slot = 0; slot < 16; slot++) begin : g_time_entry
+        logic        slot_load;
+        logic        slot_clk;
+        logic [23:0] slot_time;
+
+        assign slot_load = load_first && queue_tail[3:0] == 4'(slot);
+
+        evp_clock_gate u_gate (
+            .clk         (clk_core),
+            .enable      (slot_load),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_time <= beat_time;
         end
+
+        assign time_queue[slot] = slot_time;
     end
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -271,8 +326,6 @@ module evp_ingest #(
     logic [AGE_BITS-1:0] first_age_now;
     logic                first_spaced;
     logic                end_spaced;
-    logic                open_next;
-    logic [2:0]          beats_next;
     logic                ready_next;
 
     // Cycles since the last first beat of an event, saturating

@@ -103,6 +103,7 @@ module evp_top #(
     evp_ingest #(.LANES(LANES)) u_ingest (
         .clk_core       (clk_core),
         .core_rst_n     (core_rst_n),
+        .scan_en        (scan_en),
         .dig_valid      (dig_valid),
         .dig_first      (dig_first),
         .dig_data       (dig_data),
