@@ -200,13 +200,22 @@ module ingest_gating_miter #(
         first_step <= 1'b0;
     end
 
-    logic       released_open;
-    logic [3:1] released_wanted;
+    // Gate enable flops of the gated unit, from the released unit's state
+    logic        released_open;
+    logic        released_first_due;
+    logic [3:1]  released_beat_due;
+    logic [15:0] released_slot_due;
 
-    assign released_open = u_released.event_active && !u_released.beats_in[2];
+    assign released_open      = u_released.event_active && !u_released.beats_in[2];
+    assign released_first_due = u_released.beat_ready && !released_open;
 
-    for (genvar beat = 1; beat <= 3; beat++) begin : g_wanted
-        assign released_wanted[beat] = released_open && int'(u_released.beats_in) == beat;
+    for (genvar beat = 1; beat <= 3; beat++) begin : g_beat_due
+        assign released_beat_due[beat] = u_released.beat_ready && released_open
+                                         && int'(u_released.beats_in) == beat;
+    end
+
+    for (genvar slot = 0; slot < 16; slot++) begin : g_slot_due
+        assign released_slot_due[slot] = released_first_due && int'(u_released.queue_tail[3:0]) == slot;
     end
 
     logic data_agrees;
@@ -235,8 +244,9 @@ module ingest_gating_miter #(
                                   && u_gated.beats_in == u_released.beats_in
                                   && u_gated.beat_valid == u_released.beat_valid
                                   && u_gated.beat_ready == u_released.beat_ready);
-            wanted_held:  assert (u_gated.first_wanted == !released_open
-                                  && u_gated.beat_wanted == released_wanted);
+            due_held:     assert (u_gated.first_due == released_first_due
+                                  && u_gated.beat_due == released_beat_due
+                                  && u_gated.slot_due == released_slot_due);
             slots_held:   assert (u_gated.next_slot == u_released.next_slot
                                   && u_gated.tail_age == u_released.tail_age
                                   && u_gated.chan_slot == u_released.chan_slot);

@@ -103,28 +103,29 @@ module evp_ingest #(
     assign store_beat  = accepted && !beat_first && event_open;
     assign close_event = store_beat && beats_in == 3'd3;
 
-    // Gate enables. The framing decode of the next beat is registered
-    // (first_wanted is the inverse of event_open, beat_wanted[k] marks an
-    // open event holding k beats), because a gate gets its clock early and
-    // its enable must be at most two gate levels after a flop.
-    logic       first_wanted;
-    logic [3:1] beat_wanted;
+    // Gate enables. A gate gets its clock early, so its enable must be at
+    // most two gate levels after a flop. The framing decode of the next beat
+    // is therefore registered together with dig_ready, which reaches
+    // beat_ready at the same edge: first_due is beat_ready with no event
+    // open, and beat_due[k] is beat_ready with an open event holding k beats.
+    logic       first_due;
+    logic [3:1] beat_due;
     logic       take_first;
     logic       take_beat;
     logic       load_first;
 
-    assign take_first = accepted && beat_first;
-    assign take_beat  = accepted && !beat_first;
-    assign load_first = take_first && first_wanted;
+    assign take_first = beat_valid && beat_first;
+    assign take_beat  = beat_valid && !beat_first;
+    assign load_first = take_first && first_due;
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            first_wanted <= 1'b1;
-            beat_wanted  <= 3'd0;
+            first_due <= 1'b0;
+            beat_due  <= 3'd0;
         end else begin
-            first_wanted <= !open_next;
+            first_due <= dig_ready && !open_next;
             for (int beat = 1; beat <= 3; beat++) begin
-                beat_wanted[beat] <= open_next && int'(beats_next) == beat;
+                beat_due[beat] <= dig_ready && open_next && int'(beats_next) == beat;
             end
         end
     end
@@ -134,9 +135,9 @@ module evp_ingest #(
     logic [2:0]        entry_load;
     logic [2:0][191:0] beat_buffer;
 
-    assign entry_load[0] = load_first || (take_beat && beat_wanted[3]);
-    assign entry_load[1] = take_beat && beat_wanted[1];
-    assign entry_load[2] = take_beat && beat_wanted[2];
+    assign entry_load[0] = load_first || (take_beat && beat_due[3]);
+    assign entry_load[1] = take_beat && beat_due[1];
+    assign entry_load[2] = take_beat && beat_due[2];
 
     for (genvar entry = 0; entry < 3; entry++) begin : g_beat_entry
         logic         entry_clk;
@@ -280,13 +281,29 @@ module evp_ingest #(
     logic [15:0][23:0] time_queue;
     logic [4:0]        queue_head;
     logic [4:0]        queue_tail;
+    logic [3:0]        tail_next;
+    logic [15:0]       slot_due;
+
+    // slot_due[k] is first_due with entry k at the tail, registered for the
+    // same reason as first_due
+    assign tail_next = queue_tail[3:0] + 4'(close_event);
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            slot_due <= 16'd0;
+        end else begin
+            for (int slot = 0; slot < 16; slot++) begin
+                slot_due[slot] <= dig_ready && !open_next && int'(tail_next) == slot;
+            end
+        end
+    end
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_time_entry
         logic        slot_load;
         logic        slot_clk;
         logic [23:0] slot_time;
 
-        assign slot_load = load_first && queue_tail[3:0] == 4'(slot);
+        assign slot_load = take_first && slot_due[slot];
 
         evp_clock_gate u_gate (
             .clk         (clk_core),
