@@ -95,15 +95,6 @@ module evp_divider (
     // Operand select
     // ----------------------------------------------------------------------
 
-    logic pipe_clk;
-
-    evp_clock_gate u_pipe_gate (
-        .clk         (clk_core),
-        .enable      (issue_valid || |stage_valid[STAGES-1:1]),
-        .test_enable (scan_en),
-        .gated_clk   (pipe_clk)
-    );
-
     logic [25:0] issue_numerator;
     logic [19:0] issue_divisor;
 
@@ -143,11 +134,14 @@ module evp_divider (
     // ----------------------------------------------------------------------
 
     // Each stage holds the dividend bits still to come above the quotient
-    // bits found so far. Stages 1 to 4 use up N[7:0].
+    // bits found so far. Stages 1 to 4 use up N[7:0]. Each stage has a
+    // clock gate that opens only in the cycles in which an issue enters it.
     for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
         localparam int IN_WIDTH  = stage <= 5 ? 8 : 2 * (stage - 1);
         localparam int OUT_WIDTH = stage <= 4 ? 8 : 2 * stage;
 
+        logic                 load;
+        logic                 stage_clk;
         logic [IN_WIDTH-1:0]  in_bits;
         logic [19:0]          in_remainder;
         logic [19:0]          in_divisor;
@@ -160,14 +154,23 @@ module evp_divider (
         logic [OUT_WIDTH-1:0] bits;
 
         if (stage == 1) begin : g_from_operand
+            assign load         = issue_valid;
             assign in_bits      = operand_bits;
             assign in_remainder = operand_remainder;
             assign in_divisor   = operand_divisor;
         end else begin : g_from_stage
+            assign load         = stage_valid[stage-1];
             assign in_bits      = g_stage[stage-1].bits;
             assign in_remainder = g_stage[stage-1].g_carry.remainder;
             assign in_divisor   = g_stage[stage-1].g_carry.divisor;
         end
+
+        evp_clock_gate u_gate (
+            .clk         (clk_core),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk)
+        );
 
         if (stage <= 4) begin : g_dividend
             assign high_bit  = in_bits[IN_WIDTH-1];
@@ -183,7 +186,7 @@ module evp_divider (
         assign first_remainder = step_remainder(in_remainder, high_bit, in_divisor);
         assign second_fits     = step_fits(first_remainder, low_bit, in_divisor);
 
-        always_ff @(posedge pipe_clk) begin
+        always_ff @(posedge stage_clk) begin
             bits <= next_bits;
         end
 
@@ -191,7 +194,7 @@ module evp_divider (
             logic [19:0] remainder;
             logic [19:0] divisor;
 
-            always_ff @(posedge pipe_clk) begin
+            always_ff @(posedge stage_clk) begin
                 remainder <= step_remainder(first_remainder, low_bit, in_divisor);
                 divisor   <= in_divisor;
             end
@@ -207,7 +210,6 @@ module evp_divider (
     // moment quotient passing the second last stage.
     logic              collect_clk;
     logic [3:0][19:0]  collected;
-    logic [19:0]       sum_held;
 
     evp_clock_gate u_collect_gate (
         .clk         (clk_core),
@@ -220,10 +222,21 @@ module evp_divider (
         collected <= {collected[2:0], g_stage[STAGES].bits};
     end
 
-    always_ff @(posedge collect_clk) begin
-        if (stage_valid[STAGES-1] && !stage_last[STAGES-1]) begin
-            sum_held <= g_stage[STAGES-1].g_carry.divisor;
-        end
+    logic        sum_load;
+    logic        sum_clk;
+    logic [19:0] sum_held;
+
+    assign sum_load = stage_valid[STAGES] && stage_valid[STAGES-1] && !stage_last[STAGES-1];
+
+    evp_clock_gate u_sum_gate (
+        .clk         (clk_core),
+        .enable      (sum_load),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        sum_held <= g_stage[STAGES-1].g_carry.divisor;
     end
 
     logic present_clk;
