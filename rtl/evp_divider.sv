@@ -67,25 +67,30 @@ module evp_divider (
     // with no operand register, because they stay held until the next
     // mom_valid, which comes at least five cycles later.
     logic [4:1]        issue_phase;
+    logic              issue_pending;
     logic              issue_valid;
     logic [STAGES:1]   stage_valid;
     logic [STAGES:1]   stage_last;
     logic              present;
 
-    assign issue_valid = mom_valid || |issue_phase;
+    // issue_pending is |issue_phase, registered a cycle early, so that the
+    // stage 1 gate's enable is a single OR after registers.
+    assign issue_valid = mom_valid || issue_pending;
     assign present     = stage_valid[STAGES] && stage_last[STAGES];
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            issue_phase <= '0;
-            stage_valid <= '0;
-            stage_last  <= '0;
-            quo_valid   <= 1'b0;
+            issue_phase   <= '0;
+            issue_pending <= 1'b0;
+            stage_valid   <= '0;
+            stage_last    <= '0;
+            quo_valid     <= 1'b0;
         end else begin
-            issue_phase <= {issue_phase[3:1], mom_valid};
-            stage_valid <= {stage_valid[STAGES-1:1], issue_valid};
-            stage_last  <= {stage_last[STAGES-1:1], issue_phase[4]};
-            quo_valid   <= present;
+            issue_phase   <= {issue_phase[3:1], mom_valid};
+            issue_pending <= mom_valid || |issue_phase[3:1];
+            stage_valid   <= {stage_valid[STAGES-1:1], issue_valid};
+            stage_last    <= {stage_last[STAGES-1:1], issue_phase[4]};
+            quo_valid     <= present;
         end
     end
 
