@@ -192,6 +192,7 @@ module divider_gating_miter #(
 
     always @(*) begin
         control_agrees: assert (u_gated.issue_phase == issue_phase &&
+                                u_gated.issue_pending == |issue_phase &&
                                 u_gated.stage_valid == stage_valid &&
                                 u_gated.stage_last == stage_last);
     end
