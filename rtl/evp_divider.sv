@@ -67,25 +67,30 @@ module evp_divider (
     // with no operand register, because they stay held until the next
     // mom_valid, which comes at least five cycles later.
     logic [4:1]        issue_phase;
+    logic              issue_pending;
     logic              issue_valid;
     logic [STAGES:1]   stage_valid;
     logic [STAGES:1]   stage_last;
     logic              present;
 
-    assign issue_valid = mom_valid || |issue_phase;
+    // issue_pending is |issue_phase, registered a cycle early, so that the
+    // stage 1 gate's enable is a single OR after registers.
+    assign issue_valid = mom_valid || issue_pending;
     assign present     = stage_valid[STAGES] && stage_last[STAGES];
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            issue_phase <= '0;
-            stage_valid <= '0;
-            stage_last  <= '0;
-            quo_valid   <= 1'b0;
+            issue_phase   <= '0;
+            issue_pending <= 1'b0;
+            stage_valid   <= '0;
+            stage_last    <= '0;
+            quo_valid     <= 1'b0;
         end else begin
-            issue_phase <= {issue_phase[3:1], mom_valid};
-            stage_valid <= {stage_valid[STAGES-1:1], issue_valid};
-            stage_last  <= {stage_last[STAGES-1:1], issue_phase[4]};
-            quo_valid   <= present;
+            issue_phase   <= {issue_phase[3:1], mom_valid};
+            issue_pending <= mom_valid || |issue_phase[3:1];
+            stage_valid   <= {stage_valid[STAGES-1:1], issue_valid};
+            stage_last    <= {stage_last[STAGES-1:1], issue_phase[4]};
+            quo_valid     <= present;
         end
     end
 
@@ -94,15 +99,6 @@ module evp_divider (
     // ----------------------------------------------------------------------
     // Operand select
     // ----------------------------------------------------------------------
-
-    logic pipe_clk;
-
-    evp_clock_gate u_pipe_gate (
-        .clk         (clk_core),
-        .enable      (issue_valid || |stage_valid[STAGES-1:1]),
-        .test_enable (scan_en),
-        .gated_clk   (pipe_clk)
-    );
 
     logic [25:0] issue_numerator;
     logic [19:0] issue_divisor;
@@ -143,11 +139,14 @@ module evp_divider (
     // ----------------------------------------------------------------------
 
     // Each stage holds the dividend bits still to come above the quotient
-    // bits found so far. Stages 1 to 4 use up N[7:0].
+    // bits found so far. Stages 1 to 4 use up N[7:0]. Each stage has a
+    // clock gate that opens only in the cycles in which an issue enters it.
     for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
         localparam int IN_WIDTH  = stage <= 5 ? 8 : 2 * (stage - 1);
         localparam int OUT_WIDTH = stage <= 4 ? 8 : 2 * stage;
 
+        logic                 load;
+        logic                 stage_clk;
         logic [IN_WIDTH-1:0]  in_bits;
         logic [19:0]          in_remainder;
         logic [19:0]          in_divisor;
@@ -160,14 +159,23 @@ module evp_divider (
         logic [OUT_WIDTH-1:0] bits;
 
         if (stage == 1) begin : g_from_operand
+            assign load         = issue_valid;
             assign in_bits      = operand_bits;
             assign in_remainder = operand_remainder;
             assign in_divisor   = operand_divisor;
         end else begin : g_from_stage
+            assign load         = stage_valid[stage-1];
             assign in_bits      = g_stage[stage-1].bits;
             assign in_remainder = g_stage[stage-1].g_carry.remainder;
             assign in_divisor   = g_stage[stage-1].g_carry.divisor;
         end
+
+        evp_clock_gate u_gate (
+            .clk         (clk_core),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (stage_clk)
+        );
 
         if (stage <= 4) begin : g_dividend
             assign high_bit  = in_bits[IN_WIDTH-1];
@@ -183,7 +191,7 @@ module evp_divider (
         assign first_remainder = step_remainder(in_remainder, high_bit, in_divisor);
         assign second_fits     = step_fits(first_remainder, low_bit, in_divisor);
 
-        always_ff @(posedge pipe_clk) begin
+        always_ff @(posedge stage_clk) begin
             bits <= next_bits;
         end
 
@@ -191,7 +199,7 @@ module evp_divider (
             logic [19:0] remainder;
             logic [19:0] divisor;
 
-            always_ff @(posedge pipe_clk) begin
+            always_ff @(posedge stage_clk) begin
                 remainder <= step_remainder(first_remainder, low_bit, in_divisor);
                 divisor   <= in_divisor;
             end
@@ -207,7 +215,6 @@ module evp_divider (
     // moment quotient passing the second last stage.
     logic              collect_clk;
     logic [3:0][19:0]  collected;
-    logic [19:0]       sum_held;
 
     evp_clock_gate u_collect_gate (
         .clk         (clk_core),
@@ -220,10 +227,21 @@ module evp_divider (
         collected <= {collected[2:0], g_stage[STAGES].bits};
     end
 
-    always_ff @(posedge collect_clk) begin
-        if (stage_valid[STAGES-1] && !stage_last[STAGES-1]) begin
-            sum_held <= g_stage[STAGES-1].g_carry.divisor;
-        end
+    logic        sum_load;
+    logic        sum_clk;
+    logic [19:0] sum_held;
+
+    assign sum_load = stage_valid[STAGES] && stage_valid[STAGES-1] && !stage_last[STAGES-1];
+
+    evp_clock_gate u_sum_gate (
+        .clk         (clk_core),
+        .enable      (sum_load),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        sum_held <= g_stage[STAGES-1].g_carry.divisor;
     end
 
     logic present_clk;
