@@ -38,3 +38,18 @@ formal-mutants: $(FORMAL_COPIES) formal/correct_miter.sv formal/mutants.sby form
 	cd $(BUILD_FORMAL) && sby -f -j $(FORMAL_JOBS) mutants.sby $(FORMAL_RUNS) > sby.log 2>&1 || true
 	python3 formal/summary.py $(BUILD_FORMAL) --runs $(FORMAL_RUNS) --expect-fail $(FORMAL_EXPECT_FAIL) \
 	  --table $(BUILD_FORMAL)/summary.txt
+
+# --------------------------------------------------------------------------
+# Gated units against release 1.4
+# --------------------------------------------------------------------------
+include formal/ingest_gating.mk
+include formal/divider_gating.mk
+include formal/depth_gating.mk
+include formal/correct_gating.mk
+
+# Each unit's proof and its bad input; the runs take about 50 minutes on
+# two threads, so they stand outside CI.
+.PHONY: gating-proofs
+gating-proofs: formal-ingest-gating formal-ingest-gating-fault formal-divider-gating formal-divider-gating-fault \
+               depth-gating-bad formal-gating-schedule formal-gating-fault
+	@echo "gating-proofs: PASS: ingest, divider, depth (bad input), correction (fixed schedule) and their bad inputs"
