@@ -10,26 +10,22 @@ import sys
 
 # Spare types and the pins a change may tap (None: every data input)
 SPARES = [
-    ("inv",   "sg13g2_inv_2",         None),
     ("buf",   "sg13g2_buf_2",         None),
     ("nand2", "sg13g2_nand2_1",       None),
     ("nor2",  "sg13g2_nor2_1",        None),
-    ("a21oi", "sg13g2_a21oi_1",       None),
-    ("o21ai", "sg13g2_o21ai_1",       None),
-    ("xor2",  "sg13g2_xor2_1",        None),
-    ("mux2",  "sg13g2_mux2_1",        None),
     ("dly",   "sg13g2_dlygate4sd3_1", None),
     ("flop",  "sg13g2_sdfrbp_1",      ("D",)),
 ]
 
 SPARE_PINS = {kind: pins for kind, _cell, pins in SPARES}
 
-# Reach counts what the detour adds to a spare's delay, because a gate's
-# own delay is the same wherever the spare stands. It belongs to the logic
-# of the change, whose slack the change's timing step reads. The table also
-# gives the reach with a logic gate's own delay counted.
+# A logic gate's whole delay into the detour is counted. A delay cell is
+# there for its delay, and a new register starts its own path, so these two
+# count only what the detour adds.
 DETOUR_ONLY = {"dly", "flop"}
-OWN_COUNTED = set()
+
+# Grid classes by their radius against the plain grid's
+CLASSES = (("dense", 0.75), ("plain", 1.0), ("coarse", 2.0))
 
 # A change taps a register, buffer or inverter output, and the weakest of
 # these drives the tapped net, which carries a load of its own.
@@ -37,7 +33,7 @@ WEAK_DRIVERS = ("sg13g2_inv_1", "sg13g2_buf_1", "sg13g2_sdfrbpq_1")
 TAPPED_LOAD_PF = 0.010
 DELAY_ARCS = {"combinational", "rising_edge", "falling_edge"}
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
-STEP_UM = 5.0
+STEP_UM = 1.0
 LIMIT_UM = 20000.0
 
 parser = argparse.ArgumentParser(description="spare cell reach within the ECO setup margin")
@@ -47,13 +43,18 @@ parser.add_argument("--grade", required=True, help="long-life grade values")
 parser.add_argument("--sdc", default="constraints/evp_func.sdc", help="functional constraints, for the period")
 parser.add_argument("--clock", default="clk_core")
 parser.add_argument("--layers", nargs="+", default=["Metal2", "Metal3"])
-parser.add_argument("--budget-ns", type=float, default=0.42, help="setup margin of the routed ECO")
+parser.add_argument("--margin-ns", type=float, default=0.42, help="setup margin of the metal-only stage")
+parser.add_argument("--hop-um", type=float, default=130.0, help="measured sg13g2_buf_2 repeater hop")
+parser.add_argument("--spread-um", type=float, default=8.0, help="farthest gate from its group centre")
+parser.add_argument("--legalization-um", type=float, default=5.0, help="what legalization moves a cell")
+parser.add_argument("--flop-groups", type=int, nargs=2, default=(6, 8), help="plain groups per clk_core flop")
 parser.add_argument("--slew-margin-pct", type=float, default=20.0)
 parser.add_argument("--cap-scale", type=float, default=1.12, help="sign-off wire capacitance at the slow corner")
 parser.add_argument("--res-scale", type=float, default=1.00)
 parser.add_argument("--input-slew-ns", type=float, default=0.3, help="least slew at a spare input")
 parser.add_argument("--detail", default="nand2", help="spare type shown step by step")
 parser.add_argument("--json")
+parser.add_argument("--tcl", help="classes as Tcl settings for the layout session")
 options = parser.parse_args()
 
 
@@ -305,7 +306,6 @@ def wire_values(path, layers):
 # --------------------------------------------------------------------------
 class Model:
     def __init__(self, drivers, wire_res, wire_cap, cell_derate, net_derate, load_cap, clock_slew):
-        self.count_own = False
         self.drivers = drivers
         self.wire_res = wire_res
         self.wire_cap = wire_cap
@@ -359,7 +359,7 @@ class Model:
 
         # Spare cell
         own, slew_out = self.cell_delay(cell, slew_in, wire + self.load_cap)
-        if kind in DETOUR_ONLY or (kind not in OWN_COUNTED and not self.count_own):
+        if kind in DETOUR_ONLY:
             own = self.increment(cell, slew_in, self.load_cap, wire + self.load_cap)
         spare = self.cell_derate * own
 
@@ -423,7 +423,9 @@ except BadInput as error:
 slew_limit = data_transition * (1 - options.slew_margin_pct / 100)
 
 print("Inputs")
-print(f"  budget            {options.budget_ns:.3f} ns setup margin of the routed ECO")
+print(f"  margin            {options.margin_ns:.3f} ns setup margin of the metal-only stage")
+print(f"  repeater hop      {options.hop_um:.1f} um of sg13g2_buf_2, the plain grid's pitch")
+print(f"  group spread      {options.spread_um:.1f} um, legalization {options.legalization_um:.1f} um")
 print(f"  slew target       {slew_limit:.3f} ns ({data_transition} ns data limit less {options.slew_margin_pct:g}%)")
 print(f"  cell derate       {late_cell:.3f} (grade late_cell)")
 print(f"  wire derate       {late_net:.3f} (grade late_net)")
@@ -438,45 +440,104 @@ print(f"  period            {period:.3f} ns ({options.clock})")
 print()
 
 # --------------------------------------------------------------------------
-# Reach of each spare type
+# Delay at a distance
 # --------------------------------------------------------------------------
-results = {}
+def at(kind, distance):
+    return model.parts(kind, cells[kind], distance)
+
+
 problems = []
-print(f"  {'type':<6} {'cell':<21} {'reach':>6} {'tapped':>7} {'spare':>7} {'output':>7} {'total':>7} "
-      f"{'slew':>6}  {'limited by':<10} {'own':>5} {'period':>7}")
-print(f"  {'':<6} {'':<21} {'um':>6} {'ns':>7} {'ns':>7} {'ns':>7} {'ns':>7} {'ns':>6}  {'':<10} {'um':>5} {'um':>7}")
-for kind, name, _pins in SPARES:
-    cell = cells[kind]
-    best, beyond = reach(model, kind, cell, options.budget_ns, slew_limit)
-    alone, _next = reach(model, kind, cell, period, math.inf)
-    model.count_own = True
-    with_own, _next = reach(model, kind, cell, options.budget_ns, slew_limit)
-    model.count_own = False
-    with_own_um = with_own["distance_um"] if with_own else 0.0
-    alone_um = alone["distance_um"] if alone else 0.0
-    if best is None:
-        problems.append(f"{kind} ({name}) does not fit even at {STEP_UM:g} um")
-        print(f"  {kind:<6} {name:<21} {0:6.0f}")
-        results[kind] = {"reach_um": 0.0, "period_um": alone_um}
-        continue
-    limit = "slew" if beyond["slew_out_ns"] > slew_limit else "budget"
-    print(f"  {kind:<6} {name:<21} {best['distance_um']:6.0f} {best['tapped_ns']:7.3f} {best['spare_ns']:7.3f} "
-          f"{best['output_ns']:7.3f} {best['total_ns']:7.3f} {best['slew_out_ns']:6.3f}  {limit:<10} "
-          f"{with_own_um if kind not in DETOUR_ONLY else best['distance_um']:5.0f} {alone_um:7.0f}")
-    results[kind] = {"reach_um": best["distance_um"], "period_um": alone_um, "parts": best, "period_parts": alone}
+gates = [kind for kind, _name, _pins in SPARES if kind != "flop"]
+
+# --------------------------------------------------------------------------
+# Grid classes
+# --------------------------------------------------------------------------
+# A class of radius R serves every cell within R of a group point, and the
+# group's gates stand up to the spread away after legalization. Its floor is
+# the slack that a path near the group needs to take the slowest type at
+# that distance and keep the margin. A repeater chain spans the pitch (2R),
+# so buf_2 is counted at the pitch as well.
+plain_radius = options.hop_um / 2.0
+classes = {}
+for name, factor in CLASSES:
+    radius = factor * plain_radius
+    distance = radius + options.spread_um + options.legalization_um
+    delays = {kind: at(kind, distance) for kind in gates}
+    hop = at("buf", 2.0 * radius)
+    slowest = max(delays, key=lambda kind: delays[kind]["total_ns"])
+    need = max(delays[slowest]["total_ns"], hop["total_ns"])
+    setter = slowest if delays[slowest]["total_ns"] >= hop["total_ns"] else "buf hop"
+    floor = options.margin_ns + need
+    for kind, parts in list(delays.items()) + [("buf hop", hop)]:
+        if parts["slew_out_ns"] > slew_limit:
+            problems.append(f"{name} class: {kind} has {parts['slew_out_ns']:.3f} ns of output slew at "
+                            f"{parts['distance_um']:.0f} um, over {slew_limit:.3f} ns")
+    reaches = {}
+    for kind in gates:
+        best, _beyond = reach(model, kind, cells[kind], need, slew_limit)
+        reaches[kind] = best["distance_um"] if best else 0.0
+    classes[name] = {"radius_um": radius, "distance_um": distance, "floor_ns": round(floor, 4), "set_by": setter,
+                     "delays": delays, "hop": hop, "reach_um": reaches}
+
+print("Grid classes: radius R, distance from a cell to its group's gates, floor of the paths near a group")
+print(f"  {'class':<7} {'R':>6} {'pitch':>6} {'cells':>6} {'floor':>7}  {'set by':<8} "
+      + " ".join(f"{kind:>6}" for kind in gates) + f" {'hop':>6}")
+print(f"  {'':<7} {'um':>6} {'um':>6} {'um':>6} {'ns':>7}  {'':<8} "
+      + " ".join(f"{'ns':>6}" for kind in gates) + f" {'ns':>6}")
+for name, entry in classes.items():
+    print(f"  {name:<7} {entry['radius_um']:6.1f} {2 * entry['radius_um']:6.1f} {entry['distance_um']:6.1f} "
+          f"{entry['floor_ns']:7.3f}  {entry['set_by']:<8} "
+          + " ".join(f"{entry['delays'][kind]['total_ns']:6.3f}" for kind in gates) + f" {entry['hop']['total_ns']:6.3f}")
 print()
-print("The own column counts a logic gate's whole delay in the budget; the period column is the reach")
-print("with the whole clock period as budget and no slew target.")
+print("Reach of each type within its class's floor less the margin (um)")
+print(f"  {'class':<7} " + " ".join(f"{kind:>6}" for kind in gates))
+for name, entry in classes.items():
+    print(f"  {name:<7} " + " ".join(f"{entry['reach_um'][kind]:6.0f}" for kind in gates))
+    # Reach is found in whole steps, so it may fall short of the distance by less than one
+    short = [kind for kind in gates if entry["reach_um"][kind] + STEP_UM <= entry["distance_um"]]
+    if short:
+        problems.append(f"{name} class: {', '.join(short)} reach less than {entry['distance_um']:.0f} um")
+    if entry["reach_um"]["buf"] + STEP_UM <= 2 * entry["radius_um"]:
+        problems.append(f"{name} class: buf_2 reaches {entry['reach_um']['buf']:.0f} um, less than the pitch")
+
+# --------------------------------------------------------------------------
+# Spare flops
+# --------------------------------------------------------------------------
+# One clk_core flop stands for k plain groups, on a grid of radius R x sqrt(k).
+# A cell lies within that radius of a flop point, and the flop's group,
+# the nearest grid point of any class, within the coarse radius, the spread
+# and legalization of the point. The layout
+# session takes k from the power budget, so every k of the range is given.
+plain = classes["plain"]
+low, high = options.flop_groups
+flop_grid = {}
+print()
+print("Spare flops: one clk_core flop per k plain groups")
+print(f"  {'k':>3} {'radius':>7} {'reach':>7} {'detour':>7} {'floor':>7} {'slew':>6}")
+print(f"  {'':>3} {'um':>7} {'um':>7} {'ns':>7} {'ns':>7} {'ns':>6}")
+for groups in range(low, high + 1):
+    radius = plain_radius * math.sqrt(groups)
+    distance = radius + classes["coarse"]["distance_um"]
+    parts = at("flop", distance)
+    flop_grid[str(groups)] = {"radius_um": round(radius, 2), "reach_um": round(distance, 2),
+                              "detour_ns": round(parts["total_ns"], 4),
+                              "floor_ns": round(parts["total_ns"] + options.margin_ns, 4),
+                              "slew_ns": round(parts["slew_out_ns"], 4)}
+    entry = flop_grid[str(groups)]
+    print(f"  {groups:3d} {radius:7.1f} {distance:7.1f} {entry['detour_ns']:7.3f} {entry['floor_ns']:7.3f} "
+          f"{entry['slew_ns']:6.3f}")
+    if parts["slew_out_ns"] > slew_limit:
+        problems.append(f"flop at {distance:.0f} um has {parts['slew_out_ns']:.3f} ns of output slew")
 
 # --------------------------------------------------------------------------
 # Worked example
 # --------------------------------------------------------------------------
-if options.detail in results and "parts" in results[options.detail]:
-    parts = results[options.detail]["parts"]
+if options.detail in gates:
+    parts = plain["delays"][options.detail]
     distance = parts["distance_um"]
     wire = wire_cap * distance
     print()
-    print(f"Worked example: {options.detail} ({cells[options.detail].name}) at {distance:.0f} um")
+    print(f"Worked example: {options.detail} ({cells[options.detail].name}) at {distance:.0f} um, plain class")
     print(f"  wire                 {wire * 1000:7.2f} fF  {wire_res * distance * 1000:7.1f} ohm")
     print(f"  tapped net           {late_cell:.2f} x increase from {TAPPED_LOAD_PF * 1000:.0f} fF by ({wire * 1000:.2f} + "
           f"{parts['tap_pin_pf'] * 1000:.2f}) fF = {parts['driver_ns']:.4f} ns")
@@ -485,22 +546,30 @@ if options.detail in results and "parts" in results[options.detail]:
     print(f"  (b) spare            {late_cell:.2f} x {parts['raw_cell_ns']:.4f} ns at "
           f"{parts['output_load_pf'] * 1000:.2f} fF = {parts['spare_ns']:.4f} ns")
     print(f"  (c) output wire      {parts['output_ns']:.4f} ns")
-    print(f"  total                {parts['total_ns']:.4f} ns of {options.budget_ns:.3f} ns")
+    print(f"  total                {parts['total_ns']:.4f} ns, with the margin {parts['total_ns'] + options.margin_ns:.4f} ns "
+          f"against the floor of {plain['floor_ns']:.3f} ns")
     print(f"  output slew          {parts['slew_out_ns']:.3f} ns of {slew_limit:.3f} ns")
-    alone = results[options.detail]["period_parts"]
-    print(f"  period alone         {alone['distance_um']:.0f} um, total {alone['total_ns']:.3f} ns, output slew "
-          f"{alone['slew_out_ns']:.3f} ns, load {alone['output_load_pf'] * 1000:.0f} fF "
-          f"(cell limit {cells[options.detail].max_load * 1000:.0f} fF)")
 
 # --------------------------------------------------------------------------
 # Record and verdict
 # --------------------------------------------------------------------------
+def rounded(parts):
+    return {key: round(value, 4) for key, value in parts.items()}
+
+
 if options.json:
-    record = {kind: result["reach_um"] for kind, result in results.items()}
-    record["period_um"] = {kind: result["period_um"] for kind, result in results.items()}
+    record = {kind: plain["reach_um"][kind] for kind in gates}
+    record["flop"] = flop_grid[str(low)]["reach_um"]
+    record["classes"] = {name: {"radius_um": entry["radius_um"], "distance_um": entry["distance_um"],
+                                "floor_ns": entry["floor_ns"], "set_by": entry["set_by"],
+                                "reach_um": entry["reach_um"], "hop": rounded(entry["hop"]),
+                                "delays": {kind: rounded(parts) for kind, parts in entry["delays"].items()}}
+                         for name, entry in classes.items()}
+    record["flop_grid"] = flop_grid
     record["inputs"] = {
         "liberty": options.lib, "wire_values": options.rc, "grade": options.grade, "sdc": options.sdc,
-        "budget_ns": options.budget_ns, "slew_target_ns": round(slew_limit, 4), "cell_derate": late_cell,
+        "margin_ns": options.margin_ns, "hop_um": options.hop_um, "spread_um": options.spread_um,
+        "legalization_um": options.legalization_um, "slew_target_ns": round(slew_limit, 4), "cell_derate": late_cell,
         "wire_derate": late_net, "layers": options.layers, "wire_ohm_per_um": round(wire_res * 1000, 4),
         "wire_ff_per_um": round(wire_cap * 1000, 4), "cap_scale": options.cap_scale, "res_scale": options.res_scale,
         "weak_drivers": list(WEAK_DRIVERS), "tapped_load_pf": TAPPED_LOAD_PF, "load_pin": load_name,
@@ -511,12 +580,21 @@ if options.json:
         json.dump(record, handle, indent=2)
         handle.write("\n")
 
+if options.tcl:
+    with open(options.tcl, "w") as handle:
+        handle.write("# Written by scripts/spare_reach.py from the slow Liberty and the grade\n")
+        for name, entry in classes.items():
+            handle.write(f"set ::spare_class({name},radius) {entry['radius_um']:.2f}\n")
+            handle.write(f"set ::spare_class({name},floor)  {entry['floor_ns']:.4f}\n")
+        for groups, entry in flop_grid.items():
+            handle.write(f"set ::spare_flop_grid({groups},radius) {entry['radius_um']:.2f}\n")
+
 print()
 if problems:
     for problem in problems:
         print(f"  {problem}")
-    print(f"spare_reach: FAIL: spare types with no reach: {len(problems)}")
+    print(f"spare_reach: FAIL: {len(problems)} problems")
     sys.exit(1)
-gates = [results[kind]["reach_um"] for kind, _name, _pins in SPARES if kind not in DETOUR_ONLY]
-print(f"spare_reach: PASS: logic gates reach {min(gates):.0f} to {max(gates):.0f} um, "
-      f"delay cell {results['dly']['reach_um']:.0f} um, flop {results['flop']['reach_um']:.0f} um")
+floors = ", ".join(f"{name} {entry['floor_ns']:.3f} ns" for name, entry in classes.items())
+print(f"spare_reach: PASS: floors {floors}, flop reach {flop_grid[str(low)]['reach_um']:.0f} to "
+      f"{flop_grid[str(high)]['reach_um']:.0f} um")
