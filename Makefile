@@ -49,7 +49,8 @@ $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_LIB) flow/stage
                           flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl FORCE
 	$(call stamp,floorplan)
 
-$(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/place.tcl flow/$(BLOCK)/spares.tcl FORCE
+$(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/place.tcl flow/$(BLOCK)/spares.tcl \
+                      scripts/spare_reach.py FORCE
 	$(call stamp,place)
 
 $(BUILD)/cts.stamp: $(PLACED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl FORCE

@@ -85,51 +85,50 @@ set ::design(scan_out_gate) sg13g2_and2_1
 # --------------------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------------------
-# Smallest reach of a spare gate type, how far the gates of least reach
-# lie from their group's centre, and how far legalization moves a cell
+# Metal-only setup margin, measured sg13g2_buf_2 repeater hop, farthest gate
+# from its group centre, what legalization moves a cell, and the share of a
+# tile's cells that may have less slack than its grid class assumes
 # (physical specification, section 11)
-set ::design(spare_reach)        85.0
-set ::design(spare_spread)       12.0
-set ::design(spare_legalization) 5.0
+set ::design(spare_margin)         0.42
+set ::design(spare_hop)            130.0
+set ::design(spare_spread)         8.0
+set ::design(spare_legalization)   5.0
+set ::design(spare_slack_quantile) 0.10
 
 # Type, cell and count of the gates in every group, in placement order
 set ::design(spare_gates) {
-    mux2  sg13g2_mux2_1        1
-    xor2  sg13g2_xor2_1        1
-    dly   sg13g2_dlygate4sd3_1 1
-    inv   sg13g2_inv_2         2
+    buf   sg13g2_buf_2         2
     nand2 sg13g2_nand2_1       2
-    nor2  sg13g2_nor2_1        2
-    buf   sg13g2_buf_2         1
-    a21oi sg13g2_a21oi_1       1
-    o21ai sg13g2_o21ai_1       1
+    nor2  sg13g2_nor2_1        1
+    dly   sg13g2_dlygate4sd3_1 0
 }
 set ::design(spare_flop) sg13g2_sdfrbp_1
 
-# Gates of least reach, kept in the middle row of a group
-set ::design(spare_short) {nand2 nor2 a21oi o21ai xor2}
-
-# Flops by kind of place. The interpolator channel gets a second delay
-# cell, because hold fixes into the banks need 0.49 ns there.
+# Flops by kind of group. Channel groups get a delay cell, because hold
+# fixes into the banks need 0.49 ns there.
 set ::design(spare_kinds) {
-    plain   {clk_core}
-    channel {clk_core}
-    fifo    {clk_core clk_link}
-    apb     {clk_core clk_core clk_apb clk_apb}
-    control {clk_core clk_core clk_link clk_link}
+    plain        {}
+    channel      {}
+    core         {clk_core}
+    channel_core {clk_core}
+    apb          {clk_core clk_core}
+    control      {clk_link clk_link}
 }
-set ::design(spare_extra_delay) {channel}
+set ::design(spare_extra_delay) {channel channel_core}
 
-# Kit fanout limit on each tie cell, and the widest row of a group
+# Kit fanout limit on each tie cell
 set ::design(spare_tie_fanout) 8
-set ::design(spare_row_width)  20.0
 
-# Dense places by the registers that mark them
-set ::design(spare_dense) {
-    register_file      {u_regs.*}
-    apb_crossing       {u_apb.* u_regs.cdc_* u_regs.u_sync_*}
-    fifo_control       {u_out_fifo.*pointer* u_out_fifo.u_sync_* u_out_fifo.cdc_* u_out_fifo.*_state*
-                        u_out_fifo.fifo_fill* u_out_fifo.*_pending* u_out_fifo.occupied*}
-    correction_control {u_correct.stage_valid* u_correct.grid_* u_correct.index_valid* u_correct.cell_*
-                        u_correct.*_base_* u_correct.parity_* u_correct.clamp_* u_correct.zero_*}
+# Spare flop power with its leaf share at the workload, the budget, and the
+# range of plain groups per clk_core flop
+set ::design(spare_flop_uw)     {clk_core 7.6 clk_link 5.5 clk_apb 2.7}
+set ::design(spare_power_uw)    600.0
+set ::design(spare_flop_groups) {6 8}
+
+# Crossing tiles by the registers that mark them, and the kind of their
+# receiving pair
+set ::design(spare_crossings) {
+    apb_crossing {apb     {u_apb.* u_regs.cdc_* u_regs.u_sync_*}}
+    fifo_control {control {u_out_fifo.*pointer* u_out_fifo.u_sync_* u_out_fifo.cdc_* u_out_fifo.*_state*
+                           u_out_fifo.fifo_fill* u_out_fifo.*_pending* u_out_fifo.occupied*}}
 }

@@ -6,23 +6,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set spare_gates       $::design(spare_gates)
-set spare_flop        $::design(spare_flop)
-set spare_kinds       $::design(spare_kinds)
-set extra_delay_kinds $::design(spare_extra_delay)
-set tie_fanout        $::design(spare_tie_fanout)
-set group_row_width   $::design(spare_row_width)
-
-# --------------------------------------------------------------------------
-# Grid radii
-# --------------------------------------------------------------------------
-# Groups lie on a staggered grid whose diamonds of Manhattan radius R tile
-# the core: rows R apart, points 2R apart along a row, every other row
-# shifted by R. R is the smallest reach less the spread of a group and
-# less what legalization moves a cell. The dense places get half that pitch.
-set legalization   $::design(spare_legalization)
-set lattice_radius [expr {$::design(spare_reach) - $::design(spare_spread) - $legalization}]
-set dense_radius   [expr {$lattice_radius / 2.0}]
+set spare_gates   $::design(spare_gates)
+set spare_flop    $::design(spare_flop)
+set spare_kinds   $::design(spare_kinds)
+set tie_fanout    $::design(spare_tie_fanout)
+set legalization  $::design(spare_legalization)
 
 proc spare_um {value} { expr {$value / double($::units)} }
 
@@ -35,9 +23,107 @@ set core [$block getCoreArea]
 set core_box [list [spare_um [$core xMin]] [spare_um [$core yMin]] [spare_um [$core xMax]] [spare_um [$core yMax]]]
 
 # --------------------------------------------------------------------------
+# Grid classes
+# --------------------------------------------------------------------------
+# The radius and slack floor of each class come from the slow Liberty and
+# the grade, written next to the build for the session to read.
+set reach_tcl $::flow(build)/spare_reach.tcl
+set python [expr {[info exists ::env(CHECK_PYTHON)] ? $::env(CHECK_PYTHON) : "python3"}]
+exec $python scripts/spare_reach.py --lib [lindex $::design(liberty,slow) 0] --rc $::design(wire_rc) \
+    --grade constraints/evp_grade.tcl --margin-ns $::design(spare_margin) --hop-um $::design(spare_hop) \
+    --spread-um $::design(spare_spread) --legalization-um $::design(spare_legalization) \
+    --flop-groups {*}$::design(spare_flop_groups) \
+    --json $::flow(build)/spare_reach.json --tcl $reach_tcl > $::flow(reports)/spare_reach.rpt
+source $reach_tcl
+set classes {dense plain coarse}
+puts "spares: grid radius [join [lmap name $classes {format "%s %.1f" $name $::spare_class($name,radius)}] {, }] um,\
+    floors [join [lmap name $classes {format "%s %.3f" $name $::spare_class($name,floor)}] {, }] ns"
+
+# --------------------------------------------------------------------------
+# Slack of the paths near each tile
+# --------------------------------------------------------------------------
+# Tiles of the plain pitch take a class from the slack that all but the
+# quantile of their cells keep, read after global placement and the
+# downsizing before it. Tiles with no timed cell take the coarse class.
+estimate_parasitics -placement
+set tile [expr {2.0 * $::spare_class(plain,radius)}]
+proc spare_tile {x y} {
+    return [expr {int(($x - [lindex $::core_box 0]) / $::tile)}],[expr {int(($y - [lindex $::core_box 1]) / $::tile)}]
+}
+
+array unset tile_slacks
+set cell_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend cell_points [list $x $y]
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst ne ""} { lappend tile_slacks([spare_tile $x $y]) $worst }
+}
+
+array unset tile_class
+set columns [expr {int(ceil(([lindex $core_box 2] - [lindex $core_box 0]) / $tile))}]
+set rows [expr {int(ceil(([lindex $core_box 3] - [lindex $core_box 1]) / $tile))}]
+set listing [open $::flow(build)/spare_places.txt w]
+puts $listing "# tile x1 y1 x2 y2 (um), class, slack quantile (ns), timed cells;\
+    tile [format %.1f $tile] um, quantile $::design(spare_slack_quantile), legalization [format %.1f $legalization] um"
+array set class_tiles {dense 0 plain 0 coarse 0}
+set below 0
+set timed 0
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set key $column,$row
+        set slack ""
+        set class coarse
+        if {[info exists tile_slacks($key)]} {
+            set sorted [lsort -real $tile_slacks($key)]
+            set slack [lindex $sorted [expr {int($::design(spare_slack_quantile) * [llength $sorted])}]]
+            if {$slack < $::spare_class(plain,floor)} {
+                set class dense
+            } elseif {$slack < $::spare_class(coarse,floor)} {
+                set class plain
+            }
+            foreach value $sorted {
+                incr timed
+                if {$value < $::spare_class($class,floor)} { incr below }
+            }
+        }
+        set tile_class($key) $class
+        incr class_tiles($class)
+        set x1 [expr {[lindex $core_box 0] + $column * $tile}]
+        set y1 [expr {[lindex $core_box 1] + $row * $tile}]
+        puts $listing [format "tile %9.2f %9.2f %9.2f %9.2f %-7s %8s %6d" $x1 $y1 \
+            [expr {min($x1 + $tile, [lindex $core_box 2])}] [expr {min($y1 + $tile, [lindex $core_box 3])}] $class \
+            [expr {$slack eq "" ? "-" : [format %.3f $slack]}] \
+            [expr {[info exists tile_slacks($key)] ? [llength $tile_slacks($key)] : 0}]]
+    }
+}
+puts "spares: [join [lmap name $classes {format "%d %s" $class_tiles($name) $name}] {, }] tiles of [format %.0f $tile] um,\
+    $below of $timed timed cells under their tile's floor"
+
+proc spare_class_at {x y} {
+    set key [spare_tile [expr {min($x, [lindex $::core_box 2] - 0.01)}] [expr {min($y, [lindex $::core_box 3] - 0.01)}]]
+    if {[info exists ::tile_class($key)]} { return $::tile_class($key) }
+    return coarse
+}
+
+proc spare_radius_at {x y} { return $::spare_class([spare_class_at $x $y],radius) }
+
+# --------------------------------------------------------------------------
 # Places
 # --------------------------------------------------------------------------
-# FIFO gap between the FIFO memories, and the channel between the bank rows
+# The channel between the bank rows gets the delay cell
 proc spare_macro_boxes {master_name} {
     set boxes {}
     foreach inst [$::block getInsts] {
@@ -47,19 +133,25 @@ proc spare_macro_boxes {master_name} {
     }
     return $boxes
 }
-set fifo_boxes [lsort -real -index 0 [spare_macro_boxes RM_IHPSG13_2P_256x32_c2_bm_bist]]
 set bank_boxes [spare_macro_boxes RM_IHPSG13_1P_256x32_c2_bm_bist]
-set fifo_gap [list [lindex $fifo_boxes 0 2] [lindex $fifo_boxes 0 1] [lindex $fifo_boxes 1 0] [lindex $core_box 3]]
 set bank_tops [lsort -real -unique [lmap box $bank_boxes {lindex $box 3}]]
 set bank_bottoms [lsort -real -unique [lmap box $bank_boxes {lindex $box 1}]]
 set channel [list [lindex $core_box 0] [lindex $bank_tops 0] [lindex $core_box 2] [lindex $bank_bottoms end]]
 
-# Dense places: the tiles of the grid's pitch that hold at least a quarter
-# of a place's registers, and at least its densest tile
-set tile [expr {2.0 * $lattice_radius}]
-set dense_tiles {}
-foreach {place patterns} $::design(spare_dense) {
+proc spare_kind {x y {flop 0}} {
+    if {[spare_inside $::channel $x $y]} { return [expr {$flop ? "channel_core" : "channel"}] }
+    return [expr {$flop ? "core" : "plain"}]
+}
+
+# Crossing tiles: the tiles that hold at least a quarter of a crossing's
+# registers, and at least its densest tile. Each gets one receiving pair
+# at the middle of the registers that it holds.
+set crossing_points {}
+foreach {place entry} $::design(spare_crossings) {
+    lassign $entry kind patterns
     array unset held
+    array unset held_x
+    array unset held_y
     set total 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
@@ -67,56 +159,31 @@ foreach {place patterns} $::design(spare_dense) {
         foreach pattern $patterns {
             if {![string match $pattern $name]} continue
             lassign [$inst getLocation] x y
-            set key [expr {int((([spare_um $x]) - [lindex $core_box 0]) / $tile)}],[expr {int((([spare_um $y]) - [lindex $core_box 1]) / $tile)}]
+            set x [spare_um $x]
+            set y [spare_um $y]
+            set key [spare_tile $x $y]
             incr held($key)
+            set held_x($key) [expr {[info exists held_x($key)] ? $held_x($key) + $x : $x}]
+            set held_y($key) [expr {[info exists held_y($key)] ? $held_y($key) + $y : $y}]
             incr total
             break
         }
     }
-    if {$total < 4} { error "spares: dense place $place has $total registers" }
+    if {$total < 4} { error "spares: crossing $place has $total registers" }
     set densest [tcl::mathfunc::max {*}[lmap key [array names held] {set held($key)}]]
     set least [expr {min($densest, max(4, int(ceil(0.25 * $total))))}]
     set kept 0
     foreach key [lsort [array names held]] {
         if {$held($key) < $least} continue
-        lassign [split $key ,] column row
-        set x1 [expr {[lindex $core_box 0] + $column * $tile}]
-        set y1 [expr {[lindex $core_box 1] + $row * $tile}]
-        set box [list $x1 $y1 [expr {min($x1 + $tile, [lindex $core_box 2])}] [expr {min($y1 + $tile, [lindex $core_box 3])}]]
-        lappend dense_tiles [list $place $box $held($key)]
+        lappend crossing_points [list [expr {$held_x($key) / $held($key)}] [expr {$held_y($key) / $held($key)}] $place $kind]
         incr kept $held($key)
     }
-    puts "spares: dense place $place, [llength [lsearch -all -index 0 $dense_tiles $place]] tiles of\
-        [format %.0f $tile] um with $kept of its $total registers"
+    puts "spares: crossing $place, [llength [lsearch -all -index 2 $crossing_points $place]] tiles with $kept of its\
+        $total registers"
 }
-
-proc spare_dense_place {x y} {
-    foreach item $::dense_tiles {
-        lassign $item place box
-        if {[spare_inside $box $x $y]} { return $place }
-    }
-    return ""
+foreach point $crossing_points {
+    puts $listing [format "crossing %9.2f %9.2f %s %s" {*}$point]
 }
-
-proc spare_kind {x y} {
-    switch [spare_dense_place $x $y] {
-        apb_crossing { return apb }
-        fifo_control { return control }
-    }
-    if {[spare_inside $::fifo_gap $x $y]} { return fifo }
-    if {[spare_inside $::channel $x $y]} { return channel }
-    return plain
-}
-
-# Dense tiles for the own check
-set listing [open $::flow(build)/spare_places.txt w]
-puts $listing "# dense place, tile x1 y1 x2 y2 (um), registers held; grid radius [format %.1f $lattice_radius] um,\
-    dense [format %.1f $dense_radius] um, legalization [format %.1f $legalization] um"
-foreach item $dense_tiles {
-    lassign $item place box count
-    puts $listing [format "%-20s %9.2f %9.2f %9.2f %9.2f %5d" $place {*}$box $count]
-}
-close $listing
 
 # --------------------------------------------------------------------------
 # Free row space
@@ -188,6 +255,40 @@ proc spare_site {x y widths limit} {
 }
 
 # --------------------------------------------------------------------------
+# Coverage buckets
+# --------------------------------------------------------------------------
+# Points in buckets of the plain radius, for the nearest-within-a-radius
+# tests of cells and groups
+set bucket $::spare_class(plain,radius)
+proc spare_bucket_add {table x y} {
+    upvar #0 $table buckets
+    lappend buckets([expr {int($x / $::bucket)}],[expr {int($y / $::bucket)}]) [list $x $y]
+}
+
+proc spare_near {table x y radius} {
+    upvar #0 $table buckets
+    set column [expr {int($x / $::bucket)}]
+    set row [expr {int($y / $::bucket)}]
+    set reach [expr {int(ceil($radius / $::bucket))}]
+    for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
+        for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
+            if {![info exists buckets($i,$j)]} continue
+            foreach point $buckets($i,$j) {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $radius} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+array unset cell_bucket
+foreach class $classes { array unset cell_bucket_$class }
+foreach point $cell_points {
+    spare_bucket_add cell_bucket {*}$point
+    spare_bucket_add cell_bucket_[spare_class_at {*}$point] {*}$point
+}
+
+# --------------------------------------------------------------------------
 # Grid points
 # --------------------------------------------------------------------------
 # Points of the infinite grid within R of a box, pulled onto the box, so
@@ -208,85 +309,186 @@ proc spare_lattice {box radius} {
     return [lsort -unique $points]
 }
 
-set points {}
-# The points stand a row closer than the radius, so that a group moved by
-# a row onto free sites leaves no sliver of cells uncovered.
+# Each class lays its own grid over the core. It keeps the points in its own
+# tiles, and the points in tiles of a coarser class that reach into one of
+# its tiles, so that its cells at a border are covered from both sides.
+# Points with no cell within twice the radius are left out, which allows
+# for cells that incremental placement still moves into empty places. The
+# points stand a row closer than the radius, so that a group moved by a row
+# onto free sites leaves no sliver of cells uncovered. The coarse grid takes
+# every other point of the plain one.
+proc spare_reaches {x y radius class} {
+    lassign [split [spare_tile $x $y] ,] column row
+    set span [expr {int(ceil($radius / $::tile))}]
+    for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
+        for {set j [expr {$row - $span}]} {$j <= $row + $span} {incr j} {
+            if {![info exists ::tile_class($i,$j)] || $::tile_class($i,$j) ne $class} continue
+            set x1 [expr {[lindex $::core_box 0] + $i * $::tile}]
+            set y1 [expr {[lindex $::core_box 1] + $j * $::tile}]
+            set dx [expr {max(0.0, max($x1 - $x, $x - $x1 - $::tile))}]
+            set dy [expr {max(0.0, max($y1 - $y, $y - $y1 - $::tile))}]
+            if {$dx + $dy < $radius} { return 1 }
+        }
+    }
+    return 0
+}
+
 set slack [spare_um $row_height]
-foreach point [spare_lattice $core_box [expr {$lattice_radius - $slack}]] {
-    if {[spare_dense_place {*}$point] eq ""} { lappend points [concat $point grid] }
+set lattice_radius(dense)  [expr {$::spare_class(dense,radius) - $slack}]
+set lattice_radius(plain)  [expr {$::spare_class(plain,radius) - $slack}]
+set lattice_radius(coarse) [expr {2.0 * $lattice_radius(plain)}]
+set points {}
+foreach class $classes {
+    set radius $lattice_radius($class)
+    foreach point [spare_lattice $core_box $radius] {
+        lassign $point x y
+        set own [spare_class_at $x $y]
+        if {$own ne $class && ([lsearch $classes $own] < [lsearch $classes $class] || ![spare_reaches $x $y $radius $class])} continue
+        if {![spare_near cell_bucket $x $y [expr {2.0 * $::spare_class($class,radius)}]]} continue
+        lappend points [list $x $y $class]
+    }
 }
-foreach item $dense_tiles {
-    lassign $item place box
-    foreach point [spare_lattice $box [expr {$dense_radius - $slack / 2.0}]] { lappend points [concat $point $place] }
+
+# --------------------------------------------------------------------------
+# Flop points
+# --------------------------------------------------------------------------
+# The receiving pairs take their share of the budget first. The rest sets
+# how many clk_core flops the plain grid gets: the fewest plain groups per
+# flop of the range that the budget allows.
+set flop_uw $::design(spare_flop_uw)
+set pair_uw 0.0
+foreach point $crossing_points {
+    foreach domain [dict get $spare_kinds [lindex $point 3]] { set pair_uw [expr {$pair_uw + [dict get $flop_uw $domain]}] }
 }
+set left_uw [expr {$::design(spare_power_uw) - $pair_uw}]
+lassign $::design(spare_flop_groups) fewest most
+set flop_points ""
+for {set groups $fewest} {$groups <= $most} {incr groups} {
+    set radius $::spare_flop_grid($groups,radius)
+    set candidates {}
+    foreach point [spare_lattice $core_box $radius] {
+        if {[spare_near cell_bucket {*}$point $radius]} { lappend candidates $point }
+    }
+    if {[llength $candidates] * [dict get $flop_uw clk_core] <= $left_uw} {
+        set flop_points $candidates
+        set flop_groups $groups
+        break
+    }
+}
+if {$flop_points eq ""} {
+    error "spares: $left_uw uW left after the receiving pairs holds no flop grid of $fewest to $most groups a flop"
+}
+
+# Each flop point takes the nearest grid point that is not yet taken
+array unset flop_taken
+foreach flop_point $flop_points {
+    lassign $flop_point fx fy
+    set best ""
+    set best_distance 1e9
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$distance < $best_distance && ![info exists flop_taken($index)]} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best ne ""} { set flop_taken($best) 1 }
+}
+set flop_uw_total [expr {$pair_uw + [array size flop_taken] * [dict get $flop_uw clk_core]}]
+puts "spares: [array size flop_taken] clk_core flops on a grid of [format %.1f $::spare_flop_grid($flop_groups,radius)] um,\
+    one per $flop_groups plain groups, [llength $crossing_points] receiving pairs, [format %.0f $flop_uw_total] uW of\
+    [format %.0f $::design(spare_power_uw)] uW"
+puts $listing "flops $flop_groups [format %.2f $::spare_flop_grid($flop_groups,radius)]"
+close $listing
 
 # --------------------------------------------------------------------------
 # Group layout
 # --------------------------------------------------------------------------
-# Cells of a kind in placement order, each as name, master and tie of its
-# inputs, packed into rows of at most the group row width
-proc spare_members {kind} {
-    set members {}
-    set low 0
-    set high 0
-    array set serial {}
-    foreach domain [dict get $::spare_kinds $kind] {
-        if {![info exists serial($domain)]} { set serial($domain) 0 }
-        lappend members [list flop_${domain}_$serial($domain) $::spare_flop flop]
-        incr serial($domain)
-        incr low
-        incr high
+# The gates fill two rows around a row of tie cells, so that every input is
+# reached from its tie by a stub across one row edge and no tie line runs
+# over another pin. The upper row takes gates while it holds no more than
+# half of the inputs. Each flop stands in a row of its own with its own
+# tielo and tiehi beside it.
+proc spare_inputs {master} {
+    set count 0
+    foreach mterm [[$::db findMaster $master] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr count }
     }
-    foreach {type master number} $::spare_gates {
-        if {$type eq "dly" && $kind in $::extra_delay_kinds} { incr number }
-        for {set index 0} {$index < $number} {incr index} {
-            lappend members [list ${type}_$index $master [expr {$type in $::design(spare_short) ? "short" : "long"}]]
-            foreach mterm [[$::db findMaster $master] getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr low }
-            }
-        }
-    }
-    for {set index 0} {$index * $::tie_fanout < $low} {incr index} { lappend members [list tielo_$index sg13g2_tielo tie] }
-    for {set index 0} {$index * $::tie_fanout < $high} {incr index} { lappend members [list tiehi_$index sg13g2_tiehi tie] }
-    return $members
+    return $count
 }
 
-# Each class fills rows of its own, two flops to a row. The gates of least
-# reach take the row at the middle of the group, with the flops split above
-# and below, and every row is centred.
-proc spare_rows {members} {
-    array set rows {flop {} short {} long {} tie {}}
-    set flop_width [spare_um [[$::db findMaster $::spare_flop] getWidth]]
-    foreach member $members {
-        set class [lindex $member 2]
-        set width [spare_um [[$::db findMaster [lindex $member 1]] getWidth]]
-        set limit [expr {$class eq "flop" ? 2.0 * $flop_width : $::group_row_width}]
-        set last [lindex $rows($class) end]
-        if {![llength $last] || [lindex $last 0] + $width > $limit} {
-            lappend rows($class) [list 0.0]
-        }
-        set last [lindex $rows($class) end]
-        lappend last [list $member [lindex $last 0]]
-        lset last 0 [expr {[lindex $last 0] + $width}]
-        lset rows($class) end $last
+proc spare_width {master} { spare_um [[$::db findMaster $master] getWidth] }
+
+# Layout of a kind: rows of {name master tie offset}, tie being the tie of
+# the cell's inputs
+proc spare_layout {kind} {
+    set gates {}
+    foreach {type master number} $::spare_gates {
+        if {$type eq "dly" && $kind in $::design(spare_extra_delay)} { incr number }
+        for {set index 0} {$index < $number} {incr index} { lappend gates [list ${type}_$index $master] }
     }
-    set half [expr {[llength $rows(flop)] / 2}]
-    set order [concat [lrange $rows(flop) 0 [expr {$half - 1}]] $rows(long) $rows(short) $rows(tie) \
-        [lrange $rows(flop) $half end]]
-    set widest [tcl::mathfunc::max {*}[lmap row $order {lindex $row 0}]]
-    set site [spare_um $::site_width]
+    set total 0
+    foreach gate $gates { incr total [spare_inputs [lindex $gate 1]] }
+    set upper {}
+    set lower {}
+    set upper_inputs 0
+    foreach gate $gates {
+        set inputs [spare_inputs [lindex $gate 1]]
+        if {![llength $lower] && 2 * ($upper_inputs + $inputs) <= $total + 1} {
+            lappend upper $gate
+            incr upper_inputs $inputs
+        } else {
+            lappend lower $gate
+        }
+    }
+    # One tie serves both rows where it can
+    if {$total <= $::tie_fanout} {
+        set gate_ties {tielo_0 tielo_0}
+    } elseif {$upper_inputs <= $::tie_fanout && $total - $upper_inputs <= $::tie_fanout} {
+        set gate_ties {tielo_0 tielo_1}
+    } else {
+        error "spares: a gate row of kind $kind has more inputs than a tie may drive"
+    }
+    set tie_row [lmap tie [lsort -unique $gate_ties] {list $tie sg13g2_tielo}]
+    set flop_rows {}
+    set serial [dict create]
+    foreach domain [dict get $::spare_kinds $kind] {
+        dict incr serial $domain
+        set index [expr {[dict get $serial $domain] - 1}]
+        set tie [expr {[llength $flop_rows] + [llength $tie_row]}]
+        lappend flop_rows [list [list tielo_$tie sg13g2_tielo] [list tiehi_[llength $flop_rows] sg13g2_tiehi] \
+            [list flop_${domain}_$index $::spare_flop]]
+    }
+
+    set rows {}
+    if {[llength $flop_rows] > 1} { lappend rows [lindex $flop_rows 1] }
+    lappend rows [lmap gate $upper {concat $gate [lindex $gate_ties 0]}]
+    lappend rows $tie_row
+    lappend rows [lmap gate $lower {concat $gate [lindex $gate_ties 1]}]
+    if {[llength $flop_rows]} { lappend rows [lindex $flop_rows 0] }
+
     set widths {}
-    set layout {}
-    foreach row $order {
-        set shift [expr {floor(($widest - [lindex $row 0]) / 2.0 / $site) * $site}]
-        foreach item [lrange $row 1 end] {
-            lassign $item member offset
-            lassign $member name master class
-            lappend layout [list $name $master $class [llength $widths] [expr {$offset + $shift}]]
-        }
-        lappend widths $widest
+    foreach row $rows {
+        set width 0.0
+        foreach cell $row { set width [expr {$width + [spare_width [lindex $cell 1]]}] }
+        lappend widths $width
     }
-    list $widths $layout
+    set widest [tcl::mathfunc::max {*}$widths]
+    set site [spare_um $::site_width]
+    set layout {}
+    set index 0
+    foreach row $rows width $widths {
+        set offset [expr {floor(($widest - $width) / 2.0 / $site) * $site}]
+        foreach cell $row {
+            lappend layout [list {*}$cell $index $offset]
+            set offset [expr {$offset + [spare_width [lindex $cell 1]]}]
+        }
+        incr index
+    }
+    list [lrepeat [llength $rows] $widest] $layout
 }
 
 # --------------------------------------------------------------------------
@@ -297,38 +499,41 @@ foreach name {clk_core clk_link clk_apb scan_en} {
     if {$port_net($name) eq "NULL"} { error "spares: port $name has no net" }
 }
 
-proc spare_group {group kind site_x site_y layout} {
-    set low {}
-    set high {}
+proc spare_group {group site_x site_y layout} {
     set cells {}
+    array set loads {}
+    array set tie_of {}
     foreach item $layout {
-        lassign $item member master class row offset
+        if {[llength $item] == 4} {
+            lassign $item member master row offset
+            set tie ""
+        } else {
+            lassign $item member master tie row offset
+        }
         set inst [odb::dbInst_create $::block [$::db findMaster $master] ${group}_$member]
         set row_y [expr {$site_y + $row * $::row_height}]
         $inst setOrient $::row_orient($row_y)
         $inst setLocation [expr {$site_x + int(round($offset * $::units))}] $row_y
         $inst setPlacementStatus FIRM
         lappend cells $inst
-        if {$class eq "flop"} {
+        set tie_of($member) $inst
+        if {[string match flop_* $member]} {
             regexp {^flop_(clk_[a-z]+)_} $member -> domain
             [$inst findITerm CLK] connect $::port_net($domain)
             [$inst findITerm SCE] connect $::port_net(scan_en)
-            lappend low [$inst findITerm D]
-            lappend high [$inst findITerm RESET_B]
-        } elseif {$class ne "tie"} {
+            set ties [lmap cell $layout {if {[lindex $cell end-1] == $row && [string match tie* [lindex $cell 0]]} {lindex $cell 0} else continue}]
+            lappend loads([lsearch -inline $ties tielo_*]) [$inst findITerm D]
+            lappend loads([lsearch -inline $ties tiehi_*]) [$inst findITerm RESET_B]
+        } elseif {$tie ne ""} {
             foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { lappend low $iterm }
+                if {[$iterm isInputSignal]} { lappend loads($tie) $iterm }
             }
         }
     }
-    foreach {kind_of_tie loads pin} [list low $low L_LO high $high L_HI] {
-        set ties [lmap inst $cells { if {[string match *_tie[expr {$kind_of_tie eq "low" ? "lo" : "hi"}]_* [$inst getName]]} { set inst } else continue }]
-        for {set first 0} {$first < [llength $loads]} {incr first $::tie_fanout} {
-            set index [expr {$first / $::tie_fanout}]
-            set net [odb::dbNet_create $::block ${group}_${kind_of_tie}_$index]
-            [[lindex $ties $index] findITerm $pin] connect $net
-            foreach load [lrange $loads $first [expr {$first + $::tie_fanout - 1}]] { $load connect $net }
-        }
+    foreach tie [lsort [array names loads]] {
+        set net [odb::dbNet_create $::block ${group}_$tie]
+        [$tie_of($tie) findITerm [expr {[string match tiehi_* $tie] ? "L_HI" : "L_LO"}]] connect $net
+        foreach load $loads($tie) { $load connect $net }
     }
     return $cells
 }
@@ -336,21 +541,21 @@ proc spare_group {group kind site_x site_y layout} {
 set groups {}
 set skipped {}
 set report [open $::flow(reports)/spares.rpt w]
-puts $report [format "%-10s %-8s %-20s %9s %9s %9s %9s %6s" group kind place point_x point_y centre_x centre_y cells]
+puts $report [format "%-10s %-8s %-8s %9s %9s %9s %9s %6s" group kind place point_x point_y centre_x centre_y cells]
 
 # Places a group near a point, its kind taken from where it lands unless
 # one is given
-proc spare_place {x y place limit {given ""}} {
-    set kind [expr {$given eq "" ? [spare_kind $x $y] : $given}]
+proc spare_place {x y place limit {given ""} {flop 0}} {
+    set kind [expr {$given eq "" ? [spare_kind $x $y $flop] : $given}]
     for {set attempt 0} {$attempt < 3} {incr attempt} {
         set built $kind
-        lassign [spare_rows [spare_members $kind]] widths layout
+        lassign [spare_layout $kind] widths layout
         set site [spare_site $x $y $widths $limit]
         if {$site eq ""} { return "" }
         lassign $site site_x site_y
         set centre_x [expr {[spare_um $site_x] + [tcl::mathfunc::max {*}$widths] / 2.0}]
         set centre_y [expr {[spare_um $site_y] + [llength $widths] * [spare_um $::row_height] / 2.0}]
-        set landed [spare_kind $centre_x $centre_y]
+        set landed [spare_kind $centre_x $centre_y $flop]
         if {$landed eq $kind || $given ne ""} break
         set kind $landed
     }
@@ -358,61 +563,44 @@ proc spare_place {x y place limit {given ""}} {
     # last layout.
     set kind $built
     set group [format "spare_g%03d" [llength $::groups]]
-    set cells [spare_group $group $kind $site_x $site_y $layout]
+    set cells [spare_group $group $site_x $site_y $layout]
     for {set row 0} {$row < [llength $widths]} {incr row} {
         spare_take [expr {$site_y + $row * $::row_height}] $site_x \
             [expr {$site_x + int(ceil([lindex $widths $row] * $::units / $::site_width)) * $::site_width}]
     }
     lappend ::groups [list $group $kind $centre_x $centre_y [llength $cells]]
-    puts $::report [format "%-10s %-8s %-20s %9.2f %9.2f %9.2f %9.2f %6d" $group $kind $place $x $y $centre_x $centre_y [llength $cells]]
+    spare_bucket_add group_bucket $centre_x $centre_y
+    puts $::report [format "%-10s %-8s %-8s %9.2f %9.2f %9.2f %9.2f %6d" $group $kind $place $x $y $centre_x $centre_y [llength $cells]]
     return $group
 }
 
+array unset group_bucket
+foreach point $crossing_points {
+    lassign $point x y place kind
+    if {[spare_place $x $y crossing $::spare_class(dense,radius) $kind] eq ""} {
+        error "spares: no room for the receiving pair of $place near ($x, $y)"
+    }
+}
+set index 0
 foreach point $points {
-    lassign $point x y place
-    set limit [expr {$place eq "grid" ? $lattice_radius : $dense_radius}]
-    if {[spare_place $x $y $place $limit] eq ""} { lappend skipped $point }
+    lassign $point x y class
+    set limit $lattice_radius($class)
+    if {[spare_place $x $y $class $limit "" [info exists flop_taken($index)]] eq ""} { lappend skipped $point }
+    incr index
 }
 set placed_on_grid [llength $groups]
 
 # --------------------------------------------------------------------------
 # Coverage
 # --------------------------------------------------------------------------
-# A cell whose nearest group centre lies beyond the grid radius (half of it
-# in a dense place) gets a group of its own near it. Groups moved off their
-# points by an SRAM or a core edge leave such cells.
-set bucket [expr {$lattice_radius}]
-array unset near
-proc spare_bucket_add {entry} {
-    lassign $entry group kind x y
-    lappend ::near([expr {int($x / $::bucket)}],[expr {int($y / $::bucket)}]) [list $x $y]
-}
-foreach entry $groups { spare_bucket_add $entry }
-
-proc spare_covered {x y radius} {
-    set column [expr {int($x / $::bucket)}]
-    set row [expr {int($y / $::bucket)}]
-    set reach [expr {int(ceil($radius / $::bucket))}]
-    for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
-        for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
-            if {![info exists ::near($i,$j)]} continue
-            foreach point $::near($i,$j) {
-                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $radius} { return 1 }
-            }
-        }
-    }
-    return 0
-}
-
+# A cell whose nearest group centre lies beyond its tile's radius gets a
+# group of its own near it. Groups moved off their points by an SRAM or a
+# core edge leave such cells.
 set cells {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set radius [expr {[spare_dense_place $x $y] eq "" ? $lattice_radius : $dense_radius}]
-    if {![spare_covered $x $y $radius]} { lappend cells [list $x $y $radius] }
+foreach point $cell_points {
+    lassign $point x y
+    set radius [spare_radius_at $x $y]
+    if {![spare_near group_bucket $x $y $radius]} { lappend cells [list $x $y $radius] }
 }
 # Port buffers come later in placement, at the core edge beside their ports
 foreach bterm [$block getBTerms] {
@@ -422,8 +610,8 @@ foreach bterm [$block getBTerms] {
     lassign $core_box x1 y1 x2 y2
     set x [expr {min(max([spare_um $x], $x1 + 2.0), $x2 - 2.0)}]
     set y [expr {min(max([spare_um $y], $y1 + 2.0), $y2 - 2.0)}]
-    set radius [expr {[spare_dense_place $x $y] eq "" ? $lattice_radius : $dense_radius}]
-    if {![spare_covered $x $y $radius]} { lappend cells [list $x $y $radius] }
+    set radius [spare_radius_at $x $y]
+    if {![spare_near group_bucket $x $y $radius]} { lappend cells [list $x $y $radius] }
 }
 set uncovered_at_start [llength $cells]
 set uncovered {}
@@ -445,13 +633,14 @@ while {[llength $cells]} {
     }
     foreach {x y kind} [list [expr {$sum_x / $members}] [expr {$sum_y / $members}] "" $first_x $first_y "" \
                             $first_x $first_y plain] {
-        if {[spare_covered $first_x $first_y $radius]} break
-        if {[spare_place $x $y fill $radius $kind] ne ""} { spare_bucket_add [lindex $groups end] }
+        if {[spare_near group_bucket $first_x $first_y $radius]} break
+        spare_place $x $y fill $radius $kind
     }
-    if {![spare_covered $first_x $first_y $radius]} { lappend uncovered [lindex $cells 0] }
+    if {![spare_near group_bucket $first_x $first_y $radius]} { lappend uncovered [lindex $cells 0] }
     set rest {}
     foreach cell [lrange $cells 1 end] {
-        if {![spare_covered {*}$cell]} { lappend rest $cell }
+        lassign $cell x y radius
+        if {![spare_near group_bucket $x $y $radius]} { lappend rest $cell }
     }
     set cells $rest
 }
@@ -485,8 +674,10 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $protected]
 
-puts "spares: [llength $groups] groups ($placed_on_grid on the grid, [expr {[llength $groups] - $placed_on_grid}] for\
-    $uncovered_at_start cells off it), $spare_cells cells, [format %.0f $spare_area] um2, grid radius\
-    [format %.1f $lattice_radius] um, dense [format %.1f $dense_radius] um"
+set kinds [dict create]
+foreach entry $groups { dict incr kinds [lindex $entry 1] }
+puts "spares: [llength $groups] groups ($placed_on_grid on the grid and crossings, [expr {[llength $groups] - $placed_on_grid}]\
+    for $uncovered_at_start cells off it; [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]),\
+    $spare_cells cells, [format %.0f $spare_area] um2"
 puts "spares: [llength $skipped] grid points without room, [llength $uncovered] cells without a group near them"
 puts "spares: flops [dict get $flops clk_core] clk_core, [dict get $flops clk_link] clk_link, [dict get $flops clk_apb] clk_apb"

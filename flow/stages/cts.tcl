@@ -16,8 +16,8 @@ flow_set_layers
 # --------------------------------------------------------------------------
 source flow/$::flow(block)/clock.tcl
 
-# Spare flops on nearby leaves, then protected
-clock_spare_leaves 8 50.0
+# Spare flops onto an ungated leaf within 80 um, then protected
+clock_spare_leaves 8 80.0
 set spare_flops [get_cells -quiet spare_*_flop_*]
 if {[llength $spare_flops]} { set_dont_touch $spare_flops }
 puts "clock: [llength $spare_flops] spare flops protected"
