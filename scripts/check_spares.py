@@ -17,7 +17,7 @@ from netlist import CannotRead
 
 TIES = {"tielo": ("sg13g2_tielo", "L_LO"), "tiehi": ("sg13g2_tiehi", "L_HI")}
 TIE_CELL = re.compile(r"sg13g2_tie")
-GROUP_KINDS = ("plain", "channel", "fifo", "apb", "control")
+GROUP_KINDS = ("plain", "channel", "core", "channel_core", "apb", "control")
 REGIONS = (("nw", "n", "ne"), ("w", "c", "e"), ("sw", "s", "se"))
 SPARE_NAME = re.compile(r"(spare_g\d{3})_(?:flop_(clk_[a-z]+)|([a-z0-9]+))_(\d+)$")
 ACCEPTED_STATUS = ("PLACED", "FIRM", "FIXED")
@@ -28,11 +28,14 @@ DATA_REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 MACRO = re.compile(r"RM_IHPSG13_")
 SKIPPED = re.compile(r"sg13g2_(tie|fill_)")
+PHYSICAL = re.compile(r"sg13g2_(fill_|decap_)")
 REGION_BUCKET_UM = 10.0
 SEARCH_BUCKET_UM = 50.0
 LISTED = 12
 EDGE_UM = 30.0
 ROUNDING_UM = 0.0005
+STUB_LAYERS = ("Metal1", "Metal2")
+HALF_WIRE_UM = 0.1
 
 parser = argparse.ArgumentParser(description="spare groups: contents, ties, clocks, reach and keep-outs")
 parser.add_argument("def_file")
@@ -41,7 +44,7 @@ parser.add_argument("--chains", required=True, help="scan chain file of the buil
 parser.add_argument("--reach", required=True, help="reach of each spare type (spare_reach.py --json)")
 parser.add_argument("--flow", default="flow/evp")
 parser.add_argument("--stage", choices=("placed", "final"), default="final")
-parser.add_argument("--places", required=True, help="dense tiles that the flow used (spare_places.txt of the build)")
+parser.add_argument("--places", required=True, help="tiles, crossings and flop grid of the flow (spare_places.txt of the build)")
 parser.add_argument("--edits", help="damage the layout as this file says before the checks")
 parser.add_argument("--used", help="spares that a change uses, one a line: instance, then the pins it connects")
 options = parser.parse_args()
@@ -50,8 +53,9 @@ options = parser.parse_args()
 # --------------------------------------------------------------------------
 # Flow settings
 # --------------------------------------------------------------------------
-SETTINGS = ("spare_reach", "spare_spread", "spare_gates", "spare_flop", "spare_kinds", "spare_extra_delay",
-            "spare_tie_fanout", "spare_dense", "scan_out_gate")
+SETTINGS = ("spare_margin", "spare_hop", "spare_spread", "spare_legalization", "spare_gates", "spare_flop",
+            "spare_kinds", "spare_extra_delay", "spare_tie_fanout", "spare_crossings", "spare_flop_uw",
+            "spare_power_uw", "spare_flop_groups", "scan_out_gate")
 
 
 def flow_settings(flow):
@@ -66,8 +70,8 @@ def flow_settings(flow):
     raw = dict(zip(values[0::2], values[1::2]))
     settings = {}
     try:
-        settings["reach"] = float(raw["spare_reach"])
-        settings["spread"] = float(raw["spare_spread"])
+        for key in ("margin", "hop", "spread", "legalization"):
+            settings[key] = float(raw[f"spare_{key}"])
         settings["fanout"] = int(raw["spare_tie_fanout"])
         gates = tcl_list(raw["spare_gates"])
         settings["gates"] = [(kind, master, int(count)) for kind, master, count in zip(gates[0::3], gates[1::3], gates[2::3])]
@@ -77,8 +81,12 @@ def flow_settings(flow):
         kinds = tcl_list(raw["spare_kinds"])
         settings["kinds"] = {kind: tcl_list(domains) for kind, domains in zip(kinds[0::2], kinds[1::2])}
         settings["extra_delay"] = tcl_list(raw["spare_extra_delay"])
-        dense = tcl_list(raw["spare_dense"])
-        settings["dense"] = [(name, tcl_list(patterns)) for name, patterns in zip(dense[0::2], dense[1::2])]
+        crossings = tcl_list(raw["spare_crossings"])
+        settings["crossings"] = {name: tcl_list(entry)[0] for name, entry in zip(crossings[0::2], crossings[1::2])}
+        flop_uw = tcl_list(raw["spare_flop_uw"])
+        settings["flop_uw"] = {domain: float(value) for domain, value in zip(flop_uw[0::2], flop_uw[1::2])}
+        settings["power_uw"] = float(raw["spare_power_uw"])
+        settings["flop_groups"] = [int(value) for value in tcl_list(raw["spare_flop_groups"])]
         settings["scan_out_gate"] = raw["scan_out_gate"]
     except (KeyError, ValueError) as error:
         raise CannotRead(f"{flow}/config.tcl: spare setting {error} not understood")
@@ -141,7 +149,8 @@ def read_chains(path, domains):
     return chains
 
 
-def read_reach(path, types):
+def read_reach(path, types, settings):
+    """Reach of each type by grid class, the flop grid by groups a flop, and the inputs of the derivation."""
     try:
         with open(path) as handle:
             record = json.load(handle)
@@ -149,13 +158,24 @@ def read_reach(path, types):
         raise CannotRead(f"reach file {path}: {error.strerror}")
     except ValueError:
         raise CannotRead(f"reach file {path} is no JSON")
+    classes = record.get("classes")
+    if not isinstance(classes, dict) or not classes:
+        raise CannotRead(f"reach file {path} has no grid classes")
     reach = {}
-    for kind in types:
-        value = record.get(kind)
-        if not isinstance(value, (int, float)) or value <= 0:
-            raise CannotRead(f"reach file {path} has no reach for {kind}")
-        reach[kind] = float(value)
-    return reach
+    for name, entry in classes.items():
+        values = entry.get("reach_um", {}) if isinstance(entry, dict) else {}
+        for kind in types:
+            if not isinstance(values.get(kind), (int, float)) or values[kind] <= 0:
+                raise CannotRead(f"reach file {path} has no reach for {kind} in class {name}")
+        reach[name] = {kind: float(values[kind]) for kind in types}
+    flops = record.get("flop_grid")
+    if not isinstance(flops, dict) or not flops:
+        raise CannotRead(f"reach file {path} has no flop grid")
+    inputs = record.get("inputs", {})
+    mismatched = [key for key in ("margin", "hop", "spread", "legalization")
+                  if not isinstance(inputs.get(f"{key}_ns" if key == "margin" else f"{key}_um"), (int, float))
+                  or abs(inputs.get(f"{key}_ns" if key == "margin" else f"{key}_um") - settings[key]) > 1e-6]
+    return reach, flops, mismatched
 
 
 # --------------------------------------------------------------------------
@@ -298,32 +318,64 @@ def reached(layout, net):
     return [item for item in found if item != ("PIN", None)]
 
 
-def dense_places(path):
-    """The flow's dense tiles by place, its grid radius, and its dense radius with what legalization moves a cell."""
+def read_places(path):
+    """The flow's tiles with their grid class, its crossing points and its flop grid."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise CannotRead(f"places {path}: {error.strerror}")
-    found = re.search(r"grid radius ([0-9.]+) um, dense ([0-9.]+) um, legalization ([0-9.]+) um", lines[0] if lines else "")
+    found = re.search(r"tile ([0-9.]+) um, quantile ([0-9.]+), legalization ([0-9.]+) um", lines[0] if lines else "")
     if not found:
-        raise CannotRead(f"places {path}: no grid radius, dense radius and legalization in its first line")
-    tiles = {}
+        raise CannotRead(f"places {path}: no tile size, quantile and legalization in its first line")
+    tiles, crossings, flop_groups = [], [], None
     for line in lines[1:]:
         words = line.split()
         if not words:
             continue
         try:
-            tiles.setdefault(words[0], []).append(tuple(float(word) for word in words[1:5]) + (int(words[5]),))
+            if words[0] == "tile":
+                tiles.append((tuple(float(word) for word in words[1:5]), words[5]))
+            elif words[0] == "crossing":
+                crossings.append((float(words[1]), float(words[2]), words[3], words[4]))
+            elif words[0] == "flops":
+                flop_groups = words[1]
+            else:
+                raise ValueError(line)
         except (ValueError, IndexError):
             raise CannotRead(f"places {path}: cannot read '{line}'")
     if not tiles:
-        raise CannotRead(f"places {path}: no dense tile")
-    return tiles, float(found[1]), float(found[2]) + float(found[3])
+        raise CannotRead(f"places {path}: no tile")
+    if flop_groups is None:
+        raise CannotRead(f"places {path}: no flop grid")
+    size = float(found[1])
+    origin = (min(box[0] for box, _name in tiles), min(box[1] for box, _name in tiles))
+    index = {(int(round((box[0] - origin[0]) / size)), int(round((box[1] - origin[1]) / size))): name
+             for box, name in tiles}
+    return {"tile": size, "origin": origin, "index": index, "tiles": tiles, "crossings": crossings,
+            "flop_groups": flop_groups}
 
 
-def in_tiles(tiles, x, y):
-    return any(inside(tile, x, y) for tile in tiles)
+def class_at(places, x, y):
+    """Grid class of the tile that holds a point; a point on the core's far edges belongs to the last tile."""
+    size, (x0, y0), index = places["tile"], places["origin"], places["index"]
+    column = min(int((x - x0) // size), max(key[0] for key in index))
+    row = min(int((y - y0) // size), max(key[1] for key in index))
+    return index.get((column, row))
+
+
+def crosses(rect, start, end):
+    """A wire's centre line from start to end over a pin shape, widened by half a wire."""
+    x1, y1, x2, y2 = rect
+    low_x, high_x = sorted((start[0], end[0]))
+    low_y, high_y = sorted((start[1], end[1]))
+    return (low_x <= x2 + HALF_WIRE_UM and high_x >= x1 - HALF_WIRE_UM
+            and low_y <= y2 + HALF_WIRE_UM and high_y >= y1 - HALF_WIRE_UM)
+
+
+def holds(rect, point):
+    return (rect[0] - HALF_WIRE_UM <= point[0] <= rect[2] + HALF_WIRE_UM
+            and rect[1] - HALF_WIRE_UM <= point[1] <= rect[3] + HALF_WIRE_UM)
 
 
 def family(master):
@@ -344,20 +396,21 @@ def overlap(first, second):
 # --------------------------------------------------------------------------
 # Damage for the self-test
 # --------------------------------------------------------------------------
-def apply_edits(layout, path, groups, dense):
-    """Edits, one a line: remove dense PLACE (every group whose centre lies in the place), untie INSTANCE PIN,
-    connect INSTANCE PIN NET (a net or a port's net)."""
+def apply_edits(layout, path, groups, places, flop_master):
+    """Edits, one a line: remove class CLASS (every group whose centre lies in a tile of the class),
+    untie INSTANCE PIN, connect INSTANCE PIN NET (a net or a port's net), add-flops GROUP DOMAIN COUNT."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         raise CannotRead(f"edits {path}: {error.strerror}")
+    classes = {name for _box, name in places["tiles"]}
     done = []
     for line in lines:
         words = line.split("#", 1)[0].split()
         if not words:
             continue
-        if words[:2] == ["remove", "dense"] and len(words) == 3 and words[2] in dense:
+        if words[:2] == ["remove", "class"] and len(words) == 3 and words[2] in classes:
             removed = 0
             for group, members in groups.items():
                 placed = [member for member in members if layout.placed(member)]
@@ -365,11 +418,19 @@ def apply_edits(layout, path, groups, dense):
                     continue
                 x = sum(layout.centre(member)[0] for member in placed) / len(placed)
                 y = sum(layout.centre(member)[1] for member in placed) / len(placed)
-                if in_tiles(dense[words[2]], x, y):
+                if class_at(places, x, y) == words[2]:
                     for member in members:
                         layout.remove(member)
                     removed += 1
-            done.append(f"removed the {removed} groups of dense place {words[2]}")
+            done.append(f"removed the {removed} groups in tiles of class {words[2]}")
+        elif words[0] == "add-flops" and len(words) == 4 and words[1] in groups and words[3].isdigit():
+            anchor = next(member for member in groups[words[1]] if layout.placed(member))
+            _master, x, y, orient, status = layout.components[anchor]
+            for index in range(int(words[3])):
+                name = f"{words[1]}_flop_{words[2]}_{100 + index}"
+                layout.components[name] = (flop_master, x, y, orient, status)
+                groups[words[1]].append(name)
+            done.append(f"added {words[3]} {words[2]} flops to {words[1]}")
         elif words[0] == "untie" and len(words) == 3 and (words[1], words[2]) in layout.net_of:
             net = layout.net_of[(words[1], words[2])]
             layout.nets[net].remove((words[1], words[2]))
@@ -390,6 +451,7 @@ def apply_edits(layout, path, groups, dense):
     if not done:
         raise CannotRead(f"edits {path} holds no edit")
     return done
+
 
 
 # --------------------------------------------------------------------------
@@ -500,20 +562,22 @@ def item(number, name, faults, figure, details=(), not_run=False):
 def run():
     lef = Lef(options.lef)
     settings = flow_settings(options.flow)
-    domains = sorted({domain for flops in settings["kinds"].values() for domain in flops})
+    domains = sorted({domain for flops in settings["kinds"].values() for domain in flops} | set(settings["flop_uw"]))
     gate_types = {kind: master for kind, master, _count in settings["gates"]}
     gate_counts = {kind: count for kind, _master, count in settings["gates"]}
-    types = list(gate_types) + ["flop"]
+    types = [kind for kind in gate_types if gate_counts[kind]]
     chains = read_chains(options.chains, domains)
-    reach = read_reach(options.reach, types)
+    reach, flop_grid, mismatched = read_reach(options.reach, types, settings)
     layout = Layout(options.def_file, lef)
     for port in domains + ["scan_en"]:
         if port not in layout.pins or layout.pins[port]["net"] not in layout.nets:
             raise CannotRead(f"{options.def_file}: no net on port {port}")
-    dense, grid_radius, dense_radius = dense_places(options.places)
-    for place, _patterns in settings["dense"]:
-        if place not in dense:
-            raise CannotRead(f"places {options.places}: no tile of dense place {place}")
+    places = read_places(options.places)
+    for _box, name in places["tiles"]:
+        if name not in reach:
+            raise CannotRead(f"places {options.places}: class {name} has no reach")
+    if places["flop_groups"] not in flop_grid:
+        raise CannotRead(f"places {options.places}: no flop grid of {places['flop_groups']} groups in the reach file")
 
     # Spares by group
     groups, faults = {}, []
@@ -521,7 +585,7 @@ def run():
         if name.startswith("spare_"):
             found = SPARE_NAME.match(name)
             groups.setdefault(found[1] if found else "unnamed", []).append(name)
-    edits = apply_edits(layout, options.edits, groups, dense) if options.edits else []
+    edits = apply_edits(layout, options.edits, groups, places, settings["flop"]) if options.edits else []
     groups = {group: [member for member in members if member in layout.components] for group, members in groups.items()}
     groups = {group: members for group, members in groups.items() if members}
     spares = sorted(member for members in groups.values() for member in members)
@@ -587,15 +651,21 @@ def run():
         wanted = dict(gate_counts)
         if kind in settings["extra_delay"]:
             wanted["dly"] += 1
-        lows = sum(wanted[gate] * input_count.get(gate, 0) for gate in wanted) + len(flops)
-        wanted["tielo"] = math.ceil(lows / settings["fanout"])
-        wanted["tiehi"] = math.ceil(len(flops) / settings["fanout"])
+        # The gates share the fewest tielo cells, and each flop has a tielo and a tiehi of its own
+        lows = sum(wanted[gate] * input_count.get(gate, 0) for gate in wanted)
+        wanted["tielo"] = math.ceil(lows / settings["fanout"]) + len(flops)
+        wanted["tiehi"] = len(flops)
         wanted["flop"] = len(settings["kinds"][kind])
         for gate in sorted(set(wanted) | set(counts)):
             if counts.get(gate, 0) != wanted.get(gate, 0):
                 faults.append(f"{group} ({kind}) holds {counts.get(gate, 0)} {gate}, expected {wanted.get(gate, 0)}")
+    standard = sum(lef.macros[master]["size"][0] * lef.macros[master]["size"][1]
+                   for master, x, *_rest in layout.components.values()
+                   if x is not None and lef.macros[master]["class"] == "CORE" and not PHYSICAL.match(master))
+    buffers = sum(1 for members in groups.values() for member in members if type_of(member)[0] == "buf")
     figure = (f"{len(groups)} groups ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds_found.items()))}), "
-              f"{cells} cells, {area:.0f} um2, flops {', '.join(f'{count} {domain}' for domain, count in flops_by_domain.items())}")
+              f"{cells} cells, {area:.0f} um2 ({100 * area / standard:.2f}% of {standard:.0f} um2 of standard cells), "
+              f"{buffers} buf_2, flops {', '.join(f'{count} {domain}' for domain, count in flops_by_domain.items())}")
     item(1, "placed_named", faults, figure)
 
     # 2 Inputs tied
@@ -641,8 +711,57 @@ def run():
         foreign = [f"{instance}/{pin}" for instance, pin in loads if not instance.startswith(group + "_")]
         if foreign or layout.ports(net):
             faults.append(f"{net} of {tie} reaches {', '.join(foreign + ['port ' + port for port in layout.ports(net)])}")
-    item(2, "inputs_tied", faults, f"{checked} inputs on {len(tie_nets)} tie nets, at most {largest} loads a tie "
-                                   f"(limit {settings['fanout']})")
+
+    # Each input on a stub of its own: a gate's tie stands in the next row
+    # and a flop's in its own row, and on a routed layout no tie wire runs
+    # over a pin of the group but as a dead end at a pin that it ties
+    stubs, lines, over_pins = 0, 0, set()
+    for net, (tie, group) in sorted(tie_nets.items()):
+        tie_row = layout.box(tie)[1]
+        height = layout.box(tie)[3] - tie_row
+        for instance, pin in layout.loads(net):
+            if not instance.startswith(group + "_") or not layout.placed(instance):
+                continue
+            rows_apart = round(abs(layout.box(instance)[1] - tie_row) / height)
+            wanted_apart = 0 if type_of(instance)[0] == "flop" else 1
+            if rows_apart != wanted_apart:
+                faults.append(f"{instance}/{pin} stands {rows_apart} rows from its tie {tie}, expected {wanted_apart}")
+            stubs += 1
+    if options.stage == "final":
+        members_of = {}
+        for name in spares:
+            kind, _domain = type_of(name)
+            if kind is not None and kind not in TIES and layout.placed(name):
+                members_of.setdefault(SPARE_NAME.match(name)[1], []).append(name)
+        for net, (tie, group) in sorted(tie_nets.items()):
+            segments = [(wire[1], wire[3], wire[4]) for wire in layout.layout.nets.get(net, {}).get("wires", [])
+                        if wire[0] == "wire" and wire[1] in STUB_LAYERS]
+            if not segments:
+                faults.append(f"{net} of {tie} has no routed wire on {' or '.join(STUB_LAYERS)}")
+                continue
+            lines += 1
+            tied = set(layout.loads(net))
+            for member in members_of.get(group, []):
+                for pin in layout.signal_pins(member, "INPUT") + layout.signal_pins(member, "OUTPUT"):
+                    rects = [rect for _layer, rect in layout.layout.instance_shapes(member, pin)]
+                    over = [(layer, start, end) for layer, start, end in segments
+                            if any(crosses(rect, start, end) for rect in rects)]
+                    if not over:
+                        continue
+                    if (member, pin) not in tied:
+                        faults.append(f"{net} of {tie} runs over {member}/{pin}, which it does not tie")
+                        over_pins.add(net)
+                        continue
+                    ended = all(any(holds(rect, start) or holds(rect, end) for rect in rects) for _layer, start, end in over)
+                    per_layer = max(sum(1 for layer, _start, _end in over if layer == name) for name in STUB_LAYERS)
+                    if not ended or per_layer > 1:
+                        faults.append(f"{net} of {tie} passes over {member}/{pin} instead of ending at it")
+                        over_pins.add(net)
+    figure = (f"{checked} inputs on {len(tie_nets)} tie nets, at most {largest} loads a tie (limit {settings['fanout']}), "
+              f"{stubs} stubs from the next row or the flop's own")
+    if options.stage == "final":
+        figure += f", {lines - len(over_pins)} of {lines} routed tie nets without a line over the group's pins"
+    item(2, "inputs_tied", faults, figure)
 
     # 3 Outputs open, flop Q to the next scan element
     faults = []
@@ -754,11 +873,11 @@ def run():
     faults = []
     for name in flops:
         domain = type_of(name)[1]
-        places = position.get(name, [])
-        if len(places) != 1:
-            faults.append(f"{name} is in {len(places)} chains of the chain file")
-        elif places[0][1] != domain:
-            faults.append(f"{name} is in chain {places[0][0]} of {places[0][1]}")
+        in_chains = position.get(name, [])
+        if len(in_chains) != 1:
+            faults.append(f"{name} is in {len(in_chains)} chains of the chain file")
+        elif in_chains[0][1] != domain:
+            faults.append(f"{name} is in chain {in_chains[0][0]} of {in_chains[0][1]}")
         net = layout.net_of.get((name, "SCE"))
         enable, inversions = net, 0
         for _ in range(64):
@@ -774,8 +893,8 @@ def run():
             faults.append(f"{name}/SCE on {net} is not scan_en")
 
         # Scan input of a used flop from its chain
-        if name in used and len(places) == 1:
-            index, _domain, place, registers = places[0]
+        if name in used and len(in_chains) == 1:
+            index, _domain, place, registers = in_chains[0]
             if place:
                 origin = f"{registers[place - 1]}/Q"
                 source = layout.net_of.get((registers[place - 1], "Q"))
@@ -802,17 +921,20 @@ def run():
 
     # 6 Reach
     faults, details = [], []
-    gate_reaches = {kind: reach[kind] for kind, master in gate_types.items() if not master.startswith("sg13g2_dly")}
-    smallest = min(gate_reaches, key=gate_reaches.get)
-    if settings["reach"] > gate_reaches[smallest]:
-        faults.append(f"::design(spare_reach) {settings['reach']:g} um is over the {smallest} reach of {gate_reaches[smallest]:g} um")
-    positions = {kind: [] for kind in types}
+    if mismatched:
+        faults.append(f"the reach file was derived with another {', '.join(mismatched)} than the flow's settings")
+    flop_entry = flop_grid[places["flop_groups"]]
+    flop_reach = float(flop_entry["reach_um"])
+    held = types + ["flop"]
+    positions = {kind: [] for kind in held}
     for name in spares:
-        kind, _domain = type_of(name)
+        kind, domain = type_of(name)
+        if kind == "flop" and domain != "clk_core":
+            continue
         if kind in positions and layout.placed(name):
             positions[kind].append(layout.centre(name))
     grids = {kind: Grid(points) for kind, points in positions.items()}
-    targets, skipped = [], 0
+    targets, skipped, by_class = [], 0, {}
     for name, (master, x, *_rest) in layout.components.items():
         if name.startswith("spare_") or x is None or layout.is_block(name):
             continue
@@ -820,51 +942,37 @@ def run():
             skipped += 1
             continue
         centre = layout.centre(name)
-        in_dense = any(in_tiles(tiles, *centre) for tiles in dense.values())
-        targets.append((name, centre, in_dense))
-    for place, tiles in dense.items():
-        for x1, y1, x2, y2, count in tiles:
-            details.append(f"dense {place:<19} ({x1:7.1f} {y1:7.1f}) .. ({x2:7.1f} {y2:7.1f}) um, {count} of its registers")
+        grid_class = class_at(places, *centre)
+        if grid_class is None:
+            faults.append(f"{name} at ({centre[0]:.1f}, {centre[1]:.1f}) lies in no tile of the flow")
+            continue
+        by_class[grid_class] = by_class.get(grid_class, 0) + 1
+        targets.append((name, centre, grid_class))
+    tile_counts = {}
+    for _box, name in places["tiles"]:
+        tile_counts[name] = tile_counts.get(name, 0) + 1
+    details.append("class    tiles   cells  " + " ".join(f"{kind:>6}" for kind in held))
+    for name in sorted(tile_counts, key=lambda name: reach[name][types[0]]):
+        details.append(f"{name:<7} {tile_counts[name]:6d} {by_class.get(name, 0):7d}  "
+                       + " ".join(f"{reach[name][kind]:6.0f}" for kind in types) + f" {flop_reach:6.0f}")
 
-    # Each type within its reach of every cell
-    details.append(f"{'type':<6} {'reach':>6} {'worst':>7}  {'out':>6}  worst cell")
-    details.append(f"{'':<6} {'um':>6} {'um':>7}  {'cells':>6}")
+    # Each type within its class's reach of every cell
+    details.append(f"{'type':<6} {'worst':>7} {'of':>6}  {'out':>6}  worst cell")
+    details.append(f"{'':<6} {'um':>7} {'um':>6}  {'cells':>6}")
     out_of_reach = {}
-    for kind in types:
-        limit, worst, points = reach[kind], (-1.0, None), []
-        for name, (x, y), _in_dense in targets:
+    for kind in held:
+        worst, points = (-math.inf, None, 0.0), []
+        for name, (x, y), grid_class in targets:
+            limit = flop_reach if kind == "flop" else reach[grid_class][kind]
             distance = grids[kind].nearest(x, y)
-            worst = max(worst, (distance, name))
-            if distance > limit:
+            worst = max(worst, (distance - limit, name, limit))
+            if distance > limit + ROUNDING_UM:
                 points.append((x, y))
         out_of_reach[kind] = points
         where = f"{worst[1]} at ({layout.centre(worst[1])[0]:.1f}, {layout.centre(worst[1])[1]:.1f})" if worst[1] else "-"
-        details.append(f"{kind:<6} {limit:6.0f} {worst[0]:7.1f}  {len(points):6d}  {where}")
+        details.append(f"{kind:<6} {worst[0] + worst[2]:7.1f} {worst[2]:6.0f}  {len(points):6d}  {where}")
         if points:
-            faults.append(f"{kind}: {len(points)} cells beyond its reach of {limit:g} um")
-
-    # The dense places at half the grid's pitch: a group centre within the
-    # dense radius of every cell there
-    centres = []
-    for group, members in groups.items():
-        boxes = [layout.box(member) for member in members if layout.placed(member)]
-        if boxes:
-            centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
-    centre_grid = Grid(centres)
-    dense_points, dense_worst = [], (-1.0, None)
-    for name, (x, y), in_dense in targets:
-        if not in_dense:
-            continue
-        distance = centre_grid.nearest(x, y)
-        dense_worst = max(dense_worst, (distance, name))
-        if distance > dense_radius + ROUNDING_UM:
-            dense_points.append((x, y))
-    out_of_reach["dense pitch"] = dense_points
-    details.append(f"dense places: the farthest cell is {max(dense_worst[0], 0):.1f} um from a group centre, "
-                   f"{len(dense_points)} cells beyond the dense radius of {dense_radius:g} um")
-    if dense_points:
-        faults.append(f"{len(dense_points)} cells of the dense places are beyond {dense_radius:g} um of a group centre")
+            faults.append(f"{kind}: {len(points)} cells beyond its reach")
 
     core = layout.core()
     for kind, points in out_of_reach.items():
@@ -875,18 +983,37 @@ def run():
         details.append(f"out of reach ({kind}): {len(points)} cells in {len(boxes)} regions, "
                        f"{at_edge} of them within {EDGE_UM:g} um of the core edge")
         for count, x1, y1, x2, y2 in boxes[:LISTED]:
-            places = [f"dense place {place}" for place, tiles in dense.items() if in_tiles(tiles, (x1 + x2) / 2, (y1 + y2) / 2)]
-            places += [f"{edge} core edge" for edge, distance in (("west", x1 - core[0]), ("south", y1 - core[1]),
+            labels = [f"{class_at(places, (x1 + x2) / 2, (y1 + y2) / 2)} tile"]
+            labels += [f"{edge} core edge" for edge, distance in (("west", x1 - core[0]), ("south", y1 - core[1]),
                                                                   ("east", core[2] - x2), ("north", core[3] - y2))
                        if distance < EDGE_UM]
-            details.append(f"  {count:6d} cells in ({x1:7.1f} {y1:7.1f}) .. ({x2:7.1f} {y2:7.1f}) um"
-                           + (f", {', '.join(places)}" if places else ""))
+            details.append(f"  {count:6d} cells in ({x1:7.1f} {y1:7.1f}) .. ({x2:7.1f} {y2:7.1f}) um, {', '.join(labels)}")
         if len(boxes) > LISTED:
             details.append(f"  {sum(box[0] for box in boxes[LISTED:]):6d} cells in {len(boxes) - LISTED} smaller regions")
-    item(6, "reach", faults, f"{len(targets)} cells against {len(types)} spare types and {len(dense)} dense places "
-                             f"at a group radius of {dense_radius:g} um, spare_reach {settings['reach']:g} um against the "
-                             f"{smallest} reach of {gate_reaches[smallest]:g} um ({skipped} tie, fill and physical cells "
-                             f"left out)", details)
+    item(6, "reach", faults, f"{len(targets)} cells against {len(held)} spare types in {len(tile_counts)} grid classes, "
+                             f"clk_core flops within {flop_reach:g} um ({skipped} tie, fill and physical cells left out)",
+         details)
+
+    # 6b Flops within the power budget, one receiving pair per crossing tile
+    faults = []
+    power = sum(count * settings["flop_uw"].get(domain, math.inf) for domain, count in flops_by_domain.items())
+    if power > settings["power_uw"]:
+        faults.append(f"the spare flops cost {power:.0f} uW at the workload, over the budget of {settings['power_uw']:g} uW")
+    pairs = {}
+    for group, kind in group_kind.items():
+        if kind in settings["crossings"].values():
+            pairs[kind] = pairs.get(kind, 0) + 1
+    for place, kind in settings["crossings"].items():
+        tiles = sum(1 for point in places["crossings"] if point[2] == place)
+        if tiles < 1:
+            faults.append(f"crossing {place} has no tile in the places file")
+        if pairs.get(kind, 0) != tiles:
+            faults.append(f"{pairs.get(kind, 0)} {kind} groups for the {tiles} tiles of crossing {place}")
+    plain_flops = kinds_found.get("core", 0) + kinds_found.get("channel_core", 0)
+    details = [f"{count} {domain} at {settings['flop_uw'].get(domain, 0):g} uW" for domain, count in flops_by_domain.items()]
+    item("6b", "flop_budget", faults, f"{sum(flops_by_domain.values())} flops, {power:.0f} of {settings['power_uw']:g} uW, "
+                                      f"{plain_flops} plain clk_core flops on a grid of one per {places['flop_groups']} "
+                                      f"plain groups, {sum(pairs.values())} receiving pairs", details)
 
     # 7 Keep-outs
     faults, halo, gap = [], settings["halo"], settings["pin_edge_gap"]

@@ -296,18 +296,25 @@ own-reset-xcheck-selftest:
 	@$(call expect_miss,$(SELFTEST_OUT)/reset_x.txt,dig_ready: X at,\
 	  $(CHECKS_MAKE) own-reset-xcheck CHECK_OUT=$(SELFTEST_OUT)/gate_case CHECK_NETLIST=$(CASES)/gate_case.v)
 
-# The layout under check with the groups of one dense place removed
+# The layout under check with the groups of the dense tiles removed and an
+# input untied, with a flop tied across the gate rows, and with flops beyond
+# the power budget
 own-spares-selftest:
-	@$(call expect_miss,$(SELFTEST_OUT)/spares.txt,cells in .* dense place register_file$$,\
+	@$(call expect_miss,$(SELFTEST_OUT)/spares.txt,nor2: [0-9]* cells beyond its reach,\
 	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_case SPARES_EDITS=$(CASES)/spares_bad.txt)
-	@grep -q '^check_spares: FAIL: .*reach' $(SELFTEST_OUT)/spares.txt || { echo "selftest: the reach item did not fail"; exit 1; }
+	@grep -q 'spare_g000_nand2_0/A is on no net' $(SELFTEST_OUT)/spares.txt \
+	  || { echo "selftest: the untied input did not fail"; exit 1; }
+	@$(call expect_miss,$(SELFTEST_OUT)/spares_stub.txt,spare_g000_flop_clk_core_0/D stands 2 rows from its tie,\
+	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_stub_case SPARES_EDITS=$(CASES)/spares_bad_stub.txt)
+	@$(call expect_miss,$(SELFTEST_OUT)/spares_budget.txt,over the budget of 600 uW,\
+	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_budget_case SPARES_EDITS=$(CASES)/spares_bad_budget.txt)
 
 # Two spares of group 0 connected to scan_en, and a used list that names the
-# inverter alone. The edits stay with the recipe because they only make sense
+# buffer alone. The edits stay with the recipe because they only make sense
 # with that list.
 own-spares-used-selftest:
 	@mkdir -p $(SELFTEST_OUT)/spares_used_case
-	@printf '%s\n' 'connect spare_g000_inv_0 A scan_en' 'connect spare_g000_nand2_0 A scan_en' \
+	@printf '%s\n' 'connect spare_g000_buf_0 A scan_en' 'connect spare_g000_nand2_0 A scan_en' \
 	  > $(SELFTEST_OUT)/spares_used_case/edits.txt
 	@$(call expect_miss,$(SELFTEST_OUT)/spares_used.txt,spare_g000_nand2_0 is connected .* but not in the used list,\
 	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_used_case \
