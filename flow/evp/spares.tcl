@@ -530,8 +530,11 @@ proc spare_group {group site_x site_y layout} {
             }
         }
     }
+    # Tie nets are named apart from their cells, so that a netlist can
+    # hold both
     foreach tie [lsort [array names loads]] {
-        set net [odb::dbNet_create $::block ${group}_$tie]
+        regexp {^tie(lo|hi)_([0-9]+)$} $tie -> level index
+        set net [odb::dbNet_create $::block ${group}_[expr {$level eq "lo" ? "low" : "high"}]_$index]
         [$tie_of($tie) findITerm [expr {[string match tiehi_* $tie] ? "L_HI" : "L_LO"}]] connect $net
         foreach load $loads($tie) { $load connect $net }
     }
