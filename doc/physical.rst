@@ -919,66 +919,91 @@ extraction the paths through the new gates keep 1.938 ns of setup and
 11. Spare cells
 ===============
 
-Spare groups are placed over the standard-cell area from release 1.3 on,
-so that a late change can be made in the metal layers alone. A change then
-connects spare gates and flops by new wires and vias and leaves every
-transistor, well and contact as it is. Every spare name starts with
-``spare_``, and a group's cells share the prefix ``spare_gNNN_``, so that a
-later frozen table and the project's checks find them by name.
+Spare groups are placed over the standard-cell area, so that a late change
+can be made in the metal layers alone. A change then connects spare gates
+and flops by new wires and vias and leaves every transistor, well and
+contact as it is. Every spare name starts with ``spare_``, and a group's
+cells share the prefix ``spare_gNNN_``, so that a later frozen table and the
+project's checks find them by name. Release 1.5 sizes the groups, their grid
+and their flops from the one change made on release 1.3's spares, which used
+1 of 571 spare flops, 8 of 5,133 spare logic gates and 16 of 459
+``sg13g2_buf_2``, and whose repeaters ran out first.
 
 11.1 Contents of a group
 ------------------------
 
-A group holds the cells that late changes to this block most often need:
-counter and status bits, enables, selects, polarity, set and clear terms,
-a state bit, and hold delay. The table lists the gates of every group.
+The change of release 1.4 spent two of every three spares on repeaters, and
+a gate with two remote inputs found no second repeater near it, so every
+group holds two ``sg13g2_buf_2``. Its logic was a decode, a select and a
+held flag (3 nand2, 2 nor2, 1 mux2, 1 a21oi, 1 inv), and a register-map
+change needs the same kinds of term. Every one of them is made of nand2 and
+nor2 gates: an inverter is a nand2 with both inputs joined, a select is
+three nand2 and an inverter, and an a21oi is a nand2 and an inverter into a
+nor2. A change of that size finds 4 to 6 nand2 and 2 or 3 nor2 in the two
+or three groups within reach of a point, so a group holds two nand2 and one
+nor2.
+The table lists the gates of every group.
 
 .. table:: Gates of a spare group
 
-   =======  ========================  =====  ======================================
-   Type     Cell                      Count  Typical use
-   =======  ========================  =====  ======================================
-   inv      ``sg13g2_inv_2``          2      polarity, a clear term
-   buf      ``sg13g2_buf_2``          1      a copy of a loaded net
-   nand2    ``sg13g2_nand2_1``        2      enables, set terms
-   nor2     ``sg13g2_nor2_1``         2      enables, clear terms
-   a21oi    ``sg13g2_a21oi_1``        1      a held bit with a set or clear
-   o21ai    ``sg13g2_o21ai_1``        1      a held bit with a set or clear
-   xor2     ``sg13g2_xor2_1``         1      a counter bit, a parity term
-   mux2     ``sg13g2_mux2_1``         1      a select, a load of a register
-   dly      ``sg13g2_dlygate4sd3_1``  1      hold delay
-   =======  ========================  =====  ======================================
+   =======  ========================  ======  ======================================
+   Type     Cell                      Count   Typical use
+   =======  ========================  ======  ======================================
+   buf      ``sg13g2_buf_2``          2       repeater, a copy of a loaded net
+   nand2    ``sg13g2_nand2_1``        2       enables, set terms, inverter, select
+   nor2     ``sg13g2_nor2_1``         1       enables, clear terms
+   dly      ``sg13g2_dlygate4sd3_1``  0 or 1  hold delay into the banks
+   =======  ========================  ======  ======================================
 
-Each group also holds scan flops with asynchronous reset
-(``sg13g2_sdfrbp_1``, as the design's own registers), whose number and
-clock domains depend on the place of the group (section 11.5). The delay
-cell is needed because a change that feeds a register from a neighbour's
-output through one spare gate keeps only about 0.15 ns of hold at the fast
-corner. The base layout needed 2,331 hold cells, and an SRAM input needs
-0.34 ns plus the 0.15 ns window, so the groups in the interpolator channel
-between the bank rows carry a second delay cell.
+The groups in the interpolator channel between the bank rows carry the
+delay cell, because an SRAM input needs 0.34 ns of hold plus the 0.15 ns
+window. Elsewhere a change that feeds a register from a neighbour through
+one spare gate keeps about 0.15 ns of hold at the fast corner, and the
+release 1.4 change used no delay cell.
 
-Every gate input and the flop's ``D`` are tied low through the group's own
-``sg13g2_tielo`` cells, and the flop's ``RESET_B`` is tied high through an
-``sg13g2_tiehi``. No tie cell drives more than eight inputs, the kit's
-fanout limit. Gate outputs and the flop's ``Q_N`` are left open. The flop's
-clock, ``SCE``, ``SCD`` and ``Q`` are connected as section 11.6 gives.
+The gates stand in two rows around a row of tie cells. The upper row takes
+gates in placement order while it holds no more than half of the inputs,
+and the lower row takes the rest. Every gate input is tied low from a
+``sg13g2_tielo`` in the middle row, so that each input can be reached by a
+stub of its own across one row edge, and a used input is freed by cutting
+its stub alone. One tie cell serves both rows while the group has no more
+than eight inputs, the kit's fanout limit, and each row gets its own tie
+above that. Note that the router does not keep to that shape. On the
+release 1.5 layout 494 of the 730 tie nets join the pins of a gate row by
+one Metal2 line, as on release 1.3, and the spare check fails on them
+(section 11.7). Until the routing stage routes tie nets as stubs, the
+metal-only stage routes a tie line again where it lies over a pin that a
+change uses (section 11.8).
 
-A plain group holds 12 gates, one flop, three ``sg13g2_tielo`` (24 low
-inputs) and one ``sg13g2_tiehi``: 17 cells of 57.6 um of row, 218 um2.
-Its rows are centred on one another and at most 20 um wide, with two flops
-to a row of their own. The gates of least reach (nand2, nor2, a21oi, o21ai
-and xor2, 16.3 um of row) take the middle row, so that they lie within
-8.2 um across and 1.9 um up or down of the group's centre. The derivations
-below take their spread as 12 um.
+Each spare flop (``sg13g2_sdfrbp_1``) stands in a row of its own with a
+``sg13g2_tielo`` for ``D`` and a ``sg13g2_tiehi`` for ``RESET_B`` beside it.
+Gate outputs and the flop's ``Q_N`` are left open, and the flop's clock,
+``SCE``, ``SCD`` and ``Q`` are connected as section 11.6 gives.
+
+The table gives the cells and area of each kind of group.
+
+.. table:: Size of each kind of group
+
+   ==============  =====  =========  ==========
+   Kind            Cells  Inputs     Area (um2)
+   ==============  =====  =========  ==========
+   plain           6      8          47.2
+   channel         8      9          70.8
+   core            9      8, 2 flop  130.7
+   channel_core    11     9, 2 flop  154.3
+   apb, control    12     8, 4 flop  214.1
+   ==============  =====  =========  ==========
+
+A group's gates lie within 3 um across and one row (3.78 um) up or down of
+the group's centre. The derivations below take their spread as 8 um.
 
 11.2 Reach
 ----------
 
 The reach of a spare type is the longest detour, in Manhattan distance,
 from the net that a change taps and to the load that the spare drives, at
-which the detour still fits the routed ECO's setup margin of 0.42 ns. Three
-parts are counted at the slow corner:
+which a path through the spare still keeps the metal-only stage's setup
+margin of 0.42 ns. Three parts are counted at the slow corner:
 
 1. The tapped net's added delay. A change taps a register, buffer or
    inverter output, so the weakest of ``sg13g2_inv_1``, ``sg13g2_buf_1``
@@ -986,9 +1011,10 @@ parts are counted at the slow corner:
    table as the increase from a load of 10 fF, the net's own, to that load
    plus the detour wire and the spare's input pin, for each arc and edge,
    and the wire's Elmore delay is added.
-2. The spare's added delay: its delay into the detour wire and one load
-   pin (5.45 fF, the largest input of the group) less its delay into the
-   load pin alone, for each arc and edge.
+2. The spare's own delay into the detour wire and one load pin (5.20 fF,
+   the largest input of the group). A delay cell and a flop count only
+   what the detour adds, because the delay cell is there for its delay and
+   a new register starts a path of its own.
 3. The output wire's Elmore delay.
 
 Cell delays take the grade's late derate of 1.11, which holds both the
@@ -998,86 +1024,110 @@ capacitance factor of 1.12 (2.535 ohm/um, 0.205 fF/um). The input slew at
 the spare is 0.3 ns, and its output slew must stay under the flow's slew
 target of 0.72 ns (0.9 ns less the 20% repair margin).
 
-A spare's own delay into a load pin is not counted, because it is the same
-wherever the spare stands. It belongs to the logic of the change, and the
-change's timing step must find it in the slack of the changed path, over
-the 0.42 ns margin. Counted into the margin, it would leave
-``sg13g2_mux2_1`` no reach at all. A change that uses the whole margin
-leaves about 0.04 ns at sign-off (section 10.2), so every change is signed
-off again.
+A path can take a spare at a distance only where its slack covers the
+margin and that delay. The reach is therefore set against the slack of the
+paths near the spare on this layout, read after the first global placement
+and the placement-stage downsizing. A region with slack gets a longer reach
+and a coarser grid, and a region without gets a denser grid. Three classes
+of grid are used. The plain grid's pitch is the measured repeater hop of
+``sg13g2_buf_2`` on release 1.3 (127 to 130 um in run r22), so its radius is
+R = 65 um, and a cell lies within R plus the 8 um spread plus 5 um of
+legalization of every gate of its group. The floor of a class is 0.42 ns
+plus the delay of its slowest type at that distance, or of ``sg13g2_buf_2``
+over one pitch, whichever is larger.
 
-The table gives the reach that ``scripts/spare_reach.py`` derives from the
-slow Liberty, the parts of the delay at that reach, the reach with a logic
-gate's own delay counted, and the reach that the whole core period would
-allow.
+The table gives the classes that ``scripts/spare_reach.py`` derives from the
+slow Liberty, with each type's delay at the class distance.
 
-.. table:: Reach of each spare type, slow corner, end of life
+.. table:: Grid classes, slow corner, end of life
 
-   ======  ==========  ========  =======  =======  =======  ==========  ==========  ==========
-   Type    Reach (um)  Tapped    Spare    Output   Total    Slew (ns)   With own    Period
-                       net (ns)  (ns)     (ns)     (ns)                 delay (um)  alone (um)
-   ======  ==========  ========  =======  =======  =======  ==========  ==========  ==========
-   inv     150         0.256     0.154    0.008    0.418    0.177       105         2,070
-   buf     195         0.291     0.113    0.013    0.417    0.160       65          2,450
-   nand2   100         0.182     0.221    0.004    0.407    0.291       50          1,690
-   nor2    90          0.170     0.243    0.004    0.416    0.352       40          1,565
-   a21oi   90          0.170     0.243    0.004    0.416    0.364       30          1,565
-   o21ai   85          0.166     0.243    0.003    0.412    0.407       25          1,495
-   xor2    90          0.185     0.219    0.004    0.407    0.356       15          1,590
-   mux2    145         0.246     0.165    0.008    0.418    0.239       0           2,185
-   dly     150         0.234     0.175    0.008    0.417    0.254       150         2,200
-   flop    140         0.229     0.175    0.007    0.411    0.236       140         2,200
-   ======  ==========  ========  =======  =======  =======  ==========  ==========  ==========
+   =======  =====  =====  ========  =====  ======  =====  =====  =====  =====
+   Class    R      Pitch  Distance  Floor  Set by  buf    nand2  nor2   buf
+            (um)   (um)   (um)      (ns)           (ns)   (ns)   (ns)   hop
+                                                                        (ns)
+   =======  =====  =====  ========  =====  ======  =====  =====  =====  =====
+   dense    48.8   97.5   61.8      0.917  nor2    0.407  0.456  0.497  0.473
+   plain    65.0   130.0  78.0      0.982  nor2    0.437  0.512  0.562  0.534
+   coarse   130.0  260.0  143.0     1.232  buf     0.559  0.713  0.792  0.813
+   =======  =====  =====  ========  =====  ======  =====  =====  =====  =====
 
-As an example, ``sg13g2_nand2_1`` at 100 um adds 20.5 fF and 254 ohm of
-wire. The tapped net's driver takes 1.11 x 0.161 ns = 0.179 ns longer for
-the 23.4 fF added to its 10 fF, and the wire adds 0.003 ns. The gate takes
-1.11 x 0.199 ns = 0.221 ns more into 25.9 fF than into the load pin alone,
-and the output wire adds 0.004 ns, 0.407 ns in all, with 0.291 ns of output
-slew. The period alone would allow 1.7 mm, where the gate's output slew is
-3.4 ns and its load over the cell's 300 fF limit, so the period sets no
-useful reach.
+The reach of each type is the distance at which its delay reaches its
+class's floor less the margin. The spare check holds every standard cell to
+these values, which the table gives.
 
-Every standard cell must have a spare of each type within that type's
-reach. The smallest reach, 85 um of ``sg13g2_o21ai_1``, sets the grid.
+.. table:: Reach of each spare type by grid class (um)
+
+   =======  ===  =====  ====  ===
+   Class    buf  nand2  nor2  dly
+   =======  ===  =====  ====  ===
+   dense    110  73     61    185
+   plain    144  92     78    213
+   coarse   260  171    148   321
+   =======  ===  =====  ====  ===
+
+As an example, ``sg13g2_nor2_1`` at 78 um adds 16.0 fF and 198 ohm of wire.
+The tapped net's driver takes 1.11 x 0.138 ns = 0.153 ns longer for the wire
+and the 2.85 fF input pin added to its 10 fF, and the wire adds 0.002 ns.
+The gate itself takes 1.11 x 0.364 ns = 0.404 ns into the wire and the
+5.20 fF load pin, and the output wire adds 0.003 ns, 0.562 ns in all with
+0.322 ns of output slew. A path near it must therefore keep 0.982 ns of
+setup slack to take it. The downsizing of the placement, tree and routing
+stages must stop at that floor, so that the paths that it slows keep the
+plain class's reach. A path with less slack than its class's floor can take
+a spare only nearer than the class distance, and the layout session counts
+such cells.
 
 11.3 Grid and count
 -------------------
 
-Groups are placed after the first global placement on a staggered grid.
-The points lie in rows R apart, 2R apart along a row, and every other row
-is shifted by R, so the diamonds of Manhattan radius R around the points
-tile the core. R is the smallest reach less the 12 um spread and less 5 um
-that legalization and later repairs can move a cell: 85 - 12 - 5 = 68 um.
-The points of the grid stand one row (3.78 um) closer than R, so that a
-group moved onto free rows leaves no sliver uncovered, and the rows and
-points start at the core's edges, so that cells on the edges are covered as
-well. A group is placed on the nearest free rows within R of its point,
-outside the SRAM halos and the blockages of the floorplan, and is fixed
-there (FIRM), so that the placer and the legalizer place the logic around
-it. A point inside an SRAM thus moves to the SRAM's edge.
+The placement stage places the groups after the first global placement and
+the downsizing. It reads the worst setup slack through every standard
+cell's output on the placement estimate, and divides the core into tiles
+of the plain pitch (130 um). A tile's slack is the slack that 90% of its
+cells keep (the 10% quantile). A tile whose slack is under the plain floor
+is dense, one under the coarse floor is plain, and the rest, with tiles
+that hold no timed cell, are coarse. The flow writes the tiles and their
+classes to ``spare_places.txt`` of the build, which the spare check reads.
+
+Each class lays a staggered grid over the core, with points in rows R
+apart, 2R apart along a row, and every other row shifted by R, so that the
+diamonds of Manhattan radius R around the points tile the core. The points
+stand one row (3.78 um) closer than R, so that a group moved onto free rows
+leaves no sliver uncovered. The coarse grid takes every other point of the
+plain grid. A class keeps the points in its own tiles and the points in
+tiles of a coarser class that reach into one of its tiles, so that its
+cells at a border are covered from both sides. A point with no cell within
+2R is left out, which allows for cells that the incremental placement moves
+into empty places. A group is placed on the nearest free rows within R of
+its point, outside the SRAM halos and the blockages of the floorplan, and
+is fixed there (FIRM), so that the placer and the legalizer place the logic
+around it.
 
 A coverage step then finds every cell, and the place of every port buffer
-still to come, whose nearest group centre is farther than R, and places a
-group in the middle of such cells. Where no group fits, a plain group, the
-smallest, is tried, and the cells left are listed in
-``reports/spares_uncovered.rpt`` of the build.
+still to come, whose nearest group centre is farther than its tile's R,
+and places a group in the middle of such cells. The cells left are listed
+in ``reports/spares_uncovered.rpt`` of the build.
 
-Near the register file, the APB crossing, the FIFO control and the
-correction control, where late changes are most likely, the grid has half
-the pitch, R / 2 = 34 um. Each such dense place is made of the tiles of
-2R = 136 um that hold at least a quarter of the place's registers (and at
-least its densest tile), found after the first global placement. The flow
-writes the tiles to ``spare_places.txt`` of the build, which the spare
-check reads.
+A tile of 130 um holds 4.2 dense, 2.25 plain or 0.56 coarse points. The
+table gives the tiles and groups of the release 1.5 layout.
 
-With R = 68 um a group serves a diamond of 2R^2 = 9,250 um2, and the
-core's 2.95 mm2 needs about 320 points, to which the grid's edge rows, the
-dense tiles and the coverage step add. The first estimate of about 80
-groups on a 200 um grid would leave cells 150 um from the nearest group,
-past every gate's reach. The trial of run r20 placed 459 groups of 8,139
-cells and 110,047 um2 (3.7% of the core), 435 of them on the grid and 24 in
-the coverage step.
+.. table:: Grid of the release 1.5 layout
+
+   ================================  ===============================
+   Figure                            Value
+   ================================  ===============================
+   tiles dense, plain, coarse        20, 66, 101
+   cells under their tile's floor    2,768 of 58,359
+   groups on the grid and crossings  475
+   groups of the coverage step       11
+   groups in all                     486
+   spare cells, area                 3,337, 31,113 um2
+   share of the standard-cell area   2.99% placed, 2.79% final
+   ================================  ===============================
+
+The target is at most 3% of the block's cell area. The final layout holds
+1,116,146 um2 of standard cells without fill and decoupling cells. About 180
+of the groups stand at class borders, where two grids overlap.
 
 11.4 Protection
 ---------------
@@ -1094,73 +1144,112 @@ again in global routing and in the routed ECO, so that no repair buffer,
 antenna diode or later legalization comes into it, and the fixed groups stay
 clear of it too.
 
-11.5 Kinds of group
--------------------
+11.5 Kinds of group and spare flops
+-----------------------------------
 
-The place where a group lands sets its flops and delay cells. The table
-gives the kinds.
+A spare flop on an ungated leaf is clocked at every edge. At the workload
+a ``clk_core`` spare flop with its share of the leaf costs about 7.6 uW, a
+``clk_link`` one 5.5 uW and a ``clk_apb`` one 2.7 uW (run r21). The budget
+of 0.6 mW therefore allows about 79 ``clk_core`` flops, of which the
+spares' leaf buffers and leakage take a few.
+
+Each tile that holds at least a quarter of a crossing's registers (and at
+least its densest tile) gets one group with a receiving pair, two flops of
+the receiving domain side by side, so that a new signal can cross through a
+two-stage synchronizer. The APB crossing receives APB writes in
+``clk_core``, and the FIFO control receives core-side flags in
+``clk_link``. The two pairs take 26 uW. The remaining 574 uW set the plain
+flops: one ``clk_core`` flop per k plain groups, on a staggered grid of
+radius R x sqrt(k), and each flop point takes the nearest grid point of any
+class. The smallest k of 6 to 8 whose grid fits the budget is taken. At
+k = 6 the grid has more than 75 points, and at k = 7 it has 67, which cost
+509 uW. A cell lies within the flop grid's radius of a flop point, and the
+flop within the coarse class distance of that point, so the reach of the
+flops is 172 + 143 = 315 um, where the detour adds 0.804 ns.
+
+The spares' power is read per instance from the sign-off's power report on
+the workload (typical corner, the bench's activity). The table gives it for
+the release 1.5 layout, where 65 of the 67 flop points found room.
+
+.. table:: Spare power on the workload, release 1.5 layout
+
+   ==============================================  ========
+   Cells                                           Power
+   ==============================================  ========
+   67 spare flops                                  413.1 uW
+   3,270 spare gates and tie cells                 0.3 uW
+   1 leaf buffer that only spare flops load        10.2 uW
+   spares and the leaves they alone load           423.7 uW
+   share by sinks of 43 leaves shared with others  205.9 uW
+   ==============================================  ========
+
+The budget of 0.6 mW holds on its own measure. A flop with its share of a
+shared leaf costs about 9.4 uW here, more than the 7.6 uW of run r21, so
+the share by sinks would put the spares at about 630 uW. That share is an
+estimate, because the leaf buffers would stay for the design's registers
+without the spares.
 
 .. table:: Kinds of spare group
 
-   =================  =============================  ===================  ====================
-   Kind               Place                          Flops                Other
-   =================  =============================  ===================  ====================
-   plain              the rest of the core           1 ``clk_core``
-   channel            between the bank rows          1 ``clk_core``       second delay cell
-   fifo               FIFO gap between the FIFO      1 ``clk_core``,
-                      SRAMs                          1 ``clk_link``
-   apb                APB crossing tiles             2 ``clk_core``,
-                                                     2 ``clk_apb``
-   control            FIFO control tiles             2 ``clk_core``,
-                                                     2 ``clk_link``
-   =================  =============================  ===================  ====================
-
-Where a new crossing may be needed, at the APB crossing and the FIFO
-control, two flops of each domain stand side by side in one group, so that
-either side can receive through a two-stage synchronizer. The register file
-and the correction control get plain or channel groups at the dense pitch.
+   ==============  ===================================  ======================
+   Kind            Place                                Flops
+   ==============  ===================================  ======================
+   plain           the rest of the core
+   channel         between the bank rows                (delay cell)
+   core            a flop point                         1 ``clk_core``
+   channel_core    a flop point between the bank rows   1 ``clk_core``
+   apb             APB crossing tiles                   2 ``clk_core``
+   control         FIFO control tiles                   2 ``clk_link``
+   ==============  ===================================  ======================
 
 11.6 Clock and scan
 -------------------
 
 Each spare flop's clock pin is joined to its domain's clock port net before
 the tree is built, so the tree builder takes it as a sink of the ungated
-root. Spare flops far from other registers then share leaves of their own.
-After the tree each spare flop therefore moves to the nearest ungated leaf
-of its domain that has room under the fanout limit of 8, where that leaf's
-buffer is at least 10 um nearer, and the branches so emptied are removed.
-Its ``SCE`` is on ``scan_en``, and the flops are stitched by place into the
-chains of their domain with the design's own registers. The stitch cuts a
-domain's chains at group borders, so chain lengths within a domain differ
-by a few registers. A change that uses a spare flop therefore touches no
-clock net, and the flop stays in its chain. The price is clock power,
-because a flop on an ungated leaf is clocked at every edge: the spares
-drew 4.11 mW of the workload's 56.85 mW in run r21, against a build
-without them.
+root. After the tree each spare flop moves to the nearest ungated leaf of
+its domain that has room under the fanout limit of 8, where that leaf's
+buffer is within 80 um and at least 10 um nearer, and the branches so
+emptied are removed. A spare flop then shares a leaf with the design's own
+registers, and a leaf of its own remains only where no such leaf lies
+near. Its ``SCE`` is on ``scan_en``, and the flops are stitched by place
+into the chains of their domain with the design's own registers. A change
+that uses a spare flop therefore touches no clock net, and the flop stays
+in its chain.
 
 11.7 Checks of the spares
 -------------------------
 
-``make own-spares`` checks a layout (``scripts/check_spares.py``):
+``make own-spares`` checks a layout (``scripts/check_spares.py``), and
+``make spares-placed`` the placed design in CI:
 
-- every spare is placed and named with the master of its type, and every
-  group holds its kind's cells;
-- every input is tied as above, with at most eight loads on a tie cell;
+- every spare is placed and named with the master of its type, every group
+  holds its kind's cells, two ``sg13g2_buf_2`` among them, and the figure
+  gives the spares' share of the standard-cell area;
+- every input is tied as section 11.1 gives, with at most eight loads on a
+  tie cell, a gate's tie in the next row and a flop's in its own row, and on
+  the routed layout no tie wire on Metal1 or Metal2 runs over a pin of its
+  group but as a dead end at a pin that it ties;
 - gate outputs and ``Q_N`` are open, and a flop's ``Q`` goes only to the
   next scan element;
 - each flop is on an ungated leaf of its own domain (on the final layout;
   on its domain's root net at placement) and on a chain of that domain;
 - no spare pin but a flop's clock is on a clock net;
-- every standard cell has a spare of each type within that type's reach,
-  and every cell of a dense tile has a group centre within R / 2 plus the
-  5 um of legalization;
+- every standard cell has a spare of each type within that type's reach in
+  its tile's class, and a ``clk_core`` flop within the flops' reach, and the
+  reach file was derived with the flow's margin, hop, spread and
+  legalization;
+- the flops cost at most 600 uW at the figures of section 11.5, and every
+  crossing tile has exactly one receiving pair;
 - no spare lies in an SRAM halo or, on the final layout, in a trunk cell's
   padding.
 
-The case ``tests/cases/spares_bad.txt`` removes the groups of the register
-file's dense place and unties one input, and the check must fail on both.
-The floorplan check also holds every spare to the SRAM halos and the rows
-on the placed design in CI.
+The case ``tests/cases/spares_bad.txt`` removes the groups of the dense
+tiles and unties one input, ``tests/cases/spares_bad_stub.txt`` ties a flop's
+``D`` from the gates' tie two rows away, and
+``tests/cases/spares_bad_budget.txt`` adds 20 ``clk_core`` flops to a
+group. The check must fail on each. The floorplan check also holds every
+spare to the SRAM halos and the rows on the placed design in CI.
 
 After a metal-only change the check takes the list of spares that the
 change uses (``--used``, one spare a line with the pins that it connects).
@@ -1223,13 +1312,14 @@ Metal3. It is made as a stage of its own on the final database that
    lies on Metal4 or above, and the router, the wiring check and the
    antenna check find nothing.
 
-A group's tie nets run as one Metal2 line over the inputs of the group, so
-the line of a used input often still lies over that input, or over the
-gate's output, once its dead end is cut off. A tie net whose line still
+On release 1.3 a group's tie nets run as one Metal2 line over the inputs of
+the group, so the line of a used input often still lies over that input, or
+over the gate's output, once its dead end is cut off. A tie net whose line still
 lies over an input that it lost is routed again within its group on Metal1
 to Metal3, because the router finds no way into that input beside it. The
 mapping therefore does not count the group's own ties as covering. Counted,
-they left no free spare near the address decode.
+they left no free spare near the address decode. Groups of release 1.5 tie each input by a stub of its own
+(section 11.1), which the spare check holds on the routed layout.
 
 The ECO's sign-off configuration ``signoff/evp_eco.toml`` keeps ports,
 pins, pin order, outline, placement, clock tree and base layers against the
