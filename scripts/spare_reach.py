@@ -12,7 +12,6 @@ import sys
 SPARES = [
     ("buf",   "sg13g2_buf_2",         None),
     ("nand2", "sg13g2_nand2_1",       None),
-    ("nor2",  "sg13g2_nor2_1",        None),
     ("dly",   "sg13g2_dlygate4sd3_1", None),
     ("flop",  "sg13g2_sdfrbp_1",      ("D",)),
 ]
@@ -45,7 +44,7 @@ parser.add_argument("--clock", default="clk_core")
 parser.add_argument("--layers", nargs="+", default=["Metal2", "Metal3"])
 parser.add_argument("--margin-ns", type=float, default=0.42, help="setup margin of the metal-only stage")
 parser.add_argument("--hop-um", type=float, default=130.0, help="measured sg13g2_buf_2 repeater hop")
-parser.add_argument("--spread-um", type=float, default=8.0, help="farthest gate from its group centre")
+parser.add_argument("--spread-um", type=float, default=6.0, help="farthest gate from its group centre")
 parser.add_argument("--legalization-um", type=float, default=5.0, help="what legalization moves a cell")
 parser.add_argument("--flop-groups", type=int, nargs=2, default=(6, 8), help="plain groups per clk_core flop")
 parser.add_argument("--slew-margin-pct", type=float, default=20.0)

@@ -91,15 +91,14 @@ set ::design(scan_out_gate) sg13g2_and2_1
 # (physical specification, section 11)
 set ::design(spare_margin)         0.42
 set ::design(spare_hop)            130.0
-set ::design(spare_spread)         8.0
+set ::design(spare_spread)         6.0
 set ::design(spare_legalization)   5.0
 set ::design(spare_slack_quantile) 0.10
 
 # Type, cell and count of the gates in every group, in placement order
 set ::design(spare_gates) {
     buf   sg13g2_buf_2         2
-    nand2 sg13g2_nand2_1       2
-    nor2  sg13g2_nor2_1        1
+    nand2 sg13g2_nand2_1       1
     dly   sg13g2_dlygate4sd3_1 0
 }
 set ::design(spare_flop) sg13g2_sdfrbp_1
@@ -116,8 +115,11 @@ set ::design(spare_kinds) {
 }
 set ::design(spare_extra_delay) {channel channel_core}
 
-# Kit fanout limit on each tie cell
-set ::design(spare_tie_fanout) 8
+# Loads on each spare tie cell, and the farthest pin that it may tie. One
+# load a tie keeps every other tie whole when a change takes an input. The
+# flop's tiehi stands two cells from its RESET_B, which sets the distance.
+set ::design(spare_tie_fanout)   1
+set ::design(spare_tie_distance) 12.0
 
 # Spare flop power with its leaf share at the workload, the budget, and the
 # range of plain groups per clk_core flop

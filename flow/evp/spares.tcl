@@ -9,7 +9,6 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set spare_gates   $::design(spare_gates)
 set spare_flop    $::design(spare_flop)
 set spare_kinds   $::design(spare_kinds)
-set tie_fanout    $::design(spare_tie_fanout)
 set legalization  $::design(spare_legalization)
 
 proc spare_um {value} { expr {$value / double($::units)} }
@@ -309,20 +308,18 @@ proc spare_lattice {box radius} {
     return [lsort -unique $points]
 }
 
-# Each class lays its own grid over the core. It keeps the points in its own
-# tiles, and the points in tiles of a coarser class that reach into one of
-# its tiles, so that its cells at a border are covered from both sides.
-# Points with no cell within twice the radius are left out, which allows
-# for cells that incremental placement still moves into empty places. The
-# points stand a row closer than the radius, so that a group moved by a row
-# onto free sites leaves no sliver of cells uncovered. The coarse grid takes
-# every other point of the plain one.
-proc spare_reaches {x y radius class} {
+# The plain and coarse classes share one lattice. In coordinates turned by
+# 45 degrees (x + y, x - y) the lattice of radius r is a square grid of
+# pitch 2r, so the coarse lattice (2R) takes every other point of the plain
+# one in both directions. Dense tiles add points of a lattice of their own
+# radius. Both stand a row closer than their radius, so that a group moved
+# by a row onto free sites leaves no sliver of cells uncovered.
+proc spare_reaches {x y radius class_list} {
     lassign [split [spare_tile $x $y] ,] column row
     set span [expr {int(ceil($radius / $::tile))}]
     for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
         for {set j [expr {$row - $span}]} {$j <= $row + $span} {incr j} {
-            if {![info exists ::tile_class($i,$j)] || $::tile_class($i,$j) ne $class} continue
+            if {![info exists ::tile_class($i,$j)] || $::tile_class($i,$j) ni $class_list} continue
             set x1 [expr {[lindex $::core_box 0] + $i * $::tile}]
             set y1 [expr {[lindex $::core_box 1] + $j * $::tile}]
             set dx [expr {max(0.0, max($x1 - $x, $x - $x1 - $::tile))}]
@@ -333,21 +330,134 @@ proc spare_reaches {x y radius class} {
     return 0
 }
 
-set slack [spare_um $row_height]
-set lattice_radius(dense)  [expr {$::spare_class(dense,radius) - $slack}]
-set lattice_radius(plain)  [expr {$::spare_class(plain,radius) - $slack}]
+# Points of the turned square grid of radius r over the core, with the
+# level of each: 0 where the point also lies on the grid of 2r
+proc spare_turned {radius} {
+    lassign $::core_box x1 y1 x2 y2
+    set pitch [expr {2.0 * $radius}]
+    set margin [expr {2.0 * $radius}]
+    set points {}
+    for {set a [expr {int(floor(($x1 + $y1 - $margin) / $pitch))}]} {$a * $pitch <= $x2 + $y2 + $margin} {incr a} {
+        for {set b [expr {int(floor(($x1 - $y2 - $margin) / $pitch))}]} {$b * $pitch <= $x2 - $y1 + $margin} {incr b} {
+            set x [expr {($a + $b) * $radius}]
+            set y [expr {($a - $b) * $radius}]
+            set level [expr {$a % 2 == 0 && $b % 2 == 0 ? 0 : 1}]
+            set reach [expr {$level ? $radius : $margin}]
+            if {$x < $x1 - $reach || $x > $x2 + $reach || $y < $y1 - $reach || $y > $y2 + $reach} continue
+            lappend points [list [expr {min(max($x, $x1), $x2)}] [expr {min(max($y, $y1), $y2)}] $level]
+        }
+    }
+    return $points
+}
+
+set row_um [spare_um $row_height]
+set lattice_radius(dense)  [expr {$::spare_class(dense,radius) - $row_um}]
+set lattice_radius(plain)  [expr {$::spare_class(plain,radius) - $row_um}]
 set lattice_radius(coarse) [expr {2.0 * $lattice_radius(plain)}]
-set points {}
-foreach class $classes {
-    set radius $lattice_radius($class)
-    foreach point [spare_lattice $core_box $radius] {
-        lassign $point x y
-        set own [spare_class_at $x $y]
-        if {$own ne $class && ([lsearch $classes $own] < [lsearch $classes $class] || ![spare_reaches $x $y $radius $class])} continue
-        if {![spare_near cell_bucket $x $y [expr {2.0 * $::spare_class($class,radius)}]]} continue
-        lappend points [list $x $y $class]
+
+set candidates {}
+foreach point [spare_turned $lattice_radius(plain)] {
+    lassign $point x y level
+    if {$level == 0} {
+        lappend candidates [list $x $y coarse]
+    } elseif {[spare_reaches $x $y $lattice_radius(plain) {plain dense}]} {
+        lappend candidates [list $x $y plain]
     }
 }
+foreach point [spare_turned $lattice_radius(dense)] {
+    lassign $point x y
+    if {[spare_reaches $x $y $lattice_radius(dense) {dense}]} { lappend candidates [list $x $y dense] }
+}
+
+# --------------------------------------------------------------------------
+# Points that no cell needs
+# --------------------------------------------------------------------------
+# Each cell needs a point within the lattice radius of its tile's class,
+# and so does the row space outside the blockages, sampled every 15 um in
+# every fourth row, where repair and incremental placement may still put
+# cells. A point goes where every cell and sample that it serves has another
+# point, which removes the points that a border doubles. Points of a coarser lattice in tiles of a
+# finer class are tried first, then points outside the tiles of their own
+# class, then the rest.
+set needs $cell_points
+set step [expr {int(round(15.0 * $units))}]
+set row_index 0
+foreach y [lsort -integer [array names free]] {
+    if {[incr row_index] % 4} continue
+    foreach span $free($y) {
+        lassign $span a b
+        for {set x [expr {$a + $step / 2}]} {$x < $b} {incr x $step} {
+            lappend needs [list [spare_um $x] [spare_um [expr {$y + $row_height / 2}]]]
+        }
+    }
+}
+array unset need_bucket
+set index 0
+foreach point $needs {
+    lassign $point x y
+    set radius $lattice_radius([spare_class_at $x $y])
+    lappend need_bucket([expr {int($x / $bucket)}],[expr {int($y / $bucket)}]) [list $index $x $y $radius]
+    incr index
+}
+array unset cover
+set span [expr {int(ceil($lattice_radius(coarse) / $bucket))}]
+set served_lists {}
+foreach point $candidates {
+    lassign $point x y
+    set served {}
+    set column [expr {int($x / $bucket)}]
+    set row [expr {int($y / $bucket)}]
+    for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
+        for {set j [expr {$row - $span}]} {$j <= $row + $span} {incr j} {
+            if {![info exists need_bucket($i,$j)]} continue
+            foreach cell $need_bucket($i,$j) {
+                lassign $cell number cell_x cell_y radius
+                if {abs($cell_x - $x) + abs($cell_y - $y) <= $radius} {
+                    lappend served $number
+                    incr cover($number)
+                }
+            }
+        }
+    }
+    lappend served_lists $served
+}
+
+set rank {dense 0 plain 1 coarse 2}
+set order {}
+set index 0
+foreach point $candidates {
+    lassign $point x y class
+    set own [spare_class_at $x $y]
+    if {[dict get $rank $own] < [dict get $rank $class]} {
+        set tier 0
+    } elseif {$own ne $class} {
+        set tier 1
+    } else {
+        set tier 2
+    }
+    lappend order [list $tier $index]
+    incr index
+}
+array unset removed
+foreach entry [lsort -integer -index 0 $order] {
+    set index [lindex $entry 1]
+    set served [lindex $served_lists $index]
+    set needed 0
+    foreach number $served {
+        if {$cover($number) < 2} { set needed 1; break }
+    }
+    if {$needed} continue
+    set removed($index) 1
+    foreach number $served { incr cover($number) -1 }
+}
+set points {}
+set index 0
+foreach point $candidates {
+    if {![info exists removed($index)]} { lappend points $point }
+    incr index
+}
+puts "spares: [llength $candidates] lattice points, [array size removed] that no cell needs,\
+    [join [lmap class $classes {format "%d %s" [llength [lsearch -all -index 2 $points $class]] $class}] {, }] kept"
 
 # --------------------------------------------------------------------------
 # Flop points
@@ -407,84 +517,83 @@ close $listing
 # --------------------------------------------------------------------------
 # Group layout
 # --------------------------------------------------------------------------
-# The gates fill two rows around a row of tie cells, so that every input is
-# reached from its tie by a stub across one row edge and no tie line runs
-# over another pin. The upper row takes gates while it holds no more than
-# half of the inputs. Each flop stands in a row of its own with its own
-# tielo and tiehi beside it.
+# The gates stand in one row. Each input gets a tielo of its own in the row
+# above (first input) or below (second input), at the gate's offset, so
+# that every tie net has one load and a change that takes an input cuts no
+# other tie. Each flop stands in a row of its own beyond the tie rows, with
+# its tiehi and tielo to its left, where its RESET_B and D pins lie.
 proc spare_inputs {master} {
-    set count 0
+    set pins {}
     foreach mterm [[$::db findMaster $master] getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr count }
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { lappend pins [$mterm getName] }
     }
-    return $count
+    return $pins
 }
 
 proc spare_width {master} { spare_um [[$::db findMaster $master] getWidth] }
 
-# Layout of a kind: rows of {name master tie offset}, tie being the tie of
-# the cell's inputs
+# Layout of a kind: rows from the bottom, each a list of
+# {name master offset ?load pin?}, a tie naming the pin that it ties
 proc spare_layout {kind} {
     set gates {}
     foreach {type master number} $::spare_gates {
         if {$type eq "dly" && $kind in $::design(spare_extra_delay)} { incr number }
         for {set index 0} {$index < $number} {incr index} { lappend gates [list ${type}_$index $master] }
     }
-    set total 0
-    foreach gate $gates { incr total [spare_inputs [lindex $gate 1]] }
+
+    set gate_row {}
     set upper {}
     set lower {}
-    set upper_inputs 0
+    set offset 0.0
+    set lows 0
     foreach gate $gates {
-        set inputs [spare_inputs [lindex $gate 1]]
-        if {![llength $lower] && 2 * ($upper_inputs + $inputs) <= $total + 1} {
-            lappend upper $gate
-            incr upper_inputs $inputs
-        } else {
-            lappend lower $gate
+        lassign $gate member master
+        lappend gate_row [list $member $master $offset]
+        set pins [spare_inputs $master]
+        if {[llength $pins] > 2} { error "spares: $master has more inputs than its two tie rows hold" }
+        foreach pin $pins row {upper lower} {
+            if {$pin eq ""} break
+            lappend $row [list tielo_$lows sg13g2_tielo $offset $member $pin]
+            incr lows
         }
+        set offset [expr {$offset + [spare_width $master]}]
     }
-    # One tie serves both rows where it can
-    if {$total <= $::tie_fanout} {
-        set gate_ties {tielo_0 tielo_0}
-    } elseif {$upper_inputs <= $::tie_fanout && $total - $upper_inputs <= $::tie_fanout} {
-        set gate_ties {tielo_0 tielo_1}
-    } else {
-        error "spares: a gate row of kind $kind has more inputs than a tie may drive"
-    }
-    set tie_row [lmap tie [lsort -unique $gate_ties] {list $tie sg13g2_tielo}]
+
     set flop_rows {}
     set serial [dict create]
+    set highs 0
+    set tie_width [spare_width sg13g2_tielo]
     foreach domain [dict get $::spare_kinds $kind] {
         dict incr serial $domain
-        set index [expr {[dict get $serial $domain] - 1}]
-        set tie [expr {[llength $flop_rows] + [llength $tie_row]}]
-        lappend flop_rows [list [list tielo_$tie sg13g2_tielo] [list tiehi_[llength $flop_rows] sg13g2_tiehi] \
-            [list flop_${domain}_$index $::spare_flop]]
+        set member flop_${domain}_[expr {[dict get $serial $domain] - 1}]
+        lappend flop_rows [list [list tiehi_$highs sg13g2_tiehi 0.0 $member RESET_B] \
+            [list tielo_$lows sg13g2_tielo $tie_width $member D] [list $member $::spare_flop [expr {2.0 * $tie_width}]]]
+        incr highs
+        incr lows
     }
 
     set rows {}
-    if {[llength $flop_rows] > 1} { lappend rows [lindex $flop_rows 1] }
-    lappend rows [lmap gate $upper {concat $gate [lindex $gate_ties 0]}]
-    lappend rows $tie_row
-    lappend rows [lmap gate $lower {concat $gate [lindex $gate_ties 1]}]
     if {[llength $flop_rows]} { lappend rows [lindex $flop_rows 0] }
+    if {[llength $lower]} { lappend rows $lower }
+    lappend rows $gate_row
+    lappend rows $upper
+    if {[llength $flop_rows] > 1} { lappend rows [lindex $flop_rows 1] }
+    if {[llength $flop_rows] > 2} { error "spares: kind $kind has more flops than its rows hold" }
 
     set widths {}
     foreach row $rows {
-        set width 0.0
-        foreach cell $row { set width [expr {$width + [spare_width [lindex $cell 1]]}] }
-        lappend widths $width
+        set last [lindex $row end]
+        lappend widths [expr {[lindex $last 2] + [spare_width [lindex $last 1]]}]
     }
     set widest [tcl::mathfunc::max {*}$widths]
     set site [spare_um $::site_width]
     set layout {}
     set index 0
     foreach row $rows width $widths {
-        set offset [expr {floor(($widest - $width) / 2.0 / $site) * $site}]
+        set shift [expr {floor(($widest - $width) / 2.0 / $site) * $site}]
         foreach cell $row {
-            lappend layout [list {*}$cell $index $offset]
-            set offset [expr {$offset + [spare_width [lindex $cell 1]]}]
+            lassign $cell member master offset load pin
+            lappend layout [list $member $master $index [expr {$shift + $offset}] $load $pin]
         }
         incr index
     }
@@ -501,42 +610,30 @@ foreach name {clk_core clk_link clk_apb scan_en} {
 
 proc spare_group {group site_x site_y layout} {
     set cells {}
-    array set loads {}
-    array set tie_of {}
+    array set member_inst {}
     foreach item $layout {
-        if {[llength $item] == 4} {
-            lassign $item member master row offset
-            set tie ""
-        } else {
-            lassign $item member master tie row offset
-        }
+        lassign $item member master row offset
         set inst [odb::dbInst_create $::block [$::db findMaster $master] ${group}_$member]
         set row_y [expr {$site_y + $row * $::row_height}]
         $inst setOrient $::row_orient($row_y)
         $inst setLocation [expr {$site_x + int(round($offset * $::units))}] $row_y
         $inst setPlacementStatus FIRM
         lappend cells $inst
-        set tie_of($member) $inst
-        if {[string match flop_* $member]} {
-            regexp {^flop_(clk_[a-z]+)_} $member -> domain
+        set member_inst($member) $inst
+        if {[regexp {^flop_(clk_[a-z]+)_} $member -> domain]} {
             [$inst findITerm CLK] connect $::port_net($domain)
             [$inst findITerm SCE] connect $::port_net(scan_en)
-            set ties [lmap cell $layout {if {[lindex $cell end-1] == $row && [string match tie* [lindex $cell 0]]} {lindex $cell 0} else continue}]
-            lappend loads([lsearch -inline $ties tielo_*]) [$inst findITerm D]
-            lappend loads([lsearch -inline $ties tiehi_*]) [$inst findITerm RESET_B]
-        } elseif {$tie ne ""} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { lappend loads($tie) $iterm }
-            }
         }
     }
+
     # Tie nets are named apart from their cells, so that a netlist can
     # hold both
-    foreach tie [lsort [array names loads]] {
-        regexp {^tie(lo|hi)_([0-9]+)$} $tie -> level index
+    foreach item $layout {
+        lassign $item member master row offset load pin
+        if {![regexp {^tie(lo|hi)_([0-9]+)$} $member -> level index]} continue
         set net [odb::dbNet_create $::block ${group}_[expr {$level eq "lo" ? "low" : "high"}]_$index]
-        [$tie_of($tie) findITerm [expr {[string match tiehi_* $tie] ? "L_HI" : "L_LO"}]] connect $net
-        foreach load $loads($tie) { $load connect $net }
+        [$member_inst($member) findITerm [expr {$level eq "hi" ? "L_HI" : "L_LO"}]] connect $net
+        [$member_inst($load) findITerm $pin] connect $net
     }
     return $cells
 }
