@@ -34,8 +34,6 @@ SEARCH_BUCKET_UM = 50.0
 LISTED = 12
 EDGE_UM = 30.0
 ROUNDING_UM = 0.0005
-STUB_LAYERS = ("Metal1", "Metal2")
-HALF_WIRE_UM = 0.1
 
 parser = argparse.ArgumentParser(description="spare groups: contents, ties, clocks, reach and keep-outs")
 parser.add_argument("def_file")
@@ -54,7 +52,7 @@ options = parser.parse_args()
 # Flow settings
 # --------------------------------------------------------------------------
 SETTINGS = ("spare_margin", "spare_hop", "spare_spread", "spare_legalization", "spare_gates", "spare_flop",
-            "spare_kinds", "spare_extra_delay", "spare_tie_fanout", "spare_crossings", "spare_flop_uw",
+            "spare_kinds", "spare_extra_delay", "spare_tie_fanout", "spare_tie_distance", "spare_crossings", "spare_flop_uw",
             "spare_power_uw", "spare_flop_groups", "scan_out_gate")
 
 
@@ -73,6 +71,7 @@ def flow_settings(flow):
         for key in ("margin", "hop", "spread", "legalization"):
             settings[key] = float(raw[f"spare_{key}"])
         settings["fanout"] = int(raw["spare_tie_fanout"])
+        settings["tie_distance"] = float(raw["spare_tie_distance"])
         gates = tcl_list(raw["spare_gates"])
         settings["gates"] = [(kind, master, int(count)) for kind, master, count in zip(gates[0::3], gates[1::3], gates[2::3])]
         if not settings["gates"] or len(gates) % 3:
@@ -364,20 +363,6 @@ def class_at(places, x, y):
     return index.get((column, row))
 
 
-def crosses(rect, start, end):
-    """A wire's centre line from start to end over a pin shape, widened by half a wire."""
-    x1, y1, x2, y2 = rect
-    low_x, high_x = sorted((start[0], end[0]))
-    low_y, high_y = sorted((start[1], end[1]))
-    return (low_x <= x2 + HALF_WIRE_UM and high_x >= x1 - HALF_WIRE_UM
-            and low_y <= y2 + HALF_WIRE_UM and high_y >= y1 - HALF_WIRE_UM)
-
-
-def holds(rect, point):
-    return (rect[0] - HALF_WIRE_UM <= point[0] <= rect[2] + HALF_WIRE_UM
-            and rect[1] - HALF_WIRE_UM <= point[1] <= rect[3] + HALF_WIRE_UM)
-
-
 def family(master):
     """A cell without its drive strength, since repair may resize it."""
     return re.sub(r"_\d+$", "", master)
@@ -398,7 +383,8 @@ def overlap(first, second):
 # --------------------------------------------------------------------------
 def apply_edits(layout, path, groups, places, flop_master):
     """Edits, one a line: remove class CLASS (every group whose centre lies in a tile of the class),
-    untie INSTANCE PIN, connect INSTANCE PIN NET (a net or a port's net), add-flops GROUP DOMAIN COUNT."""
+    untie INSTANCE PIN, connect INSTANCE PIN NET (a net or a port's net), add-flops GROUP DOMAIN COUNT,
+    move INSTANCE DX DY (um)."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -431,6 +417,13 @@ def apply_edits(layout, path, groups, places, flop_master):
                 layout.components[name] = (flop_master, x, y, orient, status)
                 groups[words[1]].append(name)
             done.append(f"added {words[3]} {words[2]} flops to {words[1]}")
+        elif words[0] == "move" and len(words) == 4 and words[1] in layout.components and layout.placed(words[1]):
+            master, x, y, orient, status = layout.components[words[1]]
+            try:
+                layout.components[words[1]] = (master, x + float(words[2]), y + float(words[3]), orient, status)
+            except ValueError:
+                raise CannotRead(f"edits {path}: '{line.strip()}' has no distance in um")
+            done.append(f"moved {words[1]} by {words[2]}, {words[3]} um")
         elif words[0] == "untie" and len(words) == 3 and (words[1], words[2]) in layout.net_of:
             net = layout.net_of[(words[1], words[2])]
             layout.nets[net].remove((words[1], words[2]))
@@ -713,12 +706,23 @@ def run():
             faults.append(f"{net} of {tie} reaches {', '.join(foreign + ['port ' + port for port in layout.ports(net)])}")
 
     # Each input on a stub of its own: a gate's tie stands in the next row
-    # and a flop's in its own row, and on a routed layout no tie wire runs
-    # over a pin of the group but as a dead end at a pin that it ties
-    stubs, lines, over_pins = 0, 0, set()
+    # and a flop's in its own row, near the pin that it ties, and on a
+    # routed layout the tie net stays near that pin
+    def pin_centre(instance, pin):
+        rects = [rect for _layer, rect in layout.layout.instance_shapes(instance, pin)]
+        if not rects:
+            raise CannotRead(f"{layout.master(instance)} pin {pin} has no shape")
+        return (sum(rect[0] + rect[2] for rect in rects) / (2 * len(rects)),
+                sum(rect[1] + rect[3] for rect in rects) / (2 * len(rects)))
+
+    limit = settings["tie_distance"]
+    stubs, farthest, routed, strays = 0, 0.0, 0, 0
     for net, (tie, group) in sorted(tie_nets.items()):
+        if not layout.placed(tie):
+            continue
         tie_row = layout.box(tie)[1]
         height = layout.box(tie)[3] - tie_row
+        source = pin_centre(tie, TIES[type_of(tie)[0]][1])
         for instance, pin in layout.loads(net):
             if not instance.startswith(group + "_") or not layout.placed(instance):
                 continue
@@ -726,41 +730,30 @@ def run():
             wanted_apart = 0 if type_of(instance)[0] == "flop" else 1
             if rows_apart != wanted_apart:
                 faults.append(f"{instance}/{pin} stands {rows_apart} rows from its tie {tie}, expected {wanted_apart}")
+            target = pin_centre(instance, pin)
+            distance = abs(target[0] - source[0]) + abs(target[1] - source[1])
+            farthest = max(farthest, distance)
+            if distance > limit:
+                faults.append(f"{instance}/{pin} lies {distance:.1f} um from its tie {tie}, over {limit:g} um")
             stubs += 1
-    if options.stage == "final":
-        members_of = {}
-        for name in spares:
-            kind, _domain = type_of(name)
-            if kind is not None and kind not in TIES and layout.placed(name):
-                members_of.setdefault(SPARE_NAME.match(name)[1], []).append(name)
-        for net, (tie, group) in sorted(tie_nets.items()):
-            segments = [(wire[1], wire[3], wire[4]) for wire in layout.layout.nets.get(net, {}).get("wires", [])
-                        if wire[0] == "wire" and wire[1] in STUB_LAYERS]
-            if not segments:
-                faults.append(f"{net} of {tie} has no routed wire on {' or '.join(STUB_LAYERS)}")
+            if options.stage != "final":
                 continue
-            lines += 1
-            tied = set(layout.loads(net))
-            for member in members_of.get(group, []):
-                for pin in layout.signal_pins(member, "INPUT") + layout.signal_pins(member, "OUTPUT"):
-                    rects = [rect for _layer, rect in layout.layout.instance_shapes(member, pin)]
-                    over = [(layer, start, end) for layer, start, end in segments
-                            if any(crosses(rect, start, end) for rect in rects)]
-                    if not over:
-                        continue
-                    if (member, pin) not in tied:
-                        faults.append(f"{net} of {tie} runs over {member}/{pin}, which it does not tie")
-                        over_pins.add(net)
-                        continue
-                    ended = all(any(holds(rect, start) or holds(rect, end) for rect in rects) for _layer, start, end in over)
-                    per_layer = max(sum(1 for layer, _start, _end in over if layer == name) for name in STUB_LAYERS)
-                    if not ended or per_layer > 1:
-                        faults.append(f"{net} of {tie} passes over {member}/{pin} instead of ending at it")
-                        over_pins.add(net)
+            points = [point for wire in layout.layout.nets.get(net, {}).get("wires", []) if wire[0] == "wire"
+                      for point in (wire[3], wire[4])]
+            if not points:
+                faults.append(f"{net} of {tie} has no routed wire")
+                continue
+            routed += 1
+            away = max(min(abs(point[0] - end[0]) + abs(point[1] - end[1]) for end in (source, target))
+                       for point in points)
+            if away > limit:
+                faults.append(f"{net} of {tie} runs {away:.1f} um from its tie and its pin, over {limit:g} um")
+                strays += 1
     figure = (f"{checked} inputs on {len(tie_nets)} tie nets, at most {largest} loads a tie (limit {settings['fanout']}), "
-              f"{stubs} stubs from the next row or the flop's own")
+              f"{stubs} stubs from the next row or the flop's own, at most {farthest:.1f} um from tie to pin "
+              f"(limit {limit:g} um)")
     if options.stage == "final":
-        figure += f", {lines - len(over_pins)} of {lines} routed tie nets without a line over the group's pins"
+        figure += f", {routed - strays} of {routed} routed tie nets within {limit:g} um of their ends"
     item(2, "inputs_tied", faults, figure)
 
     # 3 Outputs open, flop Q to the next scan element

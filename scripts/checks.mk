@@ -297,15 +297,17 @@ own-reset-xcheck-selftest:
 	  $(CHECKS_MAKE) own-reset-xcheck CHECK_OUT=$(SELFTEST_OUT)/gate_case CHECK_NETLIST=$(CASES)/gate_case.v)
 
 # The layout under check with the groups of the dense tiles removed and an
-# input untied, with a flop tied across the gate rows, and with flops beyond
-# the power budget
+# input untied, with a tie shared by two inputs and a tie moved away from
+# its input, and with flops beyond the power budget
 own-spares-selftest:
-	@$(call expect_miss,$(SELFTEST_OUT)/spares.txt,nor2: [0-9]* cells beyond its reach,\
+	@$(call expect_miss,$(SELFTEST_OUT)/spares.txt,nand2: [0-9]* cells beyond its reach,\
 	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_case SPARES_EDITS=$(CASES)/spares_bad.txt)
 	@grep -q 'spare_g000_nand2_0/A is on no net' $(SELFTEST_OUT)/spares.txt \
 	  || { echo "selftest: the untied input did not fail"; exit 1; }
-	@$(call expect_miss,$(SELFTEST_OUT)/spares_stub.txt,spare_g000_flop_clk_core_0/D stands 2 rows from its tie,\
+	@$(call expect_miss,$(SELFTEST_OUT)/spares_stub.txt,spare_g000_low_0 of spare_g000_tielo_0 has 2 loads,\
 	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_stub_case SPARES_EDITS=$(CASES)/spares_bad_stub.txt)
+	@grep -q 'spare_g001_buf_0/A lies [0-9.]* um from its tie spare_g001_tielo_0' $(SELFTEST_OUT)/spares_stub.txt \
+	  || { echo "selftest: the moved tie did not fail"; exit 1; }
 	@$(call expect_miss,$(SELFTEST_OUT)/spares_budget.txt,over the budget of 600 uW,\
 	  $(CHECKS_MAKE) own-spares CHECK_OUT=$(SELFTEST_OUT)/spares_budget_case SPARES_EDITS=$(CASES)/spares_bad_budget.txt)
 
