@@ -863,6 +863,12 @@ def main():
     places.build_cover()
     reach = json.load(open(args.reach))
 
+    # Groups hold only the types of their release, so a change in others stops here
+    held = sorted(kind for kind, value in reach.items() if isinstance(value, (int, float)))
+    missing = sorted({gate["kind"] for gate in change.gates} - set(held))
+    if missing:
+        fail(f"{args.reach} has no reach for {', '.join(missing)}; the spare groups hold {', '.join(held)}")
+
     mapping = Mapping(change, design, places, reach, slacks)
     mapping.place_nodes()
     mapping.wire()
