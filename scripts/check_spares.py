@@ -27,6 +27,7 @@ CLOCK_GATE = re.compile(r"sg13g2_\w*lgcp")
 DATA_REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 MACRO = re.compile(r"RM_IHPSG13_")
+ANTENNA = re.compile(r"sg13g2_antenna")
 SKIPPED = re.compile(r"sg13g2_(tie|fill_)")
 PHYSICAL = re.compile(r"sg13g2_(fill_|decap_)")
 REGION_BUCKET_UM = 10.0
@@ -284,7 +285,7 @@ def is_sink(layout, instance, pin):
 
 
 def trunk_nets(layout, clocks):
-    """Clock nets above the leaves: those with a load that is no register clock or macro pin."""
+    """Clock nets above the leaves: those with a load that is no register clock, macro pin or antenna diode."""
     trunks, seen, pending = set(), set(), [layout.pins[port]["net"] for port in clocks]
     while pending:
         net = pending.pop()
@@ -292,7 +293,7 @@ def trunk_nets(layout, clocks):
             continue
         seen.add(net)
         for instance, pin in layout.loads(net):
-            if is_sink(layout, instance, pin):
+            if is_sink(layout, instance, pin) or ANTENNA.match(layout.master(instance)):
                 continue
             trunks.add(net)
             pending += layout.outputs(instance)
