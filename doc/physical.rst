@@ -935,13 +935,18 @@ and their flops from the one change made on release 1.3's spares, which used
 The change of release 1.4 spent two of every three spares on repeaters, and
 a gate with two remote inputs found no second repeater near it, so every
 group holds two ``sg13g2_buf_2``. Its logic was a decode, a select and a
-held flag (3 nand2, 2 nor2, 1 mux2, 1 a21oi, 1 inv), and a register-map
-change needs the same kinds of term. Every one of them is made of nand2 and
-nor2 gates: an inverter is a nand2 with both inputs joined, a select is
-three nand2 and an inverter, and an a21oi is a nand2 and an inverter into a
-nor2. A change of that size finds 4 to 6 nand2 and 2 or 3 nor2 in the two
-or three groups within reach of a point, so a group holds two nand2 and one
-nor2.
+held flag (3 nand2, 2 nor2, 1 mux2, 1 a21oi, 1 inv). Each of these terms can
+be built from nand2 gates alone: an inverter is a nand2 with both inputs
+joined, a nor2 is a nand2 of two inverted inputs followed by an inverter, a
+select is three nand2 and an inverter, and an a21oi is a nand2 and an
+inverter into a nor2. A group therefore holds one ``sg13g2_nand2_1`` as its
+only logic gate. The nand2 is also the faster of the two. A nor2 took
+0.56 ns at the plain distance and set the floor of every class, where the
+nand2 takes 0.50 ns (section 11.2). With a tie cell for every input (below),
+a nor2 in each group would add 21.8 um2, or 40% of a plain group. Within the
+buffer's reach of 130 um lie four or five groups, so a change finds four or
+five nand2 and twice as many repeaters around a point, and a change of
+release 1.4's size draws on the groups around it through their repeaters.
 The table lists the gates of every group.
 
 .. table:: Gates of a spare group
@@ -950,8 +955,7 @@ The table lists the gates of every group.
    Type     Cell                      Count   Typical use
    =======  ========================  ======  ======================================
    buf      ``sg13g2_buf_2``          2       repeater, a copy of a loaded net
-   nand2    ``sg13g2_nand2_1``        2       enables, set terms, inverter, select
-   nor2     ``sg13g2_nor2_1``         1       enables, clear terms
+   nand2    ``sg13g2_nand2_1``        1       enables, set and clear terms, inverter
    dly      ``sg13g2_dlygate4sd3_1``  0 or 1  hold delay into the banks
    =======  ========================  ======  ======================================
 
@@ -961,24 +965,18 @@ window. Elsewhere a change that feeds a register from a neighbour through
 one spare gate keeps about 0.15 ns of hold at the fast corner, and the
 release 1.4 change used no delay cell.
 
-The gates stand in two rows around a row of tie cells. The upper row takes
-gates in placement order while it holds no more than half of the inputs,
-and the lower row takes the rest. Every gate input is tied low from a
-``sg13g2_tielo`` in the middle row, so that each input can be reached by a
-stub of its own across one row edge, and a used input is freed by cutting
-its stub alone. One tie cell serves both rows while the group has no more
-than eight inputs, the kit's fanout limit, and each row gets its own tie
-above that. Note that the router does not keep to that shape. On the
-release 1.5 layout 494 of the 730 tie nets join the pins of a gate row by
-one Metal2 line, as on release 1.3, and the spare check fails on them
-(section 11.7). Until the routing stage routes tie nets as stubs, the
-metal-only stage routes a tie line again where it lies over a pin that a
-change uses (section 11.8).
-
-Each spare flop (``sg13g2_sdfrbp_1``) stands in a row of its own with a
-``sg13g2_tielo`` for ``D`` and a ``sg13g2_tiehi`` for ``RESET_B`` beside it.
-Gate outputs and the flop's ``Q_N`` are left open, and the flop's clock,
-``SCE``, ``SCD`` and ``Q`` are connected as section 11.6 gives.
+Every input is tied low by a ``sg13g2_tielo`` of its own, so that each tie
+net has exactly one load. A change that takes an input then cuts that
+input's tie alone, and every other tie stays as routed. The gates stand in
+one row. The tie of a gate's first input stands in the row above the gate,
+and the tie of its second input in the row below, each at the gate's own
+offset, so that a tie lies within one row and one cell width of its pin.
+Each spare flop (``sg13g2_sdfrbp_1``) stands in a row of its own beyond the
+tie rows, with the ``sg13g2_tiehi`` for ``RESET_B`` and the
+``sg13g2_tielo`` for ``D`` to its left, where both pins lie. Its tiehi is
+the farthest tie from its pin (10.5 um on the placed layout). Gate outputs
+and the flop's ``Q_N`` are left open, and the flop's clock, ``SCE``,
+``SCD`` and ``Q`` are connected as section 11.6 gives.
 
 The table gives the cells and area of each kind of group.
 
@@ -987,15 +985,19 @@ The table gives the cells and area of each kind of group.
    ==============  =====  =========  ==========
    Kind            Cells  Inputs     Area (um2)
    ==============  =====  =========  ==========
-   plain           6      8          47.2
-   channel         8      9          70.8
-   core            9      8, 2 flop  130.7
-   channel_core    11     9, 2 flop  154.3
-   apb, control    12     8, 4 flop  214.1
+   plain           7      4          54.4
+   channel         9      5          78.0
+   core            10     4, 2 flop  137.9
+   channel_core    12     5, 2 flop  161.5
+   apb, control    13     4, 4 flop  221.4
    ==============  =====  =========  ==========
 
-A group's gates lie within 3 um across and one row (3.78 um) up or down of
-the group's centre. The derivations below take their spread as 8 um.
+A plain group's gates lie within 2.2 um across of the group's centre, and
+a channel group's within 4.6 um across and 1.9 um up or down. The
+derivations below take the spread as 6 um. The outer buffer of a
+channel_core group stands 6.5 um from its centre, which the row of margin
+of the lattice (section 11.3) covers, and the spare check measures every
+gate where it stands.
 
 11.2 Reach
 ----------
@@ -1031,24 +1033,25 @@ and the placement-stage downsizing. A region with slack gets a longer reach
 and a coarser grid, and a region without gets a denser grid. Three classes
 of grid are used. The plain grid's pitch is the measured repeater hop of
 ``sg13g2_buf_2`` on release 1.3 (127 to 130 um in run r22), so its radius is
-R = 65 um, and a cell lies within R plus the 8 um spread plus 5 um of
+R = 65 um, and a cell lies within R plus the 6 um spread plus 5 um of
 legalization of every gate of its group. The floor of a class is 0.42 ns
 plus the delay of its slowest type at that distance, or of ``sg13g2_buf_2``
 over one pitch, whichever is larger.
 
 The table gives the classes that ``scripts/spare_reach.py`` derives from the
-slow Liberty, with each type's delay at the class distance.
+slow Liberty, with each type's delay at the class distance. With the nand2
+as the only logic gate, the repeater hop sets every floor.
 
 .. table:: Grid classes, slow corner, end of life
 
    =======  =====  =====  ========  =====  ======  =====  =====  =====  =====
-   Class    R      Pitch  Distance  Floor  Set by  buf    nand2  nor2   buf
+   Class    R      Pitch  Distance  Floor  Set by  buf    nand2  dly    buf
             (um)   (um)   (um)      (ns)           (ns)   (ns)   (ns)   hop
                                                                         (ns)
    =======  =====  =====  ========  =====  ======  =====  =====  =====  =====
-   dense    48.8   97.5   61.8      0.917  nor2    0.407  0.456  0.497  0.473
-   plain    65.0   130.0  78.0      0.982  nor2    0.437  0.512  0.562  0.534
-   coarse   130.0  260.0  143.0     1.232  buf     0.559  0.713  0.792  0.813
+   dense    48.8   97.5   59.8      0.893  buf     0.404  0.450  0.202  0.473
+   plain    65.0   130.0  76.0      0.954  buf     0.433  0.504  0.243  0.534
+   coarse   130.0  260.0  141.0     1.232  buf     0.554  0.706  0.397  0.813
    =======  =====  =====  ========  =====  ======  =====  =====  =====  =====
 
 The reach of each type is the distance at which its delay reaches its
@@ -1057,25 +1060,25 @@ these values, which the table gives.
 
 .. table:: Reach of each spare type by grid class (um)
 
-   =======  ===  =====  ====  ===
-   Class    buf  nand2  nor2  dly
-   =======  ===  =====  ====  ===
-   dense    110  73     61    185
-   plain    144  92     78    213
-   coarse   260  171    148   321
-   =======  ===  =====  ====  ===
+   =======  ===  =====  ===
+   Class    buf  nand2  dly
+   =======  ===  =====  ===
+   dense    97   66     174
+   plain    130  84     201
+   coarse   260  171    321
+   =======  ===  =====  ===
 
-As an example, ``sg13g2_nor2_1`` at 78 um adds 16.0 fF and 198 ohm of wire.
-The tapped net's driver takes 1.11 x 0.138 ns = 0.153 ns longer for the wire
-and the 2.85 fF input pin added to its 10 fF, and the wire adds 0.002 ns.
-The gate itself takes 1.11 x 0.364 ns = 0.404 ns into the wire and the
-5.20 fF load pin, and the output wire adds 0.003 ns, 0.562 ns in all with
-0.322 ns of output slew. A path near it must therefore keep 0.982 ns of
-setup slack to take it. The downsizing of the placement, tree and routing
-stages must stop at that floor, so that the paths that it slows keep the
-plain class's reach. A path with less slack than its class's floor can take
-a spare only nearer than the class distance, and the layout session counts
-such cells.
+As an example, ``sg13g2_nand2_1`` at 76 um adds 15.6 fF and 193 ohm of wire.
+The tapped net's driver takes 0.151 ns longer (derate included) for the
+wire and the 2.88 fF input pin added to its 10 fF, and the wire adds
+0.002 ns. The gate itself takes 1.11 x 0.315 ns = 0.349 ns into the wire
+and the 5.20 fF load pin, and the output wire adds 0.003 ns, 0.505 ns in
+all with 0.248 ns of output slew. The plain floor of 0.954 ns is set by the
+repeater hop (0.534 ns over 130 um). The downsizing of the placement, tree
+and routing stages must stop at that floor, so that the paths that it slows
+keep the plain class's reach. A path with less slack than its class's floor
+can take a spare only nearer than the class distance, and the layout
+session counts such cells.
 
 11.3 Grid and count
 -------------------
@@ -1089,17 +1092,26 @@ is dense, one under the coarse floor is plain, and the rest, with tiles
 that hold no timed cell, are coarse. The flow writes the tiles and their
 classes to ``spare_places.txt`` of the build, which the spare check reads.
 
-Each class lays a staggered grid over the core, with points in rows R
-apart, 2R apart along a row, and every other row shifted by R, so that the
-diamonds of Manhattan radius R around the points tile the core. The points
-stand one row (3.78 um) closer than R, so that a group moved onto free rows
-leaves no sliver uncovered. The coarse grid takes every other point of the
-plain grid. A class keeps the points in its own tiles and the points in
-tiles of a coarser class that reach into one of its tiles, so that its
-cells at a border are covered from both sides. A point with no cell within
-2R is left out, which allows for cells that the incremental placement moves
-into empty places. A group is placed on the nearest free rows within R of
-its point, outside the SRAM halos and the blockages of the floorplan, and
+The plain and coarse classes share one lattice. In coordinates turned by
+45 degrees (x + y and x - y) the diamonds of Manhattan radius r become
+squares, and a lattice of radius r is a square grid of pitch 2r whose
+diamonds tile the core. The coarse lattice (radius 2R) takes every other
+point of the plain one in both directions, so a coarse point serves every
+class. The dense tiles add points of a lattice of their own radius. Both
+lattices stand one row (3.78 um) closer than their radius, so that a group
+moved onto free rows leaves no sliver uncovered. The candidates are the
+coarse points, the plain points within R of a plain or dense tile, and the
+dense points within the dense radius of a dense tile.
+
+Every standard cell needs a point within its tile's lattice radius, and so
+does the row space outside the blockages, sampled every 15 um in every
+fourth row, because repair and the incremental placement still put cells
+there. A candidate is dropped where every cell and sample that it serves
+has another point within its radius. Points of a coarser lattice in tiles
+of a finer class are tried first, then points outside the tiles of their
+own class, then the rest. A border between two classes is thus served
+once. A group is placed on the nearest free rows within its lattice radius
+of its point, outside the SRAM halos and the blockages of the floorplan, and
 is fixed there (FIRM), so that the placer and the legalizer place the logic
 around it.
 
@@ -1116,18 +1128,25 @@ table gives the tiles and groups of the release 1.5 layout.
    ================================  ===============================
    Figure                            Value
    ================================  ===============================
-   tiles dense, plain, coarse        20, 66, 101
-   cells under their tile's floor    2,768 of 58,359
-   groups on the grid and crossings  475
-   groups of the coverage step       11
-   groups in all                     486
-   spare cells, area                 3,337, 31,113 um2
-   share of the standard-cell area   2.99% placed, 2.79% final
+   tiles dense, plain, coarse        14, 72, 101
+   cells under their tile's floor    2,414 of 58,359
+   lattice candidates                481
+   candidates dropped                105
+   points dense, plain, coarse       105, 185, 86
+   groups on the grid and crossings  376
+   groups of the coverage step       15
+   groups in all                     391
+   spare cells, area                 3,148, 29,544 um2
+   share of the standard-cell area   2.84% placed, 2.64% final
    ================================  ===============================
 
 The target is at most 3% of the block's cell area. The final layout holds
-1,116,146 um2 of standard cells without fill and decoupling cells. About 180
-of the groups stand at class borders, where two grids overlap.
+1,117,502 um2 of standard cells without fill and decoupling cells. The
+dense points cost most for their area, because a dense tile needs 1.8 times
+the points of a plain one and its border ring is served at the dense
+radius. Note that the tie cells are 1,805 of the 3,148 spare cells and
+13,100 um2 of the area, so the share stays above 2.5% while every input has
+a tie of its own.
 
 11.4 Protection
 ---------------
@@ -1165,27 +1184,30 @@ class. The smallest k of 6 to 8 whose grid fits the budget is taken. At
 k = 6 the grid has more than 75 points, and at k = 7 it has 67, which cost
 509 uW. A cell lies within the flop grid's radius of a flop point, and the
 flop within the coarse class distance of that point, so the reach of the
-flops is 172 + 143 = 315 um, where the detour adds 0.804 ns.
+flops is 172 + 141 = 313 um, where the detour adds 0.799 ns.
 
 The spares' power is read per instance from the sign-off's power report on
 the workload (typical corner, the bench's activity). The table gives it for
-the release 1.5 layout, where 65 of the 67 flop points found room.
+the release 1.5 layout, where all 67 flop points found room. The cells
+that only spares load are six leaf buffers that drive spare flops alone and
+twenty hold and scan buffers on the flops' scan inputs.
 
 .. table:: Spare power on the workload, release 1.5 layout
 
    ==============================================  ========
    Cells                                           Power
    ==============================================  ========
-   67 spare flops                                  413.1 uW
-   3,270 spare gates and tie cells                 0.3 uW
-   1 leaf buffer that only spare flops load        10.2 uW
-   spares and the leaves they alone load           423.7 uW
-   share by sinks of 43 leaves shared with others  205.9 uW
+   71 spare flops                                  432.5 uW
+   3,077 spare gates and tie cells                 0.3 uW
+   6 leaf buffers that only spare flops load       49.9 uW
+   20 data buffers that only spares load           2.0 uW
+   spares and the cells they alone load            484.7 uW
+   share by sinks of 48 leaves shared with others  154.7 uW
    ==============================================  ========
 
 The budget of 0.6 mW holds on its own measure. A flop with its share of a
-shared leaf costs about 9.4 uW here, more than the 7.6 uW of run r21, so
-the share by sinks would put the spares at about 630 uW. That share is an
+shared leaf costs about 9.0 uW here, more than the 7.6 uW of run r21, so
+the share by sinks would put the spares at about 640 uW. That share is an
 estimate, because the leaf buffers would stay for the design's registers
 without the spares.
 
@@ -1226,10 +1248,11 @@ in its chain.
 - every spare is placed and named with the master of its type, every group
   holds its kind's cells, two ``sg13g2_buf_2`` among them, and the figure
   gives the spares' share of the standard-cell area;
-- every input is tied as section 11.1 gives, with at most eight loads on a
-  tie cell, a gate's tie in the next row and a flop's in its own row, and on
-  the routed layout no tie wire on Metal1 or Metal2 runs over a pin of its
-  group but as a dead end at a pin that it ties;
+- every input is tied as section 11.1 gives, by a tie cell of its group on
+  a net with exactly one load, a gate's tie in the next row and a flop's in
+  its own row, with the tie's pin within 12 um of the input, and on the
+  routed layout every wire of a tie net within 12 um of its tie or its
+  input;
 - gate outputs and ``Q_N`` are open, and a flop's ``Q`` goes only to the
   next scan element;
 - each flop is on an ungated leaf of its own domain (on the final layout;
@@ -1245,8 +1268,9 @@ in its chain.
   padding.
 
 The case ``tests/cases/spares_bad.txt`` removes the groups of the dense
-tiles and unties one input, ``tests/cases/spares_bad_stub.txt`` ties a flop's
-``D`` from the gates' tie two rows away, and
+tiles and unties one input, ``tests/cases/spares_bad_stub.txt`` puts a
+flop's ``D`` on the tie net of a buffer input and moves another tie 20 um
+from its input, and
 ``tests/cases/spares_bad_budget.txt`` adds 20 ``clk_core`` flops to a
 group. The check must fail on each. The floorplan check also holds every
 spare to the SRAM halos and the rows on the placed design in CI.
@@ -1314,12 +1338,15 @@ Metal3. It is made as a stage of its own on the final database that
 
 On release 1.3 a group's tie nets run as one Metal2 line over the inputs of
 the group, so the line of a used input often still lies over that input, or
-over the gate's output, once its dead end is cut off. A tie net whose line still
-lies over an input that it lost is routed again within its group on Metal1
-to Metal3, because the router finds no way into that input beside it. The
-mapping therefore does not count the group's own ties as covering. Counted,
-they left no free spare near the address decode. Groups of release 1.5 tie each input by a stub of its own
-(section 11.1), which the spare check holds on the routed layout.
+over the gate's output, once its dead end is cut off. A tie net whose line
+still lies over an input that it lost is routed again within its group on
+Metal1 to Metal3, because the router finds no way into that input beside
+it. The mapping therefore does not count the group's own ties as covering.
+Counted, they left no free spare near the address decode. Groups of
+release 1.5 tie each input from a tie cell of its own (section 11.1), so a
+used input takes its tie net out whole and no other tie net is cut. The
+mapping stops where a change names a gate type that the groups do not hold,
+and a change on release 1.5 spares is written in buf_2 and nand2 gates.
 
 The ECO's sign-off configuration ``signoff/evp_eco.toml`` keeps ports,
 pins, pin order, outline, placement, clock tree and base layers against the
