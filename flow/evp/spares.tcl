@@ -281,17 +281,15 @@ proc spare_near {table x y radius} {
 }
 
 array unset cell_bucket
-foreach class $classes { array unset cell_bucket_$class }
 foreach point $cell_points {
     spare_bucket_add cell_bucket {*}$point
-    spare_bucket_add cell_bucket_[spare_class_at {*}$point] {*}$point
 }
 
 # --------------------------------------------------------------------------
 # Grid points
 # --------------------------------------------------------------------------
-# Points of the infinite grid within R of a box, pulled onto the box, so
-# that the edges are covered as well as the inside
+# Staggered points of radius R within R of a box, pulled onto the box, for
+# the flop grid
 proc spare_lattice {box radius} {
     lassign $box x1 y1 x2 y2
     set points {}
@@ -475,12 +473,12 @@ lassign $::design(spare_flop_groups) fewest most
 set flop_points ""
 for {set groups $fewest} {$groups <= $most} {incr groups} {
     set radius $::spare_flop_grid($groups,radius)
-    set candidates {}
+    set flop_candidates {}
     foreach point [spare_lattice $core_box $radius] {
-        if {[spare_near cell_bucket {*}$point $radius]} { lappend candidates $point }
+        if {[spare_near cell_bucket {*}$point $radius]} { lappend flop_candidates $point }
     }
-    if {[llength $candidates] * [dict get $flop_uw clk_core] <= $left_uw} {
-        set flop_points $candidates
+    if {[llength $flop_candidates] * [dict get $flop_uw clk_core] <= $left_uw} {
+        set flop_points $flop_candidates
         set flop_groups $groups
         break
     }
