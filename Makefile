@@ -50,7 +50,7 @@ $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_LIB) flow/stage
 	$(call stamp,floorplan)
 
 $(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/place.tcl flow/$(BLOCK)/spares.tcl \
-                      flow/$(BLOCK)/region.tcl FORCE
+                      flow/$(BLOCK)/region.tcl scripts/spare_reach.py FORCE
 	$(call stamp,place)
 
 $(BUILD)/cts.stamp: $(PLACED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl FORCE
