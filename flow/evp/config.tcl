@@ -63,10 +63,10 @@ set ::design(clock_leaf_layers) Metal2-Metal3
 # at the slow corner.
 set ::design(slew_margin) 20
 
-# Downsizing leaves 0.72 ns of setup slack on every path it touches: the
-# metal-only stage's margin of 0.42 ns and 0.30 ns for the detour to a spare
-# within its reach.
-set ::design(downsize_floor) 0.72
+# Downsizing leaves 0.954 ns of setup slack on every path it touches, the
+# plain spare class's floor: the metal-only stage's margin of 0.42 ns and a
+# repeater hop's own delay and detour (physical specification, section 11.2).
+set ::design(downsize_floor) 0.954
 
 # --------------------------------------------------------------------------
 # Register-file region
