@@ -12,13 +12,17 @@ POWER_FAULTS  := build/power/faults
 POWER_UNITS = python3 scripts/power_units.py $(POWER_RUN) --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
               --lef $(CHECK_LEFS) --liberty $(LIBS_typ) --vcd $(WORKLOAD_VCD) --top $(TOP)
 
+SPARE_LIMIT_MW  := 0.6
+SPARE_LIMIT_PCT := 3.0
+
 .PHONY: power-analysis power-analysis-fault
 
 # --------------------------------------------------------------------------
 # Analysis
 # --------------------------------------------------------------------------
 power-analysis: $(WORKLOAD_VCD)
-	@$(call keep,$(POWER_OUT)/power_units.log,$(POWER_UNITS) --groups $(POWER_GROUPS) --out $(POWER_OUT))
+	@$(call keep,$(POWER_OUT)/power_units.log,$(POWER_UNITS) --groups $(POWER_GROUPS) --out $(POWER_OUT) \
+	  --spare-limits $(SPARE_LIMIT_MW) $(SPARE_LIMIT_PCT))
 
 # --------------------------------------------------------------------------
 # Bad inputs
@@ -30,3 +34,5 @@ power-analysis-fault: $(WORKLOAD_VCD)
 	@$(call expect_miss,$(POWER_FAULTS)/instances.log,header is not instance cell internal_w,\
 	  $(POWER_UNITS) --groups $(POWER_GROUPS) --instances tests/cases/power_instances_bad.tsv \
 	  --out $(POWER_FAULTS)/instances)
+	@$(call expect_miss,$(POWER_FAULTS)/spares.log,spare power .* over 0.001 mW,\
+	  $(POWER_UNITS) --groups $(POWER_GROUPS) --out $(POWER_FAULTS)/spares --spare-limits 0.001 $(SPARE_LIMIT_PCT))

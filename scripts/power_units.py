@@ -48,6 +48,8 @@ parser.add_argument("--top", default="evp_top")
 parser.add_argument("--core-clock", default="clk_core")
 parser.add_argument("--clocks", nargs="+", default=["clk_core", "clk_link", "clk_apb"])
 parser.add_argument("--out", required=True)
+parser.add_argument("--spare-limits", nargs=2, type=float, metavar=("MW", "PERCENT"),
+                    help="fail where the spares draw more power or take a larger share of the cell area")
 args = parser.parse_args()
 
 
@@ -667,6 +669,16 @@ def main():
     write_table(os.path.join(args.out, "spares_summary.txt"), ["role", "cells", "area_um2", "power_mw"],
                 spare_summary, ["{}", "{}", "{:.1f}", "{:.3f}"])
 
+    # Cell area without fill and macros
+    cell_area = 0.0
+    for name, cell in components.items():
+        if cell.startswith("sg13g2_fill_") or cell.startswith("RM_IHPSG13_"):
+            continue
+        if cell not in sizes:
+            raise Failed(f"LEF: no size of {cell}")
+        cell_area += sizes[cell]
+    spare_share = 100.0 * spare_summary[-1][2] / cell_area
+
     # Summary
     with open(os.path.join(args.out, "summary.txt"), "w") as out:
         for kind, ours, reported, error in checks:
@@ -681,8 +693,19 @@ def main():
         out.write(f"groups {len(groups)}, flops {len(flops)}\n")
         out.write(f"spare cells {by_role['spare'][0]} {by_role['spare'][1]:.1f} um2, "
                   f"with the cells that only spares load {spare_summary[-1][1]} cells {spare_summary[-1][2]:.1f} um2 "
-                  f"{spare_summary[-1][3]:.3f} mW, of cell area {report.get('cell_area_um2', 0):.1f} um2\n")
+                  f"{spare_summary[-1][3]:.3f} mW, {spare_share:.2f}% of {cell_area:.1f} um2 of cells in the DEF\n")
     print(open(os.path.join(args.out, "summary.txt")).read(), end="")
+    if args.spare_limits:
+        limit_mw, limit_percent = args.spare_limits
+        over = []
+        if spare_summary[-1][3] > limit_mw:
+            over.append(f"spare power {spare_summary[-1][3]:.3f} mW over {limit_mw:.3f} mW")
+        if spare_share > limit_percent:
+            over.append(f"spare area {spare_share:.2f}% over {limit_percent:.2f}% of the cell area")
+        if over:
+            raise Failed("; ".join(over))
+        print(f"power_units: spares {spare_summary[-1][3]:.3f} mW within {limit_mw:.3f} mW, "
+              f"{spare_share:.2f}% within {limit_percent:.2f}% of the cell area")
     print(f"power_units: PASS, tables in {args.out}")
 
 
