@@ -71,16 +71,29 @@ set ::design(downsize_floor) 0.72
 # --------------------------------------------------------------------------
 # Register-file region
 # --------------------------------------------------------------------------
-# Registers of the APB crossing, the decode, the counters and the answer.
-# The command data (u_regs.command_wdata) stays free, because it loads the
-# tables across the core.
+# Registers of the APB crossing, the write decode and the counters. The
+# command data (u_regs.command_wdata) stays free, because it loads the tables
+# across the core. The command address and the answer register
+# (u_regs.command_addr, u_regs.cdc_regs_rdata) stay free too, because every
+# table read runs from the one through a table's read multiplexer to the
+# other. With both in the region, such a path ran about 1.2 mm east to the
+# calibration table and back and missed setup by 0.15 ns.
+#
+# With this list the region holds 229 registers and 606 gates (20,160 um2) in
+# a 200.8 um square at (30.24, 511.93). Its layout met setup (+0.436 ns) and
+# hold (+0.106 ns) at sign-off, and global route left 117 gcell edges over
+# the adjusted capacity by 118 tracks against 211 edges and 281 tracks
+# without the region. It still failed the data slew limit at 9 pins (1.094
+# ns) in the correction unit, where the trunk stage rerouted the net of
+# u_correct.g_plane[1].g_row[0].row_q[13] from 354 um to 984 um and nothing
+# repaired it, so the region stays off until that stage repairs its detours.
 set ::design(region_registers) {
     u_apb.*
-    u_regs.cdc_*         u_regs.u_sync_*     u_regs.state*
-    u_regs.command_addr* u_regs.command_write*
-    u_regs.gain_write*   u_regs.cal_write*   u_regs.grid_req*
-    u_regs.enable*       u_regs.dropped*
-    u_regs.events_*      u_regs.records_*    u_regs.frame_*
+    u_regs.cdc_regs_ready* u_regs.cdc_regs_ack*  u_regs.cdc_regs_error*
+    u_regs.u_sync_*        u_regs.state*         u_regs.command_write*
+    u_regs.gain_write*     u_regs.cal_write*     u_regs.grid_req*
+    u_regs.enable*         u_regs.dropped*
+    u_regs.events_*        u_regs.records_*      u_regs.frame_*
 }
 
 # Tables whose read multiplexers stay out of the region

@@ -14,10 +14,8 @@ flow_set_layers
 # --------------------------------------------------------------------------
 # Register-file region
 # --------------------------------------------------------------------------
-# Only with FLOW_REGION, because its first layout missed setup at sign-off by
-# 0.15 ns from the decode through the calibration table's read multiplexer to
-# the answer register, and broke the data slew limit at the table's gate
-# enables.
+# Only with FLOW_REGION, because no layout with it has passed the sign-off's
+# timing and electrical checks yet.
 if {[info exists ::env(FLOW_REGION)]} { source flow/$::flow(block)/region.tcl }
 
 # --------------------------------------------------------------------------
