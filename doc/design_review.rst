@@ -252,6 +252,48 @@ change and the cases raised.
                                                                  repeaters in the change.                      slack (runs r22 and r23).
    ====  ========  ============================================  ============================================  ============================================
 
+2.6 Power recovery spin of release 1.5
+--------------------------------------
+
+Release 1.5 merges the release 1.4 change into the RTL and recovers power
+and area on new base layers (physical specification, sections 11 and 12).
+Its plan was read against the requirements and the released design by
+working cases through it. The table gives the merge and the cases raised.
+
+.. table:: Power recovery spin of release 1.5
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   E2    major     The release 1.4 change lives only as a patch  ``STATUS`` bit 2 and ``COUNT_CLEAR`` bit 1    ``signoff lock`` against the locked bench,
+                   on the ECO's copy, so a new base-layer spin   are merged into the RTL, model and bench at   the ``status_dropped`` run of ``make
+                   from rtl/ would lose it.                      the RTL freeze of commit 06c9ba0; the ECO's   bench``, ``make dropped-mutant-tests`` and
+                                                                 patches leave the tree.                       the four-state check's ``STATUS`` read.
+   V1    serious   Gating the FIFO's ``write_data`` from         Registers at an SRAM's ports keep their       The bench's reset runs in mid-traffic, the
+                   ``rec_valid``, which the reset clears, lets   present clocking: every register that feeds   four-state check and the own SRAM clock
+                   the gate close before ``write_enable``        SRAM inputs, the banks' read capture and      window on the spin's layout.
+                   clears, so the old record is written again;   ``ser_data``.
+                   a gate on the read capture or ``ser_data``
+                   moves them outside the 0.15 ns window.
+   V2    serious   Two flops of each domain per crossing tile    The flop count follows the 0.6 mW budget:     The spare power per instance of the spin's
+                   and one per four plain groups cost about 1.5  about 75 ``clk_core``-equivalent flops, one   power report (``make power-analysis``).
+                   mW at 7.6 uW a ``clk_core`` flop, and two     receiving pair per crossing tile and one
+                   builds differ by 0.6 mW on placement alone.   ``clk_core`` flop per seven plain groups,
+                                                                 measured per instance.
+   V3    serious   A reach taken from release 1.4's slack finds  The reach is derived on the spin's layout     The reach item of the spare check on the
+                   no slack once downsizing has taken it (a      after the placement-stage downsizing, and     final layout.
+                   nand2 at 130 um needs about 0.7 ns).          downsizing stops at the metal-only margin
+                                                                 plus the reach's detour delay.
+   V4    major     The register-file region would pull the gain  The region holds the APB crossing, decode,    The global-route overflow with and without
+                   table's 64:1 read multiplexer and its 768     counters and answer register only, and is     the region, and the placement record of the
+                   bits about 1 mm west, about 0.75 m of wire    adopted only with no new overflow.            region.
+                   beside the west pins and trunks.
+   V5    major     A gate's cost left out the leaf buffers       The saving test counts the gate, one leaf     The per-unit power table before and after
+                   that the fanout limit of 8 puts below it and  buffer per 8 flops and the trunk net with     (runs r24 and r25) and the trunk rule at 0.
+                   its trunk with two rule-width Metal4          its landings.
+                   landings, which once missed at 67 pins.
+   ====  ========  ============================================  ============================================  ============================================
+
 3. Results
 ==========
 

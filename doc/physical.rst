@@ -442,6 +442,65 @@ built tree. Hold is -0.63 ns at the slow corner and -0.26 ns at the fast
 one before the tree, into the SRAMs' inputs, as the plan foresees. Hold is
 repaired after the tree.
 
+7.1 Downsizing
+--------------
+
+From release 1.5 the flow downsizes cells on paths whose setup slack lies
+above a floor, after the first global placement, after the tree's repair
+and after the first detailed route (``flow_downsize`` in
+``flow/lib.tcl``). The floor is the plain spare class's floor of 0.954 ns
+(section 11.2), the metal-only stage's margin of 0.42 ns and a repeater
+hop's own delay and detour, so that a path that downsizing slows keeps the
+plain class's reach. The placement-stage call runs ahead of the spare
+groups, whose reach is taken from the slack that it leaves. The tool keeps
+a round only where it saves area overall. In the builds of the merged RTL
+the placement and tree rounds were taken back, and the routed round saved
+3,804 um2 (1,200,951 to 1,197,147 um2) and took setup at the slow corner
+from 0.215 to 0.279 ns. The saving is below the spread of cell area between
+two builds (about 1%).
+
+7.2 Register-file region
+------------------------
+
+A region near the west-edge APB pins was planned for the APB crossing, the
+address decode, the counters and the answer register, so that a change of
+the register map stays local, with the tables' read multiplexers left free
+and adoption only with no new global-route overflow. It is written in
+``flow/evp/region.tcl``, which finds the registers and the gates that serve
+only them by netlist query, and runs only with ``FLOW_REGION=1``. It is not
+used in release 1.5, because none of three attempts gave a layout that
+passed the sign-off's timing checks. The table gives the attempts against
+a build without the region.
+
+.. table:: Register-file region attempts
+
+   =========================  ==================  ===================  ====================  ========================
+   Build                      Contents            Box                  Global route, over    Sign-off
+   =========================  ==================  ===================  ====================  ========================
+   no region                  none                none                 211 edges, 281        setup +0.401 ns, pass
+                                                                       tracks
+   attempt 1                  273 registers,      197 x 292 um beside  574 edges, 1,140      not run
+                              1,315 gates         bank 0               tracks
+   attempt 2                  as attempt 1        240 x 240 um under   360 edges, 436        setup -0.150 ns, slew
+                                                  the lowest bank row  tracks                0.97 ns at 13 pins
+   attempt 3                  229 registers, 606  200.8 x 200.8 um     117 edges, 118        setup +0.436 ns, slew
+                              gates, without      at (30.24, 511.93)   tracks                1.094 ns at 9 pins
+                              ``command_addr``
+                              and the answer
+                              register
+   =========================  ==================  ===================  ====================  ========================
+
+Attempt 2 failed setup on the table read path, which runs from
+``command_addr`` in the region about 1.2 mm east through the calibration
+read multiplexer and back to the answer register. Attempt 3 left both of
+those registers free and met setup and hold in both modes, with less
+congestion than the build without the region, but failed the slew limit on
+two data nets of the correction unit about 1 mm away. One of them grew from
+354 um to 984 um when the trunk stage routed the nets in the trunks' way
+again, and no stage after it repairs slew. No global route showed real
+overflow. The region stays open until the trunk stage repairs what it
+routes again.
+
 8. Clock tree
 =============
 
@@ -456,6 +515,11 @@ split by place into groups behind buffers of their own. The tree builder
 sets each root buffer near the middle of its sinks, so a strong buffer
 (``sg13g2_buf_16``) 10 um inside each clock port drives the long wire from
 the west edge.
+
+A clock gate is a weak driver. Where the tree builder hangs more than one
+buffer on a gate, a ``sg13g2_buf_8`` beside the gate drives them all,
+because the gate's own drive over about 200 um of wire left 0.37 ns of
+clock-path slew on the merged RTL of release 1.5 (0.31 ns with the buffer).
 
 8.1 SRAM leaves
 ---------------

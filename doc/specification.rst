@@ -416,8 +416,44 @@ their ports, and ``scan_en`` is free. Every flop is a scan flop, stitched into
 Clock gates are instantiated in the RTL through ``evp_clock_gate``, whose test
 enable is ``scan_en``. They gate the gain table slices, the calibration table,
 the lane and moment pipelines, the divider, the depth unit and the correction
-pipeline. Each gate is enabled only while its unit holds an event or takes a
-write. The correction gate also opens for APB grid accesses.
+pipeline. The correction unit's bank gates also open for APB grid accesses.
+
+From release 1.5 the ingest's buffers and the divider, depth and correction
+pipelines are gated per register group, each group from its own load
+enable, so that a group is clocked only at the edges at which it loads
+(run r24). A group of 8 bits or more is gated where the predicted saving
+exceeds the cost of its gate, its leaf buffers and its trunk net. Every
+enable is a register or at most two gate levels after one, because the
+gate sits nearer the clock root than the flops that it drives. The
+registers at the SRAM ports keep their clocking: the FIFO's ``write_data``
+and every register that feeds an SRAM input load at every edge, so that a
+reset assertion cannot repeat a write, and the banks' read capture and
+``ser_data`` stay in the SRAM clock window. The moments pipeline keeps its
+gates, because each of its groups loads at every edge at which its clock
+is enabled. The table lists the group gates.
+
+.. table:: Register-group clock gates
+
+   ==========  ===============================  ========  =============================================
+   Unit        Group                            Bits      Enable
+   ==========  ===============================  ========  =============================================
+   ingest      beat buffer entry 0              192       ``beat_valid`` and the registered first or
+                                                          closing beat decode
+   ingest      beat buffer entries 1 and 2      192 each  ``beat_valid``, not first, registered
+                                                          ``beat_due``
+   ingest      timestamp queue entries 0 to 15  24 each   ``beat_valid``, first, registered
+                                                          ``slot_due``
+   divider     stage 1                          48        ``mom_valid`` or ``issue_pending``
+   divider     stages 2 to 10                   20 to 58  ``stage_valid`` of the stage before
+   divider     ``sum_held``                     20        stage 10 valid on an issue that is not the
+                                                          last
+   depth       stage 1                          90        ``quo_valid``
+   depth       stages 2 to 7                    16 to     ``stage_valid`` of the stage before
+                                                105
+   correction  stage 1                          36        ``dep_valid``
+   correction  stages 5 to 12                   32 to     ``stage_valid`` of the stage before
+                                                334
+   ==========  ===============================  ========  =============================================
 
 7. RTL freeze
 =============
@@ -453,6 +489,15 @@ specification, section 3). Release 1.2 made this change as an ECO on the
 release 1.1 layout. From commit fc15134 on it is in the RTL, the reference
 model and the testbench, and the outline, macro origins and pin rows stay
 as frozen (physical specification, section 1.1).
+
+The RTL is frozen again at commit 06c9ba0 for release 1.5, with review row
+E2 as the reason. ``STATUS`` bit 2, DROPPED, and its clear by
+``COUNT_CLEAR`` bit 1 (interface specification, sections 2 and 3) were
+made as a metal-only ECO in release 1.4. From commit 06c9ba0 on they are in
+the RTL, the reference model and the testbench. The later RTL changes of
+release 1.5 are the clock gates of section 6, each taken from the power
+analysis of release 1.4 (run r24), and none of them changes what is seen
+at the ports in any cycle.
 
 8. Reset test plan
 ==================
