@@ -493,7 +493,7 @@ ci: ci-function bench mutant-tests ci-flow
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-signoff: signoff-run own-checks-selftest own-checks
+signoff: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
