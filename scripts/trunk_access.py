@@ -181,6 +181,19 @@ bridge_width, bridge_space = (round(value * units) for value in rule.get("Metal5
 limits = dict(spacing, Metal4=landing_space, Metal5=bridge_space)
 
 
+def ended(landing, joined):
+    """The landing up to the first joined point of the net that it passes."""
+    kept = []
+    for (x1, y1), (x2, y2) in landing:
+        passed = [(x, y) for x, y in joined if (x, y) != (x1, y1)
+                  and min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2)]
+        if passed:
+            kept.append(((x1, y1), min(passed, key=lambda point: abs(point[0] - x1) + abs(point[1] - y1))))
+            return kept
+        kept.append(((x1, y1), (x2, y2)))
+    return kept
+
+
 def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand, shift, way, own_metal4):
     """Routing lines and shapes of the new stacks, the first one on
     first_via1 and standing at first_stand if given, its Via3 moved by shift
@@ -192,6 +205,7 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand,
     if way == "over" and not bridge_width:
         return None
     target_x, target_y = land_x, land_y
+    joined = [(land_x, land_y)]
     for number, bottom in enumerate(bottoms):
         via1, pin_x, pin_y = first_via1 if number == 0 and first_via1 else elements[bottom][2]
 
@@ -257,11 +271,18 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand,
             if stand_y != target_y:
                 split = (target_x, stand_y)
             target_x, target_y = top_x, stand_y
+            joined.append((top_x, stand_y))
             continue
 
         corner = (top_x, target_y) if way == "down" and number == 0 else (target_x, stand_y)
         landing = [segment for segment in (((top_x, stand_y), corner), (corner, (target_x, target_y)))
                    if segment[0] != segment[1]]
+        # A later landing that passes a point already joined, such as the
+        # old Via3, ends there. Drawn on to the stack before it, it would
+        # close a loop through that point, which the router's check rejects.
+        if number > 0:
+            landing = ended(landing, joined)
+        joined += [point for segment in landing for point in segment]
         target_x, target_y = top_x, stand_y
         for (x1, y1), (x2, y2) in landing:
             rect = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
