@@ -194,11 +194,33 @@ def ended(landing, joined):
     return kept
 
 
-def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand, shift, way, own_metal4):
+def narrow_end(start, end, half, reach):
+    """The farthest point from start toward end that a wire of the given
+    half width reaches inside one box of the pin's reach, or None."""
+    (x1, y1), (x2, y2) = start, end
+    best = None
+    for box in reach:
+        if not inside((x1 - half, y1 - half, x1 + half, y1 + half), box):
+            continue
+        if y1 == y2:
+            limit = box[0] + half if x2 < x1 else box[2] - half
+            x = max(x2, limit) if x2 < x1 else min(x2, limit)
+            point = (x // 5 * 5 if x2 > x1 else -(-x // 5) * 5, y1)
+        else:
+            limit = box[1] + half if y2 < y1 else box[3] - half
+            y = max(y2, limit) if y2 < y1 else min(y2, limit)
+            point = (x1, y // 5 * 5 if y2 > y1 else -(-y // 5) * 5)
+        if best is None or abs(point[0] - x1) + abs(point[1] - y1) > abs(best[0] - x1) + abs(best[1] - y1):
+            best = point
+    return best if best != start else None
+
+
+def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand, shift, way, own_metal4, reach):
     """Routing lines and shapes of the new stacks, the first one on
     first_via1 and standing at first_stand if given, its Via3 moved by shift
     along Metal3, and its landing drawn across, then down on Metal4, down
-    first, or over the Metal4 of another trunk on Metal5."""
+    first, narrow inside the pin's reach and then across, or over the Metal4
+    of another trunk on Metal5."""
     new_lines, new_shapes, landing_rects = [], [], []
     split = None
     half = landing_width // 2
@@ -284,6 +306,25 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand,
             landing = ended(landing, joined)
         joined += [point for segment in landing for point in segment]
         target_x, target_y = top_x, stand_y
+
+        # Where another trunk beside the pin leaves no room for rule-width
+        # wire at the stack, the landing starts at the layer's own width and
+        # takes the rule's width at the edge of the pin's reach. The trunk
+        # rule counts narrow wire inside that reach as pin access.
+        if way == "narrow" and number == 0:
+            if not landing:
+                return None
+            (x1, y1), (x2, y2) = landing[0]
+            narrow_half = round(lef.layers["Metal4"]["width"] * units) // 2
+            split_at = narrow_end((x1, y1), (x2, y2), narrow_half, reach)
+            if split_at is None:
+                return None
+            new_lines.append(f"NEW Metal4 TAPER ( {x1} {y1} ) ( {split_at[0] if split_at[0] != x1 else '*'} "
+                             f"{split_at[1] if split_at[1] != y1 else '*'} )")
+            landing_rects.append((min(x1, split_at[0]) - narrow_half, min(y1, split_at[1]) - narrow_half,
+                                  max(x1, split_at[0]) + narrow_half, max(y1, split_at[1]) + narrow_half))
+            landing = ([(split_at, (x2, y2))] if split_at != (x2, y2) else []) + landing[1:]
+            joined.append(split_at)
         for (x1, y1), (x2, y2) in landing:
             rect = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
             # A landing piece inside the trunk's own wire adds nothing
@@ -411,6 +452,7 @@ def stand(name, lines):
             toward = 1 if land_x > first_x else -1
             shifts = range(0, max(abs(land_x - first_x), 1), SHIFT_STEP)
             candidates += [(first_stand, toward * shift, way) for shift in shifts for way in ("across", "down")]
+        narrow = [(first_stand, shift, "narrow") for first_stand, shift, way in candidates if way == "across"]
 
         # Where the Metal4 of another trunk runs between the pin and the old
         # Via3, the landing goes over it on Metal5, its Via3 moved either way.
@@ -432,8 +474,11 @@ def stand(name, lines):
                         candidates += [((via1, x, y), (x, y), sign * shift, way)
                                        for shift in range(0, 2 * reach_units, SHIFT_STEP) for sign in (1, -1)
                                        for way in ("across", "down", "over") if shift or sign == 1]
+        # Last of all, a narrow start on the router's Via1 or Via2
+        candidates += [(None, *candidate) for candidate in narrow]
         for first_via1, first_stand, shift, way in candidates:
-            drawn = draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand, shift, way, own_metal4)
+            drawn = draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand, shift, way, own_metal4,
+                         reach)
             if drawn is None:
                 continue
             new_lines, new_shapes, landing_rects, split = drawn
