@@ -41,6 +41,13 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 flow_global_route 5_trunks_alone
 detailed_route -output_drc $::flow(reports)/5_trunks_alone_drc.rpt -verbose 1
+
+# Antenna margin
+# The router cures antennas up to the limit, and the widening that follows
+# adds Metal4 at the pins, so the trunks are bridged again 10% below the
+# limit and checked anew.
+repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 10
+detailed_route -check_only -output_drc $::flow(reports)/5_trunks_alone_drc.rpt
 set markers [flow_report_routing 5_trunks_alone]
 if {$markers > 0} { error "trunks: $markers router markers with the trunks alone" }
 flow_remove_trunk_keepouts
