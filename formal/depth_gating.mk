@@ -4,7 +4,7 @@
 
 BUILD_FORMAL ?= build/formal
 
-.PHONY: depth-gating depth-gating-bad
+.PHONY: depth-gating depth-gating-bad depth-gating-schedule depth-gating-schedule-bad
 
 # --------------------------------------------------------------------------
 # Unit copies
@@ -35,6 +35,11 @@ $(DEPTH_GATING)/depth_bad.sv: $(DEPTH_GATING)/evp_depth.sv
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 \
 	    || { echo "depth-gating-bad: the edit did not change exactly one line"; exit 1; }
 
+# Copies with every gated register loading on clk_core under its gate's
+# enable, for the schedule tasks
+$(DEPTH_GATING)/%_enables.sv: $(DEPTH_GATING)/%.sv formal/depth_enables.py
+	python3 formal/depth_enables.py $< $@
+
 DEPTH_GATING_FILES := $(DEPTH_GATING)/depth_gold.sv formal/clock_gate_model.sv formal/depth_gating_miter.sv \
                       formal/depth_gating.sby
 
@@ -62,3 +67,19 @@ depth-gating-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_bad.sv
 	@grep -q 'DONE (FAIL, rc=2)' $(DEPTH_GATING)/bad.log && grep -q 'failed assertion' $(DEPTH_GATING)/bad.log \
 	    && echo "depth-gating-bad: PASS, the bad input fails: $$(grep -m 1 -o 'failed assertion [^ ]*' $(DEPTH_GATING)/bad.log)" \
 	    || { echo "depth-gating-bad: FAIL, the bad input was not caught"; exit 1; }
+
+# Fixed event timing with free data, and its bad input
+depth-gating-schedule: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv
+	$(call depth_gating_run,schedule)
+	@grep -q 'DONE (PASS, rc=0)' $(DEPTH_GATING)/schedule.log \
+	    && echo "depth-gating-schedule: PASS" || { echo "depth-gating-schedule: FAIL"; exit 1; }
+
+# The bad input runs on to the last step, so that it must fail at the
+# outputs as well as at the stage registers
+depth-gating-schedule-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/depth_bad_enables.sv
+	$(call depth_gating_run,schedule_bad)
+	@grep -h 'summary: *failed assertion' $(DEPTH_GATING)/schedule_bad.log | sed 's/.*failed assertion depth_gating_miter\.\\*\([^ ]*\) .* step \([0-9]*\)/depth-gating schedule_bad: \1 failed at step \2/'
+	@grep -q 'DONE (FAIL, rc=2)' $(DEPTH_GATING)/schedule_bad.log \
+	    && grep -q 'failed assertion depth_gating_miter.data_match' $(DEPTH_GATING)/schedule_bad.log \
+	    && echo "depth-gating-schedule-bad: PASS, the bad input fails at the outputs" \
+	    || { echo "depth-gating-schedule-bad: FAIL, the bad input was not caught at the outputs"; exit 1; }

@@ -3,8 +3,12 @@
 // ============================================================================
 
 module depth_gating_miter #(
-  parameter int SPACING = 5
+  parameter int SPACING  = 5,
+  parameter bit SCHEDULE = 0,
+  parameter bit STAGES   = 0,
+  parameter bit GATES    = 1
 ) (
+  input logic        clock_any,
   input logic        rst_any,
   input logic        sync_rst_any,
   input logic        valid_any,
@@ -24,14 +28,20 @@ module depth_gating_miter #(
   // Clock
   // --------------------------------------------------------------------------
 
-  // The design clock toggles at every step, so a core cycle takes two steps.
+  // With the gate model the design clock toggles at every step, so a core
+  // cycle takes two steps. Units whose gates are enables run one cycle a
+  // step on clock_any.
   (* gclk *) logic formal_clk;
   logic            clk_core;
 
-  initial clk_core = 0;
+  if (GATES) begin : g_formal_clock
+    initial clk_core = 0;
 
-  always @(posedge formal_clk)
-    clk_core <= !clk_core;
+    always @(posedge formal_clk)
+      clk_core <= !clk_core;
+  end else begin : g_step_clock
+    assign clk_core = clock_any;
+  end
 
   // --------------------------------------------------------------------------
   // Inputs
@@ -64,11 +74,21 @@ module depth_gating_miter #(
     since_valid     = 4'hF;
   end
 
-  assign issue = rst_any && valid_any && since_valid >= 4'(SPACING - 1);
+  // SCHEDULE holds the reset in cycle 0 alone and issues the events in
+  // cycles 1 and 9. The quotients and the table writes stay free.
+  logic [4:0] cycle;
+
+  initial cycle = 0;
+
+  always_ff @(posedge clk_core)
+    cycle <= (cycle == 5'h1F) ? cycle : cycle + 5'd1;
+
+  assign issue = SCHEDULE ? (cycle == 5'd0 || cycle == 5'd8)
+                          : rst_any && valid_any && since_valid >= 4'(SPACING - 1);
 
   always_ff @(posedge clk_core) begin
-    core_rst_n      <= rst_any;
-    core_sync_rst_n <= rst_any && sync_rst_any;
+    core_rst_n      <= SCHEDULE || rst_any;
+    core_sync_rst_n <= SCHEDULE || (rst_any && sync_rst_any);
     quo_valid       <= issue;
     cal_write       <= write_any;
     cal_index       <= index_any;
@@ -165,6 +185,53 @@ module depth_gating_miter #(
     .dep_zero        (gated_zero),
     .dep_busy        (gated_busy)
   );
+
+  // --------------------------------------------------------------------------
+  // Stage registers
+  // --------------------------------------------------------------------------
+
+  // STAGES compares each stage's registers in the cycle in which the next
+  // stage reads them, so that a fault shows at the stage that makes it.
+  if (STAGES) begin : g_stages
+    logic [7:1] valid;
+
+    assign valid = u_gold.stage_valid;
+
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      always @(*) begin
+        if (valid[1])
+          square_match: assert (u_gold.g_axis[axis].high_square == u_gated.g_axis[axis].high_square &&
+                                u_gold.g_axis[axis].mixed == u_gated.g_axis[axis].mixed &&
+                                u_gold.g_axis[axis].low_square == u_gated.g_axis[axis].low_square);
+        if (valid[2])
+          spread_match: assert (u_gold.g_axis[axis].spread_q == u_gated.g_axis[axis].spread_q);
+      end
+    end
+
+    always @(*) begin
+      valid_bits_match: assert (u_gold.stage_valid == u_gated.stage_valid);
+
+      if (valid[3])
+        metric_match: assert (u_gold.metric == u_gated.metric);
+      if (valid[4])
+        found_match: assert (u_gold.metric_found == u_gated.metric_found &&
+                             u_gold.threshold_found == u_gated.threshold_found &&
+                             u_gold.base_found == u_gated.base_found &&
+                             u_gold.slope_found == u_gated.slope_found &&
+                             u_gold.found == u_gated.found);
+      if (valid[5])
+        distance_match: assert (u_gold.distance == u_gated.distance &&
+                                u_gold.base_distance == u_gated.base_distance &&
+                                u_gold.slope_distance == u_gated.slope_distance);
+      if (valid[6])
+        product_match: assert (u_gold.high_product == u_gated.high_product &&
+                               u_gold.low_product == u_gated.low_product &&
+                               u_gold.base_product == u_gated.base_product);
+      if (valid[5] || valid[6])
+        held_match: assert (u_gold.cx_held == u_gated.cx_held && u_gold.cy_held == u_gated.cy_held &&
+                            u_gold.sum_held == u_gated.sum_held && u_gold.zero_held == u_gated.zero_held);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Outputs
