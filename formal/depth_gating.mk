@@ -4,7 +4,8 @@
 
 BUILD_FORMAL ?= build/formal
 
-.PHONY: depth-gating depth-gating-bad depth-gating-schedule depth-gating-schedule-bad
+.PHONY: depth-gating depth-gating-bad depth-gating-schedule depth-gating-schedule-bad depth-gating-spacing \
+        depth-gating-spacing-bad
 
 # --------------------------------------------------------------------------
 # Unit copies
@@ -34,6 +35,15 @@ $(DEPTH_GATING)/depth_bad.sv: $(DEPTH_GATING)/evp_depth.sv
 	sed '$(DEPTH_BAD_EDIT)' $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 \
 	    || { echo "depth-gating-bad: the edit did not change exactly one line"; exit 1; }
+
+# The second bad input loads the pass-through registers at stage 6, after
+# the next event may have replaced the quotients
+DEPTH_LATE_HOLD_EDIT := /^  always_ff @(posedge stage_clk\[5\]) begin$$/{N; s/stage_clk\[5\]\(.*\n    cx_held\)/stage_clk[6]\1/}
+
+$(DEPTH_GATING)/depth_late_hold.sv: $(DEPTH_GATING)/evp_depth.sv
+	sed '$(DEPTH_LATE_HOLD_EDIT)' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 && grep -q 'posedge stage_clk\[6\]) begin' $@ \
+	    || { echo "depth-gating-spacing-bad: the edit did not change exactly one line"; exit 1; }
 
 # Copies with every gated register loading on clk_core under its gate's
 # enable, for the schedule tasks
@@ -83,3 +93,21 @@ depth-gating-schedule-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enab
 	    && grep -q 'failed assertion depth_gating_miter.data_match' $(DEPTH_GATING)/schedule_bad.log \
 	    && echo "depth-gating-schedule-bad: PASS, the bad input fails at the outputs" \
 	    || { echo "depth-gating-schedule-bad: FAIL, the bad input was not caught at the outputs"; exit 1; }
+
+# Events 5, 6 and 7 cycles apart, and the late pass-through load, whose
+# outputs go wrong only when the next event follows 5 cycles later
+depth-gating-spacing: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv
+	$(call depth_gating_run,spacing5)
+	$(call depth_gating_run,spacing6)
+	$(call depth_gating_run,spacing7)
+	@for task in spacing5 spacing6 spacing7; do \
+	    grep -q 'DONE (PASS, rc=0)' $(DEPTH_GATING)/$$task.log || { echo "depth-gating-spacing: FAIL in $$task"; exit 1; }; \
+	done; echo "depth-gating-spacing: PASS"
+
+depth-gating-spacing-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/depth_late_hold_enables.sv
+	$(call depth_gating_run,spacing_bad)
+	@grep -h 'summary: *failed assertion' $(DEPTH_GATING)/spacing_bad.log | sed 's/.*failed assertion depth_gating_miter\.\\*\([^ ]*\) .* step \([0-9]*\)/depth-gating spacing_bad: \1 failed at step \2/'
+	@grep -q 'DONE (FAIL, rc=2)' $(DEPTH_GATING)/spacing_bad.log \
+	    && grep -q 'failed assertion depth_gating_miter.data_match' $(DEPTH_GATING)/spacing_bad.log \
+	    && echo "depth-gating-spacing-bad: PASS, the bad input fails at the outputs" \
+	    || { echo "depth-gating-spacing-bad: FAIL, the bad input was not caught at the outputs"; exit 1; }

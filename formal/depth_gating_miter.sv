@@ -5,6 +5,7 @@
 module depth_gating_miter #(
   parameter int SPACING  = 5,
   parameter bit SCHEDULE = 0,
+  parameter int GAP      = 8,
   parameter bit STAGES   = 0,
   parameter bit GATES    = 1
 ) (
@@ -74,8 +75,9 @@ module depth_gating_miter #(
     since_valid     = 4'hF;
   end
 
-  // SCHEDULE holds the reset in cycle 0 alone and issues the events in
-  // cycles 1 and 9. The quotients and the table writes stay free.
+  // SCHEDULE holds the reset in cycle 0 alone and issues an event in cycle
+  // 1 and every GAP cycles after it, as long as its dep_valid falls within
+  // 20 cycles. The quotients and the table writes stay free.
   logic [4:0] cycle;
 
   initial cycle = 0;
@@ -83,7 +85,7 @@ module depth_gating_miter #(
   always_ff @(posedge clk_core)
     cycle <= (cycle == 5'h1F) ? cycle : cycle + 5'd1;
 
-  assign issue = SCHEDULE ? (cycle == 5'd0 || cycle == 5'd8)
+  assign issue = SCHEDULE ? (cycle % 5'(GAP) == 5'd0 && cycle <= 5'd11)
                           : rst_any && valid_any && since_valid >= 4'(SPACING - 1);
 
   always_ff @(posedge clk_core) begin
