@@ -94,13 +94,15 @@ depth-gating-schedule-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enab
 	    && echo "depth-gating-schedule-bad: PASS, the bad input fails at the outputs" \
 	    || { echo "depth-gating-schedule-bad: FAIL, the bad input was not caught at the outputs"; exit 1; }
 
-# Events 5, 6 and 7 cycles apart, and the late pass-through load, whose
-# outputs go wrong only when the next event follows 5 cycles later
+# Events 5, 6 and 7 cycles apart and a reset under the first event, and
+# the late pass-through load, whose outputs go wrong only when the next
+# event follows 5 cycles later
 depth-gating-spacing: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv
 	$(call depth_gating_run,spacing5)
 	$(call depth_gating_run,spacing6)
 	$(call depth_gating_run,spacing7)
-	@for task in spacing5 spacing6 spacing7; do \
+	$(call depth_gating_run,reset4)
+	@for task in spacing5 spacing6 spacing7 reset4; do \
 	    grep -q 'DONE (PASS, rc=0)' $(DEPTH_GATING)/$$task.log || { echo "depth-gating-spacing: FAIL in $$task"; exit 1; }; \
 	done; echo "depth-gating-spacing: PASS"
 

@@ -6,6 +6,7 @@ module depth_gating_miter #(
   parameter int SPACING  = 5,
   parameter bit SCHEDULE = 0,
   parameter int GAP      = 8,
+  parameter int RESET    = 0,
   parameter bit STAGES   = 0,
   parameter bit GATES    = 1
 ) (
@@ -75,9 +76,11 @@ module depth_gating_miter #(
     since_valid     = 4'hF;
   end
 
-  // SCHEDULE holds the reset in cycle 0 alone and issues an event in cycle
-  // 1 and every GAP cycles after it, as long as its dep_valid falls within
-  // 20 cycles. The quotients and the table writes stay free.
+  // SCHEDULE holds the reset in cycle 0, and in cycle RESET too if that is
+  // not 0, and issues an event in cycle 1 and every GAP cycles after it, as
+  // long as its dep_valid falls within 20 cycles. The quotients and the
+  // table writes stay free.
+  logic       schedule_rst_n;
   logic [4:0] cycle;
 
   initial cycle = 0;
@@ -85,12 +88,14 @@ module depth_gating_miter #(
   always_ff @(posedge clk_core)
     cycle <= (cycle == 5'h1F) ? cycle : cycle + 5'd1;
 
+  assign schedule_rst_n = RESET == 0 || cycle != 5'(RESET - 1);
+
   assign issue = SCHEDULE ? (cycle % 5'(GAP) == 5'd0 && cycle <= 5'd11)
                           : rst_any && valid_any && since_valid >= 4'(SPACING - 1);
 
   always_ff @(posedge clk_core) begin
-    core_rst_n      <= SCHEDULE || rst_any;
-    core_sync_rst_n <= SCHEDULE || (rst_any && sync_rst_any);
+    core_rst_n      <= SCHEDULE ? schedule_rst_n : rst_any;
+    core_sync_rst_n <= SCHEDULE ? schedule_rst_n : rst_any && sync_rst_any;
     quo_valid       <= issue;
     cal_write       <= write_any;
     cal_index       <= index_any;
