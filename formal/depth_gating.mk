@@ -5,7 +5,7 @@
 BUILD_FORMAL ?= build/formal
 
 .PHONY: depth-gating depth-gating-bad depth-gating-schedule depth-gating-schedule-bad depth-gating-spacing \
-        depth-gating-spacing-bad
+        depth-gating-spacing-bad depth-gating-schedules
 
 # --------------------------------------------------------------------------
 # Unit copies
@@ -113,3 +113,14 @@ depth-gating-spacing-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enabl
 	    && grep -q 'failed assertion depth_gating_miter.data_match' $(DEPTH_GATING)/spacing_bad.log \
 	    && echo "depth-gating-spacing-bad: PASS, the bad input fails at the outputs" \
 	    || { echo "depth-gating-spacing-bad: FAIL, the bad input was not caught at the outputs"; exit 1; }
+
+# Every schedule of events at least 5 cycles apart in cycles 1 to 19, after
+# one reset, each as its own run of 20 cycles on two solver jobs
+DEPTH_SCHEDULES := $(BUILD_FORMAL)/depth_schedules
+
+depth-gating-schedules: $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv \
+                        formal/depth_gating_miter.sv formal/depth_schedules.py
+	rm -rf $(DEPTH_SCHEDULES)
+	mkdir -p $(DEPTH_SCHEDULES)
+	cp formal/depth_gating_miter.sv $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv $(DEPTH_SCHEDULES)/
+	python3 formal/depth_schedules.py --folder $(DEPTH_SCHEDULES) --jobs 2

@@ -7,6 +7,7 @@ module depth_gating_miter #(
   parameter bit SCHEDULE = 0,
   parameter int GAP      = 8,
   parameter int RESET    = 0,
+  parameter int EVENTS   = 0,
   parameter bit STAGES   = 0,
   parameter bit GATES    = 1
 ) (
@@ -78,8 +79,9 @@ module depth_gating_miter #(
 
   // SCHEDULE holds the reset in cycle 0, and in cycle RESET too if that is
   // not 0, and issues an event in cycle 1 and every GAP cycles after it, as
-  // long as its dep_valid falls within 20 cycles. The quotients and the
-  // table writes stay free.
+  // long as its dep_valid falls within 20 cycles. A nonzero EVENTS sets the
+  // events instead, bit c for an event in cycle c + 1. The quotients and
+  // the table writes stay free.
   logic       schedule_rst_n;
   logic [4:0] cycle;
 
@@ -90,8 +92,9 @@ module depth_gating_miter #(
 
   assign schedule_rst_n = RESET == 0 || cycle != 5'(RESET - 1);
 
-  assign issue = SCHEDULE ? (cycle % 5'(GAP) == 5'd0 && cycle <= 5'd11)
-                          : rst_any && valid_any && since_valid >= 4'(SPACING - 1);
+  assign issue = !SCHEDULE  ? rst_any && valid_any && since_valid >= 4'(SPACING - 1)
+               : EVENTS != 0 ? EVENTS[cycle]
+                             : cycle % 5'(GAP) == 5'd0 && cycle <= 5'd11;
 
   always_ff @(posedge clk_core) begin
     core_rst_n      <= SCHEDULE ? schedule_rst_n : rst_any;
