@@ -4,7 +4,8 @@
 
 BUILD_FORMAL ?= build/formal
 
-.PHONY: depth-gating depth-gating-bad
+.PHONY: depth-gating depth-gating-bad depth-gating-schedule depth-gating-schedule-bad depth-gating-spacing \
+        depth-gating-spacing-bad depth-gating-schedules
 
 # --------------------------------------------------------------------------
 # Unit copies
@@ -35,6 +36,20 @@ $(DEPTH_GATING)/depth_bad.sv: $(DEPTH_GATING)/evp_depth.sv
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 \
 	    || { echo "depth-gating-bad: the edit did not change exactly one line"; exit 1; }
 
+# The second bad input loads the pass-through registers at stage 6, after
+# the next event may have replaced the quotients
+DEPTH_LATE_HOLD_EDIT := /^  always_ff @(posedge stage_clk\[5\]) begin$$/{N; s/stage_clk\[5\]\(.*\n    cx_held\)/stage_clk[6]\1/}
+
+$(DEPTH_GATING)/depth_late_hold.sv: $(DEPTH_GATING)/evp_depth.sv
+	sed '$(DEPTH_LATE_HOLD_EDIT)' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 && grep -q 'posedge stage_clk\[6\]) begin' $@ \
+	    || { echo "depth-gating-spacing-bad: the edit did not change exactly one line"; exit 1; }
+
+# Copies with every gated register loading on clk_core under its gate's
+# enable, for the schedule tasks
+$(DEPTH_GATING)/%_enables.sv: $(DEPTH_GATING)/%.sv formal/depth_enables.py
+	python3 formal/depth_enables.py $< $@
+
 DEPTH_GATING_FILES := $(DEPTH_GATING)/depth_gold.sv formal/clock_gate_model.sv formal/depth_gating_miter.sv \
                       formal/depth_gating.sby
 
@@ -62,3 +77,50 @@ depth-gating-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_bad.sv
 	@grep -q 'DONE (FAIL, rc=2)' $(DEPTH_GATING)/bad.log && grep -q 'failed assertion' $(DEPTH_GATING)/bad.log \
 	    && echo "depth-gating-bad: PASS, the bad input fails: $$(grep -m 1 -o 'failed assertion [^ ]*' $(DEPTH_GATING)/bad.log)" \
 	    || { echo "depth-gating-bad: FAIL, the bad input was not caught"; exit 1; }
+
+# Fixed event timing with free data, and its bad input
+depth-gating-schedule: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv
+	$(call depth_gating_run,schedule)
+	@grep -q 'DONE (PASS, rc=0)' $(DEPTH_GATING)/schedule.log \
+	    && echo "depth-gating-schedule: PASS" || { echo "depth-gating-schedule: FAIL"; exit 1; }
+
+# The bad input runs on to the last step, so that it must fail at the
+# outputs as well as at the stage registers
+depth-gating-schedule-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/depth_bad_enables.sv
+	$(call depth_gating_run,schedule_bad)
+	@grep -h 'summary: *failed assertion' $(DEPTH_GATING)/schedule_bad.log | sed 's/.*failed assertion depth_gating_miter\.\\*\([^ ]*\) .* step \([0-9]*\)/depth-gating schedule_bad: \1 failed at step \2/'
+	@grep -q 'DONE (FAIL, rc=2)' $(DEPTH_GATING)/schedule_bad.log \
+	    && grep -q 'failed assertion depth_gating_miter.data_match' $(DEPTH_GATING)/schedule_bad.log \
+	    && echo "depth-gating-schedule-bad: PASS, the bad input fails at the outputs" \
+	    || { echo "depth-gating-schedule-bad: FAIL, the bad input was not caught at the outputs"; exit 1; }
+
+# Events 5, 6 and 7 cycles apart and a reset under the first event, and
+# the late pass-through load, whose outputs go wrong only when the next
+# event follows 5 cycles later
+depth-gating-spacing: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv
+	$(call depth_gating_run,spacing5)
+	$(call depth_gating_run,spacing6)
+	$(call depth_gating_run,spacing7)
+	$(call depth_gating_run,reset4)
+	@for task in spacing5 spacing6 spacing7 reset4; do \
+	    grep -q 'DONE (PASS, rc=0)' $(DEPTH_GATING)/$$task.log || { echo "depth-gating-spacing: FAIL in $$task"; exit 1; }; \
+	done; echo "depth-gating-spacing: PASS"
+
+depth-gating-spacing-bad: $(DEPTH_GATING_FILES) $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/depth_late_hold_enables.sv
+	$(call depth_gating_run,spacing_bad)
+	@grep -h 'summary: *failed assertion' $(DEPTH_GATING)/spacing_bad.log | sed 's/.*failed assertion depth_gating_miter\.\\*\([^ ]*\) .* step \([0-9]*\)/depth-gating spacing_bad: \1 failed at step \2/'
+	@grep -q 'DONE (FAIL, rc=2)' $(DEPTH_GATING)/spacing_bad.log \
+	    && grep -q 'failed assertion depth_gating_miter.data_match' $(DEPTH_GATING)/spacing_bad.log \
+	    && echo "depth-gating-spacing-bad: PASS, the bad input fails at the outputs" \
+	    || { echo "depth-gating-spacing-bad: FAIL, the bad input was not caught at the outputs"; exit 1; }
+
+# Every schedule of events at least 5 cycles apart in cycles 1 to 19, after
+# one reset, each as its own run of 20 cycles on two solver jobs
+DEPTH_SCHEDULES := $(BUILD_FORMAL)/depth_schedules
+
+depth-gating-schedules: $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv \
+                        formal/depth_gating_miter.sv formal/depth_schedules.py
+	rm -rf $(DEPTH_SCHEDULES)
+	mkdir -p $(DEPTH_SCHEDULES)
+	cp formal/depth_gating_miter.sv $(DEPTH_GATING)/depth_gold_enables.sv $(DEPTH_GATING)/evp_depth_enables.sv $(DEPTH_SCHEDULES)/
+	python3 formal/depth_schedules.py --folder $(DEPTH_SCHEDULES) --jobs 2
