@@ -47,9 +47,11 @@ include formal/divider_gating.mk
 include formal/depth_gating.mk
 include formal/correct_gating.mk
 
-# Each unit's proof and its bad input; the runs take about 50 minutes on
-# two threads, so they stand outside CI.
+# Each unit's proof and its bad input; the runs take about 45 minutes on
+# two threads, so they stand outside CI. The depth and correction units'
+# proofs with free event timing reach no verdict and are left out.
 .PHONY: gating-proofs
 gating-proofs: formal-ingest-gating formal-ingest-gating-fault formal-divider-gating formal-divider-gating-fault \
-               depth-gating-bad formal-gating-schedule formal-gating-fault
-	@echo "gating-proofs: PASS: ingest, divider, depth (bad input), correction (fixed schedule) and their bad inputs"
+               depth-gating-schedule depth-gating-schedule-bad depth-gating-spacing depth-gating-spacing-bad \
+               depth-gating-schedules formal-gating-schedule formal-gating-fault
+	@echo "gating-proofs: PASS: ingest and divider by induction, depth over every event schedule, correction on a fixed schedule, and their bad inputs"
