@@ -679,6 +679,8 @@ def apply_edits(block, edits, units):
                 place_pin(first, here[0], (here[1] + dx, here[2] + dy, here[3] + dx, here[4] + dy))
         elif kind == "place_cell":
             inst = block.findInst(words[1])
+            if inst is None:
+                raise SystemExit(f"check_floorplan: edit names no instance {words[1]}")
             status = inst.getPlacementStatus()
             inst.setPlacementStatus("PLACED")
             inst.setLocation(round(float(words[2]) * units), round(float(words[3]) * units))
