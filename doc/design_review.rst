@@ -398,4 +398,27 @@ finding's test or run.
            the next spin should tie each input by its own stub (run r22)
    U7      16 of the 25 spares are repeaters; the changed paths keep       closed
            +0.745 ns of setup and more after routing (run r23)
+   E2      in release 1.5, ``signoff lock`` passes with the merged bench   closed
+           equal to the locked copy; ``status_dropped`` passes in ``make
+           bench``, 5 of 5 mutants of the flag are caught, and the
+           four-state check reads ``STATUS`` bit 2 as 0 (run r26)
+   V1      the FIFO's ``write_data``, the SRAM-input registers, the        closed
+           banks' read capture and ``ser_data`` keep their clocking; the
+           reset runs pass on the RTL and both netlists, the four-state
+           check passes, and the SRAM clock window is 0.110 ns (run r26)
+   V2      67 ``clk_core`` and 2 ``clk_link`` spare flops, one receiving   closed
+           pair per crossing tile; the spares draw 0.435 mW per instance,
+           within 0.6 mW (run r26)
+   V3      the reach is derived per tile class after the placement-stage   closed
+           downsizing, downsizing stops at the plain floor of 0.954 ns,
+           and the reach item passes on the final layout (run r26)
+   V4      the region was not adopted: the second attempt missed setup     open
+           on the table read path, and the third met timing with no new
+           overflow but failed the slew limit on two nets that the trunk
+           stage routed again (run r25, physical specification, section
+           7.2)
+   V5      the saving test counted the gate, one leaf buffer per 8 flops   closed
+           and the trunk net (run r24); the trunk rule holds at 0 of 652
+           trunks, and the per-unit table gives the savings (runs r25 and
+           r26)
    ======  ==============================================================  =========

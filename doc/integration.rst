@@ -17,55 +17,54 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
-The layout for hand-off is that of release 1.4, built by the release run
-r23 from a clean checkout of commit f3ae416 in ``build/evp_eco``. Release
-1.4 adds ``STATUS`` bit 2, DROPPED (interface specification, sections 2
-and 3), as a metal-only change on the spare cells of release 1.3 (section
-11.3). It keeps every cell, well, contact and wire of release 1.3 above
-Metal3, and adds wires and vias on Metal1 to Metal3 only. The sign-off's
-``frozen`` check of run r23 compared it with the release 1.3 layout rebuilt
-in the same run and found the ports, pins, pin order, outline, placement,
-clock tree and base layers, and every wire and via on Via3 to TopMetal1,
-unchanged. The rebuild equals the committed digest of release 1.3's base
-layers, and the XOR of the two GDS files below Metal1 is empty, so the
-release 1.3 base masks serve release 1.4.
+The layout for hand-off is that of release 1.5, built by the release run
+r26 from a clean checkout of commit 0363479 in ``build/evp``. Release 1.5
+is a new base-layer spin of release 1.4 at the same function, clock,
+outline, pins and pin order, grid, modes, constraints and limits. Its RTL
+holds the change of release 1.4, ``STATUS`` bit 2, DROPPED, and its clear
+by ``COUNT_CLEAR`` bit 1 (interface specification, sections 2 and 3), and
+it recovers power and area by clock gates per register group in the
+ingest, divider, depth and correction units and by smaller spare groups
+(section 11). Nothing that is seen at the ports changes in any cycle. The
+sign-off's ``frozen`` check of run r26 compared the layout with an extract
+of the release 1.4 layout and found the ports, pins, pin order, outline and
+macro places unchanged.
 
-Release 1.3 (run r21, commit 42f8e88) was a new base-layer spin. Its RTL
-holds the change of release 1.2, so a ``COUNT_CLEAR`` write keeps the
-count of its cycle (interface specification, section 3), and its layout
-carries 459 groups of spare cells (section 11). Its outline, macro places,
-pins, pin order and supply straps are frozen at those of release 1.2.
+Release 1.4 (run r23, commit f3ae416) made its change as a metal-only ECO
+on the spare cells of release 1.3, and release 1.3 (run r21, commit
+42f8e88) was a base-layer spin with 459 spare groups. Every figure below
+names its run.
 
-In run r23 the sign-off command gave ``SIGNOFF PASS`` on both the release
-1.3 and the release 1.4 configurations with their figures recorded, and
-all nine of the project's own checks passed on both layouts, the clock
-trunk rule and the spare check included (section 9.1). The sign-off's
-release mode then passed on the same build for both, with the recorded
-figures compared. The block is therefore signed off at 140 MHz under the
-long-life grade. Every figure below names its run.
+In run r26 the sign-off command gave ``SIGNOFF PASS`` with its figures
+recorded and the locked limits and testbench compared, all nine of the
+project's own checks passed, the clock trunk rule and the spare check
+included (section 9.1), and the power analysis held the spares within
+0.6 mW and 3% of the cell area. The sign-off's release mode then passed on
+the same build with the recorded figures compared. The block is therefore
+signed off at 140 MHz under the long-life grade.
 
 Release 1.2 (run r18, commit c9576aa) was the layout of release 1.1 (run
 r16, commit 3821d15) with four gates added on fill-cell sites, and release
 1.1 changed only the layout flow of release 1.0 (run r13, commit abbf60e).
-The table gives the figures of release 1.4 against release 1.3.
+The table gives the figures of release 1.5 against release 1.4.
 
-.. table:: Release 1.4 against release 1.3
+.. table:: Release 1.5 against release 1.4
 
    =======================================  ===================  ===================
-   Figure                                   Release 1.3 (r21)    Release 1.4 (r23)
+   Figure                                   Release 1.4 (r23)    Release 1.5 (r26)
    =======================================  ===================  ===================
-   setup slack, func and shift, slow        +0.404, +2.338 ns    +0.404, +2.338 ns
-   hold slack, worst (fast)                 +0.088 ns            +0.088 ns
-   own timing, setup and hold               +0.132, +0.082 ns    +0.132, +0.083 ns
-   own clock-path slew, worst               0.295 ns             0.295 ns
-   own clk_core insertion and skew          1.923, 0.316 ns      1.923, 0.316 ns
-   own SRAM clock window                    0.141 ns             0.141 ns
+   setup slack, func and shift, slow        +0.404, +2.338 ns    +0.466, +1.742 ns
+   hold slack, worst (fast)                 +0.088 ns            +0.098 ns
+   own timing, setup and hold               +0.132, +0.083 ns    +0.171, +0.077 ns
+   own clock-path slew, worst               0.295 ns             0.268 ns
+   own clk_core insertion and skew          1.923, 0.316 ns      2.030, 0.252 ns
+   own SRAM clock window                    0.141 ns             0.110 ns
    trunk pieces off the rule                0                    0
-   static IR drop, worst rail               0.090%               0.090%
-   power, workload                          56.85 mW             56.85 mW
-   cell area                                1,197,364 um2        1,197,364 um2
-   scan flops                               8,903                8,903
-   wire length                              3,674,383 um         3,677,989 um
+   static IR drop, worst rail               0.090%               0.092%
+   power, workload                          56.85 mW             40.64 mW
+   cell area                                1,197,364 um2        1,091,345 um2
+   scan flops                               8,903                8,423
+   wire length                              3,677,989 um         3,537,956 um
    =======================================  ===================  ===================
 
 2. Outline and pins
@@ -241,29 +240,30 @@ r06 and r16 measured 1.59 mV and 1.25 mV on VDD on the same grid.
 3.4 Power at the workload
 -------------------------
 
-The table gives the power of run r21 at the typical corner (1.20 V, 25 C),
+The table gives the power of run r26 at the typical corner (1.20 V, 25 C),
 with the activity of the testbench's workload run, in which the digitizer
 offers an event every 8 core cycles (17.5 M events/s) for 164.3 us. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. Power at the slow and fast corners was not measured.
 
-.. table:: Power at the workload, typical corner, run r21
+.. table:: Power at the workload, typical corner, runs r26 and r23
 
    ===========================  ===========  ===========
-   Group                        Run r21      Run r16
+   Group                        Run r26      Run r23
    ===========================  ===========  ===========
-   Clock network                12.20 mW     10.58 mW
-   Sequential cells             34.02 mW     30.87 mW
-   Combinational cells          10.33 mW     10.42 mW
+   Clock network                8.31 mW      12.20 mW
+   Sequential cells             23.29 mW     34.02 mW
+   Combinational cells          8.75 mW      10.33 mW
    SRAMs                        0.29 mW      0.29 mW
-   Total                        56.85 mW     52.17 mW
-   Leakage, included above      0.016 mW     0.014 mW
+   Total                        40.64 mW     56.85 mW
+   Leakage, included above      0.015 mW     0.016 mW
    ===========================  ===========  ===========
 
-Of the 4.7 mW between the two runs, the spares take 4.11 mW: a build of
-the same RTL without them drew 52.74 mW in run r21. The 571 spare flops
-sit on ungated leaves (section 11.1) and are clocked at every edge like
-the design's own registers, while the spare gates draw leakage only.
+Release 1.5 gates the ingest's buffers and the divider, depth and
+correction pipelines per register group, and carries fewer spares
+(section 11). The power per unit of both releases is in run r24, and the
+spares draw 0.435 mW per instance, 0.419 mW of it in their 69 flops, which
+sit on ungated leaves and are clocked at every edge.
 
 4. Clocks and resets
 ====================

@@ -1187,30 +1187,34 @@ in ``reports/spares_uncovered.rpt`` of the build.
 A tile of 130 um holds 4.2 dense, 2.25 plain or 0.56 coarse points. The
 table gives the tiles and groups of the release 1.5 layout.
 
-.. table:: Grid of the release 1.5 layout
+.. table:: Grid of the release 1.5 layout, run r26
 
    ================================  ===============================
    Figure                            Value
    ================================  ===============================
-   tiles dense, plain, coarse        14, 72, 101
-   cells under their tile's floor    2,414 of 58,359
-   lattice candidates                481
-   candidates dropped                105
-   points dense, plain, coarse       105, 185, 86
-   groups on the grid and crossings  376
-   groups of the coverage step       15
-   groups in all                     391
-   spare cells, area                 3,148, 29,544 um2
-   share of the standard-cell area   2.84% placed, 2.64% final
+   tiles dense, plain, coarse        36, 74, 77
+   cells under their tile's floor    2,760 of 55,808
+   lattice points                    631
+   points that no cell needs         191
+   points dense, plain, coarse       199, 159, 82
+   groups on the grid and crossings  438
+   groups of the coverage step       10
+   groups in all                     448
+   spare cells, area                 3,537, 32,432 um2
+   share of the standard-cell area   2.97% final
    ================================  ===============================
 
 The target is at most 3% of the block's cell area. The final layout holds
-1,117,502 um2 of standard cells without fill and decoupling cells. The
-dense points cost most for their area, because a dense tile needs 1.8 times
-the points of a plain one and its border ring is served at the dense
-radius. Note that the tie cells are 1,805 of the 3,148 spare cells and
-13,100 um2 of the area, so the share stays above 2.5% while every input has
-a tie of its own.
+1,090,512 um2 of standard cells without fill and macros, by the spare
+check, and 1,091,345 um2 by the sign-off. With the 36 cells that only the
+spares load the share is 3.00%, so the target holds at its limit. The
+dense points cost most for their area, because a dense tile needs 1.8
+times the points of a plain one and its border ring is served at the dense
+radius. The gated RTL has less slack than the merged one, so the release
+layout has more dense tiles and groups (448) than the build of the merged
+RTL on which the plan was derived (391 groups, 2.64%). Note that the tie
+cells are 2,027 of the 3,537 spare cells and 14,700 um2 of the area, so the
+share stays near 3% while every input has a tie of its own.
 
 11.4 Protection
 ---------------
@@ -1251,27 +1255,28 @@ flop within the coarse class distance of that point, so the reach of the
 flops is 172 + 141 = 313 um, where the detour adds 0.799 ns.
 
 The spares' power is read per instance from the sign-off's power report on
-the workload (typical corner, the bench's activity). The table gives it for
-the release 1.5 layout, where all 67 flop points found room. The cells
-that only spares load are six leaf buffers that drive spare flops alone and
-twenty hold and scan buffers on the flops' scan inputs.
+the workload (typical corner, the bench's activity) by ``make
+power-analysis``. The table gives it for the release 1.5 layout of run
+r26, with 67 ``clk_core`` and 2 ``clk_link`` flops. The cells that only spares
+load are two leaf buffers that drive spare flops alone and 34 hold and scan
+buffers on the flops' inputs.
 
-.. table:: Spare power on the workload, release 1.5 layout
+.. table:: Spare power on the workload, release 1.5 layout, run r26
 
    ==============================================  ========
    Cells                                           Power
    ==============================================  ========
-   71 spare flops                                  432.5 uW
-   3,077 spare gates and tie cells                 0.3 uW
-   6 leaf buffers that only spare flops load       49.9 uW
-   20 data buffers that only spares load           2.0 uW
-   spares and the cells they alone load            484.7 uW
-   share by sinks of 48 leaves shared with others  154.7 uW
+   69 spare flops                                  418.5 uW
+   3,468 spare gates and tie cells                 0.5 uW
+   2 leaf buffers that only spare flops load       15.0 uW
+   34 data buffers that only spares load           1.0 uW
+   spares and the cells they alone load            434.9 uW
    ==============================================  ========
 
-The budget of 0.6 mW holds on its own measure. A flop with its share of a
-shared leaf costs about 9.0 uW here, more than the 7.6 uW of run r21, so
-the share by sinks would put the spares at about 640 uW. That share is an
+The budget of 0.6 mW holds on its own measure. On the build of the merged
+RTL (run r25) a flop with its share of a shared leaf cost about 9.0 uW,
+more than the 7.6 uW of run r21, so the share by sinks would have put the
+spares at about 640 uW. That share is an
 estimate, because the leaf buffers would stay for the design's registers
 without the spares.
 

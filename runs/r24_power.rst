@@ -78,35 +78,37 @@ Those nets feed several gates each, so the trunk cost is on the high side.
 =================
 
 The table gives the power per unit at the workload, typical corner, in mW.
-The release 1.5 column will be filled in when the same analysis runs on
-the release 1.5 layout.
+The class columns are those of release 1.4. The last column is the total
+of the same analysis on the release 1.5 layout of run r26 (``make
+power-analysis`` after its sign-off), whose class columns stand in
+``build/power/evp/units.txt`` of that run and in its record.
 
-.. table:: Power per unit, release 1.4 (mW)
+.. table:: Power per unit, release 1.4 and release 1.5 (run r26) (mW)
 
    ===================  ==========  ======  =====  ==========  =====  =========  =========
    Unit                 Sequential  Clock   Comb.  Attributed  SRAM   Total 1.4  Total 1.5
    ===================  ==========  ======  =====  ==========  =====  =========  =========
-   u_ingest             7.722       2.232   0.000  1.058       0.000  11.012
-   lanes, summed        6.054       1.947   0.000  3.834       0.000  11.835
-   g_lane[0]            0.751       0.259   0.000  0.389       0.000  1.400
-   g_lane[1]            0.748       0.250   0.000  0.451       0.000  1.449
-   g_lane[2]            0.761       0.261   0.000  0.476       0.000  1.498
-   g_lane[3]            0.735       0.233   0.000  0.481       0.000  1.450
-   g_lane[4]            0.752       0.243   0.000  0.428       0.000  1.423
-   g_lane[5]            0.764       0.226   0.000  0.489       0.000  1.478
-   g_lane[6]            0.776       0.243   0.000  0.539       0.000  1.558
-   g_lane[7]            0.768       0.232   0.000  0.579       0.000  1.580
-   u_moments            4.614       0.968   0.000  1.301       0.000  6.883
-   u_divider            3.237       0.869   0.000  0.861       0.000  4.968
-   u_depth              1.643       1.057   0.000  0.654       0.000  3.355
-   u_correct            4.996       1.842   0.000  2.199       0.095  9.132
-   u_out_fifo           1.044       0.766   0.000  0.101       0.196  2.107
-   u_apb                0.179       0.142   0.000  0.004       0.000  0.325
-   u_regs               1.221       0.417   0.000  0.052       0.000  1.691
-   reset synchronizers  0.050       0.039   0.000  0.000       0.000  0.089
-   spares               3.262       1.880   0.001  0.009       0.000  5.152
-   port buffers, rest   0.000       0.042   0.210  0.049       0.000  0.301
-   total                34.021      12.203  0.211  10.122      0.291  56.849
+   u_ingest             7.722       2.232   0.000  1.058       0.000  11.012     7.028
+   lanes, summed        6.054       1.947   0.000  3.834       0.000  11.835     11.966
+   g_lane[0]            0.751       0.259   0.000  0.389       0.000  1.400      1.415
+   g_lane[1]            0.748       0.250   0.000  0.451       0.000  1.449      1.477
+   g_lane[2]            0.761       0.261   0.000  0.476       0.000  1.498      1.489
+   g_lane[3]            0.735       0.233   0.000  0.481       0.000  1.450      1.475
+   g_lane[4]            0.752       0.243   0.000  0.428       0.000  1.423      1.457
+   g_lane[5]            0.764       0.226   0.000  0.489       0.000  1.478      1.519
+   g_lane[6]            0.776       0.243   0.000  0.539       0.000  1.558      1.570
+   g_lane[7]            0.768       0.232   0.000  0.579       0.000  1.580      1.564
+   u_moments            4.614       0.968   0.000  1.301       0.000  6.883      6.868
+   u_divider            3.237       0.869   0.000  0.861       0.000  4.968      3.922
+   u_depth              1.643       1.057   0.000  0.654       0.000  3.355      1.403
+   u_correct            4.996       1.842   0.000  2.199       0.095  9.132      3.945
+   u_out_fifo           1.044       0.766   0.000  0.101       0.196  2.107      2.206
+   u_apb                0.179       0.142   0.000  0.004       0.000  0.325      0.294
+   u_regs               1.221       0.417   0.000  0.052       0.000  1.691      1.802
+   reset synchronizers  0.050       0.039   0.000  0.000       0.000  0.089      0.094
+   spares               3.262       1.880   0.001  0.009       0.000  5.152      0.705
+   port buffers, rest   0.000       0.042   0.210  0.049       0.000  0.301      0.410
+   total                34.021      12.203  0.211  10.122      0.291  56.849     40.643
    ===================  ==========  ======  =====  ==========  =====  =========  =========
 
 The SRAM figures rest on the kit's typical Liberty models and are

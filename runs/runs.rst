@@ -52,6 +52,15 @@ fill. A record of each run that decided something stands beside this table.
    r23   f3ae416  release      +0.404     0      +0.088     0         0     1,197,364     release 1.4, both configurations
                                                                                           signed off; ECO on the release
                                                                                           1.3 base layers
+   r24   1e30437  power        +0.404     0      +0.088     n/a       n/a   1,197,364     gates on the ingest buffers and
+                                                                                          the divider, depth and
+                                                                                          correction stages; moments
+                                                                                          rejected
+   r25   0363479  GDS          +0.466     0      +0.098     0         n/a   1,091,345     group clock gates, 391 spare
+                                                                                          groups, trunk stage fixes;
+                                                                                          region not adopted
+   r26   0363479  release      +0.466     0      +0.098     0         0     1,091,345     release 1.5, signed off at
+                                                                                          40.64 mW on new base layers
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
@@ -61,3 +70,6 @@ because no sign-off ran on that layout. The ECO of r17 and r18 routes only
 its 14 nets incrementally, so the overflow of r18 is that of the release 1.1
 layout under it. Likewise the ECO of r22 and r23 routes only its branches,
 and the overflow of r23 is that of the release 1.3 layout that it rebuilt.
+Run r24 built no layout and measured the release 1.4 layout of run r23,
+whose figures it repeats. The slack of r25 is the sign-off command's on
+the integrated layout with ``--only``.
