@@ -356,24 +356,24 @@ To change a table that events in flight use, software clears
 
 Every flop of the block is a scan flop on one of 16 chains, and no chain
 crosses a clock domain. The spare flops of section 11 are on the chains
-of their domains. The table gives the chains of run r21.
+of their domains. The table gives the chains of run r26.
 
-.. table:: Scan chains, run r21
+.. table:: Scan chains, run r26
 
    ==========  ======================  ============  ==============  ==========
    Chains      Pins                    Domain        Registers each  Registers
    ==========  ======================  ============  ==============  ==========
-   0 to 13     ``scan_in[0..13]``,     ``clk_core``  615 or 616      8,614
+   0 to 13     ``scan_in[0..13]``,     ``clk_core``  584 to 588      8,216
                ``scan_out[0..13]``
-   14          ``scan_in[14]``,        ``clk_link``  166             166
+   14          ``scan_in[14]``,        ``clk_link``  116             116
                ``scan_out[14]``
-   15          ``scan_in[15]``,        ``clk_apb``   123             123
+   15          ``scan_in[15]``,        ``clk_apb``   91              91
                ``scan_out[15]``
-   Total                                                             8,903
+   Total                                                             8,423
    ==========  ======================  ============  ==============  ==========
 
-Of these, 8,332 are the design's registers and 571 are spare flops (487
-on ``clk_core``, 52 on ``clk_link`` and 32 on ``clk_apb``).
+Of these, 8,354 are the design's registers and 69 are spare flops (67 on
+``clk_core`` and 2 on ``clk_link``).
 
 The test set-up must keep to these rules:
 
@@ -382,7 +382,7 @@ The test set-up must keep to these rules:
 * ``scan_en`` high shifts the chains. It is also the test enable of all
   clock gates, so all flops are clocked while the chains shift.
 * Shift runs at 25 MHz on all three clocks, with 20 ns outside the block on
-  each scan pin. A load takes 616 shift cycles. ``scan_en`` is timed
+  each scan pin. A load takes 588 shift cycles. ``scan_en`` is timed
   against ``clk_core`` and reaches the link and APB registers within the
   same 40 ns cycle, because the three shift clocks share one waveform.
 * With ``scan_mode`` at 1 each reset pin bypasses its synchronizer through a
@@ -394,7 +394,7 @@ The test set-up must keep to these rules:
   timed.
 
 The flow writes the chain order of each layout to
-``build/evp/scan_chains.txt``. Run r21 shifted a pattern through each of
+``build/evp/scan_chains.txt``. Run r26 shifted a pattern through each of
 the 16 chains at its length in the simulator. No pattern generation
 was run, and the block's fault coverage was not measured.
 
@@ -778,44 +778,26 @@ r06 and of run r16 found differences of the same size, up to 0.019 ns.
 11.1 Spare groups
 -----------------
 
-From release 1.3 the layout carries 459 spare groups of 8,139 cells and
-110,047 um2 (runs r20 and r21), so that a late change can be made in the metal
-layers alone. Every spare is named ``spare_gNNN_TYPE_K`` (a flop
-``spare_gNNN_flop_CLOCK_K``), and its tie cells ``spare_gNNN_tielo_K`` and
-``spare_gNNN_tiehi_K``. The table gives the kinds of group, their places and
-their clock domains, as the spare check counts them by their cells.
+From release 1.5 the layout carries 448 spare groups of 3,537 cells and
+32,432 um2, 2.97% of the cell area (run r26), so that a late change can be
+made in the metal layers alone. Every group holds two ``sg13g2_buf_2`` and
+one ``sg13g2_nand2_1``, and a group in the interpolator channel also a
+``sg13g2_dlygate4sd3_1`` for hold. Each spare input has a tie cell of its
+own beside it, so that a change that takes an input cuts no other tie. The
+69 spare flops (67 on ``clk_core``, 2 on ``clk_link``) are
+``sg13g2_sdfrbp_1`` on ungated leaves of their domains and on their
+domains' chains: one ``clk_core`` flop per seven plain groups, and one
+receiving pair at the APB crossing and one at the FIFO control. Every
+spare is named ``spare_gNNN_TYPE_K`` (a flop ``spare_gNNN_flop_CLOCK_K``),
+and its tie cells ``spare_gNNN_low_K`` and ``spare_gNNN_high_K``.
 
-.. table:: Spare groups of release 1.3, run r21
-
-   =======  ======  ===================================  ==================================  =========
-   Kind     Groups  Place                                Flops                               Cells
-   =======  ======  ===================================  ==================================  =========
-   plain    319     the grid over the rest of the core   1 ``clk_core``                      17
-   channel  84      between the bank rows                1 ``clk_core``, and a second        19
-                                                         delay cell
-   fifo     28      the FIFO gap between the FIFO SRAMs  1 ``clk_core``, 1 ``clk_link``       19
-   apb      16      the APB crossing's dense tile        2 ``clk_core``, 2 ``clk_apb``        21
-   control  12      the FIFO control's dense tile        2 ``clk_core``, 2 ``clk_link``       21
-   =======  ======  ===================================  ==================================  =========
-
-Every group holds two ``sg13g2_inv_2``, one ``sg13g2_buf_2``, two
-``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
-``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``, and one
-``sg13g2_dlygate4sd3_1``. Each flop is an ``sg13g2_sdfrbp_1``. The groups
-stand on a staggered grid with a Manhattan radius of 68 um, and at half
-that pitch in one tile each of the register file, the APB crossing, the
-FIFO control and the correction control. ``reports/spares.rpt`` of the
-build lists every group with its kind and centre, and ``spare_places.txt``
-the dense tiles. Every standard cell has a spare of each type within that
-type's reach, which the physical specification derives (section 11.2):
-85 um for ``sg13g2_o21ai_1`` up to 195 um for ``sg13g2_buf_2``.
-
-Every spare input is tied, gate outputs and ``Q_N`` are open, and each
-spare flop is clocked from an ungated leaf of its domain and stitched into
-that domain's scan chain. The spare flops hold no reset and are part of
-the scan test like the design's registers. The spare gates draw leakage
-only. The spare flops are clocked at every edge, and the power of section
-3.4 includes them.
+The groups stand on one lattice at the 130 um pitch of a repeater hop,
+with coarse and dense tiles by the slack of the paths in each 130 um tile,
+so that every standard cell has a spare of each type within that type's
+reach (physical specification, section 11.2). A later change builds its
+logic from NAND gates and buffers, and ``scripts/eco_spare.py`` stops on a
+change file that names another type. The spare gates draw leakage only,
+and the spares draw 0.435 mW in all at the workload (section 3.4).
 
 11.2 Metal-only changes
 -----------------------
@@ -823,13 +805,14 @@ only. The spare flops are clocked at every edge, and the power of section
 A change on the spares keeps every cell where it is and changes wires and
 vias on Metal1 to Metal3 only (physical specification, section 11.8). The
 frozen RTL and flow stay as they are, so that ``make gds`` still rebuilds
-release 1.3, and the change is a stage of its own in ``build/evp_eco``:
+the released layout, and the change is a stage of its own in
+``build/evp_eco``:
 
 1. ``make eco-source`` applies the patches of ``eco/`` to a copy of the
    RTL, model and testbench, and the ECO's own sign-off configuration
    ``signoff/evp_eco.toml`` keeps ports, pins, pin order, outline,
-   placement, clock tree and base layers against the release 1.3 layout.
-2. The rebuilt release 1.3 layout is compared with the committed digest of
+   placement, clock tree and base layers against the released layout.
+2. The rebuilt released layout is compared with the committed digest of
    its base layers, and the stage stops on any difference.
 3. ``scripts/eco_spare.py`` maps the change file of ``eco/`` onto free
    spares, with ``sg13g2_buf_2`` repeaters where a net lies beyond a
@@ -842,8 +825,10 @@ release 1.3, and the change is a stage of its own in ``build/evp_eco``:
    takes the list of used spares and reports the spares left.
 
 ``make eco-gds`` builds the changed layout and ``make eco-signoff`` signs
-it off. A second change starts from the release 1.4 layout in the same
-way, with the spares of release 1.4 that the spare check reports free.
+it off. A change on release 1.5 starts from its layout in the same way,
+once ``make base-digest`` has written the digest of release 1.5's base
+layers and an ECO configuration names the release 1.5 layout as its
+frozen start.
 
 11.3 Change of release 1.4
 --------------------------
