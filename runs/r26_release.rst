@@ -50,7 +50,17 @@ check passed:
 ``record`` wrote the figures to ``runs/signoff.csv``. ``signoff run
 signoff/evp.toml --release`` then ran on the same checkout and build and
 compared the figures with the file just recorded
-(``r26_release_excerpt.txt``).
+(``r26_release_excerpt.txt``, 20 minutes):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS evp: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.5 is signed off at 140 MHz under the long-life grade, inside the
+outline of release 1.4, and meets its own targets of power and area. The
+views were built and read back on the same build (``make views
+check-views check-views-fault``, ``r26_views_excerpt.txt``).
 
 2. Figures
 ==========
@@ -115,7 +125,20 @@ schedule after one reset, the correction unit on one fixed schedule, each
 with its bad input failing. The proofs of the depth and correction units
 with free event timing reached no verdict (run r25) and were not run.
 
-4. Not run
+4. CI
+=====
+
+``.ci/run`` on a clean clone of commit 7ed6b08, with an empty home, passed
+the function checks, the bench and the mutant targets, the flow through
+placement, the equivalence proof and the early sign-off, but stopped at the
+floorplan check's bad input. That input moved a spare inverter, which the
+new groups no longer hold, and the check broke off on the missing
+instance. Commit 71452e4 moves a spare buffer instead and makes an edit
+that names no instance stop the check with its name. ``.ci/run`` then
+passed on a clean clone of commit 71452e4 in 14.5 minutes. Neither file is
+an input of the layout or of the sign-off.
+
+5. Not run
 ==========
 
 Metal density was not checked, and the block carries no fill. The SRAMs
