@@ -135,7 +135,8 @@ floorplan check's bad input. That input moved a spare inverter, which the
 new groups no longer hold, and the check broke off on the missing
 instance. Commit 71452e4 moves a spare buffer instead and makes an edit
 that names no instance stop the check with its name. ``.ci/run`` then
-passed on a clean clone of commit 71452e4 in 14.5 minutes. Neither file is
+passed on clean clones of commit 71452e4 in 14.5 minutes and of commit
+6e19abc, which holds the README of release 1.5, in 13.5 minutes. Neither file is
 an input of the layout or of the sign-off.
 
 5. Not run
