@@ -5,14 +5,27 @@
 BLOCK   := evp
 TOP     := evp_top
 LANES   ?= 8
-BUILD   := build/$(BLOCK)
 THREADS := 8
+
+# Configurations of the block: the release layout (evp) and the compact
+# derivative (evp_compact), which takes evp's netlist
+CONFIG  ?= evp
+CONFIGS := evp evp_compact
+BUILD   := build/$(CONFIG)
+SYNTH_BUILD := $(if $(filter $(BLOCK),$(CONFIG)),$(BUILD),build/$(BLOCK))
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG=$(CONFIG) is none of $(CONFIGS))
+endif
+
+# A configuration's own flow file, else the block's
+flow_file = $(firstword $(wildcard flow/$(CONFIG)/$(1)) flow/$(BLOCK)/$(1))
 
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_LIB    := flow/lib.tcl flow/scan.tcl flow/$(BLOCK)/config.tcl flow/$(BLOCK)/setup.tcl
+FLOW_LIB    := flow/lib.tcl flow/scan.tcl $(sort flow/$(BLOCK)/config.tcl $(call flow_file,config.tcl)) \
+               $(call flow_file,setup.tcl)
 
-SYNTH_NETLIST := $(BUILD)/synth/evp.v
+SYNTH_NETLIST := $(SYNTH_BUILD)/synth/evp.v
 FLOORPLAN_DB  := $(BUILD)/1_floorplan.odb
 PLACED_DB     := $(BUILD)/2_place.odb
 PLACED_DEF    := $(BUILD)/2_place.def
@@ -25,8 +38,8 @@ FINAL_DB      := $(BUILD)/6_final.odb
 FINAL_DEF     := $(BUILD)/6_final.def
 FINAL_GDS     := $(BUILD)/6_final.gds
 VIEWS         := $(BUILD)/views
-SIGNOFF_EARLY := build/signoff/$(BLOCK).early
-SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
+SIGNOFF_EARLY := build/signoff/$(CONFIG).early
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
         check-floorplan-fault spares-placed equivalence early picture final-picture spare-picture closeup frozen-extract clean FORCE
@@ -42,18 +55,18 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
-$(BUILD)/synth.stamp: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl FORCE
+$(SYNTH_BUILD)/synth.stamp: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl FORCE
 	$(call stamp,top=$(TOP) lanes=$(LANES) files=$(RTL_FILES))
 
 $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/floorplan.tcl \
-                          flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl FORCE
+                          $(call flow_file,floorplan.tcl) $(call flow_file,pdn.tcl) $(wildcard flow/$(CONFIG)/outline.tcl) FORCE
 	$(call stamp,floorplan)
 
-$(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/place.tcl flow/$(BLOCK)/spares.tcl \
-                      flow/$(BLOCK)/region.tcl scripts/spare_reach.py FORCE
+$(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/place.tcl $(call flow_file,spares.tcl) \
+                      $(call flow_file,region.tcl) scripts/spare_reach.py FORCE
 	$(call stamp,place)
 
-$(BUILD)/cts.stamp: $(PLACED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl flow/$(BLOCK)/clock.tcl FORCE
+$(BUILD)/cts.stamp: $(PLACED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl $(call flow_file,clock.tcl) FORCE
 	$(call stamp,cts)
 
 $(BUILD)/groute.stamp: $(CTS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/groute.tcl FORCE
@@ -62,7 +75,7 @@ $(BUILD)/groute.stamp: $(CTS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/groute.t
 $(BUILD)/route.stamp: $(GROUTE_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/route.tcl FORCE
 	$(call stamp,route)
 
-$(BUILD)/eco.stamp: $(ROUTED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/$(BLOCK)/eco.tcl FORCE
+$(BUILD)/eco.stamp: $(ROUTED_DB) $(CONSTRAINTS) $(FLOW_LIB) $(call flow_file,eco.tcl) FORCE
 	$(call stamp,eco)
 
 $(BUILD)/trunks.stamp: $(ECO_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/trunks_alone.tcl flow/stages/trunks_held.tcl \
@@ -146,13 +159,27 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(BLOCK) \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) \
 	    --report $(BUILD)/reports/floorplan_check.rpt
 
 # Floorplan check on a damaged layout
 check-floorplan-fault: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(BLOCK) --edits tests/cases/floorplan_bad.txt \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) --edits tests/cases/floorplan_bad.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad.rpt
+
+# Outline of the compact derivative at 60%, from evp's scan-swapped netlist
+# and the cells that each band of evp's placement holds, and the same
+# derivation at 52% on evp as a report against its fixed values
+OUTLINE_ARGS = --floorplan build/evp/1_floorplan.def --placed build/evp/2_place.def --reference flow/evp/floorplan.tcl \
+               --lef $(GDS_LEFS) --lanes-band 299.26
+.PHONY: outline outline-report
+outline:
+	python3 scripts/outline.py $(OUTLINE_ARGS) --utilization 0.60 --write flow/evp_compact/outline.tcl \
+	    --command "make outline"
+
+outline-report:
+	@mkdir -p build/evp/reports
+	python3 scripts/outline.py $(OUTLINE_ARGS) --utilization 0.52 --compare | tee build/evp/reports/outline.rpt
 
 # Outline, macros and pins of release 1.4 for the sign-off's frozen table,
 # from its final DEF (make eco-gds at commit a4afa9c builds it)
@@ -183,7 +210,7 @@ $(FINAL_GDS): $(BUILD)/gds.stamp
 # Layout pictures
 # --------------------------------------------------------------------------
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=2_place FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(CONFIG) FLOW_BUILD=$(BUILD) FLOW_STAGE=2_place FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	@echo "picture in $(BUILD)/reports/2_place.png"
@@ -194,7 +221,7 @@ PICTURE_WIDTH ?= 1600
 CLOSEUP_AREA ?= 448.6 595.5 468.6 607.5
 closeup: $(FINAL_DEF)
 	python3 scripts/trunk_hold.py pictured $(FINAL_DEF) $(BUILD)/6_final_trunks.def --rule evp_clock_trunk
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final_trunks FLOW_PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(CONFIG) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final_trunks FLOW_PICTURE_WIDTH=800 \
 	    FLOW_PICTURE_AREA="$(CLOSEUP_AREA)" openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/closeup.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/closeup.log; exit 1; }
 	@echo "picture in $(BUILD)/reports/6_final_trunks_closeup.png"
@@ -212,7 +239,7 @@ spare-picture: $(FINAL_GDS)
 	    -rd out=$(BUILD)/reports/spare_closeup.png -r flow/eco_closeup.py
 
 final-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(CONFIG) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
 	@echo "picture in $(BUILD)/reports/6_final.png"
@@ -293,7 +320,7 @@ check-views:
 
 check-views-abstract: $(VIEWS)/$(BLOCK).lef $(FINAL_DEF)
 	@mkdir -p $(VIEW_CHECKS)
-	python3 scripts/check_floorplan.py --lef $(VIEWS)/$(BLOCK).lef --def $(FINAL_DEF) --flow flow/$(BLOCK) \
+	python3 scripts/check_floorplan.py --lef $(VIEWS)/$(BLOCK).lef --def $(FINAL_DEF) --flow flow/$(CONFIG) \
 	    --ports doc/interface.rst --top $(TOP) --report $(VIEW_CHECKS)/abstract.rpt
 
 check-views-gds: $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).lef $(FINAL_DEF)
@@ -323,7 +350,7 @@ check-views-model-%:
 # Each read-back on its bad input
 check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEW_MODELS) $(VIEW_SPEFS)
 	@mkdir -p $(VIEW_CHECKS)/bad
-	python3 scripts/check_floorplan.py --lef $(VIEWS)/$(BLOCK).lef --def $(FINAL_DEF) --flow flow/$(BLOCK) \
+	python3 scripts/check_floorplan.py --lef $(VIEWS)/$(BLOCK).lef --def $(FINAL_DEF) --flow flow/$(CONFIG) \
 	    --ports doc/interface.rst --top $(TOP) --edits tests/cases/abstract_bad.txt --report $(VIEW_CHECKS)/bad/abstract.rpt
 	$(CHECK_KLAYOUT_PYTHON) scripts/check_gds.py $(VIEWS)/$(BLOCK).gds --top $(TOP) --def $(FINAL_DEF) \
 	    --lef $(VIEWS)/$(BLOCK).lef --map $(PLATFORM_DIR)/sg13g2.map --macros $(VIEW_MACROS) --edits tests/cases/gds_bad.txt
@@ -347,6 +374,10 @@ check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK)
 # --------------------------------------------------------------------------
 CHECK_STAGE := 6_final
 CHECK_DIR   := $(BUILD)
+CHECK_FLOW  := flow/$(CONFIG)
+ifeq ($(CONFIG),evp_compact)
+UTILIZATION_PCT := 60
+endif
 include scripts/checks.mk
 include formal/formal.mk
 include scripts/power.mk

@@ -3,10 +3,18 @@
 # ==========================================================================
 
 set ::flow(block)   $::env(FLOW_BLOCK)
+set ::flow(config)  [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : $::flow(block)}]
 set ::flow(build)   $::env(FLOW_BUILD)
 set ::flow(reports) $::flow(build)/reports
 file mkdir $::flow(reports)
-source flow/$::flow(block)/config.tcl
+
+# A configuration's own script, else the block's
+proc flow_script {name} {
+    set own flow/$::flow(config)/$name
+    if {[file exists $own]} { return $own }
+    return flow/$::flow(block)/$name
+}
+source [flow_script config.tcl]
 
 # --------------------------------------------------------------------------
 # Loading

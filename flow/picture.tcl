@@ -2,7 +2,7 @@
 # picture.tcl: layout picture of a saved stage
 # ==========================================================================
 
-source flow/$::env(FLOW_BLOCK)/config.tcl
+source flow/$::env(FLOW_CONFIG)/config.tcl
 foreach lef $::design(lef) { read_lef $lef }
 read_def $::env(FLOW_BUILD)/$::env(FLOW_STAGE).def
 

@@ -8,7 +8,7 @@ flow_read_libraries
 flow_read_stage 5_route
 set ::clock_tree_built 1
 flow_read_modes
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 flow_set_layers
 
 # --------------------------------------------------------------------------

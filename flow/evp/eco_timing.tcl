@@ -11,7 +11,7 @@ flow_read_libraries
 read_db [expr {$routed ? $::env(FLOW_ROUTED) : "$::env(FLOW_FROZEN)/6_final.odb"}]
 set ::clock_tree_built 1
 flow_read_modes
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------

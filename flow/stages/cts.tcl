@@ -8,13 +8,13 @@ flow_read_libraries
 flow_read_stage 2_place
 set ::clock_tree_built 0
 flow_read_constraints
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 flow_set_layers
 
 # --------------------------------------------------------------------------
 # Clock trees
 # --------------------------------------------------------------------------
-source flow/$::flow(block)/clock.tcl
+source [flow_script clock.tcl]
 
 # Spare flops onto an ungated leaf within 80 um, then protected
 clock_spare_leaves 8 80.0

@@ -7,16 +7,16 @@ source flow/scan.tcl
 
 flow_read_libraries
 flow_read_netlist $::env(FLOW_NETLIST)
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 
-source flow/$::flow(block)/floorplan.tcl
+source [flow_script floorplan.tcl]
 flow_set_layers
 
 # Scan flops before the grid
 scan_swap
 flow_read_constraints
 
-source flow/$::flow(block)/pdn.tcl
+source [flow_script pdn.tcl]
 
 flow_check_macros floorplan
 flow_check_supplies floorplan

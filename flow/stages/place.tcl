@@ -8,7 +8,7 @@ source flow/scan.tcl
 flow_read_libraries
 flow_read_stage 1_floorplan
 flow_read_constraints
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 flow_set_layers
 
 # --------------------------------------------------------------------------
@@ -16,7 +16,7 @@ flow_set_layers
 # --------------------------------------------------------------------------
 # Only with FLOW_REGION, because no layout with it has passed the sign-off's
 # timing and electrical checks yet.
-if {[info exists ::env(FLOW_REGION)]} { source flow/$::flow(block)/region.tcl }
+if {[info exists ::env(FLOW_REGION)]} { source [flow_script region.tcl] }
 
 # --------------------------------------------------------------------------
 # First placement
@@ -35,7 +35,7 @@ flow_downsize 2_place
 # Spare groups and scan chains by location
 # --------------------------------------------------------------------------
 # A build without spares (FLOW_NO_SPARES) measures what they cost
-if {![info exists ::env(FLOW_NO_SPARES)]} { source flow/$::flow(block)/spares.tcl }
+if {![info exists ::env(FLOW_NO_SPARES)]} { source [flow_script spares.tcl] }
 scan_stitch
 global_placement -incremental -timing_driven -density $density
 

@@ -20,7 +20,7 @@ read_def $joined
 flow_global_connections
 set ::clock_tree_built 1
 flow_read_modes
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 flow_set_layers
 
 # --------------------------------------------------------------------------

@@ -20,7 +20,7 @@ flow_read_libraries
 foreach lef $::design(lef) { read_lef $lef }
 read_def $alone
 flow_global_connections
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 flow_set_layers
 
 # --------------------------------------------------------------------------

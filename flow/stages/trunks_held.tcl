@@ -34,7 +34,7 @@ read_def $held
 flow_global_connections
 set ::clock_tree_built 1
 flow_read_modes
-source flow/$::flow(block)/setup.tcl
+source [flow_script setup.tcl]
 flow_set_layers
 
 set block [ord::get_db_block]
