@@ -7,12 +7,12 @@ LOGS := $(BUILD)/logs
 # --------------------------------------------------------------------------
 # Synthesis (gatesyn)
 # --------------------------------------------------------------------------
-$(SYNTH_NETLIST): $(BUILD)/synth.stamp
-	@mkdir -p $(LOGS) $(@D)
+$(SYNTH_NETLIST): $(SYNTH_BUILD)/synth.stamp
+	@mkdir -p $(SYNTH_BUILD)/logs $(@D)
 	rm -rf $(@D)/stages
-	gatesyn tools/synth.tcl $(@D) $(LANES) $(RTL_FILES) > $(LOGS)/synth.log 2>&1 \
-	    || { tail -20 $(LOGS)/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(LOGS)/synth.log
+	gatesyn tools/synth.tcl $(@D) $(LANES) $(RTL_FILES) > $(SYNTH_BUILD)/logs/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_BUILD)/logs/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_BUILD)/logs/synth.log
 
 # Cell counts per unit
 units: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
@@ -24,7 +24,7 @@ units: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS)
 # --------------------------------------------------------------------------
 # Layout stages (laypnr)
 # --------------------------------------------------------------------------
-PNR = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
+PNR = FLOW_BLOCK=$(BLOCK) FLOW_CONFIG=$(CONFIG) FLOW_BUILD=$(BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
       laypnr -threads $(THREADS) -no_init -exit
 
 ifdef ECO
@@ -126,7 +126,7 @@ $(ROUTED_DB) $(BUILD)/5_route.def &: $(BUILD)/route.stamp
 	@grep -E '^(timing|hold|clock|route)[ :]' $(LOGS)/route.log
 
 $(ECO_DB) $(BUILD)/5_eco.def &: $(BUILD)/eco.stamp
-	$(PNR) -log $(LOGS)/eco.log flow/$(BLOCK)/eco.tcl > /dev/null 2>&1 \
+	$(PNR) -log $(LOGS)/eco.log $(call flow_file,eco.tcl) > /dev/null 2>&1 \
 	    || { tail -20 $(LOGS)/eco.log; exit 1; }
 	@grep -E '^(timing|hold|clock|route|eco)[ :]' $(LOGS)/eco.log
 
@@ -196,7 +196,7 @@ equivalence: $(BUILD)/2_place.v $(SYNTH_NETLIST)
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
 	    || { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
-	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(BUILD)/2_place.v $(BUILD)/synth/stages $(TOP) $(EQ_LIBS)
+	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(BUILD)/2_place.v $(SYNTH_BUILD)/synth/stages $(TOP) $(EQ_LIBS)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1 \
 	    || { tail -30 $(realpath $(LOGS))/eqcheck.log; exit 1; }
 	@tail -5 $(LOGS)/eqcheck.log
