@@ -7,7 +7,7 @@ Run r24: power of release 1.4 by unit, register group and spare
 ===============================================================
 
 Release 1.5 changes the RTL only where the power analysis of the release
-1.4 layout shows a saving (architecture plan, section 14.2). This run
+1.4 layout shows a saving (specification, section 6). This run
 measured the hand-off layout of release 1.4 (the ECO layout of run r23)
 with the activity of its own sign-off. No layout was built. The inputs were
 the sign-off folder of that layout (the power table per instance at the
@@ -222,8 +222,8 @@ those stages.
 4. Candidates
 =============
 
-The table gives the verdict on each candidate of the architecture plan,
-section 14.2, with the sum of its groups' predicted savings.
+The table gives the verdict on each candidate unit, with the sum of its
+groups' predicted savings.
 
 .. table:: Verdicts on the candidates
 
@@ -246,15 +246,14 @@ The beat buffer and the timestamp queue hold their data with enable
 multiplexers on the ungated clock, so all 960 bits take every edge while
 an entry loads once per event (the queue's entries once per 16 events).
 Each entry's write enable is decoded from registers: the beat handshake,
-the framing state and, for the queue, the tail pointer
-(``start_event``, ``store_beat``). The gate levels of that decode must
-still be held to the gate rule of section 14.3 of the architecture plan
-when the RTL changes. A single gate over the whole queue would open at
-0.085 and save less. The divider's one gate is open in every cycle in
-which events flow (0.696), as the plan says. Gating each stage saves only
-about 0.06 mW, because a stage does change in most of those cycles. The
-correction and depth gates also open for a whole event, while most of
-their stages change in one to three of its 8 cycles.
+the framing state and, for the queue, the tail pointer (``start_event``,
+``store_beat``). The gate levels of that decode must still be held to the
+enable rule of the specification, section 6, when the RTL changes. A
+single gate over the whole queue would open at 0.085 and save less. The
+divider's one gate is open in every cycle in which events flow (0.696).
+Gating each stage saves only about 0.06 mW, because a stage does change in
+most of those cycles. The correction and depth gates also open for a whole
+event, while most of their stages change in one to three of its 8 cycles.
 
 The moments pipeline is rejected. Its tree levels and accumulator change in
 0.683 of the cycles against 0.696 clocked, and its output register is

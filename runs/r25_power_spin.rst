@@ -7,8 +7,8 @@ Run r25: clock gates, spares and flow of release 1.5
 =====================================================
 
 Release 1.5 recovers power and area on new base layers at the function,
-clock and outline of release 1.4 (architecture section 14, physical
-specification sections 7, 8 and 11). This run holds the builds that
+clock and outline of release 1.4 (specification, sections 6 and 7, physical
+specification, sections 7, 8 and 11). This run holds the builds that
 decided each change, made in the working checkout and in one folder per
 change with the flow of commits 0fa6bb2 to 0363479, at 4 to 8 threads. The
 sign-off command ran on them with ``--only``, as each build names below.

@@ -127,14 +127,14 @@ unless the own checks are named.
 
 Open items and weaknesses that the runs found:
 
-- The register-file region (architecture section 14.5) is not used. Of
-  three attempts, the second missed setup by 0.150 ns on the table read
-  path, and the third, with the command address and the answer register
-  left free, met setup and hold with less congestion than the build
-  without it, but failed the slew limit on two correction nets that the
-  trunk stage had routed again about 630 um longer (run r25, physical
-  specification, section 7.2). The trunk stage repairs no slew on the nets
-  that it routes again, which any placement can meet.
+- The register-file region (physical specification, section 7.2) is not
+  used. Of three attempts, the second missed setup by 0.150 ns on the
+  table read path, and the third, with the command address and the answer
+  register left free, met setup and hold with less congestion than the
+  build without it, but failed the slew limit on two correction nets that
+  the trunk stage had routed again about 630 um longer (run r25). The
+  trunk stage repairs no slew on the nets that it routes again, which any
+  placement can meet.
 - The proofs of the gated depth and correction units with free event
   timing reached no verdict. They stand in reduced forms: the depth unit
   over every event schedule after one reset, with its gates read as
