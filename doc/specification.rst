@@ -22,7 +22,8 @@ The block is one flat level, ``evp``, with top module ``evp_top``, in IHP
 SG13G2 with the kit's standard cells and SRAM macros. Its ports, registers and
 the outcome of every conflict are given in the interface specification. The
 floorplan, power grid and clock structure are given in the physical
-specification.
+specification. From release 1.6 the same block is also built as
+``evp_compact`` in a smaller outline (section 7.1).
 
 1.1 Sizing parameter
 --------------------
@@ -498,6 +499,36 @@ the RTL, the reference model and the testbench. The later RTL changes of
 release 1.5 are the clock gates of section 6, each taken from the power
 analysis of release 1.4 (run r24), and none of them changes what is seen
 at the ports in any cycle.
+
+7.1 Compact derivative
+----------------------
+
+Release 1.6 adds a second configuration of the block, ``evp_compact``. It
+is built from the RTL frozen at commit 06c9ba0 with the same netlist flow,
+modes, constraints, limits and testbench, and it has the same ports and pin
+order. Only its outline is smaller. The die area is the main cost of the
+block in the detector module, and the chip's next floorplan needs the
+event path in a smaller footprint, so the outline of ``evp_compact`` is
+derived at 60% starting utilization instead of 52%. It keeps a core of about 1.6:1, the same four bands from
+south to north, the same pin edges and the same pin order. The physical
+specification, section 13, gives the derivation.
+
+The 52% rule above stays the rule for ``evp``, which keeps its frozen
+outline, rebuilds release 1.5 unchanged and remains the default
+configuration. The table gives both outlines.
+
+.. table:: Outlines of the two configurations
+
+   ================================  ======================  ======================
+   Quantity                          ``evp``                 ``evp_compact``
+   ================================  ======================  ======================
+   starting utilization rule         52%                     60%
+   die                               2230.56 x 1417.02 um    2067.36 x 1314.96 um
+   die area                          3,160,748 um2           2,718,496 um2
+   core                              2170.56 x 1357.02 um    2007.36 x 1254.96 um
+   aspect of the core                1.600                   1.600
+   utilization at the floorplan      51.3% (run r26)         59.96% (run r27)
+   ================================  ======================  ======================
 
 8. Reset test plan
 ==================
