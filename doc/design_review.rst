@@ -294,6 +294,55 @@ working cases through it. The table gives the merge and the cases raised.
                    landings, which once missed at 67 pins.
    ====  ========  ============================================  ============================================  ============================================
 
+2.7 Compact derivative of release 1.6
+-------------------------------------
+
+Release 1.6 builds the frozen RTL of release 1.5 a second time as
+``evp_compact``, in an outline derived at 60% starting utilization
+(specification, section 7.1, physical specification, section 13). Its
+plan was read against the requirements and the release 1.5 layout by
+working cases through it. The table gives the cases raised.
+
+.. table:: Compact derivative of release 1.6
+
+   ====  ========  ============================================  ============================================  ============================================
+   Id    Severity  Failing case                                  Fix                                           Covered by
+   ====  ========  ============================================  ============================================  ============================================
+   W1    serious   Keeping the 200 um interpolator channel and   Each band is sized from the cells that it     The floorplan check's band densities on both
+                   the 80 um FIFO channel of release 1.5 puts    holds at one placement density for the whole  configurations, and the compact's
+                   the whole shrink on the two logic bands,      core, and the floorplan check reports and     global-route congestion in its run record.
+                   which are then 580 um high instead of 682     bounds the density of each band at
+                   um, at about 63% at placement and 75% at the  placement.
+                   end. The block's average utilization hides
+                   this.
+   W2    serious   A derivation shared by both configurations    ``evp`` keeps its fixed values. The           The digests of ``evp`` after placement and
+                   must reproduce every fixed value of ``evp``   derivation writes the compact's values only   of its final GDS on every layer.
+                   exactly, and it does not: ``make              and reports on ``evp``, every new step is
+                   outline-report`` derives 4,492 sites x 357    limited to the compact, and the base-layer
+                   rows against 4,522 x 359. A trunk-stage       digest of ``evp`` is compared after
+                   repair shared by both would also change the   placement.
+                   nets of ``evp``.
+   W3    minor     A single spare lattice at 130 um is too       The lattice of release 1.5, with dense,       The reach item of the spare check on the
+                   coarse for a logic reach of about 100 um at   plain and coarse tiles by slack, and the      compact's final layout.
+                   the metal-only margin of 0.42 ns, and the     reach derived again from the compact's own
+                   compact may keep less slack than release      slack.
+                   1.5.
+   W4    minor     The compact's metal-only dry run has no       The compact's digest is committed from its    The digest compare of the dry run on
+                   base-layer digest to start from.              release build together with its generator,    ``evp``.
+                                                                 and the dry run of this release is made on
+                                                                 ``evp``.
+   W5    minor     The die goal of 2,730,000 um2 leaves only     The derivation reads the measured area of     The outline derivation table of the physical
+                   0.4% over the derived 2,718,496 um2.          the scan-swapped netlist of the frozen RTL,   specification, section 13.1.
+                                                                 so the figure does not move. Any growth is
+                                                                 listed as a miss of the goal.
+   W6    minor     The specification's 52% rule and the locked   The specification gives the compact's rule    ``signoff lock`` in the compact's sign-off.
+                   limits name ``evp`` alone.                    with its reason, and the compact's sign-off
+                                                                 file includes the locked limits file, so the
+                                                                 lock check compares it and every locked
+                                                                 limit applies, the die area of release 1.5
+                                                                 among them.
+   ====  ========  ============================================  ============================================  ============================================
+
 3. Results
 ==========
 
@@ -421,4 +470,10 @@ finding's test or run.
            and the trunk net (run r24); the trunk rule holds at 0 of 652
            trunks, and the per-unit table gives the savings (runs r25 and
            r26)
+   W1      run r27 pending                                                 open
+   W2      run r27 pending                                                 open
+   W3      run r27 pending                                                 open
+   W4      run r27 pending                                                 open
+   W5      run r27 pending                                                 open
+   W6      run r27 pending                                                 open
    ======  ==============================================================  =========
