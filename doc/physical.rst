@@ -17,7 +17,8 @@ interpolator channel, and the output FIFO under the serializer pins. The
 floorplan script finds every macro by its master and instance name. The
 outline was derived from the synthesized netlist at RTL freeze, as below,
 and the script now takes the core, the die, the macro origins and the pin
-rows as fixed values.
+rows as fixed values. Section 13 gives the smaller outline of the compact
+derivative of release 1.6.
 
 1.1 Derived sizes
 -----------------
@@ -54,6 +55,34 @@ derived outline would have moved with the counter clear change of release
 starting utilization of the netlist in it. It stops when that utilization,
 rounded to whole percent, is above 52%. The merged RTL of release 1.3
 starts at 52.03% (run r20).
+
+``evp`` keeps these fixed values in every later release.
+``scripts/outline.py`` derives the outline of the compact derivative
+(section 13) and writes the compact's values only. ``make outline-report``
+runs the same derivation at 52% on the netlist and placement of release
+1.5 and compares the result with the fixed values of ``evp``, as a report
+that changes nothing. The derivation reads 922,151 um2 of standard cells
+after the scan swap, less than the 942,490 um2 of run r06, and sizes the
+bands from the cells that they hold, so every value that it compares
+differs, 14 in all. The table gives the comparison of run r27.
+
+.. table:: Fixed values of evp against the derivation at 52%, run r27
+
+   ============================  ================  ================
+   Value                         Fixed             Derived at 52%
+   ============================  ================  ================
+   core, sites x rows            4,522 x 359       4,492 x 357
+   interpolator channel          200.00 um         209.07 um
+   FIFO channel                  80.00 um          68.65 um
+   bank 0, lower left            237.24, 722.73    230.04, 717.45
+   bank 4, lower left            237.24, 1041.51   230.04, 1045.30
+   FIFO SRAMs, y                 1250.29           1242.73
+   ``u_sram_high``, x            1497.97           1483.57
+   ============================  ================  ================
+
+The core derived at 52% would start at 51.92%. A derivation shared by both
+configurations would therefore have moved release 1.5, so ``evp`` keeps
+its fixed values (design review, section 2.7).
 
 1.2 Bands
 ---------
@@ -1444,3 +1473,159 @@ input delays count from a reference pin on the built tree, the layout timer
 also lists input ports that drive nothing (``apb_paddr[1:0]`` and
 ``apb_penable``, which the RTL leaves unread) as unconstrained endpoints.
 These are named in the stage's report and not counted.
+
+13. Compact derivative
+======================
+
+The configuration ``evp_compact`` places the netlist of the frozen RTL in
+an outline derived at 60% starting utilization (specification, section
+7.1). Its floorplan differs from that of sections 1 and 2 only in its
+sizes. It keeps the aspect of 1.6, the four bands from south to north, the
+macro orientations, gaps, halos and row cuts, and the pin edges, layers
+and order, and sections 3 to 6 apply to it as written.
+``scripts/outline.py`` derives the outline, and ``make outline`` writes
+the result into ``flow/evp_compact/outline.tcl``, which the compact's
+floorplan script reads as fixed values. The floorplan stops when the
+netlist would start above 60% of the fixed core, to the nearest percent.
+The derivation and the first placement of the compact are run r27.
+
+13.1 Outline
+------------
+
+The core area is the standard-cell area of the scan-swapped netlist plus
+the macro area, divided by 60%. The core is then made 1.6 times as wide as
+it is high and rounded up to whole sites and rows, and the die adds the
+30 um margin of section 1.1. The table gives the derivation of run r27.
+
+.. table:: Outline derivation of evp_compact, run r27
+
+   ===================================  ======================
+   Quantity                             Value
+   ===================================  ======================
+   Standard cells after the scan swap   922,151 um2
+   Eight banks and two FIFO SRAMs       588,441 um2
+   Core at 60%                          2,517,653 um2
+   Core (4,182 sites x 332 rows)        2007.36 x 1254.96 um
+   Starting utilization                 59.96%
+   Die                                  2067.36 x 1314.96 um
+   Die area                             2,718,496 um2
+   Die goal of the compact's sign-off   2,730,000 um2
+   ===================================  ======================
+
+The derivation reads the measured area of the scan-swapped netlist of the
+frozen RTL, so the outline does not move while the RTL stays frozen. The
+die goal leaves 0.4% over the derived die. A netlist that grows past it is
+listed as a miss of the goal, and the outline is not derived again to hide
+the growth. The die area limit of release 1.5 (3,160,750 um2) applies to
+the compact too.
+
+13.2 Bands
+----------
+
+The compact sizes every band from the cells that it holds in the placement
+of release 1.5 (run r26), at one placement density for the whole core.
+That density is the placed cells of release 1.5 (1,016,048 um2) over the
+compact's free row area (1,853,916 um2), 54.8%. The free area leaves out
+each bank row with its gaps, end halos, outer halo and row cut at its
+pins, and each FIFO SRAM with its inner halo and row cut. The height of
+the correction band and of the FIFO band is the area of its cells at that
+density plus the area that its macros block, over the core width, and each
+channel is the rest of its band beside the macros. The two logic bands
+share the remaining height in the ratio of their cells. A cell counts in
+the band that holds its centre.
+
+The table gives the bands from south to north, with the cells that each
+held in the placement of release 1.5. The density of a band at placement
+is its cells over its free row area, measured on the placement of release
+1.5 and on the compact's first placement.
+
+.. table:: Bands of evp and evp_compact
+
+   ========================  =========  =========  ============  =========  =========
+   Band                      Height,    Height,    Cells at      Density,   Density,
+                             evp        compact    placement,    evp (r26)  compact
+                                                   r26                      (r27)
+   ========================  =========  =========  ============  =========  =========
+   Ingest and lanes          299.3 um   248.10 um  272,946 um2   42.0%      55.8%
+   Moments, divider, depth   383.2 um   352.75 um  388,071 um2   46.7%      54.4%
+   Correction                457.6 um   454.45 um  244,316 um2   46.7%      55.3%
+   FIFO                      217.0 um   199.66 um  110,715 um2   40.2%      53.3%
+   ========================  =========  =========  ============  =========  =========
+
+The interpolator channel is not sparse. In the placement of release 1.5 it
+holds 206,000 um2 of cells at 47.5%, the densest part of any band. Sizing
+every band at one density keeps the channel at 196.89 um, near the 200 um
+of ``evp``, and takes the height from the logic bands (600.85 um against
+682.5 um) and from the FIFO channel (62.70 um against 80 um). An estimate
+that took the channels as sparse had put the interpolator channel at
+130 um.
+
+No band may pass 60% at placement. The placer aims at a density of 55%,
+and a band may lie above that by the 5.5 points over which the bands of
+release 1.5 spread (42.0% to 47.5%) before the placer has to push its
+cells into the next band. The limit is that sum rounded down to whole
+percent, and it is also the floorplan check's ceiling on the placed
+utilization. The floorplan check reports the density of each band at
+placement on both configurations and fails above 60%. The densest band of
+the compact, the lanes band, lies 4.2 points under the limit.
+
+13.3 Macros
+-----------
+
+The macros keep the orientations, gaps and halos of section 1.3. The bank
+rows are centred with 115.40 um at each end (197.00 um in ``evp``), and the
+FIFO SRAMs leave a gap of 601.70 um for the FIFO logic and the link output
+register. The table gives the lower left corners that
+``flow/evp_compact/outline.tcl`` fixes.
+
+.. table:: Macro places, evp_compact
+
+   ==================================  ======  ===================
+   Instance                            Orient  Lower left (um)
+   ==================================  ======  ===================
+   ``u_correct.g_bank[0]`` (x0 y0 z0)  MX      155.64, 641.09
+   ``u_correct.g_bank[1]`` (x1 y0 z0)  MX      602.28, 641.09
+   ``u_correct.g_bank[2]`` (x0 y1 z0)  MX      1048.92, 641.09
+   ``u_correct.g_bank[3]`` (x1 y1 z0)  MX      1495.56, 641.09
+   ``u_correct.g_bank[4]`` (x0 y0 z1)  R0      155.64, 956.75
+   ``u_correct.g_bank[5]`` (x1 y0 z1)  R0      602.28, 956.75
+   ``u_correct.g_bank[6]`` (x0 y1 z1)  R0      1048.92, 956.75
+   ``u_correct.g_bank[7]`` (x1 y1 z1)  R0      1495.56, 956.75
+   ``u_out_fifo.u_sram_low``           R0      30.24, 1148.23
+   ``u_out_fifo.u_sram_high``          R0      1334.77, 1148.23
+   ==================================  ======  ===================
+
+13.4 Pins
+---------
+
+The pins keep the edges, layers and order of section 2, with an empty slot
+on both sides of each clock on the west edge. Each edge's slots are spread
+evenly over a row whose ends follow from the outline as in ``evp``, and
+each pin centre then lies on the nearest routing track. The rows are
+shorter than those of ``evp``, so every pitch is smaller. The table gives
+the rows.
+
+.. table:: Pin rows, evp_compact
+
+   ==========  =====  ==============================================  =========
+   Edge        Slots  Row (um)                                        Pitch
+   ==========  =====  ==============================================  =========
+   South       219    x 30.24 to 2037.60, the whole core width        9.166 um
+   North       66     x 743.07 to 1324.77, between the halos of the   8.814 um
+                      FIFO SRAMs
+   West        127    y 50.24 to 1085.54, from 20 um above the        8.152 um
+                      core's south edge to the FIFO band
+   ==========  =====  ==============================================  =========
+
+Each clock pin stays two slots, about 16.3 um, from the next pin, where
+``evp`` keeps 17.64 um.
+
+13.5 Grid and clocks
+--------------------
+
+The power grid is that of section 3, with TopMetal1 straps at a pitch of
+98.4 um. The narrowest SRAM (416.64 um) still holds four straps of each
+net, which the grid script checks on every run. The clock tree plan of
+section 4.1 and the tree flow of section 8 are unchanged. The spare groups
+follow section 11 on the compact's own placement, with the reach derived
+again from its own slack.
