@@ -173,6 +173,82 @@ chip needs no halo around the block for the block's sake. Cells of the
 chip can abut the die edge. Fill is the exception and is treated in
 section 8.
 
+2.5 Compact derivative
+----------------------
+
+Release 1.6 adds a second configuration of the block, ``evp_compact``,
+built by ``make CONFIG=evp_compact`` in ``build/evp_compact``. It has the
+top module, ports, pin edges, pin layers, pin order, function, constraints
+and grid of ``evp`` in a smaller outline (specification, section 7.1,
+physical specification, section 13). ``evp`` stays the default and the
+layout for hand-off. The figures of the compact below are those of its
+floorplan in run r27, in the layout's coordinates as in section 2.1. The
+table gives both outlines.
+
+.. table:: Outlines of evp and evp_compact
+
+   ===============================  ========================================  ========================================
+   Item                             evp                                       evp_compact
+   ===============================  ========================================  ========================================
+   Die                              2230.56 x 1417.02 um (3,160,748 um2)      2067.36 x 1314.96 um (2,718,496 um2)
+   Die box                          (0.24, 0.24) to (2230.80, 1417.26) um     (0.24, 0.24) to (2067.60, 1315.20) um
+   Core box                         (30.24, 30.24) to (2200.80, 1387.26) um   (30.24, 30.24) to (2037.60, 1285.20) um
+   Margin between die and core      30 um on each side                        30 um on each side
+   ===============================  ========================================  ========================================
+
+The table gives the lower left corner of each SRAM in both outlines.
+
+.. table:: Macro places of evp and evp_compact
+
+   ==========================  ======  =================  =================
+   Instance                    Orient  evp (um)           evp_compact (um)
+   ==========================  ======  =================  =================
+   ``u_correct.g_bank[0]``     MX      237.24, 722.73     155.64, 641.09
+   ``u_correct.g_bank[1]``     MX      683.88, 722.73     602.28, 641.09
+   ``u_correct.g_bank[2]``     MX      1130.52, 722.73    1048.92, 641.09
+   ``u_correct.g_bank[3]``     MX      1577.16, 722.73    1495.56, 641.09
+   ``u_correct.g_bank[4]``     R0      237.24, 1041.51    155.64, 956.75
+   ``u_correct.g_bank[5]``     R0      683.88, 1041.51    602.28, 956.75
+   ``u_correct.g_bank[6]``     R0      1130.52, 1041.51   1048.92, 956.75
+   ``u_correct.g_bank[7]``     R0      1577.16, 1041.51   1495.56, 956.75
+   ``u_out_fifo.u_sram_low``   R0      30.24, 1250.29     30.24, 1148.23
+   ``u_out_fifo.u_sram_high``  R0      1497.97, 1250.29   1334.77, 1148.23
+   ==========================  ======  =================  =================
+
+The table gives the pins of each edge of the compact. As in ``evp``, the
+pin centres lie on the routing tracks, so the pitch varies by one track.
+
+.. table:: Pins by edge, evp_compact, run r27
+
+   ======  =====  =========  ====================  ============  ====================================
+   Edge    Pins   Layer      Centres (um)          Pitch (um)    Order
+   ======  =====  =========  ====================  ============  ====================================
+   South   219    Metal2     x 34.80 to 2033.04    9.12, 9.60    as ``evp``, digitizer west to east
+   North   66     Metal2     x 747.60 to 1320.24   8.64, 9.12    as ``evp``, west to east
+   West    123    Metal3     y 54.42 to 1081.32    7.98, 8.40    as ``evp``, south to north
+   East    0
+   ======  =====  =========  ====================  ============  ====================================
+
+The clock pins lie at y 363.96 um (``clk_core``), 380.34 um
+(``clk_link``) and 396.72 um (``clk_apb``), with an empty slot on both
+sides of each, so each clock pin is 16.38 um from the next pin. The table
+gives the digitizer groups of the south edge from west to east.
+
+.. table:: South edge of evp_compact, west to east, run r27
+
+   ===============================================  =====  ============  ============
+   Group                                            Pins   First x (um)  Last x (um)
+   ===============================================  =====  ============  ============
+   ``dig_data[0]`` to ``dig_data[95]``              96     34.80         905.52
+   ``dig_timestamp[0]`` to ``dig_timestamp[23]``    24     914.64        1125.36
+   ``dig_first``, ``dig_valid``, ``dig_ready``      3      1134.96       1153.20
+   ``dig_data[96]`` to ``dig_data[191]``            96     1162.32       2033.04
+   ===============================================  =====  ============  ============
+
+The TopMetal1 straps keep the pitch of section 3.1. The compact has 21 VSS
+straps from x 50.24 to 2018.24 um and 20 VDD straps from x 99.44 to
+1969.04 um, over the core height up to about y 1285.4 um.
+
 3. Power
 ========
 
