@@ -372,9 +372,10 @@ check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK)
 # --------------------------------------------------------------------------
 # Own checks of the final layout
 # --------------------------------------------------------------------------
-CHECK_STAGE := 6_final
-CHECK_DIR   := $(BUILD)
-CHECK_FLOW  := flow/$(CONFIG)
+CHECK_STAGE  := 6_final
+CHECK_DIR    := $(BUILD)
+CHECK_FLOW   := flow/$(CONFIG)
+SELFTEST_OUT ?= build/checks_selftest/$(CONFIG)
 ifeq ($(CONFIG),evp_compact)
 UTILIZATION_PCT := 60
 endif
@@ -518,13 +519,33 @@ endif
 # --------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function signoff signoff-run
-ci: ci-function bench mutant-tests ci-flow
+.PHONY: ci ci-function signoff signoff-run signoff-config $(addprefix signoff-config-,$(CONFIGS))
+ci: ci-function bench mutant-tests ci-flow ci-compact
+
+# The compact derivative through placement with the floorplan check
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory CONFIG=evp_compact place check-floorplan check-floorplan-fault
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-signoff: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault
+# Both configurations: the layouts one after the other at the pinned thread
+# count, then their sign-offs side by side on half the cores each
+SIGNOFF_SIDE_JOBS := 7
+signoff:
+	@failed=""; \
+	for config in $(CONFIGS); do $(MAKE) --no-print-directory CONFIG=$$config gds || failed="$$failed $$config-layout"; done; \
+	$(MAKE) --no-print-directory $(WORKLOAD_VCD) || failed="$$failed workload"; \
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-config-,$(CONFIGS)) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS: $(CONFIGS)"
+
+signoff-config-%:
+	$(MAKE) --no-print-directory -k CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
+
+# One configuration's sign-off run, own checks and power analysis
+signoff-config: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

@@ -2,12 +2,12 @@
 # power.mk: workload power by unit, register group and spare
 # ==========================================================================
 
-POWER_RUN     ?= build/signoff/evp
-POWER_NETLIST ?= build/evp/6_final.v
+POWER_RUN     ?= build/signoff/$(CONFIG)
+POWER_NETLIST ?= $(BUILD)/6_final.v
 POWER_DEF     ?= $(POWER_NETLIST:.v=.def)
 POWER_GROUPS  := scripts/power_groups.txt
 POWER_OUT     ?= build/power/$(notdir $(POWER_RUN))
-POWER_FAULTS  := build/power/faults
+POWER_FAULTS  := build/power/faults/$(CONFIG)
 
 POWER_UNITS = python3 scripts/power_units.py $(POWER_RUN) --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
               --lef $(CHECK_LEFS) --liberty $(LIBS_typ) --vcd $(WORKLOAD_VCD) --top $(TOP)
