@@ -11,8 +11,8 @@ import sys
 # --------------------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------------------
-# Placed utilization margin
-PLACED_UTILIZATION_MAX = 0.60
+# Placed utilization over the starting one
+PLACED_UTILIZATION_MARGIN = 0.08
 TOLERANCE_UM = 0.01
 BANK_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 FIFO_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -38,7 +38,7 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 
 def flow_settings(flow):
-    """Block settings from config.tcl, evaluated by tclsh, and the sizes set in floorplan.tcl."""
+    """Block settings from config.tcl, evaluated by tclsh, and the sizes set in floorplan.tcl and outline.tcl."""
     script = f"""
         source {flow}/config.tcl
         puts [list lef $::design(lef) chains $::design(scan_chains) signal $::design(signal_layers) \\
@@ -53,14 +53,17 @@ def flow_settings(flow):
     twins = tcl_list(settings["twins"])
     settings["scan_masters"] = twins[1::2]
     settings["plain_masters"] = twins[0::2]
-    with open(f"{flow}/floorplan.tcl") as handle:
-        for line in handle:
-            found = re.match(r"set\s+(utilization|aspect|ring_margin|halo|bank_gap|bank_channel|fifo_channel)\s+([0-9.]+)\s*$", line)
-            if found:
-                settings[found[1]] = float(found[2])
+    sizes = r"set\s+(utilization|aspect|ring_margin|halo|bank_gap|bank_channel|fifo_channel|lanes_band)\s+([0-9.]+)\s*$"
+    files = [f"{flow}/floorplan.tcl"] + [path for path in [f"{flow}/outline.tcl"] if os.path.exists(path)]
+    for path in files:
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(sizes, line)
+                if found:
+                    settings[found[1]] = float(found[2])
     missing = {"utilization", "aspect", "ring_margin", "halo", "bank_gap", "bank_channel", "fifo_channel"} - settings.keys()
     if missing:
-        raise SystemExit(f"check_floorplan: {flow}/floorplan.tcl does not set {sorted(missing)}")
+        raise SystemExit(f"check_floorplan: none of {', '.join(files)} sets {sorted(missing)}")
     return settings
 
 
@@ -131,10 +134,11 @@ def run_checks(arguments):
     core_area = um(core.dx()) * um(core.dy())
     used = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in insts)
     utilization = used / core_area
+    ceiling = settings["utilization"] + PLACED_UTILIZATION_MARGIN
     faults = []
-    if not settings["utilization"] - 0.005 <= utilization <= PLACED_UTILIZATION_MAX:
-        faults.append(f"utilization {utilization:.3f} outside {settings['utilization']} .. {PLACED_UTILIZATION_MAX}")
-    check("utilization", faults, f"{100 * utilization:.1f}% of {core_area:.0f} um2")
+    if not settings["utilization"] - 0.005 <= utilization <= ceiling:
+        faults.append(f"utilization {utilization:.3f} outside {settings['utilization']:.2f} .. {ceiling:.2f}")
+    check("utilization", faults, f"{100 * utilization:.1f}% of {core_area:.0f} um2, at most {100 * ceiling:.0f}%")
 
     # Placement status
     faults = [f"{inst.getName()} is {inst.getPlacementStatus()}" for inst in cells if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED")]
@@ -799,6 +803,7 @@ def main():
     text = "\n".join(lines)
     print(text)
     if options["--report"]:
+        os.makedirs(os.path.dirname(os.path.abspath(options["--report"])), exist_ok=True)
         with open(options["--report"], "w") as handle:
             handle.write(text + "\n")
     sys.exit(0 if (caught if expected else not failed) else 1)
