@@ -20,6 +20,12 @@ TOP_SIGNAL_LAYER = "Metal5"
 FORBIDDEN_LAYER = "TopMetal2"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
+# Bands, south to north
+BANDS = ("lanes", "moments", "correction", "fifo")
+BAND_DENSITY_MAX = 0.60
+# Lanes to moments, where the flow sets no lanes_band
+LOGIC_BAND_RATIO = (250, 320)
+
 
 def bits(name, first, last):
     step = 1 if first <= last else -1
@@ -203,6 +209,40 @@ def run_checks(arguments):
             faults.append(f"only {room:.2f} um between the upper banks and the FIFO halves")
     check("macros", faults, f"{len(banks)} banks, {len(fifos)} FIFO halves")
 
+    # Band densities
+    faults, figure = [], "no bank rows to bound the bands"
+    if sorted(banks) == list(range(8)):
+        edges = [core.yMin()] + band_tops(settings, core, banks, units)
+        rows_area = dict.fromkeys(BANDS, 0.0)
+        cells_area = dict.fromkeys(BANDS, 0.0)
+        # The rows run on under the halos at the banks' edges without pins, so
+        # the placement blockages are taken off the row pieces.
+        blocked = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+        for row in block.getRows():
+            box = row.getBBox()
+            rows_area[band_of((box.yMin() + box.yMax()) / 2, edges)] += um(free_width(box, blocked)) * um(box.dy())
+        # Fill and decap cells are both CORE SPACER in the kit, and isFiller() leaves out both.
+        for inst in cells:
+            master = inst.getMaster()
+            if master.isFiller():
+                continue
+            box = inst.getBBox()
+            cells_area[band_of((box.yMin() + box.yMax()) / 2, edges)] += um(master.getWidth()) * um(master.getHeight())
+        densities = {}
+        for index, band in enumerate(BANDS):
+            if rows_area[band] <= 0:
+                faults.append(f"{band} band has no free rows")
+                continue
+            densities[band] = cells_area[band] / rows_area[band]
+            if densities[band] > BAND_DENSITY_MAX:
+                faults.append(f"{band} band (y {um(edges[index]):.2f} to {um(edges[index + 1]):.2f} um) at "
+                              f"{100 * densities[band]:.1f}%, {cells_area[band]:.0f} um2 of cells on "
+                              f"{rows_area[band]:.0f} um2 of free rows, over {100 * BAND_DENSITY_MAX:.0f}%")
+        figure = ", ".join(f"{band} {100 * density:.1f}%" for band, density in densities.items()) + " of free rows"
+    else:
+        faults.append(figure)
+    check("bands", faults, figure)
+
     # Keep-outs on edges without pins
     halo = round(settings["halo"] * units)
     zones = []
@@ -317,6 +357,40 @@ def run_checks(arguments):
     check("scan", scan_faults(block, settings), scan_figure(block, settings))
 
     return results
+
+
+def band_tops(settings, core, banks, units):
+    """North edges of the four bands (DBU): the logic bands end at the halo under the lower bank row, the
+    correction band at the halo over the upper row, and the FIFO band at the core's north edge."""
+    halo = round(settings["halo"] * units)
+    logic_top = min(banks[number].getBBox().yMin() for number in range(4)) - halo
+    correction_top = max(banks[number].getBBox().yMax() for number in range(4, 8)) + halo
+    if "lanes_band" in settings:
+        lanes_top = core.yMin() + round(settings["lanes_band"] * units)
+    else:
+        lanes, moments = LOGIC_BAND_RATIO
+        lanes_top = core.yMin() + round((logic_top - core.yMin()) * lanes / (lanes + moments))
+    return [lanes_top, logic_top, correction_top, core.yMax()]
+
+
+def band_of(y, edges):
+    for band, top in zip(BANDS, edges[1:]):
+        if y < top:
+            return band
+    return BANDS[-1]
+
+
+def free_width(row, blocked):
+    """Width of a row piece that no placement blockage covers."""
+    spans = sorted((max(box.xMin(), row.xMin()), min(box.xMax(), row.xMax())) for box in blocked
+                   if box.yMin() < row.yMax() and row.yMin() < box.yMax() and box.xMin() < row.xMax() and row.xMin() < box.xMax())
+    covered, reach = 0, row.xMin()
+    for start, end in spans:
+        start = max(start, reach)
+        if end > start:
+            covered += end - start
+            reach = end
+    return row.dx() - covered
 
 
 def edge_of(name):
