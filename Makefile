@@ -42,7 +42,8 @@ SIGNOFF_EARLY := build/signoff/$(CONFIG).early
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
-        check-floorplan-fault spares-placed equivalence early picture final-picture spare-picture closeup frozen-extract clean FORCE
+        check-floorplan-fault check-floorplan-bands-fault spares-placed equivalence early picture final-picture \
+        spare-picture closeup frozen-extract clean FORCE
 all: gds
 
 # --------------------------------------------------------------------------
@@ -162,10 +163,14 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) \
 	    --report $(BUILD)/reports/floorplan_check.rpt
 
-# Floorplan check on a damaged layout
-check-floorplan-fault: $(PLACED_DEF)
+# Floorplan check on a damaged layout, and on one with an overfilled band
+check-floorplan-fault: $(PLACED_DEF) check-floorplan-bands-fault
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) --edits tests/cases/floorplan_bad.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad.rpt
+
+check-floorplan-bands-fault: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) --edits tests/cases/floorplan_bad_bands.txt \
+	    --report $(BUILD)/reports/floorplan_check_bad_bands.rpt
 
 # Outline of the compact derivative at 60%, from evp's scan-swapped netlist
 # and the cells that each band of evp's placement holds, and the same

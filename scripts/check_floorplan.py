@@ -734,7 +734,7 @@ def scan_figure(block, settings):
 # --------------------------------------------------------------------------
 def apply_edits(block, edits, units):
     """Edits, one a line: orient INSTANCE ORIENT, swap_pins PORT PORT, move_pin PORT DX DY (um), swap_scan PORT PORT (the first flops of two chains),
-    place_cell INSTANCE X Y (um, lower left corner)."""
+    place_cell INSTANCE X Y (um, lower left corner), move_cells X1 Y1 X2 Y2 DX DY (um, every standard cell whose centre lies in the box)."""
     for words in edits:
         kind = words[0]
         if kind == "orient":
@@ -763,6 +763,21 @@ def apply_edits(block, edits, units):
             inst.setPlacementStatus("PLACED")
             inst.setLocation(round(float(words[2]) * units), round(float(words[3]) * units))
             inst.setPlacementStatus(status)
+        elif kind == "move_cells":
+            x1, y1, x2, y2, dx, dy = [round(float(word) * units) for word in words[1:7]]
+            moved = 0
+            for inst in block.getInsts():
+                box = inst.getBBox()
+                x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+                if inst.getMaster().isBlock() or not (x1 <= x < x2 and y1 <= y < y2):
+                    continue
+                status = inst.getPlacementStatus()
+                inst.setPlacementStatus("PLACED")
+                inst.setLocation(box.xMin() + dx, box.yMin() + dy)
+                inst.setPlacementStatus(status)
+                moved += 1
+            if not moved:
+                raise SystemExit(f"check_floorplan: edit moves no cell: {' '.join(words)}")
         elif kind == "swap_scan":
             heads = []
             for port in words[1:3]:
@@ -797,7 +812,8 @@ USAGE = """usage: check_floorplan.py --def PLACED.def [--flow flow/evp] [--repor
        check_floorplan.py --lef ABSTRACT.lef --def FINAL.def [--ports doc/interface.rst] [--top evp_top] ...
 With --edits the placed design, or the abstract, is first damaged as FILE
 says, and the run passes only if every check that FILE expects to fail does
-fail. With --lef only the abstract is checked, against the port table and
+fail. An expectation CHECK:WORD also needs a fault of CHECK that begins with
+WORD. With --lef only the abstract is checked, against the port table and
 the die of the final DEF."""
 
 
@@ -869,8 +885,11 @@ def main():
             lines.append(f"      and {result['count'] - len(result['faults'])} more")
     failed = {result["check"] for result in results if not result["pass"]}
     if expected:
-        caught = expected <= failed
-        lines.append(f"bad input {options['--edits']}: expected to fail {sorted(expected)}, failed {sorted(failed)}: "
+        detailed = failed | {f"{result['check']}:{fault.split()[0]}" for result in results for fault in result["faults"]
+                             if not result["pass"] and fault.split()}
+        caught = expected <= detailed
+        lines.append(f"bad input {options['--edits']}: expected to fail {sorted(expected)}, "
+                     f"failed {sorted(failed | (expected & detailed))}: "
                      + ("REJECTED as it must be" if caught else "NOT REJECTED"))
     else:
         lines.append(f"{len(results) - len(failed)} passed, {len(failed)} failed")
