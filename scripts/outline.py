@@ -28,6 +28,7 @@ options = parser.parse_args()
 # --------------------------------------------------------------------------
 SITE = 0.48
 ROW = 3.78
+TRACK = 0.42
 GRID = 0.005
 ASPECT = 1.6
 RING_MARGIN = 30.0
@@ -148,10 +149,27 @@ moments_band = logic_band - lanes_band
 # --------------------------------------------------------------------------
 # Macro origins and pin rows
 # --------------------------------------------------------------------------
+# The bank rows keep the reference's offset from the 0.42 um track grid of
+# Metal1 to Metal5. The trunk router's first track along a bank edge then
+# lies as far from the edge as in the reference, where it leaves room for
+# rule-width wire at the SRAM's Metal4 (run r27).
+def on_track(value, phase):
+    return on_grid(DIE_OFFSET + phase + round((value - DIE_OFFSET - phase) / TRACK) * TRACK)
+
+
 core_top = core_y + core_height
 fifo_y = on_grid(core_top - fifo_height)
-lower_y = on_grid(core_y + logic_band + HALO)
-upper_y = on_grid(lower_y + bank_height + bank_channel)
+lower_phase = round((banks[0][0] - DIE_OFFSET) % TRACK, 3)
+upper_phase = round((banks[-1][0] - DIE_OFFSET) % TRACK, 3)
+lower_y = on_track(core_y + logic_band + HALO, lower_phase)
+upper_y = on_track(lower_y + bank_height + bank_channel, upper_phase)
+bank_channel = round(upper_y - lower_y - bank_height, 3)
+correction_band = 2 * (bank_height + HALO) + bank_channel
+logic_band = lower_y - HALO - core_y
+fifo_band = core_height - logic_band - correction_band
+fifo_channel = round(fifo_band - fifo_height, 3)
+lanes_band = on_grid(logic_band * band_cells["lanes"] / (band_cells["lanes"] + band_cells["moments"]))
+moments_band = logic_band - lanes_band
 first_bank_x = on_grid(core_x + (core_width - bank_row) / 2 + HALO)
 origins = [("fifo", "low", on_grid(core_x), fifo_y, "R0"),
            ("fifo", "high", on_grid(core_x + core_width - fifo_width), fifo_y, "R0")]
@@ -180,6 +198,8 @@ print(f"outline: {'band':<11} {'cells um2':>10} {'height um':>10}")
 for band, height in (("lanes", lanes_band), ("moments", moments_band), ("correction", correction_band),
                      ("fifo", fifo_band)):
     print(f"outline: {band:<11} {band_cells[band]:10,.0f} {height:10.2f}")
+print(f"outline: bank rows at {lower_y:.2f} and {upper_y:.2f} um, {lower_phase:.2f} and {upper_phase:.2f} um "
+      f"above a track")
 print(f"outline: interpolator channel {bank_channel:.2f} um, FIFO channel {fifo_channel:.2f} um, "
       f"bank row ends {(core_width - bank_row) / 2:.2f} um, FIFO gap {core_width - 2 * fifo_width:.2f} um")
 print(f"outline: pin pitch south {pitches['south']:.3f} um, north {pitches['north']:.3f} um, "

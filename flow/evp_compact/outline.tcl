@@ -9,28 +9,28 @@ set frozen_rows  332
 set frozen_die   {0.24 0.24 2067.60 1315.20}
 
 # Band heights (um)
-set lanes_band      248.10
-set moments_band    352.75
-set correction_band 454.45
-set fifo_band       199.66
-set bank_channel    196.89
-set fifo_channel    62.70
+set lanes_band      248.17
+set moments_band    352.84
+set correction_band 454.62
+set fifo_band       199.33
+set bank_channel    197.06
+set fifo_channel    62.36
 
 # Macro origins
 set macro_origins {
     fifo low      30.24  1148.23 R0
     fifo high   1334.77  1148.23 R0
-    bank 0       155.64   641.09 MX
-    bank 1       602.28   641.09 MX
-    bank 2      1048.92   641.09 MX
-    bank 3      1495.56   641.09 MX
-    bank 4       155.64   956.75 R0
-    bank 5       602.28   956.75 R0
-    bank 6      1048.92   956.75 R0
-    bank 7      1495.56   956.75 R0
+    bank 0       155.64   641.25 MX
+    bank 1       602.28   641.25 MX
+    bank 2      1048.92   641.25 MX
+    bank 3      1495.56   641.25 MX
+    bank 4       155.64   957.09 R0
+    bank 5       602.28   957.09 R0
+    bank 6      1048.92   957.09 R0
+    bank 7      1495.56   957.09 R0
 }
 
 # Pin rows: from and to along each edge (um)
 set south_row {30.24 2037.60}
 set north_row {743.07 1324.77}
-set west_row  {50.24 1085.54}
+set west_row  {50.24 1085.87}
