@@ -41,7 +41,7 @@ VIEWS         := $(BUILD)/views
 SIGNOFF_EARLY := build/signoff/$(CONFIG).early
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 
-.PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
+.PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan congestion-picture \
         check-floorplan-fault check-floorplan-bands-fault spares-placed equivalence early picture final-picture \
         spare-picture closeup frozen-extract clean FORCE
 all: gds
@@ -80,7 +80,7 @@ $(BUILD)/eco.stamp: $(ROUTED_DB) $(CONSTRAINTS) $(FLOW_LIB) $(call flow_file,eco
 	$(call stamp,eco)
 
 $(BUILD)/trunks.stamp: $(ECO_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/trunks_alone.tcl flow/stages/trunks_held.tcl \
-                       flow/stages/trunks.tcl scripts/trunk_hold.py scripts/trunk_access.py scripts/trunk_widen.py \
+                       flow/stages/trunks.tcl flow/stages/trunks_repair.tcl scripts/wire_lengths.py scripts/trunk_hold.py scripts/trunk_access.py scripts/trunk_widen.py \
                        scripts/layout.py FORCE
 	$(call stamp,trunks)
 
@@ -242,6 +242,12 @@ spare-picture: $(FINAL_GDS)
 	klayout -zz -rd design=$(FINAL_DEF) -rd gds=$(FINAL_GDS) -rd lefs="$(GDS_LEFS)" -rd cells="$(SPARE_CELLS)" \
 	    -rd margin=$(SPARE_MARGIN) -rd width=800 -rd props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    -rd out=$(BUILD)/reports/spare_closeup.png -r flow/eco_closeup.py
+
+# Gcells over the adjusted capacity after global routing
+congestion-picture: $(GROUTE_DB)
+	klayout -zz -rd design=$(BUILD)/4_groute.def -rd lefs="$(GDS_LEFS)" -rd congestion=$(BUILD)/reports/4_groute_congestion.rpt \
+	    -rd width=1200 -rd out=$(BUILD)/reports/4_groute_congestion.png -r flow/congestion_picture.py 2>&1 \
+	    | grep '^congestion_picture:'
 
 final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(CONFIG) FLOW_BUILD=$(BUILD) FLOW_STAGE=6_final FLOW_PICTURE_WIDTH=$(PICTURE_WIDTH) \

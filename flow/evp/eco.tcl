@@ -186,6 +186,37 @@ proc eco_clock_leaves {} {
 }
 
 # --------------------------------------------------------------------------
+# Trunk drivers
+# --------------------------------------------------------------------------
+# Where the configuration sets a slew target for the loads of a trunk, a
+# buffer that drives a trunk over it is sized up.
+proc eco_trunk_drivers {target} {
+    global leaf_masters
+    set resized {}
+    foreach item [flow_clock_nets] {
+        lassign $item net trunk
+        if {!$trunk} continue
+        set inst ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
+        if {$inst eq ""} continue
+        set master [[$inst getMaster] getName]
+        if {$master ni $leaf_masters || [$inst isDoNotTouch]} continue
+        set sta_net [get_nets [$net getName]]
+        set before [eco_leaf_slew $sta_net]
+        if {$before <= $target} continue
+        set cell [get_cells [$inst getName]]
+        foreach bigger [lrange $leaf_masters [expr {[lsearch $leaf_masters $master] + 1}] end] {
+            replace_cell $cell $bigger
+            if {[eco_leaf_slew $sta_net] <= $target} break
+        }
+        lappend resized [$inst getName]
+        puts [format "eco: trunk %s %s to %s, load slew %.3f to %.3f ns" [$net getName] $master \
+            [[$inst getMaster] getName] $before [eco_leaf_slew $sta_net]]
+    }
+    return $resized
+}
+
+# --------------------------------------------------------------------------
 # Repair with incremental routing
 # --------------------------------------------------------------------------
 lassign [eco_misses] setup hold limits
@@ -196,6 +227,7 @@ flow_trunk_keepouts
 flow_pad_trunk_cells 2
 set resized [eco_sram_clocks]
 lappend resized {*}[eco_clock_leaves]
+if {[info exists ::design(trunk_load_slew)]} { lappend resized {*}[eco_trunk_drivers $::design(trunk_load_slew)] }
 if {[llength $resized]} {
     global_route -start_incremental
     detailed_placement

@@ -45,6 +45,14 @@ set leaves [lmap item [flow_clock_nets] { lassign $item net trunk; if {$trunk} c
 set_net_routing -layers $::design(clock_leaf_layers) [get_nets $leaves]
 puts "clock: [llength $trunks] trunks held, [llength $leaves] leaf nets on $::design(clock_leaf_layers)"
 
+# Nets that the reroute lengthens are repaired where the configuration asks
+# for it, measured against their lengths here.
+set repair [expr {[info exists ::design(trunk_repair)] && $::design(trunk_repair)}]
+if {$repair} {
+    source flow/stages/trunks_repair.tcl
+    set lengths [trunk_wire_lengths $routed]
+}
+
 # --------------------------------------------------------------------------
 # Signals in the way
 # --------------------------------------------------------------------------
@@ -53,6 +61,7 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 flow_global_route 5_trunks_held
 detailed_route -output_drc $::flow(reports)/5_trunks_held_drc.rpt -verbose 1
+if {$repair} { trunk_repair $lengths 1200 }
 
 # The obstructions go before the trunks' own wiring is joined back.
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
