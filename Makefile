@@ -41,6 +41,14 @@ VIEWS         := $(BUILD)/views
 SIGNOFF_EARLY := build/signoff/$(CONFIG).early
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 
+# Released layout of each configuration, held as digests
+RELEASE_evp         := 1.5
+RELEASE_evp_compact := 1.6
+RELEASE        := $(RELEASE_$(CONFIG))
+RELEASE_BUILD  ?= $(BUILD)
+RELEASE_SOURCE := the release $(RELEASE) layout of $(CONFIG)
+GDS_DIGEST     := signoff/$(CONFIG)_release_$(RELEASE)_gds.digest
+
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
         check-floorplan-fault spares-placed equivalence early picture final-picture spare-picture closeup frozen-extract clean FORCE
 all: gds
@@ -524,7 +532,10 @@ ci: ci-function bench mutant-tests ci-flow
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-signoff: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault
+# evp must still build release 1.5's GDS
+SIGNOFF_DIGESTS := $(if $(filter evp,$(CONFIG)),check-gds-digest check-gds-digest-fault)
+
+signoff: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault $(SIGNOFF_DIGESTS)
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

@@ -196,6 +196,38 @@ own-spares:
 	  $(if $(SPARES_EDITS),--edits $(SPARES_EDITS)) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)))
 
 # --------------------------------------------------------------------------
+# Release digests
+# --------------------------------------------------------------------------
+# The released layout that the digests are written from (the Makefile sets
+# these for each configuration)
+RELEASE_BUILD      ?= build/evp
+RELEASE_SOURCE     ?= the release 1.5 layout of evp
+GDS_DIGEST         ?= signoff/evp_release_1.5_gds.digest
+GDS_DIGEST_THREADS ?= 4
+
+.PHONY: gds-digest check-gds-digest check-gds-digest-fault
+
+gds-digest:
+	$(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py write $(RELEASE_BUILD)/6_final.gds $(GDS_DIGEST) --top $(CHECK_TOP) \
+	    --threads $(GDS_DIGEST_THREADS) --source "$(RELEASE_SOURCE)" \
+	    --command "make gds-digest, from $(RELEASE_BUILD)/6_final.gds"
+
+# The released GDS, where it lies apart from the one under check, names the
+# cells and shapes that differ
+check-gds-digest:
+	@$(call keep,$(CHECK_OUT)/gds_digest.txt,$(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py compare $(CHECK_GDS) $(GDS_DIGEST) \
+	  --top $(CHECK_TOP) --threads $(GDS_DIGEST_THREADS) \
+	  $(if $(filter-out $(CHECK_GDS),$(wildcard $(RELEASE_BUILD)/6_final.gds)),--reference $(RELEASE_BUILD)/6_final.gds))
+
+# A Metal2 wire and a spare buffer moved
+check-gds-digest-fault:
+	@$(call expect_miss,$(SELFTEST_OUT)/gds_digest.txt,^gds_digest: FAIL: .* 1 of [0-9]* layers differ (10/0),\
+	  $(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py compare $(RELEASE_BUILD)/6_final.gds $(GDS_DIGEST) --top $(CHECK_TOP) \
+	  --threads $(GDS_DIGEST_THREADS) --edits $(CASES)/gds_digest_bad.txt)
+	@grep -q '^  differs: instances ' $(SELFTEST_OUT)/gds_digest.txt \
+	  || { echo "selftest: the moved instance did not fail"; exit 1; }
+
+# --------------------------------------------------------------------------
 # Base layers of release 1.3 under a metal-only change
 # --------------------------------------------------------------------------
 BASE_DEF           ?= build/evp/6_final.def
