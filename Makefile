@@ -47,6 +47,7 @@ RELEASE_evp_compact := 1.6
 RELEASE        := $(RELEASE_$(CONFIG))
 RELEASE_BUILD  ?= $(BUILD)
 RELEASE_SOURCE := the release $(RELEASE) layout of $(CONFIG)
+PLACE_DIGEST   := signoff/$(CONFIG)_release_$(RELEASE)_place.digest
 GDS_DIGEST     := signoff/$(CONFIG)_release_$(RELEASE)_gds.digest
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
@@ -74,7 +75,11 @@ $(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/pla
                       $(call flow_file,region.tcl) scripts/spare_reach.py FORCE
 	$(call stamp,place)
 
-$(BUILD)/cts.stamp: $(PLACED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl $(call flow_file,clock.tcl) FORCE
+# evp stops before its clock tree where its placement is not release 1.5's.
+# A build that is meant to differ passes PLACE_COMPARE= to make.
+PLACE_COMPARE := $(if $(filter evp,$(CONFIG)),$(BUILD)/reports/place_digest.txt)
+
+$(BUILD)/cts.stamp: $(PLACED_DB) $(PLACE_COMPARE) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl $(call flow_file,clock.tcl) FORCE
 	$(call stamp,cts)
 
 $(BUILD)/groute.stamp: $(CTS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/groute.tcl FORCE
@@ -155,8 +160,9 @@ gds: $(FINAL_GDS)
 # --------------------------------------------------------------------------
 # CI: the flow through global placement and its checks
 # --------------------------------------------------------------------------
-# Placement with its checks
-ci-flow: place equivalence early check-floorplan check-floorplan-fault spares-placed
+# Placement with its checks, and evp's against release 1.5
+ci-flow: place equivalence early check-floorplan check-floorplan-fault spares-placed \
+         $(if $(filter evp,$(CONFIG)),check-place-digest check-place-digest-fault)
 
 # Spare check on the placed design, and on its bad input
 spares-placed: $(PLACED_DEF)
@@ -174,6 +180,19 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-fault: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) --edits tests/cases/floorplan_bad.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad.rpt
+
+# Placement against the release's digest, with the released placement, where
+# it lies apart, naming the instances that differ
+PLACE_REFERENCE = $(if $(filter-out $(PLACED_DEF),$(wildcard $(RELEASE_BUILD)/2_place.def)),--reference $(RELEASE_BUILD)/2_place.def)
+
+.PHONY: check-place-digest
+check-place-digest: $(BUILD)/reports/place_digest.txt
+
+$(BUILD)/reports/place_digest.txt: $(PLACED_DEF) $(PLACE_DIGEST) scripts/base_digest.py
+	@mkdir -p $(@D)
+	python3 scripts/base_digest.py compare $(PLACED_DEF) $(PLACE_DIGEST) $(PLACE_REFERENCE) > $@.new \
+	    || { cat $@.new; rm -f $@.new $@; exit 1; }
+	@mv $@.new $@ && tail -1 $@
 
 # Outline of the compact derivative at 60%, from evp's scan-swapped netlist
 # and the cells that each band of evp's placement holds, and the same

@@ -202,15 +202,25 @@ own-spares:
 # these for each configuration)
 RELEASE_BUILD      ?= build/evp
 RELEASE_SOURCE     ?= the release 1.5 layout of evp
+PLACE_DIGEST       ?= signoff/evp_release_1.5_place.digest
 GDS_DIGEST         ?= signoff/evp_release_1.5_gds.digest
 GDS_DIGEST_THREADS ?= 4
 
-.PHONY: gds-digest check-gds-digest check-gds-digest-fault
+.PHONY: place-digest gds-digest check-place-digest-fault check-gds-digest check-gds-digest-fault
+
+place-digest:
+	$(CHECK_PYTHON) scripts/base_digest.py write $(RELEASE_BUILD)/2_place.def $(PLACE_DIGEST) \
+	    --source "$(RELEASE_SOURCE) after placement" --command "make place-digest, from $(RELEASE_BUILD)/2_place.def"
 
 gds-digest:
 	$(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py write $(RELEASE_BUILD)/6_final.gds $(GDS_DIGEST) --top $(CHECK_TOP) \
 	    --threads $(GDS_DIGEST_THREADS) --source "$(RELEASE_SOURCE)" \
 	    --command "make gds-digest, from $(RELEASE_BUILD)/6_final.gds"
+
+check-place-digest-fault:
+	@$(call expect_miss,$(SELFTEST_OUT)/place_digest.txt,^base_digest: FAIL: .* 2 rows differ,\
+	  $(CHECK_PYTHON) scripts/base_digest.py compare $(RELEASE_BUILD)/2_place.def $(PLACE_DIGEST) \
+	  --reference $(RELEASE_BUILD)/2_place.def --edits $(CASES)/place_digest_bad.txt)
 
 # The released GDS, where it lies apart from the one under check, names the
 # cells and shapes that differ
