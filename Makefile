@@ -47,6 +47,7 @@ RELEASE_evp_compact := 1.6
 RELEASE        := $(RELEASE_$(CONFIG))
 RELEASE_BUILD  ?= $(BUILD)
 RELEASE_SOURCE := the release $(RELEASE) layout of $(CONFIG)
+BASE_DIGEST    := signoff/$(CONFIG)_release_$(RELEASE).digest
 PLACE_DIGEST   := signoff/$(CONFIG)_release_$(RELEASE)_place.digest
 GDS_DIGEST     := signoff/$(CONFIG)_release_$(RELEASE)_gds.digest
 
@@ -102,11 +103,11 @@ $(BUILD)/finish.stamp: $(TRUNKS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finis
 $(BUILD)/gds.stamp: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(call stamp,gds)
 
-# Metal-only ECO on the release 1.3 spare cells
-FROZEN_BUILD    := build/$(BLOCK)
+# Metal-only ECO on the spare cells of the released layout (release 1.5 of evp)
+FROZEN_BUILD    := build/$(CONFIG)
 ECO_CHANGE      := $(firstword $(wildcard eco/*.change))
 ECO_WORK        := $(BUILD)/eco
-ECO_DIGEST      := signoff/evp_release_1.3.digest
+ECO_DIGEST      := $(BASE_DIGEST)
 ECO_REACH       := $(ECO_WORK)/spare_reach.json
 ECO_CANDIDATES  := $(ECO_WORK)/candidates.txt
 ECO_SLACKS      := $(ECO_WORK)/slacks.txt
@@ -415,7 +416,7 @@ include scripts/power.mk
 # A change after the base layers are frozen is a patch in eco/, applied to a
 # copy of the sources, which the ECO's own make runs synthesize, simulate and
 # sign off with signoff/$(BLOCK)_eco.toml. The layout above stays as built.
-ECO_BUILD   := build/$(BLOCK)_eco
+ECO_BUILD   := build/$(CONFIG)_eco
 ECO_SOURCE  := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG  := signoff/$(BLOCK)_eco.toml
@@ -469,8 +470,8 @@ ci-eco: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
 # Close-up of the used spares (ECO_CELLS: a pattern of their names) on the
-# ECO layout and on release 1.3
-ECO_CELLS  ?= spare_g298_(nand2_0|nand2_1|nor2_0|buf_0)
+# ECO layout and on the released layout
+ECO_CELLS  ?= spare_g000_(buf_0|buf_1|nand2_0)
 ECO_MARGIN ?= 8
 eco-closeup: eco-gds
 	for layout in $(ECO_BUILD) $(BUILD); do \
@@ -495,7 +496,8 @@ eco-signoff: eco-gds
 	  $(ECO_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	for target in check-base-digest check-base-xor check-base-digest-fault check-base-xor-fault; do \
-	  $(MAKE) --no-print-directory $$target CHECK_OUT=$(ECO_BUILD)/checks || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory $$target CHECK_OUT=$(ECO_BUILD)/checks BASE_XOR_GDS=$(ECO_BUILD)/6_final.gds \
+	      || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-signoff: PASS: sign-off run, own checks, base layers, bad inputs and mutants"
@@ -510,7 +512,7 @@ eco-record: eco-gds
 endif
 
 ifdef ECO
-# Release 1.3's rebuilt base layers against the committed digest, first
+# The rebuilt release's base layers against their committed digest, first
 $(ECO_WORK)/base.txt: $(BUILD)/base.stamp
 	@mkdir -p $(@D)
 	python3 scripts/base_digest.py compare $(FROZEN_BUILD)/6_final.def $(ECO_DIGEST) > $@.new \

@@ -202,11 +202,18 @@ own-spares:
 # these for each configuration)
 RELEASE_BUILD      ?= build/evp
 RELEASE_SOURCE     ?= the release 1.5 layout of evp
+BASE_DIGEST        ?= signoff/evp_release_1.5.digest
 PLACE_DIGEST       ?= signoff/evp_release_1.5_place.digest
 GDS_DIGEST         ?= signoff/evp_release_1.5_gds.digest
 GDS_DIGEST_THREADS ?= 4
 
-.PHONY: place-digest gds-digest check-place-digest-fault check-gds-digest check-gds-digest-fault
+.PHONY: release-digests base-digest place-digest gds-digest check-place-digest-fault check-gds-digest check-gds-digest-fault
+
+release-digests: base-digest place-digest gds-digest
+
+base-digest:
+	$(CHECK_PYTHON) scripts/base_digest.py write $(RELEASE_BUILD)/6_final.def $(BASE_DIGEST) \
+	    --source "$(RELEASE_SOURCE)" --command "make base-digest, from $(RELEASE_BUILD)/6_final.def"
 
 place-digest:
 	$(CHECK_PYTHON) scripts/base_digest.py write $(RELEASE_BUILD)/2_place.def $(PLACE_DIGEST) \
@@ -238,20 +245,15 @@ check-gds-digest-fault:
 	  || { echo "selftest: the moved instance did not fail"; exit 1; }
 
 # --------------------------------------------------------------------------
-# Base layers of release 1.3 under a metal-only change
+# Base layers of the release under a metal-only change
 # --------------------------------------------------------------------------
-BASE_DEF           ?= build/evp/6_final.def
-BASE_DIGEST        ?= signoff/evp_release_1.3.digest
-BASE_CHECK_DEF     ?= build/evp/6_final.def
+BASE_DEF           ?= $(RELEASE_BUILD)/6_final.def
+BASE_CHECK_DEF     ?= $(CHECK_DIR)/6_final.def
 BASE_XOR_GDS       ?= build/evp_eco/6_final.gds
-BASE_XOR_REFERENCE ?= build/evp/6_final.gds
+BASE_XOR_REFERENCE ?= $(CHECK_DIR)/6_final.gds
 BASE_XOR_THREADS   ?= 4
 
-.PHONY: base-digest check-base-digest check-base-digest-fault check-base-xor check-base-xor-fault
-
-base-digest:
-	$(CHECK_PYTHON) scripts/base_digest.py write $(BASE_DEF) $(BASE_DIGEST) \
-	    --source "the release 1.3 layout" --command "make base-digest, from $(BASE_DEF)"
+.PHONY: check-base-digest check-base-digest-fault check-base-xor check-base-xor-fault
 
 # The release layout, where it is built, names the instances that differ
 check-base-digest:
