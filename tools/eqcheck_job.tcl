@@ -41,6 +41,8 @@ file copy $stages $inputs/stages
 # --------------------------------------------------------------------------
 # Job
 # --------------------------------------------------------------------------
+set threads [expr {[info exists ::env(EQ_THREADS)] ? $::env(EQ_THREADS) : 8}]
+
 # The control rule is off because the three clocks are asynchronous, so
 # crossings are left to the sign-off.
 set channel [open $work/job.yaml w]
@@ -57,7 +59,7 @@ puts $channel "clock: \['clk_core', 'clk_link', 'clk_apb'\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0, scan_mode: 0}"
 puts $channel "hints: \['in/stages'\]"
-puts $channel "threads: 8"
+puts $channel "threads: $threads"
 puts $channel "budget_wall_s: 1800"
 puts $channel "report_json: 'report.json'"
 puts $channel "log_file: 'eqcheck.log'"

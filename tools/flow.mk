@@ -42,13 +42,14 @@ $(ECO_SLACKS): $(BUILD)/slacks.stamp
 
 # $(call eco_proof,NETLIST,FOLDER,LOG) proves a changed netlist equal to the
 # patched RTL; eqcheck needs a real folder with its inputs one level below.
-# The patched synthesis guides the search.
+# The patched synthesis guides the search, or the frozen one where a dry run
+# patches nothing.
 define eco_proof
 	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(3:.log=_ref.log) 2>&1 \
 	    || { tail -20 $(3:.log=_ref.log); exit 1; }
-	tclsh tools/eqcheck_job.tcl $(2) $(1) $(BUILD)/synth/stages $(TOP) $(EQ_LIBS) > /dev/null
+	EQ_THREADS=$(THREADS) tclsh tools/eqcheck_job.tcl $(2) $(1) $(SYNTH_BUILD)/synth/stages $(TOP) $(EQ_LIBS) > /dev/null
 	cd $(2) && eqcheck --config job.yaml > $(3) 2>&1
 endef
 
@@ -196,7 +197,7 @@ equivalence: $(BUILD)/2_place.v $(SYNTH_NETLIST)
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1 \
 	    || { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
-	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(BUILD)/2_place.v $(SYNTH_BUILD)/synth/stages $(TOP) $(EQ_LIBS)
+	EQ_THREADS=$(THREADS) tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(BUILD)/2_place.v $(SYNTH_BUILD)/synth/stages $(TOP) $(EQ_LIBS)
 	cd $(EQ_DIR) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1 \
 	    || { tail -30 $(realpath $(LOGS))/eqcheck.log; exit 1; }
 	@tail -5 $(LOGS)/eqcheck.log
