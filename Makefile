@@ -426,15 +426,18 @@ ECO_MAKE     = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) SIGNOFF_CON
                CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt CHECK_SPARE_PLACES=$(BUILD)/spare_places.txt \
                CHECK_SPARES_USED=$(ECO_BUILD)/eco/used_spares.txt RESET_X_BENCH=$(ECO_SOURCE)/tb/evp_reset_x_tb.sv
 
-# The ECO's own make runs synthesize the patched copy alone
+# The ECO's own make runs synthesize the patched copy alone. A dry run
+# (ECO_DRY) patches nothing and takes the frozen build's synthesis.
 ifdef ECO
+ifndef ECO_DRY
 ifneq ($(filter-out $(ECO_SOURCE)/%,$(RTL_FILES)),)
 $(error ECO=1 needs RTL_FILES from $(ECO_SOURCE); run the eco-* targets)
 endif
 endif
+endif
 
 .PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-closeup eco-own-checks eco-picture
-.PHONY: ci-eco eco-record
+.PHONY: ci-eco eco-record eco-dry-run
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -508,6 +511,30 @@ eco-record: eco-gds
 	python3 scripts/eco_record.py --plan $(ECO_BUILD)/eco/change.json --def $(ECO_BUILD)/6_final.def --lef $(GDS_LEFS) \
 	    --before $(ECO_BUILD)/eco/timing.txt --after $(ECO_BUILD)/eco/timing_routed.txt > $(ECO_BUILD)/reports/spares_used.txt
 	@cat $(ECO_BUILD)/reports/spares_used.txt
+
+# Dry run: the flow with a change that connects nothing, on the rebuilt
+# release, whose result must match the release's base and GDS digests
+DRY_BUILD   := build/$(CONFIG)_dry
+DRY_CHANGE  := tests/cases/eco_empty.change
+DRY_THREADS ?= $(THREADS)
+DRY_MAKE     = $(MAKE) --no-print-directory ECO=1 ECO_DRY=1 BUILD=$(DRY_BUILD) SYNTH_BUILD=$(SYNTH_BUILD) \
+               ECO_CHANGE=$(DRY_CHANGE) THREADS=$(DRY_THREADS)
+
+eco-dry-run:
+	@for digest in $(BASE_DIGEST) $(GDS_DIGEST); do \
+	  test -f $$digest || { echo "eco-dry-run: $$digest does not exist yet; once $(FROZEN_BUILD) holds release" \
+	    "$(RELEASE) of $(CONFIG), make release-digests CONFIG=$(CONFIG) writes it"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory gds
+	$(DRY_MAKE) gds
+	@failed=""; \
+	$(MAKE) --no-print-directory check-base-digest BASE_CHECK_DEF=$(DRY_BUILD)/6_final.def \
+	    CHECK_OUT=$(DRY_BUILD)/checks || failed="$$failed base"; \
+	$(MAKE) --no-print-directory check-gds-digest CHECK_GDS=$(DRY_BUILD)/6_final.gds \
+	    CHECK_OUT=$(DRY_BUILD)/checks || failed="$$failed GDS"; \
+	if [ -n "$$failed" ]; then echo "eco-dry-run: FAIL: the layout of the empty change differs from release" \
+	    "$(RELEASE) in its digest:$$failed"; exit 1; fi; \
+	echo "eco-dry-run: PASS: the empty change keeps release $(RELEASE) of $(CONFIG), base layers and GDS"
 
 endif
 

@@ -603,8 +603,6 @@ def read_connections(path, entries, layout):
         moves.append((instance, pin, old, net))
     if faults:
         cannot_run(f"{path}: " + "; ".join(faults))
-    if not moves:
-        cannot_run(f"{path}: no connections")
     return moves
 
 
@@ -732,8 +730,9 @@ if options.step == "patch":
     scratch = (base_lines[:special_start] + [f"SPECIALNETS {special_count} ;"]
                + base_lines[special_start + 1:special_end] + held + base_lines[special_end:start]
                + [f"NETS {len(routed)} ;"] + routed_body + base_lines[end:])
-    with open(options.scratch, "w") as out:
-        out.write("\n".join(scratch))
+    if moves:
+        with open(options.scratch, "w") as out:
+            out.write("\n".join(scratch))
 
     record = {"nets": {name: {"kind": ", ".join(sorted(kinds[name], key=["new", "tapped", "lost a pin"].index)),
                               "routed": name in routed, "anchored": name in anchored,
@@ -758,6 +757,8 @@ if options.step == "patch":
     for name, anchor in anchors.items():
         print(f"eco_route: the branch of {name} starts from {'/'.join(anchor)}")
     print(f"eco_route: {len(routed)} nets to route, {len(entries) - len(set(routed) & set(entries))} nets held")
+    if not moves:
+        print(f"eco_route: {options.connections} holds no connection, so {options.patched} is the base")
     sys.exit(0)
 
 try:
@@ -772,8 +773,10 @@ if options.step == "splice":
         cannot_run("splice needs --patched, --routed and --final")
     lines = read_lines(options.patched)
     start, end, entries = net_entries(lines, "NETS", options.patched)
-    routed_lines = read_lines(options.routed)
-    _, _, routed_entries = net_entries(routed_lines, "NETS", options.routed)
+    routed_entries = {}
+    if record["moves"]:
+        routed_lines = read_lines(options.routed)
+        _, _, routed_entries = net_entries(routed_lines, "NETS", options.routed)
     missing = routed_names - set(routed_entries)
     if missing:
         cannot_run(f"{options.routed} lacks the routed nets {sorted(missing)}")

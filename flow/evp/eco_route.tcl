@@ -45,69 +45,75 @@ eco_route_time patch
 # --------------------------------------------------------------------------
 # Routing of the changed nets
 # --------------------------------------------------------------------------
-# The DEF is read rather than the database, because nets made special in a
-# loaded database crash the router.
+# A change that connects nothing routes nothing, and the splice keeps the
+# base as it is.
 foreach lef $::design(lef) { read_lef $lef }
-read_def $scratch
-flow_global_connections
+if {[llength $eco_connections]} {
+    # The DEF is read rather than the database, because nets made special in a
+    # loaded database crash the router.
+    read_def $scratch
+    flow_global_connections
 
-# A tapped net comes as special wiring without pins, and as a plain entry
-# with its new pins and the nearest old pin. It is made an ordinary net
-# again, so that the router joins the new pins to the old one over its own
-# held wiring. With all its pins the router would route it whole again.
-set block [ord::get_db_block]
-set channel [open $net_list]
-set routed {}
-foreach line [split [string trim [read $channel]] \n] {
-    lassign [split $line " "] name state
-    if {$state ne "routed"} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "eco_route: the scratch layout has no net $name" }
-    if {[$net isSpecial]} { $net clearSpecial }
-    lappend routed $name
-}
-close $channel
-puts "eco_route: [llength $routed] nets to route: [join $routed {, }]"
-
-# Metal4 and up keep their masks, so the branches run on Metal2 and Metal3
-# and reach pins on Metal1. detailed_route -top_routing_layer is not used,
-# because it reroutes every net that has wire above it.
-set branch_layers Metal2-Metal3
-set_routing_layers -signal $branch_layers
-set_net_routing -layers $branch_layers [get_nets $routed]
-
-global_route -verbose
-# Antennas are checked, not cured, since a cure could add cells. The held
-# vias of a tapped net stand on pins that the scratch layout leaves off the
-# net, so the router reports shorts and small areas there; the merged
-# layout is checked again below.
-set route_drc $::flow(reports)/6_eco_route_drc.rpt
-if {[catch {detailed_route -no_timing -skip_antennas -output_drc $route_drc -verbose 1} message]} {
-    if {[regexp {No access point for (\S+)/(\S+) } $message -> instance pin]} {
-        set net [[[$block findInst $instance] findITerm $pin] getNet]
-        error "eco_route: the net [$net getName] cannot reach $instance/$pin on $branch_layers,\
-            because held wiring or neighbouring cells shut the pin in ($message)"
+    # A tapped net comes as special wiring without pins, and as a plain entry
+    # with its new pins and the nearest old pin. It is made an ordinary net
+    # again, so that the router joins the new pins to the old one over its own
+    # held wiring. With all its pins the router would route it whole again.
+    set block [ord::get_db_block]
+    set channel [open $net_list]
+    set routed {}
+    foreach line [split [string trim [read $channel]] \n] {
+        lassign [split $line " "] name state
+        if {$state ne "routed"} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco_route: the scratch layout has no net $name" }
+        if {[$net isSpecial]} { $net clearSpecial }
+        lappend routed $name
     }
-    error "eco_route: routing stopped: $message"
-}
-
-# Branches that stay open are named before the splice, with the router's
-# markers as the reason.
-with_output_to_variable text { check_wiring -verbose }
-set open_nets {}
-foreach line [split $text \n] {
-    if {[regexp {^(.*) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} [string trim $line] -> kind net]
-        && $net in $routed} {
-        lappend open_nets "$net ([string tolower $kind] at [lindex [regexp -inline {\(.*\)} $line] 0])"
-    }
-}
-if {[llength $open_nets]} {
-    set channel [open $route_drc]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
-    error "eco_route: not routed on $branch_layers: [join $open_nets {; }]; $markers router markers in $route_drc"
+    puts "eco_route: [llength $routed] nets to route: [join $routed {, }]"
+
+    # Metal4 and up keep their masks, so the branches run on Metal2 and Metal3
+    # and reach pins on Metal1. detailed_route -top_routing_layer is not used,
+    # because it reroutes every net that has wire above it.
+    set branch_layers Metal2-Metal3
+    set_routing_layers -signal $branch_layers
+    set_net_routing -layers $branch_layers [get_nets $routed]
+
+    global_route -verbose
+    # Antennas are checked, not cured, since a cure could add cells. The held
+    # vias of a tapped net stand on pins that the scratch layout leaves off the
+    # net, so the router reports shorts and small areas there; the merged
+    # layout is checked again below.
+    set route_drc $::flow(reports)/6_eco_route_drc.rpt
+    if {[catch {detailed_route -no_timing -skip_antennas -output_drc $route_drc -verbose 1} message]} {
+        if {[regexp {No access point for (\S+)/(\S+) } $message -> instance pin]} {
+            set net [[[$block findInst $instance] findITerm $pin] getNet]
+            error "eco_route: the net [$net getName] cannot reach $instance/$pin on $branch_layers,\
+                because held wiring or neighbouring cells shut the pin in ($message)"
+        }
+        error "eco_route: routing stopped: $message"
+    }
+
+    # Branches that stay open are named before the splice, with the router's
+    # markers as the reason.
+    with_output_to_variable text { check_wiring -verbose }
+    set open_nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^(.*) (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} [string trim $line] -> kind net]
+            && $net in $routed} {
+            lappend open_nets "$net ([string tolower $kind] at [lindex [regexp -inline {\(.*\)} $line] 0])"
+        }
+    }
+    if {[llength $open_nets]} {
+        set channel [open $route_drc]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+        error "eco_route: not routed on $branch_layers: [join $open_nets {; }]; $markers router markers in $route_drc"
+    }
+    write_def $scratch_dir/routed.def
+} else {
+    puts "eco_route: 0 nets to route, the change connects nothing"
 }
-write_def $scratch_dir/routed.def
 eco_route_time route
 
 # --------------------------------------------------------------------------
@@ -122,7 +128,8 @@ eco_route_time splice
 # --------------------------------------------------------------------------
 # Read back and checks
 # --------------------------------------------------------------------------
-odb::dbChip_destroy [[ord::get_db] getChip]
+set chip [[ord::get_db] getChip]
+if {$chip ne "NULL"} { odb::dbChip_destroy $chip }
 read_def $final
 flow_global_connections
 
