@@ -234,7 +234,9 @@ def read_digest(path):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
-        key, values = (f"layer {words[1]}", words[2:]) if words[0] == "layer" and len(words) > 1 else (words[0], words[1:])
+        key, values = (words[0], words[1:])
+        if words[0] == "layer" and len(words) > 1:
+            key, values = f"layer {words[1]}", words[2:]
         if key in entries or sizes.get(words[0]) != len(words) - 1:
             raise CannotRead(f"digest {path} line {number}: cannot read '{line}'")
         entries[key] = values
@@ -289,7 +291,6 @@ try:
 
     edits = apply_edits(layout, options.edits) if options.edits else []
     recorded = read_digest(options.digest)
-    reference = read_layout(options.reference, options.top) if options.reference else None
 except CannotRead as error:
     print(f"gds_digest: FAIL: cannot compare: {error}")
     sys.exit(1)
@@ -322,16 +323,22 @@ if not differing:
 
 for key, shown in differing:
     print(f"  differs: {key:<14} {shown}")
-if reference:
-    for key, _shown in differing:
+if options.reference:
+    try:
+        reference = read_layout(options.reference, options.top)
+    except CannotRead as error:
+        reference = None
+        print(f"  cannot name the cells that differ: {error}")
+    for key, _shown in differing if reference else []:
         if key.startswith("layer ") or key == "instances":
             found = cell_differences(layout, reference, key)
-            print(f"  {key} against {options.reference}: {sum(not line.startswith(' ') for line in found)} cells differ")
+            cells = sum(not line.startswith(" ") for line in found)
+            print(f"  {key} against {options.reference}: {cells} cells differ")
             for line in found[:4 * LISTED]:
                 print(f"    {line}")
 wrong_layers = [key.split()[1] for key, _shown in differing if key.startswith("layer ")]
 others = [key for key, _shown in differing if not key.startswith("layer ")]
 print(f"gds_digest: FAIL: {source} against {options.digest}: {len(wrong_layers)} of {len(layers)} layers differ"
       + (f" ({', '.join(wrong_layers)})" if wrong_layers else "")
-      + (f", and {', '.join(others)}" if others else "") + f", {elapsed:.1f} s")
+      + (f", and {', '.join(others)}" if others else "") + f", {time.time() - started:.1f} s")
 sys.exit(1)
