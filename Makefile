@@ -52,7 +52,8 @@ PLACE_DIGEST   := signoff/$(CONFIG)_release_$(RELEASE)_place.digest
 GDS_DIGEST     := signoff/$(CONFIG)_release_$(RELEASE)_gds.digest
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan \
-        check-floorplan-fault spares-placed equivalence early picture final-picture spare-picture closeup frozen-extract clean FORCE
+        check-floorplan-fault check-floorplan-bands-fault spares-placed equivalence early picture final-picture \
+        spare-picture closeup frozen-extract clean FORCE
 all: gds
 
 # --------------------------------------------------------------------------
@@ -177,10 +178,14 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) \
 	    --report $(BUILD)/reports/floorplan_check.rpt
 
-# Floorplan check on a damaged layout
-check-floorplan-fault: $(PLACED_DEF)
+# Floorplan check on a damaged layout, and on one with an overfilled band
+check-floorplan-fault: $(PLACED_DEF) check-floorplan-bands-fault
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) --edits tests/cases/floorplan_bad.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad.rpt
+
+check-floorplan-bands-fault: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) --edits tests/cases/floorplan_bad_bands.txt \
+	    --report $(BUILD)/reports/floorplan_check_bad_bands.rpt
 
 # Placement against the release's digest, with the released placement, where
 # it lies apart, naming the instances that differ
@@ -400,9 +405,10 @@ check-views-fault: $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK)
 # --------------------------------------------------------------------------
 # Own checks of the final layout
 # --------------------------------------------------------------------------
-CHECK_STAGE := 6_final
-CHECK_DIR   := $(BUILD)
-CHECK_FLOW  := flow/$(CONFIG)
+CHECK_STAGE  := 6_final
+CHECK_DIR    := $(BUILD)
+CHECK_FLOW   := flow/$(CONFIG)
+SELFTEST_OUT ?= build/checks_selftest/$(CONFIG)
 ifeq ($(CONFIG),evp_compact)
 UTILIZATION_PCT := 60
 endif
@@ -574,16 +580,35 @@ endif
 # --------------------------------------------------------------------------
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function signoff signoff-run
-ci: ci-function bench mutant-tests ci-flow
+.PHONY: ci ci-function signoff signoff-run signoff-config $(addprefix signoff-config-,$(CONFIGS))
+ci: ci-function bench mutant-tests ci-flow ci-compact
+
+# The compact derivative through placement with the floorplan check
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory CONFIG=evp_compact place check-floorplan check-floorplan-fault
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
-# evp must still build release 1.5's GDS
-SIGNOFF_DIGESTS := $(if $(filter evp,$(CONFIG)),check-gds-digest check-gds-digest-fault)
+# Both configurations: the layouts one after the other at the pinned thread
+# count, then their sign-offs side by side on half the cores each
+SIGNOFF_SIDE_JOBS := 7
+signoff:
+	@failed=""; \
+	for config in $(CONFIGS); do $(MAKE) --no-print-directory CONFIG=$$config gds || failed="$$failed $$config-layout"; done; \
+	$(MAKE) --no-print-directory $(WORKLOAD_VCD) || failed="$$failed workload"; \
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-config-,$(CONFIGS)) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS: $(CONFIGS)"
 
-signoff: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault $(SIGNOFF_DIGESTS)
+signoff-config-%:
+	$(MAKE) --no-print-directory -k CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
+
+# One configuration's sign-off run, own checks and power analysis, and for
+# evp the compare of its GDS with release 1.5's
+SIGNOFF_DIGESTS := $(if $(filter evp,$(CONFIG)),check-gds-digest check-gds-digest-fault)
+signoff-config: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault $(SIGNOFF_DIGESTS)
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

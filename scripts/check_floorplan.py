@@ -11,14 +11,20 @@ import sys
 # --------------------------------------------------------------------------
 # Settings
 # --------------------------------------------------------------------------
-# Placed utilization margin
-PLACED_UTILIZATION_MAX = 0.60
+# Placed utilization over the starting one
+PLACED_UTILIZATION_MARGIN = 0.08
 TOLERANCE_UM = 0.01
 BANK_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 FIFO_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 TOP_SIGNAL_LAYER = "Metal5"
 FORBIDDEN_LAYER = "TopMetal2"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
+# Bands, south to north
+BANDS = ("lanes", "moments", "correction", "fifo")
+BAND_DENSITY_MAX = 0.60
+# Lanes to moments, where the flow sets no lanes_band
+LOGIC_BAND_RATIO = (250, 320)
 
 
 def bits(name, first, last):
@@ -38,7 +44,7 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 
 def flow_settings(flow):
-    """Block settings from config.tcl, evaluated by tclsh, and the sizes set in floorplan.tcl."""
+    """Block settings from config.tcl, evaluated by tclsh, and the sizes set in floorplan.tcl and outline.tcl."""
     script = f"""
         source {flow}/config.tcl
         puts [list lef $::design(lef) chains $::design(scan_chains) signal $::design(signal_layers) \\
@@ -53,14 +59,17 @@ def flow_settings(flow):
     twins = tcl_list(settings["twins"])
     settings["scan_masters"] = twins[1::2]
     settings["plain_masters"] = twins[0::2]
-    with open(f"{flow}/floorplan.tcl") as handle:
-        for line in handle:
-            found = re.match(r"set\s+(utilization|aspect|ring_margin|halo|bank_gap|bank_channel|fifo_channel)\s+([0-9.]+)\s*$", line)
-            if found:
-                settings[found[1]] = float(found[2])
+    sizes = r"set\s+(utilization|aspect|ring_margin|halo|bank_gap|bank_channel|fifo_channel|lanes_band)\s+([0-9.]+)\s*$"
+    files = [f"{flow}/floorplan.tcl"] + [path for path in [f"{flow}/outline.tcl"] if os.path.exists(path)]
+    for path in files:
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(sizes, line)
+                if found:
+                    settings[found[1]] = float(found[2])
     missing = {"utilization", "aspect", "ring_margin", "halo", "bank_gap", "bank_channel", "fifo_channel"} - settings.keys()
     if missing:
-        raise SystemExit(f"check_floorplan: {flow}/floorplan.tcl does not set {sorted(missing)}")
+        raise SystemExit(f"check_floorplan: none of {', '.join(files)} sets {sorted(missing)}")
     return settings
 
 
@@ -131,10 +140,11 @@ def run_checks(arguments):
     core_area = um(core.dx()) * um(core.dy())
     used = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in insts)
     utilization = used / core_area
+    ceiling = settings["utilization"] + PLACED_UTILIZATION_MARGIN
     faults = []
-    if not settings["utilization"] - 0.005 <= utilization <= PLACED_UTILIZATION_MAX:
-        faults.append(f"utilization {utilization:.3f} outside {settings['utilization']} .. {PLACED_UTILIZATION_MAX}")
-    check("utilization", faults, f"{100 * utilization:.1f}% of {core_area:.0f} um2")
+    if not settings["utilization"] - 0.005 <= utilization <= ceiling:
+        faults.append(f"utilization {utilization:.3f} outside {settings['utilization']:.2f} .. {ceiling:.2f}")
+    check("utilization", faults, f"{100 * utilization:.1f}% of {core_area:.0f} um2, at most {100 * ceiling:.0f}%")
 
     # Placement status
     faults = [f"{inst.getName()} is {inst.getPlacementStatus()}" for inst in cells if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED")]
@@ -198,6 +208,40 @@ def run_checks(arguments):
         if room < settings["fifo_channel"] + settings["halo"] - TOLERANCE_UM:
             faults.append(f"only {room:.2f} um between the upper banks and the FIFO halves")
     check("macros", faults, f"{len(banks)} banks, {len(fifos)} FIFO halves")
+
+    # Band densities
+    faults, figure = [], "no bank rows to bound the bands"
+    if sorted(banks) == list(range(8)):
+        edges = [core.yMin()] + band_tops(settings, core, banks, units)
+        rows_area = dict.fromkeys(BANDS, 0.0)
+        cells_area = dict.fromkeys(BANDS, 0.0)
+        # The rows run on under the halos at the banks' edges without pins, so
+        # the placement blockages are taken off the row pieces.
+        blocked = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+        for row in block.getRows():
+            box = row.getBBox()
+            rows_area[band_of((box.yMin() + box.yMax()) / 2, edges)] += um(free_width(box, blocked)) * um(box.dy())
+        # Fill and decap cells are both CORE SPACER in the kit, and isFiller() leaves out both.
+        for inst in cells:
+            master = inst.getMaster()
+            if master.isFiller():
+                continue
+            box = inst.getBBox()
+            cells_area[band_of((box.yMin() + box.yMax()) / 2, edges)] += um(master.getWidth()) * um(master.getHeight())
+        densities = {}
+        for index, band in enumerate(BANDS):
+            if rows_area[band] <= 0:
+                faults.append(f"{band} band has no free rows")
+                continue
+            densities[band] = cells_area[band] / rows_area[band]
+            if densities[band] > BAND_DENSITY_MAX:
+                faults.append(f"{band} band (y {um(edges[index]):.2f} to {um(edges[index + 1]):.2f} um) at "
+                              f"{100 * densities[band]:.1f}%, {cells_area[band]:.0f} um2 of cells on "
+                              f"{rows_area[band]:.0f} um2 of free rows, over {100 * BAND_DENSITY_MAX:.0f}%")
+        figure = ", ".join(f"{band} {100 * density:.1f}%" for band, density in densities.items()) + " of free rows"
+    else:
+        faults.append(figure)
+    check("bands", faults, figure)
 
     # Keep-outs on edges without pins
     halo = round(settings["halo"] * units)
@@ -313,6 +357,40 @@ def run_checks(arguments):
     check("scan", scan_faults(block, settings), scan_figure(block, settings))
 
     return results
+
+
+def band_tops(settings, core, banks, units):
+    """North edges of the four bands (DBU): the logic bands end at the halo under the lower bank row, the
+    correction band at the halo over the upper row, and the FIFO band at the core's north edge."""
+    halo = round(settings["halo"] * units)
+    logic_top = min(banks[number].getBBox().yMin() for number in range(4)) - halo
+    correction_top = max(banks[number].getBBox().yMax() for number in range(4, 8)) + halo
+    if "lanes_band" in settings:
+        lanes_top = core.yMin() + round(settings["lanes_band"] * units)
+    else:
+        lanes, moments = LOGIC_BAND_RATIO
+        lanes_top = core.yMin() + round((logic_top - core.yMin()) * lanes / (lanes + moments))
+    return [lanes_top, logic_top, correction_top, core.yMax()]
+
+
+def band_of(y, edges):
+    for band, top in zip(BANDS, edges[1:]):
+        if y < top:
+            return band
+    return BANDS[-1]
+
+
+def free_width(row, blocked):
+    """Width of a row piece that no placement blockage covers."""
+    spans = sorted((max(box.xMin(), row.xMin()), min(box.xMax(), row.xMax())) for box in blocked
+                   if box.yMin() < row.yMax() and row.yMin() < box.yMax() and box.xMin() < row.xMax() and row.xMin() < box.xMax())
+    covered, reach = 0, row.xMin()
+    for start, end in spans:
+        start = max(start, reach)
+        if end > start:
+            covered += end - start
+            reach = end
+    return row.dx() - covered
 
 
 def edge_of(name):
@@ -656,7 +734,7 @@ def scan_figure(block, settings):
 # --------------------------------------------------------------------------
 def apply_edits(block, edits, units):
     """Edits, one a line: orient INSTANCE ORIENT, swap_pins PORT PORT, move_pin PORT DX DY (um), swap_scan PORT PORT (the first flops of two chains),
-    place_cell INSTANCE X Y (um, lower left corner)."""
+    place_cell INSTANCE X Y (um, lower left corner), move_cells X1 Y1 X2 Y2 DX DY (um, every standard cell whose centre lies in the box)."""
     for words in edits:
         kind = words[0]
         if kind == "orient":
@@ -685,6 +763,21 @@ def apply_edits(block, edits, units):
             inst.setPlacementStatus("PLACED")
             inst.setLocation(round(float(words[2]) * units), round(float(words[3]) * units))
             inst.setPlacementStatus(status)
+        elif kind == "move_cells":
+            x1, y1, x2, y2, dx, dy = [round(float(word) * units) for word in words[1:7]]
+            moved = 0
+            for inst in block.getInsts():
+                box = inst.getBBox()
+                x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+                if inst.getMaster().isBlock() or not (x1 <= x < x2 and y1 <= y < y2):
+                    continue
+                status = inst.getPlacementStatus()
+                inst.setPlacementStatus("PLACED")
+                inst.setLocation(box.xMin() + dx, box.yMin() + dy)
+                inst.setPlacementStatus(status)
+                moved += 1
+            if not moved:
+                raise SystemExit(f"check_floorplan: edit moves no cell: {' '.join(words)}")
         elif kind == "swap_scan":
             heads = []
             for port in words[1:3]:
@@ -719,7 +812,8 @@ USAGE = """usage: check_floorplan.py --def PLACED.def [--flow flow/evp] [--repor
        check_floorplan.py --lef ABSTRACT.lef --def FINAL.def [--ports doc/interface.rst] [--top evp_top] ...
 With --edits the placed design, or the abstract, is first damaged as FILE
 says, and the run passes only if every check that FILE expects to fail does
-fail. With --lef only the abstract is checked, against the port table and
+fail. An expectation CHECK:WORD also needs a fault of CHECK that begins with
+WORD. With --lef only the abstract is checked, against the port table and
 the die of the final DEF."""
 
 
@@ -791,14 +885,18 @@ def main():
             lines.append(f"      and {result['count'] - len(result['faults'])} more")
     failed = {result["check"] for result in results if not result["pass"]}
     if expected:
-        caught = expected <= failed
-        lines.append(f"bad input {options['--edits']}: expected to fail {sorted(expected)}, failed {sorted(failed)}: "
+        detailed = failed | {f"{result['check']}:{fault.split()[0]}" for result in results for fault in result["faults"]
+                             if not result["pass"] and fault.split()}
+        caught = expected <= detailed
+        lines.append(f"bad input {options['--edits']}: expected to fail {sorted(expected)}, "
+                     f"failed {sorted(failed | (expected & detailed))}: "
                      + ("REJECTED as it must be" if caught else "NOT REJECTED"))
     else:
         lines.append(f"{len(results) - len(failed)} passed, {len(failed)} failed")
     text = "\n".join(lines)
     print(text)
     if options["--report"]:
+        os.makedirs(os.path.dirname(os.path.abspath(options["--report"])), exist_ok=True)
         with open(options["--report"], "w") as handle:
             handle.write(text + "\n")
     sys.exit(0 if (caught if expected else not failed) else 1)
