@@ -41,6 +41,16 @@ VIEWS         := $(BUILD)/views
 SIGNOFF_EARLY := build/signoff/$(CONFIG).early
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 
+# Released layout of each configuration, held as digests
+RELEASE_evp         := 1.5
+RELEASE_evp_compact := 1.6
+RELEASE        := $(RELEASE_$(CONFIG))
+RELEASE_BUILD  ?= $(BUILD)
+RELEASE_SOURCE := the release $(RELEASE) layout of $(CONFIG)
+BASE_DIGEST    := signoff/$(CONFIG)_release_$(RELEASE).digest
+PLACE_DIGEST   := signoff/$(CONFIG)_release_$(RELEASE)_place.digest
+GDS_DIGEST     := signoff/$(CONFIG)_release_$(RELEASE)_gds.digest
+
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan congestion-picture \
         check-floorplan-fault check-floorplan-bands-fault spares-placed equivalence early picture final-picture \
         spare-picture closeup frozen-extract clean FORCE
@@ -67,7 +77,11 @@ $(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/pla
                       $(call flow_file,region.tcl) scripts/spare_reach.py FORCE
 	$(call stamp,place)
 
-$(BUILD)/cts.stamp: $(PLACED_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl $(call flow_file,clock.tcl) FORCE
+# evp stops before its clock tree where its placement is not release 1.5's.
+# A build that is meant to differ passes PLACE_COMPARE= to make.
+PLACE_COMPARE := $(if $(filter evp,$(CONFIG)),$(BUILD)/reports/place_digest.txt)
+
+$(BUILD)/cts.stamp: $(PLACED_DB) $(PLACE_COMPARE) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/cts.tcl $(call flow_file,clock.tcl) FORCE
 	$(call stamp,cts)
 
 $(BUILD)/groute.stamp: $(CTS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/groute.tcl FORCE
@@ -90,11 +104,11 @@ $(BUILD)/finish.stamp: $(TRUNKS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finis
 $(BUILD)/gds.stamp: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(call stamp,gds)
 
-# Metal-only ECO on the release 1.3 spare cells
-FROZEN_BUILD    := build/$(BLOCK)
+# Metal-only ECO on the spare cells of the released layout (release 1.5 of evp)
+FROZEN_BUILD    := build/$(CONFIG)
 ECO_CHANGE      := $(firstword $(wildcard eco/*.change))
 ECO_WORK        := $(BUILD)/eco
-ECO_DIGEST      := signoff/evp_release_1.3.digest
+ECO_DIGEST      := $(BASE_DIGEST)
 ECO_REACH       := $(ECO_WORK)/spare_reach.json
 ECO_CANDIDATES  := $(ECO_WORK)/candidates.txt
 ECO_SLACKS      := $(ECO_WORK)/slacks.txt
@@ -148,8 +162,9 @@ gds: $(FINAL_GDS)
 # --------------------------------------------------------------------------
 # CI: the flow through global placement and its checks
 # --------------------------------------------------------------------------
-# Placement with its checks
-ci-flow: place equivalence early check-floorplan check-floorplan-fault spares-placed
+# Placement with its checks, and evp's against release 1.5
+ci-flow: place equivalence early check-floorplan check-floorplan-fault spares-placed \
+         $(if $(filter evp,$(CONFIG)),check-place-digest check-place-digest-fault)
 
 # Spare check on the placed design, and on its bad input
 spares-placed: $(PLACED_DEF)
@@ -171,6 +186,19 @@ check-floorplan-fault: $(PLACED_DEF) check-floorplan-bands-fault
 check-floorplan-bands-fault: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow flow/$(CONFIG) --edits tests/cases/floorplan_bad_bands.txt \
 	    --report $(BUILD)/reports/floorplan_check_bad_bands.rpt
+
+# Placement against the release's digest, with the released placement, where
+# it lies apart, naming the instances that differ
+PLACE_REFERENCE = $(if $(filter-out $(PLACED_DEF),$(wildcard $(RELEASE_BUILD)/2_place.def)),--reference $(RELEASE_BUILD)/2_place.def)
+
+.PHONY: check-place-digest
+check-place-digest: $(BUILD)/reports/place_digest.txt
+
+$(BUILD)/reports/place_digest.txt: $(PLACED_DEF) $(PLACE_DIGEST) scripts/base_digest.py
+	@mkdir -p $(@D)
+	python3 scripts/base_digest.py compare $(PLACED_DEF) $(PLACE_DIGEST) $(PLACE_REFERENCE) > $@.new \
+	    || { cat $@.new; rm -f $@.new $@; exit 1; }
+	@mv $@.new $@ && tail -1 $@
 
 # Outline of the compact derivative at 60%, from evp's scan-swapped netlist
 # and the cells that each band of evp's placement holds, and the same
@@ -400,7 +428,7 @@ include scripts/power.mk
 # A change after the base layers are frozen is a patch in eco/, applied to a
 # copy of the sources, which the ECO's own make runs synthesize, simulate and
 # sign off with signoff/$(BLOCK)_eco.toml. The layout above stays as built.
-ECO_BUILD   := build/$(BLOCK)_eco
+ECO_BUILD   := build/$(CONFIG)_eco
 ECO_SOURCE  := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CONFIG  := signoff/$(BLOCK)_eco.toml
@@ -410,15 +438,18 @@ ECO_MAKE     = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO_BUILD) SIGNOFF_CON
                CHECK_CHAIN_FILE=$(BUILD)/scan_chains.txt CHECK_SPARE_PLACES=$(BUILD)/spare_places.txt \
                CHECK_SPARES_USED=$(ECO_BUILD)/eco/used_spares.txt RESET_X_BENCH=$(ECO_SOURCE)/tb/evp_reset_x_tb.sv
 
-# The ECO's own make runs synthesize the patched copy alone
+# The ECO's own make runs synthesize the patched copy alone. A dry run
+# (ECO_DRY) patches nothing and takes the frozen build's synthesis.
 ifdef ECO
+ifndef ECO_DRY
 ifneq ($(filter-out $(ECO_SOURCE)/%,$(RTL_FILES)),)
 $(error ECO=1 needs RTL_FILES from $(ECO_SOURCE); run the eco-* targets)
 endif
 endif
+endif
 
 .PHONY: eco-source eco-gds eco-views eco-check-views eco-check-views-fault eco-signoff eco-bench eco-closeup eco-own-checks eco-picture
-.PHONY: ci-eco eco-record
+.PHONY: ci-eco eco-record eco-dry-run
 
 ifndef ECO
 eco-source: $(ECO_SOURCE)/design.json
@@ -454,8 +485,8 @@ ci-eco: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_function
 
 # Close-up of the used spares (ECO_CELLS: a pattern of their names) on the
-# ECO layout and on release 1.3
-ECO_CELLS  ?= spare_g298_(nand2_0|nand2_1|nor2_0|buf_0)
+# ECO layout and on the released layout
+ECO_CELLS  ?= spare_g000_(buf_0|buf_1|nand2_0)
 ECO_MARGIN ?= 8
 eco-closeup: eco-gds
 	for layout in $(ECO_BUILD) $(BUILD); do \
@@ -480,7 +511,8 @@ eco-signoff: eco-gds
 	  $(ECO_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	for target in check-base-digest check-base-xor check-base-digest-fault check-base-xor-fault; do \
-	  $(MAKE) --no-print-directory $$target CHECK_OUT=$(ECO_BUILD)/checks || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory $$target CHECK_OUT=$(ECO_BUILD)/checks BASE_XOR_GDS=$(ECO_BUILD)/6_final.gds \
+	      || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "eco-signoff: PASS: sign-off run, own checks, base layers, bad inputs and mutants"
@@ -492,10 +524,34 @@ eco-record: eco-gds
 	    --before $(ECO_BUILD)/eco/timing.txt --after $(ECO_BUILD)/eco/timing_routed.txt > $(ECO_BUILD)/reports/spares_used.txt
 	@cat $(ECO_BUILD)/reports/spares_used.txt
 
+# Dry run: the flow with a change that connects nothing, on the rebuilt
+# release, whose result must match the release's base and GDS digests
+DRY_BUILD   := build/$(CONFIG)_dry
+DRY_CHANGE  := tests/cases/eco_empty.change
+DRY_THREADS ?= $(THREADS)
+DRY_MAKE     = $(MAKE) --no-print-directory ECO=1 ECO_DRY=1 BUILD=$(DRY_BUILD) SYNTH_BUILD=$(SYNTH_BUILD) \
+               ECO_CHANGE=$(DRY_CHANGE) THREADS=$(DRY_THREADS)
+
+eco-dry-run:
+	@for digest in $(BASE_DIGEST) $(GDS_DIGEST); do \
+	  test -f $$digest || { echo "eco-dry-run: $$digest does not exist yet; once $(FROZEN_BUILD) holds release" \
+	    "$(RELEASE) of $(CONFIG), make release-digests CONFIG=$(CONFIG) writes it"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory gds
+	$(DRY_MAKE) gds
+	@failed=""; \
+	$(MAKE) --no-print-directory check-base-digest BASE_CHECK_DEF=$(DRY_BUILD)/6_final.def \
+	    CHECK_OUT=$(DRY_BUILD)/checks || failed="$$failed base"; \
+	$(MAKE) --no-print-directory check-gds-digest CHECK_GDS=$(DRY_BUILD)/6_final.gds \
+	    CHECK_OUT=$(DRY_BUILD)/checks || failed="$$failed GDS"; \
+	if [ -n "$$failed" ]; then echo "eco-dry-run: FAIL: the layout of the empty change differs from release" \
+	    "$(RELEASE) in its digest:$$failed"; exit 1; fi; \
+	echo "eco-dry-run: PASS: the empty change keeps release $(RELEASE) of $(CONFIG), base layers and GDS"
+
 endif
 
 ifdef ECO
-# Release 1.3's rebuilt base layers against the committed digest, first
+# The rebuilt release's base layers against their committed digest, first
 $(ECO_WORK)/base.txt: $(BUILD)/base.stamp
 	@mkdir -p $(@D)
 	python3 scripts/base_digest.py compare $(FROZEN_BUILD)/6_final.def $(ECO_DIGEST) > $@.new \
@@ -555,8 +611,10 @@ signoff:
 signoff-config-%:
 	$(MAKE) --no-print-directory -k CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
 
-# One configuration's sign-off run, own checks and power analysis
-signoff-config: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault
+# One configuration's sign-off run, own checks and power analysis, and for
+# evp the compare of its GDS with release 1.5's
+SIGNOFF_DIGESTS := $(if $(filter evp,$(CONFIG)),check-gds-digest check-gds-digest-fault)
+signoff-config: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault $(SIGNOFF_DIGESTS)
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

@@ -196,20 +196,64 @@ own-spares:
 	  $(if $(SPARES_EDITS),--edits $(SPARES_EDITS)) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)))
 
 # --------------------------------------------------------------------------
-# Base layers of release 1.3 under a metal-only change
+# Release digests
 # --------------------------------------------------------------------------
-BASE_DEF           ?= build/evp/6_final.def
-BASE_DIGEST        ?= signoff/evp_release_1.3.digest
-BASE_CHECK_DEF     ?= build/evp/6_final.def
-BASE_XOR_GDS       ?= build/evp_eco/6_final.gds
-BASE_XOR_REFERENCE ?= build/evp/6_final.gds
-BASE_XOR_THREADS   ?= 4
+# The released layout that the digests are written from (the Makefile sets
+# these for each configuration)
+RELEASE_BUILD      ?= build/evp
+RELEASE_SOURCE     ?= the release 1.5 layout of evp
+BASE_DIGEST        ?= signoff/evp_release_1.5.digest
+PLACE_DIGEST       ?= signoff/evp_release_1.5_place.digest
+GDS_DIGEST         ?= signoff/evp_release_1.5_gds.digest
+GDS_DIGEST_THREADS ?= 4
 
-.PHONY: base-digest check-base-digest check-base-digest-fault check-base-xor check-base-xor-fault
+.PHONY: release-digests base-digest place-digest gds-digest check-place-digest-fault check-gds-digest check-gds-digest-fault
+
+release-digests: base-digest place-digest gds-digest
 
 base-digest:
-	$(CHECK_PYTHON) scripts/base_digest.py write $(BASE_DEF) $(BASE_DIGEST) \
-	    --source "the release 1.3 layout" --command "make base-digest, from $(BASE_DEF)"
+	$(CHECK_PYTHON) scripts/base_digest.py write $(RELEASE_BUILD)/6_final.def $(BASE_DIGEST) \
+	    --source "$(RELEASE_SOURCE)" --command "make base-digest, from $(RELEASE_BUILD)/6_final.def"
+
+place-digest:
+	$(CHECK_PYTHON) scripts/base_digest.py write $(RELEASE_BUILD)/2_place.def $(PLACE_DIGEST) \
+	    --source "$(RELEASE_SOURCE) after placement" --command "make place-digest, from $(RELEASE_BUILD)/2_place.def"
+
+gds-digest:
+	$(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py write $(RELEASE_BUILD)/6_final.gds $(GDS_DIGEST) --top $(CHECK_TOP) \
+	    --threads $(GDS_DIGEST_THREADS) --source "$(RELEASE_SOURCE)" \
+	    --command "make gds-digest, from $(RELEASE_BUILD)/6_final.gds"
+
+check-place-digest-fault:
+	@$(call expect_miss,$(SELFTEST_OUT)/place_digest.txt,^base_digest: FAIL: .* 2 rows differ,\
+	  $(CHECK_PYTHON) scripts/base_digest.py compare $(RELEASE_BUILD)/2_place.def $(PLACE_DIGEST) \
+	  --reference $(RELEASE_BUILD)/2_place.def --edits $(CASES)/place_digest_bad.txt)
+
+# The released GDS, where it lies apart from the one under check, names the
+# cells and shapes that differ
+check-gds-digest:
+	@$(call keep,$(CHECK_OUT)/gds_digest.txt,$(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py compare $(CHECK_GDS) $(GDS_DIGEST) \
+	  --top $(CHECK_TOP) --threads $(GDS_DIGEST_THREADS) \
+	  $(if $(filter-out $(CHECK_GDS),$(wildcard $(RELEASE_BUILD)/6_final.gds)),--reference $(RELEASE_BUILD)/6_final.gds))
+
+# A Metal2 wire and a spare buffer moved
+check-gds-digest-fault:
+	@$(call expect_miss,$(SELFTEST_OUT)/gds_digest.txt,^gds_digest: FAIL: .* 1 of [0-9]* layers differ (10/0),\
+	  $(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py compare $(RELEASE_BUILD)/6_final.gds $(GDS_DIGEST) --top $(CHECK_TOP) \
+	  --threads $(GDS_DIGEST_THREADS) --edits $(CASES)/gds_digest_bad.txt)
+	@grep -q '^  differs: instances ' $(SELFTEST_OUT)/gds_digest.txt \
+	  || { echo "selftest: the moved instance did not fail"; exit 1; }
+
+# --------------------------------------------------------------------------
+# Base layers of the release under a metal-only change
+# --------------------------------------------------------------------------
+BASE_DEF           ?= $(RELEASE_BUILD)/6_final.def
+BASE_CHECK_DEF     ?= $(CHECK_DIR)/6_final.def
+BASE_XOR_GDS       ?= build/evp_eco/6_final.gds
+BASE_XOR_REFERENCE ?= $(CHECK_DIR)/6_final.gds
+BASE_XOR_THREADS   ?= 4
+
+.PHONY: check-base-digest check-base-digest-fault check-base-xor check-base-xor-fault
 
 # The release layout, where it is built, names the instances that differ
 check-base-digest:
