@@ -186,13 +186,14 @@ def closest(name, layer, rect, limit):
 # Each trunk
 # --------------------------------------------------------------------------
 def low_pins(name):
+    """The shapes below the rule layers of each pin of the net, one list a pin."""
     found = []
     for instance, pin in layout.nets[name]["connections"]:
         if instance == "PIN":
             shapes = layout.pins[pin]["shapes"]
         else:
             shapes = layout.instance_shapes(instance, pin)
-        found += [rect for layer, rect in shapes if order.get(layer, 0) < lowest]
+        found.append([rect for layer, rect in shapes if order.get(layer, 0) < lowest])
     return found
 
 
@@ -202,6 +203,18 @@ def between_rule_layers(cut):
     return 0 < index < len(lef.order) - 1 and lef.order[index - 1] in rule_layers and lef.order[index + 1] in rule_layers
 
 
+def covered(rect, boxes):
+    """The rectangle lies inside the union of the boxes."""
+    xs = sorted({rect[0], rect[2]} | {value for box in boxes for value in (box[0], box[2]) if rect[0] < value < rect[2]})
+    ys = sorted({rect[1], rect[3]} | {value for box in boxes for value in (box[1], box[3]) if rect[1] < value < rect[3]})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
+                return False
+    return True
+
+
 def judge(name, kind, layer, rect, pins):
     """on, access, or why the shape is off the rule."""
     cut = lef.layers[layer]["type"] == "CUT"
@@ -209,7 +222,7 @@ def judge(name, kind, layer, rect, pins):
     width = min(rect[2] - rect[0], rect[3] - rect[1])
     narrow = not cut and not low and width + 1e-6 < least_width[layer]
     if low or narrow:
-        if any(pin[0] <= rect[0] and pin[1] <= rect[1] and rect[2] <= pin[2] and rect[3] <= pin[3] for pin in pins):
+        if any(covered(rect, pin) for pin in pins):
             return "access"
         return f"on {layer}" if low else f"{width:.3f} um wide"
     if kind == "wire":
@@ -231,7 +244,7 @@ for name in sorted(trunks):
             rule_problems.append((net["rule"] or "no rule", layer, space, name))
 
     # A via is judged by its cut, so its landing pads are not counted again
-    pins = [grow(rect, options.access_um) for rect in low_pins(name)]
+    pins = [[grow(rect, options.access_um) for rect in pin] for pin in low_pins(name)]
     counted = {"on": 0, "access": 0, "off": 0}
     for kind, layer, rect, _ in net_shapes(name):
         if kind == "via" and lef.layers[layer]["type"] != "CUT":
