@@ -217,6 +217,43 @@ proc eco_trunk_drivers {target} {
 }
 
 # --------------------------------------------------------------------------
+# Early registers of an SRAM
+# --------------------------------------------------------------------------
+# Where the configuration sets a gap, an SRAM whose window stays over its
+# target after its driver is sized gets a clock buffer for the registers
+# that run more than the gap ahead of it, one for those of each leaf. The
+# leaf then drives a buffer and becomes a trunk, so it takes the trunk
+# rule. No driver size of the SRAM's own clock centres a window whose
+# earliest registers stand far from the SRAM on an early leaf.
+proc eco_sram_early {gap buffer} {
+    global sram_window
+    set block [ord::get_db_block]
+    set rule [$block findNonDefaultRule $::grade::trunk_rule]
+    set inserted {}
+    foreach item [eco_sram_drivers] {
+        lassign $item pin driver original
+        set clock_pin [get_pins $pin]
+        if {[eco_sram_window $clock_pin] <= $sram_window} continue
+        set own [get_property $clock_pin arrival_max_rise]
+        set early {}
+        foreach name [flow_sram_neighbours $clock_pin] {
+            set register_pin [get_pins $name]
+            if {[get_property $register_pin arrival_max_rise] - $own >= -$gap} continue
+            dict lappend early [get_full_name [get_nets -of_objects $register_pin]] $name
+        }
+        dict for {net pins} $early {
+            set name clkbuf_sram_early_[llength $inserted]
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] -buffer_name $name -net_name ${name}_net
+            [$block findNet $net] setNonDefaultRule $rule
+            lappend inserted $name
+            puts [format "eco: %s %.3f ns, %d registers of %s over %.2f ns ahead get %s" $pin \
+                [eco_sram_window $clock_pin] [llength $pins] $net $gap $name]
+        }
+    }
+    return $inserted
+}
+
+# --------------------------------------------------------------------------
 # Repair with incremental routing
 # --------------------------------------------------------------------------
 lassign [eco_misses] setup hold limits
@@ -225,9 +262,21 @@ puts [format "eco: before, setup %.4f ns and hold %.4f ns over their margins, %d
 set route_limit 2400
 flow_trunk_keepouts
 flow_pad_trunk_cells 2
+# Trunk drivers go first and are routed, so that
+# the SRAM drivers are chosen on the arrivals of the final tree.
+set tree_changes {}
+if {[info exists ::design(trunk_load_slew)]} { lappend tree_changes {*}[eco_trunk_drivers $::design(trunk_load_slew)] }
+if {[llength $tree_changes]} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_time_limit $route_limit
+}
 set resized [eco_sram_clocks]
 lappend resized {*}[eco_clock_leaves]
-if {[info exists ::design(trunk_load_slew)]} { lappend resized {*}[eco_trunk_drivers $::design(trunk_load_slew)] }
+if {[info exists ::design(sram_early_gap)]} {
+    lappend resized {*}[eco_sram_early $::design(sram_early_gap) sg13g2_buf_1]
+}
 if {[llength $resized]} {
     global_route -start_incremental
     detailed_placement
