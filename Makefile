@@ -612,8 +612,8 @@ signoff-config-%:
 	$(MAKE) --no-print-directory -k CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
 
 # One configuration's sign-off run, own checks and power analysis, and for
-# evp the compare of its GDS with release 1.5's
-SIGNOFF_DIGESTS := $(if $(filter evp,$(CONFIG)),check-gds-digest check-gds-digest-fault)
+# evp the compare of its GDS with release 1.5's and the metal-only dry run
+SIGNOFF_DIGESTS := $(if $(filter evp,$(CONFIG)),check-gds-digest check-gds-digest-fault eco-dry-run)
 signoff-config: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault $(SIGNOFF_DIGESTS)
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
