@@ -220,34 +220,42 @@ proc eco_trunk_drivers {target} {
 # Early registers of an SRAM
 # --------------------------------------------------------------------------
 # Where the configuration sets a gap, an SRAM whose window stays over its
-# target after its driver is sized gets a clock buffer for the registers
-# that run more than the gap ahead of it, one for those of each leaf. The
-# leaf then drives a buffer and becomes a trunk, so it takes the trunk
-# rule. No driver size of the SRAM's own clock centres a window whose
-# earliest registers stand far from the SRAM on an early leaf.
+# target after its driver is sized has each leaf that holds registers more
+# than the gap ahead of it delayed by one buffer beside the leaf's driver.
+# The net from the leaf's driver to the buffer takes the trunk rule, and
+# every register of the leaf, spare flops included, stays on a leaf.
+# No driver size of the SRAM's own clock centres a window whose earliest
+# registers stand far from the SRAM on an early leaf.
 proc eco_sram_early {gap buffer} {
     global sram_window
     set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set rule [$block findNonDefaultRule $::grade::trunk_rule]
+    set delayed {}
     set inserted {}
     foreach item [eco_sram_drivers] {
         lassign $item pin driver original
         set clock_pin [get_pins $pin]
         if {[eco_sram_window $clock_pin] <= $sram_window} continue
         set own [get_property $clock_pin arrival_max_rise]
-        set early {}
         foreach name [flow_sram_neighbours $clock_pin] {
             set register_pin [get_pins $name]
             if {[get_property $register_pin arrival_max_rise] - $own >= -$gap} continue
-            dict lappend early [get_full_name [get_nets -of_objects $register_pin]] $name
-        }
-        dict for {net pins} $early {
-            set name clkbuf_sram_early_[llength $inserted]
-            insert_buffer -buffer_cell $buffer -load_pins [get_pins $pins] -buffer_name $name -net_name ${name}_net
-            [$block findNet $net] setNonDefaultRule $rule
-            lappend inserted $name
-            puts [format "eco: %s %.3f ns, %d registers of %s over %.2f ns ahead get %s" $pin \
-                [eco_sram_window $clock_pin] [llength $pins] $net $gap $name]
+            set net [$block findNet [get_full_name [get_nets -of_objects $register_pin]]]
+            if {[lsearch -exact $delayed [$net getName]] >= 0} continue
+            set source ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set source $iterm } }
+            lassign [$source getAvgXY] found x y
+            set name_buffer clkbuf_sram_early_[llength $inserted]
+            insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name $name_buffer -net_name ${name_buffer}_net
+            set feed [$source getNet]
+            $feed setNonDefaultRule $rule
+            lappend delayed [$net getName]
+            lappend inserted $name_buffer
+            puts [format "eco: %s %.3f ns, leaf %s of %s delayed by %s" $pin [eco_sram_window $clock_pin] \
+                [$net getName] $name $name_buffer]
         }
     }
     return $inserted
@@ -275,7 +283,7 @@ if {[llength $tree_changes]} {
 set resized [eco_sram_clocks]
 lappend resized {*}[eco_clock_leaves]
 if {[info exists ::design(sram_early_gap)]} {
-    lappend resized {*}[eco_sram_early $::design(sram_early_gap) sg13g2_buf_1]
+    lappend resized {*}[eco_sram_early $::design(sram_early_gap) sg13g2_buf_4]
 }
 if {[llength $resized]} {
     global_route -start_incremental
