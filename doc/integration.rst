@@ -203,14 +203,14 @@ The table gives the lower left corner of each SRAM in both outlines.
    ==========================  ======  =================  =================
    Instance                    Orient  evp (um)           evp_compact (um)
    ==========================  ======  =================  =================
-   ``u_correct.g_bank[0]``     MX      237.24, 722.73     155.64, 641.09
-   ``u_correct.g_bank[1]``     MX      683.88, 722.73     602.28, 641.09
-   ``u_correct.g_bank[2]``     MX      1130.52, 722.73    1048.92, 641.09
-   ``u_correct.g_bank[3]``     MX      1577.16, 722.73    1495.56, 641.09
-   ``u_correct.g_bank[4]``     R0      237.24, 1041.51    155.64, 956.75
-   ``u_correct.g_bank[5]``     R0      683.88, 1041.51    602.28, 956.75
-   ``u_correct.g_bank[6]``     R0      1130.52, 1041.51   1048.92, 956.75
-   ``u_correct.g_bank[7]``     R0      1577.16, 1041.51   1495.56, 956.75
+   ``u_correct.g_bank[0]``     MX      237.24, 722.73     155.64, 641.25
+   ``u_correct.g_bank[1]``     MX      683.88, 722.73     602.28, 641.25
+   ``u_correct.g_bank[2]``     MX      1130.52, 722.73    1048.92, 641.25
+   ``u_correct.g_bank[3]``     MX      1577.16, 722.73    1495.56, 641.25
+   ``u_correct.g_bank[4]``     R0      237.24, 1041.51    155.64, 957.09
+   ``u_correct.g_bank[5]``     R0      683.88, 1041.51    602.28, 957.09
+   ``u_correct.g_bank[6]``     R0      1130.52, 1041.51   1048.92, 957.09
+   ``u_correct.g_bank[7]``     R0      1577.16, 1041.51   1495.56, 957.09
    ``u_out_fifo.u_sram_low``   R0      30.24, 1250.29     30.24, 1148.23
    ``u_out_fifo.u_sram_high``  R0      1497.97, 1250.29   1334.77, 1148.23
    ==========================  ======  =================  =================

@@ -1546,19 +1546,30 @@ is its cells over its free row area, measured on the placement of release
                              evp        compact    placement,    evp (r26)  compact
                                                    r26                      (r27)
    ========================  =========  =========  ============  =========  =========
-   Ingest and lanes          299.3 um   248.10 um  272,946 um2   42.0%      55.8%
-   Moments, divider, depth   383.2 um   352.75 um  388,071 um2   46.7%      54.4%
-   Correction                457.6 um   454.45 um  244,316 um2   46.7%      55.3%
-   FIFO                      217.0 um   199.66 um  110,715 um2   40.2%      53.3%
+   Ingest and lanes          299.3 um   248.17 um  272,946 um2   42.1%      55.5%
+   Moments, divider, depth   383.2 um   352.84 um  388,071 um2   46.7%      55.1%
+   Correction                457.6 um   454.62 um  244,316 um2   47.3%      55.9%
+   FIFO                      217.0 um   199.33 um  110,715 um2   41.3%      54.9%
    ========================  =========  =========  ============  =========  =========
 
 The interpolator channel is not sparse. In the placement of release 1.5 it
 holds 206,000 um2 of cells at 47.5%, the densest part of any band. Sizing
-every band at one density keeps the channel at 196.89 um, near the 200 um
-of ``evp``, and takes the height from the logic bands (600.85 um against
-682.5 um) and from the FIFO channel (62.70 um against 80 um). An estimate
+every band at one density keeps the channel at 197.06 um, near the 200 um
+of ``evp``, and takes the height from the logic bands (601.01 um against
+682.5 um) and from the FIFO channel (62.36 um against 80 um). An estimate
 that took the channels as sparse had put the interpolator channel at
 130 um.
+
+The bank rows then move to the nearest place that keeps ``evp``'s offset
+from the 0.42 um track grid of Metal1 to Metal5: each bank origin lies
+0.09 um above a track (tracks start at the die's lower left corner). In
+the first derivation of run r27 the lower row's pin edge lay 0.27 um above
+a track, where ``evp``'s lies 0.01 um above one. The trunk router then ran
+seven Metal5 trunks 0.57 um above that edge, and their Metal4 tapers stood
+too close to the SRAM's Metal4 to take the trunk rule's width. With
+``evp``'s offset the first track that a trunk can use lies 0.83 um from
+the edge, as in ``evp``, and none was left narrow (run r28). The heights in
+the table are those after the move.
 
 No band may pass 60% at placement. The placer aims at a density of 55%,
 and a band may lie above that by the 5.5 points over which the bands of
@@ -1567,7 +1578,7 @@ cells into the next band. The limit is that sum rounded down to whole
 percent, and it is also the floorplan check's ceiling on the placed
 utilization. The floorplan check reports the density of each band at
 placement on both configurations and fails above 60%. The densest band of
-the compact, the lanes band, lies 4.2 points under the limit.
+the compact, the correction band, lies 4.1 points under the limit.
 
 13.3 Macros
 -----------
@@ -1583,14 +1594,14 @@ register. The table gives the lower left corners that
    ==================================  ======  ===================
    Instance                            Orient  Lower left (um)
    ==================================  ======  ===================
-   ``u_correct.g_bank[0]`` (x0 y0 z0)  MX      155.64, 641.09
-   ``u_correct.g_bank[1]`` (x1 y0 z0)  MX      602.28, 641.09
-   ``u_correct.g_bank[2]`` (x0 y1 z0)  MX      1048.92, 641.09
-   ``u_correct.g_bank[3]`` (x1 y1 z0)  MX      1495.56, 641.09
-   ``u_correct.g_bank[4]`` (x0 y0 z1)  R0      155.64, 956.75
-   ``u_correct.g_bank[5]`` (x1 y0 z1)  R0      602.28, 956.75
-   ``u_correct.g_bank[6]`` (x0 y1 z1)  R0      1048.92, 956.75
-   ``u_correct.g_bank[7]`` (x1 y1 z1)  R0      1495.56, 956.75
+   ``u_correct.g_bank[0]`` (x0 y0 z0)  MX      155.64, 641.25
+   ``u_correct.g_bank[1]`` (x1 y0 z0)  MX      602.28, 641.25
+   ``u_correct.g_bank[2]`` (x0 y1 z0)  MX      1048.92, 641.25
+   ``u_correct.g_bank[3]`` (x1 y1 z0)  MX      1495.56, 641.25
+   ``u_correct.g_bank[4]`` (x0 y0 z1)  R0      155.64, 957.09
+   ``u_correct.g_bank[5]`` (x1 y0 z1)  R0      602.28, 957.09
+   ``u_correct.g_bank[6]`` (x0 y1 z1)  R0      1048.92, 957.09
+   ``u_correct.g_bank[7]`` (x1 y1 z1)  R0      1495.56, 957.09
    ``u_out_fifo.u_sram_low``           R0      30.24, 1148.23
    ``u_out_fifo.u_sram_high``          R0      1334.77, 1148.23
    ==================================  ======  ===================
@@ -1613,7 +1624,7 @@ the rows.
    South       219    x 30.24 to 2037.60, the whole core width        9.166 um
    North       66     x 743.07 to 1324.77, between the halos of the   8.814 um
                       FIFO SRAMs
-   West        127    y 50.24 to 1085.54, from 20 um above the        8.152 um
+   West        127    y 50.24 to 1085.87, from 20 um above the        8.155 um
                       core's south edge to the FIFO band
    ==========  =====  ==============================================  =========
 
@@ -1626,6 +1637,26 @@ Each clock pin stays two slots, about 16.3 um, from the next pin, where
 The power grid is that of section 3, with TopMetal1 straps at a pitch of
 98.4 um. The narrowest SRAM (416.64 um) still holds four straps of each
 net, which the grid script checks on every run. The clock tree plan of
-section 4.1 and the tree flow of section 8 are unchanged. The spare groups
-follow section 11 on the compact's own placement, with the reach derived
-again from its own slack.
+section 4.1 and the tree flow of section 8 are unchanged, with the two
+additions of section 13.6. The spare groups follow section 11 on the
+compact's own placement, with the reach derived again from its own slack.
+
+13.6 Flow steps of the compact only
+-----------------------------------
+
+Two steps run for ``evp_compact`` alone, switched on in
+``flow/evp_compact/config.tcl``, so that ``evp`` runs the flow of release
+1.5 (its digests show it, integration notes, section 11).
+
+- The trunk stage measures every net against its routed length before the
+  stage, and after the signals in the trunks' way are routed again, it
+  repairs slew and load on the nets that grew, with every other net held
+  by ``dont_touch``, every placed cell locked and the trunks still held.
+  The compact's trunk stage lengthens about 2,100 nets by 27 mm in all,
+  some by over 700 um, which broke the slew limit at 11 to 14 pins before
+  the repair (runs r27 and r28).
+- The routed ECO sizes up a buffer that drives a trunk whose loads see
+  more than 0.30 ns, before the SRAM clock drivers are chosen. The
+  compact's tree builder gave the root net of ``clk_core``, which runs to
+  six buffers across the core, a ``sg13g2_buf_8``, and the own check read
+  0.390 ns at its loads (run r28).
