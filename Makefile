@@ -608,7 +608,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS: $(CONFIGS)"
 
-signoff-config-%:
+# A static pattern, since make applies no implicit rule to a phony target
+$(addprefix signoff-config-,$(CONFIGS)): signoff-config-%:
 	$(MAKE) --no-print-directory -k CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
 
 # One configuration's sign-off run, own checks and power analysis, and for
