@@ -609,8 +609,10 @@ signoff:
 	echo "signoff: PASS: $(CONFIGS)"
 
 # A static pattern, since make applies no implicit rule to a phony target
+# Each configuration's steps run one after the other (-j 1), the two
+# configurations side by side.
 $(addprefix signoff-config-,$(CONFIGS)): signoff-config-%:
-	$(MAKE) --no-print-directory -k CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
+	$(MAKE) --no-print-directory -k -j 1 CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
 
 # One configuration's sign-off run, own checks and power analysis, and for
 # evp the compare of its GDS with release 1.5's and the metal-only dry run
