@@ -53,7 +53,7 @@ GDS_DIGEST     := signoff/$(CONFIG)_release_$(RELEASE)_gds.digest
 
 .PHONY: all synth units floorplan place cts groute route eco trunks finish gds views ci-flow check-floorplan congestion-picture \
         check-floorplan-fault check-floorplan-bands-fault spares-placed equivalence early picture final-picture \
-        spare-picture closeup frozen-extract clean FORCE
+        spare-picture closeup frozen-extract frozen-extract-1.5 clean FORCE
 all: gds
 
 # --------------------------------------------------------------------------
@@ -220,6 +220,12 @@ RELEASE_1_4_DEF ?= build/evp_eco/6_final.def
 frozen-extract:
 	python3 scripts/frozen_extract.py $(RELEASE_1_4_DEF) signoff/evp_release_1.4.def \
 	    --source "the release 1.4 layout (run r23)" --macro 'RM_IHPSG13_*'
+
+# Ports and pin order of release 1.5 for the compact's frozen table, from
+# the release 1.5 layout that make gds rebuilds
+frozen-extract-1.5: $(FINAL_DEF)
+	python3 scripts/frozen_extract.py build/evp/6_final.def signoff/evp_release_1.5.def \
+	    --source "the release 1.5 layout (run r26)" --macro 'RM_IHPSG13_*'
 
 # --------------------------------------------------------------------------
 # GDS
