@@ -470,10 +470,31 @@ finding's test or run.
            and the trunk net (run r24); the trunk rule holds at 0 of 652
            trunks, and the per-unit table gives the savings (runs r25 and
            r26)
-   W1      run r27 pending                                                 open
-   W2      run r27 pending                                                 open
-   W3      run r27 pending                                                 open
-   W4      run r27 pending                                                 open
-   W5      run r27 pending                                                 open
-   W6      run r27 pending                                                 open
+   W1      the bands were sized from their cells at one density; at        closed
+           placement the compact's bands read 55.3%, 54.8%, 55.8% and
+           54.8% against the limit of 60% (``evp``: 42.1% to 47.3%),
+           and global routing left no overflow, with 166 gcell edges
+           over the adjusted capacity against 66 in ``evp``, in three
+           bank gaps and the FIFO channel (runs r27 and r29). The
+           interpolator channel keeps 197.06 um, because release 1.5's
+           channel holds its cells at 47.5%
+   W2      ``evp`` keeps its fixed values; its placement equals release    closed
+           1.5's digest before the tree, its final DEF equals release
+           1.5's, and its final GDS equals release 1.5's digest on every
+           layer; the new flow steps run for the compact only (run r29)
+   W3      the compact's tile classes and reach come from its own slack    closed
+           after its placement-stage downsizing (28 dense, 73 plain, 59
+           coarse tiles, 415 groups), and the reach item passes on its
+           final layout (run r29)
+   W4      the dry run on ``evp`` connects no spare and keeps release      closed
+           1.5's base and GDS digests; the compact's digests are
+           committed from its release build, and its own dry run then
+           kept them (run r29)
+   W5      the derivation reads 922,151 um2 of scan-swapped cells, and     closed
+           the compact's die of 2,718,496 um2 passes the goal of
+           2,730,000 um2 (run r29)
+   W6      the specification's section 7.1 gives the rule; the compact's   closed
+           sign-off includes the locked limits, and ``lock`` and every
+           locked limit, the die area of release 1.5 among them, pass
+           (run r29)
    ======  ==============================================================  =========

@@ -17,8 +17,17 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
+Release 1.6 (run r29, commit a651853) keeps this layout as ``evp`` and adds
+a compact configuration of the same netlist, ``evp_compact``, in an outline
+14% smaller (section 2.5). Both are signed off in run r29, and ``evp`` is
+shown equal to release 1.5 by digests of its placement, its base layers and
+its GDS on every layer (section 11.2). The chip in production keeps
+``evp``. The table after the history below gives the compact's figures
+beside ``evp``'s.
+
 The layout for hand-off is that of release 1.5, built by the release run
-r26 from a clean checkout of commit 0363479 in ``build/evp``. Release 1.5
+r26 from a clean checkout of commit 0363479 in ``build/evp``, and built
+again unchanged by run r29. Release 1.5
 is a new base-layer spin of release 1.4 at the same function, clock,
 outline, pins and pin order, grid, modes, constraints and limits. Its RTL
 holds the change of release 1.4, ``STATUS`` bit 2, DROPPED, and its clear
@@ -65,6 +74,31 @@ The table gives the figures of release 1.5 against release 1.4.
    cell area                                1,197,364 um2        1,091,345 um2
    scan flops                               8,903                8,423
    wire length                              3,677,989 um         3,537,956 um
+   =======================================  ===================  ===================
+
+The table gives the two configurations of release 1.6 (run r29). The
+compact's views are built by ``make views CONFIG=evp_compact`` in
+``build/evp_compact/views``, with the same names as ``evp``'s.
+
+.. table:: evp and evp_compact, release 1.6
+
+   =======================================  ===================  ===================
+   Figure                                   evp (r29)            evp_compact (r29)
+   =======================================  ===================  ===================
+   die                                      2230.56 x 1417.02    2067.36 x 1314.96
+                                            um                   um
+   setup slack, func and shift, slow        +0.466, +1.742 ns    +0.388, +1.041 ns
+   hold slack, worst (fast)                 +0.098 ns            +0.083 ns
+   own timing, setup and hold               +0.171, +0.077 ns    +0.048, +0.061 ns
+   own clock-path slew, worst               0.268 ns             0.300 ns
+   own clk_core insertion and skew          2.030, 0.252 ns      1.970, 0.344 ns
+   own SRAM clock window                    0.110 ns             0.088 ns
+   trunk pieces off the rule                0                    0
+   static IR drop, worst rail               0.092%               0.098%
+   power, workload                          40.64 mW             41.00 mW
+   cell area                                1,091,345 um2        1,087,891 um2
+   scan flops                               8,423                8,426
+   wire length                              3,537,956 um         3,595,054 um
    =======================================  ===================  ===================
 
 2. Outline and pins
@@ -182,7 +216,7 @@ top module, ports, pin edges, pin layers, pin order, function, constraints
 and grid of ``evp`` in a smaller outline (specification, section 7.1,
 physical specification, section 13). ``evp`` stays the default and the
 layout for hand-off. The figures of the compact below are those of its
-floorplan in run r27, in the layout's coordinates as in section 2.1. The
+release layout in run r29, in the layout's coordinates as in section 2.1. The
 table gives both outlines.
 
 .. table:: Outlines of evp and evp_compact
@@ -218,23 +252,23 @@ The table gives the lower left corner of each SRAM in both outlines.
 The table gives the pins of each edge of the compact. As in ``evp``, the
 pin centres lie on the routing tracks, so the pitch varies by one track.
 
-.. table:: Pins by edge, evp_compact, run r27
+.. table:: Pins by edge, evp_compact, run r29
 
    ======  =====  =========  ====================  ============  ====================================
    Edge    Pins   Layer      Centres (um)          Pitch (um)    Order
    ======  =====  =========  ====================  ============  ====================================
    South   219    Metal2     x 34.80 to 2033.04    9.12, 9.60    as ``evp``, digitizer west to east
    North   66     Metal2     x 747.60 to 1320.24   8.64, 9.12    as ``evp``, west to east
-   West    123    Metal3     y 54.42 to 1081.32    7.98, 8.40    as ``evp``, south to north
+   West    123    Metal3     y 54.42 to 1081.74    7.98, 8.40    as ``evp``, south to north
    East    0
    ======  =====  =========  ====================  ============  ====================================
 
-The clock pins lie at y 363.96 um (``clk_core``), 380.34 um
+The clock pins lie at y 364.38 um (``clk_core``), 380.34 um
 (``clk_link``) and 396.72 um (``clk_apb``), with an empty slot on both
-sides of each, so each clock pin is 16.38 um from the next pin. The table
+sides of each, so each clock pin is 15.96 or 16.38 um from the next pin. The table
 gives the digitizer groups of the south edge from west to east.
 
-.. table:: South edge of evp_compact, west to east, run r27
+.. table:: South edge of evp_compact, west to east, run r29
 
    ===============================================  =====  ============  ============
    Group                                            Pins   First x (um)  Last x (um)
@@ -901,10 +935,20 @@ the released layout, and the change is a stage of its own in
    takes the list of used spares and reports the spares left.
 
 ``make eco-gds`` builds the changed layout and ``make eco-signoff`` signs
-it off. A change on release 1.5 starts from its layout in the same way,
-once ``make base-digest`` has written the digest of release 1.5's base
-layers and an ECO configuration names the release 1.5 layout as its
-frozen start.
+it off. From release 1.6 on, a change starts from the release 1.5 layout
+that ``make gds`` rebuilds in ``build/evp``, and the stage stops unless its
+base layers equal the committed digest ``signoff/evp_release_1.5.digest``.
+The build of ``evp`` also compares its placement with
+``signoff/evp_release_1.5_place.digest`` before the clock tree is built, and
+its sign-off compares the final GDS with
+``signoff/evp_release_1.5_gds.digest`` layer by layer, the instance tree
+included. ``make eco-dry-run`` takes the whole metal-only flow through a
+change that connects no spare, and passes only where the result keeps both
+the base digest and the GDS digest of release 1.5 (run r29). The dry run
+of ``evp_compact`` uses the digests of its own release 1.6 layout, which
+``make release-digests CONFIG=evp_compact`` wrote from the release build
+of run r29, and passed on it in the same run. An ECO of either configuration still needs a sign-off
+configuration of its own that names its frozen start.
 
 11.3 Change of release 1.4
 --------------------------

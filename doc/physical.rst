@@ -1466,7 +1466,18 @@ chains each stay in their domain and end at their gated ``scan_out``. The
 case ``tests/cases/floorplan_bad.txt`` damages the placed design (a bank
 turned, two digitizer bits swapped, a pin moved off its edge, two chain heads
 exchanged), and ``make check-floorplan-fault`` passes only when every one of
-these is caught.
+these is caught. The check also measures the density of each band at
+placement (section 13.2) and fails above 60%, and
+``tests/cases/floorplan_bad_bands.txt``, which lifts the lanes band's cells
+into the moments band, must fail it. It runs on both configurations, with
+the placed ceiling of each at its starting utilization plus 8 points.
+
+The trunk-rule check counts a piece below Metal4, or narrower than the
+rule on Metal4 and Metal5, as pin access where it lies within 0.5 um of
+one pin of the net, taking all of that pin's rectangles together (run
+r28). ``evp``'s build compares its placement with release 1.5's digest
+before its tree is built, and its sign-off compares its final GDS with
+release 1.5's digest on every layer (integration notes, section 11.2).
 
 Every stage after placement stops on an unconstrained endpoint. Once the
 input delays count from a reference pin on the built tree, the layout timer
@@ -1537,19 +1548,19 @@ the band that holds its centre.
 The table gives the bands from south to north, with the cells that each
 held in the placement of release 1.5. The density of a band at placement
 is its cells over its free row area, measured on the placement of release
-1.5 and on the compact's first placement.
+1.5 and on the compact's release placement (run r29).
 
 .. table:: Bands of evp and evp_compact
 
    ========================  =========  =========  ============  =========  =========
    Band                      Height,    Height,    Cells at      Density,   Density,
                              evp        compact    placement,    evp (r26)  compact
-                                                   r26                      (r27)
+                                                   r26                      (r29)
    ========================  =========  =========  ============  =========  =========
-   Ingest and lanes          299.3 um   248.17 um  272,946 um2   42.1%      55.5%
-   Moments, divider, depth   383.2 um   352.84 um  388,071 um2   46.7%      55.1%
-   Correction                457.6 um   454.62 um  244,316 um2   47.3%      55.9%
-   FIFO                      217.0 um   199.33 um  110,715 um2   41.3%      54.9%
+   Ingest and lanes          299.3 um   248.17 um  272,946 um2   42.1%      55.3%
+   Moments, divider, depth   383.2 um   352.84 um  388,071 um2   46.7%      54.8%
+   Correction                457.6 um   454.62 um  244,316 um2   47.3%      55.8%
+   FIFO                      217.0 um   199.33 um  110,715 um2   41.3%      54.8%
    ========================  =========  =========  ============  =========  =========
 
 The interpolator channel is not sparse. In the placement of release 1.5 it
@@ -1578,7 +1589,7 @@ cells into the next band. The limit is that sum rounded down to whole
 percent, and it is also the floorplan check's ceiling on the placed
 utilization. The floorplan check reports the density of each band at
 placement on both configurations and fails above 60%. The densest band of
-the compact, the correction band, lies 4.1 points under the limit.
+the compact, the correction band, lies 4.2 points under the limit.
 
 13.3 Macros
 -----------

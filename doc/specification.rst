@@ -509,9 +509,10 @@ modes, constraints, limits and testbench, and it has the same ports and pin
 order. Only its outline is smaller. The die area is the main cost of the
 block in the detector module, and the chip's next floorplan needs the
 event path in a smaller footprint, so the outline of ``evp_compact`` is
-derived at 60% starting utilization instead of 52%. It keeps a core of about 1.6:1, the same four bands from
-south to north, the same pin edges and the same pin order. The physical
-specification, section 13, gives the derivation.
+derived at 60% starting utilization instead of 52%. It keeps a core of
+about 1.6:1, the same four bands from south to north, the same pin edges
+and the same pin order. The physical specification, section 13, gives the
+derivation.
 
 The 52% rule above stays the rule for ``evp``, which keeps its frozen
 outline, rebuilds release 1.5 unchanged and remains the default

@@ -22,11 +22,11 @@ configurations. The whole sign-off is run r29.
    ======  ========================================================  ====================================================
    Build   Change                                                    Result
    ======  ========================================================  ====================================================
-   b1      bank rows on evp's track offset, trunk repair missing      trunk rule 1 (a fork at a pin), slew 14 pins over,
-           the nets that the hold step unroutes                      clock slew 0.390 ns, spares 2.81%
+   b1      bank rows on evp's track offset, trunk repair missing     trunk rule 1 (a fork at a pin), slew 14 pins
+           the nets that the hold step unroutes                      over, clock slew 0.390 ns, spares 2.81%
    b2      trunk repair measured against the routed DEF              electrical passes, setup +0.204 ns
    b3      root driver sized up in the routed ECO                    clock slew 0.297 ns, SRAM window 0.151 ns
-   b4      trunk-rule check takes a pin's rectangles together       trunk rule 0 of 669 trunks
+   b4      trunk-rule check takes a pin's rectangles together        trunk rule 0 of 669 trunks
    b5      early leaves of the FIFO SRAM delayed by one buffer       SRAM window 0.088 ns, spare check passes
    ======  ========================================================  ====================================================
 
@@ -74,16 +74,16 @@ them from the routed DEF before the stage.
 
 .. table:: Trunk-stage repair
 
-   ===============================  ====================  =====================
-   Figure                           Before the repair     With the repair
-   ===============================  ====================  =====================
-   Nets longer after the stage      2,107 (26.2 mm)       the same
-   Nets over 0.72 ns of slew        4                     0 (5 nets buffered)
-   Worst slew, lengthened nets      over 0.9 ns           0.683 ns
-   Sign-off ``electrical``          17 of 19, 14 pins     19 of 19
-                                    over, 1.032 ns at
+   ===============================  =============================  =====================
+   Figure                           Before the repair              With the repair
+   ===============================  =============================  =====================
+   Nets longer after the stage      2,107 (26.2 mm)                the same
+   Nets over 0.72 ns of slew        4                              0 (5 nets buffered)
+   Worst slew, lengthened nets      over 0.9 ns                    0.683 ns
+   Sign-off ``electrical``          17 of 19, 14 pins over,        19 of 19
+                                    1.032 ns at
                                     ``u_divider.collected[58]``
-   ===============================  ====================  =====================
+   ===============================  =============================  =====================
 
 3. Root driver of clk_core
 ==========================

@@ -61,6 +61,16 @@ fill. A record of each run that decided something stands beside this table.
                                                                                           region not adopted
    r26   0363479  release      +0.466     0      +0.098     0         0     1,091,345     release 1.5, signed off at
                                                                                           40.64 mW on new base layers
+   r27   e961407  GDS          +0.291     0      +0.091     0         n/a   1,094,332     compact: outline and bands at
+                                                                                          60%; slew, trunk rule and clock
+                                                                                          slew missed
+   r28   7245a39  GDS          +0.388     0      +0.083     0         n/a   1,087,891     compact: track offset, trunk
+                                                                                          repair, root driver, SRAM
+                                                                                          window, trunk-rule check
+   r29   a651853  release      +0.466     0      +0.098     0         0     1,091,345     release 1.6: evp equal to 1.5 by
+                                                                                          its digests, signed off
+   r29   a651853  release      +0.388     0      +0.083     0         0     1,087,891     release 1.6: evp_compact in
+                                                                                          2.72 mm2, signed off
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
@@ -72,4 +82,6 @@ layout under it. Likewise the ECO of r22 and r23 routes only its branches,
 and the overflow of r23 is that of the release 1.3 layout that it rebuilt.
 Run r24 built no layout and measured the release 1.4 layout of run r23,
 whose figures it repeats. The slack of r25 is the sign-off command's on
-the integrated layout with ``--only``.
+the integrated layout with ``--only``. Runs r27 to r29 name the configuration in
+their last column; the slack of r27 and r28 is the sign-off command's with
+``--only``, and r29 has one row for each configuration.

@@ -11,166 +11,183 @@ counters are reached over APB3. The block is hardened in IHP SG13G2 as one
 flat level, `evp`, at 140 MHz with eight gain lanes (one event every 8 core
 cycles), timed at end of life.
 
-**Release 1.5.** The figures below come from the release run r26 on commit
-0363479, a `make signoff` from a clean checkout beside the working
+The block has two configurations of one netlist. `evp` is the release 1.5
+layout, which the chip in production uses and which `make` builds by
+default. `evp_compact` places the same netlist in an outline derived at
+60% starting utilization, 14% smaller (specification, section 7.1,
+physical specification, section 13).
+
+**Release 1.6.** The figures below come from the release run r29 on commit
+a651853, a `make signoff` from a clean checkout beside the working
 checkout, so that the locked limits and the locked testbench were compared
 too, with `build/` linked to an empty folder. The record is
-`runs/r26_release.rst`, the development of the release is
-`runs/r25_power_spin.rst`, its power analysis of release 1.4 is
-`runs/r24_power.rst`, and `runs/runs.rst` lists every run. The later
-commits add the depth unit's proofs and the proofs' make target, correct
-the floorplan check's bad input and the power analysis's group table
-(record r26 says how), and add the records. None of them changes an input
-of the layout or of the sign-off.
+`runs/r29_release.rst`, the compact's derivation and first layout are
+`runs/r27_compact_outline.rst`, the changes that closed it are
+`runs/r28_compact_fixes.rst`, and `runs/runs.rst` lists every run.
+The later commits add the compact's release digests, a make target for
+the release 1.5 extract, the records and the documents; none of them is an
+input of a layout or of the sign-off.
 
-<img src="runs/layout.png" alt="Final layout" width="480">
+<img src="runs/layout.png" alt="Final layout of evp" width="480"> <img src="runs/layout_compact.png" alt="Final layout of evp_compact" width="445">
 
-The final layout is 2230.56 x 1417.02 um, the outline of release 1.4: the
-digitizer pins on the south edge, the eight grid banks in two rows around
-the interpolator channel, the two FIFO SRAMs under the serializer pins on
-the north edge, and APB, clocks, resets and scan on the west edge. The
-picture is the release 1.5 layout of run r26.
+The pictures are drawn at one scale. `evp` (left) is 2230.56 x 1417.02 um
+and `evp_compact` (right) 2067.36 x 1314.96 um. Both have the digitizer
+pins on the south edge, the eight grid banks in two rows around the
+interpolator channel, the two FIFO SRAMs under the serializer pins on the
+north edge, and APB, clocks, resets and scan on the west edge.
 
 ## Status
 
-The block is **signed off** at release 1.5. The hand-off layout is
-`build/evp`. `signoff/evp.toml` gives `SIGNOFF PASS evp: 30 passed` with
-its figures recorded and the locked limits and testbench compared, with
-`frozen` passing against the release 1.4 layout's outline, pins and macro
-places, and `goals` holding the release's own targets of 46.0 mW and
-1,110,000 um2. `signoff run signoff/evp.toml --release` on the same build
-gives `SIGNOFF PASS evp: 31 passed`, the recorded figures compared. Every own check passes, the power analysis passes with the
-spares within 0.6 mW and 3% of the cell area, and `make views` and `make
-check-views` built and read back the views. `signoff/pending` is empty and
-stays removed.
+Both configurations are **signed off** at release 1.6. `signoff/evp.toml`
+gives `SIGNOFF PASS evp: 30 passed` and `signoff/evp_compact.toml` gives
+`SIGNOFF PASS evp_compact: 30 passed`, each with its figures recorded and
+the locked limits and testbench compared. `frozen` keeps `evp`'s outline,
+pins and macro places against release 1.4, and the compact's ports and pin
+order against release 1.5. `goals` holds the power and cell area targets
+of release 1.5 on both, and the compact's die area of at most 2,730,000
+um2. `signoff run signoff/NAME.toml --release` on the same build gives
+`SIGNOFF PASS evp: 31 passed` and `SIGNOFF PASS evp_compact: 31 passed`,
+the recorded figures compared. Every own check passes on both, with its self-test, and the
+power analysis passes with the spares within 0.6 mW and 3% of the cell
+area. `make views` and `make check-views` built and read back the views of
+both, each in its own folder. `signoff/pending` is empty and stays removed. The chip in
+production takes `build/evp`, and the compact's hand-off views are in
+`build/evp_compact/views`.
 
-Release 1.5 is a new base-layer spin of release 1.4 at the same function,
-clock, outline, pins, grid, modes, constraints and limits. It changes
-release 1.4 as follows:
+Release 1.6 changes nothing in `evp`, whose layout equals release 1.5's by
+the digests below, and adds the compact as follows:
 
-- `STATUS` bit 2 and `COUNT_CLEAR` bit 1 of release 1.4 are in the RTL,
-  model and testbench (RTL freeze at commit 06c9ba0), and the ECO's
-  patches and configuration have left the tree.
-- The ingest's beat buffer and timestamp queue, and the divider, depth and
-  correction pipelines, are clock gated per register group from each
-  group's load enable (specification, section 6), chosen by the power
-  analysis of release 1.4 (run r24). The moments pipeline was rejected.
-  Each changed unit is proved against its release 1.4 form
-  (`make gating-proofs`), the depth and correction units in reduced forms
-  only (see the open items).
-- The spare groups hold two `sg13g2_buf_2` and one `sg13g2_nand2_1` with a
-  tie cell beside every input, on one lattice at the 130 um repeater hop,
-  with 67 `clk_core` and 2 `clk_link` spare flops (physical specification,
-  section 11).
-- The flow downsizes cells above the plain spare class's floor of 0.954
-  ns, buffers every clock gate that drives several tree buffers, and its
-  trunk stage stands the router's jogs at trunk pins in more cases.
+- The compact's outline, band heights, macro origins and pin rows are
+  derived by `scripts/outline.py` from the scan-swapped netlist and from
+  the cells that each band of release 1.5's placement holds, at one
+  placement density of 54.8%, and are fixed values in
+  `flow/evp_compact/outline.tcl`. The interpolator channel keeps 197.06 um
+  because it is not sparse (47.5% at release 1.5's placement), so the
+  height comes from the logic bands and the FIFO channel. The bank rows
+  keep `evp`'s offset from the track grid.
+- Three flow steps run for the compact alone: the trunk stage repairs the
+  slew and load of the nets that it routes longer, the routed ECO sizes up
+  a trunk driver whose loads see over 0.30 ns, and it delays by one buffer
+  each leaf whose registers run over 0.08 ns ahead of an SRAM whose window
+  stays over 0.10 ns.
+- The floorplan check reports the density of each band at placement and
+  fails above 60%. The trunk-rule check takes all rectangles of one pin
+  together for its pin-access reach, as its rule states.
+- `evp` compares its placement and its final GDS with release 1.5's
+  digests, and the metal-only flow starts from release 1.5's layout, with
+  a dry run that connects no spare.
+- `make signoff` builds and signs off both configurations, and CI also
+  takes the compact through placement with the floorplan check.
 
-The table gives power and area against release 1.4, from the sign-off's
-power check at the typical corner with the workload's activity.
+The table gives each target against its measured figure on both layouts.
+Timing is the sign-off command's (func and shift modes, slow, typical and
+fast corners, extracted parasitics, the end-of-life derate) unless the own
+checks are named.
 
-| Figure | Release 1.4 (r23) | Release 1.5 (r26) |
+| Target | Limit | evp | evp_compact | Run | State |
+|---|---|---|---|---|---|
+| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.466 ns | +0.388 ns | r29 | closed |
+| Setup, shift, slow corner, 25 MHz | >= 0 | +1.742 ns | +1.041 ns | r29 | closed |
+| Hold, every mode and corner | >= 0 | +0.098 ns | +0.083 ns | r29 | closed |
+| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.171, hold +0.077 ns | setup +0.048, hold +0.061 ns | r29, own | closed |
+| Workload power (release 1.5 target) | <= 46.0 mW | 40.64 mW | 41.00 mW | r29 | closed |
+| Cell area (release 1.5 target) | <= 1,110,000 um2 | 1,091,345 um2 | 1,087,891 um2 | r29 | closed |
+| Spare cell area | <= 3% of the cell area | 2.97% (3.00% with the cells that only spares load) | 2.81% (2.84%) | r29, own | closed, evp at the limit |
+| Spare power per instance | <= 0.6 mW | 0.435 mW | 0.456 mW | r29, own | closed |
+| Throughput, workload run | <= 8.0 cycles per event | 8.0 | 8.0 | r29 | closed |
+| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | the same | r29 | closed |
+| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.268 ns | 0.300 ns | r29, own | closed |
+| clk_core insertion delay | <= 3.0 ns | 2.030 ns | 1.970 ns | r29, own | closed |
+| clk_core skew, macro pins included | <= 0.6 ns | 0.252 ns | 0.344 ns | r29, own | closed |
+| SRAM clock against its registers | within 0.15 ns | 0.110 ns | 0.088 ns | r29, own | closed |
+| Clock trunk segments off the double rule | 0 | 0 of 652 trunks | 0 of 671 trunks | r29, own | closed |
+| Static IR drop per rail | <= 2% | 0.092% (1.10 mV) | 0.098% (1.17 mV) | r29 | closed |
+| Die area, locked limit | <= 3,160,750 um2 | 3,160,748 um2 | 2,718,496 um2 | r29 | closed |
+| Die area, compact's goal | <= 2,730,000 um2 | | 2,718,496 um2 | r29 | closed |
+| Ports and pin order against release 1.5 | unchanged | unchanged (pins, outline, macros too) | unchanged | r29 | closed |
+| Utilization at the floorplan | 52% (`evp`), 60% (`evp_compact`) | 51.3% (57.0% final) | 60.0% (66.5% final) | r29, own | closed |
+| Band density at placement | <= 60% | 42.1 to 47.3% | 54.8 to 55.8% | r29, own | closed |
+| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | 0, 0 | r29, own | closed |
+| DRC and LVS | clean | 0 markers, clean | 0 markers, clean | r29 | closed |
+| Scan chains | 16, each shifts through | 16 of 16, 8,423 flops | 16 of 16, 8,426 flops | r29, own | closed |
+| Control outputs after reset, four-state | none unknown, `STATUS` bit 2 known | 20 of 20 | 20 of 20 | r29, own | closed |
+| Spare cells, every rule of the spare check | every item | 10 of 10 | 10 of 10 | r29, own | closed |
+| Gated units against release 1.4 | proved | ingest, divider by induction; depth over every schedule; correction on one schedule | same RTL | r26 | partly open |
+| Register-file region | adopted with no new overflow | not adopted after three attempts | not tried | r25 | open |
+| Coverage | 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | r29 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | r29 | closed |
+| Cells, synthesized | under 64,000 | 48,445 | 48,445 | r29 | closed |
+
+The table shows `evp` equal to release 1.5.
+
+| Digest of release 1.5 | File | Release run r29 |
 |---|---|---|
-| Power, workload | 56.85 mW | 40.64 mW |
-| Sequential cells | 34.02 mW | 23.29 mW |
-| Clock network | 12.20 mW | 8.31 mW |
-| Combinational cells | 10.33 mW | 8.75 mW |
-| SRAMs | 0.29 mW | 0.29 mW |
-| Cell area | 1,197,364 um2 | 1,091,345 um2 |
-| Spare cells, area and share | 8,139 cells, 110,047 um2, 9.2% | 3,537 cells, 32,432 um2, 2.97% |
-| Spare power per instance | 4.00 mW | 0.435 mW |
-
-Release 1.4 is rebuilt by `make eco-gds` at commit a4afa9c
-(`build/evp_eco`), whose figures came from commit f3ae416. Earlier
-releases are rebuilt from their own commits, each checked out into a clean
-folder beside this one: release 1.3 with `make gds` at commit 42f8e88,
-release 1.2 with `make eco-gds` at commit e8f031d, release 1.1 with
-`make gds` at commit 3821d15, and release 1.0 with `make gds` at commit
-abbf60e.
-
-The table gives each target against its measured figure on the release
-1.5 layout. Timing is the sign-off command's (func and shift modes, slow,
-typical and fast corners, extracted parasitics, the end-of-life derate)
-unless the own checks are named.
-
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.466 ns | r26 | closed |
-| Setup, shift, slow corner, 25 MHz | >= 0 | +1.742 ns | r26 | closed |
-| Hold, every mode and corner | >= 0 | +0.098 ns (fast corner) | r26 | closed |
-| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.171 ns, hold +0.077 ns | r26, own | closed |
-| Workload power (release target) | <= 46.0 mW | 40.64 mW | r26 | closed |
-| Cell area (release target) | <= 1,110,000 um2 | 1,091,345 um2 | r26 | closed |
-| Spare cell area | <= 3% of the cell area | 2.97%, 3.00% with the cells that only spares load | r26, own | closed, at the limit |
-| Spare power per instance | <= 0.6 mW | 0.435 mW | r26, own | closed |
-| Throughput, workload run | <= 8.0 cycles per event | 8.0 | r26 | closed |
-| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | r26 | closed |
-| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.268 ns | r26, own | closed |
-| clk_core insertion delay | <= 3.0 ns | 2.030 ns | r26, own | closed |
-| clk_core skew, macro pins included | <= 0.6 ns | 0.252 ns | r26, own | closed |
-| SRAM clock against its registers | within 0.15 ns | 0.110 ns | r26, own | closed |
-| Clock trunk segments off the double rule | 0 | 0 of 652 trunks | r26, own | closed |
-| Static IR drop per rail | <= 2% | 0.092% (1.10 mV) | r26 | closed |
-| Die area (frozen outline) | <= 3,160,750 um2 | 3,160,748 um2 | r26 | closed |
-| Ports, pins, pin order, outline, macro places against release 1.4 | unchanged | unchanged | r26 | closed |
-| Utilization at the floorplan | 52% | 51.3% (57.0% final) | r26, own | closed |
-| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | r26, own | closed |
-| DRC and LVS | clean | 0 markers, LVS clean | r26 | closed |
-| Scan chains | 16, each shifts through | 16 of 16, 8,423 flops | r26, own | closed |
-| Control outputs after reset, four-state | none unknown, `STATUS` bit 2 known | 20 of 20 known, bit 2 reads 0 | r26, own | closed |
-| Spare cells, every rule of the spare check | every item | 10 of 10 items | r26, own | closed |
-| Gated units against release 1.4 | proved | ingest, divider by induction; depth over every schedule; correction on one schedule | r26 | partly open |
-| Register-file region | adopted with no new overflow | not adopted after three attempts | r25 | open |
-| Coverage | 90% lines and branches | 99.7% and 99.6% | r26 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | r26 | closed |
-| Cells, synthesized | under 64,000 | 48,445 | r26 | closed |
+| Die, rows and placement after placement, before the tree | `signoff/evp_release_1.5_place.digest` | equal (427 rows, 60,392 instances) |
+| Die, rows and placement of the final layout | `signoff/evp_release_1.5.digest` | equal (427 rows, 187,787 instances) |
+| Final GDS, every layer and the instance tree | `signoff/evp_release_1.5_gds.digest` | equal (34 layers, 384 cells) |
+| Final layout of the metal-only dry run (no spare connected) | both digests above | equal |
 
 Open items and weaknesses that the runs found:
 
+- The compact's trunk stage routes about 2,100 nets longer, by 26 mm in
+  all and some by over 700 um, around the held trunks. The repair buffers
+  the few that break the slew limit with the flow's margin, but the
+  detours cost wire and delay that no check bounds, and the trunk stage
+  as a whole still depends on the placement.
+- The compact's SRAM window closes only because the routed ECO delays the
+  two leaves of `write_data[63]` and `write_enable`, which stand about
+  600 um south of the high FIFO SRAM, by one buffer each. In `evp` the
+  same registers stand as far from it and the window is 0.110 ns.
+- The trunk-rule check now takes all rectangles of one pin together for
+  its pin-access reach. It had taken them one at a time, which its own
+  rule does not say; the change removed one piece off the rule in the
+  compact (run r28), and its bad input still fails. The script that
+  stands trunk stacks over their pins handles one Via3 a pin, and a pin
+  whose Metal4 carries another trunk keeps its Metal3 fork.
+- The compact's interpolator channel is 197.06 um, not the 130 um of an
+  estimate that took the channels as sparse: sized from the cells of
+  release 1.5's placement, every band starts at about 55%. The compact's
+  global route leaves 166 gcell edges over the adjusted capacity by 206
+  tracks, against 66 by 66 in `evp`, all with free tracks.
+- The routed ECO (`flow/evp/eco.tcl`) calls `repair_routed_timing`, a
+  command of the layout tool that OpenROAD does not have, so that stage
+  is not portable to OpenROAD as it stands.
 - The register-file region (physical specification, section 7.2) is not
-  used. Of three attempts, the second missed setup by 0.150 ns on the
-  table read path, and the third, with the command address and the answer
-  register left free, met setup and hold with less congestion than the
-  build without it, but failed the slew limit on two correction nets that
-  the trunk stage had routed again about 630 um longer (run r25). The
-  trunk stage repairs no slew on the nets that it routes again, which any
-  placement can meet.
+  used. Of three attempts in release 1.5, the second missed setup by
+  0.150 ns on the table read path, and the third failed the slew limit
+  on two nets that the trunk stage had routed again (run r25). The trunk
+  stage's repair of lengthened nets now exists, for the compact only,
+  and the region was not tried with it.
 - The proofs of the gated depth and correction units with free event
   timing reached no verdict. They stand in reduced forms: the depth unit
   over every event schedule after one reset, with its gates read as
   enables, and the correction unit on one fixed schedule of two events
   with its data and grid requests free (run r25). The ingest and divider
-  proofs hold at every depth by induction, with lemmas that pair each
-  register with its twin.
-- The spare area is 3.00% of the cell area with the cells that only
-  spares load, exactly at the 3% target, and 3.19% at placement. The
-  groups hold only `sg13g2_buf_2`, `sg13g2_nand2_1`, a delay cell in the
-  interpolator channel and `sg13g2_sdfrbp_1` flops, so a later change must
-  build its logic from NAND gates, and the mapping script stops on any
-  other type. No `clk_apb` spare flop is left.
-- Downsizing saved 3,804 um2 on a routed build and nothing at placement
-  or after the tree, below the spread between two builds (about 1%).
-- The savings of each gated unit are figures of single builds, and two
-  builds of one RTL differ by about 0.6 mW on placement alone.
+  proofs hold at every depth by induction.
+- The spare groups hold only `sg13g2_buf_2`, `sg13g2_nand2_1`, a delay
+  cell in the interpolator channel and `sg13g2_sdfrbp_1` flops, so a
+  later change must build its logic from NAND gates, and the mapping
+  script stops on any other type. No `clk_apb` spare flop is left. The
+  spare area of `evp` stands at 3.00% of the cell area with the cells that
+  only spares load, at the target. The compact's share moved from 3.1% to
+  2.8% between two placements of run r27 and r28, so it too depends on
+  the placement.
+- The dry runs of the metal-only flow connect no spare. No metal-only
+  change has run on either release layout.
+- Downsizing saved 3,804 um2 on a routed build of release 1.5 and nothing
+  at placement or after the tree, below the spread between two builds.
 - The sign-off's mutant check leaves control mutant 93 of `evp_correct`
   alive, which the testbench's `grid_access_in_time` assertion catches
-  (`make mutant-tests`). Mutant 110, which the `LANES = 16` workload
-  caught, is no longer drawn.
-- The trunk stage still depends on the placement. It now stands the
-  router's jogs at trunk pins in more cases, with a narrow landing inside
-  the pin's reach as the last choice, and bridges the trunks routed alone
-  10% below the antenna limit, a margin that was chosen and not derived.
+  (`make mutant-tests`).
+- The trunk stage bridges the trunks routed alone 10% below the antenna
+  limit, a margin that was chosen and not derived.
 - The own timing reads the kit's newer Liberty revision and resistance
   corners, and so reads less setup than the sign-off (record r07).
-- Metal density was not checked, and the block carries no fill. The chip
-  must fill over the block and run the kit's density rules on the merged
-  layout (integration notes, section 8).
+- Metal density was not checked, and neither layout carries fill. The
+  chip must fill over the block and run the kit's density rules on the
+  merged layout (integration notes, section 8).
 - The DRC treats the SRAMs as black boxes, and the SRAM timing and power
   rest on the kit's Liberty views.
-- The metal-only ECO flow of release 1.4 stays in the tree for the next
-  change (`make eco-gds` with a patch and change file in `eco/`), but its
-  digest and frozen start still name release 1.3, and it was not run on
-  the release 1.5 layout.
 
 ## Layout of the repository
 
@@ -179,9 +196,9 @@ Open items and weaknesses that the runs found:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model, testbench and the benches of the own checks |
 | `constraints/` | SDC for `func` and `shift`, with the long-life grade |
-| `flow/` | Tcl flow: setup, floorplan, power grid, clock, spare cells, the register-file region, the routed ECO and stage scripts, and the metal-only ECO's timing and routing (`flow/evp/eco_timing.tcl`, `flow/evp/eco_route.tcl`) |
-| `scripts/` | the project's own checks of the layout and the views, the power analysis by unit, register group and spare, the spares' reach, the frozen extract, the ECO's mapping onto spares, its splice and check of the routing, the base-layer digest and the XOR |
-| `signoff/` | the sign-off configuration `evp.toml`, the locked limits, the extract of release 1.4's outline, macros and pins, and the digest of release 1.3's base layers |
+| `flow/` | Tcl flow: setup, floorplan, power grid, clock, spare cells, the register-file region, the routed ECO and stage scripts, and the metal-only ECO's timing and routing (`flow/evp/eco_timing.tcl`, `flow/evp/eco_route.tcl`); `flow/evp_compact/` holds the compact's settings, floorplan and fixed outline, and takes every other file from `flow/evp/` |
+| `scripts/` | the project's own checks of the layout and the views, the outline derivation, the power analysis by unit, register group and spare, the spares' reach, the frozen extract, the ECO's mapping onto spares, its splice and check of the routing, the base-layer and GDS digests and the XOR |
+| `signoff/` | the sign-off configurations `evp.toml` and `evp_compact.toml`, the locked limits, the extracts of release 1.4's and 1.5's outline, macros and pins, the digests of release 1.5 (base layers, placement, GDS) and of the compact's release 1.6 layout |
 | `doc/` | specification, interface, physical specification, integration notes, review table |
 | `runs/` | table of runs, the record of each run that decided something, `signoff.csv` |
 | `tools/` | tool versions, the synthesis script and the tools' command lines |
@@ -200,18 +217,22 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check and the spare check, each with its bad input |
-| `make` | the layout in `build/evp` |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (12 minutes in all) |
+| `make` | the layout of `evp` in `build/evp`; any target with `CONFIG=evp_compact` works on the compact in `build/evp_compact` |
 | `make gds` | the layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
-| `make signoff` | the layout, the `signoff` run, the own checks with their self-tests, and the power analysis with its bad inputs (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both layouts, then both `signoff` runs side by side, each with the own checks and their self-tests and the power analysis with its bad inputs, and for `evp` the GDS digest and the metal-only dry run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make power-analysis` | power by unit, register group and spare from a sign-off run (`POWER_RUN`, `POWER_NETLIST`), failing where the spares pass 0.6 mW or 3% of the cell area |
 | `make gating-proofs` | the proofs of the gated units against release 1.4 and their bad inputs (outside CI, about 36 minutes) |
-| `make views` | every hand-off view in `build/evp/views` |
+| `make views` | every hand-off view in `build/evp/views` (`build/evp_compact/views` with `CONFIG=evp_compact`) |
 | `make check-views` | reads each view back; `make check-views-fault` shows each check failing on its bad input |
 | `make own-spares` | the spare check of the final layout (`CHECK_STAGE=2_place` for the placed one) |
 | `make spare-picture` | the spares over the final layout, and a close-up of one group (`SPARE_CELLS` picks it) |
-| `make frozen-extract` | `signoff/evp_release_1.4.def` again, from the release 1.4 layout built at commit a4afa9c |
-| `make eco-gds` | a metal-only change from the patches and change file in `eco/` on the final layout (none is pending) |
+| `make outline` | `flow/evp_compact/outline.tcl` again from evp's build; `make outline-report` derives `evp` at 52% against its fixed values |
+| `make congestion-picture` | the gcells over the adjusted capacity after global routing, on the floorplan |
+| `make release-digests` | the digests of a configuration's release layout (`CONFIG` picks it) |
+| `make eco-dry-run` | the metal-only flow with a change that connects no spare, passing only where the layout keeps the release digests |
+| `make frozen-extract` | `signoff/evp_release_1.4.def` again, from the release 1.4 layout built at commit a4afa9c; `make frozen-extract-1.5` writes `signoff/evp_release_1.5.def` from the rebuilt release 1.5 layout |
+| `make eco-gds` | a metal-only change from the patches and change file in `eco/` on the release 1.5 layout (none is pending) |
 | `make bench` | every testbench run in the simulator |
 | `make mutant-tests` | the control mutant that the sign-off leaves alive, mutant 110 at `LANES = 16`, and the five mutants of the DROPPED flag, each on a copy of the RTL, caught by the testbench |
 | `make sim-lanes16` | the workload at `LANES = 16` on a copy of the RTL |
