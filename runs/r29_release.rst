@@ -142,6 +142,11 @@ buffered 5, leaving 0.621 ns at worst; the routed ECO sized the root driver
 of ``clk_core`` to ``sg13g2_buf_16`` and delayed the leaves of
 ``write_data[63]`` and ``write_enable`` by one buffer each.
 
+CI (``.ci/run`` with an empty home folder) passed on clean checkouts of
+commit 6bdb389 in 12.2 minutes and of commit eba21d0, the README of this
+release, in 13.0 minutes, the compact's placement and floorplan check
+included.
+
 4. Not run or not judged
 ========================
 

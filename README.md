@@ -103,8 +103,8 @@ checks are named.
 | Clock trunk segments off the double rule | 0 | 0 of 652 trunks | 0 of 671 trunks | r29, own | closed |
 | Static IR drop per rail | <= 2% | 0.092% (1.10 mV) | 0.098% (1.17 mV) | r29 | closed |
 | Die area, locked limit | <= 3,160,750 um2 | 3,160,748 um2 | 2,718,496 um2 | r29 | closed |
-| Die area, compact's goal | <= 2,730,000 um2 | | 2,718,496 um2 | r29 | closed |
-| Ports and pin order against release 1.5 | unchanged | unchanged (pins, outline, macros too) | unchanged | r29 | closed |
+| Die area, compact's goal | <= 2,730,000 um2 | not a goal of `evp` | 2,718,496 um2 | r29 | closed |
+| Ports and pin order, frozen | unchanged | unchanged, with pins, outline and macro places (against release 1.4) | unchanged (against release 1.5) | r29 | closed |
 | Utilization at the floorplan | 52% (`evp`), 60% (`evp_compact`) | 51.3% (57.0% final) | 60.0% (66.5% final) | r29, own | closed |
 | Band density at placement | <= 60% | 42.1 to 47.3% | 54.8 to 55.8% | r29, own | closed |
 | TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | 0, 0 | r29, own | closed |
@@ -188,6 +188,9 @@ Open items and weaknesses that the runs found:
   merged layout (integration notes, section 8).
 - The DRC treats the SRAMs as black boxes, and the SRAM timing and power
   rest on the kit's Liberty views.
+- `runs/signoff.csv` still holds the rows of `evp_eco`, the configuration
+  of release 1.4, which no longer exists; the record renews only the rows
+  of the configurations that run.
 
 ## Layout of the repository
 
@@ -217,7 +220,7 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (12 minutes in all) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (13 minutes in all in run r29) |
 | `make` | the layout of `evp` in `build/evp`; any target with `CONFIG=evp_compact` works on the compact in `build/evp_compact` |
 | `make gds` | the layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
 | `make signoff` | both layouts, then both `signoff` runs side by side, each with the own checks and their self-tests and the power analysis with its bad inputs, and for `evp` the GDS digest and the metal-only dry run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
