@@ -54,8 +54,8 @@ both, each in its own folder. `signoff/pending` is empty and stays removed. The 
 production takes `build/evp`, and the compact's hand-off views are in
 `build/evp_compact/views`.
 
-Release 1.6 changes nothing in `evp`, whose layout equals release 1.5's by
-the digests below, and adds the compact as follows:
+Release 1.6 leaves the layout of `evp` as it was, equal to release 1.5's
+by the digests below, and adds the compact as follows:
 
 - The compact's outline, band heights, macro origins and pin rows are
   derived by `scripts/outline.py` from the scan-swapped netlist and from
