@@ -635,6 +635,23 @@ module evp_tb;
     end
   endtask
 
+  // A first beat that discards an open event of one to three beats, at each
+  // edge around the loss-flag edge of the record before it, then a record with
+  // no discard of its own, whose loss flag must be clear
+  task automatic queue_restart_sweep(charges_t events [$]);
+    int next;
+
+    next = 0;
+    for (int beats = 1; beats <= 3; beats++)
+      for (int gap = board.write_cycles - 12; gap <= board.write_cycles - 2; gap++) begin
+        queue_beats(events[next % events.size()], 4, 60, 0);
+        queue_beats(events[(next + 1) % events.size()], beats, gap, 0);
+        digitizer.add_beat(1, random_beat(), stamp(), 0);
+        queue_beats(events[(next + 2) % events.size()], 4, 60, 0);
+        next += 3;
+      end
+  endtask
+
   // Good events with gaps inside, first beats inside events, beats without a
   // first beat and events with a fifth beat
   task automatic run_malformed();
@@ -678,6 +695,8 @@ module evp_tb;
       endcase
     end
 
+    drain(60000);
+    queue_restart_sweep(events);
     drain(60000);
     board.note($sformatf("%0d events closed, %0d beats discarded, %0d records judged for loss",
                          digitizer.events_closed, digitizer.beats_discarded, board.loss_checked));
