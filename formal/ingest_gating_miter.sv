@@ -87,6 +87,7 @@ module ingest_gating_miter #(
     logic [23:0]           gated_ts_data;
     logic                  gated_count_accepted;
     logic                  gated_frame_error;
+    logic                  gated_beat_discard;
     logic                  gated_ingest_busy;
 
     evp_ingest_released u_released (
@@ -132,6 +133,7 @@ module ingest_gating_miter #(
         .ts_pop         (ts_pop),
         .count_accepted (gated_count_accepted),
         .frame_error    (gated_frame_error),
+        .beat_discard   (gated_beat_discard),
         .ingest_busy    (gated_ingest_busy)
     );
 
@@ -170,6 +172,7 @@ module ingest_gating_miter #(
         abort_agrees:    assert (gated_chan_abort == released_chan_abort);
         accepted_agrees: assert (gated_count_accepted == released_count_accepted);
         error_agrees:    assert (gated_frame_error == released_frame_error);
+        discard_counted: assert (!gated_beat_discard || released_frame_error);
         busy_agrees:     assert (gated_ingest_busy == released_ingest_busy);
 
         if (released_chan_valid) begin

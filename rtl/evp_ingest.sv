@@ -29,6 +29,7 @@ module evp_ingest #(
 
     output logic                        count_accepted,
     output logic                        frame_error,
+    output logic                        beat_discard,
     output logic                        ingest_busy
 );
 
@@ -408,7 +409,9 @@ module evp_ingest #(
     // ======================================================================
 
     // A restart discards the open event's beats and itself, up to four beats
-    // at once, which leave here one pulse per cycle.
+    // at once, which leave here one pulse per cycle for the counter. The loss
+    // flag takes one mark per discarding beat, in that beat's cycle, because
+    // a queued pulse would flag a second record.
     logic [2:0] errors_pending;
     logic [3:0] errors_total;
     logic [2:0] discarded;
@@ -428,10 +431,12 @@ module evp_ingest #(
         if (!core_rst_n) begin
             errors_pending <= 3'd0;
             frame_error    <= 1'b0;
+            beat_discard   <= 1'b0;
             count_accepted <= 1'b0;
         end else begin
             errors_pending <= 3'(errors_total - 4'(errors_total != 4'd0));
             frame_error    <= errors_total != 4'd0;
+            beat_discard   <= discarded != 3'd0;
             count_accepted <= close_event;
         end
     end

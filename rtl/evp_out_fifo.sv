@@ -15,7 +15,7 @@ module evp_out_fifo (
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0] rec_data,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic        frame_error,
+    input  logic        beat_discard,
 
     output logic        fifo_admit,
     output logic        fifo_running,
@@ -117,7 +117,7 @@ module evp_out_fifo (
             loss_pending <= 1'b0;
         end else begin
             write_enable <= take_record;
-            loss_pending <= (loss_pending || frame_error || drop_record) && !take_record;
+            loss_pending <= (loss_pending || beat_discard || drop_record) && !take_record;
         end
     end
 
@@ -126,7 +126,7 @@ module evp_out_fifo (
     // let the enable and the data disagree, which would write the previous
     // record a second time.
     always_ff @(posedge clk_core) begin
-        write_data <= {loss_pending || frame_error, rec_data[62:0]};
+        write_data <= {loss_pending || beat_discard, rec_data[62:0]};
     end
 
     // The write pointer is cleared only when a session starts, while the link

@@ -98,6 +98,7 @@ module evp_top #(
     logic                 ts_pop;
     logic                 count_accepted;
     logic                 frame_error;
+    logic                 beat_discard;
     logic                 ingest_busy;
 
     evp_ingest #(.LANES(LANES)) u_ingest (
@@ -120,6 +121,7 @@ module evp_top #(
         .ts_pop         (ts_pop),
         .count_accepted (count_accepted),
         .frame_error    (frame_error),
+        .beat_discard   (beat_discard),
         .ingest_busy    (ingest_busy)
     );
 
@@ -334,7 +336,7 @@ module evp_top #(
         .link_sync_rst_n (link_sync_rst_n),
         .rec_valid       (rec_valid),
         .rec_data        (rec_data),
-        .frame_error     (frame_error),
+        .beat_discard    (beat_discard),
         .fifo_admit      (fifo_admit),
         .fifo_running    (fifo_running),
         .fifo_fill       (fifo_fill),
