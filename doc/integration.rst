@@ -460,6 +460,8 @@ must load them before it enables events:
 
 To change a table that events in flight use, software clears
 ``CTRL.ENABLE`` and waits until ``STATUS`` bit 1 reads 0 before it writes.
+An event left open by the digitizer keeps bit 1 set until its fourth beat or
+a first beat that discards it.
 
 5. Scan
 =======
@@ -613,7 +615,9 @@ The block has no BIST access. The chip's memory test must therefore:
 
 * test the eight grid banks over APB through the ``GRID`` window (2,048
   words from 0x2000 to 0x3FFC), for example by a march test from the chip's
-  processor or tester. Each grid access takes up to eight APB wait states.
+  processor or tester. Each grid access takes up to eight APB wait states,
+  and up to two more right after an APB reset (interface specification,
+  section 1.3).
 * load the grid again after the test, because the grid has no reset and the
   test leaves its data in it.
 * reach the FIFO SRAMs through events alone. Their data are the records that

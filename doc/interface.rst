@@ -51,8 +51,9 @@ core, driven and loaded by a neighbour on the die.
 A beat is transferred at a rising ``clk_core`` edge where ``dig_valid`` and
 ``dig_ready`` are both high. ``dig_data`` and ``dig_first`` must be stable with
 ``dig_valid``, and ``dig_timestamp`` with a first beat. The digitizer may leave
-``dig_valid`` low between any two beats. The framing and admission rules are in
-the specification, sections 2.1 and 2.2.
+``dig_valid`` low between any two beats. It may also lower ``dig_valid`` before
+a beat is taken, and that beat is then not transferred. The framing and
+admission rules are in the specification, sections 2.1 and 2.2.
 
 1.2 Serializer handshake
 ------------------------
@@ -76,7 +77,10 @@ every access is to a whole 32-bit word and ``apb_paddr[1:0]`` is ignored. An
 access to an address that the map does not hold ends with ``apb_pslverr``, its
 read data are 0 and a write has no effect. A write to a read-only register is
 ignored and ends without an error. An access may start in the first
-``clk_apb`` cycle after ``rst_apb_n`` rises and is then completed normally.
+``clk_apb`` cycle after ``rst_apb_n`` rises and is then completed normally,
+with up to two more wait states than at other times. That cycle begins at the
+first ``clk_apb`` edge after the rise, so the access's setup phase is sampled
+at the second edge.
 
 2. Register map
 ===============
@@ -91,8 +95,9 @@ The map below lists every address. Reserved bits read 0 and ignore writes.
    0x0000           ``ID``                 RO    0x45560100
    0x0004           ``CTRL``               RW    bit 0 ENABLE, reset 0
    0x0008           ``STATUS``             RO    bit 0 FIFO running, bit 1 events in flight,
-                                                 bit 2 DROPPED, bits 24:16 FIFO fill seen from
-                                                 the core side
+                                                 from an event's first beat until its record
+                                                 reaches the FIFO, bit 2 DROPPED, bits 24:16
+                                                 FIFO fill seen from the core side
    0x000C           ``COUNT_CLEAR``        WO    writing bit 0 = 1 clears the four counters,
                                                  writing bit 1 = 1 clears DROPPED; reads 0
    0x0010           ``EVENTS_ACCEPTED``    RO    events whose fourth beat was accepted
@@ -106,9 +111,16 @@ The map below lists every address. Reserved bits read 0 and ignore writes.
    0x2000 + 4w      ``GRID[w]``            RW    grid word, ``w = 256 * bank + word`` (0 to 2047)
    ===============  =====================  ====  =====================================================
 
-The counters are 32 bits wide, wrap at 2^32 and clear at a core reset. The gain
-table, the calibration table and the grid have no reset. Their content is
-undefined after power-up and must be loaded before events are enabled.
+The counters are 32 bits wide, wrap at 2^32 and clear at a core reset.
+``EVENTS_ACCEPTED`` counts at the second core edge after the edge that accepts
+the fourth beat. ``FRAME_ERRORS`` counts discarded beats one per edge, in
+order, from the second core edge after the edge that accepts them.
+``RECORDS_WRITTEN`` and ``EVENTS_DROPPED`` count at the edge at which the
+record is written into the FIFO (edge W of section 5.2), or would have been.
+
+The gain table, the calibration table and the grid have no reset. Their
+content is undefined after power-up and must be loaded before events are
+enabled.
 
 DROPPED, ``STATUS`` bit 2, is a sticky flag. It reads 1 once an event has
 been dropped at the FIFO write, so that software that polls ``STATUS`` once
@@ -325,13 +337,16 @@ The sequence at each reset is given below.
    ================  ============================================================
    ``rst_core_n``    The core side stops writing and drops ready and the
                      acknowledge at its synchronous reset, within four core edges
-                     (29 ns). Its write pointer stays frozen. Until the link side
-                     sees ready low, at most four link edges later, it goes on
-                     reading records that are already in the FIFO, and these are
-                     delivered. It then drops the request and clears its read
-                     pointer. The record in the output register is kept until it
-                     is taken. After the release the core side sees the low
-                     request, raises ready and a new session opens.
+                     (29 ns). A record due at the FIFO at the first core edge
+                     after the port falls is still written, as one already in
+                     the FIFO. The core side's write pointer then stays frozen.
+                     Until the link side sees ready low, at most four link edges
+                     later, it goes on reading records that are already in the
+                     FIFO, and these are delivered. It then drops the request
+                     and clears its read pointer. The record in the output
+                     register is kept until it is taken. After the release the
+                     core side sees the low request, raises ready and a new
+                     session opens.
    ``rst_link_n``    ``ser_valid`` falls at once and the record in the output
                      register is lost. The request falls at the synchronous link
                      reset, within four link edges. The core side sees it within
@@ -424,7 +439,8 @@ The outcome at each reset is given below.
                      sees the request low. After the release the APB side waits
                      for the acknowledge to be low before it loads the held words
                      again. An access may start in the first cycle after the
-                     release and is completed normally.
+                     release and is completed normally, with the wait states of
+                     section 1.3.
    both              As for each reset alone. The core side arms on the low
                      request and the APB side settles on the low acknowledge, in
                      either order.

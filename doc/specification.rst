@@ -120,7 +120,7 @@ event is open, ready is high after the first and second beats. After the third
 beat it is high in every second cycle until the fourth beat arrives, which
 costs nothing in gap-free traffic.
 
-Between events ready is high in a cycle only when all of these hold:
+Between events ready is high in a cycle exactly when all of these hold:
 
 * ``CTRL.ENABLE`` is set.
 * The FIFO core side is in a session (both FIFO sides out of reset and the
@@ -129,8 +129,8 @@ Between events ready is high in a cycle only when all of these hold:
   ``ceil(48 / P) + 1`` events are in flight, so the FIFO never overflows.
 * At least ``P`` cycles have passed since the previous event's first beat was
   accepted.
-* At least ``P - 3`` cycles have passed since the beat that closed the previous
-  event.
+* At least ``P - 3`` cycles have passed since the beat that closed or
+  discarded the previous event.
 
 The last rule keeps the lanes idle when an event starts, even if the digitizer
 leaves gaps inside an event, and costs nothing in gap-free traffic, where the
@@ -138,11 +138,12 @@ fourth beat of an event is accepted three cycles after its first.
 
 A discarded event counts as the previous event for the spacing rules, so after
 a first beat that discards an open event ready stays low until ``P`` cycles
-after the discarded event's first beat. After a stray beat ready is low for
-three cycles. Because ready is decided two edges ahead, a first beat can still
-be accepted in the cycle right after a discarded beat. The lanes are idle
-then, because a discarded event never reaches them, and ready can be low in
-the cycle after that first beat.
+after the discarded event's first beat. A first beat also waits ``P - 3``
+cycles after a discarded beat, so ready is low for ``P - 5`` cycles after a
+stray beat (three at ``LANES = 8``, none at 16). Because ready is decided two
+edges ahead, a first beat can still be accepted in the cycle right after a
+discarded beat. The lanes are idle then, because a discarded event never
+reaches them, and ready can be low in the cycle after that first beat.
 
 2.3 Gain and weights
 --------------------
@@ -363,7 +364,9 @@ The table gives the outcome of each reset when it is asserted alone.
    Reset           Outcome
    ==============  ==========================================================
    ``rst_core_n``  ``dig_ready`` falls at once. Events in the pipeline are
-                   lost. The link side goes on reading records already in
+                   lost. A record due at the FIFO at the first core edge
+                   after the port falls is still written, as one already in
+                   the FIFO. The link side goes on reading records already in
                    the FIFO until it sees the core side stopped, at most
                    about 60 ns, and delivers them. The rest of the FIFO is
                    discarded, and the record in the output register is still
