@@ -1211,7 +1211,23 @@ around it.
 A coverage step then finds every cell, and the place of every port buffer
 still to come, whose nearest group centre is farther than its tile's R,
 and places a group in the middle of such cells. The cells left are listed
-in ``reports/spares_uncovered.rpt`` of the build.
+in ``reports/spares_uncovered.rpt`` of the build. A second coverage step
+holds every cell and row sample to a ``clk_core`` spare flop within the
+flop reach less the spread and legalization (313 - 6 - 5 = 302 um), and
+places a group with a flop in the middle of those without one while the
+power budget of section 11.5 lasts.
+
+The groups must stay within the area target, 3% of the final cell area,
+which the placement does not yet know. The plan therefore takes the cell
+area at the spare step times its growth to the final layout (1.086 in
+release 1.5, taken as 1.08), and aims at 2.95% of it, which leaves 0.05
+points for the cells that only spares load. Its estimate counts the area of
+every lattice point's group by its kind, the receiving pairs, the extra
+area of the flop groups and ten groups for the coverage step. Where the
+lattice asks for more, the dense tiles with the most slack take the plain
+class, as few as fit (found by bisection), and their cells count among the
+cells under their tile's floor. The flow prints the budget, the estimate
+before and after, and the tiles that changed class.
 
 A tile of 130 um holds 4.2 dense, 2.25 plain or 0.56 coarse points. The
 table gives the tiles and groups of the release 1.5 layout.

@@ -587,6 +587,7 @@ if options.tcl:
             handle.write(f"set ::spare_class({name},floor)  {entry['floor_ns']:.4f}\n")
         for groups, entry in flop_grid.items():
             handle.write(f"set ::spare_flop_grid({groups},radius) {entry['radius_um']:.2f}\n")
+            handle.write(f"set ::spare_flop_grid({groups},reach)  {entry['reach_um']:.2f}\n")
 
 print()
 if problems:

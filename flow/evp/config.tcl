@@ -138,6 +138,14 @@ set ::design(spare_spread)         6.0
 set ::design(spare_legalization)   5.0
 set ::design(spare_slack_quantile) 0.10
 
+# Area budget: the target share of the final cell area less 0.05 points for
+# the cells that only spares load, the growth of the cell area from the
+# spare step to the final layout (1.086 in release 1.5), and the groups that
+# the coverage step adds (10 in release 1.5)
+set ::design(spare_area_share)      0.0295
+set ::design(spare_area_growth)     1.08
+set ::design(spare_coverage_groups) 10
+
 # Type, cell and count of the gates in every group, in placement order
 set ::design(spare_gates) {
     buf   sg13g2_buf_2         2

@@ -72,44 +72,61 @@ foreach inst [$block getInsts] {
 }
 
 array unset tile_class
+array unset tile_quantile
 set columns [expr {int(ceil(([lindex $core_box 2] - [lindex $core_box 0]) / $tile))}]
 set rows [expr {int(ceil(([lindex $core_box 3] - [lindex $core_box 1]) / $tile))}]
-set listing [open $::flow(build)/spare_places.txt w]
-puts $listing "# tile x1 y1 x2 y2 (um), class, slack quantile (ns), timed cells;\
-    tile [format %.1f $tile] um, quantile $::design(spare_slack_quantile), legalization [format %.1f $legalization] um"
-array set class_tiles {dense 0 plain 0 coarse 0}
-set below 0
-set timed 0
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set key $column,$row
-        set slack ""
         set class coarse
         if {[info exists tile_slacks($key)]} {
             set sorted [lsort -real $tile_slacks($key)]
+            set tile_slacks($key) $sorted
             set slack [lindex $sorted [expr {int($::design(spare_slack_quantile) * [llength $sorted])}]]
+            set tile_quantile($key) $slack
             if {$slack < $::spare_class(plain,floor)} {
                 set class dense
             } elseif {$slack < $::spare_class(coarse,floor)} {
                 set class plain
             }
-            foreach value $sorted {
-                incr timed
-                if {$value < $::spare_class($class,floor)} { incr below }
-            }
         }
         set tile_class($key) $class
-        incr class_tiles($class)
-        set x1 [expr {[lindex $core_box 0] + $column * $tile}]
-        set y1 [expr {[lindex $core_box 1] + $row * $tile}]
-        puts $listing [format "tile %9.2f %9.2f %9.2f %9.2f %-7s %8s %6d" $x1 $y1 \
-            [expr {min($x1 + $tile, [lindex $core_box 2])}] [expr {min($y1 + $tile, [lindex $core_box 3])}] $class \
-            [expr {$slack eq "" ? "-" : [format %.3f $slack]}] \
-            [expr {[info exists tile_slacks($key)] ? [llength $tile_slacks($key)] : 0}]]
     }
 }
-puts "spares: [join [lmap name $classes {format "%d %s" $class_tiles($name) $name}] {, }] tiles of [format %.0f $tile] um,\
-    $below of $timed timed cells under their tile's floor"
+
+# Tiles with their final class, and the cells under their tile's floor
+proc spare_list_tiles {listing} {
+    global columns rows tile core_box tile_class tile_quantile tile_slacks classes
+    array set class_tiles {dense 0 plain 0 coarse 0}
+    set below 0
+    set timed 0
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set key $column,$row
+            set class $tile_class($key)
+            incr class_tiles($class)
+            set cells 0
+            if {[info exists tile_slacks($key)]} {
+                set cells [llength $tile_slacks($key)]
+                foreach value $tile_slacks($key) {
+                    incr timed
+                    if {$value < $::spare_class($class,floor)} { incr below }
+                }
+            }
+            set x1 [expr {[lindex $core_box 0] + $column * $tile}]
+            set y1 [expr {[lindex $core_box 1] + $row * $tile}]
+            puts $listing [format "tile %9.2f %9.2f %9.2f %9.2f %-7s %8s %6d" $x1 $y1 \
+                [expr {min($x1 + $tile, [lindex $core_box 2])}] [expr {min($y1 + $tile, [lindex $core_box 3])}] $class \
+                [expr {[info exists tile_quantile($key)] ? [format %.3f $tile_quantile($key)] : "-"}] $cells]
+        }
+    }
+    puts "spares: [join [lmap name $classes {format "%d %s" $class_tiles($name) $name}] {, }] tiles of [format %.0f $tile] um,\
+        $below of $timed timed cells under their tile's floor"
+}
+
+set listing [open $::flow(build)/spare_places.txt w]
+puts $listing "# tile x1 y1 x2 y2 (um), class, slack quantile (ns), timed cells;\
+    tile [format %.1f $tile] um, quantile $::design(spare_slack_quantile), legalization [format %.1f $legalization] um"
 
 proc spare_class_at {x y} {
     set key [spare_tile [expr {min($x, [lindex $::core_box 2] - 0.01)}] [expr {min($y, [lindex $::core_box 3] - 0.01)}]]
@@ -353,109 +370,114 @@ set lattice_radius(dense)  [expr {$::spare_class(dense,radius) - $row_um}]
 set lattice_radius(plain)  [expr {$::spare_class(plain,radius) - $row_um}]
 set lattice_radius(coarse) [expr {2.0 * $lattice_radius(plain)}]
 
-set candidates {}
-foreach point [spare_turned $lattice_radius(plain)] {
-    lassign $point x y level
-    if {$level == 0} {
-        lappend candidates [list $x $y coarse]
-    } elseif {[spare_reaches $x $y $lattice_radius(plain) {plain dense}]} {
-        lappend candidates [list $x $y plain]
-    }
-}
-foreach point [spare_turned $lattice_radius(dense)] {
-    lassign $point x y
-    if {[spare_reaches $x $y $lattice_radius(dense) {dense}]} { lappend candidates [list $x $y dense] }
-}
-
-# --------------------------------------------------------------------------
-# Points that no cell needs
-# --------------------------------------------------------------------------
-# Each cell needs a point within the lattice radius of its tile's class,
-# and so does the row space outside the blockages, sampled every 15 um in
-# every fourth row, where repair and incremental placement may still put
-# cells. A point goes where every cell and sample that it serves has another
-# point, which removes the points that a border doubles. Points of a coarser lattice in tiles of a
-# finer class are tried first, then points outside the tiles of their own
-# class, then the rest.
-set needs $cell_points
-set step [expr {int(round(15.0 * $units))}]
-set row_index 0
-foreach y [lsort -integer [array names free]] {
-    if {[incr row_index] % 4} continue
-    foreach span $free($y) {
-        lassign $span a b
-        for {set x [expr {$a + $step / 2}]} {$x < $b} {incr x $step} {
-            lappend needs [list [spare_um $x] [spare_um [expr {$y + $row_height / 2}]]]
+# The lattice points that the tile classes ask for, with the cells and row
+# samples that each serves
+proc spare_points {} {
+    uplevel #0 {
+        set candidates {}
+        foreach point [spare_turned $lattice_radius(plain)] {
+            lassign $point x y level
+            if {$level == 0} {
+                lappend candidates [list $x $y coarse]
+            } elseif {[spare_reaches $x $y $lattice_radius(plain) {plain dense}]} {
+                lappend candidates [list $x $y plain]
+            }
         }
-    }
-}
-array unset need_bucket
-set index 0
-foreach point $needs {
-    lassign $point x y
-    set radius $lattice_radius([spare_class_at $x $y])
-    lappend need_bucket([expr {int($x / $bucket)}],[expr {int($y / $bucket)}]) [list $index $x $y $radius]
-    incr index
-}
-array unset cover
-set span [expr {int(ceil($lattice_radius(coarse) / $bucket))}]
-set served_lists {}
-foreach point $candidates {
-    lassign $point x y
-    set served {}
-    set column [expr {int($x / $bucket)}]
-    set row [expr {int($y / $bucket)}]
-    for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
-        for {set j [expr {$row - $span}]} {$j <= $row + $span} {incr j} {
-            if {![info exists need_bucket($i,$j)]} continue
-            foreach cell $need_bucket($i,$j) {
-                lassign $cell number cell_x cell_y radius
-                if {abs($cell_x - $x) + abs($cell_y - $y) <= $radius} {
-                    lappend served $number
-                    incr cover($number)
+        foreach point [spare_turned $lattice_radius(dense)] {
+            lassign $point x y
+            if {[spare_reaches $x $y $lattice_radius(dense) {dense}]} { lappend candidates [list $x $y dense] }
+        }
+
+        # Each cell needs a point within the lattice radius of its tile's
+        # class, and so does the row space outside the blockages, sampled
+        # every 15 um in every fourth row, where repair and incremental
+        # placement may still put cells. A point goes where every cell and
+        # sample that it serves has another point, which removes the points
+        # that a border doubles. Points of a coarser lattice in tiles of a
+        # finer class are tried first, then points outside the tiles of their
+        # own class, then the rest.
+        set needs $cell_points
+        set step [expr {int(round(15.0 * $units))}]
+        set row_index 0
+        foreach y [lsort -integer [array names free]] {
+            if {[incr row_index] % 4} continue
+            foreach span $free($y) {
+                lassign $span a b
+                for {set x [expr {$a + $step / 2}]} {$x < $b} {incr x $step} {
+                    lappend needs [list [spare_um $x] [spare_um [expr {$y + $row_height / 2}]]]
                 }
             }
         }
-    }
-    lappend served_lists $served
-}
+        array unset need_bucket
+        set index 0
+        foreach point $needs {
+            lassign $point x y
+            set radius $lattice_radius([spare_class_at $x $y])
+            lappend need_bucket([expr {int($x / $bucket)}],[expr {int($y / $bucket)}]) [list $index $x $y $radius]
+            incr index
+        }
+        array unset cover
+        set span [expr {int(ceil($lattice_radius(coarse) / $bucket))}]
+        set served_lists {}
+        foreach point $candidates {
+            lassign $point x y
+            set served {}
+            set column [expr {int($x / $bucket)}]
+            set row [expr {int($y / $bucket)}]
+            for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
+                for {set j [expr {$row - $span}]} {$j <= $row + $span} {incr j} {
+                    if {![info exists need_bucket($i,$j)]} continue
+                    foreach cell $need_bucket($i,$j) {
+                        lassign $cell number cell_x cell_y radius
+                        if {abs($cell_x - $x) + abs($cell_y - $y) <= $radius} {
+                            lappend served $number
+                            incr cover($number)
+                        }
+                    }
+                }
+            }
+            lappend served_lists $served
+        }
 
-set rank {dense 0 plain 1 coarse 2}
-set order {}
-set index 0
-foreach point $candidates {
-    lassign $point x y class
-    set own [spare_class_at $x $y]
-    if {[dict get $rank $own] < [dict get $rank $class]} {
-        set tier 0
-    } elseif {$own ne $class} {
-        set tier 1
-    } else {
-        set tier 2
+        set rank {dense 0 plain 1 coarse 2}
+        set order {}
+        set index 0
+        foreach point $candidates {
+            lassign $point x y class
+            set own [spare_class_at $x $y]
+            if {[dict get $rank $own] < [dict get $rank $class]} {
+                set tier 0
+            } elseif {$own ne $class} {
+                set tier 1
+            } else {
+                set tier 2
+            }
+            lappend order [list $tier $index]
+            incr index
+        }
+        array unset removed
+        foreach entry [lsort -integer -index 0 $order] {
+            set index [lindex $entry 1]
+            set served [lindex $served_lists $index]
+            set needed 0
+            foreach number $served {
+                if {$cover($number) < 2} { set needed 1; break }
+            }
+            if {$needed} continue
+            set removed($index) 1
+            foreach number $served { incr cover($number) -1 }
+        }
+        set points {}
+        set index 0
+        foreach point $candidates {
+            if {![info exists removed($index)]} { lappend points $point }
+            incr index
+        }
     }
-    lappend order [list $tier $index]
-    incr index
+    return $::points
 }
-array unset removed
-foreach entry [lsort -integer -index 0 $order] {
-    set index [lindex $entry 1]
-    set served [lindex $served_lists $index]
-    set needed 0
-    foreach number $served {
-        if {$cover($number) < 2} { set needed 1; break }
-    }
-    if {$needed} continue
-    set removed($index) 1
-    foreach number $served { incr cover($number) -1 }
-}
-set points {}
-set index 0
-foreach point $candidates {
-    if {![info exists removed($index)]} { lappend points $point }
-    incr index
-}
-puts "spares: [llength $candidates] lattice points, [array size removed] that no cell needs,\
-    [join [lmap class $classes {format "%d %s" [llength [lsearch -all -index 2 $points $class]] $class}] {, }] kept"
+spare_points
+
 
 # --------------------------------------------------------------------------
 # Flop points
@@ -486,31 +508,6 @@ for {set groups $fewest} {$groups <= $most} {incr groups} {
 if {$flop_points eq ""} {
     error "spares: $left_uw uW left after the receiving pairs holds no flop grid of $fewest to $most groups a flop"
 }
-
-# Each flop point takes the nearest grid point that is not yet taken
-array unset flop_taken
-foreach flop_point $flop_points {
-    lassign $flop_point fx fy
-    set best ""
-    set best_distance 1e9
-    set index 0
-    foreach point $points {
-        lassign $point x y
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        if {$distance < $best_distance && ![info exists flop_taken($index)]} {
-            set best $index
-            set best_distance $distance
-        }
-        incr index
-    }
-    if {$best ne ""} { set flop_taken($best) 1 }
-}
-set flop_uw_total [expr {$pair_uw + [array size flop_taken] * [dict get $flop_uw clk_core]}]
-puts "spares: [array size flop_taken] clk_core flops on a grid of [format %.1f $::spare_flop_grid($flop_groups,radius)] um,\
-    one per $flop_groups plain groups, [llength $crossing_points] receiving pairs, [format %.0f $flop_uw_total] uW of\
-    [format %.0f $::design(spare_power_uw)] uW"
-puts $listing "flops $flop_groups [format %.2f $::spare_flop_grid($flop_groups,radius)]"
-close $listing
 
 # --------------------------------------------------------------------------
 # Group layout
@@ -597,6 +594,96 @@ proc spare_layout {kind} {
     }
     list [lrepeat [llength $rows] $widest] $layout
 }
+
+# --------------------------------------------------------------------------
+# Area budget
+# --------------------------------------------------------------------------
+# The groups may take the target share of the final cell area, which the
+# cell area here times the growth to the final layout estimates. Where the
+# lattice asks for more, the dense tiles with the most slack take the plain
+# class, as few as fit, and their cells count as under their tile's floor.
+proc spare_group_area {kind} {
+    set area 0.0
+    foreach cell [lindex [spare_layout $kind] 1] {
+        set master [$::db findMaster [lindex $cell 1]]
+        set area [expr {$area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc spare_plan_area {points} {
+    set area [expr {$::design(spare_coverage_groups) * [spare_group_area plain]}]
+    foreach point $::crossing_points { set area [expr {$area + [spare_group_area [lindex $point 3]]}] }
+    foreach point $points { set area [expr {$area + [spare_group_area [spare_kind {*}[lrange $point 0 1]]]}] }
+    set flop_extra [expr {[spare_group_area core] - [spare_group_area plain]}]
+    expr {$area + [llength $::flop_points] * $flop_extra}
+}
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set cell_area [expr {$cell_area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
+}
+set area_budget [expr {$::design(spare_area_share) * $::design(spare_area_growth) * $cell_area}]
+set plan_area [spare_plan_area $points]
+set dense_tiles [lsort -real -decreasing -index 1 [lmap key [array names tile_class] {
+    if {$tile_class($key) ne "dense"} continue
+    list $key $tile_quantile($key)
+}]]
+proc spare_demote {count} {
+    set index 0
+    foreach entry $::dense_tiles {
+        set ::tile_class([lindex $entry 0]) [expr {[incr index] <= $count ? "plain" : "dense"}]
+    }
+}
+
+# Fewest tiles that fit, by bisection over the dense tiles in order
+set demoted 0
+if {$plan_area > $area_budget} {
+    set low 0
+    set high [llength $dense_tiles]
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        spare_demote $middle
+        if {[spare_plan_area [spare_points]] > $area_budget} { set low [expr {$middle + 1}] } else { set high $middle }
+    }
+    set demoted $low
+    spare_demote $demoted
+    spare_points
+}
+puts [format "spares: cell area %.0f um2, budget %.0f um2 at %.2f%% of %.2f times it, lattice %.0f um2 before and\
+    %.0f um2 after %d of %d dense tiles took the plain class" $cell_area $area_budget \
+    [expr {100.0 * $::design(spare_area_share)}] $::design(spare_area_growth) $plan_area [spare_plan_area $points] \
+    $demoted [llength $dense_tiles]]
+spare_list_tiles $listing
+puts "spares: [llength $candidates] lattice points, [array size removed] that no cell needs,\
+    [join [lmap class $classes {format "%d %s" [llength [lsearch -all -index 2 $points $class]] $class}] {, }] kept"
+
+# Each flop point takes the nearest grid point that is not yet taken
+array unset flop_taken
+foreach flop_point $flop_points {
+    lassign $flop_point fx fy
+    set best ""
+    set best_distance 1e9
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$distance < $best_distance && ![info exists flop_taken($index)]} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best ne ""} { set flop_taken($best) 1 }
+}
+set flop_uw_total [expr {$pair_uw + [array size flop_taken] * [dict get $flop_uw clk_core]}]
+puts "spares: [array size flop_taken] clk_core flops on a grid of [format %.1f $::spare_flop_grid($flop_groups,radius)] um,\
+    one per $flop_groups plain groups, [llength $crossing_points] receiving pairs, [format %.0f $flop_uw_total] uW of\
+    [format %.0f $::design(spare_power_uw)] uW"
+puts $listing "flops $flop_groups [format %.2f $::spare_flop_grid($flop_groups,radius)]"
+close $listing
 
 # --------------------------------------------------------------------------
 # Groups
@@ -742,6 +829,60 @@ while {[llength $cells]} {
     }
     set cells $rest
 }
+# --------------------------------------------------------------------------
+# Flop coverage
+# --------------------------------------------------------------------------
+# Each cell and row sample needs a clk_core flop within the flop reach less
+# the spread and legalization, because a flop's group stands off its grid
+# point and repair still puts cells in the rows. Where none is, a group with
+# a flop goes to the middle of the cells and samples that lack one, while
+# the power budget lasts.
+array unset flop_bucket
+foreach entry $groups {
+    lassign $entry group kind x y
+    if {"clk_core" in [dict get $spare_kinds $kind]} { spare_bucket_add flop_bucket $x $y }
+}
+set flop_reach [expr {$::spare_flop_grid($flop_groups,reach) - $::design(spare_spread) - $legalization}]
+set lacking {}
+foreach point $needs {
+    lassign $point x y
+    if {![spare_near flop_bucket $x $y $flop_reach]} { lappend lacking [list $x $y] }
+}
+set lacking_at_start [llength $lacking]
+set flops_added 0
+set flop_left {}
+set flop_uw_left [expr {$::design(spare_power_uw) - $flop_uw_total}]
+while {[llength $lacking] && $flop_uw_left >= [dict get $flop_uw clk_core]} {
+    lassign [lindex $lacking 0] first_x first_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set members 0
+    foreach point $lacking {
+        lassign $point x y
+        if {abs($x - $first_x) + abs($y - $first_y) > $flop_reach} continue
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr members
+    }
+    foreach {x y} [list [expr {$sum_x / $members}] [expr {$sum_y / $members}] $first_x $first_y] {
+        if {[spare_near flop_bucket $first_x $first_y $flop_reach]} break
+        if {[spare_place $x $y flop $lattice_radius(plain) "" 1] eq ""} continue
+        spare_bucket_add flop_bucket {*}[lrange [lindex $groups end] 2 3]
+        incr flops_added
+        set flop_uw_left [expr {$flop_uw_left - [dict get $flop_uw clk_core]}]
+    }
+    set rest {}
+    foreach point [lrange $lacking 1 end] {
+        lassign $point x y
+        if {![spare_near flop_bucket $x $y $flop_reach]} { lappend rest $point }
+    }
+    if {![spare_near flop_bucket $first_x $first_y $flop_reach]} { lappend flop_left [lindex $lacking 0] }
+    set lacking $rest
+}
+set flop_left [concat $flop_left $lacking]
+puts [format "spares: %d cells and row samples beyond %.1f um of a clk_core flop, %d groups with a flop added,\
+    %d left" $lacking_at_start $flop_reach $flops_added [llength $flop_left]]
+
 close $report
 
 # Cells left without a group near them
