@@ -69,6 +69,14 @@ set ::design(slew_margin) 20
 set ::design(downsize_floor) 0.954
 
 # --------------------------------------------------------------------------
+# Trunk stage
+# --------------------------------------------------------------------------
+# Nets that the trunk stage routes again are repaired for slew and load,
+# because it lengthens about 2,100 nets, u_correct.g_plane[0].g_row[0].row_q[2]
+# from 416 um to 946 um (0.99 ns of slew at sign-off, run r30).
+set ::design(trunk_repair) 1
+
+# --------------------------------------------------------------------------
 # Register-file region
 # --------------------------------------------------------------------------
 # Registers of the APB crossing, the write decode and the counters. The

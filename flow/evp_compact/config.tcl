@@ -7,10 +7,6 @@ source flow/evp/config.tcl
 # --------------------------------------------------------------------------
 # Trunk stage
 # --------------------------------------------------------------------------
-# Nets that the trunk stage routes again are repaired for slew and load,
-# because in the compact core they grow by up to 770 um (run r27).
-set ::design(trunk_repair) 1
-
 # A trunk driver whose loads see more than 0.30 ns on the routed estimate is
 # sized up, because the compact's root net reached 0.39 ns at the sign-off
 # extraction with a sg13g2_buf_8 driver (run r27).
