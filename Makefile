@@ -42,8 +42,8 @@ SIGNOFF_EARLY := build/signoff/$(CONFIG).early
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 
 # Released layout of each configuration, held as digests
-RELEASE_evp         := 1.5
-RELEASE_evp_compact := 1.6
+RELEASE_evp         := 1.7
+RELEASE_evp_compact := 1.7
 RELEASE        := $(RELEASE_$(CONFIG))
 RELEASE_BUILD  ?= $(BUILD)
 RELEASE_SOURCE := the release $(RELEASE) layout of $(CONFIG)
@@ -77,7 +77,7 @@ $(BUILD)/place.stamp: $(FLOORPLAN_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/pla
                       $(call flow_file,region.tcl) scripts/spare_reach.py FORCE
 	$(call stamp,place)
 
-# evp stops before its clock tree where its placement is not release 1.5's.
+# evp stops before its clock tree where its placement is not its release's.
 # A build that is meant to differ passes PLACE_COMPARE= to make.
 PLACE_COMPARE := $(if $(filter evp,$(CONFIG)),$(BUILD)/reports/place_digest.txt)
 
@@ -104,7 +104,7 @@ $(BUILD)/finish.stamp: $(TRUNKS_DB) $(CONSTRAINTS) $(FLOW_LIB) flow/stages/finis
 $(BUILD)/gds.stamp: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(call stamp,gds)
 
-# Metal-only ECO on the spare cells of the released layout (release 1.5 of evp)
+# Metal-only ECO on the spare cells of a configuration's released layout
 FROZEN_BUILD    := build/$(CONFIG)
 ECO_CHANGE      := $(firstword $(wildcard eco/*.change))
 ECO_WORK        := $(BUILD)/eco
@@ -162,7 +162,7 @@ gds: $(FINAL_GDS)
 # --------------------------------------------------------------------------
 # CI: the flow through global placement and its checks
 # --------------------------------------------------------------------------
-# Placement with its checks, and evp's against release 1.5
+# Placement with its checks, and evp's against its release
 ci-flow: place equivalence early check-floorplan check-floorplan-fault spares-placed \
          $(if $(filter evp,$(CONFIG)),check-place-digest check-place-digest-fault)
 
@@ -222,9 +222,10 @@ frozen-extract:
 	    --source "the release 1.4 layout (run r23)" --macro 'RM_IHPSG13_*'
 
 # Ports and pin order of release 1.5 for the compact's frozen table, from
-# the release 1.5 layout that make gds rebuilds
-frozen-extract-1.5: $(FINAL_DEF)
-	python3 scripts/frozen_extract.py build/evp/6_final.def signoff/evp_release_1.5.def \
+# its final DEF (make gds at commit 4b48cba builds it)
+frozen-extract-1.5:
+	@test -n "$(RELEASE_1_5_DEF)" || { echo "frozen-extract-1.5: give RELEASE_1_5_DEF, the release 1.5 final DEF"; exit 1; }
+	python3 scripts/frozen_extract.py $(RELEASE_1_5_DEF) signoff/evp_release_1.5.def \
 	    --source "the release 1.5 layout (run r26)" --macro 'RM_IHPSG13_*'
 
 # --------------------------------------------------------------------------
@@ -620,10 +621,10 @@ signoff:
 $(addprefix signoff-config-,$(CONFIGS)): signoff-config-%:
 	$(MAKE) --no-print-directory -k -j 1 CONFIG=$* SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) signoff-config
 
-# One configuration's sign-off run, own checks and power analysis, and for
-# evp the compare of its GDS with release 1.5's and the metal-only dry run
-SIGNOFF_DIGESTS := $(if $(filter evp,$(CONFIG)),check-gds-digest check-gds-digest-fault eco-dry-run)
-signoff-config: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault $(SIGNOFF_DIGESTS)
+# One configuration's sign-off run, own checks and power analysis, the
+# compare of its GDS with its release's and the metal-only dry run
+signoff-config: signoff-run own-checks-selftest own-checks power-analysis power-analysis-fault \
+                check-gds-digest check-gds-digest-fault eco-dry-run
 
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

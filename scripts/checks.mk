@@ -201,10 +201,10 @@ own-spares:
 # The released layout that the digests are written from (the Makefile sets
 # these for each configuration)
 RELEASE_BUILD      ?= build/evp
-RELEASE_SOURCE     ?= the release 1.5 layout of evp
-BASE_DIGEST        ?= signoff/evp_release_1.5.digest
-PLACE_DIGEST       ?= signoff/evp_release_1.5_place.digest
-GDS_DIGEST         ?= signoff/evp_release_1.5_gds.digest
+RELEASE_SOURCE     ?= the release 1.7 layout of evp
+BASE_DIGEST        ?= signoff/evp_release_1.7.digest
+PLACE_DIGEST       ?= signoff/evp_release_1.7_place.digest
+GDS_DIGEST         ?= signoff/evp_release_1.7_gds.digest
 GDS_DIGEST_THREADS ?= 4
 
 .PHONY: release-digests base-digest place-digest gds-digest check-place-digest-fault check-gds-digest check-gds-digest-fault
