@@ -12,8 +12,16 @@ set fanout_limit 8
 set leaf_sinks   7
 set leaf_slew    0.30
 set tree_skew    0.30
+set tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Where the configuration names the cells above the leaf buffers, the tree
+# is balanced with them rather than sized up to them afterwards.
+set tree_options {}
+if {[info exists ::design(clock_trunk_buffers)]} {
+    lappend tree_options -tree_buf $::design(clock_trunk_buffers) -sink_clustering_buffer $tree_buffers
+}
 clock_tree_synthesis -sink_clustering_size $leaf_sinks -max_slew $leaf_slew -max_skew $tree_skew \
-    -apply_ndr none -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -apply_ndr none -buf_list $tree_buffers {*}$tree_options
 report_cts -out_file $::flow(reports)/3_cts_tree.rpt
 
 # A one-level tree can leave its port over the fanout limit (clk_apb, 13),

@@ -226,39 +226,108 @@ proc eco_trunk_drivers {target} {
 # every register of the leaf, spare flops included, stays on a leaf.
 # No driver size of the SRAM's own clock centres a window whose earliest
 # registers stand far from the SRAM on an early leaf.
-proc eco_sram_early {gap buffer} {
-    global sram_window
+proc eco_sram_windows {neighbours} {
+    set windows {}
+    dict for {pin names} $neighbours {
+        set own [get_property [get_pins $pin] arrival_max_rise]
+        set worst 0.0
+        foreach name $names {
+            set worst [expr {max($worst, abs([get_property [get_pins $name] arrival_max_rise] - $own))}]
+        }
+        dict set windows $pin $worst
+    }
+    return $windows
+}
+
+# Every size of the buffer is timed. A leaf's buffer may be weaker than its
+# driver only while the leaf's sinks keep the leaf slew target, because a
+# sg13g2_buf_4 in front of a leaf that a sg13g2_buf_16 drove put 0.43 ns of
+# slew on it and its registers 0.24 ns behind the SRAM (run r30). The size
+# whose SRAM window is least wins, where that window is narrower than before
+# and no other SRAM's window passes both its own and the target.
+proc eco_sram_early_size {buffer pin leaf neighbours before slew_limit} {
+    global leaf_masters sram_window
+    set best [list [dict get $before $pin] ""]
+    foreach master $leaf_masters {
+        replace_cell $buffer $master
+        if {[eco_leaf_slew $leaf] > $slew_limit} continue
+        set windows [eco_sram_windows $neighbours]
+        set fits 1
+        dict for {other window} $windows {
+            if {$other ne $pin && $window > max([dict get $before $other], $sram_window)} { set fits 0 }
+        }
+        if {$fits && [dict get $windows $pin] < [lindex $best 0]} { set best [list [dict get $windows $pin] $master] }
+    }
+    return $best
+}
+
+proc eco_sram_early {gap} {
+    global sram_window leaf_sink_slew
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set rule [$block findNonDefaultRule $::grade::trunk_rule]
-    set delayed {}
-    set inserted {}
+    set neighbours {}
     foreach item [eco_sram_drivers] {
-        lassign $item pin driver original
+        set pin [lindex $item 0]
+        dict set neighbours $pin [flow_sram_neighbours [get_pins $pin]]
+    }
+    set tried {}
+    set changed {}
+    dict for {pin names} $neighbours {
         set clock_pin [get_pins $pin]
-        if {[eco_sram_window $clock_pin] <= $sram_window} continue
-        set own [get_property $clock_pin arrival_max_rise]
-        foreach name [flow_sram_neighbours $clock_pin] {
+        foreach name $names {
             set register_pin [get_pins $name]
+            set own [get_property $clock_pin arrival_max_rise]
             if {[get_property $register_pin arrival_max_rise] - $own >= -$gap} continue
             set net [$block findNet [get_full_name [get_nets -of_objects $register_pin]]]
-            if {[lsearch -exact $delayed [$net getName]] >= 0} continue
+            if {[$net getName] in $tried} continue
+            set before [eco_sram_windows $neighbours]
+            if {[dict get $before $pin] <= $sram_window} break
+            lappend tried [$net getName]
             set source ""
             foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set source $iterm } }
+            set driver [$source getInst]
+            if {[$driver isDoNotTouch]} continue
+            set leaf [get_nets [$net getName]]
+            set slew_limit [expr {max($leaf_sink_slew, [eco_leaf_slew $leaf])}]
+
+            # The leaf's driver then sits between two trunks and needs two
+            # landings, as in the clock stage.
+            set driver_master [[$driver getMaster] getName]
+            if {$driver_master in {sg13g2_buf_1 sg13g2_buf_2}} { replace_cell [get_cells [$driver getName]] sg13g2_buf_4 }
+
+            # The router's wiring of the leaf goes with the insertion, but
+            # the timer keeps the leaf's extracted parasitics.
             lassign [$source getAvgXY] found x y
-            set name_buffer clkbuf_sram_early_[llength $inserted]
-            insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $leaf \
                 -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-                -buffer_name $name_buffer -net_name ${name_buffer}_net
-            set feed [$source getNet]
-            $feed setNonDefaultRule $rule
-            lappend delayed [$net getName]
-            lappend inserted $name_buffer
-            puts [format "eco: %s %.3f ns, leaf %s of %s delayed by %s" $pin [eco_sram_window $clock_pin] \
-                [$net getName] $name $name_buffer]
+                -buffer_name clkbuf_sram_early -net_name clknet_sram_early]
+            lassign [eco_sram_early_size $buffer $pin $leaf $neighbours $before $slew_limit] window master
+            lappend changed [$driver getName]
+            if {$master eq ""} {
+                set instance [$block findInst [get_full_name $buffer]]
+                set feed [$source getNet]
+                [$instance findITerm A] disconnect
+                [$instance findITerm X] disconnect
+                $source disconnect
+                odb::dbInst_destroy $instance
+                odb::dbNet_destroy $feed
+                $source connect $net
+                if {$driver_master ne [[$driver getMaster] getName]} { replace_cell [get_cells [$driver getName]] $driver_master }
+                puts [format "eco: %s %.3f ns, leaf %s of %s kept as it was, no buffer narrows the window" \
+                    $pin $window [$net getName] $name]
+                continue
+            }
+            replace_cell $buffer $master
+            [$source getNet] setNonDefaultRule $rule
+            set_dont_touch $buffer
+            set_placement_padding -instances $buffer -left 2 -right 2
+            lappend changed [get_full_name $buffer]
+            puts [format "eco: %s %.3f ns, leaf %s of %s delayed by %s (%s beside %s), sink slew %.3f ns" $pin $window \
+                [$net getName] $name [get_full_name $buffer] $master $driver_master [eco_leaf_slew $leaf]]
         }
     }
-    return $inserted
+    return $changed
 }
 
 # --------------------------------------------------------------------------
@@ -283,7 +352,7 @@ if {[llength $tree_changes]} {
 set resized [eco_sram_clocks]
 lappend resized {*}[eco_clock_leaves]
 if {[info exists ::design(sram_early_gap)]} {
-    lappend resized {*}[eco_sram_early $::design(sram_early_gap) sg13g2_buf_4]
+    lappend resized {*}[eco_sram_early $::design(sram_early_gap)]
 }
 if {[llength $resized]} {
     global_route -start_incremental

@@ -5,6 +5,15 @@
 source flow/evp/config.tcl
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The tree above the leaf buffers is built from the sizes that the trunk
+# landings need. Built from every size and then sized up (190 buffers), the
+# tree left bank SRAMs up to 0.24 ns ahead of their registers and 0.47 ns of
+# skew at the clock stage, against 0.09 and 0.25 ns (run r30).
+set ::design(clock_trunk_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# --------------------------------------------------------------------------
 # Trunk stage
 # --------------------------------------------------------------------------
 # Nets that the trunk stage routes again are repaired for slew and load,
