@@ -327,8 +327,13 @@ def draw(bottoms, elements, via2, via3, land_x, land_y, first_via1, first_stand,
             joined.append(split_at)
         for (x1, y1), (x2, y2) in landing:
             rect = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
-            # A landing piece inside the trunk's own wire adds nothing
+            # A landing piece inside the trunk's own wire adds nothing. Where
+            # the first landing meets that wire short of the old Via3, the
+            # wire is cut at the joint, and its piece beyond, which ended on
+            # the old Via3, goes with it (a dead end for the router).
             if any(inside(rect, wire) for wire in own_metal4):
+                if number == 0 and (x2, y2) == (land_x, land_y) and (x1, y1) != (x2, y2) and split is None:
+                    split = (x1, y1, "joint")
                 continue
             new_lines.append(f"NEW Metal4 ( {x1} {y1} ) ( {x2 if x2 != x1 else '*'} {y2 if y2 != y1 else '*'} )")
             landing_rects.append(rect)
@@ -487,8 +492,8 @@ def stand(name, lines):
             # trunk is cut in two where a Via4 lands on its middle.
             cut = None
             if split:
-                cut = split_wire(lines, elements, group | removed, *split, land_y)
-                if cut is None:
+                cut = split_wire(lines, elements, group | removed, *split[:2], land_y)
+                if cut is None and len(split) == 2:
                     continue
             if not all(any(inside(rect, box) for box in net_reach)
                        for layer, rect in new_shapes if layer in access_layers):
