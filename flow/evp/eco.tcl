@@ -16,7 +16,7 @@ flow_set_layers
 # --------------------------------------------------------------------------
 # The margins cover the gap between this extraction and the sign-off and
 # own timing (run r07).
-set setup_margin 0.42
+set setup_margin [expr {[info exists ::design(eco_setup_margin)] ? $::design(eco_setup_margin) : 0.42}]
 set hold_margin  0.10
 set sram_window  0.10
 
@@ -104,13 +104,17 @@ proc eco_read_scaled {resistance capacitance} {
 }
 
 proc eco_sram_clocks {} {
-    global sram_window sram_masters sram_scaled
+    global sram_window sram_masters sram_scaled sram_excess
     set drivers [eco_sram_drivers]
     flow_extract
     set nominal [eco_sram_table $drivers]
     eco_read_scaled {*}$sram_scaled
     set scaled [eco_sram_table $drivers]
     flow_extract
+    foreach item $drivers {
+        set pin [lindex $item 0]
+        dict set sram_excess $pin [expr {max(0.0, [dict get $scaled $pin now] - [dict get $nominal $pin now])}]
+    }
 
     set resized {}
     foreach item $drivers {
@@ -271,6 +275,12 @@ proc eco_sram_early {gap} {
         set pin [lindex $item 0]
         dict set neighbours $pin [flow_sram_neighbours [get_pins $pin]]
     }
+    # A window is judged with the excess that the scaled extraction showed
+    # before the drivers were sized, as the driver sizing judges it, because
+    # the own check read 0.164 ns where this extraction read 0.093 ns (run
+    # r30). No extraction runs here, because resized cells still touch their
+    # old wiring.
+    global sram_excess
     set tried {}
     set changed {}
     dict for {pin names} $neighbours {
@@ -282,7 +292,7 @@ proc eco_sram_early {gap} {
             set net [$block findNet [get_full_name [get_nets -of_objects $register_pin]]]
             if {[$net getName] in $tried} continue
             set before [eco_sram_windows $neighbours]
-            if {[dict get $before $pin] <= $sram_window} break
+            if {[dict get $before $pin] + [dict get $sram_excess $pin] <= $sram_window} break
             lappend tried [$net getName]
             set source ""
             foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set source $iterm } }

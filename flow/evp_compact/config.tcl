@@ -14,6 +14,14 @@ source flow/evp/config.tcl
 set ::design(clock_trunk_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # --------------------------------------------------------------------------
+# Routed ECO
+# --------------------------------------------------------------------------
+# Setup margin over the ECO's extraction, because the own timing read
+# 0.46 ns less than it on a lane path of the compact, against the 0.42 ns
+# that covers evp (run r30).
+set ::design(eco_setup_margin) 0.48
+
+# --------------------------------------------------------------------------
 # Trunk stage
 # --------------------------------------------------------------------------
 # A trunk driver whose loads see more than 0.30 ns on the routed estimate is
