@@ -17,89 +17,74 @@ and the east edge has no pins. The interface specification gives the
 function of every port and register, and the physical specification gives
 the floorplan inside the block. Section 10 lists the hand-off views.
 
-Release 1.6 (run r29, commit a651853) keeps this layout as ``evp`` and adds
-a compact configuration of the same netlist, ``evp_compact``, in an outline
-14% smaller (section 2.5). Both are signed off in run r29, and ``evp`` is
-shown equal to release 1.5 by digests of its placement, its base layers and
-its GDS on every layer (section 11.2). The chip in production keeps
-``evp``. The table after the history below gives the compact's figures
-beside ``evp``'s.
+The block is built in two configurations of one netlist. ``evp`` keeps the
+outline frozen at RTL freeze and is the default and the layout for
+hand-off. ``evp_compact`` places the same netlist in an outline 14%
+smaller (section 2.5). Both have the same ports, pin edges, pin order,
+function, clocks, modes, constraints and limits.
 
-The layout for hand-off is that of release 1.5, built by the release run
-r26 from a clean checkout of commit 0363479 in ``build/evp``, and built
-again unchanged by run r29. Release 1.5
-is a new base-layer spin of release 1.4 at the same function, clock,
-outline, pins and pin order, grid, modes, constraints and limits. Its RTL
-holds the change of release 1.4, ``STATUS`` bit 2, DROPPED, and its clear
-by ``COUNT_CLEAR`` bit 1 (interface specification, sections 2 and 3), and
-it recovers power and area by clock gates per register group in the
-ingest, divider, depth and correction units and by smaller spare groups
-(section 11). Nothing that is seen at the ports changes in any cycle. The
-sign-off's ``frozen`` check of run r26 compared the layout with an extract
-of the release 1.4 layout and found the ports, pins, pin order, outline and
-macro places unchanged.
+Release 1.7 lays out both configurations again from one new netlist. Its RTL
+(commit 8984897) marks each discarding beat once, in that beat's cycle, so
+that a discard sets the LOSS flag of one record, where the RTL of releases
+1.5 and 1.6 could flag the next record too (specification, sections 2.1 and
+7). Nothing else that is seen at the ports changes. The outline, pins, pin
+order and macro places of both configurations are those of release 1.6. The
+flow differs from release 1.6 in the spare groups (section 11), in the trunk
+stage, whose repair of the nets that it lengthens runs on both
+configurations, and in the clock tree and routed ECO of the compact
+(physical specification, sections 8.3, 11.3 and 13.6). The layout of each
+configuration is held by digests of its placement, base layers and GDS
+(section 11.2).
 
-Release 1.4 (run r23, commit f3ae416) made its change as a metal-only ECO
-on the spare cells of release 1.3, and release 1.3 (run r21, commit
-42f8e88) was a base-layer spin with 459 spare groups. Every figure below
-names its run.
+The release run r31 builds both configurations at commit
+@@R31:release commit@@ and runs the sign-off on them. The sign-off command
+gave @@R31:evp SIGNOFF line@@ and @@R31:evp_compact SIGNOFF line@@, and
+the project's own checks pass on both (section 9.1). The table gives the
+figures of both configurations.
 
-In run r26 the sign-off command gave ``SIGNOFF PASS`` with its figures
-recorded and the locked limits and testbench compared, all nine of the
-project's own checks passed, the clock trunk rule and the spare check
-included (section 9.1), and the power analysis held the spares within
-0.6 mW and 3% of the cell area. The sign-off's release mode then passed on
-the same build with the recorded figures compared. The block is therefore
-signed off at 140 MHz under the long-life grade.
+.. table:: evp and evp_compact, release 1.7, run r31
 
-Release 1.2 (run r18, commit c9576aa) was the layout of release 1.1 (run
-r16, commit 3821d15) with four gates added on fill-cell sites, and release
-1.1 changed only the layout flow of release 1.0 (run r13, commit abbf60e).
-The table gives the figures of release 1.5 against release 1.4.
+   =======================================  ========================================  ========================================
+   Figure                                   evp                                       evp_compact
+   =======================================  ========================================  ========================================
+   die                                      2230.56 x 1417.02 um                      2067.36 x 1314.96 um
+   setup slack, func, slow                  @@R31:evp setup func slow@@               @@R31:evp_compact setup func slow@@
+   setup slack, shift, slow                 @@R31:evp setup shift slow@@              @@R31:evp_compact setup shift slow@@
+   hold slack, worst (fast)                 @@R31:evp hold worst fast@@               @@R31:evp_compact hold worst fast@@
+   own timing, setup and hold               +0.036, +0.083 ns                         +0.046, +0.042 ns
+   own clock-path slew, worst               0.281 ns                                  0.334 ns
+   own clk_core insertion and skew          2.480, 0.312 ns                           2.149, 0.427 ns
+   own SRAM clock window                    0.132 ns                                  0.124 ns
+   trunk pieces off the rule                0 in 687 trunks                           0 in 715 trunks
+   utilization, floorplan and final         51.2%, 57.0%                              59.8%, 66.7%
+   static IR drop, worst rail               @@R31:evp IR drop worst rail@@            @@R31:evp_compact IR drop worst rail@@
+   power, workload                          @@R31:evp power workload@@                @@R31:evp_compact power workload@@
+   cell area                                @@R31:evp cell area@@                     @@R31:evp_compact cell area@@
+   spare groups and cells                   425, 3,355                                411, 3,282
+   scan flops                               8,425                                     8,428
+   wire length                              @@R31:evp wire length@@                   @@R31:evp_compact wire length@@
+   =======================================  ========================================  ========================================
 
-.. table:: Release 1.5 against release 1.4
+An earlier release is rebuilt from its commit. The table gives the commit
+and the make target that rebuild each earlier release.
 
-   =======================================  ===================  ===================
-   Figure                                   Release 1.4 (r23)    Release 1.5 (r26)
-   =======================================  ===================  ===================
-   setup slack, func and shift, slow        +0.404, +2.338 ns    +0.466, +1.742 ns
-   hold slack, worst (fast)                 +0.088 ns            +0.098 ns
-   own timing, setup and hold               +0.132, +0.083 ns    +0.171, +0.077 ns
-   own clock-path slew, worst               0.295 ns             0.268 ns
-   own clk_core insertion and skew          1.923, 0.316 ns      2.030, 0.252 ns
-   own SRAM clock window                    0.141 ns             0.110 ns
-   trunk pieces off the rule                0                    0
-   static IR drop, worst rail               0.090%               0.092%
-   power, workload                          56.85 mW             40.64 mW
-   cell area                                1,197,364 um2        1,091,345 um2
-   scan flops                               8,903                8,423
-   wire length                              3,677,989 um         3,537,956 um
-   =======================================  ===================  ===================
+.. table:: Earlier releases
 
-The table gives the two configurations of release 1.6 (run r29). The
-compact's views are built by ``make views CONFIG=evp_compact`` in
-``build/evp_compact/views``, with the same names as ``evp``'s.
-
-.. table:: evp and evp_compact, release 1.6
-
-   =======================================  ===================  ===================
-   Figure                                   evp (r29)            evp_compact (r29)
-   =======================================  ===================  ===================
-   die                                      2230.56 x 1417.02    2067.36 x 1314.96
-                                            um                   um
-   setup slack, func and shift, slow        +0.466, +1.742 ns    +0.388, +1.041 ns
-   hold slack, worst (fast)                 +0.098 ns            +0.083 ns
-   own timing, setup and hold               +0.171, +0.077 ns    +0.048, +0.061 ns
-   own clock-path slew, worst               0.268 ns             0.300 ns
-   own clk_core insertion and skew          2.030, 0.252 ns      1.970, 0.344 ns
-   own SRAM clock window                    0.110 ns             0.088 ns
-   trunk pieces off the rule                0                    0
-   static IR drop, worst rail               0.092%               0.098%
-   power, workload                          40.64 mW             41.00 mW
-   cell area                                1,091,345 um2        1,087,891 um2
-   scan flops                               8,423                8,426
-   wire length                              3,537,956 um         3,595,054 um
-   =======================================  ===================  ===================
+   =======  ====  =======  ================================  ================================================
+   Release  Run   Commit   Rebuilt by                        Change
+   =======  ====  =======  ================================  ================================================
+   1.6      r29   4b48cba  ``make gds CONFIG=evp_compact``   the compact configuration, ``evp`` as in 1.5
+   1.5      r26   4b48cba  ``make gds``                      base-layer spin with clock gates per register
+                                                             group and smaller spare groups
+   1.4      r23   a4afa9c  ``make eco-gds``                  ``STATUS`` bit 2, DROPPED, as a metal-only ECO
+                                                             on the spares of release 1.3
+   1.3      r21   42f8e88  ``make gds``                      base-layer spin with the counter clear in the
+                                                             RTL and 459 spare groups
+   1.2      r18   e8f031d  ``make eco-gds``                  counter clear as an ECO on release 1.1
+   1.1      r16   3821d15  ``make gds``                      the netlist of release 1.0 with a changed
+                                                             layout flow
+   1.0      r13   abbf60e  ``make gds``                      first release
+   =======  ====  =======  ================================  ================================================
 
 2. Outline and pins
 ===================
@@ -107,11 +92,11 @@ compact's views are built by ``make views CONFIG=evp_compact`` in
 2.1 Outline
 -----------
 
-The table gives the outline of the layout of run r16 in the layout's
-coordinates, in which the die box does not start at the origin. The
-outline is that of run r06, and the frozen check of run r21 found it
-unchanged in release 1.3.
-The GDS and LEF views move the origin to the die's lower left corner, so
+The table gives the outline of ``evp`` in the layout's coordinates, in
+which the die box does not start at the origin. The outline is that of run
+r06, and the sign-off's ``frozen`` check holds every later release to it
+(section 9.1). The GDS and LEF views move the origin to the die's lower
+left corner, so
 every coordinate in those views is 0.24 um less in x and in y than in the
 tables of this section.
 
@@ -135,10 +120,9 @@ placement would reverse the digitizer's bit order along the south edge.
 Each signal pin is a rectangle of 0.20 x 0.72 um on the die edge, reaching
 0.72 um into the die. Because pin centres lie on the routing tracks, the
 pitch along an edge varies by one track, apart from the empty slots beside
-the clock pins. The table gives the pins of each
-edge in the layout of run r16. The frozen check of run r21 found every
-pin shape and the pin order of release 1.3 equal to those of release 1.2,
-which are those of run r16.
+the clock pins. The table gives the pins of each edge of ``evp`` in the
+layout of run r16. The sign-off's ``frozen`` check holds every pin shape
+and the pin order of later releases to these (section 9.1).
 
 .. table:: Pins by edge, run r16
 
@@ -210,14 +194,15 @@ section 8.
 2.5 Compact derivative
 ----------------------
 
-Release 1.6 adds a second configuration of the block, ``evp_compact``,
-built by ``make CONFIG=evp_compact`` in ``build/evp_compact``. It has the
-top module, ports, pin edges, pin layers, pin order, function, constraints
-and grid of ``evp`` in a smaller outline (specification, section 7.1,
-physical specification, section 13). ``evp`` stays the default and the
-layout for hand-off. The figures of the compact below are those of its
-release layout in run r29, in the layout's coordinates as in section 2.1. The
-table gives both outlines.
+The second configuration of the block, ``evp_compact``, is built by
+``make CONFIG=evp_compact`` in ``build/evp_compact``. It has the top
+module, ports, pin edges, pin layers, pin order, function, constraints and
+grid of ``evp`` in a smaller outline (specification, section 7.1, physical
+specification, section 13). ``evp`` stays the default and the layout for
+hand-off. The compact's outline, macro origins and pin rows are fixed
+values, so the figures below, those of its layout in run r29, hold for
+release 1.7. They are given in the layout's coordinates, as in section
+2.1. The table gives both outlines.
 
 .. table:: Outlines of evp and evp_compact
 
@@ -312,8 +297,8 @@ straps of their net.
 ----------------------------
 
 The block draws nothing on TopMetal2. The project's TopMetal2 check found no
-TopMetal2 shape in the block and no violation of the kit's rule TM2.bR
-(run r21, as in runs r06 and r16). The chip's TopMetal2 over the block must keep TM2.bR:
+TopMetal2 shape and no violation of the kit's rule TM2.bR in either
+configuration (run r31). The chip's TopMetal2 over the block must keep TM2.bR:
 where one of two TopMetal2 lines is wider than 5 um and they run side by
 side for more than 50 um, they must be at least 5 um apart. This applies
 to the chip's power straps and rings too. The chip's DRC must check this
@@ -328,52 +313,52 @@ static IR-drop budget, 2% of the supply on each rail is allotted to the
 block, measured from its TopMetal1 straps at the workload's power. The
 chip's grid must hold the drop from its supply pads to the straps within
 the chip's budget less this 2%. The table gives the drop measured by the
-sign-off of run r21, with ideal supplies on the 22 straps of each net and
-the workload's power at the typical corner (1.20 V).
+sign-off of run r31, with ideal supplies on the straps of each net and the
+workload's power at the typical corner (1.20 V). The allotment is 2% on
+every rail of both configurations.
 
-.. table:: Static IR drop, run r21
+.. table:: Static IR drop, run r31
 
-   =====  ==========  ========  ========  ==============================================
-   Rail   Worst drop  Share     Allotted  Worst place
-   =====  ==========  ========  ========  ==============================================
-   VDD    1.05 mV     0.088%    2%        a clock buffer of ``clk_core`` at x 1446,
-                                          y 526 um
-   VSS    1.07 mV     0.090%    2%        a divider register at the east end of the
-                                          core (x 2185, y 522 um)
-   =====  ==========  ========  ========  ==============================================
+   =====  ===========  =============================================  =============================================
+   Rail   Config       Worst drop and share                           Worst place
+   =====  ===========  =============================================  =============================================
+   VDD    evp          @@R31:evp VDD worst drop and share@@           @@R31:evp VDD worst place@@
+   VSS    evp          @@R31:evp VSS worst drop and share@@           @@R31:evp VSS worst place@@
+   VDD    evp_compact  @@R31:evp_compact VDD worst drop and share@@   @@R31:evp_compact VDD worst place@@
+   VSS    evp_compact  @@R31:evp_compact VSS worst drop and share@@   @@R31:evp_compact VSS worst place@@
+   =====  ===========  =============================================  =============================================
 
-The block uses about a twentieth of its share. The chip should still plan
-with the full 2%, because the measured figure rests on one workload at the
-typical corner and on the SRAMs' abstract supply pins (section 9.3). Runs
-r06 and r16 measured 1.59 mV and 1.25 mV on VDD on the same grid.
+The chip should plan with the full 2%, because the measured figure rests
+on one workload at the typical corner and on the SRAMs' abstract supply
+pins (section 9.3).
 
 3.4 Power at the workload
 -------------------------
 
-The table gives the power of run r26 at the typical corner (1.20 V, 25 C),
+The table gives the power of run r31 at the typical corner (1.20 V, 25 C),
 with the activity of the testbench's workload run, in which the digitizer
 offers an event every 8 core cycles (17.5 M events/s) for 164.3 us. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. Power at the slow and fast corners was not measured.
 
-.. table:: Power at the workload, typical corner, runs r26 and r23
+.. table:: Power at the workload, typical corner, run r31
 
-   ===========================  ===========  ===========
-   Group                        Run r26      Run r23
-   ===========================  ===========  ===========
-   Clock network                8.31 mW      12.20 mW
-   Sequential cells             23.29 mW     34.02 mW
-   Combinational cells          8.75 mW      10.33 mW
-   SRAMs                        0.29 mW      0.29 mW
-   Total                        40.64 mW     56.85 mW
-   Leakage, included above      0.015 mW     0.016 mW
-   ===========================  ===========  ===========
+   ===========================  ========================================  ========================================
+   Group                        evp                                       evp_compact
+   ===========================  ========================================  ========================================
+   Clock network                @@R31:evp power clock network@@           @@R31:evp_compact power clock network@@
+   Sequential cells             @@R31:evp power sequential@@              @@R31:evp_compact power sequential@@
+   Combinational cells          @@R31:evp power combinational@@           @@R31:evp_compact power combinational@@
+   SRAMs                        @@R31:evp power SRAMs@@                   @@R31:evp_compact power SRAMs@@
+   Total                        @@R31:evp power workload@@                @@R31:evp_compact power workload@@
+   Leakage, included above      @@R31:evp power leakage@@                 @@R31:evp_compact power leakage@@
+   ===========================  ========================================  ========================================
 
-Release 1.5 gates the ingest's buffers and the divider, depth and
-correction pipelines per register group, and carries fewer spares
-(section 11). The power per unit of both releases is in run r24, and the
-spares draw 0.435 mW per instance, 0.419 mW of it in their 69 flops, which
-sit on ungated leaves and are clocked at every edge.
+The ingest's buffers and the divider, depth and correction pipelines are
+gated per register group (specification, section 6). Read per instance,
+the spares of ``evp`` and the cells that they alone load draw 0.428 mW,
+0.425 mW of it in their 70 flops, which sit on ungated leaves and are
+clocked at every edge (section 11.1).
 
 4. Clocks and resets
 ====================
@@ -384,19 +369,32 @@ sit on ungated leaves and are clocked at every edge.
 The three clocks are mutually asynchronous, and each drives a separate tree
 from its pin. Paths between the clocks leave only from the crossing
 registers and are bounded at 7.0 ns without clock latency. The table gives
-the periods, the uncertainties that the constraints carry, and the mean
-clock arrival at the block's registers, from which the port budgets count.
+the periods and the uncertainties that the constraints carry.
 
 .. table:: Clocks
 
-   ============  ==========  ==========  ===========  ===========  ==========================
-   Clock         Functional  Scan shift  Setup        Hold         Mean arrival, run r21
-                                         uncertainty  uncertainty  (slow, typical, fast)
-   ============  ==========  ==========  ===========  ===========  ==========================
-   ``clk_core``  140 MHz     25 MHz      0.214 ns     0.05 ns      1.616, 1.030, 0.691 ns
-   ``clk_link``  100 MHz     25 MHz      0.300 ns     0.05 ns      1.135, 0.741, 0.514 ns
-   ``clk_apb``   50 MHz      25 MHz      0.600 ns     0.05 ns      0.558, 0.358, 0.249 ns
-   ============  ==========  ==========  ===========  ===========  ==========================
+   ============  ==========  ==========  ===========  ===========
+   Clock         Functional  Scan shift  Setup        Hold
+                                         uncertainty  uncertainty
+   ============  ==========  ==========  ===========  ===========
+   ``clk_core``  140 MHz     25 MHz      0.214 ns     0.05 ns
+   ``clk_link``  100 MHz     25 MHz      0.300 ns     0.05 ns
+   ``clk_apb``   50 MHz      25 MHz      0.600 ns     0.05 ns
+   ============  ==========  ==========  ===========  ===========
+
+The port budgets count from the mean clock arrival at the block's
+registers, which differs between the two configurations. The table gives
+it at the slow, typical and fast corners (run r31).
+
+.. table:: Mean clock arrival at the registers, run r31
+
+   ============  =============================================  =============================================
+   Clock         evp (slow, typical, fast)                      evp_compact (slow, typical, fast)
+   ============  =============================================  =============================================
+   ``clk_core``  @@R31:evp clk_core mean arrival@@              @@R31:evp_compact clk_core mean arrival@@
+   ``clk_link``  @@R31:evp clk_link mean arrival@@              @@R31:evp_compact clk_link mean arrival@@
+   ``clk_apb``   @@R31:evp clk_apb mean arrival@@               @@R31:evp_compact clk_apb mean arrival@@
+   ============  =============================================  =============================================
 
 The setup uncertainty is 3% of each functional period and 1.2 ns in scan
 shift. It must cover the jitter of the chip's clocks. The constraints assume
@@ -444,8 +442,8 @@ whose setup phase comes 100 ns or more after ``rst_core_n`` rises is served
 normally. An earlier one may end with ``apb_pslverr``.
 
 The testbench applies each reset at the minimum length, alone and
-together, from a random start state and in mid-traffic. All these runs
-passed in run r21 on the RTL and on the synthesized and final netlists.
+together, from a random start state and in mid-traffic. In run r31 these
+runs gave @@R31:reset runs result on the RTL, synthesized and final netlists@@.
 
 4.3 Start-up sequence
 ---------------------
@@ -468,24 +466,27 @@ a first beat that discards it.
 
 Every flop of the block is a scan flop on one of 16 chains, and no chain
 crosses a clock domain. The spare flops of section 11 are on the chains
-of their domains. The table gives the chains of run r26.
+of their domains. The table gives the chains of both configurations in
+run r31, with the registers of each chain and of each group of chains.
 
-.. table:: Scan chains, run r26
+.. table:: Scan chains, run r31
 
-   ==========  ======================  ============  ==============  ==========
-   Chains      Pins                    Domain        Registers each  Registers
-   ==========  ======================  ============  ==============  ==========
-   0 to 13     ``scan_in[0..13]``,     ``clk_core``  584 to 588      8,216
-               ``scan_out[0..13]``
-   14          ``scan_in[14]``,        ``clk_link``  116             116
+   ==========  ======================  ============  ==============  ==============
+   Chains      Pins                    Domain        evp             evp_compact
+   ==========  ======================  ============  ==============  ==============
+   0 to 13     ``scan_in[0..13]``,     ``clk_core``  586 to 588,     587 to 588,
+               ``scan_out[0..13]``                   8,218           8,219
+   14          ``scan_in[14]``,        ``clk_link``  116             118
                ``scan_out[14]``
    15          ``scan_in[15]``,        ``clk_apb``   91              91
                ``scan_out[15]``
-   Total                                                             8,423
-   ==========  ======================  ============  ==============  ==========
+   Total                                             8,425           8,428
+   ==========  ======================  ============  ==============  ==============
 
-Of these, 8,354 are the design's registers and 69 are spare flops (67 on
-``clk_core`` and 2 on ``clk_link``).
+Of these, 8,355 are the design's registers in both configurations. The
+rest are spare flops, 70 on ``evp`` (68 on ``clk_core`` and 2 on
+``clk_link``) and 73 on ``evp_compact`` (69 on ``clk_core`` and 4 on
+``clk_link``).
 
 The test set-up must keep to these rules:
 
@@ -505,10 +506,11 @@ The test set-up must keep to these rules:
 * Capture is timed at the shift clock of 25 MHz. At-speed capture was not
   timed.
 
-The flow writes the chain order of each layout to
-``build/evp/scan_chains.txt``. Run r26 shifted a pattern through each of
-the 16 chains at its length in the simulator. No pattern generation
-was run, and the block's fault coverage was not measured.
+The flow writes the chain order of each layout to ``scan_chains.txt`` of
+its build (``build/evp``, ``build/evp_compact``). The scan shift check of
+run r31 shifted a pattern through each of the 16 chains of both
+configurations at its length in the simulator. No pattern generation was
+run, and the block's fault coverage was not measured.
 
 6. Port timing
 ==============
@@ -540,11 +542,13 @@ core cycle remain inside the block.
                                                            delay               delay
    ========================================  ============  ==================  ==================
 
-Run r21 met all budgets in both modes at the slow, typical and fast
-corners with extracted parasitics (section 9.2). The clock arrival at the
-port registers of ``clk_core`` lay within 0.168 ns of its mean in the
-functional mode and within 0.175 ns in scan shift, at worst at spare
-flops on the chains.
+The port budgets are timed in both modes at the slow, typical and fast
+corners with extracted parasitics (section 9.2). In run r31 the arrival of
+``clk_core`` at its port registers lies within
+@@R31:evp port register arrival from the mean, func and shift@@ of its
+mean on ``evp`` and within
+@@R31:evp_compact port register arrival from the mean, func and shift@@
+on ``evp_compact``.
 
 6.2 Driver and load
 -------------------
@@ -583,11 +587,15 @@ paths into and out of the block.
 A trunk is a clock net that drives a buffer or clock-gate input. A leaf
 net loads only register and SRAM clock pins, and the grade sets no rule for
 it, though the flow keeps leaves on Metal2 and Metal3. In the project's own
-check of run r21 the worst clock-path slew is 0.295 ns at the slow corner,
-at the input of a leaf buffer of ``clk_core``. The sign-off of run r21
+check of run r31 the worst clock-path slew at the slow corner is 0.281 ns
+on ``evp``, at the input of ``clkbuf_2_0__f__000528_``, and 0.334 ns on
+``evp_compact``, at the input of the leaf buffer
+``clkbuf_leaf_1__000526_``, against the limit of 0.35 ns. The sign-off
 holds the slew at register clock pins to 150 ps at the typical corner, and
-finds 136 ps at worst. Every trunk of run r21 keeps the trunk rule
-(section 9.1).
+finds @@R31:evp worst register clock pin slew, typical@@ on ``evp`` and
+@@R31:evp_compact worst register clock pin slew, typical@@ on
+``evp_compact`` (run r31). Every trunk of both configurations keeps the
+trunk rule (section 9.1).
 
 7. SRAMs
 ========
@@ -633,20 +641,34 @@ the SRAMs, and no such run was made.
 =========================
 
 The block carries no metal fill. Its rows are closed with filler cells
-without decap, and nothing else is added. The DRC of run r21 ran the kit's
-862 rules on the merged GDS with no marker, as those of runs r06 and r16
-had, but it did not check density, and no density figure of the block
-was measured. Fill and density are left to the chip.
+without decap, and nothing else is added. The sign-off's DRC of run r31
+ran the kit's rules on the merged GDS and found
+@@R31:evp DRC result@@ on ``evp`` and @@R31:evp_compact DRC result@@ on
+``evp_compact``, but it does not check density, and no density figure of
+the block was measured. Fill and density are left to the chip.
 
 The kit's density rules hold for the whole chip and, on Metal1 to Metal5,
-for any window of 800 x 800 um. Because the block is 2231 x 1417 um, such
-windows lie wholly inside it, and the block cannot be left without fill. The
-routed signal wires of run r21 are 0.79 m on Metal2, 1.18 m on Metal3,
-0.75 m on Metal4 and 0.95 m on Metal5, which at the minimum width of
-0.20 um cover less than 8% of the die on each layer, against the kit's
-minimum of 25% in a window. This is an estimate from wire lengths, not a
-measurement. The TopMetal1 straps of run r21 cover about 4% of the die,
-against a minimum global TopMetal1 density of 25%.
+for any window of 800 x 800 um. Because either die is more than
+2000 x 1300 um, such windows lie wholly inside it, and the block cannot be
+left without fill. The table gives the routed signal wires of run r31 by
+the router's count on the final layout, and the share of the die that they
+would cover at the minimum width of 0.20 um, against the kit's minimum of
+25% in a window. The shares are estimates from wire lengths, not
+measurements.
+
+.. table:: Signal wire by layer, run r31
+
+   ========  ======================  ======================
+   Layer     evp                     evp_compact
+   ========  ======================  ======================
+   Metal2    0.78 m, 4.9% of die     0.78 m, 5.7% of die
+   Metal3    1.17 m, 7.4% of die     1.14 m, 8.4% of die
+   Metal4    0.71 m, 4.5% of die     0.74 m, 5.5% of die
+   Metal5    0.91 m, 5.8% of die     0.93 m, 6.8% of die
+   ========  ======================  ======================
+
+The TopMetal1 straps cover about 4% of either die, against a minimum
+global TopMetal1 density of 25%.
 
 The chip must therefore:
 
@@ -665,93 +687,81 @@ The chip must therefore:
 9.1 Checks
 ----------
 
-Run r23 passed every check of the sign-off command on the release 1.4
-layout and on the rebuilt release 1.3 layout, with their figures recorded
-and the locked files compared, and every one of the project's own checks
-on both. The ECO's ``frozen`` check compared the release 1.4 layout with
-release 1.3 (section 1). The table gives the checks of the sign-off
-command and the project's own checks on the release 1.4 layout.
+The ``frozen`` check of the sign-off holds ``evp``'s ports, pins, pin
+order, outline and macro places to the release 1.4 layout, and the
+compact's ports and pin order to the release 1.5 layout. The table gives
+the checks of the sign-off command and the project's own checks on the
+release 1.7 layout of each configuration in run r31.
 
-.. table:: Checks of run r23, release 1.4 layout
+.. table:: Checks of run r31
 
-   =============================================  ======================================================
-   Check                                          Outcome
-   =============================================  ======================================================
-   Testbench on RTL and netlists                  pass, 12 runs on the patched RTL and 24 on the
-                                                  synthesized and final netlists, the ``status_dropped``
-                                                  case among them, 8 cycles per event, latency 47
-                                                  cycles at the ports
-   Coverage and mutants                           pass, 100% of lines and branches, 30 of 30 mutants
-                                                  and 18 of 20 control mutants caught, two control
-                                                  mutants survive in the correction unit
-   Mutants of the new flag (project check)        pass, 5 of 5 caught by the ``status_dropped`` case
-   Equivalence and RTL structure                  pass against the patched RTL, with ``scan_en`` and
-                                                  ``scan_mode`` at 0 and the scan outputs not compared
-   Clock-domain crossings                         pass, no new entry, crossings inside the two-port
-                                                  SRAMs not seen
-   Frozen against release 1.3                     pass, no change to ports, pins, pin order, outline,
-                                                  placement, clock tree, base layers, or Via3 to
-                                                  TopMetal1; 0 cells added, removed, resized or moved;
-                                                  56 nets routed, as planned
-   Base-layer digest and XOR (project checks)     pass, the rebuild equals the digest, and the XOR below
-                                                  Metal1 is empty
-   Setup and hold, both modes, three corners      pass (section 9.2)
-   Slew, capacitance, fanout, clocks, port skew   pass
-   Placement, routing, antennas, macros           pass, no router marker
-   Power grid and static IR drop                  pass (section 3.3)
-   DRC and LVS                                    pass, SRAM interiors not checked, density not checked
-   Clock-path slew (project check)                pass, 0.295 ns at worst against 0.35 ns, both modes,
-                                                  three corners
-   Clock tree and SRAM clock window (project      pass, ``clk_core`` insertion 1.923 ns and skew
-   check)                                         0.316 ns, SRAM to register 0.141 ns against 0.15 ns
-   Clock trunk rule (project check)               pass, no trunk segment or via off the rule in 627
-                                                  trunks
-   TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape
-   Utilization (project check)                    pass, 52.0% at the floorplan, 60.6% final
-   Timing summary (project check)                 pass, six modes and corners timed, worst setup
-                                                  +0.132 ns and hold +0.083 ns
-   Scan shift through 16 chains (project check)   pass, every chain shifts through at its length, 8,903
-                                                  flops on the chains, the used spare flop among them
-   Four-state reset (project check)               pass, 20 of 20 control outputs known after reset, and
-                                                  ``STATUS`` bit 2 reads 0 (commit 8d649f8)
-   Spare cells (project check)                    pass, all ten items with the list of 25 used spares
-                                                  (section 11)
-   =============================================  ======================================================
+   =============================================  ================================================  ================================================
+   Check                                          evp                                               evp_compact
+   =============================================  ================================================  ================================================
+   Testbench on RTL and netlists                  @@R31:evp bench@@                                 @@R31:evp_compact bench@@
+   Coverage and mutants                           @@R31:evp coverage and mutants@@                  @@R31:evp_compact coverage and mutants@@
+   Equivalence and RTL structure                  @@R31:evp equivalence@@                           @@R31:evp_compact equivalence@@
+   Clock-domain crossings                         @@R31:evp crossings@@                             @@R31:evp_compact crossings@@
+   Frozen against the earlier release             @@R31:evp frozen@@                                @@R31:evp_compact frozen@@
+   Setup and hold, both modes, three corners      @@R31:evp timing@@ (section 9.2)                  @@R31:evp_compact timing@@ (section 9.2)
+   Slew, capacitance, fanout, clocks, port skew   @@R31:evp electrical and clocks@@                 @@R31:evp_compact electrical and clocks@@
+   Placement, routing, antennas, macros           @@R31:evp placement and routing@@                 @@R31:evp_compact placement and routing@@
+   Power grid and static IR drop                  @@R31:evp power grid and IR@@ (section 3.3)       @@R31:evp_compact power grid and IR@@
+                                                                                                    (section 3.3)
+   DRC and LVS                                    @@R31:evp DRC and LVS@@                           @@R31:evp_compact DRC and LVS@@
+   GDS digest and dry run (project checks)        @@R31:evp GDS digest and dry run@@                @@R31:evp_compact GDS digest and dry run@@
+   Clock-path slew (project check)                pass, 0.281 ns at worst against 0.35 ns,          pass, 0.334 ns at worst against 0.35 ns,
+                                                  both modes, three corners                         both modes, three corners
+   Clock tree and SRAM window (project check)     pass, ``clk_core`` insertion 2.480 ns and         pass, ``clk_core`` insertion 2.149 ns and
+                                                  skew 0.312 ns, SRAM to register 0.132 ns          skew 0.427 ns, SRAM to register 0.124 ns
+                                                  against 0.15 ns                                   against 0.15 ns
+   Clock trunk rule (project check)               pass, no trunk segment or via off the rule in     pass, no trunk segment or via off the rule in
+                                                  687 trunks                                        715 trunks
+   TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape                          pass, no TopMetal2 shape
+   Utilization (project check)                    pass, 51.2% at the floorplan, 57.0% final         pass, 59.8% at the floorplan, 66.7% final
+   Timing summary (project check)                 pass, six modes and corners timed, worst          pass, six modes and corners timed, worst
+                                                  setup +0.036 ns and hold +0.083 ns                setup +0.046 ns and hold +0.042 ns
+   Scan shift, 16 chains (project check)          pass, every chain shifts through at its           pass, every chain shifts through at its
+                                                  length, 8,425 flops                               length, 8,428 flops
+   Four-state reset (project check)               pass, 20 of 20 control outputs known after        pass, 20 of 20 control outputs known after
+                                                  reset                                             reset
+   Spare cells (project check)                    pass, all ten items, 425 groups                   pass, all ten items, 411 groups
+   Spare power and area (power analysis)          pass, 0.428 mW and 2.87% of the cell area,        @@R31:evp_compact spare power and share@@
+                                                  against 0.6 mW and 3%
+   =============================================  ================================================  ================================================
 
-The sign-off's RTL check is not a full proof, because 708 of its 26,949
-compare points rest on 20,000 random cycles.
+The sign-off's RTL check is not a full proof, because some of its compare
+points rest on random cycles (@@R31:compare points on random cycles, of all, and the cycles@@
+in run r31).
 
 9.2 Timing
 ----------
 
-The table gives the worst slack of run r21 in each mode and corner by the
+The table gives the worst slack of run r31 in each mode and corner by the
 sign-off, with extracted parasitics and the grade of section 6.3.
 
-.. table:: Worst slack, run r21
+.. table:: Worst slack, run r31
 
-   ==========================  =============  ============
-   Mode and corner             Setup          Hold
-   ==========================  =============  ============
-   func, slow                  +0.404 ns      +0.292 ns
-   func, typical               +1.356 ns      +0.194 ns
-   func, fast                  +1.665 ns      +0.088 ns
-   shift, slow                 +2.338 ns      +0.292 ns
-   shift, typical              +4.141 ns      +0.194 ns
-   shift, fast                 +5.045 ns      +0.088 ns
-   ==========================  =============  ============
+   ==========================  ========================================  ============================================
+   Mode and corner             evp, setup and hold                       evp_compact, setup and hold
+   ==========================  ========================================  ============================================
+   func, slow                  @@R31:evp func slow setup, hold@@         @@R31:evp_compact func slow setup, hold@@
+   func, typical               @@R31:evp func typ setup, hold@@          @@R31:evp_compact func typ setup, hold@@
+   func, fast                  @@R31:evp func fast setup, hold@@         @@R31:evp_compact func fast setup, hold@@
+   shift, slow                 @@R31:evp shift slow setup, hold@@        @@R31:evp_compact shift slow setup, hold@@
+   shift, typical              @@R31:evp shift typ setup, hold@@         @@R31:evp_compact shift typ setup, hold@@
+   shift, fast                 @@R31:evp shift fast setup, hold@@        @@R31:evp_compact shift fast setup, hold@@
+   ==========================  ========================================  ============================================
 
-Run r23 reads the same worst slack on the release 1.4 layout, within 1 ps
-in every mode and corner, because every changed path keeps +0.745 ns of
-setup and +0.216 ns of hold (run r22).
-
-The worst setup path in the functional mode runs inside the depth unit,
-from ``u_depth.metric[4]`` to ``u_depth.slope_found[2]``. In scan shift
-the worst setup figure is the recovery of ``rst_core_n`` at a divider
-register. The worst hold path runs along a scan chain, from
-``u_ingest.time_queue[13][18]`` to the scan input of
-``u_ingest.time_queue[12][9]``. The own timing summary of run r21 reads
-+0.132 ns of setup and +0.082 ns of hold on the same layout. Release 1.2
-(run r18) read +0.310 ns of setup and +0.107 ns of hold by the sign-off.
+The worst setup path in the functional mode at the slow corner is
+@@R31:evp worst setup path, func slow@@ on ``evp`` and
+@@R31:evp_compact worst setup path, func slow@@ on ``evp_compact``. The
+project's own timing summary of run r31, with the kit's Liberty and corner
+factors, reads +0.036 ns of setup and +0.083 ns of hold on ``evp``, and
++0.046 ns and +0.042 ns on ``evp_compact``. Its worst setup paths run from
+``u_correct.fraction_z_held[2]`` to ``u_correct.g_plane[1].plane_q[19]``
+on ``evp`` and from ``u_ingest.chan_slot[2]`` to
+``g_lane[4].u_lane.partial_low[11]`` on ``evp_compact``.
 
 9.3 Estimates and what was not run
 ----------------------------------
@@ -781,10 +791,11 @@ These were not run for the block:
 10.1 Files
 ----------
 
-``make views`` builds the views of release 1.4 from the ECO's final layout
-into ``build/evp_eco/views``, which is the hand-off set, and those of
-release 1.3 into ``build/evp/views``. The table gives them. On the views of
-run r23 every read-back of ``make check-views`` passed for both layouts.
+``make views`` builds the views of ``evp`` from its final layout into
+``build/evp/views``, which is the hand-off set, and
+``make views CONFIG=evp_compact`` builds those of the compact into
+``build/evp_compact/views`` with the same names. The table gives them. The
+compact's abstract is 2067.36 x 1314.96 um with the same 408 signal pins.
 
 .. table:: Hand-off views
 
@@ -826,8 +837,8 @@ OpenROAD against the interface specification's port table, the GDS in
 KLayout, and the netlists and SDC views in OpenSTA at the slow and fast
 corners. Each model is timed against the flat netlist and its corner's SPEF
 view. ``make check-views-fault`` gives each of these checks a bad input,
-which it must reject. On the views of the layout of run r21 every
-read-back passed and every check rejected its bad input.
+which it must reject. On the views of run r31 they gave
+@@R31:check-views and check-views-fault result, both configurations@@.
 
 10.2 Timing model
 -----------------
@@ -861,8 +872,9 @@ the port, because the view's reference pins lie inside the block, and the
 reset ports were timed from the edge of the clock that the model relates
 them to. The tolerance is 0.020 ns on every slack and clock-to-output
 delay. The table gives the largest difference of each kind, model less
-flat, measured on the views of the layout of run r21 (release 1.3). A
-negative difference means that the model is the more pessimistic.
+flat, measured on the views of the layout of run r21 (release 1.3), which
+shows the size of the differences. A negative difference means that the
+model is the more pessimistic.
 
 .. table:: Liberty model less flat timing, largest difference, run r21
 
@@ -883,8 +895,9 @@ passed with no fault. The largest late difference at the outputs is at
 ``ser_data`` (bit 9 at the slow and typical corners), where the model is
 the more pessimistic by up to 0.017 ns, and the largest at the inputs is
 the hold slack of ``apb_pwdata[29]`` at the slow corner. The three unread
-inputs were not compared. The comparisons of run r08 on the layout of run
-r06 and of run r16 found differences of the same size, up to 0.019 ns.
+inputs were not compared. On the views of release 1.7 (run r31) the
+largest difference is @@R31:evp largest model difference@@ on ``evp`` and
+@@R31:evp_compact largest model difference@@ on ``evp_compact``.
 
 11. Spare cells and metal-only changes
 ======================================
@@ -892,35 +905,57 @@ r06 and of run r16 found differences of the same size, up to 0.019 ns.
 11.1 Spare groups
 -----------------
 
-From release 1.5 the layout carries 448 spare groups of 3,537 cells and
-32,432 um2, 2.97% of the cell area (run r26), so that a late change can be
-made in the metal layers alone. Every group holds two ``sg13g2_buf_2`` and
-one ``sg13g2_nand2_1``, and a group in the interpolator channel also a
+Both layouts carry spare groups, so that a late change can be made in the
+metal layers alone. Every group holds two ``sg13g2_buf_2`` and one
+``sg13g2_nand2_1``, and a group in the interpolator channel also a
 ``sg13g2_dlygate4sd3_1`` for hold. Each spare input has a tie cell of its
 own beside it, so that a change that takes an input cuts no other tie. The
-69 spare flops (67 on ``clk_core``, 2 on ``clk_link``) are
-``sg13g2_sdfrbp_1`` on ungated leaves of their domains and on their
-domains' chains: one ``clk_core`` flop per seven plain groups, and one
-receiving pair at the APB crossing and one at the FIFO control. Every
-spare is named ``spare_gNNN_TYPE_K`` (a flop ``spare_gNNN_flop_CLOCK_K``),
-and its tie cells ``spare_gNNN_low_K`` and ``spare_gNNN_high_K``.
+spare flops are ``sg13g2_sdfrbp_1`` on ungated leaves of their domains and
+on their domains' chains: one ``clk_core`` flop per k plain groups, and a
+receiving pair in each tile of the APB crossing and of the FIFO control.
+Every spare is named ``spare_gNNN_TYPE_K`` (a flop
+``spare_gNNN_flop_CLOCK_K``), and its tie cells ``spare_gNNN_tielo_K`` and
+``spare_gNNN_tiehi_K``. The table gives the spares of the release 1.7
+layouts (run r31).
+
+.. table:: Spares of evp and evp_compact, run r31
+
+   ===================================  ====================  ====================
+   Item                                 evp                   evp_compact
+   ===================================  ====================  ====================
+   groups                               425                   411
+   cells, area                          3,355, 30,981 um2     3,282, 30,658 um2
+   share of the standard-cell area      2.85%                 2.81%
+   ``sg13g2_buf_2``                     850                   822
+   ``sg13g2_nand2_1``                   425                   411
+   ``sg13g2_dlygate4sd3_1``             85                    93
+   ``sg13g2_sdfrbp_1``, ``clk_core``    68                    69
+   ``sg13g2_sdfrbp_1``, ``clk_link``    2                     4
+   plain groups per ``clk_core`` flop   7                     6
+   receiving pairs, APB and FIFO        1, 1                  1, 2
+   tie cells                            1,925                 1,883
+   ===================================  ====================  ====================
 
 The groups stand on one lattice at the 130 um pitch of a repeater hop,
 with coarse and dense tiles by the slack of the paths in each 130 um tile,
 so that every standard cell has a spare of each type within that type's
-reach (physical specification, section 11.2). A later change builds its
-logic from NAND gates and buffers, and ``scripts/eco_spare.py`` stops on a
-change file that names another type. The spare gates draw leakage only,
-and the spares draw 0.435 mW in all at the workload (section 3.4).
+reach (physical specification, section 11.2). The groups' area is held to
+a budget at placement, which gives some of the dense tiles the plain class
+(physical specification, section 11.3). A later change builds its logic
+from NAND gates and buffers, and ``scripts/eco_spare.py`` stops on a
+change file that names another type. The spare gates draw leakage only.
+On ``evp`` the spares and the cells that they alone load draw 0.428 mW at
+the workload and take 2.87% of the cell area, and on ``evp_compact``
+@@R31:evp_compact spare power and share@@, against 0.6 mW and 3%.
 
 11.2 Metal-only changes
 -----------------------
 
 A change on the spares keeps every cell where it is and changes wires and
 vias on Metal1 to Metal3 only (physical specification, section 11.8). The
-frozen RTL and flow stay as they are, so that ``make gds`` still rebuilds
-the released layout, and the change is a stage of its own in
-``build/evp_eco``:
+RTL and flow of the release stay as they are, so that ``make gds`` still
+rebuilds the released layout, and the change is a stage of its own in
+``build/evp_eco`` (``build/evp_compact_eco`` for the compact):
 
 1. ``make eco-source`` applies the patches of ``eco/`` to a copy of the
    RTL, model and testbench, and the ECO's own sign-off configuration
@@ -939,76 +974,37 @@ the released layout, and the change is a stage of its own in
    takes the list of used spares and reports the spares left.
 
 ``make eco-gds`` builds the changed layout and ``make eco-signoff`` signs
-it off. From release 1.6 on, a change starts from the release 1.5 layout
-that ``make gds`` rebuilds in ``build/evp``, and the stage stops unless its
-base layers equal the committed digest ``signoff/evp_release_1.5.digest``.
-The build of ``evp`` also compares its placement with
-``signoff/evp_release_1.5_place.digest`` before the clock tree is built, and
-its sign-off compares the final GDS with
-``signoff/evp_release_1.5_gds.digest`` layer by layer, the instance tree
-included. ``make eco-dry-run`` takes the whole metal-only flow through a
-change that connects no spare, and passes only where the result keeps both
-the base digest and the GDS digest of release 1.5 (run r29). The dry run
-of ``evp_compact`` uses the digests of its own release 1.6 layout, which
-``make release-digests CONFIG=evp_compact`` wrote from the release build
-of run r29, and passed on it in the same run. An ECO of either configuration still needs a sign-off
-configuration of its own that names its frozen start.
+it off. A change starts from the release 1.7 layout of its configuration,
+which ``make gds`` rebuilds in ``build/evp`` or ``build/evp_compact``. The
+table gives the digests that each configuration's release is held to.
 
-11.3 Change of release 1.4
---------------------------
+.. table:: Release 1.7 digests
 
-Release 1.4 adds ``STATUS`` bit 2, DROPPED (interface specification,
-sections 2 and 3), on the release 1.3 base layers. The hand-off layout and
-views are those of ``build/evp_eco``. The new register takes a spare flop
-of group 274, whose ``D`` takes the new logic and whose ``RESET_B`` moved
-from its tie to a leaf of the core's synchronized reset. It keeps its
-``clk_core`` leaf and its place in its scan chain. The answer word's bit 2
-takes the flag on a ``STATUS`` read in the execute state through a spare
-multiplexer in front of its register. The change uses the 25 spares below.
+   ==========================  ==========================================  ==================================================
+   Digest                      evp                                         evp_compact
+   ==========================  ==========================================  ==================================================
+   placement                   ``signoff/evp_release_1.7_place.digest``    ``signoff/evp_compact_release_1.7_place.digest``
+   final base layers           ``signoff/evp_release_1.7.digest``          ``signoff/evp_compact_release_1.7.digest``
+   final GDS, layer by layer   ``signoff/evp_release_1.7_gds.digest``      ``signoff/evp_compact_release_1.7_gds.digest``
+   ==========================  ==========================================  ==================================================
 
-.. table:: Spares used by release 1.4
+The metal-only stage stops unless the rebuilt base layers equal the base
+digest. The build of ``evp`` compares its placement with its placement
+digest before the clock tree is built, and ``make signoff`` compares the
+final GDS of each configuration with its GDS digest layer by layer, the
+instance tree included. ``make eco-dry-run`` takes the whole metal-only
+flow through a change that connects no spare, and passes only where the
+result keeps both the base digest and the GDS digest. ``make signoff``
+runs it on both configurations, and in run r31 the GDS compare and the
+dry run gave @@R31:evp GDS digest and dry run@@ on ``evp`` and
+@@R31:evp_compact GDS digest and dry run@@ on ``evp_compact``.
+``make release-digests`` writes the three digests from a release build. An
+ECO of either configuration still needs a sign-off configuration of its
+own that names its frozen start.
 
-   =========================  ================================  ========================================
-   Type                       Spares                            Use
-   =========================  ================================  ========================================
-   ``sg13g2_sdfrbp_1``        ``spare_g274_flop_clk_core_0``    the DROPPED register
-   ``sg13g2_nand2_1``         ``spare_g298_nand2_0``,           address of ``COUNT_CLEAR``, the clear
-                              ``spare_g298_nand2_1``,           with bit 1, ``STATUS`` in the execute
-                              ``spare_g107_nand2_0``            state
-   ``sg13g2_nor2_1``          ``spare_g298_nor2_0``,            write of ``COUNT_CLEAR``, read of
-                              ``spare_g107_nor2_0``             ``STATUS``
-   ``sg13g2_a21oi_1``         ``spare_g274_a21oi_0``            the flag's next state, inverted
-   ``sg13g2_inv_2``           ``spare_g274_inv_1``              the flag's next state
-   ``sg13g2_mux2_1``          ``spare_g222_mux2_0``             next state of the answer word's bit 2
-   ``sg13g2_buf_2``           16 spares of groups 105 to 107,   repeaters of the clear, the address
-                              255 to 264, 274 to 298, 392 and   decode, the write bit, the read select
-                              395                               and the flag
-   =========================  ================================  ========================================
-
-The spare check of the ECO layout finds every other spare still tied and
-reports those left for the next change. The table gives them by type, with
-the number in each ninth of the core (north-west to south-east, rows from
-the north).
-
-.. table:: Spares left after release 1.4
-
-   =========================  =====  ====  =====  ==================================
-   Type                       Total  Used  Free   Free by ninth: nw n ne, w c e, sw s se
-   =========================  =====  ====  =====  ==================================
-   ``sg13g2_inv_2``           918    1     917    120 126 68, 104 78 96, 141 88 96
-   ``sg13g2_buf_2``           459    16    443    60 63 34, 43 39 48, 64 44 48
-   ``sg13g2_nand2_1``         918    3     915    120 126 68, 101 78 96, 142 88 96
-   ``sg13g2_nor2_1``          918    2     916    120 126 68, 102 78 96, 142 88 96
-   ``sg13g2_a21oi_1``         459    1     458    60 63 34, 52 39 48, 70 44 48
-   ``sg13g2_o21ai_1``         459    0     459    60 63 34, 52 39 48, 71 44 48
-   ``sg13g2_xor2_1``          459    0     459    61 62 34, 52 39 48, 71 44 48
-   ``sg13g2_mux2_1``          459    1     458    61 62 34, 51 39 48, 71 44 48
-   ``sg13g2_dlygate4sd3_1``   543    0     543    72 77 44, 65 56 66, 71 44 48
-   ``sg13g2_sdfrbp_1``        571    1     570    122 95 41, 82 38 48, 63 39 42
-   =========================  =====  ====  =====  ==================================
-
-The ``sg13g2_buf_2`` are the spares that a change spends fastest. The
-change of release 1.4 needed 16 of them as repeaters, because its nets lie
-up to 960 um apart (run r22), and a gate with two remote inputs needs one
-in reach for each, where a group holds one.
-
+Release 1.5's digests of ``evp`` and release 1.6's digests of
+``evp_compact`` stay in ``signoff/`` as records of those layouts, which
+``make gds`` rebuilds at commit 4b48cba (section 1). The compact's
+``frozen`` table reads an extract of the release 1.5 layout, which
+``make frozen-extract-1.5`` writes from that layout's final DEF, given as
+``RELEASE_1_5_DEF``.

@@ -17,8 +17,8 @@ interpolator channel, and the output FIFO under the serializer pins. The
 floorplan script finds every macro by its master and instance name. The
 outline was derived from the synthesized netlist at RTL freeze, as below,
 and the script now takes the core, the die, the macro origins and the pin
-rows as fixed values. Section 13 gives the smaller outline of the compact
-derivative of release 1.6.
+rows as fixed values. Section 13 gives the smaller outline of the second
+configuration, ``evp_compact``.
 
 1.1 Derived sizes
 -----------------
@@ -32,9 +32,9 @@ gives the figures of ``make floorplan`` at ``LANES = 8`` in run r06
 
 .. table:: Outline derivation, LANES = 8
 
-   ===================================  ==============
+   ===================================  ====================
    Quantity                             Value
-   ===================================  ==============
+   ===================================  ====================
    Standard cells after synthesis       821,549 um2
    Scan swap of 8,332 flops             120,941 um2
    Eight banks and two FIFO SRAMs       588,441 um2
@@ -42,7 +42,7 @@ gives the figures of ``make floorplan`` at ``LANES = 8`` in run r06
    Core (4,522 sites x 359 rows)        2170.56 x 1357.02 um
    Die                                  2230.56 x 1417.02 um
    Placed utilization                   54.7%
-   ===================================  ==============
+   ===================================  ====================
 
 The synthesized area is 21% over the plan's 680,000 um2, so the outline is
 larger than the plan's 1,970 x 1,230 um. A bank row needs 1,776.56 um with
@@ -57,14 +57,15 @@ rounded to whole percent, is above 52%. The merged RTL of release 1.3
 starts at 52.03% (run r20).
 
 ``evp`` keeps these fixed values in every later release.
-``scripts/outline.py`` derives the outline of the compact derivative
-(section 13) and writes the compact's values only. ``make outline-report``
-runs the same derivation at 52% on the netlist and placement of release
-1.5 and compares the result with the fixed values of ``evp``, as a report
-that changes nothing. The derivation reads 922,151 um2 of standard cells
-after the scan swap, less than the 942,490 um2 of run r06, and sizes the
-bands from the cells that they hold, so every value that it compares
-differs, 14 in all. The table gives the comparison of run r27.
+``scripts/outline.py`` derives the outline of ``evp_compact`` (section 13)
+and writes the compact's values only. ``make outline-report`` runs the same
+derivation at 52% on the netlist and placement in ``build/evp`` and
+compares the result with the fixed values of ``evp``, as a report that
+changes nothing. On the netlist and placement of release 1.5, which
+``make gds`` builds at commit 4b48cba, the derivation reads 922,151 um2 of
+standard cells after the scan swap, less than the 942,490 um2 of run r06,
+and sizes the bands from the cells that they hold, so every value that it
+compares differs, 14 in all. The table gives that comparison (run r27).
 
 .. table:: Fixed values of evp against the derivation at 52%, run r27
 
@@ -94,9 +95,9 @@ north.
 
 .. table:: Bands, LANES = 8
 
-   ==========================  ========  =====================================
+   ==========================  ========  ======================================
    Band                        Height    Contents
-   ==========================  ========  =====================================
+   ==========================  ========  ======================================
    Ingest and lanes            299.3 um  port registers and the eight gain
                                          lanes, placed freely
    Moments, divider, depth     383.2 um  reduction trees, divider, depth table,
@@ -104,7 +105,7 @@ north.
    Correction                  457.6 um  halo, lower bank row (MX), 200 um
                                          channel, upper bank row (R0), halo
    FIFO                        217.0 um  80 um channel under the two FIFO SRAMs
-   ==========================  ========  =====================================
+   ==========================  ========  ======================================
 
 The logic bands are not fenced. The pins, the banks and the FIFO place the
 logic, and the placer is free to move the lanes within and between the two
@@ -474,13 +475,12 @@ repaired after the tree.
 7.1 Downsizing
 --------------
 
-From release 1.5 the flow downsizes cells on paths whose setup slack lies
-above a floor, after the first global placement, after the tree's repair
-and after the first detailed route (``flow_downsize`` in
-``flow/lib.tcl``). The floor is the plain spare class's floor of 0.954 ns
-(section 11.2), the metal-only stage's margin of 0.42 ns and a repeater
-hop's own delay and detour, so that a path that downsizing slows keeps the
-plain class's reach. The placement-stage call runs ahead of the spare
+The flow downsizes cells on paths whose setup slack lies above a floor,
+after the first global placement, after the tree's repair and after the
+first detailed route (``flow_downsize`` in ``flow/lib.tcl``). The floor is
+the plain spare class's floor of 0.954 ns (section 11.2), the metal-only
+stage's margin of 0.42 ns and a repeater hop's own delay and detour, so
+that a path that downsizing slows keeps the plain class's reach. The placement-stage call runs ahead of the spare
 groups, whose reach is taken from the slack that it leaves. The tool keeps
 a round only where it saves area overall. In the builds of the merged RTL
 the placement and tree rounds were taken back, and the routed round saved
@@ -497,9 +497,9 @@ the register map stays local, with the tables' read multiplexers left free
 and adoption only with no new global-route overflow. It is written in
 ``flow/evp/region.tcl``, which finds the registers and the gates that serve
 only them by netlist query, and runs only with ``FLOW_REGION=1``. It is not
-used in release 1.5, because none of three attempts gave a layout that
-passed the sign-off's timing checks. The table gives the attempts against
-a build without the region.
+used, because none of three attempts on the netlist of release 1.5 gave a
+layout that passed the sign-off's timing checks. The table gives the
+attempts against a build without the region.
 
 .. table:: Register-file region attempts
 
@@ -526,9 +526,10 @@ those registers free and met setup and hold in both modes, with less
 congestion than the build without the region, but failed the slew limit on
 two data nets of the correction unit about 1 mm away. One of them grew from
 354 um to 984 um when the trunk stage routed the nets in the trunks' way
-again, and no stage after it repairs slew. No global route showed real
-overflow. The region stays open until the trunk stage repairs what it
-routes again.
+again, and no stage after it repaired slew at that time. No global route
+showed real overflow. The trunk stage now repairs the nets that it
+lengthens (section 8.3), but the region has not been tried again with that
+repair, so it stays unused.
 
 8. Clock tree
 =============
@@ -543,7 +544,10 @@ would drive 13 leaf buffers, so every clock net over the fanout limit is
 split by place into groups behind buffers of their own. The tree builder
 sets each root buffer near the middle of its sinks, so a strong buffer
 (``sg13g2_buf_16``) 10 um inside each clock port drives the long wire from
-the west edge.
+the west edge. The tree builder takes every size from ``sg13g2_buf_1`` to
+``sg13g2_buf_16``, except that the tree of ``evp_compact`` above the leaf
+buffers is built from ``sg13g2_buf_4``, ``_8`` and ``_16`` alone
+(section 13.6).
 
 A clock gate is a weak driver. Where the tree builder hangs more than one
 buffer on a gate, a ``sg13g2_buf_8`` beside the gate drives them all,
@@ -633,16 +637,44 @@ ahead of the signals near them, in three sessions (run r15).
    replaces the drawn stacks with its own, but with the landings drawn it
    stacks its vias over the pins.
 2. A jog on Metal2 or Metal3 that the router still left at a pin is moved
-   up to Metal4 over a new stack on the pin. Via patches that reach out of
-   a pin are turned to the via's other side and lengthened to the layer's
-   least area. Every taper, which the router draws at the layer's width
-   near a pin, is widened to the rule.
+   up to Metal4 over a new stack on the pin (``scripts/trunk_access.py``).
+   Where the new stack's Metal4 landing meets the trunk's own Metal4 short
+   of the old Via3, on which that wire ended, the wire is cut at the joint
+   and its piece beyond is dropped, because the router's check of the
+   joined trunks would find a dead end there. Via patches that reach out
+   of a pin are turned to the via's other side and lengthened to the
+   layer's least area. Every taper, which the router draws at the layer's
+   width near a pin, is widened to the rule.
 3. The trunks are marked special, so that the router leaves them as they
    are, and their shapes stand as obstructions, grown by 0.21 um on Metal4
    and Metal5. Every signal or leaf net too close to them is routed again.
+   Each net that is now longer than before the stage is then repaired for
+   slew and load 20% inside the limits, with every other net held by
+   ``dont_touch``, every placed cell locked and the trunks still held, and
+   the nets that the repair changed are routed again.
 4. The trunks' wiring is joined back. The stage stops on any marker of the
    router's own check or any wiring fault. ``finish`` starts from this
    stage (``5_trunks``).
+
+The repair of step 3 runs on both configurations
+(``::design(trunk_repair)``). Without it, the trunk stage of run r30 took
+``u_correct.g_plane[0].g_row[0].row_q[2]`` of ``evp`` from 416 um to
+946 um, and its four loads saw 0.99 ns of slew at the sign-off's slow
+corner, against the limit of 0.9 ns. The table gives the repair in the
+release layouts of run r31, at the slow corner on the flow's nominal
+extraction.
+
+.. table:: Repair of the trunk stage, run r31
+
+   ===========================================  ===========  ===============
+   Item                                         ``evp``      ``evp_compact``
+   ===========================================  ===========  ===============
+   nets routed longer                           1,846        2,140
+   wire added                                   17.9 mm      28.0 mm
+   nets over the slew target of 0.72 ns before  2            3
+   nets buffered                                1            2
+   worst slew on the lengthened nets after      0.607 ns     0.661 ns
+   ===========================================  ===========  ===============
 
 8.4 Results
 -----------
@@ -872,12 +904,13 @@ comparison. Run r08 had done the same for the layout of run r06.
 
 The routed ECO (``flow/evp/eco.tcl``, ``make eco``) is the stage
 ``5_eco`` of every build, between the detailed route and the stage
-``trunks``. It repairs the layout to at least 0.42 ns of setup slack and
-0.10 ns of hold slack on the flow's nominal extraction, and keeps slew and
-capacitance 20% inside their limits. The margins cover the differences
-found in run r07. The own timing reads up to 0.37 ns less setup and
-0.03 ns less hold than the sign-off, and the sign-off reads about 0.04 ns
-less setup than the flow's extraction.
+``trunks``. It repairs the layout to at least 0.42 ns of setup slack
+(0.48 ns on ``evp_compact``, section 13.6) and 0.10 ns of hold slack on the
+flow's nominal extraction, and keeps slew and capacitance 20% inside their
+limits. The margins cover the differences found in run r07. The own timing
+reads up to 0.37 ns less setup and 0.03 ns less hold than the sign-off,
+and the sign-off reads about 0.04 ns less setup than the flow's
+extraction.
 
 The stage first sizes the buffer that drives each SRAM clock pin whose gap
 to its registers exceeds 0.10 ns. Every size from ``sg13g2_buf_1`` to
@@ -1017,8 +1050,8 @@ can be made in the metal layers alone. A change then connects spare gates
 and flops by new wires and vias and leaves every transistor, well and
 contact as it is. Every spare name starts with ``spare_``, and a group's
 cells share the prefix ``spare_gNNN_``, so that a later frozen table and the
-project's checks find them by name. Release 1.5 sizes the groups, their grid
-and their flops from the one change made on release 1.3's spares, which used
+project's checks find them by name. The groups, their grid and their flops
+are sized from the one change made on release 1.3's spares, which used
 1 of 571 spare flops, 8 of 5,133 spare logic gates and 16 of 459
 ``sg13g2_buf_2``, and whose repeaters ran out first.
 
@@ -1213,9 +1246,12 @@ still to come, whose nearest group centre is farther than its tile's R,
 and places a group in the middle of such cells. The cells left are listed
 in ``reports/spares_uncovered.rpt`` of the build. A second coverage step
 holds every cell and row sample to a ``clk_core`` spare flop within the
-flop reach less the spread and legalization (313 - 6 - 5 = 302 um), and
-places a group with a flop in the middle of those without one while the
-power budget of section 11.5 lasts.
+flops' reach of section 11.5 less the spread and legalization, because a
+flop's group stands off its grid point and repair still puts cells in the
+rows. That distance is 313 - 6 - 5 = 302 um on ``evp`` and
+300.2 - 6 - 5 = 289.2 um on ``evp_compact``. Where a cell or sample has no
+flop within it, a group with a flop is placed in the middle of those
+without one, while the power budget of section 11.5 lasts.
 
 The groups must stay within the area target, 3% of the final cell area,
 which the placement does not yet know. The plan therefore takes the cell
@@ -1227,39 +1263,48 @@ area of the flop groups and ten groups for the coverage step. Where the
 lattice asks for more, the dense tiles with the most slack take the plain
 class, as few as fit (found by bisection), and their cells count among the
 cells under their tile's floor. The flow prints the budget, the estimate
-before and after, and the tiles that changed class.
+before and after, and the tiles that changed class. The dense points cost
+most for their area, because a dense tile needs 1.8 times the points of a
+plain one and its border ring is served at the dense radius. On the
+netlist of release 1.7 the slack at the first placement put 61 tiles of
+``evp`` in the dense class (36 in release 1.5), and without the budget the
+groups took 3.40% of the final cell area (run r30).
 
 A tile of 130 um holds 4.2 dense, 2.25 plain or 0.56 coarse points. The
-table gives the tiles and groups of the release 1.5 layout.
+table gives the budget, the tiles and the groups of the release 1.7
+layouts, from the placement log and the spare check of each configuration.
 
-.. table:: Grid of the release 1.5 layout, run r26
+.. table:: Grid of the release 1.7 layouts, run r31
 
-   ================================  ===============================
-   Figure                            Value
-   ================================  ===============================
-   tiles dense, plain, coarse        36, 74, 77
-   cells under their tile's floor    2,760 of 55,808
-   lattice points                    631
-   points that no cell needs         191
-   points dense, plain, coarse       199, 159, 82
-   groups on the grid and crossings  438
-   groups of the coverage step       10
-   groups in all                     448
-   spare cells, area                 3,537, 32,432 um2
-   share of the standard-cell area   2.97% final
-   ================================  ===============================
+   =======================================  ===================  ===================
+   Figure                                   ``evp``              ``evp_compact``
+   =======================================  ===================  ===================
+   cell area at the spare step              973,890 um2          974,527 um2
+   budget, 2.95% of 1.08 times that area    31,028 um2           31,048 um2
+   estimate before and after the budget     37,631, 31,017 um2   32,313, 30,787 um2
+   dense tiles given the plain class        38 of 61             9 of 32
+   tiles dense, plain, coarse               23, 87, 77           23, 86, 51
+   cells under their tile's floor           5,965 of 55,919      3,440 of 55,882
+   lattice points                           559                  555
+   points that no cell needs                141                  149
+   points dense, plain, coarse              142, 191, 85         150, 187, 69
+   groups on the grid and crossings         418                  406
+   groups of the coverage step              7                    5
+   groups added for the flops' reach        0                    0
+   groups in all                            425                  411
+   spare cells, area                        3,355, 30,981 um2    3,282, 30,658 um2
+   share of the final standard-cell area    2.85%                2.81%
+   =======================================  ===================  ===================
 
-The target is at most 3% of the block's cell area. The final layout holds
-1,090,512 um2 of standard cells without fill and macros, by the spare
-check, and 1,091,345 um2 by the sign-off. With the 36 cells that only the
-spares load the share is 3.00%, so the target holds at its limit. The
-dense points cost most for their area, because a dense tile needs 1.8
-times the points of a plain one and its border ring is served at the dense
-radius. The gated RTL has less slack than the merged one, so the release
-layout has more dense tiles and groups (448) than the build of the merged
-RTL on which the plan was derived (391 groups, 2.64%). Note that the tie
-cells are 2,027 of the 3,537 spare cells and 14,700 um2 of the area, so the
-share stays near 3% while every input has a tie of its own.
+The target is at most 3% of the block's cell area. The final layout of
+``evp`` holds 1,088,636 um2 of standard cells without fill and macros by
+the spare check, and 1,089,556 um2 by the power analysis. With the 43 cells
+that only the spares load (section 11.5) the spares take 31,320 um2, 2.87%
+of the latter. On ``evp_compact`` the share with those cells is
+@@R31:evp_compact spare share with the cells that only spares load@@. The
+tie cells are 1,925 of the 3,355 spare cells of ``evp`` and 13,976 um2 of
+the area, so the share stays near 3% while every input has a tie of its
+own.
 
 11.4 Protection
 ---------------
@@ -1290,33 +1335,52 @@ least its densest tile) gets one group with a receiving pair, two flops of
 the receiving domain side by side, so that a new signal can cross through a
 two-stage synchronizer. The APB crossing receives APB writes in
 ``clk_core``, and the FIFO control receives core-side flags in
-``clk_link``. The two pairs take 26 uW. The remaining 574 uW set the plain
-flops: one ``clk_core`` flop per k plain groups, on a staggered grid of
-radius R x sqrt(k), and each flop point takes the nearest grid point of any
-class. The smallest k of 6 to 8 whose grid fits the budget is taken. At
-k = 6 the grid has more than 75 points, and at k = 7 it has 67, which cost
-509 uW. A cell lies within the flop grid's radius of a flop point, and the
-flop within the coarse class distance of that point, so the reach of the
-flops is 172 + 141 = 313 um, where the detour adds 0.799 ns.
+``clk_link``. What the pairs leave of the budget sets the plain flops: one
+``clk_core`` flop per k plain groups, on a staggered grid of radius
+R x sqrt(k), and each flop point takes the nearest grid point of any
+class. The smallest k of 6 to 8 whose grid fits the budget is taken. A
+cell lies within the flop grid's radius of a flop point, and the flop
+within the coarse class distance (141 um) of that point, so the reach of
+the flops is the grid's radius plus 141 um. On ``evp`` the grid at k = 6
+has more than the 75 points that the budget holds, so k is 7. On
+``evp_compact`` the FIFO control spans two tiles and has two pairs, and
+k = 6 fits. The table gives the flops of the release 1.7 layouts (run r31).
+
+.. table:: Spare flops, run r31
+
+   ======================================  ======================  ======================
+   Figure                                  ``evp``                 ``evp_compact``
+   ======================================  ======================  ======================
+   receiving pairs                         2                       3
+   plain groups per flop (k)               7                       6
+   flop grid radius                        172.0 um                159.2 um
+   plain ``clk_core`` flops                66                      67
+   flops in all                            68 ``clk_core``,        69 ``clk_core``,
+                                           2 ``clk_link``          4 ``clk_link``
+   flop power by the estimates above       528 uW                  546 uW
+   reach of the flops                      313.0 um                300.2 um
+   detour delay at that reach              0.799 ns                0.770 ns
+   ======================================  ======================  ======================
 
 The spares' power is read per instance from the sign-off's power report on
 the workload (typical corner, the bench's activity) by ``make
-power-analysis``. The table gives it for the release 1.5 layout of run
-r26, with 67 ``clk_core`` and 2 ``clk_link`` flops. The cells that only spares
-load are two leaf buffers that drive spare flops alone and 34 hold and scan
-buffers on the flops' inputs.
+power-analysis``. The table gives it for the release 1.7 layout of ``evp``
+(run r31). No leaf buffer drives spare flops alone. The cells that only
+spares load are 14 hold cells and 29 repair buffers and inverters on the
+flops' scan data and scan enable inputs. The power analysis of
+``evp_compact`` reads @@R31:evp_compact spare power with the cells that only spares load@@
+for its spares and the cells that they alone load.
 
-.. table:: Spare power on the workload, release 1.5 layout, run r26
+.. table:: Spare power on the workload, evp, run r31
 
-   ==============================================  ========
+   ==============================================  ============
    Cells                                           Power
-   ==============================================  ========
-   69 spare flops                                  418.5 uW
-   3,468 spare gates and tie cells                 0.5 uW
-   2 leaf buffers that only spare flops load       15.0 uW
-   34 data buffers that only spares load           1.0 uW
-   spares and the cells they alone load            434.9 uW
-   ==============================================  ========
+   ==============================================  ============
+   70 spare flops                                  425.3 uW
+   3,285 spare gates and tie cells                 below 1 uW
+   43 cells that only spares load                  1.9 uW
+   spares and the cells they alone load            428 uW
+   ==============================================  ============
 
 The budget of 0.6 mW holds on its own measure. On the build of the merged
 RTL (run r25) a flop with its share of a shared leaf cost about 9.0 uW,
@@ -1403,14 +1467,17 @@ and the check must fail on it.
 
 A change on the spares leaves every cell, well, contact and the first
 metal's cell shapes as released, and adds wires and vias on Metal1 to
-Metal3. It is made as a stage of its own on the final database that
-``make`` rebuilds from release 1.3's commit, in ``build/evp_eco``:
+Metal3. It is made as a stage of its own, in ``build/evp_eco`` or
+``build/evp_compact_eco``, on the final database of the configuration's
+release, which ``make`` rebuilds in ``build/evp`` or ``build/evp_compact``:
 
-1. The rebuilt base is compared with ``signoff/evp_release_1.3.digest``
-   (``scripts/base_digest.py``), which holds the die, the rows and a
-   SHA-256 per row over every instance with its master, status, place and
-   orientation, fill included. Any difference stops the stage, because new
-   metal drawn for another placement would not fit the released masks.
+1. The rebuilt base is compared with the release's digest,
+   ``signoff/evp_release_1.7.digest`` or
+   ``signoff/evp_compact_release_1.7.digest`` (``scripts/base_digest.py``),
+   which holds the die, the rows and a SHA-256 per row over every instance
+   with its master, status, place and orientation, fill included. Any
+   difference stops the stage, because new metal drawn for another
+   placement would not fit the released masks.
 2. The change file in ``eco/`` names the new register, the next states of
    the registers that change, and each gate, of a spare type, with the nets
    of the frozen netlist that it reads. A net stands for itself and its
@@ -1426,7 +1493,7 @@ Metal3. It is made as a stage of its own on the final database that
    A spare is rejected where another net's Metal1 or Metal2 shape lies on
    a pin that the change uses. No tap may take a net past 8 loads, and a
    tapped copy must keep 0.47 ns of setup on the placement estimate (the
-   routed ECO's margin of 0.42 ns and 0.05 ns for the load).
+   stage's margin of 0.42 ns and 0.05 ns for the load).
 4. Before any routing, the equivalence checker proves the changed netlist
    equal to the patched RTL, and an undecided point fails the step. The
    case ``tests/cases/status_dropped_bad.change`` leaves out one term and
@@ -1450,26 +1517,23 @@ Metal3. It is made as a stage of its own on the final database that
    lies on Metal4 or above, and the router, the wiring check and the
    antenna check find nothing.
 
-On release 1.3 a group's tie nets run as one Metal2 line over the inputs of
-the group, so the line of a used input often still lies over that input, or
-over the gate's output, once its dead end is cut off. A tie net whose line
-still lies over an input that it lost is routed again within its group on
-Metal1 to Metal3, because the router finds no way into that input beside
-it. The mapping therefore does not count the group's own ties as covering.
-Counted, they left no free spare near the address decode. Groups of
-release 1.5 tie each input from a tie cell of its own (section 11.1), so a
-used input takes its tie net out whole and no other tie net is cut. The
-mapping stops where a change names a gate type that the groups do not hold,
-and a change on release 1.5 spares is written in buf_2 and nand2 gates.
+Each input of a group is tied from a tie cell of its own (section 11.1),
+so a used input takes its tie net out whole and no other tie net is cut.
+The mapping stops where a change names a gate type that the groups do not
+hold, so a change is written in buf_2 and nand2 gates.
 
-The ECO's sign-off configuration ``signoff/evp_eco.toml`` keeps ports,
-pins, pin order, outline, placement, clock tree and base layers against the
-rebuilt release 1.3 layout of the same run, with Via3 to TopMetal1 in its
-layers, and its goals are no cell added, removed, resized or moved and at
-most the number of routed nets that the mapping plans. ``make signoff``
-also compares the ECO GDS with the release 1.3 GDS of the same run by an
-XOR of every layer below Metal1 (``scripts/gds_xor.py``), which must be
-empty.
+A change brings its own sign-off configuration, ``signoff/evp_eco.toml``,
+which keeps ports, pins, pin order, outline, placement, clock tree and base
+layers against the rebuilt released layout of the same run, with Via3 to
+TopMetal1 in its layers. Its goals are no cell added, removed, resized or
+moved and at most the number of routed nets that the mapping plans.
+``make eco-signoff`` also compares the ECO GDS with the released GDS of
+the same run by an XOR of every layer below Metal1
+(``scripts/gds_xor.py``), which must be empty. ``make eco-dry-run`` takes
+the stage through a change that connects no spare
+(``tests/cases/eco_empty.change``) and passes only where the result keeps
+the release's base and GDS digests. ``make signoff`` runs it on both
+configurations.
 
 12. Checks
 ==========
@@ -1491,9 +1555,10 @@ the placed ceiling of each at its starting utilization plus 8 points.
 The trunk-rule check counts a piece below Metal4, or narrower than the
 rule on Metal4 and Metal5, as pin access where it lies within 0.5 um of
 one pin of the net, taking all of that pin's rectangles together (run
-r28). ``evp``'s build compares its placement with release 1.5's digest
-before its tree is built, and its sign-off compares its final GDS with
-release 1.5's digest on every layer (integration notes, section 11.2).
+r28). ``evp``'s build compares its placement with the digest of release
+1.7 before its tree is built, and ``make signoff`` compares the final GDS
+of each configuration with the digest of its release 1.7 layout on every
+layer (integration notes, section 11.2).
 
 Every stage after placement stops on an unconstrained endpoint. Once the
 input delays count from a reference pin on the built tree, the layout timer
@@ -1504,15 +1569,18 @@ These are named in the stage's report and not counted.
 13. Compact derivative
 ======================
 
-The configuration ``evp_compact`` places the netlist of the frozen RTL in
-an outline derived at 60% starting utilization (specification, section
-7.1). Its floorplan differs from that of sections 1 and 2 only in its
-sizes. It keeps the aspect of 1.6, the four bands from south to north, the
-macro orientations, gaps, halos and row cuts, and the pin edges, layers
-and order, and sections 3 to 6 apply to it as written.
+The configuration ``evp_compact`` places the netlist of ``evp`` in an
+outline derived at 60% starting utilization (specification, section 7.1).
+Its floorplan differs from that of sections 1 and 2 only in its sizes. It
+keeps the aspect of 1.6, the four bands from south to north, the macro
+orientations, gaps, halos and row cuts, and the pin edges, layers and
+order, and sections 3 to 6 apply to it as written.
 ``scripts/outline.py`` derives the outline, and ``make outline`` writes
 the result into ``flow/evp_compact/outline.tcl``, which the compact's
-floorplan script reads as fixed values. The floorplan stops when the
+floorplan script reads as fixed values. The derivation reads the
+scan-swapped netlist and the placement of release 1.5 in ``build/evp``, so
+``make outline`` reproduces the committed values only at commit 4b48cba,
+where ``make gds`` builds release 1.5. The floorplan stops when the
 netlist would start above 60% of the fixed core, to the nearest percent.
 The derivation and the first placement of the compact are run r27.
 
@@ -1539,11 +1607,11 @@ it is high and rounded up to whole sites and rows, and the die adds the
    Die goal of the compact's sign-off   2,730,000 um2
    ===================================  ======================
 
-The derivation reads the measured area of the scan-swapped netlist of the
-frozen RTL, so the outline does not move while the RTL stays frozen. The
-die goal leaves 0.4% over the derived die. A netlist that grows past it is
-listed as a miss of the goal, and the outline is not derived again to hide
-the growth. The die area limit of release 1.5 (3,160,750 um2) applies to
+The outline is held as fixed values, so it does not move with a later
+netlist. The netlist of release 1.7 starts at 59.8% of the fixed core
+(run r31). The die goal leaves 0.4% over the derived die. A netlist that
+grows past it is listed as a miss of the goal, and the outline is not
+derived again to hide the growth. The die area limit of release 1.5 (3,160,750 um2) applies to
 the compact too.
 
 13.2 Bands
@@ -1563,20 +1631,20 @@ the band that holds its centre.
 
 The table gives the bands from south to north, with the cells that each
 held in the placement of release 1.5. The density of a band at placement
-is its cells over its free row area, measured on the placement of release
-1.5 and on the compact's release placement (run r29).
+is its cells over its free row area, measured by the floorplan check on
+the placements of release 1.7 (run r31).
 
 .. table:: Bands of evp and evp_compact
 
    ========================  =========  =========  ============  =========  =========
    Band                      Height,    Height,    Cells at      Density,   Density,
-                             evp        compact    placement,    evp (r26)  compact
-                                                   r26                      (r29)
+                             evp        compact    placement,    evp (r31)  compact
+                                                   r26                      (r31)
    ========================  =========  =========  ============  =========  =========
-   Ingest and lanes          299.3 um   248.17 um  272,946 um2   42.1%      55.3%
-   Moments, divider, depth   383.2 um   352.84 um  388,071 um2   46.7%      54.8%
-   Correction                457.6 um   454.62 um  244,316 um2   47.3%      55.8%
-   FIFO                      217.0 um   199.33 um  110,715 um2   41.3%      54.8%
+   Ingest and lanes          299.3 um   248.17 um  272,946 um2   42.3%      55.3%
+   Moments, divider, depth   383.2 um   352.84 um  388,071 um2   46.4%      54.9%
+   Correction                457.6 um   454.62 um  244,316 um2   46.8%      55.8%
+   FIFO                      217.0 um   199.33 um  110,715 um2   42.6%      55.5%
    ========================  =========  =========  ============  =========  =========
 
 The interpolator channel is not sparse. In the placement of release 1.5 it
@@ -1664,26 +1732,67 @@ Each clock pin stays two slots, about 16.3 um, from the next pin, where
 The power grid is that of section 3, with TopMetal1 straps at a pitch of
 98.4 um. The narrowest SRAM (416.64 um) still holds four straps of each
 net, which the grid script checks on every run. The clock tree plan of
-section 4.1 and the tree flow of section 8 are unchanged, with the two
-additions of section 13.6. The spare groups follow section 11 on the
+section 4.1 and the tree flow of section 8 are unchanged, with the
+settings of section 13.6. The spare groups follow section 11 on the
 compact's own placement, with the reach derived again from its own slack.
 
 13.6 Flow steps of the compact only
 -----------------------------------
 
-Two steps run for ``evp_compact`` alone, switched on in
-``flow/evp_compact/config.tcl``, so that ``evp`` runs the flow of release
-1.5 (its digests show it, integration notes, section 11).
+Four settings of ``flow/evp_compact/config.tcl`` act on ``evp_compact``
+alone, and ``evp``'s flow does not set them. The table lists them by
+stage.
 
-- The trunk stage measures every net against its routed length before the
-  stage, and after the signals in the trunks' way are routed again, it
-  repairs slew and load on the nets that grew, with every other net held
-  by ``dont_touch``, every placed cell locked and the trunks still held.
-  The compact's trunk stage lengthens about 2,100 nets by 27 mm in all,
-  some by over 700 um, which broke the slew limit at 11 to 14 pins before
-  the repair (runs r27 and r28).
-- The routed ECO sizes up a buffer that drives a trunk whose loads see
-  more than 0.30 ns, before the SRAM clock drivers are chosen. The
-  compact's tree builder gave the root net of ``clk_core``, which runs to
-  six buffers across the core, a ``sg13g2_buf_8``, and the own check read
-  0.390 ns at its loads (run r28).
+.. table:: Settings of evp_compact alone
+
+   ==========  ====================================  ===============================================
+   Stage       Setting                               Effect
+   ==========  ====================================  ===============================================
+   clock tree  ``clock_trunk_buffers``,              the tree above the leaf buffers is built from
+               ``sg13g2_buf_4``, ``_8``, ``_16``     these sizes
+   routed ECO  ``trunk_load_slew``, 0.30 ns          a trunk driver whose loads see more is sized up
+   routed ECO  ``sram_early_gap``, 0.08 ns           a leaf this far ahead of an SRAM that misses
+                                                     its window is delayed by a buffer
+   routed ECO  ``eco_setup_margin``, 0.48 ns         setup margin over the ECO's extraction, in
+                                                     place of 0.42 ns
+   ==========  ====================================  ===============================================
+
+The tree builder takes the three sizes as its buffers above the leaves,
+and the leaf buffers keep every size. Built from every size, the compact's
+tree had ``sg13g2_buf_1`` and ``sg13g2_buf_2`` between trunks, and the
+clock stage sized 190 of them up to ``sg13g2_buf_4`` for the trunk
+landings (section 8.3) after the SRAM clock pins had been timed onto their
+leaves. At the clock stage that left bank SRAMs up to 0.24 ns ahead of
+their registers and 0.47 ns of skew, against 0.086 ns and 0.252 ns with the
+tree built from the landing sizes (run r30).
+
+The routed ECO sizes up a buffer that drives a trunk whose loads see more
+than 0.30 ns, before the SRAM clock drivers are chosen. The compact's tree
+builder gave the root net of ``clk_core``, which runs to six buffers across
+the core, a ``sg13g2_buf_8``, and the own check read 0.390 ns at its loads
+(run r28).
+
+Where an SRAM's window stays over 0.10 ns after its driver is sized
+(section 10.2), each leaf whose registers run more than 0.08 ns ahead of
+the SRAM gets a buffer in front of it, because two FIFO write registers
+placed 600 um south of the FIFO SRAM stood 0.151 ns ahead in the own check
+(run r28). Every size from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` is timed,
+because a fixed ``sg13g2_buf_4`` in front of a long leaf that a
+``sg13g2_buf_16`` drove put 0.433 ns of clock-path slew on it (run r30). A
+size must keep the leaf's sinks within the leaf slew target of 0.21 ns, or
+the leaf's own slew where that is higher, narrow the SRAM's window, and
+keep every other SRAM's window within its own before the step or the
+0.10 ns target. The size with the least window wins, and where none
+qualifies the buffer is taken out again. A ``sg13g2_buf_1`` or
+``sg13g2_buf_2`` leaf driver becomes ``sg13g2_buf_4``, because it then lies
+between two trunks. Each window is judged with the excess of the scaled
+extraction over the nominal one, read before the drivers are sized, as the
+driver sizing judges it, because the own check read 0.164 ns at the upper
+FIFO SRAM where the ECO's extraction read 0.093 ns (run r30). In run r31
+the step delays the leaf of ``u_out_fifo.write_data[60]`` by one
+``sg13g2_buf_1``, and the own check reads 0.124 ns at that SRAM's port A.
+
+The routed ECO of the compact repairs setup to 0.48 ns over its
+extraction, because its own timing read 0.46 ns less than that extraction
+on the path from ``u_ingest.chan_slot[1]`` to a lane's ``partial_low[11]``
+(run r30), where 0.42 ns covers ``evp`` (section 10.2).

@@ -22,8 +22,8 @@ The block is one flat level, ``evp``, with top module ``evp_top``, in IHP
 SG13G2 with the kit's standard cells and SRAM macros. Its ports, registers and
 the outcome of every conflict are given in the interface specification. The
 floorplan, power grid and clock structure are given in the physical
-specification. From release 1.6 the same block is also built as
-``evp_compact`` in a smaller outline (section 7.1).
+specification. The same block is also built as ``evp_compact`` in a
+smaller outline (section 7.1).
 
 1.1 Sizing parameter
 --------------------
@@ -360,9 +360,9 @@ The table gives the outcome of each reset when it is asserted alone.
 
 .. table:: Reset outcomes
 
-   ==============  ==========================================================
+   ==============  ===========================================================
    Reset           Outcome
-   ==============  ==========================================================
+   ==============  ===========================================================
    ``rst_core_n``  ``dig_ready`` falls at once. Events in the pipeline are
                    lost. A record due at the FIFO at the first core edge
                    after the port falls is still written, as one already in
@@ -385,7 +385,7 @@ The table gives the outcome of each reset when it is asserted alone.
    ``rst_apb_n``   ``apb_pready`` and ``apb_pslverr`` are low. A write already
                    passed to the core side is performed once. Tables,
                    counters and traffic are unaffected.
-   ==============  ==========================================================
+   ==============  ===========================================================
 
 No record is delivered twice, out of order or with content other than the
 reference model's. Every event accepted after the handshake has completed is
@@ -422,19 +422,18 @@ enable is ``scan_en``. They gate the gain table slices, the calibration table,
 the lane and moment pipelines, the divider, the depth unit and the correction
 pipeline. The correction unit's bank gates also open for APB grid accesses.
 
-From release 1.5 the ingest's buffers and the divider, depth and correction
-pipelines are gated per register group, each group from its own load
-enable, so that a group is clocked only at the edges at which it loads
-(run r24). A group of 8 bits or more is gated where the predicted saving
-exceeds the cost of its gate, its leaf buffers and its trunk net. Every
-enable is a register or at most two gate levels after one, because the
-gate sits nearer the clock root than the flops that it drives. The
-registers at the SRAM ports keep their clocking: the FIFO's ``write_data``
-and every register that feeds an SRAM input load at every edge, so that a
-reset assertion cannot repeat a write, and the banks' read capture and
-``ser_data`` stay in the SRAM clock window. The moments pipeline keeps its
-gates, because each of its groups loads at every edge at which its clock
-is enabled. The table lists the group gates.
+The ingest's buffers and the divider, depth and correction pipelines are
+gated per register group, each group from its own load enable, so that a
+group is clocked only at the edges at which it loads (run r24). A group of 8
+bits or more is gated where the predicted saving exceeds the cost of its
+gate, its leaf buffers and its trunk net. Every enable is a register or at
+most two gate levels after one, because the gate sits nearer the clock root
+than the flops that it drives. The registers at the SRAM ports keep their
+clocking: the FIFO's ``write_data`` and every register that feeds an SRAM
+input load at every edge, so that a reset assertion cannot repeat a write,
+and the banks' read capture and ``ser_data`` stay in the SRAM clock window.
+The moments pipeline keeps its gates, because each of its groups loads at
+every edge at which its clock is enabled. The table lists the group gates.
 
 .. table:: Register-group clock gates
 
@@ -503,23 +502,35 @@ release 1.5 are the clock gates of section 6, each taken from the power
 analysis of release 1.4 (run r24), and none of them changes what is seen
 at the ports in any cycle.
 
+The RTL of release 1.7 is that of commit 8984897, with a failing test as
+the reason. The malformed run of the locked testbench ends with first beats
+that discard an open event of one to three beats around the loss-flag edge
+of the record before them. On the RTL of releases 1.5 and 1.6 a second
+record took the loss flag in six of them, against section 2.1, because the
+ingest passed the discarded beats of a restart to the FIFO as one frame
+error pulse per cycle and the FIFO took each pulse as a new discard. The
+ingest now gives the FIFO one mark per discarding beat, in the cycle after
+the edge that accepts it, and ``FRAME_ERRORS`` still counts every
+discarded beat. Only the LOSS bit of such a second record changes at the
+ports. The outline, macro origins and pin rows of both configurations stay
+as frozen.
+
 7.1 Compact derivative
 ----------------------
 
-Release 1.6 adds a second configuration of the block, ``evp_compact``. It
-is built from the RTL frozen at commit 06c9ba0 with the same netlist flow,
-modes, constraints, limits and testbench, and it has the same ports and pin
-order. Only its outline is smaller. The die area is the main cost of the
-block in the detector module, and the chip's next floorplan needs the
-event path in a smaller footprint, so the outline of ``evp_compact`` is
-derived at 60% starting utilization instead of 52%. It keeps a core of
-about 1.6:1, the same four bands from south to north, the same pin edges
-and the same pin order. The physical specification, section 13, gives the
-derivation.
+The block has a second configuration, ``evp_compact``. It is built from
+the same RTL as ``evp`` with the same netlist flow, modes, constraints,
+limits and testbench, and it has the same ports and pin order. Only its
+outline is smaller. The die area is the main cost of the block in the
+detector module, and the chip's next floorplan needs the event path in a
+smaller footprint, so the outline of ``evp_compact`` is derived at 60%
+starting utilization instead of 52%. It keeps a core of about 1.6:1, the
+same four bands from south to north, the same pin edges and the same pin
+order. The physical specification, section 13, gives the derivation.
 
 The 52% rule above stays the rule for ``evp``, which keeps its frozen
-outline, rebuilds release 1.5 unchanged and remains the default
-configuration. The table gives both outlines.
+outline and remains the default configuration. The table gives both
+outlines, with the starting utilization of the netlist of release 1.7.
 
 .. table:: Outlines of the two configurations
 
@@ -531,7 +542,7 @@ configuration. The table gives both outlines.
    die area                          3,160,748 um2           2,718,496 um2
    core                              2170.56 x 1357.02 um    2007.36 x 1254.96 um
    aspect of the core                1.600                   1.600
-   utilization at the floorplan      51.3% (run r26)         59.96% (run r27)
+   utilization at the floorplan      51.2% (run r31)         59.8% (run r31)
    ================================  ======================  ======================
 
 8. Reset test plan
@@ -618,9 +629,10 @@ reference model.
 
 The run ``reset_min`` starts from random register and memory content in both
 simulators (``+verilator+rand+reset+2`` in Verilator, and a random two-state
-start in the simulator that ``tools/`` names). Every run in the table passed in
-the bench check of the sign-off run r11 (17 of 17 items), so no rule is listed
-as missed. Their results in the other simulator are not kept in a run record.
+start in the simulator that ``tools/`` names). Every run in the table is an
+item of the sign-off's bench check, which gave @@R31:bench check result and items passed@@
+on the RTL of release 1.7 in the release run r31. Their results in the other
+simulator are not kept in a run record.
 
 Two rules are only partly checked. The end of the low ``dig_ready`` after a
 link reset is judged for 50 ns after the release, because the bench cannot see
