@@ -11,22 +11,18 @@ counters are reached over APB3. The block is hardened in IHP SG13G2 as one
 flat level, `evp`, at 140 MHz with eight gain lanes (one event every 8 core
 cycles), timed at end of life.
 
-The block has two configurations of one netlist. `evp` is the release 1.5
-layout, which the chip in production uses and which `make` builds by
-default. `evp_compact` places the same netlist in an outline derived at
-60% starting utilization, 14% smaller (specification, section 7.1,
-physical specification, section 13).
+The block has two configurations of one netlist. `evp` is the layout in
+the frozen outline, which `make` builds by default. `evp_compact` places
+the same netlist in an outline derived at 60% starting utilization, 14%
+smaller (specification, section 7.1, physical specification, section 13).
 
-**Release 1.6.** The figures below come from the release run r29 on commit
-a651853, a `make signoff` from a clean checkout beside the working
-checkout, so that the locked limits and the locked testbench were compared
-too, with `build/` linked to an empty folder. The record is
-`runs/r29_release.rst`, the compact's derivation and first layout are
-`runs/r27_compact_outline.rst`, the changes that closed it are
-`runs/r28_compact_fixes.rst`, and `runs/runs.rst` lists every run.
-The later commits add the compact's release digests, a make target for
-the release 1.5 extract, the records and the documents; none of them is an
-input of a layout or of the sign-off.
+**Release 1.7.** The figures below come from the release run r31 on
+commit @@R31:commit@@, a `make signoff` from a clean checkout beside the
+working checkout, so that the locked limits and the locked testbench were
+compared too, with `build/` linked to an empty folder. The record is
+`runs/r31_release.rst`, the fix and the builds that closed both layouts of
+its netlist are `runs/r30_loss_flag.rst`, and `runs/runs.rst` lists every
+run. @@R31:later commits@@
 
 <img src="runs/layout.png" alt="Final layout of evp" width="480"> <img src="runs/layout_compact.png" alt="Final layout of evp_compact" width="445">
 
@@ -38,46 +34,45 @@ north edge, and APB, clocks, resets and scan on the west edge.
 
 ## Status
 
-Both configurations are **signed off** at release 1.6. `signoff/evp.toml`
-gives `SIGNOFF PASS evp: 30 passed` and `signoff/evp_compact.toml` gives
-`SIGNOFF PASS evp_compact: 30 passed`, each with its figures recorded and
-the locked limits and testbench compared. `frozen` keeps `evp`'s outline,
-pins and macro places against release 1.4, and the compact's ports and pin
-order against release 1.5. `goals` holds the power and cell area targets
-of release 1.5 on both, and the compact's die area of at most 2,730,000
-um2. `signoff run signoff/NAME.toml --release` on the same build gives
-`SIGNOFF PASS evp: 31 passed` and `SIGNOFF PASS evp_compact: 31 passed`,
-the recorded figures compared. Every own check passes on both, with its self-test, and the
+Both configurations are **signed off** at release 1.7. `signoff/evp.toml`
+gives `@@R31:evp verdict@@` and `signoff/evp_compact.toml` gives
+`@@R31:compact verdict@@`, each with its figures recorded and the locked
+limits and testbench compared. `frozen` keeps `evp`'s outline, pins and
+macro places against release 1.4, and the compact's ports and pin order
+against release 1.5. `goals` holds the power and cell area targets of
+release 1.5 on both, and the compact's die area of at most 2,730,000 um2.
+`signoff run signoff/NAME.toml --release` on the same build gives
+`@@R31:evp release@@` and `@@R31:compact release@@`, the recorded figures
+compared. Every own check passes on both, with its self-test, and the
 power analysis passes with the spares within 0.6 mW and 3% of the cell
 area. `make views` and `make check-views` built and read back the views of
-both, each in its own folder. `signoff/pending` is empty and stays removed. The chip in
-production takes `build/evp`, and the compact's hand-off views are in
-`build/evp_compact/views`.
+both, each in its own folder. `signoff/pending` is empty and stays
+removed. The chip takes `build/evp`, and the compact's hand-off views are
+in `build/evp_compact/views`.
 
-Release 1.6 leaves the layout of `evp` as it was, equal to release 1.5's
-by the digests below, and adds the compact as follows:
+Release 1.7 mends the loss flag: a first beat that discards an open event
+of n beats flagged the record after the one that reports the discard too,
+because the loss flag took each of the n + 1 frame-error pulses as a new
+discard. The ingest now gives one mark per discarding beat, at that beat's
+cycle, and `FRAME_ERRORS` counts as before (specification, sections 2.1
+and 2.8). Both configurations are laid out again from the new netlist, in
+their outlines and with their pins and macro places, and the flow changed
+as follows:
 
-- The compact's outline, band heights, macro origins and pin rows are
-  derived by `scripts/outline.py` from the scan-swapped netlist and from
-  the cells that each band of release 1.5's placement holds, at one
-  placement density of 54.8%, and are fixed values in
-  `flow/evp_compact/outline.tcl`. The interpolator channel keeps 197.06 um
-  because it is not sparse (47.5% at release 1.5's placement), so the
-  height comes from the logic bands and the FIFO channel. The bank rows
-  keep `evp`'s offset from the track grid.
-- Three flow steps run for the compact alone: the trunk stage repairs the
-  slew and load of the nets that it routes longer, the routed ECO sizes up
-  a trunk driver whose loads see over 0.30 ns, and it delays by one buffer
-  each leaf whose registers run over 0.08 ns ahead of an SRAM whose window
-  stays over 0.10 ns.
-- The floorplan check reports the density of each band at placement and
-  fails above 60%. The trunk-rule check takes all rectangles of one pin
-  together for its pin-access reach, as its rule states.
-- `evp` compares its placement and its final GDS with release 1.5's
-  digests, and the metal-only flow starts from release 1.5's layout, with
-  a dry run that connects no spare.
-- `make signoff` builds and signs off both configurations, and CI also
-  takes the compact through placement with the floorplan check.
+- The spare plan keeps to an area budget: where its lattice would pass
+  2.95% of the estimated final cell area, the dense tiles with the most
+  slack take the plain class, as few as fit. A coverage step holds every
+  cell and row sample to a `clk_core` spare flop within 302 um
+  (physical specification, section 11.3).
+- The trunk stage's repair of the nets that it routes longer runs on both
+  configurations, and a pin stack that lands on its trunk's wire short of
+  the old Via3 cuts the wire there.
+- On the compact only, the clock tree above the leaf buffers is built from
+  `sg13g2_buf_4`, `_8` and `_16`, the routed ECO times every size of an
+  early-leaf buffer and judges SRAM windows with the scaled extraction's
+  excess, and it repairs setup to 0.48 ns over its extraction.
+- `make signoff` compares both configurations' GDS with their release 1.7
+  digests and runs the metal-only dry run on both.
 
 The table gives each target against its measured figure on both layouts.
 Timing is the sign-off command's (func and shift modes, slow, typical and
@@ -86,69 +81,84 @@ checks are named.
 
 | Target | Limit | evp | evp_compact | Run | State |
 |---|---|---|---|---|---|
-| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.466 ns | +0.388 ns | r29 | closed |
-| Setup, shift, slow corner, 25 MHz | >= 0 | +1.742 ns | +1.041 ns | r29 | closed |
-| Hold, every mode and corner | >= 0 | +0.098 ns | +0.083 ns | r29 | closed |
-| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.171, hold +0.077 ns | setup +0.048, hold +0.061 ns | r29, own | closed |
-| Workload power (release 1.5 target) | <= 46.0 mW | 40.64 mW | 41.00 mW | r29 | closed |
-| Cell area (release 1.5 target) | <= 1,110,000 um2 | 1,091,345 um2 | 1,087,891 um2 | r29 | closed |
-| Spare cell area | <= 3% of the cell area | 2.97% (3.00% with the cells that only spares load) | 2.81% (2.84%) | r29, own | closed, evp at the limit |
-| Spare power per instance | <= 0.6 mW | 0.435 mW | 0.456 mW | r29, own | closed |
-| Throughput, workload run | <= 8.0 cycles per event | 8.0 | 8.0 | r29 | closed |
-| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | the same | r29 | closed |
-| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.268 ns | 0.300 ns | r29, own | closed |
-| clk_core insertion delay | <= 3.0 ns | 2.030 ns | 1.970 ns | r29, own | closed |
-| clk_core skew, macro pins included | <= 0.6 ns | 0.252 ns | 0.344 ns | r29, own | closed |
-| SRAM clock against its registers | within 0.15 ns | 0.110 ns | 0.088 ns | r29, own | closed |
-| Clock trunk segments off the double rule | 0 | 0 of 652 trunks | 0 of 671 trunks | r29, own | closed |
-| Static IR drop per rail | <= 2% | 0.092% (1.10 mV) | 0.098% (1.17 mV) | r29 | closed |
-| Die area, locked limit | <= 3,160,750 um2 | 3,160,748 um2 | 2,718,496 um2 | r29 | closed |
-| Die area, compact's goal | <= 2,730,000 um2 | not a goal of `evp` | 2,718,496 um2 | r29 | closed |
-| Ports and pin order, frozen | unchanged | unchanged, with pins, outline and macro places (against release 1.4) | unchanged (against release 1.5) | r29 | closed |
-| Utilization at the floorplan | 52% (`evp`), 60% (`evp_compact`) | 51.3% (57.0% final) | 60.0% (66.5% final) | r29, own | closed |
-| Band density at placement | <= 60% | 42.1 to 47.3% | 54.8 to 55.8% | r29, own | closed |
-| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | 0, 0 | r29, own | closed |
-| DRC and LVS | clean | 0 markers, clean | 0 markers, clean | r29 | closed |
-| Scan chains | 16, each shifts through | 16 of 16, 8,423 flops | 16 of 16, 8,426 flops | r29, own | closed |
-| Control outputs after reset, four-state | none unknown, `STATUS` bit 2 known | 20 of 20 | 20 of 20 | r29, own | closed |
-| Spare cells, every rule of the spare check | every item | 10 of 10 | 10 of 10 | r29, own | closed |
-| Gated units against release 1.4 | proved | ingest, divider by induction; depth over every schedule; correction on one schedule | same RTL | r26 | partly open |
+| Setup, func, slow corner, 140 MHz with derate | >= 0 | @@R31:evp setup func@@ | @@R31:compact setup func@@ | r31 | closed |
+| Setup, shift, slow corner, 25 MHz | >= 0 | @@R31:evp setup shift@@ | @@R31:compact setup shift@@ | r31 | closed |
+| Hold, every mode and corner | >= 0 | @@R31:evp hold@@ | @@R31:compact hold@@ | r31 | closed |
+| Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.036, hold +0.083 ns | setup +0.046, hold +0.042 ns | r31, own | closed |
+| Workload power (release 1.5 target) | <= 46.0 mW | @@R31:evp power@@ | @@R31:compact power@@ | r31 | closed |
+| Cell area (release 1.5 target) | <= 1,110,000 um2 | @@R31:evp cell area@@ | @@R31:compact cell area@@ | r31 | closed |
+| Spare cell area | <= 3% of the cell area | @@R31:evp spare share@@ | @@R31:compact spare share@@ | r31, own | closed |
+| Spare power per instance | <= 0.6 mW | @@R31:evp spare power@@ | @@R31:compact spare power@@ | r31, own | closed |
+| Throughput, workload run | <= 8.0 cycles per event | 8.0 | 8.0 | r31 | closed |
+| Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | the same | r31 | closed |
+| Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.281 ns | 0.334 ns | r31, own | closed |
+| clk_core insertion delay | <= 3.0 ns | 2.480 ns | 2.149 ns | r31, own | closed |
+| clk_core skew, macro pins included | <= 0.6 ns | 0.312 ns | 0.427 ns | r31, own | closed |
+| SRAM clock against its registers | within 0.15 ns | 0.132 ns | 0.124 ns | r31, own | closed |
+| Clock trunk segments off the double rule | 0 | 0 of 687 trunks | 0 of 715 trunks | r31, own | closed |
+| Static IR drop per rail | <= 2% | @@R31:evp ir@@ | @@R31:compact ir@@ | r31 | closed |
+| Die area, locked limit | <= 3,160,750 um2 | 3,160,748 um2 | 2,718,496 um2 | r31 | closed |
+| Die area, compact's goal | <= 2,730,000 um2 | not a goal of `evp` | 2,718,496 um2 | r31 | closed |
+| Ports and pin order, frozen | unchanged | unchanged, with pins, outline and macro places (against release 1.4) | unchanged (against release 1.5) | r31 | closed |
+| Utilization at the floorplan | 52% (`evp`), 60% (`evp_compact`) | 51.2% (57.0% final) | 59.8% (66.7% final) | r31, own | closed |
+| Band density at placement | <= 60% | @@R31:evp bands@@ | @@R31:compact bands@@ | r31, own | closed |
+| TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | 0, 0 | r31, own | closed |
+| DRC and LVS | clean | @@R31:evp drc@@ | @@R31:compact drc@@ | r31 | closed |
+| Scan chains | 16, each shifts through | 16 of 16, 8,425 flops | 16 of 16, 8,428 flops | r31, own | closed |
+| Control outputs after reset, four-state | none unknown, `STATUS` bit 2 known | 20 of 20 | 20 of 20 | r31, own | closed |
+| Spare cells, every rule of the spare check | every item | 10 of 10 | 10 of 10 | r31, own | closed |
+| Gated units against release 1.4 | proved | ingest, divider by induction; depth over every schedule; correction on one schedule | same RTL | r30 | partly open |
 | Register-file region | adopted with no new overflow | not adopted after three attempts | not tried | r25 | open |
-| Coverage | 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | r29 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | r29 | closed |
-| Cells, synthesized | under 64,000 | 48,445 | 48,445 | r29 | closed |
+| Coverage | 90% lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | r31 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | r31 | closed |
+| Cells, synthesized | under 64,000 | 48,380 | 48,380 | r31 | closed |
 
-The table shows `evp` equal to release 1.5.
+Both configurations keep their release 1.7 digests, which `make
+release-digests` wrote from the working builds of run r30 and which the
+release run's clean build matched.
 
-| Digest of release 1.5 | File | Release run r29 |
+| Digest of release 1.7 | File | Release run r31 |
 |---|---|---|
-| Die, rows and placement after placement, before the tree | `signoff/evp_release_1.5_place.digest` | equal (427 rows, 60,392 instances) |
-| Die, rows and placement of the final layout | `signoff/evp_release_1.5.digest` | equal (427 rows, 187,787 instances) |
-| Final GDS, every layer and the instance tree | `signoff/evp_release_1.5_gds.digest` | equal (34 layers, 384 cells) |
-| Final layout of the metal-only dry run (no spare connected) | both digests above | equal |
+| Die, rows and placement after placement, before the tree | `signoff/CONFIG_release_1.7_place.digest` | @@R31:place digests@@ |
+| Die, rows and placement of the final layout | `signoff/CONFIG_release_1.7.digest` | @@R31:base digests@@ |
+| Final GDS, every layer and the instance tree | `signoff/CONFIG_release_1.7_gds.digest` | @@R31:gds digests@@ |
+| Final layout of the metal-only dry run (no spare connected) | both digests above | @@R31:dry runs@@ |
+
+The digests of release 1.5 (`signoff/evp_release_1.5*.digest`) and of the
+compact's release 1.6 (`signoff/evp_compact_release_1.6*.digest`) stay as
+records. The compare of `evp` with release 1.5, `make outline` (which
+derives the compact's outline from release 1.5's placement) and `make
+frozen-extract-1.5` (with `RELEASE_1_5_DEF`, the release 1.5 final DEF)
+run at commit 4b48cba, whose `make gds` builds release 1.5.
 
 Open items and weaknesses that the runs found:
 
-- The compact's trunk stage routes about 2,100 nets longer, by 26 mm in
-  all and some by over 700 um, around the held trunks. The repair buffers
-  the few that break the slew limit with the flow's margin, but the
-  detours cost wire and delay that no check bounds, and the trunk stage
-  as a whole still depends on the placement.
-- The compact's SRAM window closes only because the routed ECO delays the
-  two leaves of `write_data[63]` and `write_enable`, which stand about
-  600 um south of the high FIFO SRAM, by one buffer each. In `evp` the
-  same registers stand as far from it and the window is 0.110 ns.
-- The trunk-rule check now takes all rectangles of one pin together for
-  its pin-access reach. It had taken them one at a time, which its own
-  rule does not say; the change removed one piece off the rule in the
-  compact (run r28), and its bad input still fails. The script that
-  stands trunk stacks over their pins handles one Via3 a pin, and a pin
-  whose Metal4 carries another trunk keeps its Metal3 fork.
+- The spare plan's budget gave 38 of 61 dense tiles of `evp` and 9 of 32
+  of the compact the plain class, so 5,965 cells of `evp` stand under
+  their tile's floor (2,760 in release 1.5) and can take a spare only
+  nearer than their class distance. The budget rests on a growth factor
+  (1.08) and a reserve of ten coverage groups taken from release 1.5.
+- The class of each spare tile follows the slack of the first placement,
+  which moves with any change of the netlist: the one-flop change of this
+  release moved `evp` from 36 to 61 dense tiles before the budget.
+- The compact's trunk stage routes 2,140 nets longer, by 28 mm in all,
+  and `evp`'s 1,846 by 18 mm, around the held trunks. The
+  repair buffers the few that break the slew limit with the flow's
+  margin, but the detours cost wire and delay that no check bounds, and
+  the trunk stage as a whole still depends on the placement.
+- The compact's SRAM window closes only because the routed ECO delays
+  the leaf of `write_data[60]` by one buffer, judged with an excess of the
+  scaled extraction that is read before the drivers are sized. The
+  compact's ECO repairs setup to 0.48 ns over its extraction, against
+  0.42 ns on `evp`, because the own timing read 0.46 ns less on a lane
+  path. The removal of an early-leaf buffer that narrows no window ran
+  only on a build of run r30.
+- The trunk-rule check takes all rectangles of one pin together for its
+  pin-access reach. The script that stands trunk stacks over their pins
+  handles one Via3 a pin, and a pin whose Metal4 carries another trunk
+  keeps its Metal3 fork.
 - The compact's interpolator channel is 197.06 um, not the 130 um of an
-  estimate that took the channels as sparse: sized from the cells of
-  release 1.5's placement, every band starts at about 55%. The compact's
-  global route leaves 166 gcell edges over the adjusted capacity by 206
-  tracks, against 66 by 66 in `evp`, all with free tracks.
+  estimate that took the channels as sparse. @@R31:compact groute@@
 - The routed ECO (`flow/evp/eco.tcl`) calls `repair_routed_timing`, a
   command of the layout tool that OpenROAD does not have, so that stage
   is not portable to OpenROAD as it stands.
@@ -156,26 +166,22 @@ Open items and weaknesses that the runs found:
   used. Of three attempts in release 1.5, the second missed setup by
   0.150 ns on the table read path, and the third failed the slew limit
   on two nets that the trunk stage had routed again (run r25). The trunk
-  stage's repair of lengthened nets now exists, for the compact only,
-  and the region was not tried with it.
+  stage's repair of lengthened nets now runs on both configurations, and
+  the region was not tried with it.
 - The proofs of the gated depth and correction units with free event
   timing reached no verdict. They stand in reduced forms: the depth unit
   over every event schedule after one reset, with its gates read as
   enables, and the correction unit on one fixed schedule of two events
-  with its data and grid requests free (run r25). The ingest and divider
-  proofs hold at every depth by induction.
+  with its data and grid requests free. The ingest and divider proofs
+  hold at every depth by induction (run r30); the ingest's new loss mark
+  is proved only to come with a frame-error pulse, and the bench checks
+  its timing.
 - The spare groups hold only `sg13g2_buf_2`, `sg13g2_nand2_1`, a delay
   cell in the interpolator channel and `sg13g2_sdfrbp_1` flops, so a
   later change must build its logic from NAND gates, and the mapping
-  script stops on any other type. No `clk_apb` spare flop is left. The
-  spare area of `evp` stands at 3.00% of the cell area with the cells that
-  only spares load, at the target. The compact's share moved from 3.1% to
-  2.8% between two placements of run r27 and r28, so it too depends on
-  the placement.
+  script stops on any other type. No `clk_apb` spare flop is left.
 - The dry runs of the metal-only flow connect no spare. No metal-only
   change has run on either release layout.
-- Downsizing saved 3,804 um2 on a routed build of release 1.5 and nothing
-  at placement or after the tree, below the spread between two builds.
 - The sign-off's mutant check leaves control mutant 93 of `evp_correct`
   alive, which the testbench's `grid_access_in_time` assertion catches
   (`make mutant-tests`).
@@ -191,6 +197,9 @@ Open items and weaknesses that the runs found:
 - `runs/signoff.csv` still holds the rows of `evp_eco`, the configuration
   of release 1.4, which no longer exists; the record renews only the rows
   of the configurations that run.
+- `signoff/evp_160.limits.toml`, the locked limits of a 160 MHz grade,
+  is in the tree because the locked files are copied whole; no
+  configuration includes it.
 
 ## Layout of the repository
 
@@ -201,7 +210,7 @@ Open items and weaknesses that the runs found:
 | `constraints/` | SDC for `func` and `shift`, with the long-life grade |
 | `flow/` | Tcl flow: setup, floorplan, power grid, clock, spare cells, the register-file region, the routed ECO and stage scripts, and the metal-only ECO's timing and routing (`flow/evp/eco_timing.tcl`, `flow/evp/eco_route.tcl`); `flow/evp_compact/` holds the compact's settings, floorplan and fixed outline, and takes every other file from `flow/evp/` |
 | `scripts/` | the project's own checks of the layout and the views, the outline derivation, the power analysis by unit, register group and spare, the spares' reach, the frozen extract, the ECO's mapping onto spares, its splice and check of the routing, the base-layer and GDS digests and the XOR |
-| `signoff/` | the sign-off configurations `evp.toml` and `evp_compact.toml`, the locked limits, the extracts of release 1.4's and 1.5's outline, macros and pins, the digests of release 1.5 (base layers, placement, GDS) and of the compact's release 1.6 layout |
+| `signoff/` | the sign-off configurations `evp.toml` and `evp_compact.toml`, the locked limits, the extracts of release 1.4's and 1.5's outline, macros and pins, the digests of both configurations' release 1.7 layouts (base layers, placement, GDS), and those of release 1.5 and of the compact's release 1.6 as records |
 | `doc/` | specification, interface, physical specification, integration notes, review table |
 | `runs/` | table of runs, the record of each run that decided something, `signoff.csv` |
 | `tools/` | tool versions, the synthesis script and the tools' command lines |
@@ -220,22 +229,22 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (13 minutes in all in run r29) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (@@R31:ci minutes@@ minutes in all in run r31) |
 | `make` | the layout of `evp` in `build/evp`; any target with `CONFIG=evp_compact` works on the compact in `build/evp_compact` |
 | `make gds` | the layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
-| `make signoff` | both layouts, then both `signoff` runs side by side, each with the own checks and their self-tests and the power analysis with its bad inputs, and for `evp` the GDS digest and the metal-only dry run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both layouts, then both `signoff` runs side by side, each with the own checks and their self-tests, the power analysis with its bad inputs, the GDS digest and the metal-only dry run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make power-analysis` | power by unit, register group and spare from a sign-off run (`POWER_RUN`, `POWER_NETLIST`), failing where the spares pass 0.6 mW or 3% of the cell area |
 | `make gating-proofs` | the proofs of the gated units against release 1.4 and their bad inputs (outside CI, about 36 minutes) |
 | `make views` | every hand-off view in `build/evp/views` (`build/evp_compact/views` with `CONFIG=evp_compact`) |
 | `make check-views` | reads each view back; `make check-views-fault` shows each check failing on its bad input |
 | `make own-spares` | the spare check of the final layout (`CHECK_STAGE=2_place` for the placed one) |
 | `make spare-picture` | the spares over the final layout, and a close-up of one group (`SPARE_CELLS` picks it) |
-| `make outline` | `flow/evp_compact/outline.tcl` again from evp's build; `make outline-report` derives `evp` at 52% against its fixed values |
+| `make outline` | `flow/evp_compact/outline.tcl` again from evp's build, which gives the committed outline at commit 4b48cba, on release 1.5's placement; `make outline-report` derives `evp` at 52% against its fixed values |
 | `make congestion-picture` | the gcells over the adjusted capacity after global routing, on the floorplan |
 | `make release-digests` | the digests of a configuration's release layout (`CONFIG` picks it) |
 | `make eco-dry-run` | the metal-only flow with a change that connects no spare, passing only where the layout keeps the release digests |
-| `make frozen-extract` | `signoff/evp_release_1.4.def` again, from the release 1.4 layout built at commit a4afa9c; `make frozen-extract-1.5` writes `signoff/evp_release_1.5.def` from the rebuilt release 1.5 layout |
-| `make eco-gds` | a metal-only change from the patches and change file in `eco/` on the release 1.5 layout (none is pending) |
+| `make frozen-extract` | `signoff/evp_release_1.4.def` again, from the release 1.4 layout built at commit a4afa9c; `make frozen-extract-1.5` writes `signoff/evp_release_1.5.def` from the release 1.5 final DEF given as `RELEASE_1_5_DEF` (`make gds` at commit 4b48cba builds it) |
+| `make eco-gds` | a metal-only change from the patches and change file in `eco/` on the configuration's release 1.7 layout (none is pending) |
 | `make bench` | every testbench run in the simulator |
 | `make mutant-tests` | the control mutant that the sign-off leaves alive, mutant 110 at `LANES = 16`, and the five mutants of the DROPPED flag, each on a copy of the RTL, caught by the testbench |
 | `make sim-lanes16` | the workload at `LANES = 16` on a copy of the RTL |
