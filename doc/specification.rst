@@ -502,18 +502,11 @@ release 1.5 are the clock gates of section 6, each taken from the power
 analysis of release 1.4 (run r24), and none of them changes what is seen
 at the ports in any cycle.
 
-The RTL of release 1.7 is that of commit 8984897, with a failing test as
-the reason. The malformed run of the locked testbench ends with first beats
-that discard an open event of one to three beats around the loss-flag edge
-of the record before them. On the RTL of releases 1.5 and 1.6 a second
-record took the loss flag in six of them, against section 2.1, because the
-ingest passed the discarded beats of a restart to the FIFO as one frame
-error pulse per cycle and the FIFO took each pulse as a new discard. The
-ingest now gives the FIFO one mark per discarding beat, in the cycle after
-the edge that accepts it, and ``FRAME_ERRORS`` still counts every
-discarded beat. Only the LOSS bit of such a second record changes at the
-ports. The outline, macro origins and pin rows of both configurations stay
-as frozen.
+The RTL is frozen again at commit 8984897 for release 1.7, with a failing
+run of the testbench, ``malformed``, as the reason (run r30). The loss flag
+takes one mark per discarding beat, in that beat's cycle (sections 2.1 and
+2.8), and ``FRAME_ERRORS`` counts every discarded beat. The outline, macro
+origins and pin rows of both configurations stay as frozen.
 
 7.1 Compact derivative
 ----------------------
