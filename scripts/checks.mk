@@ -236,11 +236,14 @@ check-gds-digest:
 	  --top $(CHECK_TOP) --threads $(GDS_DIGEST_THREADS) \
 	  $(if $(filter-out $(CHECK_GDS),$(wildcard $(RELEASE_BUILD)/6_final.gds)),--reference $(RELEASE_BUILD)/6_final.gds))
 
-# A Metal2 wire and a spare buffer moved
+# A Metal2 wire and a spare buffer moved, at places of each configuration's
+# own layout
+GDS_DIGEST_CASE ?= $(firstword $(wildcard $(CASES)/$(CONFIG)_gds_digest_bad.txt) $(CASES)/gds_digest_bad.txt)
+
 check-gds-digest-fault:
 	@$(call expect_miss,$(SELFTEST_OUT)/gds_digest.txt,^gds_digest: FAIL: .* 1 of [0-9]* layers differ (10/0),\
 	  $(CHECK_KLAYOUT_PYTHON) scripts/gds_digest.py compare $(RELEASE_BUILD)/6_final.gds $(GDS_DIGEST) --top $(CHECK_TOP) \
-	  --threads $(GDS_DIGEST_THREADS) --edits $(CASES)/gds_digest_bad.txt)
+	  --threads $(GDS_DIGEST_THREADS) --edits $(GDS_DIGEST_CASE))
 	@grep -q '^  differs: instances ' $(SELFTEST_OUT)/gds_digest.txt \
 	  || { echo "selftest: the moved instance did not fail"; exit 1; }
 
