@@ -1,34 +1,34 @@
 name,figure,value
 evp,bench_cycles_per_event,8
 evp,bench_latency_cycles,47
-evp,cell_area_um2,1.09135e+06
+evp,cell_area_um2,1.08956e+06
 evp,core_area_um2,2.94549e+06
 evp,die_area_um2,3.16075e+06
-evp,excepted_endpoints,1514
+evp,excepted_endpoints,1512
 evp,exceptions,11
-evp,hold_slack_ns,0.097635
+evp,hold_slack_ns,0.099117
 evp,max_delays_ns,7
 evp,period_ns,7.14286
-evp,power_mw,40.6428
-evp,setup_slack_ns,0.466013
-evp,synth_cells,48445
-evp,timed_endpoints,44362
-evp,wire_length_um,3.53796e+06
+evp,power_mw,40.8843
+evp,setup_slack_ns,0.359714
+evp,synth_cells,48380
+evp,timed_endpoints,44370
+evp,wire_length_um,3.58203e+06
 evp_compact,bench_cycles_per_event,8
 evp_compact,bench_latency_cycles,47
-evp_compact,cell_area_um2,1.08789e+06
+evp_compact,cell_area_um2,1.09068e+06
 evp_compact,core_area_um2,2.51916e+06
 evp_compact,die_area_um2,2.7185e+06
-evp_compact,excepted_endpoints,1526
+evp_compact,excepted_endpoints,1512
 evp_compact,exceptions,11
-evp_compact,hold_slack_ns,0.082687
+evp_compact,hold_slack_ns,0.040306
 evp_compact,max_delays_ns,7
 evp_compact,period_ns,7.14286
-evp_compact,power_mw,40.9992
-evp_compact,setup_slack_ns,0.388032
-evp_compact,synth_cells,48445
-evp_compact,timed_endpoints,44377
-evp_compact,wire_length_um,3.59505e+06
+evp_compact,power_mw,41.2965
+evp_compact,setup_slack_ns,0.414855
+evp_compact,synth_cells,48380
+evp_compact,timed_endpoints,44379
+evp_compact,wire_length_um,3.58898e+06
 evp_eco,bench_cycles_per_event,8
 evp_eco,bench_latency_cycles,47
 evp_eco,cell_area_um2,1.19736e+06

@@ -17,7 +17,7 @@ the same netlist in an outline derived at 60% starting utilization, 14%
 smaller (specification, section 7.1, physical specification, section 13).
 
 **Release 1.7.** The figures below come from the release run r31 on
-commit @@R31:commit@@, a `make signoff` from a clean checkout beside the
+commit 85e8cb2, a `make signoff` from a clean checkout beside the
 working checkout, so that the locked limits and the locked testbench were
 compared too, with `build/` linked to an empty folder. The record is
 `runs/r31_release.rst`, the fix and the builds that closed both layouts of
@@ -35,8 +35,8 @@ north edge, and APB, clocks, resets and scan on the west edge.
 ## Status
 
 Both configurations are **signed off** at release 1.7. `signoff/evp.toml`
-gives `@@R31:evp verdict@@` and `signoff/evp_compact.toml` gives
-`@@R31:compact verdict@@`, each with its figures recorded and the locked
+gives `SIGNOFF PASS evp: 30 passed` and `signoff/evp_compact.toml` gives
+`SIGNOFF PASS evp_compact: 30 passed`, each with its figures recorded and the locked
 limits and testbench compared. `frozen` keeps `evp`'s outline, pins and
 macro places against release 1.4, and the compact's ports and pin order
 against release 1.5. `goals` holds the power and cell area targets of
@@ -45,10 +45,13 @@ release 1.5 on both, and the compact's die area of at most 2,730,000 um2.
 `@@R31:evp release@@` and `@@R31:compact release@@`, the recorded figures
 compared. Every own check passes on both, with its self-test, and the
 power analysis passes with the spares within 0.6 mW and 3% of the cell
-area. `make views` and `make check-views` built and read back the views of
-both, each in its own folder. `signoff/pending` is empty and stays
-removed. The chip takes `build/evp`, and the compact's hand-off views are
-in `build/evp_compact/views`.
+area. `make views` built the views of both, each in its own folder, and
+`make check-views` read them back. Every view of `evp` passes. The
+compact's slow-corner Liberty model gives `dig_ready` 0.022 ns more
+clock-to-output delay than flat timing, over the check's tolerance of
+0.020 ns and on the pessimistic side, and this one miss stands in
+`signoff/pending`. The chip takes `build/evp`, and the compact's hand-off
+views are in `build/evp_compact/views`.
 
 Release 1.7 mends the loss flag: a first beat that discards an open event
 of n beats flagged the record after the one that reports the discard too,
@@ -81,14 +84,14 @@ checks are named.
 
 | Target | Limit | evp | evp_compact | Run | State |
 |---|---|---|---|---|---|
-| Setup, func, slow corner, 140 MHz with derate | >= 0 | @@R31:evp setup func@@ | @@R31:compact setup func@@ | r31 | closed |
-| Setup, shift, slow corner, 25 MHz | >= 0 | @@R31:evp setup shift@@ | @@R31:compact setup shift@@ | r31 | closed |
-| Hold, every mode and corner | >= 0 | @@R31:evp hold@@ | @@R31:compact hold@@ | r31 | closed |
+| Setup, func, slow corner, 140 MHz with derate | >= 0 | +0.360 ns | +0.415 ns | r31 | closed |
+| Setup, shift, slow corner, 25 MHz | >= 0 | +2.212 ns | +1.879 ns | r31 | closed |
+| Hold, every mode and corner | >= 0 | +0.099 ns | +0.040 ns | r31 | closed |
 | Own timing (kit Liberty, kit RC corners) | >= 0 | setup +0.036, hold +0.083 ns | setup +0.046, hold +0.042 ns | r31, own | closed |
-| Workload power (release 1.5 target) | <= 46.0 mW | @@R31:evp power@@ | @@R31:compact power@@ | r31 | closed |
-| Cell area (release 1.5 target) | <= 1,110,000 um2 | @@R31:evp cell area@@ | @@R31:compact cell area@@ | r31 | closed |
-| Spare cell area | <= 3% of the cell area | @@R31:evp spare share@@ | @@R31:compact spare share@@ | r31, own | closed |
-| Spare power per instance | <= 0.6 mW | @@R31:evp spare power@@ | @@R31:compact spare power@@ | r31, own | closed |
+| Workload power (release 1.5 target) | <= 46.0 mW | 40.88 mW | 41.30 mW | r31 | closed |
+| Cell area (release 1.5 target) | <= 1,110,000 um2 | 1,089,556 um2 | 1,090,676 um2 | r31 | closed |
+| Spare cell area, with the cells that only spares load | <= 3% of the cell area | 2.87% | 2.84% | r31, own | closed |
+| Spare power per instance | <= 0.6 mW | 0.428 mW | 0.510 mW | r31, own | closed |
 | Throughput, workload run | <= 8.0 cycles per event | 8.0 | 8.0 | r31 | closed |
 | Latency, last beat to FIFO write | <= 48 cycles | 46, or 47 as bounded at the ports | the same | r31 | closed |
 | Clock-path slew, every pin, each corner and mode | 0.35 ns | 0.281 ns | 0.334 ns | r31, own | closed |
@@ -96,14 +99,14 @@ checks are named.
 | clk_core skew, macro pins included | <= 0.6 ns | 0.312 ns | 0.427 ns | r31, own | closed |
 | SRAM clock against its registers | within 0.15 ns | 0.132 ns | 0.124 ns | r31, own | closed |
 | Clock trunk segments off the double rule | 0 | 0 of 687 trunks | 0 of 715 trunks | r31, own | closed |
-| Static IR drop per rail | <= 2% | @@R31:evp ir@@ | @@R31:compact ir@@ | r31 | closed |
+| Static IR drop per rail | <= 2% | 0.083% (1.00 mV) | 0.112% (1.34 mV) | r31 | closed |
 | Die area, locked limit | <= 3,160,750 um2 | 3,160,748 um2 | 2,718,496 um2 | r31 | closed |
 | Die area, compact's goal | <= 2,730,000 um2 | not a goal of `evp` | 2,718,496 um2 | r31 | closed |
 | Ports and pin order, frozen | unchanged | unchanged, with pins, outline and macro places (against release 1.4) | unchanged (against release 1.5) | r31 | closed |
 | Utilization at the floorplan | 52% (`evp`), 60% (`evp_compact`) | 51.2% (57.0% final) | 59.8% (66.7% final) | r31, own | closed |
-| Band density at placement | <= 60% | @@R31:evp bands@@ | @@R31:compact bands@@ | r31, own | closed |
+| Band density at placement | <= 60% | 42.3 to 46.8% | 54.9 to 55.8% | r31, own | closed |
 | TopMetal2 shapes, TM2.bR violations | 0, 0 | 0, 0 | 0, 0 | r31, own | closed |
-| DRC and LVS | clean | @@R31:evp drc@@ | @@R31:compact drc@@ | r31 | closed |
+| DRC and LVS | clean | 0 markers, clean | 0 markers, clean | r31 | closed |
 | Scan chains | 16, each shifts through | 16 of 16, 8,425 flops | 16 of 16, 8,428 flops | r31, own | closed |
 | Control outputs after reset, four-state | none unknown, `STATUS` bit 2 known | 20 of 20 | 20 of 20 | r31, own | closed |
 | Spare cells, every rule of the spare check | every item | 10 of 10 | 10 of 10 | r31, own | closed |
@@ -119,10 +122,10 @@ release run's clean build matched.
 
 | Digest of release 1.7 | File | Release run r31 |
 |---|---|---|
-| Die, rows and placement after placement, before the tree | `signoff/CONFIG_release_1.7_place.digest` | @@R31:place digests@@ |
-| Die, rows and placement of the final layout | `signoff/CONFIG_release_1.7.digest` | @@R31:base digests@@ |
-| Final GDS, every layer and the instance tree | `signoff/CONFIG_release_1.7_gds.digest` | @@R31:gds digests@@ |
-| Final layout of the metal-only dry run (no spare connected) | both digests above | @@R31:dry runs@@ |
+| Die, rows and placement after placement, before the tree | `signoff/CONFIG_release_1.7_place.digest` | equal on both (`evp` 427 rows, 60,341 instances; compact 400 rows, 60,308) |
+| Die, rows and placement of the final layout | `signoff/CONFIG_release_1.7.digest` | equal on both (187,079 and 156,440 instances) |
+| Final GDS, every layer and the instance tree | `signoff/CONFIG_release_1.7_gds.digest` | equal on both (34 layers, 383 cells) |
+| Final layout of the metal-only dry run (no spare connected) | both digests above | equal on both |
 
 The digests of release 1.5 (`signoff/evp_release_1.5*.digest`) and of the
 compact's release 1.6 (`signoff/evp_compact_release_1.6*.digest`) stay as
@@ -158,7 +161,9 @@ Open items and weaknesses that the runs found:
   handles one Via3 a pin, and a pin whose Metal4 carries another trunk
   keeps its Metal3 fork.
 - The compact's interpolator channel is 197.06 um, not the 130 um of an
-  estimate that took the channels as sparse. @@R31:compact groute@@
+  estimate that took the channels as sparse. The compact's global route
+  leaves 215 gcell edges over the adjusted capacity by 275 tracks, against
+  139 by 139 in `evp`, all with free tracks.
 - The routed ECO (`flow/evp/eco.tcl`) calls `repair_routed_timing`, a
   command of the layout tool that OpenROAD does not have, so that stage
   is not portable to OpenROAD as it stands.
@@ -197,6 +202,11 @@ Open items and weaknesses that the runs found:
 - `runs/signoff.csv` still holds the rows of `evp_eco`, the configuration
   of release 1.4, which no longer exists; the record renews only the rows
   of the configurations that run.
+- The compact's slow-corner Liberty model misses the view check's
+  tolerance at `dig_ready` by 0.002 ns (0.022 ns against 0.020 ns, the
+  model being later than flat timing), and `evp`'s model stands at the
+  tolerance there (0.020 ns). The fast and typical models and every other
+  port are within it.
 - `signoff/evp_160.limits.toml`, the locked limits of a 160 MHz grade,
   is in the tree because the locked files are copied whole; no
   configuration includes it.
@@ -229,7 +239,7 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (@@R31:ci minutes@@ minutes in all in run r31) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (16.9 minutes in all in run r31, beside the release run's DRC) |
 | `make` | the layout of `evp` in `build/evp`; any target with `CONFIG=evp_compact` works on the compact in `build/evp_compact` |
 | `make gds` | the layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
 | `make signoff` | both layouts, then both `signoff` runs side by side, each with the own checks and their self-tests, the power analysis with its bad inputs, the GDS digest and the metal-only dry run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
