@@ -36,34 +36,40 @@ configurations, and in the clock tree and routed ECO of the compact
 configuration is held by digests of its placement, base layers and GDS
 (section 11.2).
 
-The release run r31 builds both configurations at commit
-@@R31:release commit@@ and runs the sign-off on them. The sign-off command
-gave @@R31:evp SIGNOFF line@@ and @@R31:evp_compact SIGNOFF line@@, and
-the project's own checks pass on both (section 9.1). The table gives the
-figures of both configurations.
+The release run r31 builds both configurations at commit 85e8cb2 and
+runs the sign-off on them. The sign-off command gave
+``SIGNOFF PASS evp: 30 passed; not applicable: rebuilt, levels, faults, record``
+and
+``SIGNOFF PASS evp_compact: 30 passed; not applicable: rebuilt, levels, faults, record``,
+and all nine of the project's own checks pass on both (section 9.1).
+``make signoff`` still ended in a failure, because the fault test of the
+GDS digest compare could not build its bad input on either layout
+(section 11.2). The view check of the compact's slow-corner timing model
+failed too (section 10.3). The table gives the figures of both
+configurations.
 
 .. table:: evp and evp_compact, release 1.7, run r31
 
-   =======================================  ========================================  ========================================
-   Figure                                   evp                                       evp_compact
-   =======================================  ========================================  ========================================
-   die                                      2230.56 x 1417.02 um                      2067.36 x 1314.96 um
-   setup slack, func, slow                  @@R31:evp setup func slow@@               @@R31:evp_compact setup func slow@@
-   setup slack, shift, slow                 @@R31:evp setup shift slow@@              @@R31:evp_compact setup shift slow@@
-   hold slack, worst (fast)                 @@R31:evp hold worst fast@@               @@R31:evp_compact hold worst fast@@
-   own timing, setup and hold               +0.036, +0.083 ns                         +0.046, +0.042 ns
-   own clock-path slew, worst               0.281 ns                                  0.334 ns
-   own clk_core insertion and skew          2.480, 0.312 ns                           2.149, 0.427 ns
-   own SRAM clock window                    0.132 ns                                  0.124 ns
-   trunk pieces off the rule                0 in 687 trunks                           0 in 715 trunks
-   utilization, floorplan and final         51.2%, 57.0%                              59.8%, 66.7%
-   static IR drop, worst rail               @@R31:evp IR drop worst rail@@            @@R31:evp_compact IR drop worst rail@@
-   power, workload                          @@R31:evp power workload@@                @@R31:evp_compact power workload@@
-   cell area                                @@R31:evp cell area@@                     @@R31:evp_compact cell area@@
-   spare groups and cells                   425, 3,355                                411, 3,282
-   scan flops                               8,425                                     8,428
-   wire length                              @@R31:evp wire length@@                   @@R31:evp_compact wire length@@
-   =======================================  ========================================  ========================================
+   =======================================  ======================  ======================
+   Figure                                   evp                     evp_compact
+   =======================================  ======================  ======================
+   die                                      2230.56 x 1417.02 um    2067.36 x 1314.96 um
+   setup slack, func, slow                  +0.360 ns               +0.415 ns
+   setup slack, shift, slow                 +2.212 ns               +1.879 ns
+   hold slack, worst (fast)                 +0.099 ns               +0.040 ns
+   own timing, setup and hold               +0.036, +0.083 ns       +0.046, +0.042 ns
+   own clock-path slew, worst               0.281 ns                0.334 ns
+   own clk_core insertion and skew          2.480, 0.312 ns         2.149, 0.427 ns
+   own SRAM clock window                    0.132 ns                0.124 ns
+   trunk pieces off the rule                0 in 687 trunks         0 in 715 trunks
+   utilization, floorplan and final         51.2%, 57.0%            59.8%, 66.7%
+   static IR drop, worst rail               0.997 mV, 0.083% (VSS)  1.34 mV, 0.112% (VDD)
+   power, workload                          40.88 mW                41.30 mW
+   cell area                                1,089,556 um2           1,090,676 um2
+   spare groups and cells                   425, 3,355              411, 3,282
+   scan flops                               8,425                   8,428
+   wire length                              3,582,030 um            3,588,980 um
+   =======================================  ======================  ======================
 
 An earlier release is rebuilt from its commit. The table gives the commit
 and the make target that rebuild each earlier release.
@@ -314,19 +320,24 @@ block, measured from its TopMetal1 straps at the workload's power. The
 chip's grid must hold the drop from its supply pads to the straps within
 the chip's budget less this 2%. The table gives the drop measured by the
 sign-off of run r31, with ideal supplies on the straps of each net and the
-workload's power at the typical corner (1.20 V). The allotment is 2% on
-every rail of both configurations.
+workload's power at the typical corner (1.20 V), and the worst place in
+the layout's coordinates (section 2.1). The allotment is 2% on every rail
+of both configurations.
 
 .. table:: Static IR drop, run r31
 
-   =====  ===========  =============================================  =============================================
-   Rail   Config       Worst drop and share                           Worst place
-   =====  ===========  =============================================  =============================================
-   VDD    evp          @@R31:evp VDD worst drop and share@@           @@R31:evp VDD worst place@@
-   VSS    evp          @@R31:evp VSS worst drop and share@@           @@R31:evp VSS worst place@@
-   VDD    evp_compact  @@R31:evp_compact VDD worst drop and share@@   @@R31:evp_compact VDD worst place@@
-   VSS    evp_compact  @@R31:evp_compact VSS worst drop and share@@   @@R31:evp_compact VSS worst place@@
-   =====  ===========  =============================================  =============================================
+   =====  ===========  ====================  ======================================================
+   Rail   Config       Worst drop and share  Worst place
+   =====  ===========  ====================  ======================================================
+   VDD    evp          0.991 mV, 0.083%      gate ``_057510_`` (``sg13g2_a21oi_1``),
+                                             x 1701.5, y 298.5 um
+   VSS    evp          0.997 mV, 0.083%      gate ``_057499_`` (``sg13g2_inv_1``),
+                                             x 1691.2, y 294.6 um
+   VDD    evp_compact  1.34 mV, 0.112%       hold cell ``hold18018`` (``sg13g2_dlygate4sd3_1``),
+                                             x 746.1, y 33.7 um
+   VSS    evp_compact  1.15 mV, 0.096%       hold cell ``hold18108`` (``sg13g2_dlygate4sd2_1``),
+                                             x 1489.5, y 38.0 um
+   =====  ===========  ====================  ======================================================
 
 The chip should plan with the full 2%, because the measured figure rests
 on one workload at the typical corner and on the SRAMs' abstract supply
@@ -343,16 +354,16 @@ left out. Power at the slow and fast corners was not measured.
 
 .. table:: Power at the workload, typical corner, run r31
 
-   ===========================  ========================================  ========================================
-   Group                        evp                                       evp_compact
-   ===========================  ========================================  ========================================
-   Clock network                @@R31:evp power clock network@@           @@R31:evp_compact power clock network@@
-   Sequential cells             @@R31:evp power sequential@@              @@R31:evp_compact power sequential@@
-   Combinational cells          @@R31:evp power combinational@@           @@R31:evp_compact power combinational@@
-   SRAMs                        @@R31:evp power SRAMs@@                   @@R31:evp_compact power SRAMs@@
-   Total                        @@R31:evp power workload@@                @@R31:evp_compact power workload@@
-   Leakage, included above      @@R31:evp power leakage@@                 @@R31:evp_compact power leakage@@
-   ===========================  ========================================  ========================================
+   ===========================  ============  ============
+   Group                        evp           evp_compact
+   ===========================  ============  ============
+   Clock network                8.63 mW       8.92 mW
+   Sequential cells             23.31 mW      23.38 mW
+   Combinational cells          8.64 mW       8.71 mW
+   SRAMs                        0.29 mW       0.29 mW
+   Total                        40.88 mW      41.30 mW
+   Leakage, included above      0.015 mW      0.015 mW
+   ===========================  ============  ============
 
 The ingest's buffers and the divider, depth and correction pipelines are
 gated per register group (specification, section 6). Read per instance,
@@ -388,13 +399,13 @@ it at the slow, typical and fast corners (run r31).
 
 .. table:: Mean clock arrival at the registers, run r31
 
-   ============  =============================================  =============================================
-   Clock         evp (slow, typical, fast)                      evp_compact (slow, typical, fast)
-   ============  =============================================  =============================================
-   ``clk_core``  @@R31:evp clk_core mean arrival@@              @@R31:evp_compact clk_core mean arrival@@
-   ``clk_link``  @@R31:evp clk_link mean arrival@@              @@R31:evp_compact clk_link mean arrival@@
-   ``clk_apb``   @@R31:evp clk_apb mean arrival@@               @@R31:evp_compact clk_apb mean arrival@@
-   ============  =============================================  =============================================
+   ============  =========================  =================================
+   Clock         evp (slow, typical, fast)  evp_compact (slow, typical, fast)
+   ============  =========================  =================================
+   ``clk_core``  2.083, 1.333, 0.902 ns     1.775, 1.144, 0.785 ns
+   ``clk_link``  1.333, 0.854, 0.589 ns     1.312, 0.838, 0.575 ns
+   ``clk_apb``   0.449, 0.289, 0.202 ns     0.475, 0.304, 0.210 ns
+   ============  =========================  =================================
 
 The setup uncertainty is 3% of each functional period and 1.2 ns in scan
 shift. It must cover the jitter of the chip's clocks. The constraints assume
@@ -443,7 +454,8 @@ normally. An earlier one may end with ``apb_pslverr``.
 
 The testbench applies each reset at the minimum length, alone and
 together, from a random start state and in mid-traffic. In run r31 these
-runs gave @@R31:reset runs result on the RTL, synthesized and final netlists@@.
+runs passed on the RTL, and on the synthesized and final netlists of both
+configurations from three random start states and from all ones.
 
 4.3 Start-up sequence
 ---------------------
@@ -544,11 +556,10 @@ core cycle remain inside the block.
 
 The port budgets are timed in both modes at the slow, typical and fast
 corners with extracted parasitics (section 9.2). In run r31 the arrival of
-``clk_core`` at its port registers lies within
-@@R31:evp port register arrival from the mean, func and shift@@ of its
-mean on ``evp`` and within
-@@R31:evp_compact port register arrival from the mean, func and shift@@
-on ``evp_compact``.
+``clk_core`` at its port registers lies within 0.106 ns of its mean in the
+functional mode and within 0.160 ns in scan shift on ``evp``, and within
+0.184 ns and 0.232 ns on ``evp_compact``, against the sign-off's limits of
+0.5 ns and 1.2 ns.
 
 6.2 Driver and load
 -------------------
@@ -592,10 +603,9 @@ on ``evp``, at the input of ``clkbuf_2_0__f__000528_``, and 0.334 ns on
 ``evp_compact``, at the input of the leaf buffer
 ``clkbuf_leaf_1__000526_``, against the limit of 0.35 ns. The sign-off
 holds the slew at register clock pins to 150 ps at the typical corner, and
-finds @@R31:evp worst register clock pin slew, typical@@ on ``evp`` and
-@@R31:evp_compact worst register clock pin slew, typical@@ on
-``evp_compact`` (run r31). Every trunk of both configurations keeps the
-trunk rule (section 9.1).
+finds 137 ps at worst on ``evp`` and 134 ps on ``evp_compact``
+(run r31). Every trunk of both configurations keeps the trunk rule
+(section 9.1).
 
 7. SRAMs
 ========
@@ -642,9 +652,8 @@ the SRAMs, and no such run was made.
 
 The block carries no metal fill. Its rows are closed with filler cells
 without decap, and nothing else is added. The sign-off's DRC of run r31
-ran the kit's rules on the merged GDS and found
-@@R31:evp DRC result@@ on ``evp`` and @@R31:evp_compact DRC result@@ on
-``evp_compact``, but it does not check density, and no density figure of
+ran the kit's rules on the merged GDS and found no violation on either
+configuration, but it does not check density, and no density figure of
 the block was measured. Fill and density are left to the chip.
 
 The kit's density rules hold for the whole chip and, on Metal1 to Metal5,
@@ -695,44 +704,64 @@ release 1.7 layout of each configuration in run r31.
 
 .. table:: Checks of run r31
 
-   =============================================  ================================================  ================================================
-   Check                                          evp                                               evp_compact
-   =============================================  ================================================  ================================================
-   Testbench on RTL and netlists                  @@R31:evp bench@@                                 @@R31:evp_compact bench@@
-   Coverage and mutants                           @@R31:evp coverage and mutants@@                  @@R31:evp_compact coverage and mutants@@
-   Equivalence and RTL structure                  @@R31:evp equivalence@@                           @@R31:evp_compact equivalence@@
-   Clock-domain crossings                         @@R31:evp crossings@@                             @@R31:evp_compact crossings@@
-   Frozen against the earlier release             @@R31:evp frozen@@                                @@R31:evp_compact frozen@@
-   Setup and hold, both modes, three corners      @@R31:evp timing@@ (section 9.2)                  @@R31:evp_compact timing@@ (section 9.2)
-   Slew, capacitance, fanout, clocks, port skew   @@R31:evp electrical and clocks@@                 @@R31:evp_compact electrical and clocks@@
-   Placement, routing, antennas, macros           @@R31:evp placement and routing@@                 @@R31:evp_compact placement and routing@@
-   Power grid and static IR drop                  @@R31:evp power grid and IR@@ (section 3.3)       @@R31:evp_compact power grid and IR@@
-                                                                                                    (section 3.3)
-   DRC and LVS                                    @@R31:evp DRC and LVS@@                           @@R31:evp_compact DRC and LVS@@
-   GDS digest and dry run (project checks)        @@R31:evp GDS digest and dry run@@                @@R31:evp_compact GDS digest and dry run@@
-   Clock-path slew (project check)                pass, 0.281 ns at worst against 0.35 ns,          pass, 0.334 ns at worst against 0.35 ns,
-                                                  both modes, three corners                         both modes, three corners
-   Clock tree and SRAM window (project check)     pass, ``clk_core`` insertion 2.480 ns and         pass, ``clk_core`` insertion 2.149 ns and
-                                                  skew 0.312 ns, SRAM to register 0.132 ns          skew 0.427 ns, SRAM to register 0.124 ns
-                                                  against 0.15 ns                                   against 0.15 ns
-   Clock trunk rule (project check)               pass, no trunk segment or via off the rule in     pass, no trunk segment or via off the rule in
-                                                  687 trunks                                        715 trunks
-   TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape                          pass, no TopMetal2 shape
-   Utilization (project check)                    pass, 51.2% at the floorplan, 57.0% final         pass, 59.8% at the floorplan, 66.7% final
-   Timing summary (project check)                 pass, six modes and corners timed, worst          pass, six modes and corners timed, worst
-                                                  setup +0.036 ns and hold +0.083 ns                setup +0.046 ns and hold +0.042 ns
-   Scan shift, 16 chains (project check)          pass, every chain shifts through at its           pass, every chain shifts through at its
-                                                  length, 8,425 flops                               length, 8,428 flops
-   Four-state reset (project check)               pass, 20 of 20 control outputs known after        pass, 20 of 20 control outputs known after
-                                                  reset                                             reset
-   Spare cells (project check)                    pass, all ten items, 425 groups                   pass, all ten items, 411 groups
-   Spare power and area (power analysis)          pass, 0.428 mW and 2.87% of the cell area,        @@R31:evp_compact spare power and share@@
-                                                  against 0.6 mW and 3%
-   =============================================  ================================================  ================================================
+   =============================================  =================================================  =================================================
+   Check                                          evp                                                evp_compact
+   =============================================  =================================================  =================================================
+   Testbench on RTL and netlists                  pass, 12 runs on the RTL and 24 on the             pass, 12 runs on the RTL and 24 on the
+                                                  synthesized and final netlists, each netlist run   synthesized and final netlists, each netlist run
+                                                  from three random start states and from all ones,  from three random start states and from all ones,
+                                                  8 cycles per event, latency 47 cycles              8 cycles per event, latency 47 cycles
+   Coverage and mutants                           pass, 99.7% of lines and 99.6% of branches, 30 of  pass, 99.7% of lines and 99.6% of branches, 30 of
+                                                  30 mutants and 19 of 20 control mutants caught,    30 mutants and 19 of 20 control mutants caught,
+                                                  one control mutant survives in the correction      one control mutant survives in the correction
+                                                  unit                                               unit
+   Equivalence and RTL structure                  pass, with ``scan_en`` and ``scan_mode`` at 0 and  pass, with ``scan_en`` and ``scan_mode`` at 0 and
+                                                  the scan outputs not compared                      the scan outputs not compared
+   Clock-domain crossings                         pass, 671 crossings, none unlisted, crossings      pass, 671 crossings, none unlisted, crossings
+                                                  inside the two-port SRAMs not seen                 inside the two-port SRAMs not seen
+   Frozen against the earlier release             pass, no change to ports, pins, pin order,         pass, no change to ports or pin order against
+                                                  outline or macro places against release 1.4        release 1.5
+   Setup and hold, both modes, three corners      pass, setup +0.360 ns and hold +0.099 ns at worst  pass, setup +0.415 ns and hold +0.040 ns at worst
+                                                  (section 9.2)                                      (section 9.2)
+   Slew, capacitance, fanout, clocks, port skew   pass, data slew 0.771 ns, clock pin slew 137 ps    pass, data slew 0.753 ns, clock pin slew 134 ps
+                                                  and port register skew 0.160 ns at worst           and port register skew 0.232 ns at worst
+   Placement, routing, antennas, macros           pass, no router or antenna violation               pass, no router or antenna violation
+   Power grid and static IR drop                  pass, 0.083% at worst (section 3.3)                pass, 0.112% at worst (section 3.3)
+   DRC and LVS                                    pass, SRAM interiors not checked, density not      pass, SRAM interiors not checked, density not
+                                                  checked                                            checked
+   GDS digest and dry run (project checks)        fail, the compare and the dry run pass, but the    fail, the compare and the dry run pass, but the
+                                                  compare's fault test cannot run, because its bad   compare's fault test cannot run, because its bad
+                                                  input moves a Metal2 wire that this layout does    input moves a Metal2 wire that this layout does
+                                                  not have (section 11.2)                            not have (section 11.2)
+   Hand-off views and models (project checks)     pass, every view read back, every model within     fail, the slow-corner model is 0.022 ns off flat
+                                                  0.020 ns of flat timing, every bad input rejected  timing at ``dig_ready`` against 0.020 ns, model
+                                                  (section 10)                                       pessimistic, listed as ``evp_compact_model_slow``
+                                                                                                     in ``signoff/pending``. Every other view check
+                                                                                                     passes, and every bad input is rejected
+                                                                                                     (section 10)
+   Clock-path slew (project check)                pass, 0.281 ns at worst against 0.35 ns, both      pass, 0.334 ns at worst against 0.35 ns, both
+                                                  modes, three corners                               modes, three corners
+   Clock tree and SRAM window (project check)     pass, ``clk_core`` insertion 2.480 ns and skew     pass, ``clk_core`` insertion 2.149 ns and skew
+                                                  0.312 ns, SRAM to register 0.132 ns against        0.427 ns, SRAM to register 0.124 ns against
+                                                  0.15 ns                                            0.15 ns
+   Clock trunk rule (project check)               pass, no trunk segment or via off the rule in 687  pass, no trunk segment or via off the rule in 715
+                                                  trunks                                             trunks
+   TopMetal2 shapes and TM2.bR (project check)    pass, no TopMetal2 shape                           pass, no TopMetal2 shape
+   Utilization (project check)                    pass, 51.2% at the floorplan, 57.0% final          pass, 59.8% at the floorplan, 66.7% final
+   Timing summary (project check)                 pass, six modes and corners timed, worst setup     pass, six modes and corners timed, worst setup
+                                                  +0.036 ns and hold +0.083 ns                       +0.046 ns and hold +0.042 ns
+   Scan shift, 16 chains (project check)          pass, every chain shifts through at its length,    pass, every chain shifts through at its length,
+                                                  8,425 flops                                        8,428 flops
+   Four-state reset (project check)               pass, 20 of 20 control outputs known after reset   pass, 20 of 20 control outputs known after reset
+   Spare cells (project check)                    pass, all ten items, 425 groups                    pass, all ten items, 411 groups
+   Spare power and area (power analysis)          pass, 0.428 mW and 2.87% of the cell area,         pass, 0.510 mW and 2.84% of the cell area,
+                                                  against 0.6 mW and 3%                              against 0.6 mW and 3%
+   =============================================  =================================================  =================================================
 
 The sign-off's RTL check is not a full proof, because some of its compare
-points rest on random cycles (@@R31:compare points on random cycles, of all, and the cycles@@
-in run r31).
+points rest on random cycles (699 of 27,015 on ``evp`` and 698 of 27,015
+on ``evp_compact`` in run r31, each over 64 runs of 20,000 cycles without
+a difference).
 
 9.2 Timing
 ----------
@@ -742,26 +771,24 @@ sign-off, with extracted parasitics and the grade of section 6.3.
 
 .. table:: Worst slack, run r31
 
-   ==========================  ========================================  ============================================
-   Mode and corner             evp, setup and hold                       evp_compact, setup and hold
-   ==========================  ========================================  ============================================
-   func, slow                  @@R31:evp func slow setup, hold@@         @@R31:evp_compact func slow setup, hold@@
-   func, typical               @@R31:evp func typ setup, hold@@          @@R31:evp_compact func typ setup, hold@@
-   func, fast                  @@R31:evp func fast setup, hold@@         @@R31:evp_compact func fast setup, hold@@
-   shift, slow                 @@R31:evp shift slow setup, hold@@        @@R31:evp_compact shift slow setup, hold@@
-   shift, typical              @@R31:evp shift typ setup, hold@@         @@R31:evp_compact shift typ setup, hold@@
-   shift, fast                 @@R31:evp shift fast setup, hold@@        @@R31:evp_compact shift fast setup, hold@@
-   ==========================  ========================================  ============================================
+   ==========================  ===================  ===========================
+   Mode and corner             evp, setup and hold  evp_compact, setup and hold
+   ==========================  ===================  ===========================
+   func, slow                  +0.360, +0.332 ns    +0.415, +0.257 ns
+   func, typical               +1.310, +0.204 ns    +1.350, +0.151 ns
+   func, fast                  +1.638, +0.099 ns    +1.654, +0.040 ns
+   shift, slow                 +2.212, +0.332 ns    +1.879, +0.257 ns
+   shift, typical              +4.097, +0.204 ns    +3.894, +0.151 ns
+   shift, fast                 +5.134, +0.099 ns    +5.039, +0.040 ns
+   ==========================  ===================  ===========================
 
-The worst setup path in the functional mode at the slow corner is
-@@R31:evp worst setup path, func slow@@ on ``evp`` and
-@@R31:evp_compact worst setup path, func slow@@ on ``evp_compact``. The
-project's own timing summary of run r31, with the kit's Liberty and corner
-factors, reads +0.036 ns of setup and +0.083 ns of hold on ``evp``, and
-+0.046 ns and +0.042 ns on ``evp_compact``. Its worst setup paths run from
+The worst setup path in the functional mode at the slow corner runs from
 ``u_correct.fraction_z_held[2]`` to ``u_correct.g_plane[1].plane_q[19]``
 on ``evp`` and from ``u_ingest.chan_slot[2]`` to
-``g_lane[4].u_lane.partial_low[11]`` on ``evp_compact``.
+``g_lane[4].u_lane.partial_low[11]`` on ``evp_compact``. The project's own
+timing summary of run r31, with the kit's Liberty and corner factors,
+reads +0.036 ns of setup and +0.083 ns of hold on ``evp``, and +0.046 ns
+and +0.042 ns on ``evp_compact``, with the same worst setup paths.
 
 9.3 Estimates and what was not run
 ----------------------------------
@@ -837,8 +864,11 @@ OpenROAD against the interface specification's port table, the GDS in
 KLayout, and the netlists and SDC views in OpenSTA at the slow and fast
 corners. Each model is timed against the flat netlist and its corner's SPEF
 view. ``make check-views-fault`` gives each of these checks a bad input,
-which it must reject. On the views of run r31 they gave
-@@R31:check-views and check-views-fault result, both configurations@@.
+which it must reject. On the views of run r31 every check of ``evp``
+passed. On ``evp_compact`` every check passed except the model check at
+the slow corner, which failed at ``dig_ready`` (section 10.3).
+``make check-views-fault`` rejected every bad input on both
+configurations.
 
 10.2 Timing model
 -----------------
@@ -896,8 +926,14 @@ passed with no fault. The largest late difference at the outputs is at
 the more pessimistic by up to 0.017 ns, and the largest at the inputs is
 the hold slack of ``apb_pwdata[29]`` at the slow corner. The three unread
 inputs were not compared. On the views of release 1.7 (run r31) the
-largest difference is @@R31:evp largest model difference@@ on ``evp`` and
-@@R31:evp_compact largest model difference@@ on ``evp_compact``.
+largest difference is 0.020 ns on ``evp`` and 0.022 ns on ``evp_compact``,
+both at ``dig_ready`` at the slow corner, where the model gives more
+clock-to-output delay and less setup slack than flat timing. The compact's
+difference is over the tolerance, so its slow-corner check failed, though
+the model errs on the safe side there. The miss stands in ``signoff/pending`` as
+``evp_compact_model_slow``. Every other port and corner of both
+configurations is within the tolerance, and the compact's fast and typical
+models differ by at most 0.017 ns and 0.019 ns.
 
 11. Spare cells and metal-only changes
 ======================================
@@ -946,7 +982,7 @@ from NAND gates and buffers, and ``scripts/eco_spare.py`` stops on a
 change file that names another type. The spare gates draw leakage only.
 On ``evp`` the spares and the cells that they alone load draw 0.428 mW at
 the workload and take 2.87% of the cell area, and on ``evp_compact``
-@@R31:evp_compact spare power and share@@, against 0.6 mW and 3%.
+0.510 mW and 2.84%, against 0.6 mW and 3%.
 
 11.2 Metal-only changes
 -----------------------
@@ -996,8 +1032,10 @@ instance tree included. ``make eco-dry-run`` takes the whole metal-only
 flow through a change that connects no spare, and passes only where the
 result keeps both the base digest and the GDS digest. ``make signoff``
 runs it on both configurations, and in run r31 the GDS compare and the
-dry run gave @@R31:evp GDS digest and dry run@@ on ``evp`` and
-@@R31:evp_compact GDS digest and dry run@@ on ``evp_compact``.
+dry run passed on both. The fault test of the GDS compare failed on both,
+because its bad input moves a Metal2 wire of the release 1.5 layout (at
+x 244.325, y 700 um) that neither release 1.7 layout has, so no bad GDS
+was made and ``make signoff`` ended in a failure.
 ``make release-digests`` writes the three digests from a release build. An
 ECO of either configuration still needs a sign-off configuration of its
 own that names its frozen start.

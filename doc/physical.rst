@@ -1300,8 +1300,8 @@ The target is at most 3% of the block's cell area. The final layout of
 ``evp`` holds 1,088,636 um2 of standard cells without fill and macros by
 the spare check, and 1,089,556 um2 by the power analysis. With the 43 cells
 that only the spares load (section 11.5) the spares take 31,320 um2, 2.87%
-of the latter. On ``evp_compact`` the share with those cells is
-@@R31:evp_compact spare share with the cells that only spares load@@. The
+of the latter. On ``evp_compact`` the spares and the 40 cells that only
+they load take 30,961 um2, 2.84% of 1,090,676 um2 by the power analysis. The
 tie cells are 1,925 of the 3,355 spare cells of ``evp`` and 13,976 um2 of
 the area, so the share stays near 3% while every input has a tie of its
 own.
@@ -1365,11 +1365,13 @@ k = 6 fits. The table gives the flops of the release 1.7 layouts (run r31).
 The spares' power is read per instance from the sign-off's power report on
 the workload (typical corner, the bench's activity) by ``make
 power-analysis``. The table gives it for the release 1.7 layout of ``evp``
-(run r31). No leaf buffer drives spare flops alone. The cells that only
-spares load are 14 hold cells and 29 repair buffers and inverters on the
-flops' scan data and scan enable inputs. The power analysis of
-``evp_compact`` reads @@R31:evp_compact spare power with the cells that only spares load@@
-for its spares and the cells that they alone load.
+(run r31). No leaf buffer of ``evp`` drives spare flops alone. The cells
+that only spares load are 14 hold cells and 29 repair buffers and inverters
+on the flops' scan data and scan enable inputs. The power analysis of
+``evp_compact`` reads 0.510 mW for its spares and the cells that they alone
+load: 438.6 uW in its 73 spare flops, below 1 uW in its 3,209 spare gates
+and tie cells, 70.5 uW in 13 ``clk_core`` leaf buffers that drive spare
+flops alone, and 0.6 uW in 27 hold and repair cells.
 
 .. table:: Spare power on the workload, evp, run r31
 

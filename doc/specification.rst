@@ -623,8 +623,8 @@ reference model.
 The run ``reset_min`` starts from random register and memory content in both
 simulators (``+verilator+rand+reset+2`` in Verilator, and a random two-state
 start in the simulator that ``tools/`` names). Every run in the table is an
-item of the sign-off's bench check, which gave @@R31:bench check result and items passed@@
-on the RTL of release 1.7 in the release run r31. Their results in the other
+item of the sign-off's bench check, which passed with 17 of 17 items on the
+RTL of release 1.7 in the release run r31. Their results in the other
 simulator are not kept in a run record.
 
 Two rules are only partly checked. The end of the low ``dig_ready`` after a
