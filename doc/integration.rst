@@ -42,10 +42,9 @@ runs the sign-off on them. The sign-off command gave
 and
 ``SIGNOFF PASS evp_compact: 30 passed; not applicable: rebuilt, levels, faults, record``,
 and all nine of the project's own checks pass on both (section 9.1).
-``make signoff`` still ended in a failure, because the fault test of the
-GDS digest compare could not build its bad input on either layout
-(section 11.2). The view check of the compact's slow-corner timing model
-failed too (section 10.3). The table gives the figures of both
+The fault test of the GDS digest compare passes on each configuration's
+own bad input (section 11.2). The view check of the compact's slow-corner
+timing model fails (section 10.3). The table gives the figures of both
 configurations.
 
 .. table:: evp and evp_compact, release 1.7, run r31
@@ -729,10 +728,8 @@ release 1.7 layout of each configuration in run r31.
    Power grid and static IR drop                  pass, 0.083% at worst (section 3.3)                pass, 0.112% at worst (section 3.3)
    DRC and LVS                                    pass, SRAM interiors not checked, density not      pass, SRAM interiors not checked, density not
                                                   checked                                            checked
-   GDS digest and dry run (project checks)        fail, the compare and the dry run pass, but the    fail, the compare and the dry run pass, but the
-                                                  compare's fault test cannot run, because its bad   compare's fault test cannot run, because its bad
-                                                  input moves a Metal2 wire that this layout does    input moves a Metal2 wire that this layout does
-                                                  not have (section 11.2)                            not have (section 11.2)
+   GDS digest and dry run (project checks)        pass, the compare, its fault test and the dry run  pass, the compare, its fault test and the dry run
+                                                  (section 11.2)                                     (section 11.2)
    Hand-off views and models (project checks)     pass, every view read back, every model within     fail, the slow-corner model is 0.022 ns off flat
                                                   0.020 ns of flat timing, every bad input rejected  timing at ``dig_ready`` against 0.020 ns, model
                                                   (section 10)                                       pessimistic, listed as ``evp_compact_model_slow``
@@ -1032,10 +1029,11 @@ instance tree included. ``make eco-dry-run`` takes the whole metal-only
 flow through a change that connects no spare, and passes only where the
 result keeps both the base digest and the GDS digest. ``make signoff``
 runs it on both configurations, and in run r31 the GDS compare and the
-dry run passed on both. The fault test of the GDS compare failed on both,
-because its bad input moves a Metal2 wire of the release 1.5 layout (at
-x 244.325, y 700 um) that neither release 1.7 layout has, so no bad GDS
-was made and ``make signoff`` ended in a failure.
+dry run passed on both. The fault test of the GDS compare moves a Metal2
+wire and a spare buffer of each configuration's own layout
+(``tests/cases/gds_digest_bad.txt``,
+``tests/cases/evp_compact_gds_digest_bad.txt``), and fails on both as it
+must (run r31).
 ``make release-digests`` writes the three digests from a release build. An
 ECO of either configuration still needs a sign-off configuration of its
 own that names its frozen start.

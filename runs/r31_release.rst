@@ -65,11 +65,14 @@ shape and the moved instance as they must:
 run signoff/NAME.toml --release`` then ran on both configurations, side by
 side at 5 threads each, on the same checkout and build, each in its own
 folder, and compared the figures with the file just recorded
-(``r31_release_excerpt.txt``):
+(``r31_release_excerpt.txt``, 35 minutes):
 
 .. code-block:: text
 
-@@R31:release lines@@
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS evp: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS evp_compact: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 1.7 is signed off in both configurations at 140 MHz under the
 long-life grade, ``evp`` inside its frozen outline and ``evp_compact``

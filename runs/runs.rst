@@ -71,6 +71,14 @@ fill. A record of each run that decided something stands beside this table.
                                                                                           its digests, signed off
    r29   a651853  release      +0.388     0      +0.083     0         0     1,087,891     release 1.6: evp_compact in
                                                                                           2.72 mm2, signed off
+   r30   85e8cb2  GDS          +0.360     0      +0.099     0         n/a   1,089,556     evp: loss flag fix, spare area
+                                                                                          budget, trunk repair
+   r30   85e8cb2  GDS          +0.415     0      +0.040     0         n/a   1,090,676     compact: tree sizes, timed
+                                                                                          early leaf, joint cut, margin
+   r31   85e8cb2  release      +0.360     0      +0.099     0         0     1,089,556     release 1.7: evp of the new
+                                                                                          netlist, signed off
+   r31   85e8cb2  release      +0.415     0      +0.040     0         0     1,090,676     release 1.7: evp_compact,
+                                                                                          signed off
    ====  =======  ===========  =========  =====  =========  ========  ====  ============  ================================
 
 The flow of r03 and r04 was committed with r04's fixes in commit 4b247d0, so
@@ -84,4 +92,7 @@ Run r24 built no layout and measured the release 1.4 layout of run r23,
 whose figures it repeats. The slack of r25 is the sign-off command's on
 the integrated layout with ``--only``. Runs r27 to r29 name the configuration in
 their last column; the slack of r27 and r28 is the sign-off command's with
-``--only``, and r29 has one row for each configuration.
+``--only``, and r29 has one row for each configuration. Runs r30 and r31
+have one row for each configuration too; the slack of r30 is the sign-off
+command's with ``--only`` on the layouts of its last builds, which the
+release build of r31 matched by their digests.

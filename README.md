@@ -22,7 +22,11 @@ working checkout, so that the locked limits and the locked testbench were
 compared too, with `build/` linked to an empty folder. The record is
 `runs/r31_release.rst`, the fix and the builds that closed both layouts of
 its netlist are `runs/r30_loss_flag.rst`, and `runs/runs.rst` lists every
-run. @@R31:later commits@@
+run. Commit e8447af gives the GDS digest's self-test a bad input at
+places of each release 1.7 layout, after which the same checkout re-ran
+that compare and its self-test on both configurations. The later commits
+add the records, the documents and the pending row of the compact's slow
+Liberty model; none of them is an input of a layout or of the sign-off.
 
 <img src="runs/layout.png" alt="Final layout of evp" width="480"> <img src="runs/layout_compact.png" alt="Final layout of evp_compact" width="445">
 
@@ -42,7 +46,7 @@ macro places against release 1.4, and the compact's ports and pin order
 against release 1.5. `goals` holds the power and cell area targets of
 release 1.5 on both, and the compact's die area of at most 2,730,000 um2.
 `signoff run signoff/NAME.toml --release` on the same build gives
-`@@R31:evp release@@` and `@@R31:compact release@@`, the recorded figures
+`SIGNOFF PASS evp: 31 passed` and `SIGNOFF PASS evp_compact: 31 passed`, the recorded figures
 compared. Every own check passes on both, with its self-test, and the
 power analysis passes with the spares within 0.6 mW and 3% of the cell
 area. `make views` built the views of both, each in its own folder, and
@@ -53,14 +57,11 @@ clock-to-output delay than flat timing, over the check's tolerance of
 `signoff/pending`. The chip takes `build/evp`, and the compact's hand-off
 views are in `build/evp_compact/views`.
 
-Release 1.7 mends the loss flag: a first beat that discards an open event
-of n beats flagged the record after the one that reports the discard too,
-because the loss flag took each of the n + 1 frame-error pulses as a new
-discard. The ingest now gives one mark per discarding beat, at that beat's
-cycle, and `FRAME_ERRORS` counts as before (specification, sections 2.1
-and 2.8). Both configurations are laid out again from the new netlist, in
-their outlines and with their pins and macro places, and the flow changed
-as follows:
+In release 1.7 the loss flag takes one mark per discarding beat, at that
+beat's cycle, and `FRAME_ERRORS` counts every discarded beat
+(specification, sections 2.1 and 2.8; run r30). Both configurations are
+laid out from the netlist of this RTL, in their outlines and with their
+pins and macro places, and the flow changed as follows:
 
 - The spare plan keeps to an area budget: where its lattice would pass
   2.95% of the estimated final cell area, the dense tiles with the most
