@@ -240,7 +240,7 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (16.9 minutes in all in run r31, beside the release run's DRC) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the bench in the simulator and the mutant targets, synthesis through placement with equivalence, the early sign-off, the floorplan check, the placement digest and the spare check, each with its bad input, and the compact through placement with its floorplan check (14.2 minutes in all on the records commit 7da6864 of run r31) |
 | `make` | the layout of `evp` in `build/evp`; any target with `CONFIG=evp_compact` works on the compact in `build/evp_compact` |
 | `make gds` | the layout to `build/evp/6_final.gds`, through the routed ECO and the trunk stage |
 | `make signoff` | both layouts, then both `signoff` runs side by side, each with the own checks and their self-tests, the power analysis with its bad inputs, the GDS digest and the metal-only dry run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
